@@ -1,0 +1,77 @@
+source /opt/signoff/sdc.tcl
+
+if {![info exists memctl_mode]} {
+  set memctl_mode func
+}
+
+set ctl_period 500
+set host_period 500
+
+# controller clock
+create_clock -name clk_ctl -period $ctl_period [get_ports clk_ctl]
+
+# half-rate clock
+# defined on the buffer after the divider register, because the tree builder stops on a clock defined at a register output
+create_generated_clock -name clk_half -source [get_ports clk_ctl] -divide_by 2 \
+  [get_pins u_clocks.u_half_buf/Y]
+
+# phy clock mux
+# test mode sets the mux select alone and leaves test_mode live on the gates, because the timer passes no edge through a gate whose test enable is held at 1
+if {$memctl_mode eq "test"} {
+  set_case_analysis 1 [get_pins u_clocks.u_phy_mux_select/A]
+  set phy_master clk_ctl
+} else {
+  set_case_analysis 0 [get_ports test_mode]
+  set phy_master clk_half
+}
+
+# forwarded phy clock
+create_generated_clock -name phy_clk_out -source [get_pins u_clocks.u_phy_mux/Y] \
+  -master_clock $phy_master -divide_by 1 [get_ports phy_clk]
+
+# host-bus clock
+create_clock -name clk_host -period $host_period [get_ports clk_host]
+
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# host and controller crossings
+# every crossing passes a two-flop synchronizer or a gray-coded fifo, so only its delay is bounded
+set_max_delay -ignore_clock_latency $ctl_period -from [get_clocks clk_host] -to [get_clocks {clk_ctl clk_half}]
+set_max_delay -ignore_clock_latency $ctl_period -from [get_clocks {clk_ctl clk_half}] -to [get_clocks clk_host]
+set_false_path -hold -from [get_clocks clk_host] -to [get_clocks {clk_ctl clk_half}]
+set_false_path -hold -from [get_clocks {clk_ctl clk_half}] -to [get_clocks clk_host]
+
+# resets
+# asserted asynchronously and released through each domain's reset synchronizer
+set resets [get_ports {rst_host_n rst_ctl_n rst_phy_n}]
+set_max_delay -ignore_clock_latency $ctl_period -from $resets
+set_false_path -hold -from $resets
+
+# test enable
+if {$memctl_mode eq "test"} {
+  set_input_delay -clock clk_ctl -max [expr {0.25 * $ctl_period}] [get_ports test_mode]
+  set_input_delay -clock clk_ctl -min 0 [get_ports test_mode]
+}
+
+# port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \
+  [get_ports {rst_host_n rst_ctl_n rst_phy_n test_mode host_cmd_* host_rsp_ready phy_rdata*}]
+set_load 2 [all_outputs]
+
+# host port
+set host_inputs [get_ports {host_cmd_* host_rsp_ready}]
+set host_outputs [get_ports {host_cmd_ready host_rsp_valid host_rsp_write host_rsp_id* host_rsp_data*}]
+set host_clock [at_mean_arrival clk_host]
+set_input_delay {*}$host_clock -max [expr {0.25 * $host_period}] $host_inputs
+set_input_delay {*}$host_clock -min 0 $host_inputs
+set_output_delay {*}$host_clock -max [expr {0.25 * $host_period}] $host_outputs
+set_output_delay {*}$host_clock -min 0 $host_outputs
+
+# phy port
+set phy_inputs [get_ports {phy_rdata*}]
+set phy_outputs [get_ports {phy_cmd* phy_bank* phy_row* phy_col* phy_wdata* phy_wmask*}]
+set_input_delay -clock phy_clk_out -max [expr {0.5 * $ctl_period}] $phy_inputs
+set_input_delay -clock phy_clk_out -min 0 $phy_inputs
+set_output_delay -clock phy_clk_out -max [expr {0.5 * $ctl_period}] $phy_outputs
+set_output_delay -clock phy_clk_out -min 0 $phy_outputs

@@ -1,0 +1,40 @@
+export PLATFORM = asap7
+export DESIGN_NAME = memctl
+export DESIGN_NICKNAME = memctl
+BLOCK_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_HOME := $(abspath $(BLOCK_HOME)/../..)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(addprefix $(PROJECT_HOME)/,$(shell cat $(BLOCK_HOME)/rtl/files.f))
+export SDC_FILE = $(BLOCK_HOME)/constraints/func.sdc
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+export ADDER_MAP_FILE =
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export CORE_UTILIZATION = 65
+export CORE_ASPECT_RATIO = 1
+export CORE_MARGIN = 2
+export MACRO_PLACE_HALO = 4 4
+
+# placement
+export PLACE_DENSITY = 0.72
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BLOCK_HOME)/flow/post_cts.tcl
+export MEMCTL_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# reports
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,522 @@
+cgopt reference
+===============
+
+cgopt is a Tcl package for OpenROAD. It runs on a placed block before clock-tree
+synthesis and edits the integrated clock gates (ICGs) of the block: it clones,
+merges and moves gates and changes which registers each gate drives. Its aims
+are that every gate enable meets setup once the stock tree is built and routed,
+and that the clock network uses less power than the stock result. The stock
+flow then continues from the edited database with its own settings.
+
+Loading
+-------
+
+The package is loaded into a session that already holds the placed database,
+the Liberty views of every corner and the functional constraints::
+
+  lappend auto_path $env(CGOPT_HOME)
+  package require cgopt
+
+The commands are defined in the global namespace. Internal procedures are in
+the namespace ``::cgopt``.
+
+Commands
+--------
+
+``optimize_clock_gates``
+  Analyzes the block, decides and makes the edits, verifies every invariant and
+  writes the outputs. On any error the database is left as it was loaded.
+
+``report_clock_gates``
+  Builds the model and writes the report with no edit.
+
+``replay_clock_gate_changes -file F``
+  Applies a change list to the loaded database, with the same checks and
+  acceptance as an optimizing run, and writes a replay report.
+
+``check_clock_gates -reference F``
+  Checks the invariants of the loaded database against a snapshot written by an
+  earlier run (``-snapshot``). Returns 0 when every invariant holds, and raises
+  an error naming each violation otherwise.
+
+Options common to the commands:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Option
+     - Meaning
+   * - ``-modes {NAME SDC ...}``
+     - Every mode with its constraint file. The first is the functional mode,
+       which must be the one already loaded. Default: the loaded constraints
+       as mode ``func``.
+   * - ``-slow_corner NAME``, ``-fast_corner NAME``
+     - Corners defined in the session for setup and hold. Default: the
+       corners named ``slow`` and ``fast``, else the first and last corner.
+   * - ``-density_cap D``
+     - Bin density limit. Default: the target density that global placement
+       used (``PLACE_DENSITY`` from the environment, else 0.70).
+   * - ``-bin_um W``
+     - Side of a density bin. Default: 10 rows.
+   * - ``-margin_ps M``
+     - Slack margin for enables and touched endpoints. Default: 10.
+   * - ``-keep {PATTERN ...}``
+     - Extra instance patterns that must not change.
+   * - ``-synchronizers {PATTERN ...}``
+     - Extra synchronizer register patterns.
+   * - ``-activity F``
+     - Enable activities (TSV of net name and toggle rate per clock cycle, or
+       a VCD read by the timer). Default: 0.3 for every enable.
+   * - ``-trial_tree 0|1``
+     - Fit the latency model on a trial tree in a child process (default 1).
+       With 0 the stored default coefficients are used, and the report says so.
+   * - ``-output_dir DIR``
+     - Where the outputs are written. Default: ``cgopt_out``.
+   * - ``-dry_run``
+     - Decide and report, then restore the database.
+
+Outputs
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``cgopt.odb``
+     - The edited database (``write_db``).
+   * - ``cgopt.v``
+     - The edited netlist (``write_verilog``).
+   * - ``changes.tcl``
+     - The change list.
+   * - ``report.tsv``, ``report.txt``
+     - The report, for scripts and for people.
+   * - ``snapshot.tcl``
+     - The reference for ``check_clock_gates``: the invariant data of the
+       start.
+
+The caller writes the database to the flow's own file name when the run passes.
+
+Model
+-----
+
+The model is rebuilt from the database and the timer at the start of every
+command. It is held in Tcl dictionaries keyed by instance name.
+
+Cells
+~~~~~
+
+Cells are classified from Liberty, never by name. A clock gate is a cell with
+``clock_gating_integrated_cell``. Its pins are found from
+``clock_gate_clock_pin``, ``clock_gate_enable_pin``, ``clock_gate_test_pin``
+and ``clock_gate_out_pin``. A buffer or inverter has one input and one output
+with the function of that input or its complement. A clock mux is a cell, or an
+inverter and a cell, whose output passes one of two clock inputs under a
+constant select. A register is a sequential cell with a clock pin. A macro is a
+block-class master.
+
+Gate
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Field
+     - Contents
+   * - ``master``
+     - Master name.
+   * - ``pins``
+     - Pin names for ``ck``, ``en``, ``te`` and ``gclk``.
+   * - ``xy``
+     - Location of the cell origin, in database units.
+   * - ``clock``
+     - The root clock, per mode.
+   * - ``driver``
+     - The CK-side driver per mode: the parent gate, or ``root:NET`` for the
+       root net after buffers.
+   * - ``enable``
+     - The enable class and its polarity.
+   * - ``test``
+     - The test-enable record per mode: ``0``, ``1`` or ``live:CLASS``.
+   * - ``registers``
+     - Registers reached through GCLK, through buffers only.
+   * - ``children``
+     - Gates reached through GCLK. A child keeps its own subtree.
+   * - ``key``
+     - The stable key.
+   * - ``fixed``
+     - Empty, or the reason why the gate must not change.
+
+Register
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Field
+     - Contents
+   * - ``xy``
+     - Location.
+   * - ``path``
+     - Per mode: the root clock and the ordered list of gates, clock muxes and
+       inverters from the root to the clock pin.
+   * - ``polarity``
+     - Per mode: the clock edge seen at the clock pin, ``rise`` or ``fall``.
+   * - ``gate``
+     - The last gate on the path, or empty for an ungated register.
+   * - ``direct``
+     - 1 when the path from the last gate to the clock pin has buffers only.
+   * - ``fixed``
+     - Empty, or the reason.
+
+A register that no clock reaches in some mode is an extraction error and stops
+the run. Gates in series form an ordered path, so the enable function of a
+register is the conjunction of the enables along that path.
+
+Enable class
+~~~~~~~~~~~~
+
+The enable net is followed back through buffers and inverter pairs, and the net
+reached is the class, with the parity of the inverters passed. Two gates whose
+class nets differ still share a class when their cones are structurally equal:
+the same masters, pin for pin, down to the same leaf nets, within four levels.
+
+The enable function is also kept as a signature for replay: 256 random
+patterns are applied to the leaves of the cone (registers, ports and macro
+outputs), seeded by each leaf's name, and the Liberty functions of the cone are
+evaluated bit-parallel. Two cones with the same leaves and signature are taken
+to have the same function. The signature only guards replay, since the final
+netlist is proved equal to the synthesized one by an equivalence check.
+
+Merge group
+~~~~~~~~~~~
+
+Gates are in one merge group when, in every mode, they have the same root
+clock, the same CK-side driver, the same enable class and polarity, the same
+test-enable record, and masters with the same function. No other gates may
+share registers. A child gate is one sink of its parent, so its registers
+never move to another parent.
+
+Stable key
+~~~~~~~~~~
+
+Synthesis renumbers gate and net names but keeps register names. A gate is
+therefore identified by its register set and its enable leaves. The key is
+``REGISTER_PREFIX/COUNT/LEAF_HASH``: the longest common prefix of its register
+names, their count, and a hash of its sorted enable leaves. Replay does not
+compare keys for equality. It looks for the gate with the largest register
+overlap whose enable leaves and signature match (see Replay).
+
+Fixed objects
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Reason
+     - Objects
+   * - ``dont_touch``
+     - Instances and nets marked dont-touch, and their gates.
+   * - ``keep``
+     - Instances that match ``-keep``.
+   * - ``synchronizer``
+     - Every stage of a synchronizer chain (see below), and the gate that
+       clocks any stage.
+   * - ``macro_clock``
+     - A gate whose fanout reaches a macro clock pin, with all its registers.
+   * - ``sdc``
+     - A gate, clock mux or GCLK net named by any mode's constraints
+       (generated clocks, case analysis, exceptions).
+   * - ``bypass``
+     - A register whose path from its gate passes a clock mux or an
+       inverter. It keeps its gate, since a move would drop the mux or change
+       its clock edge.
+
+A synchronizer chain starts at a register whose data input comes from
+another clock, from an input port without input delay, or from a constant
+while its asynchronous set or reset pin comes from another clock or a port. The
+chain then follows every same-clock register that is fed only by the previous
+stage and whose previous stage feeds nothing else. Every stage found is fixed,
+so three-stage chains and reset synchronizers are held too. ``-synchronizers``
+adds patterns.
+
+Method
+------
+
+Latency under the stock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stock tree builder balances insertion delay across gated and ungated
+branches, so every register of a root arrives at about one latency L. A gate's
+CK then arrives at L less the gate delay and the latency of the subtree below
+it::
+
+  t_ck(g) = L - d_gate(g) - s(n, b)
+
+where n is the number of sinks of the subtree and b the half perimeter of the
+bounding box of the sinks and the gate. The subtree model is::
+
+  s(n, b) = a0 + a1 * log2(n) + a2 * b
+
+A trial tree is built with the stock tree builder on a copy of the database in
+a child process. Its arrivals give L for every root and, for every gate, the
+measured s. The coefficients are fitted by least squares, and the fit's mean
+and largest error are printed in the report.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The predicted arrivals are set as ideal network latency on every gate CK pin
+and register clock pin, for every corner. The timer then gives each enable's
+setup and hold slack. With the enable launched at L, the setup slack is::
+
+  slack(g) = T - t_enable - t_setup - d_gate(g) - s(n, b)
+
+where t_enable is the clock-to-output and logic and wire delay of the enable
+path. The levers are a shallower subtree (fewer or closer sinks) and a shorter
+enable path (a gate nearer its enable driver).
+
+An enable is unfixable when it fails even with an ideal subtree (s = 0) and the
+enable wire recomputed for the best legal location of the gate, which is the
+legal location nearest the enable driver. The report then gives the period,
+the enable path at that location, the setup time and the gate delay.
+
+Cost
+~~~~
+
+Each merge group is solved alone. For a candidate with k gates, where gate j
+drives register set S_j at location p_j, the clock power is::
+
+  P = V^2 f * sum_j [ C_ck + C_root(p_j)
+                     + alpha_j * (C_gclk(S_j, p_j) + sum_{r in S_j} C_clk(r)) ]
+
+C_ck is the gate's clock pin capacitance and C_root the root-side wire and
+buffer capacitance for one more root sink, taken from the trial tree (total
+root tree capacitance over root sinks). Both switch at the full clock rate.
+C_gclk is the gated net's wire capacitance (the half perimeter of S_j and p_j
+times the per-micron clock wire capacitance, times 1.1 for a Steiner tree) plus
+its buffers estimated from the trial tree, and C_clk(r) the register clock pin
+capacitance. These switch at the enable activity alpha_j. A penalty of 1000
+times the group's power is added for each enable predicted below the margin at
+either corner.
+
+Decision
+~~~~~~~~
+
+For each group, k runs from the smallest count that keeps every gate under the
+largest fanout seen in the trial tree's gated subtrees to the start count plus
+two. Registers are assigned by capacitated k-means on location, seeded from
+the start gates, and the candidate with the least cost wins. A candidate that
+is not cheaper than the start by at least 1% leaves the group alone. Fewer
+gates than at the start is a merge, more is a clone, and a changed assignment
+is a regroup. A gate that keeps its registers may still be moved when the move
+alone lifts its enable slack.
+
+Each gate of the winner is placed at the point that minimizes the sum of its
+registers' half perimeter and the enable wire to its driver, weighted by the
+enable's timing criticality.
+
+A register is moved toward its gate only when the added wire delay keeps its D
+and Q paths inside their start slack less the margin at both corners, and only
+when the saving in gated wire exceeds the cost. Register moves are made after
+the gate moves of the same group.
+
+Placement
+~~~~~~~~~
+
+The free-space map divides the core into square bins. Each bin holds its area,
+the area of placed standard cells, its start density and the gaps of every row
+segment in it (macros, halos and placement blockages are removed). The limit of
+a bin is the larger of the cap and its start density.
+
+A moved or new cell goes to the nearest row gap at least as wide as the cell in
+a bin that stays at or under its limit. The stock legalizer
+(``detailed_placement``) then runs with every unmoved cell locked. An edit
+whose cells land in a bin over its limit is re-placed once, and otherwise
+dropped alone with reason ``no_legal_space``.
+
+Acceptance
+~~~~~~~~~~
+
+After a group's edits, parasitics are estimated from placement and the
+predicted latencies are updated for the touched gates. The group is kept only
+if every endpoint it touches (the enables of its gates, the D pins of its
+registers and of the registers they drive) keeps at least the lesser of its
+start slack and the margin at both corners. Otherwise the group's edits are
+undone with reason ``rejected_timing``. Acceptance is done in the functional
+mode. The other modes are timed once at verification, and a group that fails
+there is undone and the verification repeated.
+
+Verification
+~~~~~~~~~~~~
+
+Before anything is written, the model is rebuilt and compared with the start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Invariant
+     - Check
+   * - Root clock
+     - Each register has the same root clock in every mode.
+   * - Enable function
+     - Each register has the same ordered list of enable classes along its
+       path, the same clock muxes and the same clock polarity, in every mode.
+   * - One clock per gate
+     - Every register of a gate has the gate's root clock.
+   * - Merges
+     - Registers now sharing a gate were in one merge group at the start.
+   * - Placement
+     - ``check_placement`` reports nothing, and no bin is over its limit.
+   * - Fixed objects
+     - Each fixed instance has the same master, location, orientation and
+       connections.
+   * - Constraints
+     - Every mode's constraints are read again, and no object name in them
+       matches nothing.
+   * - Timing
+     - In every mode at both corners, the setup and hold WNS (below zero) and
+       TNS over endpoints other than enables are no worse than at the start by
+       more than 1 ps, with predicted latencies.
+
+Every edit is made inside an odb ECO journal. A failed invariant undoes the
+journal, which restores the start, and the command stops with an error naming
+the failures.
+
+Change list
+-----------
+
+The change list is a Tcl file with one edit a line, in the order applied, and
+a header line with the cgopt version. Each edit is a call of ``cgopt::edit``:
+
+.. code-block:: tcl
+
+   cgopt::edit clone -group G -gate {KEY HINT} -new NAME -at {X Y} \
+     -registers {R ...} -expect {master M leaves {L ...} signature S driver D test {MODE T ...}}
+   cgopt::edit merge -group G -gate {KEY HINT} -into {KEY HINT} -registers {R ...} -expect {...}
+   cgopt::edit regroup -group G -gate {KEY HINT} -into {KEY HINT} -registers {R ...} -expect {...}
+   cgopt::edit move -group G -gate {KEY HINT} -from {X Y} -at {X Y} -expect {...}
+   cgopt::edit move_register -group G -register R -from {X Y} -at {X Y}
+
+``-gate`` names the gate by its stable key and its instance name as a hint.
+``-registers`` lists the registers that the edit reassigns, and only those.
+``-expect`` holds the preconditions: master, enable leaves and signature,
+CK-side driver and test-enable record per mode. A clone's name is made from
+the key of the gate it was cloned from, so later edits that name it resolve on
+a fresh copy too. Locations are in microns.
+
+Replay
+~~~~~~
+
+Replay first builds the model of the database at hand and keeps its timing as
+the reference. It then applies the edits of each group in order.
+
+#. The gate is the one whose registers overlap the edit's registers most,
+   among the gates whose enable leaves and signature match the precondition.
+   The hint breaks a tie. No match, or two with equal overlap and no hint,
+   skips the edit with ``gate_not_found``.
+#. Every other precondition is checked: master, CK-side driver and
+   test-enable record. For a merge or regroup the merge-group test is run on
+   the two gates of the new netlist, so a gate whose enable function changed
+   is not merged. A failure skips the edit with a reason naming the
+   precondition.
+#. A register of the edit that no longer exists, or no longer sits on the
+   source gate, is skipped alone with ``register_missing``. The rest of the
+   edit goes ahead.
+#. A move uses its stored location only when the cell is still at its
+   recorded ``-from`` location and the target is free. Otherwise the target is
+   chosen again by the placement step, and the report says ``re_placed``.
+#. Each replayed group passes the acceptance step against the database as it
+   was before replay. A group that fails is undone with ``rejected_timing``.
+
+Finally the invariants are verified against the database as it was before
+replay. On the same start, a replay gives the same netlist and placement as the
+run that wrote the list.
+
+After a netlist drop the flow replays the old list on the new start and then
+runs ``optimize_clock_gates``, which treats gates that replay created or moved
+as decisions taken and handles new and renamed registers afresh.
+
+Report
+------
+
+``report.tsv`` has one row for every gate of the start and every gate created,
+with these columns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Column
+     - Contents
+   * - ``gate``
+     - Instance name.
+   * - ``master``
+     - Master name.
+   * - ``clock``
+     - Root clock in the functional mode.
+   * - ``group``
+     - Merge group number.
+   * - ``registers_before``, ``registers_after``
+     - Register counts.
+   * - ``action``
+     - ``cloned``, ``clone``, ``merged``, ``merged_into``, ``moved``,
+       ``regrouped`` or ``left``. Several actions are joined with ``+``.
+   * - ``moved_um``
+     - Distance moved.
+   * - ``slack_slow_before``, ``slack_fast_before``
+     - Predicted enable setup slack at the start, in ps.
+   * - ``slack_slow_after``, ``slack_fast_after``
+     - Predicted enable setup slack after the run, in ps.
+   * - ``reason``
+     - For a gate left alone or an enable still failing, one reason from the
+       list below.
+
+Reasons:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Reason
+     - Meaning
+   * - ``dont_touch``, ``keep``, ``synchronizer``, ``macro_clock``, ``sdc``
+     - A fixed object (see Fixed objects).
+   * - ``bypass``
+     - Some registers sit behind a clock mux or an inverter.
+   * - ``single``
+     - The group has one gate and neither a move nor a clone pays.
+   * - ``no_gain``
+     - No candidate is cheaper than the start by 1%.
+   * - ``no_legal_space``
+     - No row gap under the bin limit was found.
+   * - ``rejected_timing``
+     - Acceptance failed.
+   * - ``unfixable``
+     - The enable fails with an ideal subtree at the best location. The
+       arithmetic follows in ``report.txt``.
+   * - ``gate_not_found``, ``register_missing``, ``precondition_master``,
+       ``precondition_driver``, ``precondition_test``,
+       ``precondition_enable``, ``group_changed``, ``re_placed``
+     - Replay outcomes.
+
+``report.txt`` gives the same table for people, followed by a summary: counts
+of each action, predicted clock power before and after, the latency model and
+its fit error, run time per step, and the result of each invariant.
+
+Errors
+------
+
+A bad or unsupported input gives a clear error before any edit, and the
+database stays as it was: no placed database or no rows, no Liberty for a
+master, a constraint file that cannot be read, a mode whose constraints clock
+fewer register clock pins than the functional mode, a register with no clock
+in some mode, an unknown option, a change list that cannot be parsed, or a
+snapshot from another block. An error after the first edit undoes the journal
+before it is raised.

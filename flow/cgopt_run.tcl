@@ -1,0 +1,12 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+
+lappend auto_path $::env(CGOPT_HOME)
+package require cgopt
+
+set modes {}
+foreach {name sdc} $::env(CGOPT_MODES) {
+  lappend modes $name [file normalize $sdc]
+}
+optimize_clock_gates -modes $modes -output_dir $::env(CGOPT_OUT)

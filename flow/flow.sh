@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# flow.sh BLOCK CONFIG STEP [VARIANT]
+set -euo pipefail
+block=$1
+config=$2
+step=$3
+variant=${4:-}
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+: "${FLOW_HOME:?FLOW_HOME is not set}"
+cores=${CORES:-$(nproc)}
+platform=$(sed -n 's/^export PLATFORM *= *//p' "blocks/$block/flow/config.mk")
+work=build/$block-$config
+results=$work/results/$platform/$block
+orfs() {
+  make --no-print-directory -f "$FLOW_HOME/Makefile" \
+    DESIGN_CONFIG="$root/blocks/$block/flow/$config.mk" \
+    WORK_HOME="$root/$work" NUM_CORES="$cores" "$@"
+}
+
+case $step in
+  start)
+    for area in results logs reports objects; do
+      rm -rf "$work/$area/$platform/$block/start"
+    done
+    orfs FLOW_VARIANT=start place
+    ;;
+
+  copy)
+    for area in results logs reports objects; do
+      rm -rf "$work/$area/$platform/$block/$variant"
+      mkdir -p "$work/$area/$platform/$block"
+      cp -a "$work/$area/$platform/$block/start" "$work/$area/$platform/$block/$variant"
+    done
+    ;;
+
+  cgopt)
+    out=$work/cgopt/$variant
+    rm -rf "$out"
+    mkdir -p "$out"
+    orfs FLOW_VARIANT="$variant" CGOPT_HOME="$root/tool" CGOPT_OUT="$root/$out" \
+      CGOPT_MODES="$(cat "blocks/$block/flow/modes")" RUN_LOG_NAME_STEM=3_9_cgopt \
+      RUN_SCRIPT="$root/flow/cgopt_run.tcl" run
+    test -s "$out/cgopt.odb"
+    cp "$out/cgopt.odb" "$results/$variant/3_place.odb"
+    ;;
+
+  finish)
+    orfs FLOW_VARIANT="$variant" do-cts do-route do-finish
+    ;;
+
+  *)
+    echo "flow.sh: unknown step $step" >&2
+    exit 2
+    ;;
+esac
