@@ -1,0 +1,715 @@
+namespace eval ::cgopt {
+  variable version 0.1
+  variable home [file dirname [file normalize [info script]]]
+  variable options {}
+  variable step_times {}
+
+  foreach part {cells model verify latency timing decide place edit changes report} {
+    source [file join $home $part.tcl]
+  }
+
+  # options
+
+  variable option_values {
+    -modes modes -slow_corner slow_corner -fast_corner fast_corner
+    -density_cap density_cap -bin_um bin_um -margin_ps margin_ps -keep keep
+    -synchronizers synchronizers -activity activity -trial_tree trial_tree
+    -output_dir output_dir
+  }
+
+  proc cgopt_options {command arguments extra} {
+    variable option_values
+    set values [dict merge $option_values $extra]
+    set parsed [dict create modes {} slow_corner "" fast_corner "" density_cap "" bin_um "" \
+      margin_ps 10 keep {} synchronizers {} activity "" trial_tree 1 output_dir cgopt_out dry_run 0]
+    set flags [expr {$command eq "optimize_clock_gates" ? {-dry_run} : {}}]
+    for {set i 0} {$i < [llength $arguments]} {incr i} {
+      set option [lindex $arguments $i]
+      if {$option in $flags} {
+        dict set parsed [string range $option 1 end] 1
+        continue
+      }
+      if {![dict exists $values $option]} {
+        set known [lsort [concat [dict keys $values] $flags]]
+        error "$command: unknown option [list $option] (options: [join $known {, }])"
+      }
+      if {$i + 1 >= [llength $arguments]} {
+        error "$command: option $option needs a value"
+      }
+      incr i
+      dict set parsed [dict get $values $option] [lindex $arguments $i]
+    }
+    foreach field [dict values $extra] {
+      if {![dict exists $parsed $field]} {
+        error "$command: option -$field is required"
+      }
+    }
+
+    set margin [dict get $parsed margin_ps]
+    if {![string is double -strict $margin]} {
+      error "$command: -margin_ps must be a number, not [list $margin]"
+    }
+    set cap [dict get $parsed density_cap]
+    if {$cap ne "" && (![string is double -strict $cap] || $cap <= 0 || $cap > 1)} {
+      error "$command: -density_cap must be a fraction in (0, 1], not [list $cap]"
+    }
+    set bin [dict get $parsed bin_um]
+    if {$bin ne "" && (![string is double -strict $bin] || $bin <= 0)} {
+      error "$command: -bin_um must be a positive number, not [list $bin]"
+    }
+    if {[dict get $parsed trial_tree] ni {0 1}} {
+      error "$command: -trial_tree must be 0 or 1"
+    }
+    set modes [dict get $parsed modes]
+    if {![string is list $modes] || [llength $modes] % 2 != 0} {
+      error "$command: -modes must pair each mode name with its constraint file"
+    }
+    foreach {mode sdc} $modes {
+      if {![file readable $sdc]} {
+        error "$command: cannot read the constraints of mode $mode ($sdc)"
+      }
+    }
+    set activity [dict get $parsed activity]
+    if {$activity ne "" && ![file readable $activity]} {
+      error "$command: cannot read the activity file $activity"
+    }
+    return $parsed
+  }
+
+  # session defaults
+  proc cgopt_defaults {options} {
+    set block [ord::get_db_block]
+    set scenes [get_scenes *]
+    foreach {field name position} {slow_corner slow 0 fast_corner fast end} {
+      if {[dict get $options $field] eq ""} {
+        dict set options $field [expr {$name in $scenes ? $name : [lindex $scenes $position]}]
+      } elseif {[dict get $options $field] ni $scenes} {
+        error "cgopt: no corner [dict get $options $field] in the session (corners: $scenes)"
+      }
+    }
+    if {[dict get $options density_cap] eq ""} {
+      set cap 0.70
+      if {[info exists ::env(PLACE_DENSITY)] && [string is double -strict $::env(PLACE_DENSITY)]} {
+        set cap $::env(PLACE_DENSITY)
+      }
+      dict set options density_cap $cap
+    }
+    if {[dict get $options bin_um] eq ""} {
+      set row [lindex [$block getRows] 0]
+      dict set options bin_um [expr {10 * [edit_microns [[$row getSite] getHeight]]}]
+    }
+    if {[llength [dict get $options modes]] == 0} {
+      set dir [dict get $options output_dir]
+      file mkdir $dir
+      set sdc [file join $dir func.sdc]
+      write_sdc $sdc
+      dict set options modes [list func $sdc]
+    }
+    return $options
+  }
+
+  proc cgopt_check_inputs {} {
+    set block [ord::get_db_block]
+    if {$block eq "" || $block eq "NULL"} {
+      error "cgopt: no block is loaded"
+    }
+    if {[llength [$block getRows]] == 0} {
+      error "cgopt: block [$block getName] has no rows"
+    }
+    set placed 0
+    set missing {}
+    set seen {}
+    foreach inst [$block getInsts] {
+      if {[$inst isPlaced]} {
+        incr placed
+      }
+      set master [$inst getMaster]
+      set name [$master getName]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      if {[$master getType] in {CORE BLOCK CORE_TIEHIGH CORE_TIELOW} && [sta::find_liberty_cell $name] eq "NULL"} {
+        lappend missing $name
+      }
+    }
+    if {$placed == 0} {
+      error "cgopt: block [$block getName] is not placed"
+    }
+    if {[llength $missing] > 0} {
+      error "cgopt: no Liberty for [join $missing {, }]"
+    }
+  }
+
+  # steps
+
+  proc cgopt_step {name script} {
+    variable step_times
+    set started [clock milliseconds]
+    set code [catch {uplevel 1 $script} result options]
+    set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
+    dict incr step_times $name 0
+    dict set step_times $name [expr {[dict get $step_times $name] + $seconds}]
+    puts [format "cgopt: %-12s %8.2f s" $name $seconds]
+    return -options $options $result
+  }
+
+  proc cgopt_refresh {model latency} {
+    if {[llength [info commands ::estimate_parasitics]] > 0} {
+      estimate_parasitics -placement
+    }
+    timing_annotate $model $latency
+  }
+
+  proc cgopt_summaries {model latency} {
+    set modes [dict get $model modes]
+    set summaries {}
+    if {[dict size $modes] > 1} {
+      foreach mode [lrange [dict keys $modes] 1 end] {
+        mode_load $mode
+        timing_annotate $model $latency
+        set summaries [dict merge $summaries [timing_summary]]
+      }
+      mode_load [lindex [dict keys $modes] 0]
+    }
+    timing_annotate $model $latency
+    return [dict merge [timing_summary] $summaries]
+  }
+
+  # Every register D pin is kept at the start, so acceptance compares a group
+  # against the block as it was loaded and never against an earlier group.
+  proc cgopt_reference {slacks} {
+    set pins {}
+    foreach pin [all_registers -data_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach port [all_outputs] {
+      lappend pins [get_full_name $port]
+    }
+    return [dict merge [timing_endpoint_slacks $pins] $slacks]
+  }
+
+  proc cgopt_touched {edits} {
+    set cells {}
+    foreach edit $edits {
+      foreach cell [edit_touched $edit] {
+        if {$cell ni $cells} {
+          lappend cells $cell
+        }
+      }
+    }
+    return $cells
+  }
+
+  proc cgopt_start {options} {
+    variable step_times
+    set step_times {}
+    set ::cgopt::options $options
+    cgopt_step model {
+      model_keep_patterns [dict get $options keep] [dict get $options synchronizers]
+      set model [model_build [dict get $options modes]]
+    }
+    cgopt_step latency {
+      set latency [latency_fit $model -trial [dict get $options trial_tree]]
+    }
+    cgopt_step timing {
+      timing_annotate $model $latency
+      set slacks [timing_enable_slacks $model]
+      set reference [cgopt_reference $slacks]
+      set summaries [cgopt_summaries $model $latency]
+    }
+    cgopt_step place_map {
+      place_map_build [dict get $options density_cap] [dict get $options bin_um]
+    }
+    return [dict create model $model latency $latency slacks $slacks reference $reference \
+      summaries $summaries options $options]
+  }
+
+  # legalization and the locations the change list records
+  proc cgopt_edit_cells {edits} {
+    set cells {}
+    foreach edit $edits {
+      foreach cell [edit_cells $edit] {
+        if {$cell ni $cells} {
+          lappend cells $cell
+        }
+      }
+    }
+    return $cells
+  }
+
+  # Each edit records where its cell ended after legalization, so a replay on
+  # the same start puts the cell there directly.
+  proc cgopt_settle {model edits} {
+    set cells {}
+    foreach edit $edits {
+      foreach cell [edit_cells $edit] {
+        if {$cell ni $cells && [edit_find Inst $cell] ne "NULL"} {
+          lappend cells $cell
+        }
+      }
+    }
+    if {[llength $cells] == 0} {
+      return [list $model $edits]
+    }
+    set group [dict get [lindex $edits 0] group]
+    set legalized [place_legalize $cells]
+    set extra {}
+    foreach entry $legalized {
+      set cell [lindex $entry 0]
+      if {$cell in $cells || $cell in $extra} {
+        continue
+      }
+      lappend extra $cell
+      if {[dict exists $model gates $cell]} {
+        set gate [dict get $model gates $cell]
+        lappend edits [dict create kind move group $group gate [list [dict get $gate key] $cell] \
+          from [dict get $gate xy] at {} expect [cgopt_expect $model $cell]]
+      } elseif {[dict exists $model registers $cell]} {
+        lappend edits [dict create kind move_register group $group register $cell \
+          from [dict get $model registers $cell xy] at {}]
+      } else {
+        error "cgopt: the legalizer moved $cell, which no edit names"
+      }
+    }
+    set model [edit_sync_locations $model [concat $cells $extra]]
+    set settled {}
+    foreach edit $edits {
+      set placed [edit_cells $edit]
+      if {[llength $placed] > 0} {
+        dict set edit at [edit_location [lindex $placed 0]]
+      }
+      lappend settled $edit
+    }
+    return [list $model $settled]
+  }
+
+  proc cgopt_expect {model name} {
+    set gate [dict get $model gates $name]
+    set function_mode [lindex [dict keys [dict get $model modes]] 0]
+    return [dict create master [dict get $gate master] \
+      leaves [dict get $gate enable leaves] signature [dict get $gate enable signature] \
+      driver [dict get $gate driver $function_mode] test [dict get $gate test]]
+  }
+
+  # A move records where its cell stood, so replay can tell whether the cell
+  # is still there.
+  proc cgopt_apply {model edits} {
+    set applied {}
+    foreach edit $edits {
+      switch -- [dict get $edit kind] {
+        move { dict set edit from [edit_location [lindex [dict get $edit gate] 1]] }
+        move_register { dict set edit from [edit_location [dict get $edit register]] }
+      }
+      set model [edit_apply $model $edit]
+      lappend applied $edit
+    }
+    return [list $model $applied]
+  }
+
+  proc cgopt_bins_ok {} {
+    return [expr {[llength [place_bins_over]] == 0}]
+  }
+
+  # An edit that leaves a bin over its limit is tried once more at the next
+  # free gap and otherwise dropped alone.
+  proc cgopt_apply_singly {model edits} {
+    set applied {}
+    set dropped {}
+    foreach edit $edits {
+      set placed [edit_cells $edit]
+      set done 0
+      for {set attempt 0} {$attempt < 2 && !$done} {incr attempt} {
+        if {$attempt == 1} {
+          if {[llength $placed] == 0} {
+            break
+          }
+          set master [[edit_inst [expr {[dict get $edit kind] eq "clone" ? [lindex [dict get $edit gate] 1] : [lindex $placed 0]}]] getMaster]
+          if {[catch {place_find [dict get $edit at] [edit_microns [$master getWidth]]} target]} {
+            break
+          }
+          dict set edit at $target
+        }
+        journal_begin
+        set before $model
+        if {[catch {
+          lassign [cgopt_apply $model [list $edit]] model one
+          lassign [cgopt_settle $model $one] model one
+        } message]} {
+          journal_undo
+          set model $before
+          place_map_update [cgopt_touched [list $edit]]
+          if {![string match *no_legal_space* $message]} {
+            lappend dropped [list $edit error $message]
+            set done 1
+          }
+          continue
+        }
+        if {[cgopt_bins_ok]} {
+          journal_commit
+          set applied [concat $applied $one]
+          set done 1
+        } else {
+          journal_undo
+          set model $before
+          place_map_update [cgopt_touched [list $edit]]
+        }
+      }
+      if {!$done} {
+        lappend dropped [list $edit no_legal_space ""]
+      }
+    }
+    return [list $model $applied $dropped]
+  }
+
+  proc cgopt_group {model id start} {
+    set options [dict get $start options]
+    set decision [decide_group $model $id [dict get $start latency] [dict get $start slacks] $options]
+    set result [dict create id $id reason [dict get $decision reason] edits {} dropped {} \
+      power_before [dict get $decision power_before] power_after [dict get $decision power_after] \
+      unfixable [dict get $decision unfixable]]
+    set edits [dict get $decision edits]
+    if {[llength $edits] == 0} {
+      dict set result power_after [dict get $decision power_before]
+      return [list $model $result]
+    }
+
+    set before $model
+    journal_begin
+    set dropped {}
+    if {[catch {
+      lassign [cgopt_apply $model $edits] model applied
+      lassign [cgopt_settle $model $applied] model applied
+    } message options_out]} {
+      if {![string match *no_legal_space* $message]} {
+        journal_undo
+        return -options $options_out $message
+      }
+      journal_undo
+      set model $before
+      place_map_update [cgopt_touched $edits]
+      journal_begin
+      lassign [cgopt_apply_singly $model $edits] model applied dropped
+    } elseif {![cgopt_bins_ok]} {
+      journal_undo
+      set model $before
+      place_map_update [cgopt_touched $edits]
+      journal_begin
+      lassign [cgopt_apply_singly $model $edits] model applied dropped
+    }
+    dict set result dropped $dropped
+
+    set verdict 0
+    if {[llength $applied] > 0} {
+      set verdict [accept_group $model $applied [dict get $start reference] [dict get $options margin_ps]]
+    }
+    if {[lindex $verdict 0]} {
+      journal_commit
+      place_map_update [cgopt_touched $applied]
+      dict set result edits $applied
+      if {[llength $dropped] > 0} {
+        dict set result reason no_legal_space
+      }
+      return [list $model $result]
+    }
+    journal_undo
+    place_map_update [cgopt_touched $applied]
+    cgopt_refresh $before [dict get $start latency]
+    dict set result reason [expr {[llength $applied] > 0 ? "rejected_timing" : "no_legal_space"}]
+    dict set result power_after [dict get $decision power_before]
+    return [list $before $result]
+  }
+
+  # final checks against the start
+  proc cgopt_finish {start model} {
+    set options [dict get $start options]
+    set latency [dict get $start latency]
+    cgopt_step verify {
+      set final [model_build [dict get $options modes]]
+      set violations [verify [dict get $start model] $final]
+      set over [place_bins_over]
+      if {[llength $over] > 0} {
+        lappend violations "placement: [llength $over] bins over their limit"
+      }
+      set summaries [cgopt_summaries $final $latency]
+      set timing [cgopt_compare_timing [dict get $start summaries] $summaries]
+      set violations [concat $violations $timing]
+      set slacks [timing_enable_slacks $final]
+    }
+    if {[llength $violations] > 0} {
+      error "cgopt: invariants failed, the block is restored:\n  [join $violations "\n  "]"
+    }
+    return [dict create model $final slacks $slacks summaries $summaries \
+      violations $violations structural_checked 1]
+  }
+
+  proc cgopt_compare_timing {before after} {
+    set violations {}
+    dict for {mode corners} $before {
+      dict for {corner figures} $corners {
+        if {![dict exists $after $mode $corner]} {
+          lappend violations "timing: no figures for mode $mode corner $corner"
+          continue
+        }
+        set now [dict get $after $mode $corner]
+        foreach check {setup hold} {
+          set wns_before [expr {min(0.0, [dict get $figures ${check}_wns])}]
+          set wns_after [expr {min(0.0, [dict get $now ${check}_wns])}]
+          set tns_before [dict get $figures ${check}_tns]
+          set tns_after [dict get $now ${check}_tns]
+          if {$wns_after < $wns_before - 1.0} {
+            lappend violations [format "timing: %s %s %s WNS %.1f ps, start %.1f ps" $mode $corner $check $wns_after $wns_before]
+          }
+          if {$tns_after < $tns_before - 1.0} {
+            lappend violations [format "timing: %s %s %s TNS %.1f ps, start %.1f ps" $mode $corner $check $tns_after $tns_before]
+          }
+        }
+      }
+    }
+    return $violations
+  }
+
+  # report rows
+
+  proc cgopt_distance {first second} {
+    return [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
+  }
+
+  proc cgopt_slack {slacks gate corner} {
+    if {[dict exists $slacks $gate $corner]} {
+      return [dict get $slacks $gate $corner]
+    }
+    return ""
+  }
+
+  proc cgopt_rows {start final groups} {
+    set model_start [dict get $start model]
+    set model_final [dict get $final model]
+    set function_mode [lindex [dict keys [dict get $model_start modes]] 0]
+    set actions {}
+    set reasons {}
+    set unfixable {}
+    foreach group $groups {
+      foreach edit [dict get $group edits] {
+        set gate [lindex [expr {[dict exists $edit gate] ? [dict get $edit gate] : {{} {}}}] 1]
+        switch -- [dict get $edit kind] {
+          clone {
+            dict lappend actions $gate cloned
+            dict lappend actions [dict get $edit new] clone
+          }
+          merge {
+            dict lappend actions $gate merged
+            dict lappend actions [lindex [dict get $edit into] 1] merged_into
+          }
+          regroup {
+            dict lappend actions $gate regrouped
+            dict lappend actions [lindex [dict get $edit into] 1] regrouped
+          }
+          move {
+            dict lappend actions $gate moved
+          }
+        }
+      }
+      dict for {gate arithmetic} [dict get $group unfixable] {
+        dict set unfixable $gate $arithmetic
+      }
+      set members {}
+      if {[dict exists $model_start groups [dict get $group id] gates]} {
+        set members [dict get $model_start groups [dict get $group id] gates]
+      }
+      foreach gate $members {
+        dict set reasons $gate [dict get $group reason]
+      }
+    }
+
+    set names [dict keys [dict get $model_start gates]]
+    foreach name [dict keys [dict get $model_final gates]] {
+      if {$name ni $names} {
+        lappend names $name
+      }
+    }
+    set rows {}
+    foreach name $names {
+      set gate [expr {[dict exists $model_start gates $name] ? [dict get $model_start gates $name] : [dict get $model_final gates $name]}]
+      set after [expr {[dict exists $model_final gates $name] ? [dict get $model_final gates $name] : {}}]
+      set action left
+      if {[dict exists $actions $name]} {
+        set action [join [lsort -unique [dict get $actions $name]] +]
+      }
+      set moved 0.0
+      if {[dict exists $model_start gates $name] && [dict exists $after xy]} {
+        set moved [cgopt_distance [dict get $gate xy] [dict get $after xy]]
+      }
+      if {$moved > 0 && ![string match *moved* $action] && [dict exists $model_start gates $name]} {
+        set action [expr {$action eq "left" ? "moved" : "$action+moved"}]
+      }
+      set before_count [expr {[dict exists $model_start gates $name] ? [llength [dict get $gate registers]] : 0}]
+      set after_count [expr {[dict exists $after registers] ? [llength [dict get $after registers]] : 0}]
+
+      set slow_after [cgopt_slack [dict get $final slacks] $name slow]
+      set fast_after [cgopt_slack [dict get $final slacks] $name fast]
+      set reason ""
+      if {[dict get $gate fixed] ne ""} {
+        set reason [dict get $gate fixed]
+      } elseif {[dict exists $gate others] && [llength [dict get $gate others]] > 0 && $action eq "left"} {
+        set reason bypass
+      } elseif {$action eq "left" && [dict exists $reasons $name]} {
+        set reason [dict get $reasons $name]
+      }
+      set failing [expr {($slow_after ne "" && $slow_after < 0) || ($fast_after ne "" && $fast_after < 0)}]
+      if {$failing && [dict exists $unfixable $name]} {
+        set reason unfixable
+      } elseif {$failing && $reason eq "" && [dict exists $reasons $name]} {
+        set reason [dict get $reasons $name]
+      }
+      set clock ""
+      if {[dict exists $gate clock $function_mode]} {
+        set clock [dict get $gate clock $function_mode]
+      }
+      lappend rows [dict create gate $name master [dict get $gate master] clock $clock \
+        group [dict get $gate group] registers_before $before_count registers_after $after_count \
+        action $action moved_um [format %.3f $moved] \
+        slack_slow_before [cgopt_slack [dict get $start slacks] $name slow] \
+        slack_fast_before [cgopt_slack [dict get $start slacks] $name fast] \
+        slack_slow_after $slow_after slack_fast_after $fast_after reason $reason]
+    }
+    return [list $rows $unfixable]
+  }
+
+  proc cgopt_summary {start final groups rows unfixable} {
+    variable step_times
+    set counts {}
+    foreach row $rows {
+      foreach action [split [dict get $row action] +] {
+        dict incr counts $action
+      }
+    }
+    set power_before 0.0
+    set power_after 0.0
+    foreach group $groups {
+      set power_before [expr {$power_before + [dict get $group power_before]}]
+      set power_after [expr {$power_after + [dict get $group power_after]}]
+    }
+    return [dict create counts $counts power_before $power_before power_after $power_after \
+      latency [dict get $start latency] times $step_times unfixable $unfixable \
+      violations [dict get $final violations] summaries_start [dict get $start summaries] \
+      summaries_final [dict get $final summaries] options [dict get $start options]]
+  }
+
+  # commands
+
+  proc optimize {options} {
+    variable step_times
+    cgopt_check_inputs
+    set options [cgopt_defaults $options]
+    set dir [dict get $options output_dir]
+    file mkdir $dir
+    set start [cgopt_start $options]
+    cgopt_step snapshot {
+      snapshot_write [dict get $start model] [file join $dir snapshot.tcl]
+    }
+
+    set model [dict get $start model]
+    set groups {}
+    set edits {}
+    journal_begin
+    if {[catch {
+      cgopt_step edit {
+        foreach id [lsort -dictionary [dict keys [dict get $model groups]]] {
+          lassign [cgopt_group $model $id $start] model result
+          lappend groups $result
+          set edits [concat $edits [dict get $result edits]]
+        }
+      }
+      set final [cgopt_finish $start $model]
+      lassign [cgopt_rows $start $final $groups] rows unfixable
+      cgopt_step write {
+        changes_write $edits [file join $dir changes.tcl]
+        if {![dict get $options dry_run]} {
+          write_db [file join $dir cgopt.odb]
+          write_verilog [file join $dir cgopt.v]
+        }
+        report_write [dict get $final model] $rows [cgopt_summary $start $final $groups $rows $unfixable] $dir
+      }
+    } message options_out]} {
+      journal_undo_all
+      catch {cgopt_refresh [dict get $start model] [dict get $start latency]}
+      return -options $options_out $message
+    }
+    if {[dict get $options dry_run]} {
+      journal_undo_all
+      cgopt_refresh [dict get $start model] [dict get $start latency]
+    } else {
+      journal_commit
+    }
+    return [llength $edits]
+  }
+
+  proc report {options} {
+    cgopt_check_inputs
+    set options [cgopt_defaults $options]
+    set dir [dict get $options output_dir]
+    set start [cgopt_start $options]
+    set final [dict create model [dict get $start model] slacks [dict get $start slacks] \
+      summaries [dict get $start summaries] violations {}]
+    set groups {}
+    dict for {id group} [dict get $start model groups] {
+      lappend groups [dict create id $id reason "" edits {} unfixable {} power_before 0.0 power_after 0.0]
+    }
+    lassign [cgopt_rows $start $final $groups] rows unfixable
+    file mkdir $dir
+    report_write [dict get $start model] $rows [cgopt_summary $start $final $groups $rows $unfixable] $dir
+    return [llength $rows]
+  }
+
+  proc check {options} {
+    cgopt_check_inputs
+    set options [cgopt_defaults $options]
+    set reference [snapshot_read [dict get $options reference]]
+    set block [[ord::get_db_block] getName]
+    if {[dict exists $reference block] && [dict get $reference block] ne $block} {
+      error "cgopt: snapshot [dict get $options reference] is of block [dict get $reference block], not $block"
+    }
+    set ::cgopt::options $options
+    model_keep_patterns [dict get $options keep] [dict get $options synchronizers]
+    set model [model_build [dict get $options modes]]
+    set violations [verify $reference $model]
+    if {[llength $violations] > 0} {
+      error "cgopt: [llength $violations] invariant violations:\n  [join $violations "\n  "]"
+    }
+    return 0
+  }
+
+  proc replay_command {options} {
+    cgopt_check_inputs
+    set options [cgopt_defaults $options]
+    set result [replay [dict get $options file] $options]
+    replay_report_write $result [dict get $options output_dir]
+    set applied 0
+    foreach outcome [dict get $result outcomes] {
+      if {[dict get $outcome status] eq "applied"} {
+        incr applied
+      }
+    }
+    return $applied
+  }
+}
+
+proc optimize_clock_gates {args} {
+  cgopt::optimize [cgopt::cgopt_options optimize_clock_gates $args {}]
+}
+
+proc report_clock_gates {args} {
+  cgopt::report [cgopt::cgopt_options report_clock_gates $args {}]
+}
+
+proc replay_clock_gate_changes {args} {
+  cgopt::replay_command [cgopt::cgopt_options replay_clock_gate_changes $args {-file file}]
+}
+
+proc check_clock_gates {args} {
+  cgopt::check [cgopt::cgopt_options check_clock_gates $args {-reference reference}]
+}
+
+package provide cgopt 0.1

@@ -1,0 +1,807 @@
+namespace eval ::cgopt {
+  # Coefficients of s(n, b) in ps and ps/um, with gate delays and capacitances
+  # in ps and fF, as fitted on the ASAP7 probe case with the stock tree. They
+  # are used only when no trial tree is built. The fanout limit is a round
+  # figure, since the probe's largest gate drives only 16 registers.
+  variable latency_default {
+    slow {a0 62.9 a1 0.0 a2 0.042}
+    fast {a0 30.5 a1 0.0 a2 0.043}
+    gate_delay {slow 32.2 fast 13.9}
+    root_per_sink_ff 3.49
+    buffer_ff_per_sink 0.85
+    max_fanout 64
+  }
+}
+
+proc ::cgopt::latency_fit {model args} {
+  set trial 1
+  foreach {option value} $args {
+    switch -- $option {
+      -trial { set trial $value }
+      default { error "cgopt: latency_fit: unknown option $option" }
+    }
+  }
+  if {!$trial} {
+    return [latency_default_model $model]
+  }
+
+  set start [clock milliseconds]
+  set data [latency_trial_run $model]
+  set result [latency_fit_data $model $data]
+  dict set result trial_seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+  return $result
+}
+
+proc ::cgopt::latency_predict {latency count halfperimeter {corner slow}} {
+  if {$count < 1} {
+    return 0.0
+  }
+  if {$corner eq "slow"} {
+    set coefficients [dict get $latency coefficients]
+  } else {
+    set coefficients [dict get $latency corners $corner coefficients]
+  }
+  set s [expr {[dict get $coefficients a0] + [dict get $coefficients a1] * log($count) / log(2)
+               + [dict get $coefficients a2] * $halfperimeter}]
+  return [expr {max(0.0, $s)}]
+}
+
+proc ::cgopt::latency_gate_delay {latency master {corner slow}} {
+  if {[dict exists $latency gate_delay $master $corner]} {
+    return [dict get $latency gate_delay $master $corner]
+  }
+  set values {}
+  dict for {name delays} [dict get $latency gate_delay] {
+    if {[dict exists $delays $corner]} {
+      lappend values [dict get $delays $corner]
+    }
+  }
+  if {[llength $values] == 0} {
+    variable latency_default
+    return [dict get $latency_default gate_delay $corner]
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc ::cgopt::latency_root {latency clock {corner slow}} {
+  if {$corner eq "slow"} {
+    set roots [dict get $latency root]
+  } else {
+    set roots [dict get $latency corners $corner root]
+  }
+  if {[dict exists $roots $clock]} {
+    return [dict get $roots $clock]
+  }
+  set values [dict values $roots]
+  if {[llength $values] == 0} {
+    return 0.0
+  }
+  return [tcl::mathop::max {*}$values]
+}
+
+# predicted CK arrival of a gate, from its sinks at their present locations
+proc ::cgopt::latency_gate_arrival {latency model gate {corner slow}} {
+  set record [dict get $model gates $gate]
+  set clock [latency_functional_clock $model $record]
+  lassign [latency_gate_sinks $model $gate] count halfperimeter
+  set arrival [expr {[latency_root $latency $clock $corner]
+                     - [latency_gate_delay $latency [dict get $record master] $corner]
+                     - [latency_predict $latency $count $halfperimeter $corner]}]
+  return $arrival
+}
+
+proc ::cgopt::latency_functional_clock {model record} {
+  set modes [dict get $model modes]
+  set functional [lindex [dict keys $modes] 0]
+  if {[dict exists $record clock $functional]} {
+    return [dict get $record clock $functional]
+  }
+  return [lindex [dict values [dict get $record clock]] 0]
+}
+
+# sink count and half perimeter in microns of a gate's subtree
+proc ::cgopt::latency_gate_sinks {model gate {xy {}}} {
+  set record [dict get $model gates $gate]
+  if {$xy eq {}} {
+    set xy [dict get $record xy]
+  }
+  set points [list $xy]
+  set count 0
+  foreach register [concat [dict get $record registers] [latency_optional $record others]] {
+    if {[dict exists $model registers $register]} {
+      lappend points [dict get $model registers $register xy]
+      incr count
+    }
+  }
+  foreach child [latency_optional $record children] {
+    if {[dict exists $model gates $child]} {
+      lappend points [dict get $model gates $child xy]
+      incr count
+    }
+  }
+  return [list $count [latency_halfperimeter $points]]
+}
+
+proc ::cgopt::latency_optional {record key} {
+  if {[dict exists $record $key]} {
+    return [dict get $record $key]
+  }
+  return {}
+}
+
+proc ::cgopt::latency_halfperimeter {points} {
+  if {[llength $points] == 0} {
+    return 0.0
+  }
+  lassign [lindex $points 0] xlow ylow
+  set xhigh $xlow
+  set yhigh $ylow
+  foreach point $points {
+    lassign $point x y
+    set xlow [expr {min($xlow, $x)}]
+    set xhigh [expr {max($xhigh, $x)}]
+    set ylow [expr {min($ylow, $y)}]
+    set yhigh [expr {max($yhigh, $y)}]
+  }
+  return [expr {($xhigh - $xlow) + ($yhigh - $ylow)}]
+}
+
+proc ::cgopt::latency_corner_scenes {} {
+  set scenes [sta::scenes]
+  set slow [expr {"slow" in $scenes ? "slow" : [lindex $scenes 0]}]
+  set fast [expr {"fast" in $scenes ? "fast" : [lindex $scenes end]}]
+  return [list $slow $fast]
+}
+
+proc ::cgopt::latency_wire_ff_per_um {} {
+  set scene [lindex [latency_corner_scenes] 0]
+  # farads per meter to femtofarads per micron
+  return [expr {[est::wire_clk_capacitance $scene] * 1e9}]
+}
+
+# default model: stored coefficients, roots from each clock's register spread
+proc ::cgopt::latency_default_model {model} {
+  variable latency_default
+  set result [dict create source default]
+  dict set result coefficients [dict get $latency_default slow]
+  dict set result corners fast coefficients [dict get $latency_default fast]
+
+  set gate_delay {}
+  dict for {name record} [dict get $model gates] {
+    dict set gate_delay [dict get $record master] [dict get $latency_default gate_delay]
+  }
+  dict set result gate_delay $gate_delay
+
+  # root latency is the subtree model applied to every register of the clock
+  set points {}
+  dict for {name record} [dict get $model registers] {
+    set path [lindex [dict values [dict get $record path]] 0]
+    dict lappend points [dict get $path root] [dict get $record xy]
+  }
+  foreach corner {slow fast} {
+    set roots {}
+    dict for {clock list} $points {
+      set probe [dict create coefficients [dict get $latency_default slow] \
+                   corners [dict create fast [dict create coefficients [dict get $latency_default fast]]]]
+      set s [latency_predict $probe [llength $list] [latency_halfperimeter $list] $corner]
+      dict set roots $clock [expr {$s + [dict get $latency_default gate_delay $corner]}]
+    }
+    if {$corner eq "slow"} {
+      dict set result root $roots
+    } else {
+      dict set result corners fast root $roots
+    }
+  }
+
+  dict set result fit {count 0 mean_ps 0.0 max_ps 0.0}
+  dict set result cap [dict create \
+    root_per_sink_ff [dict get $latency_default root_per_sink_ff] \
+    wire_ff_per_um [latency_wire_ff_per_um] \
+    max_fanout [dict get $latency_default max_fanout] \
+    buffer_ff_per_sink [dict get $latency_default buffer_ff_per_sink]]
+  dict set result trial_seconds 0.0
+  return $result
+}
+
+proc ::cgopt::latency_trial_run {model} {
+  set directory [file join [latency_temp_root] cgopt_trial_[pid]_[clock milliseconds]]
+  file mkdir $directory
+  set database [file join $directory trial.odb]
+  set constraints [file join $directory trial.sdc]
+  set input [file join $directory sinks.tcl]
+  set output [file join $directory arrivals.tcl]
+  set script [file join $directory trial.tcl]
+  set log [file join $directory trial.log]
+
+  write_db $database
+  set functional [lindex [dict keys [dict get $model modes]] 0]
+  set sdc [dict get $model modes $functional]
+  if {$sdc ne {} && [file readable $sdc]} {
+    file copy -force $sdc $constraints
+  } else {
+    write_sdc $constraints
+  }
+
+  # sinks to measure
+  set gates {}
+  dict for {name record} [dict get $model gates] {
+    lappend gates [list $name [dict get $record pins ck] [dict get $record pins gclk] [dict get $record master]]
+  }
+  set registers {}
+  dict for {name record} [dict get $model registers] {
+    set path [lindex [dict values [dict get $record path]] 0]
+    set polarity rise
+    if {[dict exists $path polarity]} {
+      set polarity [dict get $path polarity]
+    } elseif {[dict exists $record polarity]} {
+      set polarity [lindex [dict values [dict get $record polarity]] 0]
+    }
+    lappend registers [list $name [dict get $record pin] [dict get $path root] $polarity]
+  }
+  set channel [open $input w]
+  puts $channel [list set trial_gates $gates]
+  puts $channel [list set trial_registers $registers]
+  puts $channel [list set trial_scenes [latency_corner_scenes]]
+  close $channel
+
+  set channel [open $script w]
+  puts $channel [latency_trial_script $database $constraints $input $output]
+  close $channel
+
+  set threads [sta::thread_count]
+  if {[info exists ::env(NUM_CORES)] && [string is integer -strict $::env(NUM_CORES)]} {
+    set threads $::env(NUM_CORES)
+  }
+  set executable [info nameofexecutable]
+  if {![string match *openroad* [file tail $executable]]} {
+    set executable openroad
+  }
+  if {[catch {exec $executable -exit -no_init -threads $threads $script >& $log} message]} {
+    if {![file exists $output]} {
+      error "cgopt: trial tree failed, see $log: [latency_log_tail $log]"
+    }
+  }
+  if {![file exists $output]} {
+    error "cgopt: trial tree wrote no arrivals, see $log: [latency_log_tail $log]"
+  }
+  set channel [open $output r]
+  set data [read $channel]
+  close $channel
+  if {![dict exists $data registers] || ![dict exists $data gates]} {
+    error "cgopt: trial tree arrivals incomplete in $output"
+  }
+  dict set data directory $directory
+  if {![info exists ::env(CGOPT_KEEP_TRIAL)]} {
+    file delete -force $database
+  }
+  return $data
+}
+
+proc ::cgopt::latency_temp_root {} {
+  foreach name {TMPDIR TMP} {
+    if {[info exists ::env($name)] && [file isdirectory $::env($name)]} {
+      return $::env($name)
+    }
+  }
+  return /tmp
+}
+
+proc ::cgopt::latency_log_tail {log} {
+  if {![file readable $log]} {
+    return "no log"
+  }
+  set channel [open $log r]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  set errors [lsearch -all -inline -regexp $lines {ERROR|Error}]
+  if {[llength $errors] > 0} {
+    return [join [lrange $errors end-2 end] " | "]
+  }
+  return [join [lrange $lines end-2 end] " | "]
+}
+
+# the child session follows the flow's load and clock tree steps
+proc ::cgopt::latency_trial_script {database constraints input output} {
+  set text [string map [list @DATABASE@ [list $database] @SDC@ [list $constraints] \
+                          @INPUT@ [list $input] @OUTPUT@ [list $output]] {
+set trial_start [clock milliseconds]
+
+proc trial_env {name} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne ""}]
+}
+
+# liberty
+if {[trial_env CORNERS]} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    set key "[string toupper $corner]_LIB_FILES"
+    if {![trial_env $key]} {
+      error "cgopt trial: $key is not set"
+    }
+    foreach library $::env($key) {
+      read_liberty -corner $corner $library
+    }
+  }
+} elseif {[trial_env LIB_FILES]} {
+  foreach library $::env(LIB_FILES) {
+    read_liberty $library
+  }
+} else {
+  error "cgopt trial: neither CORNERS nor LIB_FILES is set"
+}
+if {[trial_env PLATFORM_TCL]} {
+  source $::env(PLATFORM_TCL)
+}
+
+# database, constraints and wire parasitics
+read_db @DATABASE@
+read_sdc @SDC@
+if {[trial_env PLATFORM_DIR] && [file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+if {[trial_env LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} elseif {[trial_env SET_RC_TCL]} {
+  source $::env(SET_RC_TCL)
+} elseif {[trial_env PLATFORM_DIR] && [file exists $::env(PLATFORM_DIR)/setRC.tcl]} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+} else {
+  error "cgopt trial: no wire parasitics settings (LAYER_PARASITICS_FILE, SET_RC_TCL or PLATFORM_DIR)"
+}
+
+# stock clock tree
+repair_clock_inverters
+set cts_args [list -sink_clustering_enable -repair_clock_nets]
+foreach {name flag} {CTS_BUF_DISTANCE -distance_between_buffers CTS_CLUSTER_SIZE -sink_clustering_size
+                     CTS_CLUSTER_DIAMETER -sink_clustering_max_diameter CTS_BUF_LIST -buf_list
+                     CTS_LIB_NAME -library} {
+  if {[trial_env $name]} {
+    lappend cts_args $flag $::env($name)
+  }
+}
+if {[trial_env CTS_ARGS]} {
+  set cts_args $::env(CTS_ARGS)
+}
+if {[trial_env DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+clock_tree_synthesis {*}$cts_args
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set padding 0
+if {[trial_env CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
+  set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+set_placement_padding -global -left $padding -right $padding
+if {[catch {detailed_placement} message]} {
+  puts "cgopt trial: detailed_placement failed, arrivals taken before legalization: $message"
+}
+estimate_parasitics -placement
+sta::find_timing_cmd 1
+
+source @INPUT@
+lassign $trial_scenes slow_scene fast_scene
+set block [ord::get_db_block]
+set micron [expr {double([$block getDefUnits])}]
+
+# arrivals in ps, late for the slow corner and early for the fast corner
+proc trial_arrival {name transition} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return {}
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set result {}
+  foreach {corner bound} {slow max fast min} {
+    set path [sta::vertex_worst_arrival_path_rf $vertex $transition $bound]
+    if {$path eq "NULL" || $path eq ""} {
+      return {}
+    }
+    lappend result $corner [expr {[$path arrival] * 1e12}]
+  }
+  return $result
+}
+
+set cell_kind {}
+proc trial_kind {master} {
+  global cell_kind
+  if {![dict exists $cell_kind $master]} {
+    set kind other
+    foreach cell [get_lib_cells -quiet */$master] {
+      if {[$cell is_buffer]} {
+        set kind buffer
+      } elseif {[$cell is_inverter]} {
+        set kind inverter
+      }
+      break
+    }
+    dict set cell_kind $master $kind
+  }
+  return [dict get $cell_kind $master]
+}
+
+proc trial_net_cap {net} {
+  global slow_scene
+  set sta_net [sta::find_net [$net getName]]
+  if {$sta_net eq "NULL" || $sta_net eq ""} {
+    return 0.0
+  }
+  return [expr {[$sta_net capacitance [sta::find_scene $slow_scene] max] * 1e15}]
+}
+
+proc trial_pin_cap {iterm} {
+  global slow_scene
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return 0.0
+  }
+  set port [$pin liberty_port]
+  if {$port eq "NULL" || $port eq ""} {
+    return 0.0
+  }
+  return [expr {[$port capacitance [sta::find_scene $slow_scene] max] * 1e15}]
+}
+
+# clock sinks below a net through buffers and inverters
+proc trial_trace {net parity} {
+  global micron
+  set sinks {}
+  set capacitance 0.0
+  set buffer_capacitance 0.0
+  set pending [list [list $net $parity]]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending item]
+    lassign $item net parity
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set capacitance [expr {$capacitance + [trial_net_cap $net]}]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set kind [trial_kind [[$inst getMaster] getName]]
+      if {$kind eq "buffer" || $kind eq "inverter"} {
+        set buffer_capacitance [expr {$buffer_capacitance + [trial_pin_cap $iterm]}]
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [list [$out getNet] [expr {$kind eq "inverter" ? !$parity : $parity}]]
+          }
+        }
+      } else {
+        lassign [$inst getLocation] x y
+        lappend sinks [list "[$inst getName]/[[$iterm getMTerm] getName]" $parity \
+                         [expr {$x / $micron}] [expr {$y / $micron}]]
+      }
+    }
+  }
+  return [list $sinks $capacitance $buffer_capacitance]
+}
+
+# registers
+set registers {}
+foreach item $trial_registers {
+  lassign $item name pin clock polarity
+  set transition [expr {$polarity eq "fall" ? "fall" : "rise"}]
+  set arrival [trial_arrival $name/$pin $transition]
+  if {$arrival ne {}} {
+    dict set registers $name [list clock $clock arrival $arrival]
+  }
+}
+
+# gates and their subtrees
+set known_sinks {}
+foreach item $trial_registers {
+  dict set known_sinks [lindex $item 0]/[lindex $item 1] 1
+}
+foreach item $trial_gates {
+  dict set known_sinks [lindex $item 0]/[lindex $item 1] 1
+}
+set gates {}
+set gated_buffer_capacitance 0.0
+set gated_sinks 0
+foreach item $trial_gates {
+  lassign $item name ck gclk master
+  set ck_arrival [trial_arrival $name/$ck rise]
+  set gclk_arrival [trial_arrival $name/$gclk rise]
+  set inst [$block findInst $name]
+  if {$ck_arrival eq {} || $gclk_arrival eq {} || $inst eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm $gclk] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [trial_trace $net 0] sinks capacitance buffer_capacitance
+  lassign [$inst getLocation] x y
+  set points [list [list [expr {$x / $micron}] [expr {$y / $micron}]]]
+  set sums {slow 0.0 fast 0.0}
+  set count 0
+  set plain 1
+  foreach sink $sinks {
+    lassign $sink pin parity sx sy
+    if {![dict exists $known_sinks $pin]} {
+      set plain 0
+    }
+    set arrival [trial_arrival $pin [expr {$parity ? "fall" : "rise"}]]
+    if {$arrival eq {}} {
+      continue
+    }
+    incr count
+    lappend points [list $sx $sy]
+    foreach corner {slow fast} {
+      dict set sums $corner [expr {[dict get $sums $corner] + [dict get $arrival $corner]}]
+    }
+  }
+  if {$count == 0} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  set halfperimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                           + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set subtree {}
+  foreach corner {slow fast} {
+    dict set subtree $corner [expr {[dict get $sums $corner] / $count - [dict get $gclk_arrival $corner]}]
+  }
+  set gated_buffer_capacitance [expr {$gated_buffer_capacitance + $buffer_capacitance}]
+  incr gated_sinks $count
+  dict set gates $name [list master $master ck $ck_arrival gclk $gclk_arrival \
+                          sinks $count halfperimeter $halfperimeter subtree $subtree plain $plain]
+}
+
+# root trees from every clock source
+set root_capacitance 0.0
+set root_sinks 0
+set traced {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set name [get_full_name $source]
+    if {[dict exists $traced $name]} {
+      continue
+    }
+    dict set traced $name 1
+    set net NULL
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL"} {
+      set net [$bterm getNet]
+    } else {
+      set iterm [$block findITerm $name]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [trial_trace $net 0] sinks capacitance buffer_capacitance
+    set root_capacitance [expr {$root_capacitance + $capacitance}]
+    incr root_sinks [llength $sinks]
+  }
+}
+
+set result [dict create registers $registers gates $gates \
+  root [list capacitance_ff $root_capacitance sinks $root_sinks] \
+  gated [list buffer_ff $gated_buffer_capacitance sinks $gated_sinks] \
+  seconds [expr {([clock milliseconds] - $trial_start) / 1000.0}]]
+set channel [open @OUTPUT@.part w]
+puts $channel $result
+close $channel
+file rename -force @OUTPUT@.part @OUTPUT@
+}]
+  return $text
+}
+
+# least squares on s(n, b) per corner, roots and gate delays from the trial arrivals
+proc ::cgopt::latency_fit_data {model data} {
+  variable latency_default
+  set registers [dict get $data registers]
+  set gates [dict get $data gates]
+  if {[dict size $registers] == 0} {
+    error "cgopt: trial tree gave no register arrivals"
+  }
+
+  # Gates driving a macro, a clock mux or a fixed object get their own
+  # branch from the tree builder, so they are kept out of the fit.
+  set typical {}
+  dict for {name record} $gates {
+    if {![dict get $record plain] || ![dict exists $model gates $name]
+        || [dict get $model gates $name fixed] ne {}} {
+      continue
+    }
+    dict set typical $name $record
+  }
+  if {[dict size $typical] == 0} {
+    set typical $gates
+  }
+
+  set result [dict create source trial]
+  foreach corner {slow fast} {
+    set sums {}
+    dict for {name record} $registers {
+      set clock [dict get $record clock]
+      dict lappend sums $clock [dict get $record arrival $corner]
+    }
+    set roots {}
+    dict for {clock values} $sums {
+      dict set roots $clock [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    }
+
+    set delays {}
+    set rows {}
+    dict for {name record} $typical {
+      set delay [expr {[dict get $record gclk $corner] - [dict get $record ck $corner]}]
+      dict lappend delays [dict get $record master] $delay
+      lappend rows [list 1.0 [expr {log([dict get $record sinks]) / log(2)}] \
+                      [dict get $record halfperimeter] [dict get $record subtree $corner]]
+    }
+    set coefficients [latency_least_squares $rows [dict get $latency_default $corner]]
+
+    set errors {}
+    foreach row $rows {
+      lassign $row one log2n halfperimeter measured
+      set predicted [expr {max(0.0, [dict get $coefficients a0] + [dict get $coefficients a1] * $log2n
+                                   + [dict get $coefficients a2] * $halfperimeter)}]
+      lappend errors [expr {abs($predicted - $measured)}]
+    }
+    set fit [dict create count [llength $errors] mean_ps 0.0 max_ps 0.0]
+    if {[llength $errors] > 0} {
+      dict set fit mean_ps [expr {[tcl::mathop::+ {*}$errors] / double([llength $errors])}]
+      dict set fit max_ps [tcl::mathfunc::max {*}$errors]
+    }
+
+    dict for {master values} $delays {
+      dict set result gate_delay $master $corner [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    }
+    if {$corner eq "slow"} {
+      dict set result coefficients $coefficients
+      dict set result root $roots
+      dict set result fit $fit
+    } else {
+      dict set result corners $corner [dict create coefficients $coefficients root $roots fit $fit]
+    }
+  }
+  if {![dict exists $result gate_delay]} {
+    dict set result gate_delay {}
+  }
+
+  # predicted against measured CK arrival
+  set errors {}
+  dict for {name record} $typical {
+    set clock [latency_functional_clock $model [dict get $model gates $name]]
+    set predicted [expr {[latency_root $result $clock slow] - [dict get $result gate_delay [dict get $record master] slow]
+                         - [latency_predict $result [dict get $record sinks] [dict get $record halfperimeter] slow]}]
+    lappend errors [expr {abs($predicted - [dict get $record ck slow])}]
+  }
+  if {[llength $errors] > 0} {
+    dict set result fit ck_mean_ps [expr {[tcl::mathop::+ {*}$errors] / double([llength $errors])}]
+    dict set result fit ck_max_ps [tcl::mathfunc::max {*}$errors]
+  }
+
+  # capacitance per root sink, gated buffers per sink, largest gated fanout
+  set root_sinks [dict get $data root sinks]
+  set root_per_sink [dict get $latency_default root_per_sink_ff]
+  if {$root_sinks > 0} {
+    set root_per_sink [expr {[dict get $data root capacitance_ff] / $root_sinks}]
+  }
+  set gated_sinks [dict get $data gated sinks]
+  set buffer_per_sink [dict get $latency_default buffer_ff_per_sink]
+  if {$gated_sinks > 0} {
+    set buffer_per_sink [expr {[dict get $data gated buffer_ff] / $gated_sinks}]
+  }
+  set fanout 0
+  dict for {name record} $typical {
+    set fanout [expr {max($fanout, [dict get $record sinks])}]
+  }
+  if {$fanout == 0} {
+    set fanout [dict get $latency_default max_fanout]
+  }
+  dict set result cap [dict create root_per_sink_ff $root_per_sink wire_ff_per_um [latency_wire_ff_per_um] \
+                         max_fanout $fanout buffer_ff_per_sink $buffer_per_sink]
+  dict set result trial_seconds [dict get $data seconds]
+  return $result
+}
+
+# A slope that the data cannot resolve (one sink count, one spread) or that
+# comes out negative is dropped and set to zero, so a small block still fits.
+proc ::cgopt::latency_least_squares {rows defaults} {
+  set names {a0 a1 a2}
+  set result $defaults
+  if {[llength $rows] == 0} {
+    return $result
+  }
+  foreach columns {{0 1 2} {0 2} {0 1} {0}} {
+    if {[llength $rows] < [llength $columns]} {
+      continue
+    }
+    set size [llength $columns]
+    set matrix {}
+    for {set i 0} {$i < $size} {incr i} {
+      set line {}
+      for {set j 0} {$j <= $size} {incr j} {
+        lappend line 0.0
+      }
+      lappend matrix $line
+    }
+    foreach row $rows {
+      set measured [lindex $row 3]
+      for {set i 0} {$i < $size} {incr i} {
+        set xi [lindex $row [lindex $columns $i]]
+        for {set j 0} {$j < $size} {incr j} {
+          set xj [lindex $row [lindex $columns $j]]
+          lset matrix $i $j [expr {[lindex $matrix $i $j] + $xi * $xj}]
+        }
+        lset matrix $i $size [expr {[lindex $matrix $i $size] + $xi * $measured}]
+      }
+    }
+    set solution [latency_solve $matrix $size]
+    if {$solution eq {}} {
+      continue
+    }
+    set negative 0
+    foreach column [lrange $columns 1 end] value [lrange $solution 1 end] {
+      if {$value < 0.0} {
+        set negative 1
+      }
+    }
+    if {$negative} {
+      continue
+    }
+    foreach name $names {
+      dict set result $name 0.0
+    }
+    foreach column $columns value $solution {
+      dict set result [lindex $names $column] $value
+    }
+    return $result
+  }
+  return $result
+}
+
+proc ::cgopt::latency_solve {matrix size} {
+  set scale 0.0
+  foreach line $matrix {
+    foreach value [lrange $line 0 end-1] {
+      set scale [expr {max($scale, abs($value))}]
+    }
+  }
+  if {$scale == 0.0} {
+    return {}
+  }
+  for {set column 0} {$column < $size} {incr column} {
+    set pivot $column
+    for {set row [expr {$column + 1}]} {$row < $size} {incr row} {
+      if {abs([lindex $matrix $row $column]) > abs([lindex $matrix $pivot $column])} {
+        set pivot $row
+      }
+    }
+    if {abs([lindex $matrix $pivot $column]) < 1e-9 * $scale} {
+      return {}
+    }
+    set line [lindex $matrix $pivot]
+    lset matrix $pivot [lindex $matrix $column]
+    lset matrix $column $line
+    for {set row 0} {$row < $size} {incr row} {
+      if {$row == $column} {
+        continue
+      }
+      set factor [expr {[lindex $matrix $row $column] / [lindex $matrix $column $column]}]
+      for {set j $column} {$j <= $size} {incr j} {
+        lset matrix $row $j [expr {[lindex $matrix $row $j] - $factor * [lindex $matrix $column $j]}]
+      }
+    }
+  }
+  set solution {}
+  for {set i 0} {$i < $size} {incr i} {
+    lappend solution [expr {[lindex $matrix $i $size] / [lindex $matrix $i $i]}]
+  }
+  return $solution
+}

@@ -1,0 +1,177 @@
+namespace eval ::cgopt {
+  variable report_columns {
+    gate master clock group registers_before registers_after action moved_um
+    slack_slow_before slack_fast_before slack_slow_after slack_fast_after reason
+  }
+  variable report_invariant_names {
+    {Root clock} {Enable function} {One clock per gate} Merges Placement
+    {Fixed objects} Constraints Timing
+  }
+
+  proc report_value {row column} {
+    set value [dict get $row $column]
+    if {[string match slack_* $column] && [string is double -strict $value]} {
+      return [format %.1f $value]
+    }
+    return $value
+  }
+
+  proc report_write {model rows summary dir} {
+    variable report_columns
+    file mkdir $dir
+
+    set channel [open [file join $dir report.tsv] w]
+    puts $channel [join $report_columns \t]
+    foreach row $rows {
+      set values {}
+      foreach column $report_columns {
+        lappend values [report_value $row $column]
+      }
+      puts $channel [join $values \t]
+    }
+    close $channel
+
+    set channel [open [file join $dir report.txt] w]
+    report_table $channel $rows
+    puts $channel ""
+    report_summary $channel $model $summary
+    close $channel
+  }
+
+  proc report_table {channel rows} {
+    variable report_columns
+    set widths {}
+    foreach column $report_columns {
+      dict set widths $column [string length $column]
+    }
+    foreach row $rows {
+      foreach column $report_columns {
+        set width [string length [report_value $row $column]]
+        if {$width > [dict get $widths $column]} {
+          dict set widths $column $width
+        }
+      }
+    }
+    set line {}
+    foreach column $report_columns {
+      lappend line [format "%-*s" [dict get $widths $column] $column]
+    }
+    puts $channel [string trimright [join $line "  "]]
+    foreach row $rows {
+      set line {}
+      foreach column $report_columns {
+        lappend line [format "%-*s" [dict get $widths $column] [report_value $row $column]]
+      }
+      puts $channel [string trimright [join $line "  "]]
+    }
+  }
+
+  proc report_summary {channel model summary} {
+    puts $channel "Actions"
+    dict for {action count} [dict get $summary counts] {
+      puts $channel [format "  %-12s %6d" $action $count]
+    }
+
+    set before [dict get $summary power_before]
+    set after [dict get $summary power_after]
+    puts $channel ""
+    puts $channel "Predicted clock power of the merge groups"
+    puts $channel [format "  before  %.3f uW" $before]
+    puts $channel [format "  after   %.3f uW" $after]
+    if {$before > 0} {
+      puts $channel [format "  change  %+.2f %%" [expr {100.0 * ($after - $before) / $before}]]
+    }
+
+    set latency [dict get $summary latency]
+    puts $channel ""
+    puts $channel "Latency model"
+    if {[dict get $latency source] eq "trial"} {
+      puts $channel "  fitted on a trial tree built in a child process"
+    } else {
+      puts $channel "  stored default coefficients, no trial tree was built"
+    }
+    set corners [dict create slow [dict filter $latency key coefficients root]]
+    if {[dict exists $latency corners]} {
+      set corners [dict merge $corners [dict get $latency corners]]
+    }
+    dict for {corner record} $corners {
+      set terms {}
+      if {[dict exists $record coefficients]} {
+        dict for {name value} [dict get $record coefficients] {
+          lappend terms [format "%s %.4g" $name $value]
+        }
+      }
+      puts $channel "  $corner: [join $terms {, }]"
+      if {[dict exists $record root]} {
+        dict for {clock value} [dict get $record root] {
+          puts $channel [format "    root latency %-16s %.1f ps" $clock $value]
+        }
+      }
+    }
+    set fit [dict get $latency fit]
+    puts $channel [format "  fit over %s gates: mean error %.1f ps, largest %.1f ps" \
+      [dict get $fit count] [dict get $fit mean_ps] [dict get $fit max_ps]]
+
+    set unfixable [dict get $summary unfixable]
+    if {[dict size $unfixable] > 0} {
+      puts $channel ""
+      puts $channel "Unfixable enables"
+      dict for {gate arithmetic} $unfixable {
+        puts $channel "  $gate: $arithmetic"
+      }
+    }
+
+    puts $channel ""
+    puts $channel "Run time"
+    set total 0.0
+    dict for {step seconds} [dict get $summary times] {
+      puts $channel [format "  %-12s %8.2f s" $step $seconds]
+      set total [expr {$total + $seconds}]
+    }
+    puts $channel [format "  %-12s %8.2f s" total $total]
+
+    puts $channel ""
+    report_invariants $channel [dict create violations [dict get $summary violations] \
+      summaries [dict get $summary summaries_final] start [dict get $summary summaries_start]]
+  }
+
+  # A report is only written after verification, so every invariant listed
+  # here held unless a violation names it.
+  proc report_invariants {channel final} {
+    variable report_invariant_names
+    set violations [dict get $final violations]
+    puts $channel "Invariants"
+    foreach name $report_invariant_names {
+      set found {}
+      foreach violation $violations {
+        if {[string match -nocase "[string tolower $name]*" $violation]} {
+          lappend found $violation
+        }
+      }
+      puts $channel [format "  %-20s %s" $name [expr {[llength $found] == 0 ? "pass" : "fail"}]]
+      foreach violation $found {
+        puts $channel "    $violation"
+      }
+    }
+    if {![dict exists $final summaries]} {
+      return
+    }
+    set start [expr {[dict exists $final start] ? [dict get $final start] : {}}]
+    puts $channel ""
+    puts $channel [format "  %-8s %-8s %18s %18s %18s %18s %6s" mode corner setup_wns setup_tns hold_wns hold_tns fail]
+    dict for {mode corners} [dict get $final summaries] {
+      dict for {corner figures} $corners {
+        set values {}
+        foreach field {setup_wns setup_tns hold_wns hold_tns} {
+          set value [format %.1f [dict get $figures $field]]
+          if {[dict exists $start $mode $corner $field]} {
+            append value [format " (%.1f)" [dict get $start $mode $corner $field]]
+          }
+          lappend values $value
+        }
+        puts $channel [format "  %-8s %-8s %18s %18s %18s %18s %6s" $mode $corner {*}$values [dict get $figures fail]]
+      }
+    }
+    puts $channel "  figures in ps, start in parentheses"
+  }
+}

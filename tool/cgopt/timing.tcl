@@ -1,0 +1,516 @@
+namespace eval ::cgopt {
+  variable timing_latency {}
+  variable timing_arrivals {}
+  variable timing_loaded_corner {}
+  variable timing_gate_masters {}
+}
+
+proc ::cgopt::timing_time_to_user {ps} {
+  return [expr {$ps * 1e-12 / [sta::unit_scale time]}]
+}
+
+proc ::cgopt::timing_scene {corner} {
+  lassign [latency_corner_scenes] slow fast
+  return [expr {$corner eq "slow" ? $slow : $fast}]
+}
+
+proc ::cgopt::timing_pin {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    return {}
+  }
+  return $pin
+}
+
+# database spelling of a pin name, as the model keys instances
+proc ::cgopt::timing_pin_name {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "" || $iterm eq "NULL"} {
+    return [get_full_name $pin]
+  }
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# predicted arrival per corner of every gate CK pin and register clock pin
+proc ::cgopt::timing_predict {model latency} {
+  set arrivals [dict create gates {} registers {}]
+  dict for {name record} [dict get $model gates] {
+    set values {}
+    foreach corner {slow fast} {
+      dict set values $corner [latency_gate_arrival $latency $model $name $corner]
+    }
+    dict set arrivals gates $name [dict create pin $name/[dict get $record pins ck] arrival $values]
+  }
+  dict for {name record} [dict get $model registers] {
+    set path [lindex [dict values [dict get $record path]] 0]
+    set clock [dict get $path root]
+    set values {}
+    foreach corner {slow fast} {
+      dict set values $corner [latency_root $latency $clock $corner]
+    }
+    dict set arrivals registers $name [dict create pin $name/[dict get $record pin] arrival $values]
+  }
+  return $arrivals
+}
+
+proc ::cgopt::timing_annotate {model latency} {
+  variable timing_latency
+  variable timing_arrivals
+  variable timing_loaded_corner
+  variable timing_gate_masters
+
+  set timing_latency $latency
+  set timing_arrivals [timing_predict $model $latency]
+  set timing_gate_masters {}
+  dict for {name record} [dict get $model gates] {
+    dict set timing_gate_masters [dict get $record master] 1
+  }
+  if {![est::have_estimated_parasitics]} {
+    estimate_parasitics -placement
+  }
+  set timing_loaded_corner {}
+  timing_corner_load slow
+}
+
+# The timer holds one latency per pin for every scene of a mode, so the
+# slow and fast predictions are loaded in turn before each corner is read.
+proc ::cgopt::timing_corner_load {corner} {
+  variable timing_arrivals
+  variable timing_loaded_corner
+  if {$timing_loaded_corner eq $corner} {
+    return
+  }
+  if {$timing_arrivals eq {}} {
+    error "cgopt: timing queried before the latencies were annotated"
+  }
+
+  # registers share one value per root clock
+  set groups {}
+  dict for {name record} [dict get $timing_arrivals registers] {
+    dict lappend groups [dict get $record arrival $corner] [dict get $record pin]
+  }
+  dict for {value names} $groups {
+    set pins {}
+    foreach name $names {
+      set pin [timing_pin $name]
+      if {$pin ne {}} {
+        lappend pins $pin
+      }
+    }
+    if {[llength $pins] > 0} {
+      set_clock_latency [timing_time_to_user $value] $pins
+    }
+  }
+
+  dict for {name record} [dict get $timing_arrivals gates] {
+    set pin [timing_pin [dict get $record pin]]
+    if {$pin ne {}} {
+      set_clock_latency [timing_time_to_user [dict get $record arrival $corner]] [list $pin]
+    }
+  }
+  set timing_loaded_corner $corner
+}
+
+# updates the predictions of the named gates and registers after an edit
+proc ::cgopt::timing_update {model gates registers} {
+  variable timing_latency
+  variable timing_arrivals
+  variable timing_loaded_corner
+  foreach name $gates {
+    if {![dict exists $model gates $name]} {
+      if {[dict exists $timing_arrivals gates $name]} {
+        set pin [timing_pin [dict get $timing_arrivals gates $name pin]]
+        if {$pin ne {}} {
+          unset_clock_latency [list $pin]
+        }
+        dict unset timing_arrivals gates $name
+      }
+      continue
+    }
+    set record [dict get $model gates $name]
+    set values {}
+    foreach corner {slow fast} {
+      dict set values $corner [latency_gate_arrival $timing_latency $model $name $corner]
+    }
+    dict set timing_arrivals gates $name [dict create pin $name/[dict get $record pins ck] arrival $values]
+  }
+  foreach name $registers {
+    if {![dict exists $model registers $name]} {
+      continue
+    }
+    set record [dict get $model registers $name]
+    set path [lindex [dict values [dict get $record path]] 0]
+    set values {}
+    foreach corner {slow fast} {
+      dict set values $corner [latency_root $timing_latency [dict get $path root] $corner]
+    }
+    dict set timing_arrivals registers $name [dict create pin $name/[dict get $record pin] arrival $values]
+  }
+  set timing_loaded_corner {}
+}
+
+proc ::cgopt::timing_clear {} {
+  variable timing_arrivals
+  variable timing_loaded_corner
+  if {$timing_arrivals eq {}} {
+    return
+  }
+  set pins {}
+  foreach kind {gates registers} {
+    dict for {name record} [dict get $timing_arrivals $kind] {
+      set pin [timing_pin [dict get $record pin]]
+      if {$pin ne {}} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {[llength $pins] > 0} {
+    unset_clock_latency $pins
+  }
+  set timing_arrivals {}
+  set timing_loaded_corner {}
+}
+
+# worst slack per pin in ps at one corner, Inf where nothing is timed
+proc ::cgopt::timing_pin_slacks {pins corner delay} {
+  set result {}
+  set objects {}
+  foreach name $pins {
+    dict set result $name Inf
+    set pin [timing_pin $name]
+    if {$pin ne {}} {
+      lappend objects $pin
+    }
+  }
+  if {[llength $objects] == 0} {
+    return $result
+  }
+  set ends [find_timing_paths -to $objects -scenes [timing_scene $corner] -path_delay $delay \
+              -endpoint_path_count 1 -group_path_count [llength $objects]]
+  foreach end $ends {
+    set name [timing_pin_name [$end pin]]
+    set slack [expr {[$end slack] * 1e12}]
+    if {![dict exists $result $name] || $slack < [dict get $result $name]} {
+      dict set result $name $slack
+    }
+  }
+  return $result
+}
+
+proc ::cgopt::timing_endpoint_slacks {pins} {
+  variable timing_loaded_corner
+  set result {}
+  foreach name $pins {
+    dict set result $name {}
+  }
+
+  # read the corner already loaded first, to save one reload
+  set corners {slow fast}
+  if {$timing_loaded_corner eq "fast"} {
+    set corners {fast slow}
+  }
+  foreach corner $corners {
+    timing_corner_load $corner
+    set setup [timing_pin_slacks $pins $corner max]
+    set hold [timing_pin_slacks $pins $corner min]
+    foreach name $pins {
+      set record [dict get $result $name]
+      dict set record $corner [dict get $setup $name]
+      dict set record hold_$corner [dict get $hold $name]
+      dict set result $name $record
+    }
+  }
+  dict for {name record} $result {
+    dict set result $name [dict create slow [dict get $record slow] fast [dict get $record fast] \
+                             hold_slow [dict get $record hold_slow] hold_fast [dict get $record hold_fast]]
+  }
+  return $result
+}
+
+proc ::cgopt::timing_enable_slacks {model} {
+  set pins {}
+  set names {}
+  dict for {name record} [dict get $model gates] {
+    lappend pins $name/[dict get $record pins en]
+    lappend names $name
+  }
+  set slacks [timing_endpoint_slacks $pins]
+  set result {}
+  foreach name $names pin $pins {
+    dict set result $name [dict get $slacks $pin]
+  }
+  return $result
+}
+
+proc ::cgopt::timing_is_gate_pin {pin} {
+  variable timing_gate_masters
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "" || $iterm eq "NULL"} {
+    return 0
+  }
+  return [dict exists $timing_gate_masters [[[$iterm getInst] getMaster] getName]]
+}
+
+# worst slack, total negative slack and failing count, clock gates left out
+proc ::cgopt::timing_summary {{mode {}}} {
+  variable timing_arrivals
+  variable timing_gate_masters
+  if {$mode eq {}} {
+    set mode func
+    if {[info exists ::cgopt::mode_loaded]} {
+      set mode $::cgopt::mode_loaded
+    }
+  }
+  timing_corner_load slow
+  set excluded [expr {2 * [dict size [dict get $timing_arrivals gates]] + 1}]
+
+  set corners {}
+  foreach corner {slow fast} {
+    timing_corner_load $corner
+    set record {}
+    set fail 0
+    foreach {check delay} {setup max hold min} {
+      set worst Inf
+      set total 0.0
+      set count 0
+      set ends [find_timing_paths -scenes [timing_scene $corner] -path_delay $delay -slack_max 0 \
+                  -endpoint_path_count 1 -group_path_count 100000000]
+      foreach end $ends {
+        if {[timing_is_gate_pin [$end pin]]} {
+          continue
+        }
+        set slack [expr {[$end slack] * 1e12}]
+        set worst [expr {min($worst, $slack)}]
+        set total [expr {$total + $slack}]
+        incr count
+      }
+
+      # no failure outside the gates, so the worst passing endpoint is read
+      if {$count == 0} {
+        set ends [find_timing_paths -scenes [timing_scene $corner] -path_delay $delay \
+                    -endpoint_path_count 1 -group_path_count $excluded -sort_by_slack]
+        foreach end $ends {
+          if {[timing_is_gate_pin [$end pin]]} {
+            continue
+          }
+          set worst [expr {min($worst, [$end slack] * 1e12)}]
+        }
+      }
+      dict set record ${check}_wns $worst
+      dict set record ${check}_tns $total
+      dict set record ${check}_fail $count
+      incr fail $count
+    }
+    dict set record fail $fail
+    dict set corners $corner $record
+  }
+  return [dict create $mode $corners]
+}
+
+# pins whose slack an edit of these gates and registers can change
+proc ::cgopt::timing_touched_pins {model edits} {
+  set gates {}
+  set registers {}
+  foreach edit $edits {
+    foreach key {gate into} {
+      if {[dict exists $edit $key]} {
+        lappend gates [lindex [dict get $edit $key] 1]
+      }
+    }
+    if {[dict exists $edit new]} {
+      lappend gates [dict get $edit new]
+    }
+    if {[dict exists $edit register]} {
+      lappend registers [dict get $edit register]
+    }
+    if {[dict exists $edit registers]} {
+      lappend registers {*}[dict get $edit registers]
+    }
+  }
+  set gates [lsort -unique $gates]
+  foreach gate $gates {
+    if {[dict exists $model gates $gate]} {
+      lappend registers {*}[dict get $model gates $gate registers]
+    }
+  }
+  set registers [lsort -unique $registers]
+
+  set pins {}
+  foreach gate $gates {
+    if {[dict exists $model gates $gate]} {
+      lappend pins $gate/[dict get $model gates $gate pins en]
+    }
+  }
+  set outputs {}
+  foreach register $registers {
+    if {![dict exists $model registers $register]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $register]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set clock_pin [dict get $model registers $register pin]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set name "$register/[[$iterm getMTerm] getName]"
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne $clock_pin} {
+        lappend pins $name
+      } elseif {[$iterm isOutputSignal]} {
+        set pin [timing_pin $name]
+        if {$pin ne {}} {
+          lappend outputs $pin
+        }
+      }
+    }
+  }
+
+  # endpoints the moved registers launch to
+  if {[llength $outputs] > 0} {
+    foreach pin [sta::find_fanout_pins $outputs 1 1 0 0 0 0] {
+      if {[sta::Pin_is_top_level_port $pin]} {
+        lappend pins [get_full_name $pin]
+      } else {
+        lappend pins [timing_pin_name $pin]
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc ::cgopt::timing_estimate_nets {model edits} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name [timing_touched_insts $model $edits] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $nets] {
+    set net [sta::find_net $name]
+    if {$net ne "" && $net ne "NULL"} {
+      est::estimate_parasitic_net $net
+    }
+  }
+}
+
+proc ::cgopt::timing_touched_insts {model edits} {
+  set names {}
+  foreach edit $edits {
+    foreach key {gate into} {
+      if {[dict exists $edit $key]} {
+        lappend names [lindex [dict get $edit $key] 1]
+      }
+    }
+    foreach key {new register} {
+      if {[dict exists $edit $key]} {
+        lappend names [dict get $edit $key]
+      }
+    }
+    if {[dict exists $edit registers]} {
+      lappend names {*}[dict get $edit registers]
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# Every touched endpoint must keep the lesser of its start slack and the
+# margin. A clone's enable has no start slack of its own and is held to the
+# gate it was cloned from.
+proc ::cgopt::accept_group {model edits reference margin} {
+  set gates {}
+  set registers {}
+  foreach name [timing_touched_insts $model $edits] {
+    if {[dict exists $model gates $name]} {
+      lappend gates $name
+      lappend registers {*}[dict get $model gates $name registers]
+    } elseif {[dict exists $model registers $name]} {
+      lappend registers $name
+    } else {
+      lappend gates $name
+    }
+  }
+  timing_update $model $gates [lsort -unique $registers]
+  timing_estimate_nets $model $edits
+
+  set aliases {}
+  foreach edit $edits {
+    if {[dict get $edit kind] eq "clone"} {
+      set source [lindex [dict get $edit gate] 1]
+      set new [dict get $edit new]
+      if {[dict exists $model gates $new] && [dict exists $model gates $source]} {
+        dict set aliases $new/[dict get $model gates $new pins en] $source/[dict get $model gates $source pins en]
+      }
+    }
+  }
+
+  set pins [timing_touched_pins $model $edits]
+  set slacks [timing_endpoint_slacks $pins]
+  set failures {}
+  dict for {pin values} $slacks {
+    set start {}
+    if {[dict exists $reference $pin]} {
+      set start [dict get $reference $pin]
+    } elseif {[dict exists $aliases $pin] && [dict exists $reference [dict get $aliases $pin]]} {
+      set start [dict get $reference [dict get $aliases $pin]]
+    } else {
+      set gate [file dirname $pin]
+      if {[dict exists $aliases $pin]} {
+        set gate [file dirname [dict get $aliases $pin]]
+      }
+      if {[dict exists $model gates $gate] && [dict exists $reference $gate]} {
+        set start [dict get $reference $gate]
+      }
+    }
+    foreach check {slow fast hold_slow hold_fast} {
+      set limit $margin
+      if {$start ne {} && [dict exists $start $check]} {
+        set limit [expr {min([dict get $start $check], $margin)}]
+      }
+      set value [dict get $values $check]
+      if {$value < $limit - 1e-3} {
+        lappend failures [format "%s %s %.1f < %.1f" $pin $check $value $limit]
+      }
+    }
+  }
+  if {[llength $failures] > 0} {
+    return [list 0 rejected_timing $failures]
+  }
+  return [list 1 {} {}]
+}
+
+# period, enable path, setup time and gate delay of an enable, for the report
+proc ::cgopt::timing_enable_arithmetic {model gate corner ideal subtree wire best} {
+  set record [dict get $model gates $gate]
+  set pin [timing_pin $gate/[dict get $record pins en]]
+  set latency $::cgopt::timing_latency
+  set delay [latency_gate_delay $latency [dict get $record master] $corner]
+  set text [format "slack with no subtree at (%.2f, %.2f) %.1f ps" [lindex $best 0] [lindex $best 1] $ideal]
+  if {$pin eq {}} {
+    return $text
+  }
+  timing_corner_load $corner
+  set ends [find_timing_paths -to [list $pin] -scenes [timing_scene $corner] -path_delay max \
+              -endpoint_path_count 1 -group_path_count 1]
+  if {[llength $ends] == 0} {
+    return $text
+  }
+  set end [lindex $ends 0]
+  set clock [latency_functional_clock $model $record]
+  set root [latency_root $latency $clock $corner]
+  set arrival [expr {[$end data_arrival_time] * 1e12}]
+  set period [decide_period $clock]
+  set setup [expr {[$end margin] * 1e12}]
+  set path [expr {$arrival - $root + $wire}]
+  return [format "period %.1f, enable path %.1f, setup %.1f, gate delay %.1f, %s" \
+            $period $path $setup $delay $text]
+}
