@@ -1,0 +1,296 @@
+Judge scripts
+=============
+
+The judge measures a finished block, routed and extracted, for the bars that signoff does not report on its own:
+per-gate enable slack, timing of the other endpoints per mode and corner, the registers clocked in each mode,
+the clock-network power and its split, skew per clock domain, electrical violations and cell area.
+A second script compares the figures of two runs, the stock-flow baseline and the tool result, against the bars.
+Both run in fresh processes, apart from the place-and-route session that produced the block.
+
+The scripts are in ``flow/judge``. ``judge.tcl`` and ``compare.tcl`` run in ``tclsh`` from the repository root.
+``judge.tcl`` starts one ``openroad`` session for each piece of work, at most ``-jobs`` (default 4) at a time.
+
+Inputs
+------
+
+Every input must exist and be non-empty, or the run stops with an error that names it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Source
+   * - final database
+     - ``6_final.odb`` of the ORFS run
+   * - parasitics per corner
+     - ``parasitics/CORNER.spef`` in the folder given to ``signoff run --out`` (written by the timing check)
+   * - workload activity
+     - ``activity/activity.tcl`` in the same folder (written by the power check), or ``-activity FILE``
+   * - port drivers and loads of the power mode
+     - ``power/ports.sdc`` in the same folder, or ``-ports FILE``
+   * - router markers and signoff's figures
+     - ``report.json`` in the same folder
+   * - modes, corners and Liberty
+     - a configuration file (``-config``), described below
+
+signoff keeps the parasitics that it extracts, one SPEF for each corner, so the judge never extracts on its own.
+On ASAP7 one set of RC rules serves every corner, and the three files differ only in name.
+
+The configuration is a Tcl file with two commands.
+``mode NAME SDC...`` names a mode and its constraint files, and the first mode is the functional one.
+``corner ROLE SPEF LIBERTY`` gives, for the roles ``slow``, ``fast`` and ``typical``, the SPEF file name inside
+``parasitics/`` and the full Liberty list, macro views included.
+``set power_mode NAME`` chooses the mode whose clocks define the clock network (default: the first).
+``tests/cases/judge_small/judge.cfg`` is an example for the ASAP7 WC, BC and TC NLDM lists.
+
+Running
+-------
+
+.. code-block:: sh
+
+   tclsh flow/judge/judge.tcl -config CONFIG -odb build/.../6_final.odb -signoff SIGNOFF_OUT -out FIGURES
+   tclsh flow/judge/compare.tcl -baseline BASE_FIGURES -tool TOOL_FIGURES -out COMPARISON [-exempt GATES]
+
+``judge.tcl`` exits with 1 when a session fails, an input is missing, a result is empty (no clock gate,
+no endpoint, no activity on the clock network) or a mode clocks fewer register clock pins than the functional mode.
+``compare.tcl`` exits with 1 when a bar fails or an input is missing or unparsable.
+
+Timing sessions
+---------------
+
+``time_session.tcl`` runs once for each mode at the slow and at the fast corner, so every session holds exactly one corner.
+A session with several corners would need ``read_spef -corner`` for each, and one corner per session keeps the
+parasitics apart as signoff does.
+Each session reads the corner's Liberty as the kit ships it, the database and the SPEF, then the mode's SDC as written, and then sets:
+
+* every clock propagated,
+* a derate of 0.95 early and 1.05 late on cell and net delays,
+* on-chip-variation analysis, with recovery, removal and inferred clock-gating checks on.
+
+Clock gates are the instances of cells that carry Liberty's ``clock_gating_integrated_cell`` attribute, and
+enable pins are the pins with ``clock_gate_enable_pin : true``. No cell or pin name is assumed.
+
+Test mode must be timed with the case value on the clock-mux select pins and the gates' test-enable nets left live.
+On ASAP7, OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1, so a test-mode SDC that holds
+the test-mode port would leave the gated registers unclocked and their paths untimed. The count of clocked register
+clock pins guards against this: a register clock pin counts when its active edge arrives from some clock, and gates
+and macros are not counted as registers. A mode that clocks fewer pins than the functional mode at either corner fails the run.
+
+Clock arrivals come from signoff's own procedures in ``/opt/signoff/sdc.tcl``, as the mean of the early and late latency of
+each register's active edge. Skew is the spread of these arrivals among the registers of one clock.
+
+Slew, capacitance and fanout violations are the timer's counts, which ``report_check_types -violators`` lists in
+``sessions/electrical_MODE_CORNER.rpt``. A count with no listing in that report stops the run.
+A kind of limit that no pin has cannot be counted, and the run fails with that message rather than report zero.
+ASAP7's Liberty sets no fanout limit, so the SDC of every mode must set one (``set_max_fanout``).
+
+Clock power
+-----------
+
+``clock_network.tcl`` loads the typical corner with the power mode's SDC and lists the clock-network cells: every
+instance with an output that carries a clock. This is the grouping that signoff's power check uses, so gates, buffers,
+inverters, muxes and any other cell on a clock path up to the register clock pins are included.
+
+``clock_power.tcl`` then computes power at the typical corner in a session with no clocks. It reads the ports'
+drivers and loads from the power mode and all activity from the workload, because the timer would otherwise switch
+an ungated clock at the SDC's rate where the workload stops or slows it. Each clock-network cell counts with its
+internal, switching and leakage power, and its switching covers the nets that it drives, wire and pin capacitance
+included. The total therefore equals signoff's ``clock_power_mw``.
+A clock-network output without workload activity stops the run.
+
+The split divides each cell's switching power in proportion to the capacitance of its output nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Contents
+   * - ``clock_gate_power_mw``
+     - gates: internal and leakage power, and switching into pins other than register clock pins
+   * - ``clock_buffer_power_mw``
+     - buffers and inverters (Liberty ``is_buffer`` or ``is_inverter``), counted the same way
+   * - ``clock_mux_power_mw``
+     - every other clock-network cell, counted the same way
+   * - ``clock_wire_switching_mw``
+     - the wire share of switching on clock nets
+   * - ``clock_register_pin_switching_mw``
+     - the register clock-pin share of switching on clock nets
+   * - ``register_clock_internal_mw``
+     - the registers' own internal power at their clock pins, reported beside the total and not part of it
+
+The five parts add up to ``clock_power_mw``.
+The register figure is found per register from the Liberty tables of its clock pin. The activity of the register's
+other pins is set to zero, so that the timer's internal power for the cell is that of the clock pin alone.
+
+Outputs
+-------
+
+All files are TSV with a header line, after a first line that names the generator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Rows
+   * - ``figures.tsv``
+     - figure, mode, corner, value (``-`` where a figure has no mode or corner)
+   * - ``enable.tsv``
+     - gate instance, enable pin, mode, corner, setup slack, hold slack (ns, or ``unconstrained``)
+   * - ``endpoints.tsv``
+     - every other constrained endpoint: name, mode, corner, setup and hold slack
+   * - ``arrival.tsv``
+     - clock, register clock pin, mode, corner, arrival
+   * - ``clock_power.tsv``
+     - each clock-network cell with its power parts (mW)
+   * - ``register_clock_internal.tsv``
+     - each register with its clock-pin internal power (mW)
+
+The figures of one run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Per
+     - Meaning
+   * - ``clock_gates``, ``enable_pins``
+     - mode, corner
+     - gates and enable pins found
+   * - ``enable_setup_failing``, ``enable_unconstrained``
+     - mode, corner
+     - enable pins with negative setup slack, and without a setup check
+   * - ``enable_setup_wns_ns``, ``enable_hold_wns_ns``
+     - mode, corner
+     - worst enable slack
+   * - ``setup_wns_ns``, ``hold_wns_ns``
+     - mode, corner
+     - raw worst slack over the other endpoints
+   * - ``setup_wns0_ns``, ``hold_wns0_ns``
+     - mode, corner
+     - min(WNS, 0)
+   * - ``setup_tns_ns``, ``hold_tns_ns``, ``setup_failing``, ``hold_failing``
+     - mode, corner
+     - total negative slack and count of failing endpoints
+   * - ``setup_endpoints``, ``hold_endpoints``, ``unconstrained_endpoints``
+     - mode, corner
+     - endpoints with a check, and without any
+   * - ``register_clock_pins``, ``clocked_register_pins``, ``clocked_register_pins/CLOCK``
+     - mode, corner
+     - register clock pins, and those that receive their active edge
+   * - ``skew_ns/CLOCK``
+     - mode, corner
+     - register clock arrival spread
+   * - ``slew_violations``, ``capacitance_violations``, ``fanout_violations``
+     - mode, corner
+     - electrical violations
+   * - ``power_mw``, ``clock_power_mw`` and its parts
+     - power mode, typical
+     - as above
+   * - ``cell_area_um2``, ``cell_count``
+     - run
+     - standard cells with a signal pin (fill, decap and taps left out), as signoff counts them
+   * - ``instance_count``, ``macro_count``, ``physical_only_count``
+     - run
+     - instances of the database
+   * - ``signoff_router_violations``, ``signoff_clock_power_mw``, ``signoff_power_mw``, ``signoff_cell_area_um2``
+     - run
+     - copied from ``report.json``
+   * - ``clock_power_minus_signoff_mw``
+     - power mode, typical
+     - the judge's clock power less signoff's
+
+Comparison
+----------
+
+``compare.tcl`` reads ``figures.tsv`` and ``enable.tsv`` of both runs and writes ``comparison.md`` and
+``comparison.tsv`` (bar, mode, corner, baseline, tool, limit, verdict). A figure that either run lacks stops the comparison.
+Slacks and skews are compared after rounding to 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bar
+     - Per
+     - The tool run passes when
+   * - setup and hold min(WNS, 0), TNS
+     - mode, timing corner
+     - not below the baseline
+   * - setup and hold failing endpoints
+     - mode, timing corner
+     - not above the baseline
+   * - enable setup violations
+     - mode, timing corner
+     - zero, apart from the gates in the exempt file
+   * - unconstrained enable pins
+     - mode, timing corner
+     - not above the baseline
+   * - skew per clock
+     - mode, timing corner
+     - not above the baseline
+   * - slew, capacitance and fanout violations
+     - mode, timing corner
+     - not above the baseline
+   * - clock power
+     - power mode, typical
+     - at most 90% of the baseline
+   * - cell area
+     - run
+     - at most 103% of the baseline
+   * - router and DRC markers
+     - run
+     - not above the baseline
+
+The clock-power and cell-area limits are the specification's.
+Raw WNS is reported without a verdict. Judged on its own, a run whose slack shrinks while staying positive would fail
+although every endpoint meets timing. The clock-power parts are reported without a verdict.
+
+The exempt file lists one gate instance a line, with ``#`` starting a comment. A listed gate that is no gate of the
+tool run stops the comparison.
+
+Small case
+----------
+
+``tests/cases/judge_small`` is the test input. It has about 480 cells after synthesis and 636 after the flow,
+with ten hand-instantiated ``ICGx1_ASAP7_75t_R`` gates whose SE pins are driven by ``test_mode``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Registers
+     - Gates
+   * - ``clk_a``
+     - 1.2 ns
+     - 42
+     - 4
+   * - ``clk_b``, through ``u_clk_mux`` (``AO22x1`` with an ``INVx1`` on the select)
+     - 1.5 ns
+     - 59
+     - 6
+
+In the functional mode (``func.sdc``) ``test_mode`` is held at 0. In test mode (``test.sdc``) the case values sit on
+the mux select pins ``u_clk_mux/A2`` and ``u_clk_mux/B2``, so ``clk_a`` clocks both domains and ``test_mode`` stays live.
+The flow repairs the functional mode only, so test-mode hold fails on this case, which gives the comparison
+non-zero figures to work on. ``judge_small.toml`` runs signoff on it, with the bench as the power workload.
+
+.. code-block:: sh
+
+   make -C $FLOW_HOME DESIGN_CONFIG=$PWD/tests/cases/judge_small/config.mk WORK_HOME=$PWD/build/judge/orfs FLOW_VARIANT=base NUM_CORES=4
+   signoff run tests/cases/judge_small/judge_small.toml --only timing,layout --out build/judge/signoff_base -j 4
+
+A second run of the same case, with ``FLOW_VARIANT=alt PLACE_DENSITY=0.75`` on the make line and ``-D run=alt``
+for signoff, gives a pair of real runs to compare.
+
+Tests
+-----
+
+``tests/judge/run.sh`` checks the comparison on the committed figures in ``tests/judge/pairs/base`` and on copies
+edited by the test: a clean pair whose raw WNS is lower with min(WNS, 0) unchanged must pass, an unchanged pair
+must fail on clock power, and a degraded pair must fail each of its seven degraded bars. It then runs the judge on
+the base run of the small case and checks the gate count, the clocked pins, the worst setup slack and the clock
+power against signoff's own figures. The bad inputs are a missing SPEF, a mode that holds ``test_mode`` at 1
+(``tests/judge/held.sdc``), SDCs without a fanout limit, a workload file without activity, a missing database,
+an unparsable figure, a missing figure and an unknown exempt gate, and each must stop its script with the expected message.
+When the base run is missing, the test rebuilds it, which takes about 8 minutes of ORFS on 4 cores and under a
+minute of signoff. The rest takes about a minute.
