@@ -7,7 +7,7 @@ PROJECT_HOME := $(abspath $(BLOCK_HOME)/../..)
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(addprefix $(PROJECT_HOME)/,$(shell cat $(BLOCK_HOME)/rtl/files.f))
-export SDC_FILE = $(BLOCK_HOME)/constraints/func.sdc
+export SDC_FILE = $(BLOCK_HOME)/constraints/memctl.sdc
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT
 export ADDER_MAP_FILE =
@@ -19,6 +19,8 @@ export GDS_ALLOW_EMPTY = fakeram.*
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export POST_SYNTH_TCL = $(BLOCK_HOME)/flow/post_synth.tcl
 
 # floorplan
 export CORE_UTILIZATION = 65
