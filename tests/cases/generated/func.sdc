@@ -1,0 +1,6 @@
+create_clock -name clk -period 1000 [get_ports clk]
+create_generated_clock -name clk_half -source [get_ports clk] -divide_by 2 [get_pins cg_h/GCLK]
+set_clock_gating_check -setup 20 [get_cells cg_e]
+set_load 0.002 [get_nets gclk_n]
+set_case_analysis 0 [get_ports test_mode]
+set_input_delay 50 -clock clk [get_ports din]
