@@ -35,9 +35,10 @@ Commands
   acceptance as an optimizing run, and writes a replay report.
 
 ``check_clock_gates -reference F``
-  Checks the invariants of the loaded database against a snapshot written by an
-  earlier run (``-snapshot``). Returns 0 when every invariant holds, and raises
-  an error naming each violation otherwise.
+  Checks the loaded database against the snapshot that an earlier run wrote
+  (``snapshot.tcl``), with the same invariants as the final verification of a
+  run, bin density and timing included. Returns 0 when every invariant holds,
+  and raises an error naming each violation otherwise.
 
 Options common to the commands:
 
@@ -95,7 +96,8 @@ Outputs
      - The report, for scripts and for people.
    * - ``snapshot.tcl``
      - The reference for ``check_clock_gates``: the invariant data of the
-       start.
+       start, the bin grid with every limit above the cap, the timing summary
+       per mode and corner, and the latency model.
 
 The caller writes the database to the flow's own file name when the run passes.
 
@@ -142,7 +144,9 @@ Gate
    * - ``test``
      - The test-enable record per mode: ``0``, ``1`` or ``live:CLASS``.
    * - ``registers``
-     - Registers reached through GCLK, through buffers only.
+     - Registers reached through GCLK, through buffers only. A clock
+       generated at the GCLK pin does not end the path, so the registers of
+       a generated clock are still the gate's.
    * - ``children``
      - Gates reached through GCLK. A child keeps its own subtree.
    * - ``key``
@@ -235,7 +239,7 @@ Fixed objects
    * - ``bypass``
      - A register whose path from its gate passes a clock mux or an
        inverter. It keeps its gate, since a move would drop the mux or change
-       its clock edge.
+       its clock edge. The gate is not fixed and stays in its merge group.
 
 A synchronizer chain starts at a register whose data input comes from
 another clock, from an input port without input delay, or from a constant
@@ -317,6 +321,12 @@ gates than at the start is a merge, more is a clone, and a changed assignment
 is a regroup. A gate that keeps its registers may still be moved when the move
 alone lifts its enable slack.
 
+A gate that drives a clock mux, an inverter or a child gate keeps them. It is
+never merged away and takes no registers from other gates, because the latency
+model is fitted on subtrees of registers. Its direct registers may still move
+to other gates of the group, and the gate may be moved. Each mux, inverter or
+child gate counts as one sink of the gate in the cost.
+
 Each gate of the winner is placed at the point that minimizes the sum of its
 registers' half perimeter and the enable wire to its driver, weighted by the
 enable's timing criticality.
@@ -355,7 +365,10 @@ there is undone and the verification repeated.
 Verification
 ~~~~~~~~~~~~
 
-Before anything is written, the model is rebuilt and compared with the start.
+Before anything is written, parasitics are estimated again for the whole block,
+the model is rebuilt and the bins are measured from the database, so a change
+that no acceptance looked at is still seen. Everything is compared with the
+start, and each bin with the limit that the start gave it.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +382,8 @@ Before anything is written, the model is rebuilt and compared with the start.
      - Each register has the same ordered list of enable classes along its
        path, the same clock muxes and the same clock polarity, in every mode.
    * - One clock per gate
-     - Every register of a gate has the gate's root clock.
+     - Every register of a gate has the gate's root clock, or a clock
+       generated at the gate's output from it.
    * - Merges
      - Registers now sharing a gate were in one merge group at the start.
    * - Placement
@@ -399,13 +413,18 @@ a header line with the cgopt version. Each edit is a call of ``cgopt::edit``:
 
    cgopt::edit clone -group G -gate {KEY HINT} -new NAME -at {X Y} \
      -registers {R ...} -expect {master M leaves {L ...} signature S driver D test {MODE T ...}}
-   cgopt::edit merge -group G -gate {KEY HINT} -into {KEY HINT} -registers {R ...} -expect {...}
-   cgopt::edit regroup -group G -gate {KEY HINT} -into {KEY HINT} -registers {R ...} -expect {...}
-   cgopt::edit move -group G -gate {KEY HINT} -from {X Y} -at {X Y} -expect {...}
+   cgopt::edit merge -group G -gate {KEY HINT} -into {KEY HINT} -registers {R ...} -expect {...} \
+     -into_holds {R ...}
+   cgopt::edit regroup -group G -gate {KEY HINT} -into {KEY HINT} -registers {R ...} -expect {...} \
+     -into_holds {R ...}
+   cgopt::edit move -group G -gate {KEY HINT} -from {X Y} -at {X Y} -expect {...} -holds {R ...}
    cgopt::edit move_register -group G -register R -from {X Y} -at {X Y}
 
 ``-gate`` names the gate by its stable key and its instance name as a hint.
 ``-registers`` lists the registers that the edit reassigns, and only those.
+``-holds`` and ``-into_holds`` list the registers that the moved gate and the
+target gate drive when the edit is made. They serve only to find those gates
+on a renamed netlist, and a list without them replays on the hint alone.
 ``-expect`` holds the preconditions: master, enable leaves and signature,
 CK-side driver and test-enable record per mode. A clone's name is made from
 the key of the gate it was cloned from, so later edits that name it resolve on
@@ -417,8 +436,10 @@ Replay
 Replay first builds the model of the database at hand and keeps its timing as
 the reference. It then applies the edits of each group in order.
 
-#. The gate is the one whose registers overlap the edit's registers most,
-   among the gates whose enable leaves and signature match the precondition.
+#. The gate is the one whose registers overlap the edit's registers (for a
+   move, its ``-holds``) most, among the gates whose enable leaves and
+   signature match the precondition. The target of a merge or regroup is
+   found the same way from ``-into_holds``.
    The hint breaks a tie. No match, or two with equal overlap and no hint,
    skips the edit with ``gate_not_found``.
 #. Every other precondition is checked: master, CK-side driver and
@@ -430,8 +451,11 @@ the reference. It then applies the edits of each group in order.
    source gate, is skipped alone with ``register_missing``. The rest of the
    edit goes ahead.
 #. A move uses its stored location only when the cell is still at its
-   recorded ``-from`` location and the target is free. Otherwise the target is
-   chosen again by the placement step, and the report says ``re_placed``.
+   recorded ``-from`` location and the target is free. The target is first
+   taken to the nearest site of the nearest row, at most half a site and half
+   a row away, and the cell itself and the cells that later edits of the
+   group move do not count as taking it. Otherwise the target is chosen again
+   by the placement step, and the report says ``re_placed``.
 #. Each replayed group passes the acceptance step against the database as it
    was before replay. A group that fails is undone with ``rejected_timing``.
 
@@ -518,5 +542,6 @@ database stays as it was: no placed database or no rows, no Liberty for a
 master, a constraint file that cannot be read, a mode whose constraints clock
 fewer register clock pins than the functional mode, a register with no clock
 in some mode, an unknown option, a change list that cannot be parsed, or a
-snapshot from another block. An error after the first edit undoes the journal
-before it is raised.
+snapshot from another block. A refused mode leaves the functional mode's
+constraints loaded in the timer, as they were before the command. An error
+after the first edit undoes the journal before it is raised.

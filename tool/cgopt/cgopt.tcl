@@ -221,9 +221,10 @@ namespace eval ::cgopt {
     }
     cgopt_step place_map {
       place_map_build [dict get $options density_cap] [dict get $options bin_um]
+      set bins [place_map_limits]
     }
     return [dict create model $model latency $latency slacks $slacks reference $reference \
-      summaries $summaries options $options]
+      summaries $summaries bins $bins options $options]
   }
 
   # legalization and the locations the change list records
@@ -265,7 +266,7 @@ namespace eval ::cgopt {
       if {[dict exists $model gates $cell]} {
         set gate [dict get $model gates $cell]
         lappend edits [dict create kind move group $group gate [list [dict get $gate key] $cell] \
-          from [dict get $gate xy] at {} expect [cgopt_expect $model $cell]]
+          from [dict get $gate xy] at {} expect [cgopt_expect $model $cell] holds [dict get $gate registers]]
       } elseif {[dict exists $model registers $cell]} {
         lappend edits [dict create kind move_register group $group register $cell \
           from [dict get $model registers $cell xy] at {}]
@@ -294,12 +295,20 @@ namespace eval ::cgopt {
   }
 
   # A move records where its cell stood, so replay can tell whether the cell
-  # is still there.
+  # is still there. Moves and merge targets also record the registers their
+  # gate drives at that point, which replay needs to find a renamed gate.
   proc cgopt_apply {model edits} {
     set applied {}
     foreach edit $edits {
       switch -- [dict get $edit kind] {
-        move { dict set edit from [edit_location [lindex [dict get $edit gate] 1]] }
+        move {
+          set gate [lindex [dict get $edit gate] 1]
+          dict set edit from [edit_location $gate]
+          dict set edit holds [dict get $model gates $gate registers]
+        }
+        merge - regroup {
+          dict set edit into_holds [dict get $model gates [lindex [dict get $edit into] 1] registers]
+        }
         move_register { dict set edit from [edit_location [dict get $edit register]] }
       }
       set model [edit_apply $model $edit]
@@ -421,20 +430,26 @@ namespace eval ::cgopt {
     return [list $before $result]
   }
 
+  # Every invariant against the start. The parasitics and the bins are
+  # measured again from the database, so a change that no acceptance looked
+  # at is still seen.
+  proc cgopt_check_all {reference model bins timing latency} {
+    estimate_parasitics -placement
+    place_map_build [dict get $bins cap] [dict get $bins bin_um] $bins
+    set violations [verify $reference $model]
+    set summaries [cgopt_summaries $model $latency]
+    set violations [concat $violations [cgopt_compare_timing $timing $summaries]]
+    return [list $violations $summaries]
+  }
+
   # final checks against the start
   proc cgopt_finish {start model} {
     set options [dict get $start options]
     set latency [dict get $start latency]
     cgopt_step verify {
       set final [model_build [dict get $options modes]]
-      set violations [verify [dict get $start model] $final]
-      set over [place_bins_over]
-      if {[llength $over] > 0} {
-        lappend violations "placement: [llength $over] bins over their limit"
-      }
-      set summaries [cgopt_summaries $final $latency]
-      set timing [cgopt_compare_timing [dict get $start summaries] $summaries]
-      set violations [concat $violations $timing]
+      lassign [cgopt_check_all [dict get $start model] $final [dict get $start bins] \
+        [dict get $start summaries] $latency] violations summaries
       set slacks [timing_enable_slacks $final]
     }
     if {[llength $violations] > 0} {
@@ -587,7 +602,11 @@ namespace eval ::cgopt {
     }
     set power_before 0.0
     set power_after 0.0
+    # groups left before their cost was worked out carry no power
     foreach group $groups {
+      if {![string is double -strict [dict get $group power_before]]} {
+        continue
+      }
       set power_before [expr {$power_before + [dict get $group power_before]}]
       set power_after [expr {$power_after + [dict get $group power_after]}]
     }
@@ -607,7 +626,8 @@ namespace eval ::cgopt {
     file mkdir $dir
     set start [cgopt_start $options]
     cgopt_step snapshot {
-      snapshot_write [dict get $start model] [file join $dir snapshot.tcl]
+      snapshot_write [dict get $start model] [file join $dir snapshot.tcl] [dict create \
+        bins [dict get $start bins] timing [dict get $start summaries] latency [dict get $start latency]]
     }
 
     set model [dict get $start model]
@@ -674,7 +694,15 @@ namespace eval ::cgopt {
     set ::cgopt::options $options
     model_keep_patterns [dict get $options keep] [dict get $options synchronizers]
     set model [model_build [dict get $options modes]]
-    set violations [verify $reference $model]
+    set code [catch {
+      cgopt_check_all $reference $model [dict get $reference bins] [dict get $reference timing] \
+        [dict get $reference latency]
+    } result options_out]
+    timing_clear
+    if {$code} {
+      return -options $options_out $result
+    }
+    set violations [lindex $result 0]
     if {[llength $violations] > 0} {
       error "cgopt: [llength $violations] invariant violations:\n  [join $violations "\n  "]"
     }

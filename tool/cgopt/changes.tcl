@@ -6,12 +6,21 @@ namespace eval ::cgopt {
     move {group gate from at expect}
     move_register {group register from at}
   }
+
+  # Register lists that only help replay find the gates. Lists written
+  # before these existed replay on the hint alone.
+  variable changes_optional {
+    merge {into_holds}
+    regroup {into_holds}
+    move {holds}
+  }
   variable replay_state {}
 
   # writer
 
   proc changes_write {edits file} {
     variable changes_options
+    variable changes_optional
     variable version
     set channel [open $file w]
     puts $channel "# cgopt $version change list"
@@ -20,6 +29,13 @@ namespace eval ::cgopt {
       set line [list cgopt::edit $kind]
       foreach option [dict get $changes_options $kind] {
         lappend line -$option [dict get $edit $option]
+      }
+      if {[dict exists $changes_optional $kind]} {
+        foreach option [dict get $changes_optional $kind] {
+          if {[dict exists $edit $option]} {
+            lappend line -$option [dict get $edit $option]
+          }
+        }
       }
       puts $channel $line
     }
@@ -100,10 +116,15 @@ namespace eval ::cgopt {
 
   proc changes_parse {kind arguments} {
     variable changes_options
+    variable changes_optional
     if {![dict exists $changes_options $kind]} {
       error "unknown edit kind [list $kind]"
     }
-    set allowed [dict get $changes_options $kind]
+    set required [dict get $changes_options $kind]
+    set allowed $required
+    if {[dict exists $changes_optional $kind]} {
+      lappend allowed {*}[dict get $changes_optional $kind]
+    }
     if {[llength $arguments] % 2 != 0} {
       error "option without a value in $kind"
     }
@@ -117,7 +138,10 @@ namespace eval ::cgopt {
     }
     foreach field $allowed {
       if {![dict exists $edit $field]} {
-        error "$kind needs -$field"
+        if {$field in $required} {
+          error "$kind needs -$field"
+        }
+        continue
       }
       set value [dict get $edit $field]
       switch -- $field {
@@ -136,6 +160,11 @@ namespace eval ::cgopt {
         registers {
           if {![string is list $value] || [llength $value] == 0} {
             error "-registers must list at least one register"
+          }
+        }
+        holds - into_holds {
+          if {![string is list $value]} {
+            error "-$field must be a list of registers"
           }
         }
         expect {
@@ -266,6 +295,38 @@ namespace eval ::cgopt {
       }
     }
     return 1
+  }
+
+  # A stored location goes to the nearest site of the nearest row, at most
+  # half a site or half a row away, so a list written by hand need not be
+  # on the site grid. Empty when no row segment is there.
+  proc changes_snap {master xy} {
+    variable replay_state
+    set x [edit_dbu [lindex $xy 0]]
+    set y [edit_dbu [lindex $xy 1]]
+    set width [$master getWidth]
+    set rows [dict get $replay_state rows]
+    set row_y ""
+    foreach candidate [dict get $replay_state row_ys] {
+      if {$row_y eq "" || abs($candidate - $y) < abs($row_y - $y)} {
+        set row_y $candidate
+      }
+    }
+    if {$row_y eq ""} {
+      return {}
+    }
+    set height [lindex [dict get $rows $row_y] 0 3]
+    if {2 * abs($row_y - $y) > $height} {
+      return {}
+    }
+    foreach segment [dict get $rows $row_y] {
+      lassign $segment start end spacing
+      set site_x [expr {$start + round(double($x - $start) / $spacing) * $spacing}]
+      if {2 * abs($site_x - $x) <= $spacing && $site_x >= $start && $site_x + $width <= $end} {
+        return [list [edit_microns $site_x] [edit_microns $row_y]]
+      }
+    }
+    return {}
   }
 
   # gate resolution
@@ -432,7 +493,11 @@ namespace eval ::cgopt {
       }
     } else {
       set registers [expr {[dict exists $edit registers] ? [dict get $edit registers] : {}}]
-      lassign [changes_resolve $model [dict get $edit gate] $registers [dict get $edit expect] {}] name reason detail
+      set evidence $registers
+      if {$kind eq "move" && [dict exists $edit holds]} {
+        set evidence [dict get $edit holds]
+      }
+      lassign [changes_resolve $model [dict get $edit gate] $evidence [dict get $edit expect] {}] name reason detail
       if {$name eq ""} {
         return [changes_outcome $outcome $reason $detail]
       }
@@ -443,7 +508,8 @@ namespace eval ::cgopt {
       dict set resolved gate [list [lindex [dict get $edit gate] 0] $name]
 
       if {$kind eq "merge" || $kind eq "regroup"} {
-        lassign [changes_resolve $model [dict get $edit into] {} [dict get $edit expect] [list $name]] target reason detail
+        set target_evidence [expr {[dict exists $edit into_holds] ? [dict get $edit into_holds] : {}}]
+        lassign [changes_resolve $model [dict get $edit into] $target_evidence [dict get $edit expect] [list $name]] target reason detail
         if {$target eq ""} {
           return [changes_outcome $outcome $reason "target: $detail"]
         }
@@ -506,9 +572,14 @@ namespace eval ::cgopt {
     set re_placed 0
     if {$cell ne ""} {
       set why "$cell is not at its recorded location"
-      if {$stored && ![changes_free $master [dict get $edit at] [concat $ignore [list $cell]]]} {
-        set stored 0
-        set why "the target of $cell is taken"
+      if {$stored} {
+        set snapped [changes_snap $master [dict get $edit at]]
+        if {$snapped eq {} || ![changes_free $master $snapped [concat $ignore [list $cell]]]} {
+          set stored 0
+          set why "the target of $cell is taken"
+        } else {
+          dict set resolved at $snapped
+        }
       }
       if {!$stored} {
         set width [edit_microns [$master getWidth]]
@@ -567,9 +638,17 @@ namespace eval ::cgopt {
 
   proc changes_entry_arguments {entry} {
     variable changes_options
+    variable changes_optional
+    set kind [dict get $entry kind]
+    set options [dict get $changes_options $kind]
+    if {[dict exists $changes_optional $kind]} {
+      lappend options {*}[dict get $changes_optional $kind]
+    }
     set arguments {}
-    foreach option [dict get $changes_options [dict get $entry kind]] {
-      lappend arguments -$option [dict get $entry $option]
+    foreach option $options {
+      if {[dict exists $entry $option]} {
+        lappend arguments -$option [dict get $entry $option]
+      }
     }
     return $arguments
   }

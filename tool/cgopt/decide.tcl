@@ -205,12 +205,53 @@ proc ::cgopt::decide_cluster_slack {context source points gate_xy} {
   return $result
 }
 
+# Clock muxes, inverters and child gates stay on their gate, so they count
+# as sinks of the cluster that keeps it.
+proc ::cgopt::decide_cluster_points {context cluster} {
+  set points [dict get $cluster points]
+  if {![dict exists $cluster clone] || ![dict get $cluster clone]} {
+    lappend points {*}[dict get $context sinks [dict get $cluster source]]
+  }
+  return $points
+}
+
+# locations of the cells on the gated net that no edit may take away: the
+# first clock mux or inverter on the path of each register behind one, and
+# the child gates
+proc ::cgopt::decide_held_sinks {model gate} {
+  set record [dict get $model gates $gate]
+  set functional [lindex [dict keys [dict get $model modes]] 0]
+  set cells {}
+  foreach register [latency_optional $record others] {
+    set elements [dict get $model registers $register path $functional elements]
+    set index [lsearch -exact $elements $gate]
+    set cell [lindex $elements [expr {$index + 1}]]
+    if {$index >= 0 && $cell ne "" && $cell ni $cells} {
+      lappend cells $cell
+    }
+  }
+  set points {}
+  foreach cell $cells {
+    set inst [edit_find Inst $cell]
+    if {$inst ne "NULL"} {
+      lassign [$inst getLocation] x y
+      lappend points [list [edit_microns $x] [edit_microns $y]]
+    }
+  }
+  foreach child [latency_optional $record children] {
+    if {[dict exists $model gates $child]} {
+      lappend points [dict get $model gates $child xy]
+    }
+  }
+  return $points
+}
+
 proc ::cgopt::decide_candidate_cost {context clusters} {
   set power 0.0
   set failing 0
   set slacks {}
   foreach cluster $clusters {
-    set points [dict get $cluster points]
+    set points [decide_cluster_points $context $cluster]
     set power [expr {$power + [decide_cluster_power $context $points [dict get $cluster xy]]}]
     set slack [decide_cluster_slack $context [dict get $cluster source] $points [dict get $cluster xy]]
     lappend slacks $slack
@@ -223,9 +264,19 @@ proc ::cgopt::decide_candidate_cost {context clusters} {
 }
 
 # Capacitated k-means on register locations. Registers go to the nearest
-# center with room, farthest-first, and centers move to the median.
+# center with room, farthest-first, and centers move to the median. A center
+# seeded from a gate with held sinks takes only that gate's own registers.
 proc ::cgopt::decide_kmeans {context registers seeds capacity} {
   set model [dict get $context model]
+  set closed {}
+  set index 0
+  foreach seed $seeds {
+    set source [dict get $seed source]
+    if {![dict exists $seed clone] && [llength [dict get $context sinks $source]] > 0} {
+      dict set closed $index $source
+    }
+    incr index
+  }
   set centers {}
   foreach seed $seeds {
     lappend centers [dict get $seed xy]
@@ -250,6 +301,10 @@ proc ::cgopt::decide_kmeans {context registers seeds capacity} {
       lassign $item register distances
       foreach choice $distances {
         set index [lindex $choice 0]
+        if {[dict exists $closed $index]
+            && [dict get $model registers $register gate] ne [dict get $closed $index]} {
+          continue
+        }
         if {[lindex $fill $index] < $capacity} {
           lset fill $index [expr {[lindex $fill $index] + 1}]
           dict set next $register $index
@@ -333,12 +388,6 @@ proc ::cgopt::decide_group {model id latency slacks {options {}}} {
     if {[dict get $record fixed] ne {}} {
       return [decide_left [dict get $record fixed]]
     }
-    if {[llength [latency_optional $record others]] > 0} {
-      return [decide_left bypass]
-    }
-    if {[llength [latency_optional $record children]] > 0} {
-      return [decide_left children]
-    }
     foreach register [dict get $record registers] {
       set reason [dict get $model registers $register fixed]
       if {$reason ne {}} {
@@ -382,15 +431,22 @@ proc ::cgopt::decide_group {model id latency slacks {options {}}} {
 
   # start state of every gate
   set start_clusters {}
+  set anchored {}
   foreach gate $gates {
     set record [dict get $model gates $gate]
+    set sinks [decide_held_sinks $model $gate]
+    dict set context sinks $gate $sinks
+    if {[llength $sinks] > 0} {
+      lappend anchored $gate
+    }
     set points [decide_register_points $model [dict get $record registers]]
+    set all [concat $points $sinks]
     set slack [dict create slow Inf fast Inf]
     if {[dict exists $slacks $gate]} {
       set slack [dict get $slacks $gate]
     }
-    dict set context start $gate [dict create xy [dict get $record xy] count [llength $points] \
-      halfperimeter [latency_halfperimeter [concat $points [list [dict get $record xy]]]] slack $slack]
+    dict set context start $gate [dict create xy [dict get $record xy] count [llength $all] \
+      halfperimeter [latency_halfperimeter [concat $all [list [dict get $record xy]]]] slack $slack]
     dict set context driver $gate [dict get [decide_enable_driver $model $gate] xy]
     dict set context wire_ps $gate [decide_wire_ps_per_um $model $gate]
     lappend start_clusters [dict create source $gate points $points xy [dict get $record xy] \
@@ -418,7 +474,7 @@ proc ::cgopt::decide_group {model id latency slacks {options {}}} {
     set source [dict get $cluster source]
     set slack [dict get $context start $source slack]
     set critical [expr {min([dict get $slack slow], [dict get $slack fast]) < $margin}]
-    set xy [decide_gate_point [dict get $cluster points] [dict get $context driver $source] $critical \
+    set xy [decide_gate_point [decide_cluster_points $context $cluster] [dict get $context driver $source] $critical \
               [dict get $cluster xy]]
     dict set cluster xy $xy
     lappend moved $cluster
@@ -429,8 +485,17 @@ proc ::cgopt::decide_group {model id latency slacks {options {}}} {
   set total [llength $registers]
   set low [expr {max(1, int(ceil($total / double($fanout))))}]
   set high [expr {[llength $gates] + 2}]
-  set sources [lsort -decreasing -integer -index 1 [lmap gate $gates {
+  # Gates with held sinks are never merged away, so they are seeded first.
+  set sizes [lsort -decreasing -integer -index 1 [lmap gate $gates {
     list $gate [llength [dict get $model gates $gate registers]]}]]
+  set sources {}
+  foreach pass {1 0} {
+    foreach entry $sizes {
+      if {([lindex $entry 0] in $anchored) == $pass} {
+        lappend sources $entry
+      }
+    }
+  }
   for {set k $low} {$k <= $high} {incr k} {
     set seeds {}
     for {set index 0} {$index < min($k, [llength $gates])} {incr index} {
@@ -483,11 +548,13 @@ proc ::cgopt::decide_group {model id latency slacks {options {}}} {
       if {![dict exists $seed clone]} {
         set current [dict get $model gates $source xy]
       }
-      set xy [decide_gate_point $points [dict get $context driver $source] $critical $current]
-      lappend clusters [dict create source $source points $points xy $xy registers $members \
-                          clone [dict exists $seed clone]]
+      set cluster [dict create source $source points $points registers $members clone [dict exists $seed clone]]
+      set xy [decide_gate_point [decide_cluster_points $context $cluster] [dict get $context driver $source] \
+                $critical $current]
+      dict set cluster xy $xy
+      lappend clusters $cluster
     }
-    if {$empty || [dict size $assignment] < $total} {
+    if {$empty || [dict size $assignment] < $total || $k < [llength $anchored]} {
       continue
     }
     lappend candidates [list k$k $clusters]

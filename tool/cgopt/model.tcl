@@ -41,6 +41,10 @@ proc ::cgopt::mode_load {mode {sdc ""} {force 0}} {
   model_sdc_clear_clocks
   set mode_loaded ""
   if {[catch {model_sdc_read $mode $file} message]} {
+    # take back what the file set before it stopped
+    catch {model_sdc_unload $file}
+    catch {model_sdc_clear_clocks}
+    set mode_loaded ":none"
     error "cgopt: cannot read the constraints of mode $mode ($file): $message"
   }
   set mode_loaded $mode
@@ -478,7 +482,14 @@ proc ::cgopt::model_trace_net {mode net} {
       lassign $driver - instance pin
       set key "pin:$instance/$pin"
       if {[info exists clock_at($key)]} {
-        set result [dict create root $clock_at($key) net $net elements {} polarity rise]
+        # A clock generated at a gate output starts its path with that gate,
+        # so its registers are still counted as the gate's.
+        set elements {}
+        set cell [model_cell $instance]
+        if {[dict get $cell kind] eq "icg" && $pin eq [dict get $cell pins gclk]} {
+          set elements [list $instance]
+        }
+        set result [dict create root $clock_at($key) net $net elements $elements polarity rise]
       } else {
         set result [model_trace_cell $mode $instance $pin]
       }
@@ -971,63 +982,72 @@ proc ::cgopt::model_build {modes} {
   set clocked [dict create]
   array unset clock_cells
   array set clock_cells {}
-  foreach mode $mode_names {
-    mode_load $mode "" 1
-    model_clock_sources
-    variable trace_memo
-    array unset trace_memo
-    array set trace_memo {}
 
-    try {
-      model_trace_mode $mode $register_names $gate_names $macro_names paths gate_paths gate_drivers gate_tests macro_paths
-    } on error {message} {
-      error "$message[model_sdc_dangling $mode]"
-    }
+  # A mode that is refused must not stay loaded, so the functional mode is
+  # read again before the error is raised.
+  set code [catch {
+    foreach mode $mode_names {
+      mode_load $mode "" 1
+      model_clock_sources
+      variable trace_memo
+      array unset trace_memo
+      array set trace_memo {}
 
-    # roots and generated clock masters
-    set mode_roots [dict create]
-    dict for {name by_mode} $paths {
-      set path [dict get $by_mode $mode]
-      set root [dict get $path root]
-      if {![dict exists $mode_roots $root]} {
-        dict set mode_roots $root [dict create net [dict get $path net] sinks 0]
+      try {
+        model_trace_mode $mode $register_names $gate_names $macro_names paths gate_paths gate_drivers gate_tests macro_paths
+      } on error {message} {
+        error "$message[model_sdc_dangling $mode]"
       }
-      dict set mode_roots $root sinks [expr {[dict get $mode_roots $root sinks] + 1}]
-    }
-    dict for {clock generated} [dict get $sdc_capture $mode generated] {
-      if {![dict exists $mode_roots $clock]} continue
-      set master [dict get $generated master]
-      if {$master eq ""} {
-        set source [lindex [dict get $generated source] 0]
-        set source_net [model_sdc_source_net $source]
-        if {$source_net ne ""} {
-          set upstream [model_trace_net $mode $source_net]
-          if {$upstream ne ""} {
-            set master [dict get $upstream root]
+
+      # roots and generated clock masters
+      set mode_roots [dict create]
+      dict for {name by_mode} $paths {
+        set path [dict get $by_mode $mode]
+        set root [dict get $path root]
+        if {![dict exists $mode_roots $root]} {
+          dict set mode_roots $root [dict create net [dict get $path net] sinks 0]
+        }
+        dict set mode_roots $root sinks [expr {[dict get $mode_roots $root sinks] + 1}]
+      }
+      dict for {clock generated} [dict get $sdc_capture $mode generated] {
+        if {![dict exists $mode_roots $clock]} continue
+        set master [dict get $generated master]
+        if {$master eq ""} {
+          set source [lindex [dict get $generated source] 0]
+          set source_net [model_sdc_source_net $source]
+          if {$source_net ne ""} {
+            set upstream [model_trace_net $mode $source_net]
+            if {$upstream ne ""} {
+              set master [dict get $upstream root]
+            }
           }
         }
+        dict set mode_roots $clock master $master
       }
-      dict set mode_roots $clock master $master
-    }
-    dict set roots $mode $mode_roots
+      dict set roots $mode $mode_roots
 
-    # A gate whose test enable is held at 1 passes only the falling edge in
-    # the timer, so a clock pin counts as clocked only with both edges.
-    set count 0
-    foreach name $register_names {
-      set pin [sta::find_pin $name/[dict get [model_cell $name] pins clock]]
-      if {$pin eq "NULL"} continue
-      set rise [get_property $pin arrival_max_rise]
-      set fall [get_property $pin arrival_max_fall]
-      if {[string is double -strict $rise] && [string is double -strict $fall]
-          && abs($rise) < 1e20 && abs($fall) < 1e20} {
-        incr count
+      # A gate whose test enable is held at 1 passes only the falling edge in
+      # the timer, so a clock pin counts as clocked only with both edges.
+      set count 0
+      foreach name $register_names {
+        set pin [sta::find_pin $name/[dict get [model_cell $name] pins clock]]
+        if {$pin eq "NULL"} continue
+        set rise [get_property $pin arrival_max_rise]
+        set fall [get_property $pin arrival_max_fall]
+        if {[string is double -strict $rise] && [string is double -strict $fall]
+            && abs($rise) < 1e20 && abs($fall) < 1e20} {
+          incr count
+        }
+      }
+      dict set clocked $mode $count
+      if {$count < [dict get $clocked $first]} {
+        error "cgopt: mode $mode clocks $count register clock pins, fewer than the [dict get $clocked $first] of mode $first"
       }
     }
-    dict set clocked $mode $count
-    if {$count < [dict get $clocked $first]} {
-      error "cgopt: mode $mode clocks $count register clock pins, fewer than the [dict get $clocked $first] of mode $first"
-    }
+  } message options]
+  if {$code} {
+    catch {mode_load $first "" 1}
+    return -options $options $message
   }
   mode_load $first
 
@@ -1201,7 +1221,6 @@ proc ::cgopt::model_build {modes} {
   dict for {name register} $registers {
     if {[dict get $register gate] ne "" && ![dict get $register direct]} {
       model_set_fixed fixed $name bypass
-      model_set_fixed fixed [dict get $register gate] bypass
     }
   }
 

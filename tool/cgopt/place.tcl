@@ -18,7 +18,7 @@ proc ::cgopt::place_density_default {} {
 # Free-space map of the core. Rows are cut by macros with their halos and
 # by every placement blockage, soft ones too, because global placement kept
 # standard cells out of them.
-proc ::cgopt::place_map_build {{cap {}} {bin_um {}}} {
+proc ::cgopt::place_map_build {{cap {}} {bin_um {}} {start {}}} {
   variable place_map
   variable place_rows
   variable place_row_cells
@@ -145,18 +145,55 @@ proc ::cgopt::place_map_build {{cap {}} {bin_um {}}} {
   for {set index 0} {$index < $count} {incr index} {
     set place_row_gaps($index) [place_row_gaps_compute $index]
   }
+  # With the limits of an earlier start, each bin keeps that start's limit
+  # and the cells placed now are only measured against it.
+  set limits {}
+  if {$start ne {}} {
+    foreach field {bin x0 y0 columns lines} {
+      if {[dict get $start $field] != [dict get $place_map $field]} {
+        error "cgopt: the density bins of the start do not match this block ($field [dict get $start $field], now [dict get $place_map $field])"
+      }
+    }
+    set limits [dict get $start limits]
+  }
   set bins {}
   for {set column 0} {$column < $columns} {incr column} {
     for {set line 0} {$line < $lines} {incr line} {
       set key $column,$line
       set capacity [expr {[info exists place_bin_used(area_total,$key)] ? $place_bin_used(area_total,$key) : 0.0}]
       set used [expr {[info exists place_bin_used(cells,$key)] ? $place_bin_used(cells,$key) : 0.0}]
-      set start [expr {$capacity > 0 ? $used / $capacity : 0.0}]
-      dict set bins $key [list area $capacity start $start limit [expr {max($cap, $start)}]]
+      set density [expr {$capacity > 0 ? $used / $capacity : 0.0}]
+      if {$start eq {}} {
+        set limit [expr {max($cap, $density)}]
+      } else {
+        set limit [expr {[dict exists $limits $key] ? max($cap, [dict get $limits $key]) : $cap}]
+      }
+      dict set bins $key [list area $capacity start $density limit $limit]
     }
   }
   dict set place_map bins $bins
   return [dict create columns $columns lines $lines bin_um [expr {$bin / double($micron)}] cap $cap rows $count]
+}
+
+# The bin grid and the limits above the cap, enough to measure a later
+# placement against this one.
+proc ::cgopt::place_map_limits {} {
+  variable place_map
+  if {$place_map eq {}} {
+    error "cgopt: the free-space map is not built"
+  }
+  set limits {}
+  dict for {key record} [dict get $place_map bins] {
+    if {[dict get $record limit] > [dict get $place_map cap]} {
+      dict set limits $key [dict get $record limit]
+    }
+  }
+  set result [dict create cap [dict get $place_map cap] \
+    bin_um [expr {[dict get $place_map bin] / double([dict get $place_map micron])}] limits $limits]
+  foreach field {bin x0 y0 columns lines} {
+    dict set result $field [dict get $place_map $field]
+  }
+  return $result
 }
 
 proc ::cgopt::place_merge {intervals} {

@@ -380,23 +380,36 @@ proc ::cgopt::timing_touched_pins {model edits} {
   return [lsort -unique $pins]
 }
 
+# The estimator replaces a net's parasitics without marking its delays
+# stale, so each net is reconnected at one pin of the touched cell first,
+# which makes the timer recompute that net alone. Clock pins are left, since
+# clock nets are ideal here.
 proc ::cgopt::timing_estimate_nets {model edits} {
-  set block [ord::get_db_block]
   set nets {}
   foreach name [timing_touched_insts $model $edits] {
-    set inst [$block findInst $name]
+    set inst [edit_find Inst $name]
     if {$inst eq "NULL"} {
       continue
     }
+    set clock_pins {}
+    if {[dict exists $model gates $name]} {
+      set clock_pins [list [dict get $model gates $name pins ck] [dict get $model gates $name pins gclk]]
+    } elseif {[dict exists $model registers $name]} {
+      set clock_pins [list [dict get $model registers $name pin]]
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] 1
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}
+          || [[$iterm getMTerm] getName] in $clock_pins || [dict exists $nets [$net getName]]} {
+        continue
       }
+      $iterm disconnect
+      $iterm connect $net
+      dict set nets [$net getName] 1
     }
   }
   foreach name [dict keys $nets] {
-    set net [sta::find_net $name]
+    set net [sta::find_net [edit_plain $name]]
     if {$net ne "" && $net ne "NULL"} {
       est::estimate_parasitic_net $net
     }

@@ -1,12 +1,14 @@
 namespace eval ::cgopt {
-  variable snapshot_format 1
+  variable snapshot_format 2
 }
 
-proc ::cgopt::snapshot_write {model file} {
+# The start's density limits, timing and latency model go in as well, so a
+# later check can measure bins and timing without the run.
+proc ::cgopt::snapshot_write {model file {start {}}} {
   variable snapshot_format
   set channel [open $file w]
   puts $channel [list cgopt_snapshot $snapshot_format [dict get $model block]]
-  dict for {key value} $model {
+  dict for {key value} [dict merge $model $start] {
     puts $channel [list $key $value]
   }
   close $channel
@@ -29,7 +31,7 @@ proc ::cgopt::snapshot_read {file} {
   if {[catch {dict size $body}]} {
     error "cgopt: snapshot $file is truncated or damaged"
   }
-  foreach key {block modes gates registers groups fixed fixed_state sdc_names} {
+  foreach key {block modes gates registers groups fixed fixed_state sdc_names bins timing latency} {
     if {![dict exists $body $key]} {
       error "cgopt: snapshot $file lacks $key"
     }
@@ -84,14 +86,20 @@ proc ::cgopt::verify {start now} {
     }
   }
 
-  # one clock per gate
+  # one clock per gate, where a clock generated at the gate output counts
+  # as the gate's own
   dict for {name gate} [dict get $now gates] {
     foreach mode $modes {
       set clock [dict get $gate clock $mode]
       foreach register [concat [dict get $gate registers] [dict get $gate others]] {
         set path [dict get $now registers $register path $mode]
         if {$name ni [dict get $path elements]} continue
-        if {[dict get $path root] ne $clock} {
+        set root [dict get $path root]
+        set master ""
+        if {[dict exists $now roots $mode $root master]} {
+          set master [dict get $now roots $mode $root master]
+        }
+        if {$root ne $clock && ($master ne $clock || [lindex [dict get $path elements] 0] ne $name)} {
           lappend violations "gate $name mode $mode: register $register has clock\
             [dict get $path root], the gate has $clock"
         }
