@@ -46,6 +46,10 @@ case $step in
     cp "$out/cgopt.odb" "$results/$variant/3_place.odb"
     ;;
 
+  cts)
+    orfs FLOW_VARIANT="$variant" do-cts
+    ;;
+
   finish)
     orfs FLOW_VARIANT="$variant" do-cts do-route do-finish
     ;;

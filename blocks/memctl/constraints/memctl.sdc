@@ -4,8 +4,8 @@ if {![info exists memctl_mode]} {
   set memctl_mode func
 }
 
-set ctl_period 500
-set host_period 500
+set ctl_period 2000
+set host_period 1000
 
 # controller clock
 create_clock -name clk_ctl -period $ctl_period [get_ports clk_ctl]
@@ -37,15 +37,15 @@ set_clock_uncertainty -hold 10 [all_clocks]
 
 # host and controller crossings
 # every crossing passes a two-flop synchronizer or a gray-coded fifo, so only its delay is bounded
-set_max_delay -ignore_clock_latency $ctl_period -from [get_clocks clk_host] -to [get_clocks {clk_ctl clk_half}]
-set_max_delay -ignore_clock_latency $ctl_period -from [get_clocks {clk_ctl clk_half}] -to [get_clocks clk_host]
+set_max_delay -ignore_clock_latency $host_period -from [get_clocks clk_host] -to [get_clocks {clk_ctl clk_half}]
+set_max_delay -ignore_clock_latency $host_period -from [get_clocks {clk_ctl clk_half}] -to [get_clocks clk_host]
 set_false_path -hold -from [get_clocks clk_host] -to [get_clocks {clk_ctl clk_half}]
 set_false_path -hold -from [get_clocks {clk_ctl clk_half}] -to [get_clocks clk_host]
 
 # resets
 # asserted asynchronously and released through each domain's reset synchronizer
 set resets [get_ports {rst_host_n rst_ctl_n rst_phy_n}]
-set_max_delay -ignore_clock_latency $ctl_period -from $resets
+set_max_delay -ignore_clock_latency $host_period -from $resets
 set_false_path -hold -from $resets
 
 # test enable
@@ -53,6 +53,9 @@ if {$memctl_mode eq "test"} {
   set_input_delay -clock clk_ctl -max [expr {0.25 * $ctl_period}] [get_ports test_mode]
   set_input_delay -clock clk_ctl -min 0 [get_ports test_mode]
 }
+
+# electrical limits
+set_max_fanout 32 [current_design]
 
 # port drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \

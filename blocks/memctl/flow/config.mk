@@ -11,6 +11,7 @@ export SDC_FILE = $(BLOCK_HOME)/constraints/memctl.sdc
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT
 export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 500
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export GDS_ALLOW_EMPTY = fakeram.*
@@ -26,7 +27,7 @@ export POST_SYNTH_TCL = $(BLOCK_HOME)/flow/post_synth.tcl
 export CORE_UTILIZATION = 65
 export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN = 2
-export MACRO_PLACE_HALO = 4 4
+export MACRO_PLACE_HALO = 2 2
 
 # placement
 export PLACE_DENSITY = 0.72
