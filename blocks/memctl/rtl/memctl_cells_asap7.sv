@@ -1,0 +1,122 @@
+// kit cells share this one file, so another kit replaces only this file
+/* verilator lint_off DECLFILENAME */
+
+module memctl_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clock
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK (clk),
+    .ENA (enable),
+    .SE  (test_enable),
+    .GCLK(gated_clock)
+  );
+
+endmodule
+
+module memctl_clocks (
+  input  logic clk_ctl,
+  input  logic test_mode,
+  input  logic rst_phy_n,
+  output logic phy_clock,
+  output logic phase
+);
+
+  logic divider_reset_n;
+  logic half_toggle;
+  logic half_clock;
+  logic select;
+  logic select_n;
+
+  memctl_reset_sync u_divider_reset_sync (
+    .clk          (clk_ctl),
+    .async_reset_n(rst_phy_n),
+    .reset_n      (divider_reset_n)
+  );
+
+  // divide by two
+  DFFASRHQNx1_ASAP7_75t_R u_half_reg (
+    .CLK   (clk_ctl),
+    .D     (half_toggle),
+    .RESETN(divider_reset_n),
+    .SETN  (1'b1),
+    .QN    (half_toggle)
+  );
+
+  // the generated clock is defined on this buffer's output, not on the divider pin
+  BUFx2_ASAP7_75t_R u_half_buf (
+    .A(half_toggle),
+    .Y(half_clock)
+  );
+
+  // test-mode mux, clk_ctl when test_mode is 1
+  BUFx2_ASAP7_75t_R u_phy_mux_select (
+    .A(test_mode),
+    .Y(select)
+  );
+
+  INVx1_ASAP7_75t_R u_phy_mux_invert (
+    .A(select),
+    .Y(select_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_phy_mux (
+    .A1(clk_ctl),
+    .A2(select),
+    .B1(half_clock),
+    .B2(select_n),
+    .Y (phy_clock)
+  );
+
+  // divider copy for controller logic, 0 in the cycle that ends on a phy clock rise
+  always_ff @(posedge clk_ctl or negedge divider_reset_n)
+    if (!divider_reset_n) phase <= 1'b1;
+    else phase <= ~phase;
+
+endmodule
+
+module memctl_sram_bank #(
+  parameter int SLICES = 4,
+  parameter bit GATED  = 1'b1
+) (
+  input  logic                 clk,
+  input  logic                 test_mode,
+  input  logic                 access,
+  input  logic                 write,
+  input  logic [7:0]           address,
+  input  logic [32*SLICES-1:0] write_data,
+  output logic [32*SLICES-1:0] read_data
+);
+
+  logic unused_test_mode;
+
+  assign unused_test_mode = test_mode;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    logic sram_clock;
+
+    if (GATED) begin : g_gate
+      memctl_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (access),
+        .test_enable(test_mode),
+        .gated_clock(sram_clock)
+      );
+    end else begin : g_free
+      assign sram_clock = clk;
+    end
+
+    fakeram7_256x32 u_sram (
+      .clk    (sram_clock),
+      .ce_in  (access),
+      .we_in  (write),
+      .addr_in(address),
+      .wd_in  (write_data[32*s +: 32]),
+      .rd_out (read_data[32*s +: 32])
+    );
+  end
+
+endmodule

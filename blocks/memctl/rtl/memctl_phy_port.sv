@@ -1,0 +1,74 @@
+module memctl_phy_port
+  import memctl_pkg::*;
+(
+  input  logic              phy_clock,
+  input  logic              reset_n,
+  input  logic              test_mode,
+
+  input  logic [2:0]        cmd,
+  input  logic [BANK_W-1:0] bank,
+  input  logic [ROW_W-1:0]  row,
+  input  logic [COL_W-1:0]  col,
+  input  logic [DATA_W-1:0] wdata,
+  input  logic [MASK_W-1:0] wmask,
+
+  output logic [2:0]        phy_cmd,
+  output logic [BANK_W-1:0] phy_bank,
+  output logic [ROW_W-1:0]  phy_row,
+  output logic [COL_W-1:0]  phy_col,
+  output logic [DATA_W-1:0] phy_wdata,
+  output logic [MASK_W-1:0] phy_wmask,
+
+  input  logic              phy_rdata_valid,
+  input  logic [DATA_W-1:0] phy_rdata,
+  output logic              rdata_valid,
+  output logic [DATA_W-1:0] rdata
+);
+
+  // command out
+  always_ff @(posedge phy_clock or negedge reset_n)
+    if (!reset_n) phy_cmd <= CMD_NOP;
+    else phy_cmd <= cmd;
+
+  memctl_gated_reg #(.WIDTH(BANK_W + ROW_W + COL_W)) u_address (
+    .clk      (phy_clock),
+    .test_mode(test_mode),
+    .enable   (cmd != CMD_NOP),
+    .d        ({bank, row, col}),
+    .q        ({phy_bank, phy_row, phy_col})
+  );
+
+  memctl_gated_reg #(.WIDTH(MASK_W)) u_wmask (
+    .clk      (phy_clock),
+    .test_mode(test_mode),
+    .enable   (cmd == CMD_WR),
+    .d        (wmask),
+    .q        (phy_wmask)
+  );
+
+  for (genvar s = 0; s < DATA_W / 32; s++) begin : g_wdata
+    memctl_gated_reg #(.WIDTH(32)) u_wdata (
+      .clk      (phy_clock),
+      .test_mode(test_mode),
+      .enable   (cmd == CMD_WR),
+      .d        (wdata[32*s +: 32]),
+      .q        (phy_wdata[32*s +: 32])
+    );
+  end
+
+  // read data in
+  always_ff @(posedge phy_clock or negedge reset_n)
+    if (!reset_n) rdata_valid <= 1'b0;
+    else rdata_valid <= phy_rdata_valid;
+
+  for (genvar s = 0; s < DATA_W / 32; s++) begin : g_rdata
+    memctl_gated_reg #(.WIDTH(32)) u_rdata (
+      .clk      (phy_clock),
+      .test_mode(test_mode),
+      .enable   (phy_rdata_valid),
+      .d        (phy_rdata[32*s +: 32]),
+      .q        (rdata[32*s +: 32])
+    );
+  end
+
+endmodule

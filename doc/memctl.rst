@@ -1,0 +1,302 @@
+memctl
+======
+
+memctl is a DDR-style memory controller on ASAP7. Host requests of one 128-bit beat arrive on the host-bus clock, cross to the controller clock through an asynchronous FIFO and are sorted into command queues, one per bank group. A scheduler keeps the state of all 16 banks and issues ACT, RD, WR, PRE and REF commands to the PHY-side port, which runs on a half-rate clock divided from the controller clock. Write data waits in a write buffer until its WR is issued. Read data is written into a reorder buffer and responses return to the host through a second asynchronous FIFO.
+
+Function
+--------
+
+A request is accepted from the request FIFO when the reorder tracker has a free slot and the queue of its bank group has a free entry. It is then given a tag in acceptance order. The address fields and the write flag are kept in flip-flops of the queue entry, the tag and byte mask in the queue's payload SRAM, and write data in the write buffer at the address of the queue entry. The beat address maps as follows.
+
+============ ============= =======================================
+Field        Address bits  Use
+============ ============= =======================================
+col          [6:0]         column in beats
+bank         [10:7]        bank, bank group is bank[3:2]
+row          [25:11]       row
+(ignored)    [27:26]       not decoded, so these addresses alias
+============ ============= =======================================
+
+Each queue entry holds an age row and a dependency row. An entry depends on every older entry of its queue with the same address, unless both are reads, and it is not scheduled until those entries have issued. A read therefore returns the data of the latest write accepted before it. Among the remaining entries, the oldest row hit whose bank has met T_RCD is a column candidate. The oldest entry that misses is a row candidate, which asks for ACT on a closed bank or PRE on an open bank. PRE for a miss is held back while row hits to the same bank are waiting, until the bank has served HIT_LIMIT column commands since its ACT. The scheduler issues at most one command per phy cycle, in this order of priority: initialization PRE, refresh PRE and REF, column commands, then row commands. Queues are served round robin within each class.
+
+The device timing is applied per bank with the meaning below, in phy cycles.
+
+=========== ======================================
+Parameter   Minimum distance
+=========== ======================================
+T_RCD       ACT to RD or WR of the same bank
+T_RAS       ACT to PRE of the same bank
+T_RTP       RD to PRE of the same bank
+T_WR        WR to PRE of the same bank
+T_RP        PRE to ACT of the same bank, PRE to REF
+T_RFC       REF to any ACT or REF
+T_REFI      maximum REF to REF distance
+=========== ======================================
+
+A refresh is requested REFRESH_MARGIN (40) phy cycles before T_REFI has passed since the last REF. Column and row commands are then held, open banks are precharged as they become ready, and REF is issued once every bank is closed and has met T_RP.
+
+Responses leave in acceptance order, so responses with the same ID keep their request order. A write completes when its WR is issued, and its response carries zero data. A read completes when its data has been written into the reorder buffer.
+
+The block runs in two configurations, the reduced one being set by top-level parameter overrides.
+
+================ ======= ======== ==============================================
+Parameter        Full    Reduced  Meaning
+================ ======= ======== ==============================================
+NUM_QUEUES       4       1        command queues, bank groups are shared out
+QUEUE_DEPTH      16      4        entries per queue
+ROB_DEPTH        64      8        requests tracked between acceptance and response
+FIFO_DEPTH       8       2        entries of each asynchronous FIFO
+INFLIGHT_DEPTH   16      8        reads issued and not yet returned
+HIT_LIMIT        8       8        column commands per ACT before a waiting miss wins
+================ ======= ======== ==============================================
+
+The synthesized size, with the flow's flat Yosys synthesis mapped to the ASAP7 RVT slow corner libraries, is given below.
+
+============== ======= ========== ================= ======
+Configuration  Cells   Flip-flops Clock gates (ICG) SRAMs
+============== ======= ========== ================= ======
+Full           44,752  7,999      501               12
+Reduced        9,097   2,075      161               9
+============== ======= ========== ================= ======
+
+Ports
+-----
+
+================ ===== ===== ========= ====================================================
+Port             Dir   Width Clock     Meaning
+================ ===== ===== ========= ====================================================
+clk_host         in    1               host-bus clock
+rst_host_n       in    1     async     host-domain reset
+clk_ctl          in    1               controller clock
+rst_ctl_n        in    1     async     controller-domain reset
+rst_phy_n        in    1     async     phy-domain reset
+test_mode        in    1     static    selects clk_ctl for the phy domain, opens every gate
+host_cmd_valid   in    1     clk_host  request valid
+host_cmd_ready   out   1     clk_host  request ready
+host_cmd_write   in    1     clk_host  1 for a write, 0 for a read
+host_cmd_addr    in    28    clk_host  beat address
+host_cmd_id      in    4     clk_host  request ID
+host_cmd_wdata   in    128   clk_host  write data
+host_cmd_wmask   in    16    clk_host  byte write enables
+host_rsp_valid   out   1     clk_host  response valid
+host_rsp_ready   in    1     clk_host  response ready
+host_rsp_write   out   1     clk_host  1 for a write completion, 0 for read data
+host_rsp_id      out   4     clk_host  ID of the request
+host_rsp_data    out   128   clk_host  read data
+phy_clk          out   1               forwarded phy clock
+phy_cmd          out   3     phy_clk   CMD_* of memctl_pkg, CMD_NOP when idle
+phy_bank         out   4     phy_clk   bank
+phy_row          out   15    phy_clk   row
+phy_col          out   7     phy_clk   column in beats
+phy_wdata        out   128   phy_clk   write data, valid with CMD_WR
+phy_wmask        out   16    phy_clk   byte write enables, valid with CMD_WR
+phy_rdata_valid  in    1     phy_clk   read data valid, READ_LATENCY cycles after each RD
+phy_rdata        in    128   phy_clk   read data
+================ ===== ===== ========= ====================================================
+
+phy_bank, phy_row and phy_col hold their last value between commands. phy_row is meaningful with CMD_ACT only.
+
+Clocks and modes
+----------------
+
+clk_host is asynchronous to clk_ctl. The phy clock is divided by two from clk_ctl in u_clocks. The divider flop drives a kit buffer, and the buffer drives the test-mode clock mux, whose output clocks the phy domain and leaves the block as phy_clk. The mux is an AO22 with an inverted select. Its select comes from a kit buffer on test_mode, so a single pin carries it. The constraints refer to the cells below. After flat synthesis the hierarchy separator is a dot (for example u_clocks.u_half_buf).
+
+========================== =========== ===================================================
+Instance                   Cell        Pins used by the constraints
+========================== =========== ===================================================
+u_clocks/u_half_reg        DFFASRHQNx1 CLK (clk_ctl), QN (divided clock, fed back to D)
+u_clocks/u_half_buf        BUFx2       Y, source pin of the generated half-rate clock
+u_clocks/u_phy_mux_select  BUFx2       Y, the mux select (case analysis)
+u_clocks/u_phy_mux_invert  INVx1       Y, inverted select
+u_clocks/u_phy_mux         AO22x1      A1 (clk_ctl), B1 (half-rate clock), Y (phy clock)
+========================== =========== ===================================================
+
+u_half_reg is reset by u_clocks/u_divider_reset_sync, which synchronizes rst_phy_n to clk_ctl, so the phy clock stops while the phy domain is in reset. The register u_clocks.phase is a copy of the divider state for controller logic, and is 0 in the clk_ctl cycle that ends on a rising phy clock edge.
+
+The transfers between the controller and the phy domain are synchronous single-cycle paths at the clk_ctl period, with no exception. The scheduler decides in a cycle where phase is 0, registers the command in an issue stage, and the output register u_scheduler.out_* takes it one cycle later. The phy domain samples the output register on the following rising phy clock edge, one clk_ctl period after it was written. Read data captured on a phy clock edge is consumed by the controller in the next clk_ctl cycle, in which phase is 1.
+
+In test mode (test_mode at 1) the phy domain is clocked by clk_ctl and every clock gate is transparent. The mode exists for structural test and timing, and the block's function is not defined in it.
+
+Clock gating
+------------
+
+Every gate is an instance of memctl_clock_gate, which contains one ICGx1_ASAP7_75t_R (u_icg) with its SE pin tied to test_mode. Each register bank has its own gate driven by its load enable, even where banks share an enable.
+
+========================================== ===== ================================================
+Register bank                              Gates Enable
+========================================== ===== ================================================
+queue entry row                            64    insert into the entry
+queue entry fields (write, bank, column)   64    insert into the entry
+queue entry age row                        64    insert, or dequeue of an entry the row refers to
+queue entry dependency row                 64    insert, or dequeue of an entry the row refers to
+bank open row                              16    ACT to the bank
+bank waits (column, precharge, activate)   48    the command that loads it, or wait nonzero
+bank hit streak                            16    ACT, or column command below the limit
+reorder slot identity                      64    allocation of the slot
+reads in flight                            16    RD issue into the entry
+FIFO entry storage, per 64-bit slice       48    write into the entry
+scheduler counters and issue stage         3     their own update condition
+controller output registers                6     command present, or CMD_WR
+reorder pointers and response registers    9     their own update condition
+phy port registers                         10    command present, CMD_WR, or read data valid
+write buffer and reorder SRAM clocks       8     SRAM access
+========================================== ===== ================================================
+
+The counts are those of the full configuration, 501 in all.
+
+The bank waits and the age and dependency rows take part of their gate enable from the register behind the same gate. The write buffer and reorder SRAMs (8 in the full configuration) are clocked through gates. The payload SRAMs are clocked by clk_ctl directly. Valid bits, FSM state, pipeline control, reset synchronizers and all synchronizer stages are ungated.
+
+Memories
+--------
+
+All SRAMs are fakeram7_256x32 macros clocked from clk_ctl. The full configuration has 12.
+
+================================================ ========== ================= ================ =======
+Instance                                         Count      Contents          Address          Clock
+================================================ ========== ================= ================ =======
+g_queue[q].u_queue.u_payload.g_slice[0].u_sram   NUM_QUEUES tag, byte mask    queue entry      clk_ctl
+u_write_buffer.g_slice[s].u_sram                 4          write data        queue and entry  gated
+u_reorder.u_data.g_slice[s].u_sram               4          read data         tag              gated
+================================================ ========== ================= ================ =======
+
+Slice s of the write buffer and the reorder buffer holds data bits 32s+31 to 32s. Every access asserts ce_in for one cycle and the read data is taken from rd_out in the next cycle, because the model drives rd_out unknown after an edge with ce_in low. A queue never inserts in the cycle its payload is read, and the write buffer never stores in the cycle it is read for a WR. The reorder buffer gives data returning from the phy priority over the read for a response.
+
+The RTL expects a write to replace the addressed word. The fakeram7_256x32 simulation model in the platform ORs the written word into the stored one instead, and its storage starts unknown, so simulation with that model cannot return correct payloads or data.
+
+Clock-domain crossings
+----------------------
+
+All crossings between clk_host and clk_ctl are listed below. Every synchronizer has two flip-flop stages with no logic between them.
+
+==================== ==================== ==========================================
+Instance             Direction            Carries
+==================== ==================== ==========================================
+u_request_fifo       host to controller   requests, Gray pointers, depth FIFO_DEPTH
+u_response_fifo      controller to host   responses, Gray pointers, depth FIFO_DEPTH
+u_host_link_sync     to host              host or controller domain in reset
+u_ctl_link_sync      to controller        host or controller domain in reset
+u_status_sync        to controller        phy domain in reset, host link in reset
+==================== ==================== ==========================================
+
+FIFO storage is written in the source domain and read through a multiplexer in the destination domain, after the pointer that covers it has been synchronized. The phy domain is related to clk_ctl, and u_status_sync is used only because the phy reset asserts asynchronously.
+
+Resets
+------
+
+Each reset port asserts asynchronously and is released by a two-flop synchronizer in its own domain.
+
+============================== ========== ==========================
+Synchronizer                   Clock      Reset
+============================== ========== ==========================
+u_host_reset_sync              clk_host   rst_host_n
+u_ctl_reset_sync               clk_ctl    rst_ctl_n
+u_phy_reset_sync               phy clock  rst_phy_n
+u_clocks/u_divider_reset_sync  clk_ctl    rst_phy_n, for the divider
+============================== ========== ==========================
+
+Both ends of the two asynchronous FIFOs are held in reset while the host or the controller domain is in reset, so their pointers restart together. host_cmd_ready and host_rsp_valid are low during that time.
+
+After any controller or phy reset the controller waits INIT_WAIT (34) phy cycles, in which no command is issued and returning read data is discarded. It then issues PRE to each of the 16 banks in turn, because the device may still hold rows opened before the reset, and a refresh follows at once. The device must therefore accept PRE to an idle bank, which must meet T_RP only.
+
+=========== ================================================================================
+Reset alone Behavior
+=========== ================================================================================
+rst_host_n  Requests in the request FIFO are discarded. Requests already in the queues are
+            still executed, but their responses are dropped, including those that complete
+            after the reset ends. Requests accepted after the reset are answered normally.
+rst_ctl_n   Queues, bank state, reorder tracking and both FIFOs are emptied. The phy port sees
+            only CMD_NOP until the initialization above. The host receives no response for
+            requests accepted before the reset.
+rst_phy_n   phy_cmd is held at CMD_NOP, phy_clk stops and returning read data is dropped. The
+            controller stops issuing, keeps its queues, and completes reads still in flight
+            with zero data. Commands issued shortly before the reset can be lost, so data of
+            writes in flight at that moment is not guaranteed.
+=========== ================================================================================
+
+Verification
+------------
+
+The testbench memctl_tb in blocks/memctl/tb instantiates the block as dut with its default parameters, a device model (memctl_dram_model) on the phy port and a reference model of the host-visible memory. It is pure SystemVerilog for Verilator (--binary --timing) and uses no DPI, writes no files and does not reach into the block. blocks/memctl/tb/run.sh builds it into build/memctl-tb and runs every plusargs set below. It exits non-zero if any run fails. PERIOD_NS and CTL_PERIOD_NS set the clock periods of the runs, and FILES replaces the file list (blocks/memctl/rtl/files.f), for example with a netlist.
+
+clk_host runs at +period_ns. clk_ctl runs at +ctl_period_ns, or at +ctl_ratio times the host period, and defaults to the host period. clk_ctl starts 0.37 of its period after clk_host, so equal periods do not give coincident edges. +seed selects the stimulus and +requests the number of requests (3000 by default). +verbose lists every accepted request, response, reset edge and device command.
+
+A run passes when its last line is BENCH PASS. Every failed check prints a line that starts with BENCH FAIL. Checks that are evaluated every cycle print their first three failures only. A watchdog fails the run when requests are outstanding and nothing is accepted or answered for 20,000 host cycles, or when the simulated time exceeds a limit set by the number of requests. Every run prints FIGURE cycles, the host cycles from the end of the first reset to the last response.
+
+Runs
+~~~~
+
+============================== ==============================================================================
+Plusargs                       Stimulus
+============================== ==============================================================================
++test=workload                 Activity run for power: 3000 requests, 60% reads, 8 IDs, row locality of 80%,
+                               15% partial byte masks, 30% request gaps, host_rsp_ready high 95% of cycles
++test=stalls +seed=2           Gaps of 60% with host_rsp_ready at 35%, then 5%, then back-to-back requests
++test=reset_host +seed=6       12 short rst_host_n pulses (1 to 6 host cycles) and one longer than T_REFI
++test=reset_ctl +seed=4        The same sequence on rst_ctl_n
++test=reset_phy +seed=8        The same sequence on rst_phy_n
++test=first_cycle +seed=6      For all resets together and then each reset alone, a write presented in the
+                               first host cycle after the release, then a read of the same beat
++test=random +seed=7/8         50% reads, 16 IDs, wide addresses with bits 27:26 set, half the masks partial,
+                               clk_ctl at 0.6 and 1.7 times the host period
++test=stalls +seed=9           As above, clk_ctl at 1.3 times the host period
++test=reset_host +seed=10      As above, clk_ctl at 2.3 times the host period
++test=reset_phy +seed=12       As above, clk_ctl at 0.5 times the host period
++test=first_cycle +seed=11     As above, clk_ctl at 0.55 times the host period
+============================== ==============================================================================
+
+During each reset the driver keeps a request presented, so a transfer accepted in reset is seen. The runs without +ctl_ratio carry +ctl_period_ns, and the flow's clock periods are passed to them.
+
+Checks
+~~~~~~
+
+The device model samples the phy port on the falling edge of phy_clk, because the block changes its outputs on the rising edge. It keeps the state of each bank, stores written beats in a sparse memory and returns read data READ_LATENCY phy cycles after each RD, in RD order. A beat that was never written reads as a fixed function of its address, which the reference model shares, so reads of unwritten beats are checked too.
+
+====================================== =====================================================================
+Check                                  Rule
+====================================== =====================================================================
+ACT                                    bank precharged, T_RP since its PRE, T_RFC since REF
+RD, WR                                 bank active, T_RCD since its ACT (data uses the open row, since
+                                       phy_row is meaningful with ACT only)
+PRE to an active bank                  T_RAS since ACT, T_WR since WR, T_RTP since RD
+REF                                    every bank precharged and T_RP since its PRE, T_RFC since REF
+refresh interval                       no more than T_REFI phy cycles without REF
+idle address                           phy_bank, phy_row and phy_col unchanged while phy_cmd is CMD_NOP
+initialization                         after a controller or phy reset, no command for INIT_WAIT phy cycles
+                                       after the release, then PRE to banks 0 to 15 in order, then REF
+phy_clk                                every high and low phase at least 0.9 clk_ctl periods
+response data                          a read returns the latest write accepted before it, per byte
+response order and count               per ID in request order, one response per request, of the right kind
+valid and ready                        host_rsp_valid and its payload held until host_rsp_ready
+completion                             no request outstanding at the end of the run
+====================================== =====================================================================
+
+The reset checks follow the Resets section above.
+
+============ =================================================================================================
+Reset alone  Checked
+============ =================================================================================================
+rst_host_n   host_cmd_ready and host_rsp_valid low while asserted. Requests accepted before it get no
+             response. Beats written by them are no longer predicted until written again. A REF is issued
+             during a reset longer than T_REFI, and phy_clk keeps running.
+rst_ctl_n    As for rst_host_n. No command after the first phy cycle of the reset, then the
+             initialization above. phy_clk keeps running.
+rst_phy_n    phy_cmd is CMD_NOP and phy_clk does not toggle while asserted. Host requests may be accepted.
+             Reads outstanding at the reset may return zero data. Writes outstanding at the reset may be
+             lost, so their bytes are no longer predicted, also for reads accepted after them.
+============ =================================================================================================
+
+The following points are not stated in the sections above and are assumptions of the testbench. The T_REFI interval restarts when a controller or phy reset is released, because the controller cannot refresh in reset. A PRE to an idle bank is accepted without a timing check. Responses are checked per ID, although the block returns them in acceptance order. Address bits 27:26 are ignored, as the address map states. The first command sampled after a controller reset asserts may still be one launched before it.
+
+Cell and memory models
+~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's standard-cell models in $FLOW_HOME/platforms/asap7/verilog/stdcell compile in Verilator and are read by path. The fakeram7_256x32 model is read from $FLOW_HOME/platforms/asap7/verilog, and run.sh writes a copy into build/memctl-tb in which a write replaces the word instead of ORing into it, as the sign-off simulation does.
+
+Checks start once every reset has been asserted, because registers start random in gate-level runs. The runs were also repeated with random register initialization (+verilator+rand+reset+2) and from all ones (+verilator+rand+reset+1).
+
+Activity for power
+~~~~~~~~~~~~~~~~~~
+
+``blocks/memctl/tb/run.sh saif`` builds the bench with --trace-saif --trace-underscore and the define MEMCTL_TB_DUMP, and writes the workload run's activity to build/memctl-tb/workload.saif. The hierarchy is that of the RTL under memctl_tb/dut, so a gate-level power run needs its own activity from the netlist. The trace build takes several minutes.
+
+Coverage and mutation analysis are not goals of this smoke-level testbench and were not measured. test_mode is 0 in every run, and the block's function in test mode is not simulated.
