@@ -294,3 +294,135 @@ power against signoff's own figures. The bad inputs are a missing SPEF, a mode t
 an unparsable figure, a missing figure and an unknown exempt gate, and each must stop its script with the expected message.
 When the base run is missing, the test rebuilds it, which takes about 8 minutes of ORFS on 4 cores and under a
 minute of signoff. The rest takes about a minute.
+
+Clock-power pool
+----------------
+
+The pool is the part of the clock power that merging gates and regrouping their registers can reach on a finished
+block. ``pool.tcl`` measures it in one ``openroad`` session from the judge's own inputs: the final database, the
+typical SPEF, the workload activity, the port constraints and the configuration. Power is taken exactly as in
+``clock_power.tcl``, before any clock is defined, so the pool's total equals ``clock_power_mw``. The power mode's
+SDC is read afterwards, in the kit's units, to list the clock network and the clocks of each pin as
+``clock_network.tcl`` does.
+
+.. code-block:: sh
+
+   flow/pool.sh -config CONFIG -odb build/.../6_final.odb -signoff SIGNOFF_OUT -out FOLDER [-activity FILE] [-ports FILE]
+
+Gates are the instances of cells with Liberty's ``clock_gating_integrated_cell`` attribute, and their clock, enable,
+test and output pins are the pins marked ``clock_gate_clock_pin``, ``clock_gate_enable_pin``, ``clock_gate_test_pin``
+and ``clock_gate_out_pin``. A clock-network cell is gated when a clock reaches one of its inputs from a gate, directly
+or through other clock-network cells, and full-rate otherwise. A net takes the class of the cell that drives it, and a
+gate's own output net is gated. A gate whose clock pin is driven from a gated net is nested.
+
+The clock power is split into four parts, with switching divided by capacitance as in the judge's split.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Contents
+   * - register clock pins
+     - switching into register clock pins, on every clock net
+   * - gates
+     - each gate's internal and leakage power, and the switching into its clock pin
+   * - full-rate tree
+     - full-rate cells with the switching of the nets they drive, less the register and gate clock-pin loads
+   * - gated subtrees
+     - gates' output switching and gated cells with the switching of their nets, less register and nested-gate clock-pin loads
+
+The parts are reported in mW and as shares of the total, for the block and for each clock. A cell whose outputs carry
+several clocks is reported under their names joined by ``+``.
+
+Merge groups
+~~~~~~~~~~~~
+
+The tool merges gates that behave alike in every mode. On a finished database this is approximated structurally.
+Two gates fall in one merge group when they have the same clock at the clock pin, the same enable class, the same
+test-enable class, the same ``clock_gating_integrated_cell`` function and the same clock-side driver. Each class is
+found by walking from the pin to its source through buffers, counting inverters, so that an inverter pair cancels.
+The walk ends at a port, at a tie cell (a constant) or at the output of any other cell, which for the clock pin is
+the root port, a clock mux or the parent gate. Dont-touch gates and gates whose subtree reaches a macro clock pin are
+left out. Only the power mode is read, enable cones are compared by net and not by structure, and gates that an SDC
+names are not excluded. Merging a group of n gates removes n - 1 of them.
+
+Reachable share
+~~~~~~~~~~~~~~~
+
+The reachable share is
+
+.. math::
+
+   \frac{R \bar{P}_g + \sum_c R_c T_c / S_c + f W_g}{P_{clock}}
+
+where R is the number of gates removed by merging, and the average gate power is the gates' part over the gate count.
+R_c counts the removed gates of clock c whose clock pin is full-rate, T_c is that clock's full-rate tree and S_c its
+full-rate sinks (gate clock pins and ungated register clock pins), so a removed gate takes its share of the tree in
+proportion to sink count. Nested gates take no tree share. W_g is the gated-subtree wire power and f the regrouped fraction.
+
+The fraction f is derived rather than assumed. A register can only move to a gate of its own merge group, because
+any other gate would change its enable. For each merge group, the registers of its gates are regrouped by k-means
+(Lloyd's iteration, started from the present assignment, with one cluster for each gate that drives registers).
+The wire of a subtree is estimated from the bounding box of its n registers, w by h, as the larger of w + h and
+sqrt(n w h), the usual estimate of a tree over sinks spread evenly in a box. A group's subtree wire is reduced in
+the ratio of the regrouped to the present estimate where that is smaller, and f is the total saving over W_g.
+Moving a register towards its own gate is not counted, since its reach depends on each register's timing budget.
+
+A group merged into one gate can no longer be regrouped, so the two terms together bound what merging and
+regrouping give. When the share is below the specification's 10%, these levers cannot reach the clock-power bar and
+``pool.txt`` ends with the line ``pool under 10%``.
+
+Outputs and failures
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``pool.tsv``
+     - figure, value (the parts and shares overall and per clock as ``FIGURE/CLOCK``, counts, the terms of the
+       reachable share, ``reachable_share`` and ``pool_under_10_percent``)
+   * - ``pool.txt``
+     - the split, the merge groups and the reachable share with its arithmetic
+   * - ``gates.tsv``
+     - each gate with its clock, nesting, fixed reason, group, power, subtree power and wire, register count and classes
+   * - ``network.tsv``
+     - each clock-network cell with its class and power parts
+   * - ``merge.tsv``
+     - each merge group of more than one gate with its key and members
+   * - ``pool.log``
+     - the ``openroad`` log
+
+``flow/pool.sh`` exits with 1 and deletes the earlier figures when an input is missing or empty, the configuration
+has no typical corner, the activity or port file fails to load, no Liberty cell is a clock gate, no gate or register
+clock pin is found, a gate carries no clock in the power mode, a clock-network output has no workload activity,
+or the parts fail to add up to the total or to the gates' subtrees.
+
+``tests/judge/pool.sh`` runs the pool on the base run of the small case and on a copy whose enables are rewired
+(two merge groups, one reached through an inverter pair, with a single inverter and a tied test enable kept apart),
+then on a missing SPEF, a workload without activity, an unparsable activity line, a configuration without the
+gates' Liberty and a missing database. It needs the base run that ``tests/judge/run.sh`` builds and takes
+about 25 seconds. On the small case's base run it gives the figures below, and no merge group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - mW
+     - Share
+   * - register clock pins
+     - 0.00447
+     - 6.6%
+   * - gates
+     - 0.01182
+     - 17.5%
+   * - full-rate tree
+     - 0.04757
+     - 70.6%
+   * - gated subtrees (wire 0.00046)
+     - 0.00349
+     - 5.2%
+   * - clock power
+     - 0.06735
+     - 100%

@@ -6,6 +6,7 @@ namespace eval ::cgopt {
   variable sdc_capture [dict create]
   variable sdc_guard 0
   variable signature_width 256
+  variable cone_limit 200
   variable structure_depth 4
 }
 
@@ -116,7 +117,7 @@ proc ::cgopt::model_sdc_inverse {command words} {
     set_false_path - set_multicycle_path - set_max_delay - set_min_delay {
       set kept [model_sdc_options $words {-setup -hold -rise -fall} \
         {-from -to -through -rise_from -fall_from -rise_to -fall_to -rise_through -fall_through}]
-      catch {unset_path_exceptions -quiet {*}$kept}
+      catch {unset_path_exceptions {*}$kept}
     }
     set_disable_timing {
       set kept [model_sdc_options $words {} {-from -to}]
@@ -642,23 +643,21 @@ proc ::cgopt::model_leaf_word {leaf} {
 
 # The cone is walked with an explicit stack, since enable cones can be deeper
 # than the interpreter's recursion limit.
+# Cones are cut after cone_limit cells, so deep enables stay cheap. The cut
+# nets then count as leaves, named by their driver pin.
 proc ::cgopt::model_cone {net} {
-  variable value_memo
   variable signature_width
+  variable cone_limit
   set all [expr {(1 << $signature_width) - 1}]
+  array set value {}
+  array set state {}
   set leaves [dict create]
-  set visited [dict create]
+  set expanded 0
   set stack [list $net]
   while {[llength $stack] > 0} {
     set current [lindex $stack end]
-    if {[dict exists $visited $current] && [dict get $visited $current] == 1} {
-      set stack [lrange $stack 0 end-1]
-      continue
-    }
-    if {![dict exists $visited $current] && [info exists value_memo($current)]} {
-      model_cone_leaves $current leaves
-      dict set visited $current 1
-      set stack [lrange $stack 0 end-1]
+    if {[info exists value($current)]} {
+      set stack [lreplace $stack[set stack {}] end end]
       continue
     }
 
@@ -673,7 +672,11 @@ proc ::cgopt::model_cone {net} {
         lassign $driver - instance pin
         set cell [model_cell $instance]
         if {[dict get $cell kind] in {logic mux buffer inverter} && [dict exists $cell functions $pin]} {
-          set inputs [dict get $cell inputs]
+          if {![info exists state($current)] && $expanded >= $cone_limit} {
+            set leaf "cut:$instance/$pin"
+          } else {
+            set inputs [dict get $cell inputs]
+          }
         } else {
           set leaf "$instance/$pin"
         }
@@ -684,24 +687,24 @@ proc ::cgopt::model_cone {net} {
     }
     if {$leaf ne ""} {
       dict set leaves $leaf 1
-      set value_memo($current) [model_leaf_word $leaf]
-      dict set visited $current 1
-      set stack [lrange $stack 0 end-1]
+      set value($current) [model_leaf_word $leaf]
+      set stack [lreplace $stack[set stack {}] end end]
       continue
     }
 
-    if {![dict exists $visited $current]} {
-      dict set visited $current 0
+    if {![info exists state($current)]} {
+      set state($current) open
+      incr expanded
       set pending {}
       foreach input $inputs {
         set input_net [model_pin_net $instance $input]
-        if {$input_net eq ""} continue
-        if {![dict exists $visited $input_net]} {
-          lappend pending $input_net
-        } elseif {[dict get $visited $input_net] == 0} {
+        if {$input_net eq "" || [info exists value($input_net)]} continue
+        if {[info exists state($input_net)]} {
           # combinational loop, cut as a leaf
           dict set leaves "loop:$input_net" 1
-          set value_memo($input_net) [model_leaf_word "loop:$input_net"]
+          set value($input_net) [model_leaf_word "loop:$input_net"]
+        } else {
+          lappend pending $input_net
         }
       }
       if {[llength $pending] > 0} {
@@ -713,53 +716,16 @@ proc ::cgopt::model_cone {net} {
     set values [dict create]
     foreach input $inputs {
       set input_net [model_pin_net $instance $input]
-      if {$input_net ne "" && [info exists value_memo($input_net)]} {
-        dict set values $input $value_memo($input_net)
+      if {$input_net ne "" && [info exists value($input_net)]} {
+        dict set values $input $value($input_net)
       } else {
         dict set values $input 0
       }
     }
-    set value_memo($current) [cells_evaluate [dict get $cell functions $pin] $values $all]
-    dict set visited $current 1
-    set stack [lrange $stack 0 end-1]
+    set value($current) [cells_evaluate [dict get $cell functions $pin] $values $all]
+    set stack [lreplace $stack[set stack {}] end end]
   }
-  return [list [lsort [dict keys $leaves]] [format %0*llx [expr {$signature_width / 4}] $value_memo($net)]]
-}
-
-# Leaves of a cone whose value came from an earlier walk.
-proc ::cgopt::model_cone_leaves {net leavesVar} {
-  upvar $leavesVar leaves
-  set stack [list $net]
-  set seen [dict create]
-  while {[llength $stack] > 0} {
-    set current [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
-    if {[dict exists $seen $current]} continue
-    dict set seen $current 1
-    set driver [model_driver $current]
-    switch -- [lindex $driver 0] {
-      port {
-        dict set leaves [lindex $driver 1] 1
-      }
-      pin {
-        lassign $driver - instance pin
-        set cell [model_cell $instance]
-        if {[dict get $cell kind] in {logic mux buffer inverter} && [dict exists $cell functions $pin]} {
-          foreach input [dict get $cell inputs] {
-            set input_net [model_pin_net $instance $input]
-            if {$input_net ne ""} {
-              lappend stack $input_net
-            }
-          }
-        } else {
-          dict set leaves "$instance/$pin" 1
-        }
-      }
-      default {
-        dict set leaves "net:$current" 1
-      }
-    }
-  }
+  return [list [lsort [dict keys $leaves]] [format %0*llx [expr {$signature_width / 4}] $value($net)]]
 }
 
 proc ::cgopt::enable_signature {net} {
