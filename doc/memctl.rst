@@ -231,7 +231,7 @@ Plusargs                       Stimulus
 +test=workload                 Activity run for power: 3000 requests, 60% reads, 8 IDs, row locality of 80%,
                                15% partial byte masks, 30% request gaps, host_rsp_ready high 95% of cycles
 +test=stalls +seed=2           Gaps of 60% with host_rsp_ready at 35%, then 5%, then back-to-back requests
-+test=reset_host +seed=6       12 short rst_host_n pulses (1 to 6 host cycles) and one longer than T_REFI
++test=reset_host +seed=14      12 short rst_host_n pulses (1 to 6 host cycles) and one longer than T_REFI
 +test=reset_ctl +seed=4        The same sequence on rst_ctl_n
 +test=reset_phy +seed=8        The same sequence on rst_phy_n
 +test=first_cycle +seed=6      For all resets together and then each reset alone, a write presented in the
@@ -239,8 +239,8 @@ Plusargs                       Stimulus
 +test=random +seed=7/8         50% reads, 16 IDs, wide addresses with bits 27:26 set, half the masks partial,
                                clk_ctl at 0.6 and 1.7 times the host period
 +test=stalls +seed=9           As above, clk_ctl at 1.3 times the host period
-+test=reset_host +seed=10      As above, clk_ctl at 2.3 times the host period
-+test=reset_phy +seed=12       As above, clk_ctl at 0.5 times the host period
++test=reset_host +seed=3       As above, clk_ctl at 2.3 times the host period
++test=reset_phy +seed=19       As above, clk_ctl at 1.3 times the host period
 +test=first_cycle +seed=11     As above, clk_ctl at 0.55 times the host period
 ============================== ==============================================================================
 
@@ -292,7 +292,7 @@ Cell and memory models
 
 The kit's standard-cell models in $FLOW_HOME/platforms/asap7/verilog/stdcell compile in Verilator and are read by path. The fakeram7_256x32 model is read from $FLOW_HOME/platforms/asap7/verilog, and run.sh writes a copy into build/memctl-tb in which a write replaces the word instead of ORing into it, as the sign-off simulation does.
 
-Checks start once every reset has been asserted, because registers start random in gate-level runs. The runs were also repeated with random register initialization (+verilator+rand+reset+2) and from all ones (+verilator+rand+reset+1).
+Registers start random in gate-level runs, and an asynchronous reset whose net already starts low gives no falling edge in simulation, so a gated register behind it would never be reset. The bench therefore holds every reset high for 12 clk_ctl and 4 clk_host cycles before asserting them. Host outputs are judged from the second host clock in reset, phy outputs from the fourth phy_clk rise after the release, since phy_clk is stopped in reset. The runs were also repeated with random register initialization (+verilator+rand+reset+2) and from all ones (+verilator+rand+reset+1).
 
 Activity for power
 ~~~~~~~~~~~~~~~~~~

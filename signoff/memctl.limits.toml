@@ -3,26 +3,31 @@ kit = "asap7"
 cells = 45000
 
 [timing]
-max_delay_ns = 1.4
+max_delay_ns = 1.0
+
+[[timing.clock]]
+name = "clk_host"
+period_ns = 1.0
+uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "*"
-period_ns = 1.4
+period_ns = 2.0
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "clk_half"
-period_ns = 2.8
+period_ns = 4.0
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "phy_clk_out"
-period_ns = 2.8
+period_ns = 4.0
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.35]
-output_ns = [0.0, 0.35]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2

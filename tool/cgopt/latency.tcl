@@ -216,8 +216,9 @@ proc ::cgopt::latency_trial_run {model} {
   write_db $database
   set functional [lindex [dict keys [dict get $model modes]] 0]
   set sdc [dict get $model modes $functional]
+  # the mode's file is read in place, since it may source its neighbours
   if {$sdc ne {} && [file readable $sdc]} {
-    file copy -force $sdc $constraints
+    set constraints [file normalize $sdc]
   } else {
     write_sdc $constraints
   }
