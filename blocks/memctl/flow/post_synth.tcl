@@ -1,3 +1,2 @@
-# the generated clock and the test-mode case value are defined on these cells, so buffer removal must keep them
-set_dont_touch [get_cells {u_clocks.u_half_reg u_clocks.u_half_buf u_clocks.u_phy_mux_select
-  u_clocks.u_phy_mux_invert u_clocks.u_phy_mux}]
+# the generated clock and the test-mode case value are defined on these buffers, so buffer removal must keep them
+set_dont_touch [get_cells {u_clocks.u_half_buf u_clocks.u_phy_mux_select}]

@@ -38,10 +38,11 @@ module memctl_clocks (
   );
 
   // divide by two
+  // The reset is taken synchronously and parks the clock low, so asserting rst_phy_n never cuts a phase short.
   DFFASRHQNx1_ASAP7_75t_R u_half_reg (
     .CLK   (clk_ctl),
-    .D     (half_toggle),
-    .RESETN(divider_reset_n),
+    .D     (half_toggle | ~divider_reset_n),
+    .RESETN(1'b1),
     .SETN  (1'b1),
     .QN    (half_toggle)
   );
@@ -72,8 +73,8 @@ module memctl_clocks (
   );
 
   // divider copy for controller logic, 0 in the cycle that ends on a phy clock rise
-  always_ff @(posedge clk_ctl or negedge divider_reset_n)
-    if (!divider_reset_n) phase <= 1'b1;
+  always_ff @(posedge clk_ctl)
+    if (!divider_reset_n) phase <= 1'b0;
     else phase <= ~phase;
 
 endmodule

@@ -33,7 +33,7 @@ module memctl_phy_port
   memctl_gated_reg #(.WIDTH(BANK_W + ROW_W + COL_W)) u_address (
     .clk      (phy_clock),
     .test_mode(test_mode),
-    .enable   (cmd != CMD_NOP),
+    .enable   (cmd != CMD_NOP && reset_n),
     .d        ({bank, row, col}),
     .q        ({phy_bank, phy_row, phy_col})
   );

@@ -254,16 +254,16 @@ module memctl_scheduler
   assign stage_read  = stage_cmd == CMD_RD;
   assign stage_write = stage_cmd == CMD_WR;
 
-  // the output register is written every controller cycle, and the phy domain samples it
-  // on the clock rise that follows the issue stage
+  // The output register is written only on phy clock falls and holds across the phy clock rise
+  // that samples it, so the transfer does not depend on the order of same-time clock edges.
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) out_cmd <= CMD_NOP;
-    else out_cmd <= stage_cmd;
+    else if (!tick) out_cmd <= stage_cmd;
 
   memctl_gated_reg #(.WIDTH(BANK_W + ROW_W + COL_W)) u_out_address (
     .clk      (clk),
     .test_mode(test_mode),
-    .enable   (stage_cmd != CMD_NOP),
+    .enable   (stage_cmd != CMD_NOP && !tick),
     .d        ({stage_bank, stage_row, stage_col}),
     .q        ({out_bank, out_row, out_col})
   );
@@ -271,7 +271,7 @@ module memctl_scheduler
   memctl_gated_reg #(.WIDTH(MASK_W)) u_out_mask (
     .clk      (clk),
     .test_mode(test_mode),
-    .enable   (stage_write),
+    .enable   (stage_write && !tick),
     .d        (stage_mask),
     .q        (out_wmask)
   );
@@ -280,7 +280,7 @@ module memctl_scheduler
     memctl_gated_reg #(.WIDTH(32)) u_out_data (
       .clk      (clk),
       .test_mode(test_mode),
-      .enable   (stage_write),
+      .enable   (stage_write && !tick),
       .d        (stage_data[32*s +: 32]),
       .q        (out_wdata[32*s +: 32])
     );
