@@ -6,6 +6,7 @@ namespace eval ::cgopt {
   variable place_bin_used
   variable place_cell_rows
   variable place_reserved {}
+  variable place_row_orient
 }
 
 proc ::cgopt::place_density_default {} {
@@ -56,6 +57,7 @@ proc ::cgopt::place_map_build {{cap {}} {bin_um {}} {start {}}} {
   array unset place_row_gaps
   array unset place_bin_used
   array unset place_cell_rows
+  array unset place_row_orient
   set place_reserved {}
 
   # rows sorted by height, indexed from the bottom
@@ -550,6 +552,67 @@ proc ::cgopt::place_release {} {
 
 # Legalizes the named cells with every other cell locked, then puts the
 # statuses back, so only the named cells can move.
+# Cells that already sit on free sites of one row need no legalizer run. The
+# full detailed_placement takes about 20 s on a 45,000-cell block, so it is
+# kept for cells that overlap or miss the site grid.
+proc ::cgopt::place_legal_in_place {moving} {
+  variable place_map
+  variable place_rows
+  variable place_row_cells
+  variable place_row_orient
+  if {$place_map eq {}} {
+    return 0
+  }
+  if {![info exists place_row_orient]} {
+    foreach row [[ord::get_db_block] getRows] {
+      set place_row_orient([[$row getBBox] yMin]) [$row getOrient]
+    }
+  }
+  set spans {}
+  dict for {name inst} $moving {
+    if {[$inst getPlacementStatus] ni {PLACED}} {
+      return 0
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set rows [place_rows_of [$box yMin] [$box yMax]]
+    if {[llength $rows] != 1} {
+      return 0
+    }
+    set index [lindex $rows 0]
+    lassign $place_rows($index) bottom top row_x0 row_x1 site origin
+    if {[$box yMin] != $bottom || [$box yMax] != $top || $x0 < $row_x0 || $x1 > $row_x1
+        || ($x0 - $origin) % $site != 0} {
+      return 0
+    }
+    dict for {other span} $place_row_cells($index) {
+      if {[dict exists $moving $other] || [string match reserved:* $other]} {
+        continue
+      }
+      lassign $span other_x0 other_x1
+      if {$x0 < $other_x1 && $other_x0 < $x1} {
+        return 0
+      }
+    }
+    foreach {other_index other_x0 other_x1} $spans {
+      if {$other_index == $index && $x0 < $other_x1 && $other_x0 < $x1} {
+        return 0
+      }
+    }
+    lappend spans $index $x0 $x1
+  }
+  dict for {name inst} $moving {
+    set orient $place_row_orient([[$inst getBBox] yMin])
+    if {[$inst getOrient] ne $orient} {
+      lassign [$inst getLocation] x y
+      $inst setOrient $orient
+      $inst setLocation $x $y
+    }
+  }
+  return 1
+}
+
 proc ::cgopt::place_legalize {insts} {
   set block [ord::get_db_block]
   set micron [$block getDefUnits]
@@ -560,6 +623,16 @@ proc ::cgopt::place_legalize {insts} {
       error "cgopt: place_legalize: no instance $name"
     }
     dict set moving $name $inst
+  }
+
+  if {[place_legal_in_place $moving]} {
+    place_map_update $insts
+    set result {}
+    dict for {name inst} $moving {
+      lassign [$inst getLocation] x y
+      lappend result [list $name [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+    }
+    return $result
   }
 
   set locked {}
