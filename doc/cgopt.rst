@@ -539,7 +539,7 @@ Errors
 
 A bad or unsupported input gives a clear error before any edit, and the
 database stays as it was: no placed database or no rows, no Liberty for a
-master, a constraint file that cannot be read, a mode whose constraints clock
+master, a constraint file that cannot be read, a port delay given for only one of -min and -max, a mode whose constraints clock
 fewer register clock pins than the functional mode, a register with no clock
 in some mode, an unknown option, a change list that cannot be parsed, or a
 snapshot from another block. A refused mode leaves the functional mode's

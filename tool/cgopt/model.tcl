@@ -177,8 +177,8 @@ proc ::cgopt::model_sdc_options {words flags valued} {
 # count matched, the generated clocks and the ports given an input delay.
 proc ::cgopt::model_sdc_read {mode file} {
   variable sdc_capture
-  dict set sdc_capture $mode [dict create names {} cells {} nets {} generated {} input_delay {}]
-  set traced {get_pins get_cells get_nets get_ports create_generated_clock set_input_delay}
+  dict set sdc_capture $mode [dict create names {} cells {} nets {} generated {} input_delay {} sides {}]
+  set traced {get_pins get_cells get_nets get_ports create_generated_clock set_input_delay set_output_delay}
   foreach command $traced {
     trace add execution ::$command leave [list ::cgopt::model_sdc_record $mode]
   }
@@ -188,6 +188,20 @@ proc ::cgopt::model_sdc_read {mode file} {
     foreach command $traced {
       trace remove execution ::$command leave [list ::cgopt::model_sdc_record $mode]
     }
+  }
+
+  # A port delay given for one side only leaves the other side's checks
+  # untimed, which would let an edit pass unseen in that mode.
+  set incomplete {}
+  dict for {key sides} [dict get $sdc_capture $mode sides] {
+    foreach side {min max} {
+      if {$side ni $sides} {
+        lappend incomplete "[lindex $key 0] delay on [lindex $key 1] has no -$side"
+      }
+    }
+  }
+  if {[llength $incomplete] > 0} {
+    error "mode $mode: [join [lsort $incomplete] {; }]"
   }
 }
 
@@ -222,9 +236,24 @@ proc ::cgopt::model_sdc_record {mode command code result operation} {
         }
         dict set sdc_capture $mode generated $name [dict create source $source master $master targets $targets]
       }
-      set_input_delay {
+      set_input_delay - set_output_delay {
+        set sides {}
+        foreach word $words {
+          if {$word in {-min -max}} {
+            lappend sides [string range $word 1 end]
+          }
+        }
+        if {[llength $sides] == 0} {
+          set sides {min max}
+        }
+        set kind [expr {$verb eq "set_input_delay" ? "input" : "output"}]
         foreach port [model_sdc_object_names [lindex $words end]] {
-          dict set sdc_capture $mode input_delay $port 1
+          if {$kind eq "input"} {
+            dict set sdc_capture $mode input_delay $port 1
+          }
+          set key [list $kind $port]
+          set known [expr {[dict exists $sdc_capture $mode sides $key] ? [dict get $sdc_capture $mode sides $key] : {}}]
+          dict set sdc_capture $mode sides $key [lsort -unique [concat $known $sides]]
         }
       }
     }
