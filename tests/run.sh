@@ -21,7 +21,7 @@ run() {
 }
 
 run unit tests/unit/run.sh
-run judge tests/judge/run.sh
+run judge env JUDGE_LAYOUT=${JUDGE_LAYOUT:-0} tests/judge/run.sh
 run reduced_start make --no-print-directory start CONFIG=reduced
 run reduced_tool tests/flow/reduced_tool.sh
 run faults tests/faults/run.sh

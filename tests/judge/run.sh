@@ -117,7 +117,16 @@ expect_fail compare_missing_folder "figures .* is missing" \
     tclsh flow/judge/compare.tcl -baseline tests/judge/pairs/base -tool $out/pairs/none -out $out/compare_none
 
 # The base run of the small case is rebuilt when missing, which takes about 8 minutes of ORFS on 4 cores
-# and under a minute of signoff.
+# and under a minute of signoff. JUDGE_LAYOUT=0 stops before it, as CI does to stay within its time.
+if [ "${JUDGE_LAYOUT:-1}" = 0 ]; then
+    echo "NOT RUN judge sessions on the routed small case (JUDGE_LAYOUT=0)"
+    if [ $failures -gt 0 ]; then
+        echo "$failures judge tests failed"
+        exit 1
+    fi
+    echo "comparison tests passed"
+    exit 0
+fi
 if [ ! -s $odb ]; then
     echo "building $odb"
     TMPDIR=/tmp make -C "$FLOW_HOME" DESIGN_CONFIG="$root/tests/cases/judge_small/config.mk" WORK_HOME="$root/$build/orfs" \

@@ -413,6 +413,7 @@ namespace eval ::cgopt {
     if {[llength $applied] > 0} {
       set verdict [accept_group $model $applied [dict get $start reference] [dict get $options margin_ps]]
     }
+    dict set result failures [lrange [lindex $verdict 2] 0 2]
     if {[lindex $verdict 0]} {
       journal_commit
       place_map_update [cgopt_touched $applied]
@@ -637,8 +638,15 @@ namespace eval ::cgopt {
     if {[catch {
       cgopt_step edit {
         foreach id [lsort -dictionary [dict keys [dict get $model groups]]] {
+          set started [clock milliseconds]
           lassign [cgopt_group $model $id $start] model result
           lappend groups $result
+          puts [format "cgopt: group %-5s %2d gates %2d edits %-16s %6.2f s" $id \
+            [llength [dict get $model groups $id gates]] [llength [dict get $result edits]] \
+            [dict get $result reason] [expr {([clock milliseconds] - $started) / 1000.0}]]
+          if {[dict exists $result failures] && [llength [dict get $result failures]] > 0} {
+            puts "cgopt:   [join [dict get $result failures] {; }]"
+          }
           set edits [concat $edits [dict get $result edits]]
         }
       }

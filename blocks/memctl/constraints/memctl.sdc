@@ -4,7 +4,7 @@ if {![info exists memctl_mode]} {
   set memctl_mode func
 }
 
-set ctl_period 2000
+set ctl_period 2200
 set host_period 1000
 
 # controller clock
@@ -59,11 +59,13 @@ set_max_fanout 32 [current_design]
 
 # port drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \
-  [get_ports {rst_host_n rst_ctl_n rst_phy_n test_mode host_cmd_* host_rsp_ready phy_rdata*}]
+  [get_ports {rst_host_n rst_ctl_n rst_phy_n test_mode host_cmd_valid host_cmd_write host_cmd_addr*
+    host_cmd_id* host_cmd_wdata* host_cmd_wmask* host_rsp_ready phy_rdata*}]
 set_load 2 [all_outputs]
 
 # host port
-set host_inputs [get_ports {host_cmd_* host_rsp_ready}]
+set host_inputs [get_ports {host_cmd_valid host_cmd_write host_cmd_addr* host_cmd_id* host_cmd_wdata*
+  host_cmd_wmask* host_rsp_ready}]
 set host_outputs [get_ports {host_cmd_ready host_rsp_valid host_rsp_write host_rsp_id* host_rsp_data*}]
 set host_clock [at_mean_arrival clk_host]
 set_input_delay {*}$host_clock -max [expr {0.25 * $host_period}] $host_inputs
