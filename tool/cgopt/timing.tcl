@@ -3,6 +3,7 @@ namespace eval ::cgopt {
   variable timing_arrivals {}
   variable timing_loaded_corner {}
   variable timing_gate_masters {}
+  variable timing_set {}
 }
 
 proc ::cgopt::timing_time_to_user {ps} {
@@ -31,24 +32,27 @@ proc ::cgopt::timing_pin_name {pin} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# predicted arrival per corner of every gate CK pin and register clock pin
+# Predicted arrivals per corner, counted from the balanced register arrival of
+# the root clock. Registers then sit at zero in both corners, so a change of
+# corner resets only the gate CK pins and not the whole clock network.
+proc ::cgopt::timing_gate_values {latency model name} {
+  set clock [latency_functional_clock $model [dict get $model gates $name]]
+  set values {}
+  foreach corner {slow fast} {
+    dict set values $corner [expr {[latency_gate_arrival $latency $model $name $corner]
+                                   - [latency_root $latency $clock $corner]}]
+  }
+  return $values
+}
+
 proc ::cgopt::timing_predict {model latency} {
   set arrivals [dict create gates {} registers {}]
   dict for {name record} [dict get $model gates] {
-    set values {}
-    foreach corner {slow fast} {
-      dict set values $corner [latency_gate_arrival $latency $model $name $corner]
-    }
-    dict set arrivals gates $name [dict create pin $name/[dict get $record pins ck] arrival $values]
+    dict set arrivals gates $name [dict create pin $name/[dict get $record pins ck] \
+      arrival [timing_gate_values $latency $model $name]]
   }
   dict for {name record} [dict get $model registers] {
-    set path [lindex [dict values [dict get $record path]] 0]
-    set clock [dict get $path root]
-    set values {}
-    foreach corner {slow fast} {
-      dict set values $corner [latency_root $latency $clock $corner]
-    }
-    dict set arrivals registers $name [dict create pin $name/[dict get $record pin] arrival $values]
+    dict set arrivals registers $name [dict create pin $name/[dict get $record pin] arrival {slow 0 fast 0}]
   }
   return $arrivals
 }
@@ -69,6 +73,7 @@ proc ::cgopt::timing_annotate {model latency} {
     estimate_parasitics -placement
   }
   set timing_loaded_corner {}
+  set ::cgopt::timing_set {}
   timing_corner_load slow
 }
 
@@ -84,10 +89,18 @@ proc ::cgopt::timing_corner_load {corner} {
     error "cgopt: timing queried before the latencies were annotated"
   }
 
-  # registers share one value per root clock
+  # only pins whose value changed are set again
+  variable timing_set
   set groups {}
-  dict for {name record} [dict get $timing_arrivals registers] {
-    dict lappend groups [dict get $record arrival $corner] [dict get $record pin]
+  foreach kind {registers gates} {
+    dict for {name record} [dict get $timing_arrivals $kind] {
+      set pin [dict get $record pin]
+      set value [dict get $record arrival $corner]
+      if {![dict exists $timing_set $pin] || [dict get $timing_set $pin] != $value} {
+        dict lappend groups $value $pin
+        dict set timing_set $pin $value
+      }
+    }
   }
   dict for {value names} $groups {
     set pins {}
@@ -99,13 +112,6 @@ proc ::cgopt::timing_corner_load {corner} {
     }
     if {[llength $pins] > 0} {
       set_clock_latency [timing_time_to_user $value] $pins
-    }
-  }
-
-  dict for {name record} [dict get $timing_arrivals gates] {
-    set pin [timing_pin [dict get $record pin]]
-    if {$pin ne {}} {
-      set_clock_latency [timing_time_to_user [dict get $record arrival $corner]] [list $pin]
     }
   }
   set timing_loaded_corner $corner
@@ -123,28 +129,21 @@ proc ::cgopt::timing_update {model gates registers} {
         if {$pin ne {}} {
           unset_clock_latency [list $pin]
         }
+        dict unset ::cgopt::timing_set [dict get $timing_arrivals gates $name pin]
         dict unset timing_arrivals gates $name
       }
       continue
     }
     set record [dict get $model gates $name]
-    set values {}
-    foreach corner {slow fast} {
-      dict set values $corner [latency_gate_arrival $timing_latency $model $name $corner]
-    }
-    dict set timing_arrivals gates $name [dict create pin $name/[dict get $record pins ck] arrival $values]
+    dict set timing_arrivals gates $name [dict create pin $name/[dict get $record pins ck] \
+      arrival [timing_gate_values $timing_latency $model $name]]
   }
   foreach name $registers {
     if {![dict exists $model registers $name]} {
       continue
     }
     set record [dict get $model registers $name]
-    set path [lindex [dict values [dict get $record path]] 0]
-    set values {}
-    foreach corner {slow fast} {
-      dict set values $corner [latency_root $timing_latency [dict get $path root] $corner]
-    }
-    dict set timing_arrivals registers $name [dict create pin $name/[dict get $record pin] arrival $values]
+    dict set timing_arrivals registers $name [dict create pin $name/[dict get $record pin] arrival {slow 0 fast 0}]
   }
   set timing_loaded_corner {}
 }
@@ -167,6 +166,7 @@ proc ::cgopt::timing_clear {} {
   if {[llength $pins] > 0} {
     unset_clock_latency $pins
   }
+  set ::cgopt::timing_set {}
   set timing_arrivals {}
   set timing_loaded_corner {}
 }
