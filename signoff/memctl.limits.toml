@@ -12,17 +12,17 @@ uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "*"
-period_ns = 2.2
+period_ns = 2.4
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "clk_half"
-period_ns = 4.4
+period_ns = 4.8
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "phy_clk_out"
-period_ns = 4.4
+period_ns = 4.8
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.port]]

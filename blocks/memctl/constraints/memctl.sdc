@@ -4,7 +4,7 @@ if {![info exists memctl_mode]} {
   set memctl_mode func
 }
 
-set ctl_period 2200
+set ctl_period 2400
 set host_period 1000
 
 # controller clock

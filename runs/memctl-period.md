@@ -38,3 +38,28 @@ The worst path now ran from the request FIFO through the write buffer's access l
 of a write-data SRAM gate, 2,034 ps with its setup time. The period was raised to 2,200 ps, which
 leaves about 146 ps (6.6%) on the same netlist, and the start was placed again from the same
 synthesis result.
+
+## The start at 2,200 ps
+
+Placed again at 2,200 ps, the start met with 36.9 ps (1.7%), TNS 0. The worst path, from the
+request FIFO to a queue entry's dependency register, had grown to 2,143 ps: the placed paths
+lengthen with the period, by about half of each added picosecond over these three runs, because
+placement and repair work less where slack is larger. At that rate 2,400 ps leaves about 137 ps
+(5.7%), so the period was set to 2,400 ps.
+
+## The start at 2,400 ps, frozen
+
+Placed at 2,400 ps from the same synthesis result, the start met with 17.1 ps (0.7%), TNS 0, hold
+WNS -3.1 ps before any hold repair. The worst path, from the request FIFO into a queue entry's age
+row, had grown to 2,363 ps. The three periods gave -2.7%, +1.7% and +0.7% of slack, so raising the
+period does not move the start into the 5 to 10% window: synthesis maps at a fixed 500 ps target and
+gives the same netlist each time, floorplan repair finds nothing to fix while slack is positive
+without wires, and timing-driven placement then spends the remaining slack on wire length. This
+start is frozen as it is, and the 5 to 10% rule is listed as not met. A setup margin for the
+flow's repair steps was not tried, because it would also change the baseline's repair.
+
+| Figure (slow corner, placement parasitics) | Value |
+|---|---|
+| controller clock / host-bus clock | 2,400 ps / 1,000 ps |
+| setup WNS / TNS | +17.1 ps / 0 |
+| hold WNS | -3.1 ps |
