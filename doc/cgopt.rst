@@ -356,7 +356,7 @@ Acceptance
 After a group's edits, parasitics are estimated from placement and the
 predicted latencies are updated for the touched gates. The group is kept only
 if every endpoint it touches (the enables of its gates, the D pins of its
-registers and of the registers they drive) keeps at least the lesser of its
+registers, and for a register that moves, the endpoints it drives) keeps at least the lesser of its
 start slack and the margin at both corners. Otherwise the group's edits are
 undone with reason ``rejected_timing``. Acceptance is done in the functional
 mode. The other modes are timed once at verification, and a group that fails

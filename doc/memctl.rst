@@ -106,14 +106,19 @@ Instance                   Cell        Pins used by the constraints
 ========================== =========== ===================================================
 u_clocks/u_half_reg        DFFASRHQNx1 CLK (clk_ctl), QN (divided clock, fed back to D)
 u_clocks/u_half_buf        BUFx2       Y, source pin of the generated half-rate clock
-u_clocks/u_phy_mux_select  BUFx2       Y, the mux select (case analysis)
+u_clocks/u_phy_mux_select  BUFx2       A, the mux select (case analysis in test mode)
 u_clocks/u_phy_mux_invert  INVx1       Y, inverted select
 u_clocks/u_phy_mux         AO22x1      A1 (clk_ctl), B1 (half-rate clock), Y (phy clock)
 ========================== =========== ===================================================
 
-u_half_reg is reset by u_clocks/u_divider_reset_sync, which synchronizes rst_phy_n to clk_ctl, so the phy clock stops while the phy domain is in reset. The register u_clocks.phase is a copy of the divider state for controller logic, and is 0 in the clk_ctl cycle that ends on a rising phy clock edge.
+u_half_reg takes the reset of u_clocks/u_divider_reset_sync, which synchronizes rst_phy_n to clk_ctl, synchronously: the phy clock finishes its current phase and then stays low while the phy domain is in reset. u_half_buf and u_phy_mux_select are dont_touch from synthesis on, because the constraints name them and buffer removal would otherwise take them out. The divider register is left free, since the tree builder must reconnect its clock pin. The register u_clocks.phase is a copy of the divider state for controller logic, and is 0 in the clk_ctl cycle that ends on a rising phy clock edge.
 
-The transfers between the controller and the phy domain are synchronous single-cycle paths at the clk_ctl period, with no exception. The scheduler decides in a cycle where phase is 0, registers the command in an issue stage, and the output register u_scheduler.out_* takes it one cycle later. The phy domain samples the output register on the following rising phy clock edge, one clk_ctl period after it was written. Read data captured on a phy clock edge is consumed by the controller in the next clk_ctl cycle, in which phase is 1.
+The transfers between the controller and the phy domain are synchronous single-cycle paths at the clk_ctl period, with no exception. The scheduler decides in a cycle where phase is 0 and registers the command in an issue stage. The output registers u_scheduler.out_* take it at the next phy clock fall and hold it across the following rise, at which the phy domain samples them, one clk_ctl period after they were written. Because they never change on a rising phy clock edge, zero-delay simulation samples them as the layout does. Read data captured on a phy clock edge is consumed by the controller in the next clk_ctl cycle, in which phase is 1.
+
+Clock periods
+~~~~~~~~~~~~~
+
+clk_ctl has a period of 2,400 ps and clk_host of 1,000 ps. The controller period follows from the longest placed path, from the request FIFO through the insert logic of a command queue into an entry's age or dependency row, 2,363 ps with its setup time and 20 ps of uncertainty at the slow corner. Synthesis maps for 500 ps, so the netlist does not depend on the period. At 2,400 ps the start meets with 17.1 ps. The plan was a start with 5 to 10% of slack, but placements at 2,000, 2,200 and 2,400 ps all ended within 3% of zero, because timing-driven placement spends the slack that is left. The host period leaves several hundred picoseconds on the host paths, whose port budgets are 25% of the period.
 
 In test mode (test_mode at 1) the phy domain is clocked by clk_ctl and every clock gate is transparent. The mode exists for structural test and timing, and the block's function is not defined in it.
 

@@ -171,27 +171,25 @@ proc ::cgopt::timing_clear {} {
   set timing_loaded_corner {}
 }
 
-# worst slack per pin in ps at one corner, Inf where nothing is timed
+# Worst slack per pin in ps, Inf where nothing is timed. The pin property
+# takes the worst over the scenes, with the corner's predicted latencies
+# loaded, which is the binding corner for setup at slow and for hold at
+# fast, and cheaper by far than path enumeration on a large block.
 proc ::cgopt::timing_pin_slacks {pins corner delay} {
   set result {}
-  set objects {}
+  set scale [expr {[sta::unit_scale time] * 1e12}]
+  set property [expr {$delay eq "max" ? "slack_max" : "slack_min"}]
   foreach name $pins {
-    dict set result $name Inf
     set pin [timing_pin $name]
-    if {$pin ne {}} {
-      lappend objects $pin
+    if {$pin eq {}} {
+      dict set result $name Inf
+      continue
     }
-  }
-  if {[llength $objects] == 0} {
-    return $result
-  }
-  set ends [find_timing_paths -to $objects -scenes [timing_scene $corner] -path_delay $delay \
-              -endpoint_path_count 1 -group_path_count [llength $objects]]
-  foreach end $ends {
-    set name [timing_pin_name [$end pin]]
-    set slack [expr {[$end slack] * 1e12}]
-    if {![dict exists $result $name] || $slack < [dict get $result $name]} {
-      dict set result $name $slack
+    set value [get_property $pin $property]
+    if {![string is double -strict $value] || abs($value) > 1e20} {
+      dict set result $name Inf
+    } else {
+      dict set result $name [expr {$value * $scale}]
     }
   }
   return $result
@@ -311,6 +309,7 @@ proc ::cgopt::timing_summary {{mode {}}} {
 proc ::cgopt::timing_touched_pins {model edits} {
   set gates {}
   set registers {}
+  set moved {}
   foreach edit $edits {
     foreach key {gate into} {
       if {[dict exists $edit $key]} {
@@ -322,6 +321,7 @@ proc ::cgopt::timing_touched_pins {model edits} {
     }
     if {[dict exists $edit register]} {
       lappend registers [dict get $edit register]
+      lappend moved [dict get $edit register]
     }
     if {[dict exists $edit registers]} {
       lappend registers {*}[dict get $edit registers]
@@ -358,7 +358,7 @@ proc ::cgopt::timing_touched_pins {model edits} {
       set name "$register/[[$iterm getMTerm] getName]"
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne $clock_pin} {
         lappend pins $name
-      } elseif {[$iterm isOutputSignal]} {
+      } elseif {[$iterm isOutputSignal] && $register in $moved} {
         set pin [timing_pin $name]
         if {$pin ne {}} {
           lappend outputs $pin
@@ -367,7 +367,9 @@ proc ::cgopt::timing_touched_pins {model edits} {
     }
   }
 
-  # endpoints the moved registers launch to
+  # Only a register that moves changes the paths it launches. Under the
+  # balanced tree a regrouped register keeps its arrival, so its fanout is
+  # left out.
   if {[llength $outputs] > 0} {
     foreach pin [sta::find_fanout_pins $outputs 1 1 0 0 0 0] {
       if {[sta::Pin_is_top_level_port $pin]} {
