@@ -20,14 +20,21 @@ create_generated_clock -name clk_half -source [get_ports clk_ctl] -divide_by 2 \
 if {$memctl_mode eq "test"} {
   set_case_analysis 1 [get_pins u_clocks.u_phy_mux_select/A]
   set phy_master clk_ctl
+  set phy_input A1
 } else {
   set_case_analysis 0 [get_ports test_mode]
   set phy_master clk_half
+  set phy_input B1
 }
+
+# phy clock at the mux output
+# without a clock of its own here the timer traces the divided clock's latency through the mux select, and hold repair chases a skew that the layout does not have
+create_generated_clock -name clk_phy -combinational -source [get_pins u_clocks.u_phy_mux/$phy_input] \
+  -master_clock $phy_master [get_pins u_clocks.u_phy_mux/Y]
 
 # forwarded phy clock
 create_generated_clock -name phy_clk_out -source [get_pins u_clocks.u_phy_mux/Y] \
-  -master_clock $phy_master -divide_by 1 [get_ports phy_clk]
+  -master_clock clk_phy -divide_by 1 [get_ports phy_clk]
 
 # host-bus clock
 create_clock -name clk_host -period $host_period [get_ports clk_host]
@@ -35,12 +42,18 @@ create_clock -name clk_host -period $host_period [get_ports clk_host]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# controller to phy domain
+# the scheduler's outputs change only on a phy clock fall and hold across the next rise, so the data
+# launched at a rise is never new and hold is checked one controller cycle later (asserted in
+# memctl_scheduler as outputs_stable_at_phy_rise)
+set_multicycle_path -hold 1 -from [get_clocks clk_ctl] -to [get_clocks clk_phy]
+
 # host and controller crossings
 # every crossing passes a two-flop synchronizer or a gray-coded fifo, so only its delay is bounded
-set_max_delay -ignore_clock_latency $host_period -from [get_clocks clk_host] -to [get_clocks {clk_ctl clk_half}]
-set_max_delay -ignore_clock_latency $host_period -from [get_clocks {clk_ctl clk_half}] -to [get_clocks clk_host]
-set_false_path -hold -from [get_clocks clk_host] -to [get_clocks {clk_ctl clk_half}]
-set_false_path -hold -from [get_clocks {clk_ctl clk_half}] -to [get_clocks clk_host]
+set_max_delay -ignore_clock_latency $host_period -from [get_clocks clk_host] -to [get_clocks {clk_ctl clk_half clk_phy}]
+set_max_delay -ignore_clock_latency $host_period -from [get_clocks {clk_ctl clk_half clk_phy}] -to [get_clocks clk_host]
+set_false_path -hold -from [get_clocks clk_host] -to [get_clocks {clk_ctl clk_half clk_phy}]
+set_false_path -hold -from [get_clocks {clk_ctl clk_half clk_phy}] -to [get_clocks clk_host]
 
 # resets
 # asserted asynchronously and released through each domain's reset synchronizer

@@ -286,4 +286,13 @@ module memctl_scheduler
     );
   end
 
+  // The constraints relax the hold check into the phy domain by one controller cycle, which holds
+  // only because the outputs never change at the end of a tick cycle, where the phy clock rises.
+  property outputs_stable_at_phy_rise;
+    @(posedge clk) disable iff (!reset_n)
+      tick |=> $stable({out_cmd, out_bank, out_row, out_col, out_wmask, out_wdata});
+  endproperty
+
+  assert property (outputs_stable_at_phy_rise);
+
 endmodule

@@ -43,7 +43,7 @@ build_bench() {
   shift
   verilator --binary --timing --timescale 1ns/1ps --top-module memctl_tb -o memctl_tb \
     -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
-    --x-initial unique --x-assign unique -j "$cores" --Mdir "$folder" -CFLAGS -O1 "$@" \
+    --assert --x-initial unique --x-assign unique -j "$cores" --Mdir "$folder" -CFLAGS -O1 "$@" \
     "${rtl[@]}" "${cells[@]}" "$build/fakeram7_256x32.v" "${bench[@]}" > "$folder.log" 2>&1 || {
     grep -m5 "%Error" "$folder.log" >&2 || true
     echo "run.sh: the bench does not build, see $folder.log" >&2
