@@ -91,5 +91,6 @@ set phy_inputs [get_ports {phy_rdata*}]
 set phy_outputs [get_ports {phy_cmd* phy_bank* phy_row* phy_col* phy_wdata* phy_wmask*}]
 set_input_delay -clock phy_clk_out -max [expr {0.5 * $ctl_period}] $phy_inputs
 set_input_delay -clock phy_clk_out -min 0 $phy_inputs
-set_output_delay -clock phy_clk_out -max [expr {0.5 * $ctl_period}] $phy_outputs
-set_output_delay -clock phy_clk_out -min 0 $phy_outputs
+# the device samples commands and write data on the falling edge of phy_clk
+set_output_delay -clock phy_clk_out -clock_fall -max [expr {0.5 * $ctl_period}] $phy_outputs
+set_output_delay -clock phy_clk_out -clock_fall -min 0 $phy_outputs
