@@ -113,7 +113,24 @@ u_clocks/u_phy_mux         AO22x1      A1 (clk_ctl), B1 (half-rate clock), Y (ph
 
 u_half_reg takes the reset of u_clocks/u_divider_reset_sync, which synchronizes rst_phy_n to clk_ctl, synchronously: the phy clock finishes its current phase and then stays low while the phy domain is in reset. u_half_buf and u_phy_mux_select are dont_touch from synthesis on, because the constraints name them and buffer removal would otherwise take them out. The divider register is left free, since the tree builder must reconnect its clock pin. The register u_clocks.phase is a copy of the divider state for controller logic, and is 0 in the clk_ctl cycle that ends on a rising phy clock edge.
 
-The transfers between the controller and the phy domain are synchronous single-cycle paths at the clk_ctl period, with no exception. The scheduler decides in a cycle where phase is 0 and registers the command in an issue stage. The output registers u_scheduler.out_* take it at the next phy clock fall and hold it across the following rise, at which the phy domain samples them, one clk_ctl period after they were written. Because they never change on a rising phy clock edge, zero-delay simulation samples them as the layout does. Read data captured on a phy clock edge is consumed by the controller in the next clk_ctl cycle, in which phase is 1.
+The transfers between the controller and the phy domain are synchronous single-cycle paths at the clk_ctl period, with no exception. The scheduler decides in a cycle where phase is 0 and registers the command in an issue stage. The output registers u_scheduler.out_* take it at the next phy clock fall and hold it across the following rise, at which the phy domain samples them, one clk_ctl period after they were written. Because they never change on a rising phy clock edge, zero-delay simulation samples them as the layout does, and the constraints check hold on these paths one controller cycle later (set_multicycle_path -hold 1 from clk_ctl to clk_phy). The assertion outputs_stable_at_phy_rise in memctl_scheduler states the property, and the bench runs with assertions on. Read data captured on a phy clock edge is consumed by the controller in the next clk_ctl cycle, in which phase is 1.
+
+Constraints
+~~~~~~~~~~~
+
+One file, blocks/memctl/constraints/memctl.sdc, holds both modes, and func.sdc and test.sdc select the mode. The clocks are listed below.
+
+=============== ===================================== ================================================
+Clock           Defined on                            Meaning
+=============== ===================================== ================================================
+clk_ctl         port clk_ctl                          controller clock, 2,400 ps
+clk_host        port clk_host                         host-bus clock, 1,000 ps, asynchronous
+clk_half        u_clocks.u_half_buf/Y                 divided by two from clk_ctl
+clk_phy         u_clocks.u_phy_mux/Y (combinational)  clk_half in functional mode, clk_ctl in test mode
+phy_clk_out     port phy_clk                          the forwarded phy clock
+=============== ===================================== ================================================
+
+clk_phy is defined at the mux output, because without it the timer traces the divided clock's latency through the mux select. In functional mode test_mode is held at 0 by case analysis. In test mode only the mux select pin (u_clocks.u_phy_mux_select/A) is held at 1, so the gates' test-enable net stays live and the registers behind the gates stay timed. Crossings between clk_host and the controller clocks pass synchronizers or a Gray-coded FIFO, and only their delay is bounded (set_max_delay -ignore_clock_latency of one host period, with hold not checked). The resets are bounded the same way. Host ports have budgets of 25% of the host period against the mean clock arrival. Phy outputs are timed to the falling edge of phy_clk_out, at which the device samples them, and phy inputs to its rising edge, each with a budget of half a controller period.
 
 Clock periods
 ~~~~~~~~~~~~~

@@ -384,48 +384,63 @@ namespace eval ::cgopt {
       return [list $model $result]
     }
 
+    # A group whose register moves fail acceptance is tried once more with its
+    # gates' edits alone, so a merge that pays is not lost to a register pull.
     set before $model
-    journal_begin
-    set dropped {}
-    if {[catch {
-      lassign [cgopt_apply $model $edits] model applied
-      lassign [cgopt_settle $model $applied] model applied
-    } message options_out]} {
-      if {![string match *no_legal_space* $message]} {
+    set attempts [list $edits]
+    set gate_edits {}
+    foreach edit $edits {
+      if {[dict get $edit kind] ne "move_register"} {
+        lappend gate_edits $edit
+      }
+    }
+    if {[llength $gate_edits] > 0 && [llength $gate_edits] < [llength $edits]} {
+      lappend attempts $gate_edits
+    }
+    foreach edits $attempts {
+      set model $before
+      journal_begin
+      set dropped {}
+      if {[catch {
+        lassign [cgopt_apply $model $edits] model applied
+        lassign [cgopt_settle $model $applied] model applied
+      } message options_out]} {
+        if {![string match *no_legal_space* $message]} {
+          journal_undo
+          return -options $options_out $message
+        }
         journal_undo
-        return -options $options_out $message
+        set model $before
+        place_map_update [cgopt_touched $edits]
+        journal_begin
+        lassign [cgopt_apply_singly $model $edits] model applied dropped
+      } elseif {![cgopt_bins_ok]} {
+        journal_undo
+        set model $before
+        place_map_update [cgopt_touched $edits]
+        journal_begin
+        lassign [cgopt_apply_singly $model $edits] model applied dropped
       }
-      journal_undo
-      set model $before
-      place_map_update [cgopt_touched $edits]
-      journal_begin
-      lassign [cgopt_apply_singly $model $edits] model applied dropped
-    } elseif {![cgopt_bins_ok]} {
-      journal_undo
-      set model $before
-      place_map_update [cgopt_touched $edits]
-      journal_begin
-      lassign [cgopt_apply_singly $model $edits] model applied dropped
-    }
-    dict set result dropped $dropped
+      dict set result dropped $dropped
 
-    set verdict 0
-    if {[llength $applied] > 0} {
-      set verdict [accept_group $model $applied [dict get $start reference] [dict get $options margin_ps]]
-    }
-    dict set result failures [lrange [lindex $verdict 2] 0 2]
-    if {[lindex $verdict 0]} {
-      journal_commit
-      place_map_update [cgopt_touched $applied]
-      dict set result edits $applied
-      if {[llength $dropped] > 0} {
-        dict set result reason no_legal_space
+      set verdict 0
+      if {[llength $applied] > 0} {
+        set verdict [accept_group $model $applied [dict get $start reference] [dict get $options margin_ps]]
       }
-      return [list $model $result]
+      dict set result failures [lrange [lindex $verdict 2] 0 2]
+      if {[lindex $verdict 0]} {
+        journal_commit
+        place_map_update [cgopt_touched $applied]
+        dict set result edits $applied
+        if {[llength $dropped] > 0} {
+          dict set result reason no_legal_space
+        }
+        return [list $model $result]
+      }
+      journal_undo
+      place_map_update [cgopt_touched $applied]
+      cgopt_refresh $before [dict get $start latency]
     }
-    journal_undo
-    place_map_update [cgopt_touched $applied]
-    cgopt_refresh $before [dict get $start latency]
     dict set result reason [expr {[llength $applied] > 0 ? "rejected_timing" : "no_legal_space"}]
     dict set result power_after [dict get $decision power_before]
     return [list $before $result]
