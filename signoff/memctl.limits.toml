@@ -27,7 +27,14 @@ uncertainty_ns = [0.01, 0.02]
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.25]
+input_ns = [0.1, 0.25]
 output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "phy_rdata*"
+input_ns = [1.2, 1.2]
+output_ns = [0.0, 1.2]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2

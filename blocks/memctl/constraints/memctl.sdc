@@ -77,20 +77,22 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \
 set_load 2 [all_outputs]
 
 # host port
+# the host-bus sender holds its data for a tenth of the period after the clock edge
 set host_inputs [get_ports {host_cmd_valid host_cmd_write host_cmd_addr* host_cmd_id* host_cmd_wdata*
   host_cmd_wmask* host_rsp_ready}]
 set host_outputs [get_ports {host_cmd_ready host_rsp_valid host_rsp_write host_rsp_id* host_rsp_data*}]
 set host_clock [at_mean_arrival clk_host]
 set_input_delay {*}$host_clock -max [expr {0.25 * $host_period}] $host_inputs
-set_input_delay {*}$host_clock -min 0 $host_inputs
+set_input_delay {*}$host_clock -min [expr {0.1 * $host_period}] $host_inputs
 set_output_delay {*}$host_clock -max [expr {0.25 * $host_period}] $host_outputs
 set_output_delay {*}$host_clock -min 0 $host_outputs
 
 # phy port
+# the phy holds read data for half a controller period after the phy clock edge
 set phy_inputs [get_ports {phy_rdata*}]
 set phy_outputs [get_ports {phy_cmd* phy_bank* phy_row* phy_col* phy_wdata* phy_wmask*}]
 set_input_delay -clock phy_clk_out -max [expr {0.5 * $ctl_period}] $phy_inputs
-set_input_delay -clock phy_clk_out -min 0 $phy_inputs
+set_input_delay -clock phy_clk_out -min [expr {0.5 * $ctl_period}] $phy_inputs
 # the device samples commands and write data on the falling edge of phy_clk
 set_output_delay -clock phy_clk_out -clock_fall -max [expr {0.5 * $ctl_period}] $phy_outputs
 set_output_delay -clock phy_clk_out -clock_fall -min 0 $phy_outputs
