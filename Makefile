@@ -5,7 +5,7 @@ STAGE = flow/stage.sh
 FLOW = flow/flow.sh $(BLOCK) $(CONFIG)
 START_INPUTS = blocks/$(BLOCK)/rtl blocks/$(BLOCK)/constraints blocks/$(BLOCK)/flow
 
-.PHONY: test start baseline tool judge compare all model
+.PHONY: test start baseline tool judge compare pool all model
 
 test:
 	tests/run.sh
@@ -22,15 +22,21 @@ tool: start
 	  sh -c '$(FLOW) copy cgopt && $(FLOW) cgopt cgopt && $(FLOW) finish cgopt'
 
 judge: baseline tool
-	$(STAGE) $(STAMPS)/judge-base.stamp $(STAMPS)/base.stamp flow/judge signoff -- \
+	$(STAGE) $(STAMPS)/judge-base.stamp $(STAMPS)/base.stamp flow/judge flow/judge.sh signoff -- \
 	  flow/judge.sh $(BLOCK) $(CONFIG) base
-	$(STAGE) $(STAMPS)/judge-cgopt.stamp $(STAMPS)/cgopt.stamp flow/judge signoff -- \
+	$(STAGE) $(STAMPS)/judge-cgopt.stamp $(STAMPS)/cgopt.stamp flow/judge flow/judge.sh signoff -- \
 	  flow/judge.sh $(BLOCK) $(CONFIG) cgopt
 
 compare: judge
 	flow/compare.sh $(BLOCK) $(CONFIG)
 
-all: compare
+pool: judge
+	$(STAGE) $(STAMPS)/pool.stamp $(STAMPS)/judge-base.stamp flow/judge -- \
+	  flow/pool.sh -config blocks/$(BLOCK)/flow/judge.cfg \
+	  -odb build/$(BLOCK)-$(CONFIG)/results/asap7/$(BLOCK)/base/6_final.odb \
+	  -signoff build/$(BLOCK)-$(CONFIG)/signoff-base -out build/$(BLOCK)-$(CONFIG)/pool
+
+all: compare pool
 
 model:
 	$(MAKE) -C model model
