@@ -312,9 +312,10 @@ either corner.
 Decision
 ~~~~~~~~
 
-For each group, k runs from the smallest count that keeps every gate under the
-largest fanout seen in the trial tree's gated subtrees to the start count plus
-two. Registers are assigned by capacitated k-means on location, seeded from
+For each group, k runs from the smallest count that keeps every gate under four
+times the largest fanout seen in the trial tree's gated subtrees to the start
+count plus two. The tree builder buffers any fanout, and four times keeps the
+subtree model within two doublings of the sink counts it was fitted on. Registers are assigned by capacitated k-means on location, seeded from
 the start gates, and the candidate with the least cost wins. A candidate that
 is not cheaper than the start by at least 1% leaves the group alone. Fewer
 gates than at the start is a merge, more is a clone, and a changed assignment

@@ -481,7 +481,9 @@ proc ::cgopt::decide_group {model id latency slacks {options {}}} {
   }
   lappend candidates [list moved $moved]
 
-  set fanout [dict get $cap max_fanout]
+  # The tree builder buffers any fanout, so a gate may take up to four times
+  # the largest subtree of the trial tree, two doublings past the fitted range.
+  set fanout [expr {4 * [dict get $cap max_fanout]}]
   set total [llength $registers]
   set low [expr {max(1, int(ceil($total / double($fanout))))}]
   set high [expr {[llength $gates] + 2}]
