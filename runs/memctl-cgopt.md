@@ -29,3 +29,25 @@ Groups are now tried once more without their register moves, which is how the 71
 
 The predicted change covers the merge groups only, counted with the tool's own cost model; the
 judged figures below cover the whole clock network after routing.
+
+## At the clock-tree stage, before routing
+
+flow/cts_figures.tcl read both 4_cts.odb files after the flow's post-tree repair, with placement
+parasitics, at the slow corner, with every input toggling at 0.1 a cycle and the timer's own
+propagation behind it. These are not the bar's figures (typical corner, extracted parasitics and
+the bench's activity), which wait for routing and the judge.
+
+| Figure | Baseline | cgopt |
+|---|---|---|
+| clock gates | 501 | 430 |
+| clock-tree and delay buffers | 2,061 | 1,788 |
+| clock-network power, report_power Clock group | 2.59 mW | 2.26 mW (-12.7%) |
+| total power | 18.6 mW | 18.3 mW |
+| enable setup, slow corner: worst, failing | +4.7 ps, 0 of 501 | +3.7 ps, 0 of 430 |
+| enable setup, fast corner: worst | +386.1 ps | +395.0 ps |
+| setup WNS, TNS | +2.3 ps, 0 | +3.7 ps, 0 |
+| hold WNS | +11.8 ps | +10.1 ps |
+| hold buffers at the tree stage | 0 | 65 |
+
+The stock tree builder needed 266 fewer clock buffers below the merged and moved gates. No enable
+failed in either block at this stage, so the enable bar is decided after routing.
