@@ -204,26 +204,10 @@ namespace eval ::cgopt {
 
   # model upkeep
 
-  proc edit_common_prefix {names} {
-    if {[llength $names] == 0} {
-      return ""
-    }
-    set prefix [lindex $names 0]
-    foreach name [lrange $names 1 end] {
-      set length 0
-      set limit [expr {min([string length $prefix], [string length $name])}]
-      while {$length < $limit && [string index $prefix $length] eq [string index $name $length]} {
-        incr length
-      }
-      set prefix [string range $prefix 0 [expr {$length - 1}]]
-    }
-    return $prefix
-  }
-
   proc edit_rekey {model gate} {
     set members [lsort [concat [dict get $model gates $gate registers] [dict get $model gates $gate others]]]
     set leaf_hash [lindex [split [dict get $model gates $gate key] /] end]
-    set key "[edit_common_prefix $members]/[llength $members]/$leaf_hash"
+    set key "[model_common_prefix $members]/[llength $members]/$leaf_hash"
     dict set model gates $gate key $key
     return $model
   }
