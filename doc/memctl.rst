@@ -322,3 +322,5 @@ Activity for power
 ``blocks/memctl/tb/run.sh saif`` builds the bench with --trace-saif --trace-underscore and the define MEMCTL_TB_DUMP, and writes the workload run's activity to build/memctl-tb/workload.saif. The hierarchy is that of the RTL under memctl_tb/dut, so a gate-level power run needs its own activity from the netlist. The trace build takes several minutes.
 
 Coverage and mutation analysis are not goals of this smoke-level testbench and were not measured. test_mode is 0 in every run, and the block's function in test mode is not simulated.
+
+The bench is built with assertions on, so outputs_stable_at_phy_rise in memctl_scheduler is checked in every run. A copy of the RTL whose output register loads in every controller cycle fails it in the first run, 283 ns into the workload.
