@@ -28,8 +28,9 @@ proc judge_read_text {path} {
 }
 
 # Gates and their enable pins are taken from Liberty attributes, so that no cell or pin name is assumed.
+# roles holds, for each gate cell, its function and the pin of each clock_gate_*_pin role.
 proc judge_scan_liberty {files} {
-    set found [dict create gates {} enable {}]
+    set found [dict create gates {} enable {} roles {}]
     foreach path $files {
         set text [judge_read_text [judge_file $path Liberty]]
         if {[string first clock_gat $text] < 0} continue
@@ -41,10 +42,14 @@ proc judge_scan_liberty {files} {
                 set pin ""
             } elseif {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
                 set pin $name
-            } elseif {[regexp {^\s*clock_gating_integrated_cell\s*:} $line]} {
+            } elseif {[regexp {^\s*clock_gating_integrated_cell\s*:\s*"?([^";\s]+)} $line -> function]} {
                 dict lappend found gates $cell
-            } elseif {[regexp {^\s*clock_gate_enable_pin\s*:\s*true} $line]} {
-                dict lappend found enable $cell $pin
+                dict set found roles $cell function $function
+            } elseif {[regexp {^\s*clock_gate_(clock|enable|test|out)_pin\s*:\s*"?true} $line -> role]} {
+                dict set found roles $cell $role $pin
+                if {$role eq "enable"} {
+                    dict lappend found enable $cell $pin
+                }
             }
         }
     }

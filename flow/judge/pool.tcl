@@ -25,25 +25,7 @@ set ports [judge_file [expr {[info exists ::env(POOL_PORTS)] ? $::env(POOL_PORTS
 set mode_sdc [lmap file [dict get $modes $power_mode] { judge_file $file SDC }]
 
 # gate cells and their pin roles
-set gate_cells {}
-foreach path $typical_libs {
-    set text [judge_read_text [judge_file $path Liberty]]
-    if {[string first clock_gating_integrated_cell $text] < 0} continue
-    set cell ""
-    set pin ""
-    foreach line [split $text \n] {
-        if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
-            set cell $name
-            set pin ""
-        } elseif {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
-            set pin $name
-        } elseif {[regexp {^\s*clock_gating_integrated_cell\s*:\s*"?([^";\s]+)} $line -> function]} {
-            dict set gate_cells $cell function $function
-        } elseif {[regexp {^\s*clock_gate_(clock|enable|test|out)_pin\s*:\s*"?true} $line -> role]} {
-            dict set gate_cells $cell $role $pin
-        }
-    }
-}
+set gate_cells [dict get [judge_scan_liberty $typical_libs] roles]
 if {![dict size $gate_cells]} { judge_fail "no Liberty cell of the typical corner is a clock gate" }
 dict for {cell roles} $gate_cells {
     foreach role {clock enable out} {
