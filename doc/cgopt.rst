@@ -275,9 +275,12 @@ and largest error are printed in the report.
 Enable timing
 ~~~~~~~~~~~~~
 
-The predicted arrivals are set as ideal network latency on every gate CK pin
-and register clock pin, for every corner. The timer then gives each enable's
-setup and hold slack. With the enable launched at L, the setup slack is::
+The predicted arrivals are set as ideal network latency, counted from the
+balanced register arrival L of each root: every register clock pin gets zero
+and every gate CK pin the offset -(d_gate + s), loaded for one corner at a
+time. Only the gate pins change between corners. The timer then gives each
+enable's setup and hold slack. With the enable launched at L, the setup slack
+is::
 
   slack(g) = T - t_enable - t_setup - d_gate(g) - s(n, b)
 
@@ -357,11 +360,13 @@ Acceptance
 After a group's edits, parasitics are estimated from placement and the
 predicted latencies are updated for the touched gates. The group is kept only
 if every endpoint it touches (the enables of its gates, the D pins of its
-registers, and for a register that moves, the endpoints it drives) keeps at least the lesser of its
-start slack and the margin at both corners. Otherwise the group's edits are
-undone with reason ``rejected_timing``. Acceptance is done in the functional
-mode. The other modes are timed once at verification, and a group that fails
-there is undone and the verification repeated.
+registers, and for a register that moves, the endpoints it drives) keeps at
+least the lesser of its start slack and the margin at both corners. A pin's
+slack at a corner is its worst over the scenes with that corner's latencies
+loaded, read from the pin. A group that fails is tried once more without its
+register moves, and otherwise its edits are undone with reason
+``rejected_timing``. Acceptance is done in the functional mode. The other modes
+are timed once at verification, and a failure there undoes the run.
 
 Verification
 ~~~~~~~~~~~~
