@@ -51,3 +51,7 @@ the bench's activity), which wait for routing and the judge.
 
 The stock tree builder needed 266 fewer clock buffers below the merged and moved gates. No enable
 failed in either block at this stage, so the enable bar is decided after routing.
+
+![memctl after cgopt: SRAMs and clock gates (green)](images/memctl-cgopt.png)
+
+The same view of the tool's output database: 430 gates after 71 merges and 119 moves.

@@ -40,3 +40,8 @@ so the inputs were given hold budgets. With those constraints a trial tree on th
 register under the 10 ps hold margin.
 
 Not met: the start was planned with 5 to 10% of setup slack (see memctl-period.md).
+
+![memctl start: SRAMs and clock gates (green)](images/memctl-start.png)
+
+The picture was drawn by flow/placement_image.tcl with flow/placement_view.tcl from the start's
+3_place.odb: the 12 SRAMs in the corners and the 501 clock gates.
