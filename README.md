@@ -60,7 +60,7 @@ tool (a larger fanout cap for merges) without a full-size run.
 | clock-network power at least 10% below the baseline | open: -12.7% at the clock-tree stage (placement parasitics, uniform activity, slow corner); the tool predicts -7.85% for the merge groups |
 | other endpoints, skew, slew, capacitance, DRC no worse; area +3% at most | open: not judged yet |
 | logic equal to the synthesized netlist | open: not judged yet |
-| tool run time, aim 20 minutes | not met: 26 minutes on a shared machine |
+| tool run time, aim 20 minutes | not met: 26 minutes on a machine shared with two flows |
 | start worst setup slack 5 to 10% of the period | not met: +0.7% (three periods tried) |
 
 The start and the tool's report are in runs/memctl-start.md and runs/memctl-cgopt.md, the choice of
@@ -91,9 +91,12 @@ judge, comparison and clock-power pool are the next step.
   coverage and mutants checks were not run.
 - **Reduced configuration** is about 9,100 cells rather than a few thousand:
   the 128-bit data paths and 16 banks of state are kept.
-- **Tool run time.** 26 minutes on memctl on a loaded machine (model 40 s,
-  trial tree 102 s, timing 79 s, edits 21 min, verification 88 s), against
-  an aim of 20 minutes. Each edited group costs an incremental retime.
+- **Tool run time.** 26 minutes on memctl (model 40 s, trial tree 102 s,
+  timing 79 s, edits 21 min, verification 88 s), against an aim of 20
+  minutes, with the baseline's flow and the CI tests running beside it. Each
+  of the 135 edited groups took 9.2 s there; the first groups of an earlier
+  run of the same start, with one flow beside it, took 3.7 s each. Not
+  measured on an idle machine.
 - **Acceptance per mode.** Groups are accepted in the functional mode; test
   mode is timed once at verification, and a failure there undoes the whole
   run rather than the one group.
