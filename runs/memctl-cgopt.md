@@ -55,3 +55,11 @@ failed in either block at this stage, so the enable bar is decided after routing
 ![memctl after cgopt: SRAMs and clock gates (green)](images/memctl-cgopt.png)
 
 The same view of the tool's output database: 430 gates after 71 merges and 119 moves.
+
+## Routing, not finished
+
+Both blocks were stopped in detailed routing when this record was written: the baseline 33
+minutes into the router's first pass, at 80% with 15,718 markers still to be cleared, and the tool's
+block at 50% of the same pass. Neither was judged. The routed comparison, the enable bar, the
+clock-power bar and the equivalence proof of the tool's netlist are therefore open, and `make all`
+runs them from the frozen start.
