@@ -57,7 +57,7 @@ tool (a larger fanout cap for merges) without a full-size run.
 | Bar (memctl, after routing and extraction, judged against the baseline) | State |
 |---|---|
 | no enable setup violation at either corner | open: the routed runs were not judged yet; at the clock-tree stage no enable fails in either block |
-| clock-network power at least 10% below the baseline | open: -12.7% at the clock-tree stage (placement parasitics, uniform activity, slow corner); the tool predicts -7.85% for the merge groups |
+| clock-network power at least 10% below the baseline | open: -12.7% at the clock-tree stage (placement parasitics, uniform activity, slow corner); the tool predicts -7.85% for the merge groups, and -12.68% with the current fanout cap (dry run, not routed) |
 | other endpoints, skew, slew, capacitance, DRC no worse; area +3% at most | open: not judged yet |
 | logic equal to the synthesized netlist | open: not judged yet |
 | tool run time, aim 20 minutes | not met: 26 minutes on a machine shared with two flows |

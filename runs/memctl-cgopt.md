@@ -63,3 +63,18 @@ minutes into the router's first pass, at 80% with 15,718 markers still to be cle
 block at 50% of the same pass. Neither was judged. The routed comparison, the enable bar, the
 clock-power bar and the equivalence proof of the tool's netlist are therefore open, and `make all`
 runs them from the frozen start.
+
+## The tool after the fanout change, on the same start
+
+After the record above, the cap on a merged gate's registers was raised from the trial tree's
+largest subtree (64) to four times that. The tool as committed then ran on the same frozen start
+with -dry_run, so its edits were decided, accepted and verified and then undone, and nothing was
+routed.
+
+| Figure | Recorded run | After the change |
+|---|---|---|
+| gates merged away | 71 | 107 |
+| gates moved | 119 | 95 |
+| predicted clock power of the merge groups | -7.85% | -12.68% (1,079.5 to 942.6 uW) |
+| invariants | all pass | all pass |
+| edit phase | 1,248 s | 1,520 s, beside the CI tests |
