@@ -625,40 +625,32 @@ proc ::cgopt::place_legalize {insts} {
     dict set moving $name $inst
   }
 
-  if {[place_legal_in_place $moving]} {
-    place_map_update $insts
-    set result {}
+  if {![place_legal_in_place $moving]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $moving [$inst getName]]} {
+        continue
+      }
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
     dict for {name inst} $moving {
-      lassign [$inst getLocation] x y
-      lappend result [list $name [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+      if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+        $inst setPlacementStatus PLACED
+      }
     }
-    return $result
-  }
-
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $moving [$inst getName]]} {
-      continue
-    }
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  dict for {name inst} $moving {
-    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+    set failed [catch {detailed_placement} message]
+    foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
-  }
-  set failed [catch {detailed_placement} message]
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  if {$failed} {
-    error "cgopt: detailed_placement failed: $message"
-  }
-  if {[catch {check_placement} message]} {
-    error "cgopt: check_placement failed after legalization: $message"
+    if {$failed} {
+      error "cgopt: detailed_placement failed: $message"
+    }
+    if {[catch {check_placement} message]} {
+      error "cgopt: check_placement failed after legalization: $message"
+    }
   }
 
   place_map_update $insts
