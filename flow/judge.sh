@@ -12,12 +12,9 @@ platform=$(sed -n 's/^export PLATFORM *= *//p' "blocks/$block/flow/config.mk")
 odb=$work/results/$platform/$block/$variant/6_final.odb
 test -s "$odb" || { echo "judge.sh: no finished run at $odb" >&2; exit 1; }
 
-# the tool's result is also proved equal to the synthesized netlist
-checks=timing,layout
-[ "$variant" = base ] || checks=timing,layout,equiv
 signoff_out=$work/signoff-$variant
 signoff run "signoff/$block.toml" -D run="$variant" -D config="$config" \
-  --only "$checks" --out "$signoff_out" > "$work/signoff-$variant.log" 2>&1 || true
+  --only timing,layout,equiv --out "$signoff_out" > "$work/signoff-$variant.log" 2>&1 || true
 tail -n 1 "$work/signoff-$variant.log"
 test -s "$signoff_out/report.json" || { echo "judge.sh: signoff left no report.json" >&2; exit 1; }
 
