@@ -363,10 +363,14 @@ if every endpoint it touches (the enables of its gates, the D pins of its
 registers, and for a register that moves, the endpoints it drives) keeps at
 least the lesser of its start slack and the margin at both corners. A pin's
 slack at a corner is its worst over the scenes with that corner's latencies
-loaded, read from the pin. A group that fails is tried once more without its
-register moves, and otherwise its edits are undone with reason
-``rejected_timing``. Acceptance is done in the functional mode. The other modes
-are timed once at verification, and a failure there undoes the run.
+loaded, read from the pin. A pin held at a constant, such as a tied set
+input, has no path and is taken as infinite slack without a timer query. A
+group that fails is tried once more without its register moves, and otherwise
+its edits are undone with reason ``rejected_timing``. After an undo, only the
+nets of the undone edits, and any net that a deleted gate of an earlier group
+left behind, are estimated again. Acceptance is done in the functional mode.
+The other modes are timed once at verification, and a failure there undoes the
+run.
 
 Verification
 ~~~~~~~~~~~~

@@ -3,6 +3,7 @@ namespace eval ::cgopt {
   variable home [file dirname [file normalize [info script]]]
   variable options {}
   variable step_times {}
+  variable stale_nets {}
 
   foreach part {cells model verify latency timing decide place edit changes report} {
     source [file join $home $part.tcl]
@@ -155,10 +156,44 @@ namespace eval ::cgopt {
   }
 
   proc cgopt_refresh {model latency} {
+    variable stale_nets
     if {[llength [info commands ::estimate_parasitics]] > 0} {
       estimate_parasitics -placement
     }
+    set stale_nets {}
     timing_annotate $model $latency
+  }
+
+  # After an undo only the nets of the undone edits, and those left behind by
+  # a deleted gate, differ from a fresh estimate. They are estimated alone,
+  # because a whole-block estimate costs a full delay calculation.
+  proc cgopt_restore {model latency edits} {
+    variable stale_nets
+    set nets [timing_signal_nets $model [timing_touched_insts $model $edits]]
+    foreach name [dict keys $stale_nets] {
+      set net [edit_find Net $name]
+      if {[dict exists $nets $name] || $net eq "NULL"} {
+        continue
+      }
+      set iterms [$net getITerms]
+      if {[llength $iterms] > 0} {
+        dict set nets $name [lindex $iterms 0]
+      }
+    }
+    set stale_nets {}
+    timing_estimate $nets
+    timing_annotate $model $latency
+  }
+
+  # nets of a committed group's cells that acceptance did not estimate again
+  proc cgopt_note_stale {before model edits} {
+    variable stale_nets
+    set estimated [timing_signal_nets $model [timing_touched_insts $model $edits]]
+    foreach name [dict keys $before] {
+      if {![dict exists $estimated $name]} {
+        dict set stale_nets $name 1
+      }
+    }
   }
 
   proc cgopt_summaries {model latency} {
@@ -204,7 +239,9 @@ namespace eval ::cgopt {
 
   proc cgopt_start {options} {
     variable step_times
+    variable stale_nets
     set step_times {}
+    set stale_nets {}
     set ::cgopt::options $options
     cgopt_step model {
       model_keep_patterns [dict get $options keep] [dict get $options synchronizers]
@@ -399,6 +436,7 @@ namespace eval ::cgopt {
     }
     foreach edits $attempts {
       set model $before
+      set nets_before [timing_signal_nets $before [timing_touched_insts $before $edits]]
       journal_begin
       set dropped {}
       if {[catch {
@@ -431,6 +469,7 @@ namespace eval ::cgopt {
       if {[lindex $verdict 0]} {
         journal_commit
         place_map_update [cgopt_touched $applied]
+        cgopt_note_stale $nets_before $model $applied
         dict set result edits $applied
         if {[llength $dropped] > 0} {
           dict set result reason no_legal_space
@@ -439,7 +478,7 @@ namespace eval ::cgopt {
       }
       journal_undo
       place_map_update [cgopt_touched $applied]
-      cgopt_refresh $before [dict get $start latency]
+      cgopt_restore $before [dict get $start latency] $applied
     }
     dict set result reason [expr {[llength $applied] > 0 ? "rejected_timing" : "no_legal_space"}]
     dict set result power_after [dict get $decision power_before]

@@ -181,7 +181,10 @@ proc ::cgopt::timing_pin_slacks {pins corner delay} {
   set property [expr {$delay eq "max" ? "slack_max" : "slack_min"}]
   foreach name $pins {
     set pin [timing_pin $name]
-    if {$pin eq {}} {
+    # A pin held constant (a tied set or reset input) has no path and reads
+    # Inf. It is not asked for, because the timer answers by walking the
+    # required times of the whole block down to the tie cell.
+    if {$pin eq {} || [sta::pin_sim_logic_value $pin] in {0 1}} {
       dict set result $name Inf
       continue
     }
@@ -382,13 +385,11 @@ proc ::cgopt::timing_touched_pins {model edits} {
   return [lsort -unique $pins]
 }
 
-# The estimator replaces a net's parasitics without marking its delays
-# stale, so each net is reconnected at one pin of the touched cell first,
-# which makes the timer recompute that net alone. Clock pins are left, since
-# clock nets are ideal here.
-proc ::cgopt::timing_estimate_nets {model edits} {
+# Signal nets of the named cells, each with a pin of that cell. Clock pins
+# are left, since clock nets are ideal here.
+proc ::cgopt::timing_signal_nets {model names} {
   set nets {}
-  foreach name [timing_touched_insts $model $edits] {
+  foreach name $names {
     set inst [edit_find Inst $name]
     if {$inst eq "NULL"} {
       continue
@@ -405,10 +406,20 @@ proc ::cgopt::timing_estimate_nets {model edits} {
           || [[$iterm getMTerm] getName] in $clock_pins || [dict exists $nets [$net getName]]} {
         continue
       }
-      $iterm disconnect
-      $iterm connect $net
-      dict set nets [$net getName] 1
+      dict set nets [$net getName] $iterm
     }
+  }
+  return $nets
+}
+
+# The estimator replaces a net's parasitics without marking its delays
+# stale, so each net is reconnected at its pin first, which makes the timer
+# recompute that net alone.
+proc ::cgopt::timing_estimate {nets} {
+  dict for {name iterm} $nets {
+    set net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
   }
   foreach name [dict keys $nets] {
     set net [sta::find_net [edit_plain $name]]
@@ -416,6 +427,10 @@ proc ::cgopt::timing_estimate_nets {model edits} {
       est::estimate_parasitic_net $net
     }
   }
+}
+
+proc ::cgopt::timing_estimate_nets {model edits} {
+  timing_estimate [timing_signal_nets $model [timing_touched_insts $model $edits]]
 }
 
 proc ::cgopt::timing_touched_insts {model edits} {
