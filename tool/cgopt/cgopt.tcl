@@ -255,6 +255,10 @@ namespace eval ::cgopt {
       set slacks [timing_enable_slacks $model]
       set reference [cgopt_reference $slacks]
       set summaries [cgopt_summaries $model $latency]
+      set ::cgopt::timing_prefetch {}
+      foreach register [dict keys [dict get $model registers]] {
+        lappend ::cgopt::timing_prefetch {*}[decide_register_pins $model $register inputs]
+      }
     }
     cgopt_step place_map {
       place_map_build [dict get $options density_cap] [dict get $options bin_um]

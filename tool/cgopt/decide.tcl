@@ -922,6 +922,7 @@ proc ::cgopt::decide_register_free {model register added margin slacks} {
   }
 
   # the output side is read across both corners at once
+  timing_corner_ready
   foreach name [decide_register_pins $model $register outputs] {
     set pin [timing_pin $name]
     if {$pin eq {}} {

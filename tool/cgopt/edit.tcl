@@ -20,6 +20,7 @@ namespace eval ::cgopt {
 
   proc journal_undo {} {
     journal_close undoEco
+    timing_forget
   }
 
   proc journal_depth {} {

@@ -2,8 +2,11 @@ namespace eval ::cgopt {
   variable timing_latency {}
   variable timing_arrivals {}
   variable timing_loaded_corner {}
+  variable timing_set_corner {}
   variable timing_gate_masters {}
   variable timing_set {}
+  variable timing_read {}
+  variable timing_prefetch {}
 }
 
 proc ::cgopt::timing_time_to_user {ps} {
@@ -73,8 +76,34 @@ proc ::cgopt::timing_annotate {model latency} {
     estimate_parasitics -placement
   }
   set timing_loaded_corner {}
+  set ::cgopt::timing_set_corner {}
   set ::cgopt::timing_set {}
+  timing_forget
   timing_corner_load slow
+}
+
+# pin slacks read since the timer last changed, per corner and delay
+proc ::cgopt::timing_forget {} {
+  variable timing_read
+  set timing_read {}
+}
+
+proc ::cgopt::timing_cached {corner pins} {
+  variable timing_read
+  foreach name $pins {
+    if {![dict exists $timing_read $corner min $name] || ![dict exists $timing_read $corner max $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# the timer set to the corner that the last read named
+proc ::cgopt::timing_corner_ready {} {
+  variable timing_loaded_corner
+  if {$timing_loaded_corner ne {}} {
+    timing_corner_load $timing_loaded_corner
+  }
 }
 
 # The timer holds one latency per pin for every scene of a mode, so the
@@ -82,7 +111,9 @@ proc ::cgopt::timing_annotate {model latency} {
 proc ::cgopt::timing_corner_load {corner} {
   variable timing_arrivals
   variable timing_loaded_corner
-  if {$timing_loaded_corner eq $corner} {
+  variable timing_set_corner
+  set timing_loaded_corner $corner
+  if {$timing_set_corner eq $corner} {
     return
   }
   if {$timing_arrivals eq {}} {
@@ -114,7 +145,7 @@ proc ::cgopt::timing_corner_load {corner} {
       set_clock_latency [timing_time_to_user $value] $pins
     }
   }
-  set timing_loaded_corner $corner
+  set timing_set_corner $corner
 }
 
 # updates the predictions of the named gates and registers after an edit
@@ -146,6 +177,8 @@ proc ::cgopt::timing_update {model gates registers} {
     dict set timing_arrivals registers $name [dict create pin $name/[dict get $record pin] arrival {slow 0 fast 0}]
   }
   set timing_loaded_corner {}
+  set ::cgopt::timing_set_corner {}
+  timing_forget
 }
 
 proc ::cgopt::timing_clear {} {
@@ -169,6 +202,8 @@ proc ::cgopt::timing_clear {} {
   set ::cgopt::timing_set {}
   set timing_arrivals {}
   set timing_loaded_corner {}
+  set ::cgopt::timing_set_corner {}
+  timing_forget
 }
 
 # Worst slack per pin in ps, Inf where nothing is timed. The pin property
@@ -198,8 +233,13 @@ proc ::cgopt::timing_pin_slacks {pins corner delay} {
   return $result
 }
 
-proc ::cgopt::timing_endpoint_slacks {pins} {
+# With a prefetch list the corners are visited in the reverse order, and the
+# first one visited also reads the listed pins. Acceptance passes the register
+# inputs, so the next group's decision finds that corner read and the other
+# one still set, and needs no change of corner for its register pins.
+proc ::cgopt::timing_endpoint_slacks {pins {prefetch {}}} {
   variable timing_loaded_corner
+  variable timing_read
   set result {}
   foreach name $pins {
     dict set result $name {}
@@ -210,17 +250,31 @@ proc ::cgopt::timing_endpoint_slacks {pins} {
   if {$timing_loaded_corner eq "fast"} {
     set corners {fast slow}
   }
-  foreach corner $corners {
-    timing_corner_load $corner
-    set setup [timing_pin_slacks $pins $corner max]
-    set hold [timing_pin_slacks $pins $corner min]
+  set visits $corners
+  if {[llength $prefetch] > 0} {
+    set visits [lreverse $corners]
+  }
+  foreach corner $visits {
+    if {![timing_cached $corner $pins]} {
+      set wanted $pins
+      if {$corner eq [lindex $visits 0]} {
+        set wanted [concat $pins $prefetch]
+      }
+      timing_corner_load $corner
+      foreach delay {max min} {
+        dict for {name value} [timing_pin_slacks $wanted $corner $delay] {
+          dict set timing_read $corner $delay $name $value
+        }
+      }
+    }
     foreach name $pins {
       set record [dict get $result $name]
-      dict set record $corner [dict get $setup $name]
-      dict set record hold_$corner [dict get $hold $name]
+      dict set record $corner [dict get $timing_read $corner max $name]
+      dict set record hold_$corner [dict get $timing_read $corner min $name]
       dict set result $name $record
     }
   }
+  set timing_loaded_corner [lindex $corners end]
   dict for {name record} $result {
     dict set result $name [dict create slow [dict get $record slow] fast [dict get $record fast] \
                              hold_slow [dict get $record hold_slow] hold_fast [dict get $record hold_fast]]
@@ -416,6 +470,7 @@ proc ::cgopt::timing_signal_nets {model names} {
 # stale, so each net is reconnected at its pin first, which makes the timer
 # recompute that net alone.
 proc ::cgopt::timing_estimate {nets} {
+  timing_forget
   dict for {name iterm} $nets {
     set net [$iterm getNet]
     $iterm disconnect
@@ -484,7 +539,7 @@ proc ::cgopt::accept_group {model edits reference margin} {
   }
 
   set pins [timing_touched_pins $model $edits]
-  set slacks [timing_endpoint_slacks $pins]
+  set slacks [timing_endpoint_slacks $pins $::cgopt::timing_prefetch]
   set failures {}
   dict for {pin values} $slacks {
     set start {}
