@@ -182,7 +182,19 @@ namespace eval ::cgopt {
     }
     set stale_nets {}
     timing_estimate $nets
-    timing_annotate $model $latency
+
+    # predictions of the touched gates only, as annotation would leave them
+    set gates {}
+    set registers {}
+    foreach name [timing_touched_insts $model $edits] {
+      if {[dict exists $model registers $name]} {
+        lappend registers $name
+      } else {
+        lappend gates $name
+      }
+    }
+    timing_update $model $gates $registers
+    timing_corner_load slow
   }
 
   # nets of a committed group's cells that acceptance did not estimate again
@@ -255,17 +267,45 @@ namespace eval ::cgopt {
       set slacks [timing_enable_slacks $model]
       set reference [cgopt_reference $slacks]
       set summaries [cgopt_summaries $model $latency]
+      lassign [cgopt_prefetch_plan $model] prefetch prefetch_after
       set ::cgopt::timing_prefetch {}
-      foreach register [dict keys [dict get $model registers]] {
-        lappend ::cgopt::timing_prefetch {*}[decide_register_pins $model $register inputs]
-      }
     }
     cgopt_step place_map {
       place_map_build [dict get $options density_cap] [dict get $options bin_um]
       set bins [place_map_limits]
     }
     return [dict create model $model latency $latency slacks $slacks reference $reference \
-      summaries $summaries bins $bins options $options]
+      summaries $summaries bins $bins options $options prefetch $prefetch prefetch_after $prefetch_after]
+  }
+
+  # Register inputs that a later group's decision may read, in the order the
+  # groups are visited, with the offset where each group's successors begin.
+  # A group with a fixed gate or register reads nothing.
+  proc cgopt_prefetch_plan {model} {
+    set pins {}
+    set after {}
+    foreach id [lsort -dictionary [dict keys [dict get $model groups]]] {
+      set registers {}
+      set fixed 0
+      foreach gate [dict get $model groups $id gates] {
+        if {[dict get $model gates $gate fixed] ne {}} {
+          set fixed 1
+        }
+        foreach register [dict get $model gates $gate registers] {
+          if {[dict get $model registers $register fixed] ne {}} {
+            set fixed 1
+          }
+          lappend registers $register
+        }
+      }
+      if {!$fixed} {
+        foreach register $registers {
+          lappend pins {*}[decide_register_pins $model $register inputs]
+        }
+      }
+      dict set after $id [llength $pins]
+    }
+    return [list $pins $after]
   }
 
   # legalization and the locations the change list records
@@ -697,6 +737,7 @@ namespace eval ::cgopt {
       cgopt_step edit {
         foreach id [lsort -dictionary [dict keys [dict get $model groups]]] {
           set started [clock milliseconds]
+          set ::cgopt::timing_prefetch [lrange [dict get $start prefetch] [dict get $start prefetch_after $id] end]
           lassign [cgopt_group $model $id $start] model result
           lappend groups $result
           puts [format "cgopt: group %-5s %2d gates %2d edits %-16s %6.2f s" $id \
