@@ -135,7 +135,7 @@ clk_phy is defined at the mux output, because without it the timer traces the di
 Clock periods
 ~~~~~~~~~~~~~
 
-clk_ctl has a period of 2,400 ps and clk_host of 1,000 ps. The controller period follows from the longest placed path, from the request FIFO through the insert logic of a command queue into an entry's age or dependency row, 2,363 ps with its setup time and 20 ps of uncertainty at the slow corner. Synthesis maps for 500 ps, so the netlist does not depend on the period. At 2,400 ps the start meets with 17.1 ps. The plan was a start with 5 to 10% of slack, but placements at 2,000, 2,200 and 2,400 ps all ended within 3% of zero, because timing-driven placement spends the slack that is left. The host period leaves several hundred picoseconds on the host paths, whose port budgets are 25% of the period.
+clk_ctl has a period of 2,400 ps and clk_host of 1,000 ps. The longest controller path at the start runs from a command-queue entry's fields to another queue's dependency row, 2,215.6 ps, which leaves 144.8 ps (6.0%) after 20 ps of uncertainty and the setup time at the slow corner. Synthesis maps for 500 ps, so the netlist does not depend on the period. The block's worst path is not a controller path. It crosses from the request FIFO's data registers on clk_host into the insert logic of a command queue, and the crossing bound of one host period leaves it 17.1 ps. That bound does not follow the controller period, so placements at 2,000, 2,200 and 2,400 ps did not move the start into the planned window of 5 to 10% of slack. The host period leaves 152 ps on the host paths, whose port budgets are 25% of the period.
 
 In test mode (test_mode at 1) the phy domain is clocked by clk_ctl and every clock gate is transparent. The mode exists for structural test and timing, and the block's function is not defined in it.
 

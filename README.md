@@ -76,11 +76,14 @@ judge, comparison and clock-power pool are the next step.
 ## Known issues
 
 - **Start slack.** The plan asked for a start whose worst setup slack is 5 to
-  10% of the period. Placements at 2,000, 2,200 and 2,400 ps from one
-  synthesis result ended at -2.7%, +1.7% and +0.7%: timing-driven placement
-  spends the slack that is left, and floorplan repair has nothing to fix
-  before wires exist (runs/memctl-period.md). The start is frozen at
-  +17.1 ps.
+  10% of the period. The frozen start's worst path (+17.1 ps) is a
+  host-to-controller crossing bounded by a max_delay of one host period
+  (1.7% of that bound). The controller clock's own worst path has +144.8 ps
+  (6.0% of 2,400 ps) and the host clock's +152.0 ps (15.2%). The three
+  placements at 2,000, 2,200 and 2,400 ps changed the controller period,
+  which does not bound the crossing (runs/memctl-period.md). A start inside
+  the window needs room on the crossing, a change of the frozen constraints
+  or RTL and so a new start and baseline.
 - **memctl reset cases.** signoff's bench passes 13 of 16 items. Two
   reset_phy runs and one first_cycle run fail: after a phy reset the address
   outputs change without a command, and a read in flight at a phy reset can

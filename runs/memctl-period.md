@@ -63,3 +63,34 @@ flow's repair steps was not tried, because it would also change the baseline's r
 | controller clock / host-bus clock | 2,400 ps / 1,000 ps |
 | setup WNS / TNS | +17.1 ps / 0 |
 | hold WNS | -3.1 ps |
+
+## The frozen start's worst path, read again
+
+The paragraph above reads the start's worst path as a 2,363 ps controller-clock path. The start's
+timing report (`flow/report_start.tcl`, slow corner, placement parasitics) shows otherwise. The
++17.1 ps path starts at a request-FIFO data register on clk_host and ends in a queue entry's age row
+on clk_ctl, and its bound is the crossing's `set_max_delay -ignore_clock_latency` of one host period.
+
+    Startpoint: u_request_fifo.g_entry[0].g_slice[2].u_data.q[29]$_DFF_P_ (clk_host)
+    Endpoint: g_queue[2].u_queue.g_entry[15].u_age.q[12]$_DFF_P_ (clk_ctl)
+    Path Group: path delay
+                   962.4   data arrival time
+           1000.0 1000.0   max_delay
+            -20.5  979.5   library setup time
+                    17.1   slack (MET)
+
+The worst path of each clock group at the same start:
+
+| Path group | Worst setup slack | Share of its bound |
+|---|---|---|
+| host-to-controller crossings (max_delay 1,000 ps) | +17.1 ps | 1.7% |
+| clk_ctl (2,400 ps), queue fields to another queue's dependency row | +144.8 ps | 6.0% |
+| clk_host (1,000 ps), response FIFO to host_rsp_data | +152.0 ps | 15.2% |
+
+The crossing bound has been one host period since before the first of the three placements, so the
+controller period never bounded the worst path, and the three tries above changed a clock that was
+not the limit. The controller clock alone is within the 5 to 10% window at 2,400 ps. The block's
+worst slack is not, because of the crossing. The 2,000 and 2,200 ps databases were not kept, so
+which group held their worst paths cannot be checked now. Moving the start into the window needs a
+crossing bound or request-FIFO read path with room, which changes the frozen constraints or RTL and
+therefore needs a new start and baseline.

@@ -12,11 +12,14 @@ placement parasitics.
 | placed instances, taps included | 48,602 |
 | design area, utilization | 11,116 um2, 65% |
 | clocks | clk_ctl 2,400 ps, clk_host 1,000 ps, clk_phy 4,800 ps |
-| setup WNS / TNS, slow corner | +17.1 ps (0.7% of clk_ctl) / 0 |
+| setup WNS / TNS, slow corner | +17.1 ps (1.7% of the 1,000 ps crossing bound) / 0 |
 | hold WNS, before hold repair | +10.6 ps |
 
-Worst setup path: u_request_fifo.g_entry[0].g_slice[2].u_data.q[29] to
-g_queue[2].u_queue.g_entry[15].u_age.q[12], the insert logic of a command queue.
+Worst setup path: u_request_fifo.g_entry[0].g_slice[2].u_data.q[29] (clk_host) to
+g_queue[2].u_queue.g_entry[15].u_age.q[12] (clk_ctl), through the insert logic of a command queue.
+It is a host-to-controller crossing, bounded by the max_delay of one host period (962.4 ps of
+arrival against 979.5 ps required). The worst clk_ctl path has +144.8 ps (6.0% of the period), and
+the worst clk_host path +152.0 ps (runs/memctl-period.md).
 
 | Stage | Time |
 |---|---|
