@@ -2,8 +2,8 @@
 
 `make tool` copied the frozen start (commit e08043f), ran `optimize_clock_gates` through
 flow/cgopt_run.tcl on 3_place.odb with both modes, and continued the stock flow from its output with
-the baseline's settings. The tool was the one of commit e08043f. The machine ran the baseline beside
-it, so the run times are those of a shared machine.
+the baseline's settings. The tool was the one of commit 652584a. The baseline was routed beside it
+on the same machine, so the run times are those of a shared machine.
 
 ## The tool's own report
 
@@ -12,69 +12,78 @@ it, so the run times are those of a shared machine.
 | gates at the start | 501 (467 on clk_ctl, 24 on clk_host, 10 on clk_phy) |
 | merge groups | 380: 296 of one gate, 65 of two, 16 of three, 2 of four, 1 of five |
 | fixed | 8 gates at SRAM clock pins, 6 synchronizer gates |
-| gates merged away | 71 |
-| gates moved | 119, 1,392 um in all |
-| gates regrouped | 25 |
-| groups left with no gain | 24 |
-| predicted enable setup slack, slow corner, worst | +28.8 ps at the start |
-| predicted clock power of the merge groups | 1,079.5 uW before, 994.8 uW after (-7.85%) |
+| gates merged away | 107 (394 left in the block) |
+| gates moved | 95, 803 um in all, with 71 register moves |
+| gates left alone | 251: 237 alone in their group, 14 fixed |
+| predicted enable setup slack, slow corner, worst | +28.8 ps at the start, +19.6 ps after |
+| predicted clock power of the merge groups | 1,079.5 uW before, 942.6 uW after (-12.68%) |
 | latency model, slow corner | s = 70.9 + 0.019 log2(n) + 0.43 b ps |
 | fit on the trial tree | 487 gates, mean error 2.1 ps, largest 30.6 ps |
 | invariants | all pass, in both modes |
-| run time | 1,564 s: model 40, trial tree 102, timing 79, edits 1,248, verification 88 |
+| run time | 1,963 s: model 29, trial tree 84, timing 65, edits 1,689, verification 92 |
 
-A first run of the same start rejected every two-gate merge: the decision also pulled queue
-registers that feed the critical insert path, and the acceptance step rejected the whole group.
-Groups are now tried once more without their register moves, which is how the 71 merges passed.
-
-The predicted change covers the merge groups only, counted with the tool's own cost model; the
+The predicted change covers the merge groups only, counted with the tool's own cost model. The
 judged figures below cover the whole clock network after routing.
+
+    Invariants
+      mode     corner            setup_wns          setup_tns           hold_wns           hold_tns   fail
+      func     slow             0.8 (17.1)          0.0 (0.0)        57.8 (57.8)          0.0 (0.0)      0
+      func     fast          441.8 (441.8)          0.0 (0.0)        21.1 (21.1)          0.0 (0.0)      0
+      test     slow        -247.0 (-247.0) -27189.1 (-27189.1)        57.8 (57.8)          0.0 (0.0)    173
+      test     fast        -125.3 (-125.3) -14362.9 (-14362.9)        21.1 (21.1)          0.0 (0.0)    173
+      figures in ps, start in parentheses
+
+The functional worst setup slack fell from +17.1 to +0.8 ps. It is the start's worst path, the
+host-to-controller crossing from the request FIFO into a queue entry's age row, whose arrival grew
+from 962.4 to 978.7 ps although no edit names its cells. Acceptance reads only the endpoints of the
+cells that a group touches, so the load that moved registers add to shared insert logic reaches
+endpoints that it never reads. Final verification passes the block, because it compares
+min(WNS, 0). This is listed as a weakness of the acceptance rule. Test mode fails setup at the start,
+since it clocks the phy domain at the controller rate, and the tool left those paths as they were.
+
+## Run time after the edit-phase changes
+
+Commits e740d6d, 85b0e18 and 35c3446 changed only how the edit phase reads the timer: after a
+rejected group only the undone nets are estimated again, tied pins are not timed, and acceptance
+reads both corners in an order that leaves the next group's decision on the corner it needs. The tool
+of 35c3446 ran on the same start beside the two routes and took 1,256 s (model 33, trial tree 89,
+timing 56, edits 999, verification 77). Its changes.tcl, report.tsv and cgopt.v were byte-identical
+to those of the recorded run, report.txt differed only in the run times, and every instance had the
+same location, orientation and master in both cgopt.odb files. The routed run below therefore also
+stands for the tool of 35c3446. Neither run time was measured on an idle machine.
 
 ## At the clock-tree stage, before routing
 
 flow/cts_figures.tcl read both 4_cts.odb files after the flow's post-tree repair, with placement
 parasitics, at the slow corner, with every input toggling at 0.1 a cycle and the timer's own
 propagation behind it. These are not the bar's figures (typical corner, extracted parasitics and
-the bench's activity), which wait for routing and the judge.
+the bench's activity).
 
 | Figure | Baseline | cgopt |
 |---|---|---|
-| clock gates | 501 | 430 |
-| clock-tree and delay buffers | 2,061 | 1,788 |
-| clock-network power, report_power Clock group | 2.59 mW | 2.26 mW (-12.7%) |
-| total power | 18.6 mW | 18.3 mW |
-| enable setup, slow corner: worst, failing | +4.7 ps, 0 of 501 | +3.7 ps, 0 of 430 |
-| enable setup, fast corner: worst | +386.1 ps | +395.0 ps |
-| setup WNS, TNS | +2.3 ps, 0 | +3.7 ps, 0 |
-| hold WNS | +11.8 ps | +10.1 ps |
-| hold buffers at the tree stage | 0 | 65 |
-
-The stock tree builder needed 266 fewer clock buffers below the merged and moved gates. No enable
-failed in either block at this stage, so the enable bar is decided after routing.
+| clock gates | 501 | 394 |
+| clock-tree and delay buffers | 2,061 | 1,827 |
+| clock-network power, report_power Clock group | 2.59 mW | 2.11 mW (-18.5%) |
+| total power | 18.6 mW | 18.1 mW |
+| enable setup, slow corner: worst, failing | +4.7 ps, 0 of 501 | +14.2 ps, 0 of 394 |
+| enable setup, fast corner: worst | +386.1 ps | +406.9 ps |
+| setup WNS, TNS | +2.3 ps, 0 | +14.2 ps, 0 |
+| hold WNS | +11.8 ps | +10.0 ps |
+| hold buffers at the tree stage | 0 | 369 |
 
 ![memctl after cgopt: SRAMs and clock gates (green)](images/memctl-cgopt.png)
 
-The same view of the tool's output database: 430 gates after 71 merges and 119 moves.
+The same view as the start's picture, drawn by flow/placement_image.tcl from the tool's output
+database: the 12 SRAMs and the 394 gates left after 107 merges and 95 moves.
 
-## Routing, not finished
+## The earlier run, at commit e08043f
 
-Both blocks were stopped in detailed routing when this record was written: the baseline 33
-minutes into the router's first pass, at 80% with 15,718 markers still to be cleared, and the tool's
-block at 50% of the same pass. Neither was judged. The routed comparison, the enable bar, the
-clock-power bar and the equivalence proof of the tool's netlist are therefore open, and `make all`
-runs them from the frozen start.
+The tool of commit e08043f ran on the same start in an earlier session. It merged 71 gates, moved
+119 and regrouped 25 (1,564 s), and predicted -7.85% for the merge groups. At the clock-tree stage
+its block had 430 gates, 1,788 tree buffers and 2.26 mW of clock power (-12.7%). Its routing was
+stopped unfinished, with the baseline's. The cap on a merged gate's registers was then raised from
+the trial tree's largest subtree (64) to four times that, which gave the 107 merges above.
 
-## The tool after the fanout change, on the same start
-
-After the record above, the cap on a merged gate's registers was raised from the trial tree's
-largest subtree (64) to four times that. The tool as committed then ran on the same frozen start
-with -dry_run, so its edits were decided, accepted and verified and then undone, and nothing was
-routed.
-
-| Figure | Recorded run | After the change |
-|---|---|---|
-| gates merged away | 71 | 107 |
-| gates moved | 119 | 95 |
-| predicted clock power of the merge groups | -7.85% | -12.68% (1,079.5 to 942.6 uW) |
-| invariants | all pass | all pass |
-| edit phase | 1,248 s | 1,520 s, beside the CI tests |
+A first run of that tool had rejected every two-gate merge: the decision also pulled queue
+registers that feed the critical insert path, and the acceptance step rejected the whole group.
+Groups are since tried once more without their register moves.
