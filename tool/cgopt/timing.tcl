@@ -7,6 +7,8 @@ namespace eval ::cgopt {
   variable timing_set {}
   variable timing_read {}
   variable timing_prefetch {}
+  variable timing_fanout {}
+  variable timing_fanout_cap 2000
 }
 
 proc ::cgopt::timing_time_to_user {ps} {
@@ -78,6 +80,7 @@ proc ::cgopt::timing_annotate {model latency} {
   set timing_loaded_corner {}
   set ::cgopt::timing_set_corner {}
   set ::cgopt::timing_set {}
+  set ::cgopt::timing_fanout {}
   timing_forget
   timing_corner_load slow
 }
@@ -362,11 +365,10 @@ proc ::cgopt::timing_summary {{mode {}}} {
   return [dict create $mode $corners]
 }
 
-# pins whose slack an edit of these gates and registers can change
+# enables and register inputs of the cells that the edits name
 proc ::cgopt::timing_touched_pins {model edits} {
   set gates {}
   set registers {}
-  set moved {}
   foreach edit $edits {
     foreach key {gate into} {
       if {[dict exists $edit $key]} {
@@ -378,7 +380,6 @@ proc ::cgopt::timing_touched_pins {model edits} {
     }
     if {[dict exists $edit register]} {
       lappend registers [dict get $edit register]
-      lappend moved [dict get $edit register]
     }
     if {[dict exists $edit registers]} {
       lappend registers {*}[dict get $edit registers]
@@ -398,7 +399,6 @@ proc ::cgopt::timing_touched_pins {model edits} {
       lappend pins $gate/[dict get $model gates $gate pins en]
     }
   }
-  set outputs {}
   foreach register $registers {
     if {![dict exists $model registers $register]} {
       continue
@@ -412,31 +412,68 @@ proc ::cgopt::timing_touched_pins {model edits} {
       if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
         continue
       }
-      set name "$register/[[$iterm getMTerm] getName]"
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne $clock_pin} {
-        lappend pins $name
-      } elseif {[$iterm isOutputSignal] && $register in $moved} {
-        set pin [timing_pin $name]
-        if {$pin ne {}} {
-          lappend outputs $pin
-        }
-      }
-    }
-  }
-
-  # Only a register that moves changes the paths it launches. Under the
-  # balanced tree a regrouped register keeps its arrival, so its fanout is
-  # left out.
-  if {[llength $outputs] > 0} {
-    foreach pin [sta::find_fanout_pins $outputs 1 1 0 0 0 0] {
-      if {[sta::Pin_is_top_level_port $pin]} {
-        lappend pins [get_full_name $pin]
-      } else {
-        lappend pins [timing_pin_name $pin]
+        lappend pins "$register/[[$iterm getMTerm] getName]"
       }
     }
   }
   return [lsort -unique $pins]
+}
+
+# Drivers of the signal nets that a placed cell of the group sits on. A
+# moved or new cell changes the load and wire of each of these nets, and so
+# the paths through its driver to endpoints that no edit names. A net that
+# only lost the pin of a deleted gate is left out.
+proc ::cgopt::timing_changed_drivers {model edits} {
+  set cells {}
+  foreach edit $edits {
+    lappend cells {*}[edit_cells $edit]
+  }
+  set drivers {}
+  dict for {name iterm} [timing_signal_nets $model [lsort -unique $cells]] {
+    set net [$iterm getNet]
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver "[[$other getInst] getName]/[[$other getMTerm] getName]"
+        break
+      }
+    }
+    if {$driver eq {}} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          set driver [$bterm getName]
+          break
+        }
+      }
+    }
+    if {$driver ne {}} {
+      dict set drivers $driver 1
+    }
+  }
+  return [dict keys $drivers]
+}
+
+# Endpoints in the fanout of a driver, kept for the run. Edits change clock
+# nets and placement but no data logic, so a cone found once stays valid,
+# apart from the enables of deleted gates, which then read Inf.
+proc ::cgopt::timing_fanout_endpoints {driver} {
+  variable timing_fanout
+  if {![dict exists $timing_fanout $driver]} {
+    set ends {}
+    set pin [timing_pin $driver]
+    if {$pin ne {}} {
+      foreach end [sta::find_fanout_pins [list $pin] 1 1 0 0 0 0] {
+        if {[sta::Pin_is_top_level_port $end]} {
+          lappend ends [get_full_name $end]
+        } else {
+          lappend ends [timing_pin_name $end]
+        }
+      }
+    }
+    dict set timing_fanout $driver [lsort -unique $ends]
+  }
+  return [dict get $timing_fanout $driver]
 }
 
 # Signal nets of the named cells, each with a pin of that cell. Clock pins
@@ -512,6 +549,7 @@ proc ::cgopt::timing_touched_insts {model edits} {
 # margin. A clone's enable has no start slack of its own and is held to the
 # gate it was cloned from.
 proc ::cgopt::accept_group {model edits reference margin} {
+  variable timing_fanout_cap
   set gates {}
   set registers {}
   foreach name [timing_touched_insts $model $edits] {
@@ -539,8 +577,37 @@ proc ::cgopt::accept_group {model edits reference margin} {
   }
 
   set pins [timing_touched_pins $model $edits]
-  set slacks [timing_endpoint_slacks $pins $::cgopt::timing_prefetch]
+  set drivers [timing_changed_drivers $model $edits]
+  set read [timing_endpoint_slacks [lsort -unique [concat $pins $drivers]] $::cgopt::timing_prefetch]
   set failures {}
+
+  # A driver whose worst path stays above the margin keeps every endpoint
+  # of its fanout there too. Only the cones of the others are read, and a
+  # cone over the cap fails the group rather than cost a long read.
+  set side {}
+  foreach driver $drivers {
+    if {[accept_failures $driver [dict get $read $driver] {} $margin] eq {}} {
+      continue
+    }
+    set ends [timing_fanout_endpoints $driver]
+    if {[llength $ends] > $timing_fanout_cap} {
+      lappend failures "$driver drives [llength $ends] endpoints, over the cap of $timing_fanout_cap"
+      continue
+    }
+    foreach end $ends {
+      if {![dict exists $read $end]} {
+        dict set side $end 1
+      }
+    }
+  }
+  set slacks {}
+  foreach pin $pins {
+    dict set slacks $pin [dict get $read $pin]
+  }
+  if {[dict size $side] > 0} {
+    set slacks [dict merge $slacks [timing_endpoint_slacks [dict keys $side]]]
+  }
+
   dict for {pin values} $slacks {
     set start {}
     if {[dict exists $reference $pin]} {
@@ -556,21 +623,28 @@ proc ::cgopt::accept_group {model edits reference margin} {
         set start [dict get $reference $gate]
       }
     }
-    foreach check {slow fast hold_slow hold_fast} {
-      set limit $margin
-      if {$start ne {} && [dict exists $start $check]} {
-        set limit [expr {min([dict get $start $check], $margin)}]
-      }
-      set value [dict get $values $check]
-      if {$value < $limit - 1e-3} {
-        lappend failures [format "%s %s %.1f < %.1f" $pin $check $value $limit]
-      }
-    }
+    lappend failures {*}[accept_failures $pin $values $start $margin]
   }
   if {[llength $failures] > 0} {
     return [list 0 rejected_timing $failures]
   }
   return [list 1 {} {}]
+}
+
+# checks of one pin below the lesser of its start slack and the margin
+proc ::cgopt::accept_failures {pin values start margin} {
+  set failures {}
+  foreach check {slow fast hold_slow hold_fast} {
+    set limit $margin
+    if {$start ne {} && [dict exists $start $check]} {
+      set limit [expr {min([dict get $start $check], $margin)}]
+    }
+    set value [dict get $values $check]
+    if {$value < $limit - 1e-3} {
+      lappend failures [format "%s %s %.1f < %.1f" $pin $check $value $limit]
+    }
+  }
+  return $failures
 }
 
 # period, enable path, setup time and gate delay of an enable, for the report
