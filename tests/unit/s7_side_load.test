@@ -55,4 +55,16 @@ test s7-2.2 {a short pull that leaves side above the margin is kept} -body {
     [expr {[state_diff $state [db_state]] ne ""}] [expr {[dict get $now side/D] >= 10.0}]
 } -result {{no error} 0 1 1}
 
+test s7-3.1 {verification holds the functional setup WNS to the lesser of start and margin} -body {
+  set start {func {slow {setup_wns 17.1 setup_tns 0.0 hold_wns 57.8 hold_tns 0.0}}
+             test {slow {setup_wns 17.1 setup_tns 0.0 hold_wns 57.8 hold_tns 0.0}}}
+  set results {}
+  foreach wns {0.8 9.5 12.0} {
+    set now [dict create func [dict create slow [dict create setup_wns $wns setup_tns 0.0 hold_wns 57.8 hold_tns 0.0]] \
+      test [dict create slow [dict create setup_wns 0.8 setup_tns 0.0 hold_wns 57.8 hold_tns 0.0]]]
+    lappend results [llength [cgopt::cgopt_compare_timing $start $now func 10.0]]
+  }
+  set results
+} -result {1 0 0}
+
 cleanupTests

@@ -537,7 +537,9 @@ namespace eval ::cgopt {
     place_map_build [dict get $bins cap] [dict get $bins bin_um] $bins
     set violations [verify $reference $model]
     set summaries [cgopt_summaries $model $latency]
-    set violations [concat $violations [cgopt_compare_timing $timing $summaries]]
+    set function_mode [lindex [dict keys [dict get $reference modes]] 0]
+    set margin [dict get $::cgopt::options margin_ps]
+    set violations [concat $violations [cgopt_compare_timing $timing $summaries $function_mode $margin]]
     return [list $violations $summaries]
   }
 
@@ -558,7 +560,11 @@ namespace eval ::cgopt {
       violations $violations structural_checked 1]
   }
 
-  proc cgopt_compare_timing {before after} {
+  # Acceptance holds every endpoint of the functional mode to the lesser of
+  # its start slack and the margin, so that mode's setup WNS is held to the
+  # same floor here, raw. Hold is not, because a deleted gate takes load off
+  # its enable net and no acceptance reads the faster paths.
+  proc cgopt_compare_timing {before after {function_mode {}} {margin 0.0}} {
     set violations {}
     dict for {mode corners} $before {
       dict for {corner figures} $corners {
@@ -572,7 +578,14 @@ namespace eval ::cgopt {
           set wns_after [expr {min(0.0, [dict get $now ${check}_wns])}]
           set tns_before [dict get $figures ${check}_tns]
           set tns_after [dict get $now ${check}_tns]
-          if {$wns_after < $wns_before - 1.0} {
+          if {$mode eq $function_mode && $check eq "setup"} {
+            set floor [expr {min([dict get $figures setup_wns], $margin)}]
+            set raw [dict get $now setup_wns]
+            if {$raw < $floor - 1.0} {
+              lappend violations [format "timing: %s %s setup WNS %.1f ps, below %.1f ps, the lesser of the start %.1f ps and the margin" \
+                $mode $corner $raw $floor [dict get $figures setup_wns]]
+            }
+          } elseif {$wns_after < $wns_before - 1.0} {
             lappend violations [format "timing: %s %s %s WNS %.1f ps, start %.1f ps" $mode $corner $check $wns_after $wns_before]
           }
           if {$tns_after < $tns_before - 1.0} {
