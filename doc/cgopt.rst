@@ -359,18 +359,34 @@ Acceptance
 
 After a group's edits, parasitics are estimated from placement and the
 predicted latencies are updated for the touched gates. The group is kept only
-if every endpoint it touches (the enables of its gates, the D pins of its
-registers, and for a register that moves, the endpoints it drives) keeps at
-least the lesser of its start slack and the margin at both corners. A pin's
-slack at a corner is its worst over the scenes with that corner's latencies
-loaded, read from the pin. A pin held at a constant, such as a tied set
-input, has no path and is taken as infinite slack without a timer query. A
-group that fails is tried once more without its register moves, and otherwise
-its edits are undone with reason ``rejected_timing``. After an undo, only the
-nets of the undone edits, and any net that a deleted gate of an earlier group
-left behind, are estimated again. Acceptance is done in the functional mode.
-The other modes are timed once at verification, and a failure there undoes the
-run.
+if every endpoint it touches keeps at least the lesser of its start slack and
+the margin at both corners, for setup and hold. A pin's slack at a corner is
+its worst over the scenes with that corner's latencies loaded, read from the
+pin. A pin held at a constant, such as a tied set input, has no path and is
+taken as infinite slack without a timer query.
+
+The touched endpoints are the enables of the group's gates, the inputs of
+their registers, and every endpoint reached from a changed net. A changed net
+is a signal net of a cell that the group moves or creates: the enable net of
+a moved gate or a clone, and the D and Q nets of a moved register. Its load
+and wire change, so every path through its driver changes, including paths to
+endpoints that no edit names (an enable net that is also the select of its
+entry's data muxes, for example). The slack of the driver pin, which is the
+worst over every path through it, is read first. When it is at least the
+margin, every endpoint that the net reaches meets the rule. Otherwise every
+endpoint in the fanout of the driver is read and held to the rule. A fanout is
+traced once per run, because the edits change no data logic. A driver below
+the margin with more than 2000 endpoints in its fanout fails the group, which
+keeps the read bounded. A net that only loses the enable pin of a merged gate
+is not read. Its paths can only get faster, so only hold can suffer, and that
+is left to verification.
+
+A group that fails is tried once more without its register moves, and
+otherwise its edits are undone with reason ``rejected_timing``. After an undo,
+only the nets of the undone edits, and any net that a deleted gate of an
+earlier group left behind, are estimated again. Acceptance is done in the
+functional mode. The other modes are timed once at verification, and a failure
+there undoes the run.
 
 Verification
 ~~~~~~~~~~~~
@@ -407,7 +423,11 @@ start, and each bin with the limit that the start gave it.
    * - Timing
      - In every mode at both corners, the setup and hold WNS (below zero) and
        TNS over endpoints other than enables are no worse than at the start by
-       more than 1 ps, with predicted latencies.
+       more than 1 ps, with predicted latencies. In the functional mode the
+       raw setup WNS is also at least the lesser of its start value and the
+       margin, less 1 ps, as acceptance implies. Hold keeps the first rule
+       alone, because acceptance does not read the faster paths of a merged
+       gate's enable net.
 
 Every edit is made inside an odb ECO journal. A failed invariant undoes the
 journal, which restores the start, and the command stops with an error naming

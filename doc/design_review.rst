@@ -4,8 +4,9 @@ Design review
 The plan of cgopt was reviewed twice before design work, each time against the
 requirements alone, by working concrete cases through it. The table keeps each
 fault that a case showed, its severity, the fix now in the specification and
-the test or run that covers it. Tests are in ``tests/unit``. A case marked open
-is in the known issues of the README.
+the test or run that covers it. S7 was found later, on the full-size memory
+controller start, and is kept in the same form. Tests are in ``tests/unit``.
+A case marked open is in the known issues of the README.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +140,15 @@ is in the known issues of the README.
      - Gates are found by the largest register overlap with a matching
        enable, and only the registers an edit reassigns must exist.
      - ``replay_added_register.test``
+   * - S7
+     - A queue entry's gate was moved 23 um along its enable net, which also
+       selects the entry's data muxes. The enable kept its margin, but the
+       paths through that select to the entry's age registers lost 15 ps,
+       and the functional setup WNS fell from 17.1 ps to 0.8 ps while
+       acceptance and verification passed.
+     - high
+     - Acceptance reads the slack of the driver of every net that a moved or
+       new cell sits on, and below the margin reads every endpoint in its
+       fanout. Verification holds the functional setup WNS to the lesser of
+       its start value and the margin.
+     - ``s7_side_load.test``, the full-size memctl run
