@@ -376,7 +376,7 @@ worst over every path through it, is read first. When it is at least the
 margin, every endpoint that the net reaches meets the rule. Otherwise every
 endpoint in the fanout of the driver is read and held to the rule. A fanout is
 traced once per run, because the edits change no data logic. A driver below
-the margin with more than 2000 endpoints in its fanout fails the group, which
+the margin with more than 5000 endpoints in its fanout fails the group, which
 keeps the read bounded. A net that only loses the enable pin of a merged gate
 is not read. Its paths can only get faster, so only hold can suffer, and that
 is left to verification.

@@ -8,7 +8,7 @@ namespace eval ::cgopt {
   variable timing_read {}
   variable timing_prefetch {}
   variable timing_fanout {}
-  variable timing_fanout_cap 2000
+  variable timing_fanout_cap 5000
 }
 
 proc ::cgopt::timing_time_to_user {ps} {
