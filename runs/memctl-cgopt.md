@@ -52,6 +52,28 @@ to those of the recorded run, report.txt differed only in the run times, and eve
 same location, orientation and master in both cgopt.odb files. The routed run below therefore also
 stands for the tool of 35c3446. Neither run time was measured on an idle machine.
 
+## After the side-load fix, on the same start, not routed
+
+Group 117 of the recorded run merged an entry's field gate into its row gate and moved the row gate
+23 um along its enable net, which is also the entry's insert select. That net (31 loads) went from
+24.0 to 28.5 fF, its driver from 76.0 to 87.7 ps, and the age-row path behind it lost 15.4 ps. A
+gate move of group 275 took 0.9 ps more. Acceptance now reads the driver of every net that a moved
+or new cell sits on and, where that driver is below the margin, every endpoint in its fanout
+(commits 0a58562 to ccb3fa9, review case S7). The tool of ccb3fa9's acceptance rule ran on the
+same start with the cone cap at 2,000 endpoints, which no group reached, and was not routed.
+
+| Figure | Recorded run | After the fix |
+|---|---|---|
+| gates merged away | 107 | 106 |
+| gates moved | 95 | 96 |
+| predicted clock power of the merge groups | -12.68% | -12.54% |
+| functional setup WNS, slow corner (start +17.1 ps) | +0.8 ps | +16.3 ps |
+| run time | 1,963 s | 1,230 s (edits 1,005 s) |
+
+Only group 117 was rejected, on u_age.q[12] at 1.7 ps and u_age.q[7] at 3.0 ps. The run also made
+18 more register moves, because later groups whose register cones reach that age row no longer met
+it at 1.7 ps and had to fall back to gate edits alone.
+
 ## At the clock-tree stage, before routing
 
 flow/cts_figures.tcl read both 4_cts.odb files after the flow's post-tree repair, with placement
