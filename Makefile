@@ -5,7 +5,7 @@ STAGE = flow/stage.sh
 FLOW = flow/flow.sh $(BLOCK) $(CONFIG)
 START_INPUTS = blocks/$(BLOCK)/rtl blocks/$(BLOCK)/constraints blocks/$(BLOCK)/flow
 
-.PHONY: test start baseline tool judge compare pool all model
+.PHONY: test start baseline tool judge-base judge-tool judge compare pool all model
 
 test:
 	tests/run.sh
@@ -21,16 +21,20 @@ tool: start
 	$(STAGE) $(STAMPS)/cgopt.stamp $(STAMPS)/start.stamp tool flow/cgopt_run.tcl -- \
 	  sh -c '$(FLOW) copy cgopt && $(FLOW) cgopt cgopt && $(FLOW) finish cgopt'
 
-judge: baseline tool
+judge-base: baseline
 	$(STAGE) $(STAMPS)/judge-base.stamp $(STAMPS)/base.stamp flow/judge flow/judge.sh signoff -- \
 	  flow/judge.sh $(BLOCK) $(CONFIG) base
+
+judge-tool: tool
 	$(STAGE) $(STAMPS)/judge-cgopt.stamp $(STAMPS)/cgopt.stamp flow/judge flow/judge.sh signoff -- \
 	  flow/judge.sh $(BLOCK) $(CONFIG) cgopt
+
+judge: judge-base judge-tool
 
 compare: judge
 	flow/compare.sh $(BLOCK) $(CONFIG)
 
-pool: judge
+pool: judge-base
 	$(STAGE) $(STAMPS)/pool.stamp $(STAMPS)/judge-base.stamp flow/judge -- \
 	  flow/pool.sh -config blocks/$(BLOCK)/flow/judge.cfg \
 	  -odb build/$(BLOCK)-$(CONFIG)/results/asap7/$(BLOCK)/base/6_final.odb \
