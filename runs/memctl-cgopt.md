@@ -3,7 +3,8 @@
 `make tool` copied the frozen start (commit e08043f), ran `optimize_clock_gates` through
 flow/cgopt_run.tcl on 3_place.odb with both modes, and continued the stock flow from its output with
 the baseline's settings. The tool was the one of commit 652584a. The baseline was routed beside it
-on the same machine, so the run times are those of a shared machine.
+on the same machine, so the run times are those of a shared machine. The tool's block was stopped
+in detailed routing (below), so it has not been judged.
 
 ## The tool's own report
 
@@ -49,8 +50,8 @@ reads both corners in an order that leaves the next group's decision on the corn
 of 35c3446 ran on the same start beside the two routes and took 1,256 s (model 33, trial tree 89,
 timing 56, edits 999, verification 77). Its changes.tcl, report.tsv and cgopt.v were byte-identical
 to those of the recorded run, report.txt differed only in the run times, and every instance had the
-same location, orientation and master in both cgopt.odb files. The routed run below therefore also
-stands for the tool of 35c3446. Neither run time was measured on an idle machine.
+same location, orientation and master in both cgopt.odb files. Neither run time was measured on an
+idle machine.
 
 ## After the side-load fix, on the same start, not routed
 
@@ -60,7 +61,10 @@ Group 117 of the recorded run merged an entry's field gate into its row gate and
 gate move of group 275 took 0.9 ps more. Acceptance now reads the driver of every net that a moved
 or new cell sits on and, where that driver is below the margin, every endpoint in its fanout
 (commits 0a58562 to ccb3fa9, review case S7). The tool of ccb3fa9's acceptance rule ran on the
-same start with the cone cap at 2,000 endpoints, which no group reached, and was not routed.
+same start with the cone cap at 2,000 endpoints, which no group reached. The committed tool
+(ccb3fa9, cap 5,000) then ran on it again through `flow/flow.sh memctl full cgopt cgopt`, beside
+the baseline's detailed routing, and made the same 106 merges and 96 moves in 1,189 s (model 32,
+trial tree 86, timing 50, edits 952, verification 67). Neither run was routed.
 
 | Figure | Recorded run | After the fix |
 |---|---|---|
@@ -81,22 +85,35 @@ parasitics, at the slow corner, with every input toggling at 0.1 a cycle and the
 propagation behind it. These are not the bar's figures (typical corner, extracted parasitics and
 the bench's activity).
 
-| Figure | Baseline | cgopt |
-|---|---|---|
-| clock gates | 501 | 394 |
-| clock-tree and delay buffers | 2,061 | 1,827 |
-| clock-network power, report_power Clock group | 2.59 mW | 2.11 mW (-18.5%) |
-| total power | 18.6 mW | 18.1 mW |
-| enable setup, slow corner: worst, failing | +4.7 ps, 0 of 501 | +14.2 ps, 0 of 394 |
-| enable setup, fast corner: worst | +386.1 ps | +406.9 ps |
-| setup WNS, TNS | +2.3 ps, 0 | +14.2 ps, 0 |
-| hold WNS | +11.8 ps | +10.0 ps |
-| hold buffers at the tree stage | 0 | 369 |
+| Figure | Baseline | cgopt, 652584a | cgopt, ccb3fa9 |
+|---|---|---|---|
+| clock gates | 501 | 394 | 395 |
+| clock-tree and delay buffers | 2,061 | 1,827 | 1,831 |
+| clock-network power, report_power Clock group | 2.59 mW | 2.11 mW (-18.5%) | 2.12 mW (-18.1%) |
+| total power | 18.6 mW | 18.1 mW | 18.1 mW |
+| enable setup, slow corner: worst, failing | +4.7 ps, 0 of 501 | +14.2 ps, 0 of 394 | +14.2 ps, 0 of 395 |
+| enable setup, fast corner: worst | +386.1 ps | +406.9 ps | +406.9 ps |
+| setup WNS, TNS | +2.3 ps, 0 | +14.2 ps, 0 | +14.2 ps, 0 |
+| hold WNS | +11.8 ps | +10.0 ps | +9.9 ps |
+| hold buffers at the tree stage | 0 | 369 | 337 |
+
+The column for ccb3fa9 is the committed tool's output, taken through the same tree step; it was not
+routed. The tree's hold repair added 337 to 369 buffers to the tool's blocks and none to the
+baseline, which the routed comparison of area and hold will have to show.
 
 ![memctl after cgopt: SRAMs and clock gates (green)](images/memctl-cgopt.png)
 
 The same view as the start's picture, drawn by flow/placement_image.tcl from the tool's output
 database: the 12 SRAMs and the 394 gates left after 107 merges and 95 moves.
+
+## Routing, stopped
+
+Detailed routing of this block ran with 7 threads beside the baseline's 8 on the 15-core machine.
+The router's first pass took 1 h 7 min for the baseline and left 23,815 markers, its second 1 h
+37 min (4,908 left), and the tool's block trailed by about 40 minutes. The tool's route was stopped
+in its second pass, 2 h 39 min in, once the side-load fault above was found: its database came from
+the tool before the fix and could not have finished in this session. The baseline went on alone.
+The tool's block is to be routed from the committed tool's output with the whole machine.
 
 ## The earlier run, at commit e08043f
 
