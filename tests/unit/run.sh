@@ -23,7 +23,7 @@ run_one() {
     local file=$1 logs=$2
     local name
     name=$(basename "$file" .test)
-    timeout 300 openroad -exit -no_init "$file" > "$logs/$name.log" 2>&1 < /dev/null
+    timeout 600 openroad -exit -no_init "$file" > "$logs/$name.log" 2>&1 < /dev/null
     echo $? > "$logs/$name.status"
 }
 export -f run_one

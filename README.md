@@ -42,6 +42,7 @@ runs them).
 
 ```sh
 make all BLOCK=memctl       # start, baseline, tool run, judge and comparison
+make pool BLOCK=memctl      # the baseline's judge and its clock-power pool alone
 make model                  # ordering models of memctl (rumur), outside CI
 ```
 
@@ -50,26 +51,29 @@ content of its inputs changes (flow/stage.sh).
 
 ## Status
 
-Figures come from the full-size runs recorded in runs/, made at commit e08043f
-(the frozen memctl and the tool as of that commit). Later commits changed the
-tool (a larger fanout cap for merges) without a full-size run.
+The start's figures come from the frozen memctl at commit e08043f. The tool's
+figures come from its runs on that start at commits 652584a and ccb3fa9, the
+second being the tool as committed now (runs/memctl-cgopt.md). Neither the
+baseline nor a tool run has been routed to the end, so no bar has been judged.
 
 | Bar (memctl, after routing and extraction, judged against the baseline) | State |
 |---|---|
-| no enable setup violation at either corner | open: the routed runs were not judged yet; at the clock-tree stage no enable fails in either block |
-| clock-network power at least 10% below the baseline | open: -12.7% at the clock-tree stage (placement parasitics, uniform activity, slow corner); the tool predicts -7.85% for the merge groups, and -12.68% with the current fanout cap (dry run, not routed) |
-| other endpoints, skew, slew, capacitance, DRC no worse; area +3% at most | open: not judged yet |
-| logic equal to the synthesized netlist | open: not judged yet |
-| tool run time, aim 20 minutes | not met: 26 minutes on a machine shared with two flows |
-| start worst setup slack 5 to 10% of the period | not met: +0.7% (three periods tried) |
+| no enable setup violation at either corner | open: not judged; at the clock-tree stage no enable fails in either block (tool's worst +14.2 ps, baseline's +4.7 ps, slow corner) |
+| clock-network power at least 10% below the baseline | open: not judged; -18.1% at the clock-tree stage (placement parasitics, uniform activity, slow corner); the tool predicts -12.54% for its merge groups |
+| other endpoints, skew, slew, capacitance, DRC no worse; area +3% at most | open: not judged |
+| logic equal to the synthesized netlist | open: not judged |
+| tool run time, aim 20 minutes | met narrowly and not on an idle machine: 1,189 s (19.8 minutes) beside the baseline's detailed routing and a CI run |
+| start worst setup slack 5 to 10% of the period | not met: +17.1 ps on the host-to-controller crossing (1.7% of its bound); clk_ctl's own worst is +144.8 ps (6.0%) |
 
-The start and the tool's report are in runs/memctl-start.md and runs/memctl-cgopt.md, the choice of
-period in runs/memctl-period.md. The routed baseline and tool run are `make all` away: their
-judge, comparison and clock-power pool are the next step.
+The start, the baseline and the tool's runs are in runs/memctl-start.md,
+runs/memctl-baseline.md and runs/memctl-cgopt.md, the choice of period in
+runs/memctl-period.md. The routed baseline and tool run, their judge,
+comparison and clock-power pool are `make all` and `make pool` away, but
+detailed routing of this start has not finished in a session (known issues).
 
 | Part | State |
 |---|---|
-| cgopt: model, latency fit, timing, decisions, placement, acceptance, verification, change list, replay, report | built; 159 unit tests pass |
+| cgopt: model, latency fit, timing, decisions, placement, acceptance, verification, change list, replay, report | built; 163 unit tests pass |
 | memctl: RTL, bench, constraints, flow, ordering models | built and frozen at e08043f; 3 of 16 signoff bench items fail on reset cases (below) |
 | eccdp on IHP SG13G2, netlist drop of memctl | not started |
 
@@ -94,15 +98,26 @@ judge, comparison and clock-power pool are the next step.
   coverage and mutants checks were not run.
 - **Reduced configuration** is about 9,100 cells rather than a few thousand:
   the 128-bit data paths and 16 banks of state are kept.
-- **Tool run time.** 26 minutes on memctl (model 40 s, trial tree 102 s,
-  timing 79 s, edits 21 min, verification 88 s), against an aim of 20
-  minutes, with the baseline's flow and the CI tests running beside it. Each
-  of the 135 edited groups took 9.2 s there; the first groups of an earlier
-  run of the same start, with one flow beside it, took 3.7 s each. Not
-  measured on an idle machine.
+- **Detailed routing of memctl.** The baseline's detailed route ran for over
+  four hours with 8 threads and had not converged: its passes left 23,815,
+  4,908 and 4,356 markers, two thirds of them on M2 (end-of-line keep-out),
+  although the global route had no overflow (runs/memctl-baseline.md). The
+  cause is not found yet. The open candidates are the 65% utilization with a
+  placement density of 0.72, and SRAMs placed 4 um apart with pin edges
+  facing each other across a channel. The tool's block was routed beside it
+  and stopped, so no bar has been judged.
+- **Tool run time** is 19.8 minutes on memctl at ccb3fa9, with the
+  baseline's router on 8 of the 15 cores beside it; not measured on an idle
+  machine. Most of the edit phase (952 s) is about three full timer passes
+  for each group with edits.
 - **Acceptance per mode.** Groups are accepted in the functional mode; test
   mode is timed once at verification, and a failure there undoes the whole
   run rather than the one group.
+- **Test mode fails setup at the start.** In test mode phy_clk runs at the
+  controller rate, and the phy outputs, timed to the falling edge of the
+  forwarded clock, fail at 173 endpoints by up to 247 ps (phy_cmd[1], slow
+  corner, placement parasitics). The tool leaves them as they were, and the
+  comparison with the baseline holds them to no worse.
 - **Acceptance slack** is each pin's worst over the scenes with one corner's
   predicted latencies loaded, which is pessimistic for fast-corner setup and
   slow-corner hold.

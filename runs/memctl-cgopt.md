@@ -39,8 +39,9 @@ host-to-controller crossing from the request FIFO into a queue entry's age row, 
 from 962.4 to 978.7 ps although no edit names its cells. Acceptance reads only the endpoints of the
 cells that a group touches, so the load that moved registers add to shared insert logic reaches
 endpoints that it never reads. Final verification passes the block, because it compares
-min(WNS, 0). This is listed as a weakness of the acceptance rule. Test mode fails setup at the start,
-since it clocks the phy domain at the controller rate, and the tool left those paths as they were.
+min(WNS, 0). This is listed as a weakness of the acceptance rule. Test mode fails setup at the start on
+the phy outputs, which are timed to the falling edge of a forwarded clock that runs at the
+controller rate in that mode, and the tool left those paths as they were.
 
 ## Run time after the edit-phase changes
 
