@@ -69,7 +69,7 @@ The start, the baseline and the tool's runs are in runs/memctl-start.md,
 runs/memctl-baseline.md and runs/memctl-cgopt.md, the choice of period in
 runs/memctl-period.md. The routed baseline and tool run, their judge,
 comparison and clock-power pool are `make all` and `make pool` away, but
-detailed routing of this start has not finished in a session (known issues).
+detailed routing of this start has not finished yet (known issues).
 
 | Part | State |
 |---|---|

@@ -113,12 +113,12 @@ Detailed routing of this block ran with 7 threads beside the baseline's 8 on the
 The router's first pass took 1 h 7 min for the baseline and left 23,815 markers, its second 1 h
 37 min (4,908 left), and the tool's block trailed by about 40 minutes. The tool's route was stopped
 in its second pass, 2 h 39 min in, once the side-load fault above was found: its database came from
-the tool before the fix and could not have finished in this session. The baseline went on alone.
+the tool before the fix and could not have finished in the time left. The baseline went on alone.
 The tool's block is to be routed from the committed tool's output with the whole machine.
 
 ## The earlier run, at commit e08043f
 
-The tool of commit e08043f ran on the same start in an earlier session. It merged 71 gates, moved
+The tool of commit e08043f ran on the same start earlier. It merged 71 gates, moved
 119 and regrouped 25 (1,564 s), and predicted -7.85% for the merge groups. At the clock-tree stage
 its block had 430 gates, 1,788 tree buffers and 2.26 mW of clock power (-12.7%). Its routing was
 stopped unfinished, with the baseline's. The cap on a merged gate's registers was then raised from
