@@ -98,10 +98,11 @@ detailed routing of this start has not finished yet (known issues).
   coverage and mutants checks were not run.
 - **Reduced configuration** is about 9,100 cells rather than a few thousand:
   the 128-bit data paths and 16 banks of state are kept.
-- **Detailed routing of memctl.** The baseline's detailed route ran for over
-  four hours with 8 threads and had not converged: its passes left 23,815,
-  4,908 and 4,356 markers, two thirds of them on M2 (end-of-line keep-out),
-  although the global route had no overflow (runs/memctl-baseline.md). The
+- **Detailed routing of memctl.** The baseline's detailed route ran for
+  4 h 47 min with 8 threads and had not converged. Its first three passes
+  left 23,815, 4,908 and 4,356 markers, two thirds of the last on M2
+  (end-of-line keep-out), and 2,225 were left when it was stopped in the
+  fourth. The global route had no overflow (runs/memctl-baseline.md). The
   cause is not found yet. The open candidates are the 65% utilization with a
   placement density of 0.72, and SRAMs placed 4 um apart with pin edges
   facing each other across a channel. The tool's block was routed beside it

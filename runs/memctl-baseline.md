@@ -12,6 +12,7 @@ on the same 15-core machine, the baseline with 8 threads and the tool's block wi
 | detailed route, first pass | 1 h 8 min | 23,815 markers |
 | second pass | 1 h 37 min | 4,908 markers |
 | third pass | 1 h 18 min | 4,356 markers |
+| fourth pass, stopped at 60% | 33 min | 2,225 markers |
 
 The markers after the third pass, from the router's log:
 
@@ -24,9 +25,9 @@ The markers after the third pass, from the router's log:
     eolKeepOut           0   1779      0    248      0    253      0      3
 
 Global routing used 46% of M2 and 44% of M3 with no overflow, yet two thirds of the markers are on
-M2, mostly end-of-line keep-out. The router was stopped in its fourth pass, over
-four hours into detailed routing, so the baseline has no final database, and the judge, the pool and
-the comparison were not run. The tool's block was stopped earlier (runs/memctl-cgopt.md).
+M2, mostly end-of-line keep-out. The router was stopped in its fourth pass, with the count falling
+again, 4 h 47 min into detailed routing, so the baseline has no final database, and the judge, the
+pool and the comparison were not run. The tool's block was stopped earlier (runs/memctl-cgopt.md).
 
 Where the markers lie was not read, because the router writes its marker report only every fifth
 pass. Two causes are open. The core is at 65% utilization with a placement density of 0.72, which
