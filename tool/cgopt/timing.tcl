@@ -430,25 +430,11 @@ proc ::cgopt::timing_changed_drivers {model edits} {
     lappend cells {*}[edit_cells $edit]
   }
   set drivers {}
-  dict for {name iterm} [timing_signal_nets $model [lsort -unique $cells]] {
-    set net [$iterm getNet]
-    set driver {}
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver "[[$other getInst] getName]/[[$other getMTerm] getName]"
-        break
-      }
-    }
-    if {$driver eq {}} {
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-          set driver [$bterm getName]
-          break
-        }
-      }
-    }
-    if {$driver ne {}} {
-      dict set drivers $driver 1
+  foreach name [dict keys [timing_signal_nets $model [lsort -unique $cells]]] {
+    lassign [model_driver $name] kind first second
+    switch -- $kind {
+      port { dict set drivers $first 1 }
+      pin { dict set drivers $first/$second 1 }
     }
   }
   return [dict keys $drivers]
