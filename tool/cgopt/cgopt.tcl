@@ -169,7 +169,8 @@ namespace eval ::cgopt {
   # because a whole-block estimate costs a full delay calculation.
   proc cgopt_restore {model latency edits} {
     variable stale_nets
-    set nets [timing_signal_nets $model [timing_touched_insts $model $edits]]
+    set touched [timing_touched_insts $model $edits]
+    set nets [timing_signal_nets $model $touched]
     foreach name [dict keys $stale_nets] {
       set net [edit_find Net $name]
       if {[dict exists $nets $name] || $net eq "NULL"} {
@@ -186,7 +187,7 @@ namespace eval ::cgopt {
     # predictions of the touched gates only, as annotation would leave them
     set gates {}
     set registers {}
-    foreach name [timing_touched_insts $model $edits] {
+    foreach name $touched {
       if {[dict exists $model registers $name]} {
         lappend registers $name
       } else {
