@@ -123,19 +123,19 @@ One file, blocks/memctl/constraints/memctl.sdc, holds both modes, and func.sdc a
 =============== ===================================== ================================================
 Clock           Defined on                            Meaning
 =============== ===================================== ================================================
-clk_ctl         port clk_ctl                          controller clock, 2,400 ps
-clk_host        port clk_host                         host-bus clock, 1,000 ps, asynchronous
+clk_ctl         port clk_ctl                          controller clock, 2,520 ps
+clk_host        port clk_host                         host-bus clock, 900 ps, asynchronous
 clk_half        u_clocks.u_half_buf/Y                 divided by two from clk_ctl
 clk_phy         u_clocks.u_phy_mux/Y (combinational)  clk_half in functional mode, clk_ctl in test mode
 phy_clk_out     port phy_clk                          the forwarded phy clock
 =============== ===================================== ================================================
 
-clk_phy is defined at the mux output, because without it the timer traces the divided clock's latency through the mux select. In functional mode test_mode is held at 0 by case analysis. In test mode only the mux select pin (u_clocks.u_phy_mux_select/A) is held at 1, so the gates' test-enable net stays live and the registers behind the gates stay timed. Crossings between clk_host and the controller clocks pass synchronizers or a Gray-coded FIFO, and only their delay is bounded (set_max_delay -ignore_clock_latency of one host period, with hold not checked). The resets are bounded the same way. Host ports have budgets of 25% of the host period against the mean clock arrival. Phy outputs are timed to the falling edge of phy_clk_out, at which the device samples them, and phy inputs to its rising edge, each with a budget of half a controller period.
+clk_phy is defined at the mux output, because without it the timer traces the divided clock's latency through the mux select. In functional mode test_mode is held at 0 by case analysis. In test mode only the mux select pin (u_clocks.u_phy_mux_select/A) is held at 1, so the gates' test-enable net stays live and the registers behind the gates stay timed. Crossings between clk_host and the controller clocks pass synchronizers or a Gray-coded FIFO, and only their delay is bounded (set_max_delay -ignore_clock_latency of one host period, with hold not checked). The paths from the request FIFO's storage into the controller are bounded by one controller period instead. A word is written on a clk_host edge together with the write pointer that covers it; the controller sees that pointer only after its two synchronizer flip-flops, so the word is read no earlier than the second clk_ctl edge after the write and captured at the third, at least two controller periods after it was launched. The only entry whose storage can change while the controller reads it is the one at the read pointer of an empty FIFO, and an empty FIFO accepts nothing (accept includes !request_empty), so a value captured then is never used. One controller period is half of that margin. The response FIFO's storage is read on clk_host, so the host period bounds it as before. The resets are bounded by one host period too. The testbench checks the two-period distance at every accepted request (Verification). Host ports have budgets of 25% of the host period against the mean clock arrival. Phy outputs are timed to the falling edge of phy_clk_out, at which the device samples them, and phy inputs to its rising edge, each with a budget of half a controller period.
 
 Clock periods
 ~~~~~~~~~~~~~
 
-clk_ctl has a period of 2,400 ps and clk_host of 1,000 ps. The longest controller path at the start runs from a command-queue entry's fields to another queue's dependency row, 2,215.6 ps, which leaves 144.8 ps (6.0%) after 20 ps of uncertainty and the setup time at the slow corner. Synthesis maps for 500 ps, so the netlist does not depend on the period. The block's worst path is not a controller path. It crosses from the request FIFO's data registers on clk_host into the insert logic of a command queue, and the crossing bound of one host period leaves it 17.1 ps. That bound does not follow the controller period, so placements at 2,000, 2,200 and 2,400 ps did not move the start into the planned window of 5 to 10% of slack. The host period leaves 152 ps on the host paths, whose port budgets are 25% of the period.
+clk_ctl has a period of 2,520 ps and clk_host of 900 ps. At the start (slow corner, placement parasitics) the worst host path runs from the response FIFO's read pointer to host_rsp_data and leaves 64.2 ps (7.1%) against the 25% output budget. The worst controller path runs from a command-queue entry's fields to another queue's valid bit, 2,305.7 ps, and leaves 159.7 ps (6.3%) after 20 ps of uncertainty and the setup time. Synthesis maps for 500 ps, so the netlist does not depend on the periods, and both were chosen from placements of the same netlist (runs/memctl-period.md).
 
 In test mode (test_mode at 1) the phy domain is clocked by clk_ctl and every clock gate is transparent. The mode exists for structural test and timing, and the block's function is not defined in it.
 
@@ -238,7 +238,9 @@ rst_phy_n   phy_cmd is held at CMD_NOP, phy_clk stops and returning read data is
 Verification
 ------------
 
-The testbench memctl_tb in blocks/memctl/tb instantiates the block as dut with its default parameters, a device model (memctl_dram_model) on the phy port and a reference model of the host-visible memory. It is pure SystemVerilog for Verilator (--binary --timing) and uses no DPI, writes no files and does not reach into the block. blocks/memctl/tb/run.sh builds it into build/memctl-tb and runs every plusargs set below. It exits non-zero if any run fails. PERIOD_NS and CTL_PERIOD_NS set the clock periods of the runs, and FILES replaces the file list (blocks/memctl/rtl/files.f), for example with a netlist.
+The testbench memctl_tb in blocks/memctl/tb instantiates the block as dut with its default parameters, a device model (memctl_dram_model) on the phy port and a reference model of the host-visible memory. It is pure SystemVerilog for Verilator (--binary --timing) and uses no DPI and writes no files. blocks/memctl/tb/run.sh builds it into build/memctl-tb (or BUILD) and runs every plusargs set below. It exits non-zero if any run fails. PERIOD_NS and CTL_PERIOD_NS set the clock periods of the runs (0.9 and 2.52 ns by default, the flow's), and FILES replaces the file list (blocks/memctl/rtl/files.f), for example with a netlist.
+
+With the RTL file list, run.sh also compiles memctl_tb_fifo_check, which reaches into u_request_fifo. At every clk_ctl edge that accepts a request it checks that the entry being read was written at least two controller periods earlier and has not changed since the previous clk_ctl edge, which is the assumption behind the request FIFO's crossing bound (Constraints). It prints the shortest distance seen. A netlist run leaves it out, because the netlist has no such hierarchy.
 
 clk_host runs at +period_ns. clk_ctl runs at +ctl_period_ns, or at +ctl_ratio times the host period, and defaults to the host period. clk_ctl starts 0.37 of its period after clk_host, so equal periods do not give coincident edges. +seed selects the stimulus and +requests the number of requests (3000 by default). +verbose lists every accepted request, response, reset edge and device command.
 

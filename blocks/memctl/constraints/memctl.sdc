@@ -4,8 +4,8 @@ if {![info exists memctl_mode]} {
   set memctl_mode func
 }
 
-set ctl_period 2400
-set host_period 1000
+set ctl_period 2520
+set host_period 900
 
 # controller clock
 create_clock -name clk_ctl -period $ctl_period [get_ports clk_ctl]
@@ -54,6 +54,11 @@ set_max_delay -ignore_clock_latency $host_period -from [get_clocks clk_host] -to
 set_max_delay -ignore_clock_latency $host_period -from [get_clocks {clk_ctl clk_half clk_phy}] -to [get_clocks clk_host]
 set_false_path -hold -from [get_clocks clk_host] -to [get_clocks {clk_ctl clk_half clk_phy}]
 set_false_path -hold -from [get_clocks {clk_ctl clk_half clk_phy}] -to [get_clocks clk_host]
+# the controller reads a request FIFO word only once the write pointer that covers it has passed the
+# two synchronizer flip-flops, two controller edges after the write, so the storage-to-controller
+# paths are bounded by one controller period; the pointers keep the bound of one host period
+set_max_delay -ignore_clock_latency $ctl_period -from [get_cells {u_request_fifo.g_entry*.u_data.q*}] \
+  -to [get_clocks {clk_ctl clk_half clk_phy}]
 
 # resets
 # asserted asynchronously and released through each domain's reset synchronizer

@@ -105,6 +105,12 @@ module memctl_tb;
     .phy_rdata       (phy_rdata)
   );
 
+  // request FIFO crossing
+  // The check reaches into the RTL hierarchy, so run.sh compiles it only against the RTL.
+`ifdef MEMCTL_TB_FIFO_CHECK
+  memctl_tb_fifo_check u_fifo_check ();
+`endif
+
   // bench state
   string  test_name = "workload";
   int     seed = 1;
@@ -521,6 +527,9 @@ module memctl_tb;
              reads_checked, reads_zero);
     $display("device commands ACT %0d, RD %0d, WR %0d, PRE %0d, REF %0d", u_dram.count_act, u_dram.count_rd,
              u_dram.count_wr, u_dram.count_pre, u_dram.count_ref);
+`ifdef MEMCTL_TB_FIFO_CHECK
+    u_fifo_check.summarize();
+`endif
     $display("FIGURE cycles %0d", host_cycles - start_cycle);
     if (errors + rule_errors + u_dram.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors + rule_errors + u_dram.errors);

@@ -4,15 +4,15 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
 : "${FLOW_HOME:?FLOW_HOME is not set}"
-build=build/memctl-tb
+build=${BUILD:-build/memctl-tb}
 mkdir -p "$build"
 files=${FILES:-blocks/memctl/rtl/files.f}
 if [[ ! -s $files ]]; then
   echo "run.sh: no file list $files" >&2
   exit 1
 fi
-period_ns=${PERIOD_NS:-1.0}
-ctl_period_ns=${CTL_PERIOD_NS:-$period_ns}
+period_ns=${PERIOD_NS:-0.9}
+ctl_period_ns=${CTL_PERIOD_NS:-2.52}
 cores=${CORES:-3}
 
 # The kit's fakeram model ORs each write into the old word. A corrected copy is made in
@@ -37,6 +37,11 @@ bench=(
   blocks/memctl/tb/memctl_dram_model.sv
   blocks/memctl/tb/memctl_tb.sv
 )
+
+# the request FIFO check reads RTL names, so a netlist run leaves it out
+if [[ $files == blocks/memctl/rtl/files.f ]]; then
+  bench=(blocks/memctl/tb/memctl_tb_fifo_check.sv "${bench[@]}" +define+MEMCTL_TB_FIFO_CHECK)
+fi
 
 build_bench() {
   local folder=$1

@@ -94,3 +94,23 @@ worst slack is not, because of the crossing. The 2,000 and 2,200 ps databases we
 which group held their worst paths cannot be checked now. Moving the start into the window needs a
 crossing bound or request-FIFO read path with room, which changes the frozen constraints or RTL and
 therefore needs a new start and baseline.
+
+## The new start at 2,400, 2,480 and 2,520 ps
+
+The block was frozen again with a lower utilization, a smaller tree buffer list and the request
+FIFO's storage paths bounded by one controller period (runs/memctl-start.md). Each placement below
+is from the same netlist, timed by `flow/report_start.tcl`.
+
+| clk_ctl / clk_host | Worst setup slack | clk_ctl worst | clk_host worst |
+|---|---|---|---|
+| 2,400 / 1,000 ps | +108.5 ps (clk_ctl, a dependency row's gate enable) | +108.5 ps (4.5%) | not read |
+| 2,480 / 1,000 ps | +144.7 ps (clk_host) | +146.9 ps (5.9%) | +144.7 ps (14.5%) |
+| 2,520 / 900 ps, frozen | +64.2 ps (clk_host) | +159.7 ps (6.3%) | +64.2 ps (7.1%) |
+
+With the crossing bound moved off the host period, the controller clock's own paths bound clk_ctl,
+and 2,400 ps left 4.5%. At 2,480 ps the controller clock was inside the window, and the host clock,
+whose worst path is the response FIFO's read to host_rsp_data against a 25% output budget, was
+14.5% clear. A host period of 900 ps scales that budget with it and leaves about 70 ps on the same
+path, and 2,520 ps was taken for the controller clock to keep clear of the window's lower edge, since
+placements of one netlist varied by about 40 ps here. The frozen start has both clocks inside the
+window.
