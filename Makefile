@@ -14,11 +14,11 @@ start:
 	$(STAGE) $(STAMPS)/start.stamp $(START_INPUTS) -- $(FLOW) start
 
 baseline: start
-	$(STAGE) $(STAMPS)/base.stamp $(STAMPS)/start.stamp -- \
+	$(STAGE) $(STAMPS)/base.stamp $(STAMPS)/start.stamp blocks/$(BLOCK)/flow flow/flow.sh -- \
 	  sh -c '$(FLOW) copy base && $(FLOW) finish base'
 
 tool: start
-	$(STAGE) $(STAMPS)/cgopt.stamp $(STAMPS)/start.stamp tool flow/cgopt_run.tcl -- \
+	$(STAGE) $(STAMPS)/cgopt.stamp $(STAMPS)/start.stamp blocks/$(BLOCK)/flow flow/flow.sh tool flow/cgopt_run.tcl -- \
 	  sh -c '$(FLOW) copy cgopt && $(FLOW) cgopt cgopt && $(FLOW) finish cgopt'
 
 judge-base: baseline

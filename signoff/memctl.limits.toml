@@ -21,6 +21,11 @@ period_ns = 5.04
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
+name = "clk_phy"
+period_ns = 5.04
+uncertainty_ns = [0.01, 0.02]
+
+[[timing.clock]]
 name = "phy_clk_out"
 period_ns = 5.04
 uncertainty_ns = [0.01, 0.02]

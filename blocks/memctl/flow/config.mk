@@ -41,5 +41,8 @@ export MEMCTL_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_HOME)/flow/pre_global_route.tcl
+
 # reports
 export SKIP_REPORT_METRICS = 1

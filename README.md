@@ -63,7 +63,7 @@ baseline nor a tool run has been routed to the end, so no bar has been judged.
 | other endpoints, skew, slew, capacitance, DRC no worse; area +3% at most | open: not judged |
 | logic equal to the synthesized netlist | open: not judged |
 | tool run time, aim 20 minutes | met narrowly and not on an idle machine: 1,189 s (19.8 minutes) beside the baseline's detailed routing and a CI run |
-| start worst setup slack 5 to 10% of the period | not met: +17.1 ps on the host-to-controller crossing (1.7% of its bound); clk_ctl's own worst is +144.8 ps (6.0%) |
+| start worst setup slack 5 to 10% of the period | met: +64.2 ps on clk_host (7.1% of 900 ps); clk_ctl's worst is +159.7 ps (6.3% of 2,520 ps) |
 
 The start, the baseline and the tool's runs are in runs/memctl-start.md,
 runs/memctl-baseline.md and runs/memctl-cgopt.md, the choice of period in
@@ -74,20 +74,11 @@ detailed routing of this start has not finished yet (known issues).
 | Part | State |
 |---|---|
 | cgopt: model, latency fit, timing, decisions, placement, acceptance, verification, change list, replay, report | built; 163 unit tests pass |
-| memctl: RTL, bench, constraints, flow, ordering models | built and frozen at e08043f; 3 of 16 signoff bench items fail on reset cases (below) |
+| memctl: RTL, bench, constraints, flow, ordering models | built; frozen at 5f67d37 after the start of e08043f did not route; 3 of 12 bench runs fail on phy-reset cases (below) |
 | eccdp on IHP SG13G2, netlist drop of memctl | not started |
 
 ## Known issues
 
-- **Start slack.** The plan asked for a start whose worst setup slack is 5 to
-  10% of the period. The frozen start's worst path (+17.1 ps) is a
-  host-to-controller crossing bounded by a max_delay of one host period
-  (1.7% of that bound). The controller clock's own worst path has +144.8 ps
-  (6.0% of 2,400 ps) and the host clock's +152.0 ps (15.2%). The three
-  placements at 2,000, 2,200 and 2,400 ps changed the controller period,
-  which does not bound the crossing (runs/memctl-period.md). A start inside
-  the window needs room on the crossing, a change of the frozen constraints
-  or RTL and so a new start and baseline.
 - **memctl reset cases.** signoff's bench passes 13 of 16 items. Two
   reset_phy runs and one first_cycle run fail: after a phy reset the address
   outputs change without a command, and a read in flight at a phy reset can
