@@ -11,9 +11,9 @@ foreach corner {slow fast} {
   set worst 1e9
   set failing 0
   foreach pin $enables {
-    set path [find_timing_paths -to $pin -scenes $corner -path_delay max]
-    if {[llength $path] == 0} continue
-    set slack [expr {[[lindex $path 0] slack] * 1e12}]
+    set paths [find_timing_paths -to $pin -scenes $corner -path_delay max -sort_by_slack]
+    if {[llength $paths] == 0} continue
+    set slack [expr {[[lindex $paths 0] slack] * 1e12}]
     set worst [expr {min($worst, $slack)}]
     if {$slack < 0} { incr failing }
   }

@@ -645,7 +645,7 @@ proc ::cgopt::timing_enable_arithmetic {model gate corner ideal subtree wire bes
   }
   timing_corner_load $corner
   set ends [find_timing_paths -to [list $pin] -scenes [timing_scene $corner] -path_delay max \
-              -endpoint_path_count 1 -group_path_count 1]
+              -endpoint_path_count 1 -group_path_count 1 -sort_by_slack]
   if {[llength $ends] == 0} {
     return $text
   }
