@@ -51,25 +51,27 @@ content of its inputs changes (flow/stage.sh).
 
 ## Status
 
-The start's figures come from the frozen memctl at commit e08043f. The tool's
-figures come from its runs on that start at commits 652584a and ccb3fa9, the
-second being the tool as committed now (runs/memctl-cgopt.md). Neither the
-baseline nor a tool run has been routed to the end, so no bar has been judged.
+The start's figures come from the frozen memctl at commit 5f67d37, the tool's
+from its run on that start with the tool of commit 52bb788, whose decisions
+are unchanged since (runs/memctl-cgopt.md), and the tree-stage figures from
+flow/cts_figures.tcl on both blocks with the flow settings of 11b5473.
+Neither the baseline nor the tool's block has been routed to the end, so no
+bar has been judged.
 
 | Bar (memctl, after routing and extraction, judged against the baseline) | State |
 |---|---|
-| no enable setup violation at either corner | open: not judged; at the clock-tree stage no enable fails in either block (tool's worst +14.2 ps, baseline's +4.7 ps, slow corner) |
-| clock-network power at least 10% below the baseline | open: not judged; -18.1% at the clock-tree stage (placement parasitics, uniform activity, slow corner); the tool predicts -12.54% for its merge groups |
+| no enable setup violation at either corner | open: not judged; at the clock-tree stage no enable fails in either block (tool's worst +1.9 ps, baseline's +19.8 ps, both at a write-data SRAM's fixed gate, slow corner) |
+| clock-network power at least 10% below the baseline | open: not judged; -18.7% at the clock-tree stage (1.22 against 1.50 mW, placement parasitics, uniform activity, slow corner); the tool predicts -15.31% for its merge groups |
 | other endpoints, skew, slew, capacitance, DRC no worse; area +3% at most | open: not judged |
 | logic equal to the synthesized netlist | open: not judged |
-| tool run time, aim 20 minutes | met narrowly and not on an idle machine: 1,189 s (19.8 minutes) beside the baseline's detailed routing and a CI run |
+| tool run time, aim 20 minutes | met, not on an idle machine: 807 s (13.5 minutes) beside the baseline's clock tree and global route |
 | start worst setup slack 5 to 10% of the period | met: +64.2 ps on clk_host (7.1% of 900 ps); clk_ctl's worst is +159.7 ps (6.3% of 2,520 ps) |
 
 The start, the baseline and the tool's runs are in runs/memctl-start.md,
 runs/memctl-baseline.md and runs/memctl-cgopt.md, the choice of period in
 runs/memctl-period.md. The routed baseline and tool run, their judge,
 comparison and clock-power pool are `make all` and `make pool` away, but
-detailed routing of this start has not finished yet (known issues).
+detailed routing of this block has not finished in any try (known issues).
 
 | Part | State |
 |---|---|
@@ -79,9 +81,10 @@ detailed routing of this start has not finished yet (known issues).
 
 ## Known issues
 
-- **memctl reset cases.** signoff's bench passes 13 of 16 items. Two
-  reset_phy runs and one first_cycle run fail: after a phy reset the address
-  outputs change without a command, and a read in flight at a phy reset can
+- **memctl reset cases.** signoff's bench passed 13 of 16 items at the
+  earlier periods, and blocks/memctl/tb/run.sh at the frozen ones passes 9 of
+  12 runs. Two reset_phy runs and one first_cycle run fail: after a phy reset
+  the address outputs change without a command, and a read in flight at a phy reset can
   complete with another address's data. A host reset can still let a
   response owed to a request accepted before it through (seen at other
   clock ratios). The workload run, which gives the power activity, passes.
@@ -89,19 +92,30 @@ detailed routing of this start has not finished yet (known issues).
   coverage and mutants checks were not run.
 - **Reduced configuration** is about 9,100 cells rather than a few thousand:
   the 128-bit data paths and 16 banks of state are kept.
-- **Detailed routing of memctl.** The baseline's detailed route ran for
-  4 h 47 min with 8 threads and had not converged. Its first three passes
-  left 23,815, 4,908 and 4,356 markers, two thirds of the last on M2
-  (end-of-line keep-out), and 2,225 were left when it was stopped in the
-  fourth. The global route had no overflow (runs/memctl-baseline.md). The
-  cause is not found yet. The open candidates are the 65% utilization with a
-  placement density of 0.72, and SRAMs placed 4 um apart with pin edges
-  facing each other across a channel. The tool's block was routed beside it
-  and stopped, so no bar has been judged.
-- **Tool run time** is 19.8 minutes on memctl at ccb3fa9, with the
-  baseline's router on 8 of the 15 cores beside it; not measured on an idle
-  machine. Most of the edit phase (952 s) is about three full timer passes
-  for each group with edits.
+- **Detailed routing of memctl.** No try has converged. On the frozen start
+  (5f67d37) with global-route adjustments of 0.65 on M2 and 0.5 on M3, the
+  baseline's first pass took 55 minutes with 8 threads and left 14,348
+  markers, 9,320 of them on M2 (6,120 end-of-line keep-out); the tool's
+  block left 14,071. The earlier start (e08043f, rows 77% full after the
+  tree) ran 4 h 47 min without converging. The reduced configuration at 46%
+  utilization left 0.32 markers a cell after its first pass against 0.30
+  for the full block, so the markers follow the cells' pin access rather
+  than crowding, and their cause is still open (runs/memctl-baseline.md).
+- **Utilization** is 60% (cells and SRAMs over the core), five points under
+  the "about 65%" of the specification, because the block at 65% did not
+  route (runs/memctl-start.md).
+- **Sign-off's constraint checks.** An early sign-off run on the start
+  (`signoff run --early`) fails its sdc check on three counts, in both
+  modes: the SDC sets no 5% timing derate (the judge's own sessions apply it,
+  but the flow's repair does not see it), the clock ports have no
+  set_driving_cell, and the phy read-data inputs' -min of 1.26 ns is above
+  the 0.09 ns that the port limits allow every input. Each changes the placed
+  start when fixed. The exceptions, constrained and tap checks pass.
+- **Fixed gates' predicted slack.** The latency fit leaves out the 14 fixed
+  gates, and the report's enable slack for them can be far off: the gate of
+  a write-data SRAM was predicted at +159.0 ps and stood at -94.5 ps before
+  the tree's repair (runs/memctl-cgopt.md). The tool does not edit fixed
+  gates, so no decision rested on it.
 - **Acceptance per mode.** Groups are accepted in the functional mode; test
   mode is timed once at verification, and a failure there undoes the whole
   run rather than the one group.

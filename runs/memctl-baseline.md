@@ -1,41 +1,73 @@
 # memctl: the baseline, routing not finished
 
-`make baseline` copied the frozen start (commit e08043f) and continued the stock flow with the
-committed settings: the clock tree with its post-tree repair (flow/post_cts.tcl), global routing with
-the flow's repair, and detailed routing. The tool's block was taken through the same steps beside it
-on the same 15-core machine, the baseline with 8 threads and the tool's block with 7.
+`make baseline` copies the frozen start (commit 5f67d37) and continues the stock flow with the
+committed settings: the clock tree with its post-tree repair (blocks/memctl/flow/post_cts.tcl),
+global routing with the flow's repair, detailed routing and the final report. The tool's block was
+taken through the same steps beside it on the 15-core machine, the baseline with 8 threads and the
+tool's block with 7.
 
 | Stage | Time | Result |
 |---|---|---|
-| clock tree and post-tree repair | 2 min 3 s | 2,061 tree and delay buffers, no hold buffer |
-| global route with repair | 14 min 33 s | no overflow, 409,430 um; 4 setup and 14 hold buffers |
-| detailed route, first pass | 1 h 8 min | 23,815 markers |
-| second pass | 1 h 37 min | 4,908 markers |
-| third pass | 1 h 18 min | 4,356 markers |
-| fourth pass, stopped at 60% | 33 min | 2,225 markers |
+| clock tree and post-tree repair | 3 min 9 s | 2,108 tree and delay buffers, 2 hold buffers |
+| global route with repair (layer adjustments of 11b5473) | 9 min 49 s | no overflow, 410,279 um, setup WNS +5.8 ps |
+| detailed route, pin access | 6 min 50 s | |
+| detailed route, first pass | 54 min 50 s | 14,348 markers |
+| second pass, 90% done when the session ended | over 80 min | 4,797 markers so far |
 
-The markers after the third pass, from the router's log:
+The session ended in the second pass, so the baseline has no final database, and the judge, the
+pool and the comparison were not run.
 
-    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
-    CutSpcTbl            0      0      0      0     77      0     44      0
-    EOL                  0    402      0     74      0     63      0      0
-    Metal Spacing      237    118      0    533      0     46      0     10
-    Recheck              0      3      0      1      0      0      0      0
-    Short                0    256      6    158      0     43      1      1
-    eolKeepOut           0   1779      0    248      0    253      0      3
+## At the clock-tree stage
 
-Global routing used 46% of M2 and 44% of M3 with no overflow, yet two thirds of the markers are on
-M2, mostly end-of-line keep-out. The router was stopped in its fourth pass, with the count falling
-again, 4 h 47 min into detailed routing, so the baseline has no final database, and the judge, the
-pool and the comparison were not run. The tool's block was stopped earlier (runs/memctl-cgopt.md).
+flow/cts_figures.tcl read 4_cts.odb after the post-tree repair, with placement parasitics, at both
+corners, every input toggling at 0.1 a cycle. These are not the bar's figures (typical corner,
+extracted parasitics and the bench's activity).
 
-Where the markers lie was not read, because the router writes its marker report only every fifth
-pass. Two causes are open. The core is at 65% utilization with a placement density of 0.72, which
-crowds M2 between standard-cell pins. The flow's macro placer also left the SRAMs 4 um apart with a
-2 um halo, and several pairs face each other with their pin edges across one channel (for example
-u_reorder.u_data slices 2 and 0, at x = 24.8 and 28.8 um). Either would need a new start, since both
-are frozen floorplan settings.
+| Figure | Value |
+|---|---|
+| clock gates | 501 |
+| clock-tree and delay buffers | 2,108 |
+| clock-network power, report_power Clock group, slow corner | 1.50 mW of 17.0 mW |
+| enable setup, slow corner: worst, failing | +19.8 ps, 0 of 501 |
+| enable setup, fast corner: worst | +385.2 ps |
+| setup WNS, TNS | +19.8 ps, 0 |
+| hold WNS | +11.9 ps |
 
-At the clock-tree stage, with placement parasitics, the baseline had setup WNS +2.3 ps (TNS 0), hold
-WNS +11.8 ps, worst enable setup slack +4.7 ps at the slow corner with none of the 501 failing, and
-2.59 mW in report_power's Clock group at 0.1 input activity (flow/cts_figures.tcl).
+The worst setup path ends at the enable of u_write_buffer.g_slice[0]'s gate, which clocks a
+write-data SRAM: the tree's post-repair started from -115.6 ps there and closed it.
+
+## Detailed routing
+
+Every try so far stopped before the router converged. The markers of each pass, from the router's
+log:
+
+| Start, global-route adjustment | Pass 1 | Pass 2 | Pass 3 | Time a pass |
+|---|---|---|---|---|
+| e08043f (65%, density 0.72, BUFx24 tree), 0.25 on every layer | 23,815 | 4,908 | 4,356 | 68 to 97 min |
+| 5f67d37, 0.25 on every layer | 21,814 | stopped | | 55 min |
+| 5f67d37, 0.65 on M2 and 0.5 on M3 | 14,348 | 4,797 at 90% | | 55 to 80 min |
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+    EOL                  0      0    731      0     81      0     87      0      8
+    Metal Spacing      468      0    323      0    746      0    318      0    117
+    Recheck              4      0   1643      0    973      0    350      0     92
+    Short                0      1    503      5    187     15    259     15    106
+    eolKeepOut           0      0   6120      0    300      0    485      0     36
+
+After the first pass of the last try, 9,320 of the 14,348 markers are on M2, 6,120 of them
+end-of-line keep-out. Global routing with the platform's uniform adjustment put 43% of M2's and 42%
+of M3's capacity to use and under 5% of M6 and M7. With 0.65 on M2 and 0.5 on M3 its M2 demand
+halved (180,548 to 92,985) and M4 to M6 took the difference, with no overflow, and the first
+pass's markers fell by a third, but a pass still takes about 55 minutes with 8 threads. The flat
+59,000-cell ASAP7 block of the sign-off tool's notes routed in about 50 minutes altogether, so this
+block is several times harder for the router than its size suggests. Standard cells fill 59% of
+the rows at placement.
+
+The reduced configuration (about 9,100 cells, 46% utilization, the same flow settings) gives the
+same rate. Its first pass, run on its global-route database with 4 threads, left 2,923 markers, 0.32 a
+cell against 0.30 for the full block, 990 of them end-of-line keep-out on M2 (6,120 of 14,348 in
+the full block). So the
+markers do not come from crowding of the full block. They follow the cells and their pin access, and
+the reduced block is the cheaper place to find the setting that removes them. The router writes its
+marker report every fifth pass, and the probe was stopped after its first, so where the markers lie
+has not been read.
