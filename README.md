@@ -95,8 +95,9 @@ detailed routing of this block has not finished in any try (known issues).
 - **Detailed routing of memctl.** No try has converged. On the frozen start
   (5f67d37) with global-route adjustments of 0.65 on M2 and 0.5 on M3, the
   baseline's first pass took 55 minutes with 8 threads and left 14,348
-  markers, 9,320 of them on M2 (6,120 end-of-line keep-out); the tool's
-  block left 14,071. The earlier start (e08043f, rows 77% full after the
+  markers, 9,320 of them on M2 (6,120 end-of-line keep-out), and its second
+  took 86 minutes and left 2,165; the tool's block left 14,071 after its
+  first pass. The earlier start (e08043f, rows 77% full after the
   tree) ran 4 h 47 min without converging. The reduced configuration at 46%
   utilization left 0.32 markers a cell after its first pass against 0.30
   for the full block, so the markers follow the cells' pin access rather

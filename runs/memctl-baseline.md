@@ -12,9 +12,12 @@ tool's block with 7.
 | global route with repair (layer adjustments of 11b5473) | 9 min 49 s | no overflow, 410,279 um, setup WNS +5.8 ps |
 | detailed route, pin access | 6 min 50 s | |
 | detailed route, first pass | 54 min 50 s | 14,348 markers |
-| second pass, 90% done when the session ended | over 80 min | 4,797 markers so far |
+| second pass | 1 h 26 min | 2,165 markers |
+| third pass, 40% done when the session ended | | |
 
-The session ended in the second pass, so the baseline has no final database, and the judge, the
+The clock tree ran under `make baseline`. Global and detailed routing were run again from its
+4_cts.odb with the ORFS do-route target once the layer adjustments were added, and the same was
+done for the tool's block. The session ended in the third pass, so the baseline has no final database, and the judge, the
 pool and the comparison were not run.
 
 ## At the clock-tree stage
@@ -45,7 +48,7 @@ log:
 |---|---|---|---|---|
 | e08043f (65%, density 0.72, BUFx24 tree), 0.25 on every layer | 23,815 | 4,908 | 4,356 | 68 to 97 min |
 | 5f67d37, 0.25 on every layer | 21,814 | stopped | | 55 min |
-| 5f67d37, 0.65 on M2 and 0.5 on M3 | 14,348 | 4,797 at 90% | | 55 to 80 min |
+| 5f67d37, 0.65 on M2 and 0.5 on M3 | 14,348 | 2,165 | | 55 and 86 min |
 
     Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
     EOL                  0      0    731      0     81      0     87      0      8
@@ -57,8 +60,9 @@ log:
 After the first pass of the last try, 9,320 of the 14,348 markers are on M2, 6,120 of them
 end-of-line keep-out. Global routing with the platform's uniform adjustment put 43% of M2's and 42%
 of M3's capacity to use and under 5% of M6 and M7. With 0.65 on M2 and 0.5 on M3 its M2 demand
-halved (180,548 to 92,985) and M4 to M6 took the difference, with no overflow, and the first
-pass's markers fell by a third, but a pass still takes about 55 minutes with 8 threads. The flat
+halved (180,548 to 92,985) and M4 to M6 took the difference, with no overflow. The first pass's markers fell by a third and the second pass's to less than half
+of the earlier start's (2,165 against 4,908), with 1,008 end-of-line keep-out markers left on M2,
+but a pass still takes about an hour or more with 8 threads. The flat
 59,000-cell ASAP7 block of the sign-off tool's notes routed in about 50 minutes altogether, so this
 block is several times harder for the router than its size suggests. Standard cells fill 59% of
 the rows at placement.
