@@ -4,6 +4,8 @@ STAMPS = build/$(BLOCK)-$(CONFIG)/stamps
 STAGE = flow/stage.sh
 FLOW = flow/flow.sh $(BLOCK) $(CONFIG)
 START_INPUTS = blocks/$(BLOCK)/rtl blocks/$(BLOCK)/constraints blocks/$(BLOCK)/flow
+FLOW_SETTINGS = $(wildcard blocks/$(BLOCK)/flow/*.mk blocks/$(BLOCK)/flow/*.tcl) flow/flow.sh
+JUDGE_CONFIG = blocks/$(BLOCK)/flow/judge.cfg
 
 .PHONY: test start baseline tool judge-base judge-tool judge compare pool all model
 
@@ -14,19 +16,19 @@ start:
 	$(STAGE) $(STAMPS)/start.stamp $(START_INPUTS) -- $(FLOW) start
 
 baseline: start
-	$(STAGE) $(STAMPS)/base.stamp $(STAMPS)/start.stamp blocks/$(BLOCK)/flow flow/flow.sh -- \
+	$(STAGE) $(STAMPS)/base.stamp $(STAMPS)/start.stamp $(FLOW_SETTINGS) -- \
 	  sh -c '$(FLOW) copy base && $(FLOW) finish base'
 
 tool: start
-	$(STAGE) $(STAMPS)/cgopt.stamp $(STAMPS)/start.stamp blocks/$(BLOCK)/flow flow/flow.sh tool flow/cgopt_run.tcl -- \
+	$(STAGE) $(STAMPS)/cgopt.stamp $(STAMPS)/start.stamp $(FLOW_SETTINGS) blocks/$(BLOCK)/flow/modes tool flow/cgopt_run.tcl -- \
 	  sh -c '$(FLOW) copy cgopt && $(FLOW) cgopt cgopt && $(FLOW) finish cgopt'
 
 judge-base: baseline
-	$(STAGE) $(STAMPS)/judge-base.stamp $(STAMPS)/base.stamp flow/judge flow/judge.sh signoff -- \
+	$(STAGE) $(STAMPS)/judge-base.stamp $(STAMPS)/base.stamp $(JUDGE_CONFIG) flow/judge flow/judge.sh signoff -- \
 	  flow/judge.sh $(BLOCK) $(CONFIG) base
 
 judge-tool: tool
-	$(STAGE) $(STAMPS)/judge-cgopt.stamp $(STAMPS)/cgopt.stamp flow/judge flow/judge.sh signoff -- \
+	$(STAGE) $(STAMPS)/judge-cgopt.stamp $(STAMPS)/cgopt.stamp $(JUDGE_CONFIG) flow/judge flow/judge.sh signoff -- \
 	  flow/judge.sh $(BLOCK) $(CONFIG) cgopt
 
 judge: judge-base judge-tool
@@ -35,7 +37,7 @@ compare: judge
 	flow/compare.sh $(BLOCK) $(CONFIG)
 
 pool: judge-base
-	$(STAGE) $(STAMPS)/pool.stamp $(STAMPS)/judge-base.stamp flow/judge -- \
+	$(STAGE) $(STAMPS)/pool.stamp $(STAMPS)/judge-base.stamp $(JUDGE_CONFIG) flow/judge -- \
 	  flow/pool.sh -config blocks/$(BLOCK)/flow/judge.cfg \
 	  -odb build/$(BLOCK)-$(CONFIG)/results/asap7/$(BLOCK)/base/6_final.odb \
 	  -signoff build/$(BLOCK)-$(CONFIG)/signoff-base -out build/$(BLOCK)-$(CONFIG)/pool
