@@ -44,5 +44,11 @@ export TNS_END_PERCENT = 100
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_HOME)/flow/pre_global_route.tcl
 
+# detailed route
+# two passes (0 and 1) only: on this block a pass takes 45 to 90 minutes with 7 threads and the
+# third left nine tenths of the second's markers on the earlier start, so the router stops after
+# the second and leaves its markers for the layout check to count (both blocks alike)
+export DETAILED_ROUTE_END_ITERATION = 1
+
 # reports
 export SKIP_REPORT_METRICS = 1
