@@ -51,7 +51,7 @@ case $step in
     ;;
 
   finish)
-    orfs FLOW_VARIANT="$variant" do-cts do-route do-finish
+    orfs FLOW_VARIANT="$variant" do-cts do-route do-finish do-gds
     ;;
 
   *)

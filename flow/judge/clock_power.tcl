@@ -99,12 +99,18 @@ puts $detail [join {register cell clock_pin_internal_mw} \t]
 if {[dict size $register_objects] != [dict size $register_pins]} {
     judge_fail "[dict size $register_pins] register clock pins were listed, and [dict size $register_objects] found here"
 }
+# every duty is read before any is set: each set invalidates the propagated activities, and a read
+# after it propagates them again over the whole design (hours at 8,000 registers)
+set stilled {}
 dict for {inst pin} $register_objects {
     foreach other [get_pins -of_objects $inst] {
         if {[$other is_pwr_gnd] || $other eq $pin} continue
         set duty [lindex [get_property $other activity] 1]
-        sta::set_power_pin_activity $other 0 [expr {[judge_is_number $duty] ? $duty : 0.5}]
+        lappend stilled $other [expr {[judge_is_number $duty] ? $duty : 0.5}]
     }
+}
+foreach {other duty} $stilled {
+    sta::set_power_pin_activity $other 0 $duty
 }
 dict for {inst pin} $register_objects {
     set internal [lindex [sta::instance_power $inst $scene] 0]
