@@ -51,27 +51,32 @@ content of its inputs changes (flow/stage.sh).
 
 ## Status
 
-The start's figures come from the frozen memctl at commit 5f67d37, the tool's
-from its run on that start with the tool of commit 52bb788, whose decisions
-are unchanged since (runs/memctl-cgopt.md), and the tree-stage figures from
-flow/cts_figures.tcl on both blocks with the flow settings of 11b5473.
-Neither the baseline nor the tool's block has been routed to the end, so no
-bar has been judged.
+The figures come from the frozen memctl start of commit 5f67d37, the tool's run on it with the
+tool of 52bb788 (unchanged in what it decides since; runs/memctl-cgopt.md), both blocks routed
+with the flow settings of a0643d0 and judged with the judge of 12cdd98. Routing stops after the
+router's second pass in both blocks (known issues), so the layout is not clean.
 
 | Bar (memctl, after routing and extraction, judged against the baseline) | State |
 |---|---|
-| no enable setup violation at either corner | open: not judged; at the clock-tree stage no enable fails in either block (tool's worst +1.9 ps, baseline's +19.8 ps, both at a write-data SRAM's fixed gate, slow corner) |
-| clock-network power at least 10% below the baseline | open: not judged; -18.7% at the clock-tree stage (1.22 against 1.50 mW, placement parasitics, uniform activity, slow corner); the tool predicts -15.31% for its merge groups |
-| other endpoints, skew, slew, capacitance, DRC no worse; area +3% at most | open: not judged |
-| logic equal to the synthesized netlist | open: not judged |
-| tool run time, aim 20 minutes | met, not on an idle machine: 807 s (13.5 minutes) beside the baseline's clock tree and global route |
+| no enable setup violation at either corner | missed: 58 enables fail at the slow corner (worst -106.9 ps), against the baseline's 74 (-123.8 ps); none at the fast corner |
+| clock-network power at least 10% below the baseline | met: 1.188 against 1.439 mW, -17.4% (typical corner, workload activity) |
+| other endpoints no worse (min(WNS, 0), TNS, failing count, each mode and corner) | missed in func at the slow corner: WNS -47.8 against -22.7 ps, 31 against 16 endpoints; met in the other three scenes and for hold |
+| skew per domain no worse | missed on clk_phy (57.7 against 34.2 ps, slow); met on clk_ctl and clk_host |
+| slew, capacitance, fanout no worse | met (slew 404 against 511) |
+| DRC no worse | missed: 2,143 against 2,032 router markers, 79 against 58 drc markers in a 45-window sample; neither block is clean |
+| area +3% at most | met: -1.2% |
+| logic equal to the synthesized netlist | met (signoff equiv, both blocks) |
+| tool run time, aim 20 minutes | met, not on an idle machine: 807 s beside the baseline's clock tree and global route |
 | start worst setup slack 5 to 10% of the period | met: +64.2 ps on clk_host (7.1% of 900 ps); clk_ctl's worst is +159.7 ps (6.3% of 2,520 ps) |
 
-The start, the baseline and the tool's runs are in runs/memctl-start.md,
-runs/memctl-baseline.md and runs/memctl-cgopt.md, the choice of period in
-runs/memctl-period.md. The routed baseline and tool run, their judge,
-comparison and clock-power pool are `make all` and `make pool` away, but
-detailed routing of this block has not finished in any try (known issues).
+Both blocks fail enable pins for the same reason: the judge times with the specification's 5%
+derate, and the block's SDC, from which the flow repairs and the tool predicts, has none; the
+worst baseline enable has about +15 ps without it (runs/memctl-baseline.md). The clock-power pool
+of the baseline puts 15.5% of its clock power in reach of the tool's levers, 117 gates in 87 legal
+merge groups.
+
+The start, the baseline with its pool and the tool's run are in runs/memctl-start.md,
+runs/memctl-baseline.md and runs/memctl-cgopt.md, the choice of period in runs/memctl-period.md.
 
 | Part | State |
 |---|---|
@@ -92,16 +97,41 @@ detailed routing of this block has not finished in any try (known issues).
   coverage and mutants checks were not run.
 - **Reduced configuration** is about 9,100 cells rather than a few thousand:
   the 128-bit data paths and 16 banks of state are kept.
-- **Detailed routing of memctl.** No try has converged. On the frozen start
-  (5f67d37) with global-route adjustments of 0.65 on M2 and 0.5 on M3, the
-  baseline's first pass took 55 minutes with 8 threads and left 14,348
-  markers, 9,320 of them on M2 (6,120 end-of-line keep-out), and its second
-  took 86 minutes and left 2,165; the tool's block left 14,071 after its
-  first pass. The earlier start (e08043f, rows 77% full after the
-  tree) ran 4 h 47 min without converging. The reduced configuration at 46%
-  utilization left 0.32 markers a cell after its first pass against 0.30
-  for the full block, so the markers follow the cells' pin access rather
-  than crowding, and their cause is still open (runs/memctl-baseline.md).
+- **Detailed routing of memctl** stops after the router's second pass
+  (`DETAILED_ROUTE_END_ITERATION = 1` in the block's flow settings), because
+  a pass takes 50 to 90 minutes with 7 threads and no try converged; on the
+  earlier start the third pass left nine tenths of the second's markers. Both
+  blocks keep about 2,200 router markers (more than half of them end-of-line
+  rules on M2), and signoff's routing and drc checks fail in both. On the
+  reduced configuration, nearly half the first pass's markers lie in the
+  eighth of the placed area with the most pins (24 to 30 a square micron,
+  AND-OR cells), a fifth in the channel between the SRAM rows
+  (runs/memctl-baseline.md). The
+  placement's target density does not see pin density; what would cure it
+  changes the start.
+- **No derate in the block's SDC.** The judge applies the specification's
+  5% derate; the SDC, which the flow's repair and the tool read, has none.
+  Enable pins that both see passing fail by up to 124 ps in the judge, in
+  both blocks. Putting the derate in the SDC changes the start.
+- **test_mode unbuffered.** The test-mode input drives 502 pins (every
+  gate's SE) with no buffer, since the flow's buffer_ports and repair leave
+  an input under case analysis alone: 460 fF against 92 fF allowed, a 5.7 ns
+  transition at the SE pins and test-mode setup misses of up to 2.4 ns, in
+  both blocks. The tool's block has fewer gates on the net and so smaller
+  figures; the comparison is no fairer for it.
+- **Supply pins of two RTL cells.** u_clocks.u_half_buf and
+  u_clocks.u_phy_mux_select (dont_touch) have their supply pins on no net,
+  so signoff's grid check fails and its ir check cannot run, in both blocks.
+- **Functional setup and clk_phy skew in the tool's block.** Its slow-corner
+  functional WNS is 25 ps worse than the baseline's on the same endpoints:
+  the ungated capturing register's clock comes 29.5 ps earlier from the tree
+  built on fewer gates, while the tool's acceptance timed those paths
+  without derate and with predicted latencies. clk_phy skew is 23 ps higher
+  after the four phy read-data gates were merged into one; not read further.
+- **signoff drc on a sample.** signoff's drc check runs the deck on 45 of
+  the die's 225 windows (the same in both blocks). The judge's own signoff
+  runs on the full blocks had no GDS, since the finish step wrote none until
+  12cdd98; drc was run on its own afterwards.
 - **Utilization** is 60% (cells and SRAMs over the core), five points under
   the "about 65%" of the specification, because the block at 65% did not
   route (runs/memctl-start.md).

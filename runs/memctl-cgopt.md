@@ -74,13 +74,75 @@ enable pin, which is that of the first path group and was the crossing bound's f
 It now sorts by slack. The tree-stage enable figures recorded for the earlier start came from the
 old version.
 
-## Routing, not finished
+## Routed and judged beside the baseline
 
-Detailed routing of the tool's block ran with 7 threads beside the baseline's 8. Its first pass
-took 53 min 16 s and left 14,071 markers (the baseline's 14,348), with the same spread over layers.
-It was stopped in its second pass to free cores for a router probe on the reduced configuration
-(runs/memctl-baseline.md), since neither block could finish in the session. No bar has a routed
-figure.
+Both blocks were routed with the flow settings of a0643d0, which stop the router after its
+second pass, with 7 threads each side by side: the tool's block in 2 h 22 min (passes of 51 and 81
+min) to 2,252 markers, the baseline in 2 h 42 min to 2,165. Both were then judged (`make
+judge-tool`, `make judge-base`, judge of 12cdd98) and compared (`make compare`,
+build/memctl-full/compare/comparison.md). The judge's signoff runs had no GDS (see
+runs/memctl-baseline.md), so signoff's drc check ran on its own on each GDS afterwards, on the same
+45 of 225 windows. Typical corner for power, with the workload's activity.
+
+| Bar | Mode, corner | Baseline | cgopt | Limit | Verdict |
+|---|---|---|---|---|---|
+| clock-network power (mW) | func, typical | 1.439 | 1.188 (-17.4%) | <= 1.295 | met |
+| enable setup violations | func and test, slow | 74 | 58 | 0 | missed |
+| enable setup violations | func and test, fast | 0 | 0 | 0 | met |
+| setup min(WNS, 0) (ps) | func, slow | -22.7 | -47.8 | >= -22.7 | missed |
+| setup TNS (ps) | func, slow | -119.5 | -492.5 | >= -119.5 | missed |
+| setup failing endpoints | func, slow | 16 | 31 | <= 16 | missed |
+| setup WNS / TNS / failing | test, slow | -2,375.4 / -207,605 / 510 | -1,622.2 / -83,439 / 359 | no worse | met |
+| setup WNS / TNS / failing | test, fast | -1,478.1 / -54,723 / 201 | -895.2 / -33,082 / 181 | no worse | met |
+| setup, func fast; hold, every mode and corner | | no failing endpoint | no failing endpoint | no worse | met |
+| skew clk_ctl (ps) | slow / fast | 125.1 / 65.0 | 104.6 / 51.1 | no worse | met |
+| skew clk_host (ps) | slow / fast | 48.6 / 35.3 | 34.5 / 22.2 | no worse | met |
+| skew clk_phy (ps) | slow / fast | 34.2 / 19.5 | 57.7 / 27.2 | no worse | missed |
+| slew violations | slow / fast | 511 / 503 | 404 / 396 | no worse | met |
+| capacitance, fanout violations | test | 1, 1 | 1, 1 | no worse | met |
+| register clock pins clocked | every mode | 7,999 of 8,011 | 7,999 of 8,011 | functional mode's | met |
+| cell area (um2) | | 7,305.4 | 7,219.1 (-1.2%) | <= 7,524.6 | met |
+| router markers (signoff's routing check) | | 2,032 | 2,143 | <= 2,032 | missed |
+| signoff drc markers in rules stock blocks pass, 45 windows | | 58 | 79 | no worse | missed |
+| logic equivalence (signoff equiv) | | pass | pass | pass | met |
+
+The clock power split (mW, typical): buffers 1.039 to 0.850, wire 0.222 to 0.182, gates 0.088 to
+0.066, register clock-pin load 0.090 in both, registers' internal clock-pin power 7.150 in both.
+The tool's block has 2,737 clock-network cells against 3,258. signoff's clocks check fails clock
+slew at the typical corner in both, on 15 register clock pins (67.0 ps worst) against 63 (88.0 ps).
+
+What the misses come from, as far as the reports show:
+
+- **Enable pins.** Both blocks fail at the slow corner, on the same kind of gate: the command
+  queues' entry gates (u_age, u_dependency, u_row, and u_fields in the baseline, which the tool
+  merged into u_row) and the four fixed write-data SRAM gates. The tool's worst is -106.9 ps
+  (g_queue[2].u_queue.g_entry[13].u_age), the baseline's -123.8 ps. The worst baseline path
+  (excerpt in runs/memctl-baseline.md) has about +15 ps without the judge's 5% derate and -124 ps
+  with it. The SDC carries no derate, so the tool predicted and accepted every enable without it,
+  as the flow's repair did; at the tree stage without derate neither block failed an enable. The
+  tool cannot meet a bar that its timing does not see: the fix is the derate in the block's SDC
+  (which signoff's sdc check asks for too, and which changes the start) or in the tool's own
+  timing.
+- **Functional setup at the slow corner.** The same endpoints fail in both blocks
+  (g_queue[2].u_queue.valid[4] and the u_age register of g_queue[2] entry 8), 13 to 25 ps worse
+  in the tool's block. Read in fresh OpenSTA sessions with signoff's SS SPEF and the derate: the
+  worst path's data arrive at about the same time (2,934.0 against 2,938.3 ps, launched from a
+  queue entry's gated u_fields register), but the capturing register, valid[4], which no gate
+  clocks, gets its clock 29.5 ps earlier in the tool's block (410.9 against 440.4 ps of latency).
+  The tree that the stock builder made for 107 fewer gates clocks that register earlier; the
+  tool's acceptance timed these paths without the derate and with its predicted latencies and
+  saw them passing. Why the builder's latency for the ungated registers fell was not read.
+- **clk_phy skew** rose from 34.2 to 57.7 ps (slow). The tool merged the four phy read-data
+  gates into one that drives 128 registers, which reshapes clk_phy's small tree (16 sinks in the
+  baseline). Not read further.
+- **Router and drc markers.** The router was stopped after its second pass in both; the tool's
+  block left 111 more markers by signoff's count and 21 more in the deck's sample, with the same
+  rules in both.
+
+![memctl after cgopt: SRAMs and clock gates (green)](images/memctl-cgopt.png)
+
+The picture was drawn by flow/placement_image.tcl with flow/placement_view.tcl from the tool's
+output (3_place.odb of the cgopt variant): 394 gates.
 
 ## Runs on the earlier start
 
