@@ -106,19 +106,18 @@ runs/memctl-baseline.md and runs/memctl-cgopt.md, the choice of period in runs/m
   reduced configuration, nearly half the first pass's markers lie in the
   eighth of the placed area with the most pins (24 to 30 a square micron,
   AND-OR cells), a fifth in the channel between the SRAM rows
-  (runs/memctl-baseline.md). The
-  placement's target density does not see pin density; what would cure it
-  changes the start.
+  (runs/memctl-baseline.md). The placement's target density does not see
+  pin density; what would cure it changes the start.
 - **No derate in the block's SDC.** The judge applies the specification's
   5% derate; the SDC, which the flow's repair and the tool read, has none.
-  Enable pins that both see passing fail by up to 124 ps in the judge, in
-  both blocks. Putting the derate in the SDC changes the start.
+  Enable paths that both time as passing fail by up to 124 ps in the
+  judge, in both blocks. Putting the derate in the SDC changes the start.
 - **test_mode unbuffered.** The test-mode input drives 502 pins (every
   gate's SE) with no buffer, since the flow's buffer_ports and repair leave
   an input under case analysis alone: 460 fF against 92 fF allowed, a 5.7 ns
   transition at the SE pins and test-mode setup misses of up to 2.4 ns, in
-  both blocks. The tool's block has fewer gates on the net and so smaller
-  figures; the comparison is no fairer for it.
+  both blocks. The tool's block has fewer gates on the net, so its fewer
+  slew violations (404 against 511) owe nothing to the tool's timing.
 - **Supply pins of two RTL cells.** u_clocks.u_half_buf and
   u_clocks.u_phy_mux_select (dont_touch) have their supply pins on no net,
   so signoff's grid check fails and its ir check cannot run, in both blocks.
