@@ -100,7 +100,7 @@ if {[dict size $register_objects] != [dict size $register_pins]} {
     judge_fail "[dict size $register_pins] register clock pins were listed, and [dict size $register_objects] found here"
 }
 # every duty is read before any is set: each set invalidates the propagated activities, and a read
-# after it propagates them again over the whole design (hours at 8,000 registers)
+# after it propagates them again over the whole design (over 12 minutes unfinished at 8,011 registers)
 set stilled {}
 dict for {inst pin} $register_objects {
     foreach other [get_pins -of_objects $inst] {

@@ -190,7 +190,7 @@ with `flow/stage.sh ... -- true`, since the start does not read it.
 
 ## Clock-power pool
 
-`make pool` (flow/pool.sh on the baseline's 6_final.odb with signoff's typical SPEF and the
+flow/pool.sh, the command of `make pool`, run by hand (on the baseline's 6_final.odb with signoff's typical SPEF and the
 workload's activity, build/memctl-full/pool/pool.txt) splits the baseline's 1.439 mW of clock power
 (excerpt):
 

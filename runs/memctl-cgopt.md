@@ -78,9 +78,11 @@ old version.
 
 Both blocks were routed with the flow settings of a0643d0, which stop the router after its
 second pass, with 7 threads each side by side: the tool's block in 2 h 22 min (passes of 51 and 81
-min) to 2,252 markers, the baseline in 2 h 42 min to 2,165. Both were then judged (`make
-judge-tool`, `make judge-base`, judge of 12cdd98) and compared (`make compare`,
-build/memctl-full/compare/comparison.md). The judge's signoff runs had no GDS (see
+min) to 2,252 markers, the baseline in 2 h 42 min to 2,165. Both were then judged with the judge
+of 12cdd98 and compared with flow/compare.sh (build/memctl-full/compare/comparison.md). The
+baseline was judged by `make judge-base`; for the tool's block, `make judge-tool` ran signoff and
+was stopped in the judge's clock-power session (the fault mended in 12cdd98), and
+flow/judge/judge.tcl was then run by hand on that signoff output. The judge's signoff runs had no GDS (see
 runs/memctl-baseline.md), so signoff's drc check ran on its own on each GDS afterwards, on the same
 45 of 225 windows. Typical corner for power, with the workload's activity.
 
