@@ -4,8 +4,8 @@ if {![info exists memctl_mode]} {
   set memctl_mode func
 }
 
-set ctl_period 2520
-set host_period 900
+set ctl_period 2700
+set host_period 910
 
 # controller clock
 create_clock -name clk_ctl -period $ctl_period [get_ports clk_ctl]
@@ -42,6 +42,13 @@ create_clock -name clk_host -period $host_period [get_ports clk_host]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# on-chip variation
+# the SRAM model has a typical view only, which serves both corners, so it gets twice the margin
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
+
 # controller to phy domain
 # the scheduler's outputs change only on a phy clock fall and hold across the next rise, so the data
 # launched at a rise is never new and hold is checked one controller cycle later (asserted in
@@ -66,20 +73,21 @@ set resets [get_ports {rst_host_n rst_ctl_n rst_phy_n}]
 set_max_delay -ignore_clock_latency $host_period -from $resets
 set_false_path -hold -from $resets
 
-# test enable
-if {$memctl_mode eq "test"} {
-  set_input_delay -clock clk_ctl -max [expr {0.25 * $ctl_period}] [get_ports test_mode]
-  set_input_delay -clock clk_ctl -min 0 [get_ports test_mode]
-}
-
 # electrical limits
 set_max_fanout 32 [current_design]
 
 # port drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \
-  [get_ports {rst_host_n rst_ctl_n rst_phy_n test_mode host_cmd_valid host_cmd_write host_cmd_addr*
-    host_cmd_id* host_cmd_wdata* host_cmd_wmask* host_rsp_ready phy_rdata*}]
+  [get_ports {clk_ctl clk_host rst_host_n rst_ctl_n rst_phy_n test_mode host_cmd_valid host_cmd_write
+    host_cmd_addr* host_cmd_id* host_cmd_wdata* host_cmd_wmask* host_rsp_ready phy_rdata*}]
 set_load 2 [all_outputs]
+
+# test enable
+if {$memctl_mode eq "test"} {
+  set test_clock [at_mean_arrival clk_ctl]
+  set_input_delay {*}$test_clock -max [expr {0.25 * $ctl_period}] [get_ports test_mode]
+  set_input_delay {*}$test_clock -min 0 [get_ports test_mode]
+}
 
 # host port
 # the host-bus sender holds its data for a tenth of the period after the clock edge
@@ -93,11 +101,18 @@ set_output_delay {*}$host_clock -max [expr {0.25 * $host_period}] $host_outputs
 set_output_delay {*}$host_clock -min 0 $host_outputs
 
 # phy port
-# the phy holds read data for half a controller period after the phy clock edge
+# the device launches read data from a rising phy_clk edge, holds it 90 ps and has it valid half a
+# controller period after the edge
 set phy_inputs [get_ports {phy_rdata*}]
 set phy_outputs [get_ports {phy_cmd* phy_bank* phy_row* phy_col* phy_wdata* phy_wmask*}]
 set_input_delay -clock phy_clk_out -max [expr {0.5 * $ctl_period}] $phy_inputs
-set_input_delay -clock phy_clk_out -min [expr {0.5 * $ctl_period}] $phy_inputs
-# the device samples commands and write data on the falling edge of phy_clk
-set_output_delay -clock phy_clk_out -clock_fall -max [expr {0.5 * $ctl_period}] $phy_outputs
-set_output_delay -clock phy_clk_out -clock_fall -min 0 $phy_outputs
+set_input_delay -clock phy_clk_out -min 90 $phy_inputs
+if {$memctl_mode eq "test"} {
+  # the tester strobes the phy outputs a quarter period ahead of the next rising phy_clk edge
+  set_output_delay -clock phy_clk_out -max [expr {0.25 * $ctl_period}] $phy_outputs
+  set_output_delay -clock phy_clk_out -min 0 $phy_outputs
+} else {
+  # the device samples commands and write data on the falling edge of phy_clk
+  set_output_delay -clock phy_clk_out -clock_fall -max [expr {0.5 * $ctl_period}] $phy_outputs
+  set_output_delay -clock phy_clk_out -clock_fall -min 0 $phy_outputs
+}

@@ -28,9 +28,11 @@ export CORE_UTILIZATION = 60
 export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN = 2
 export MACRO_PLACE_HALO = 2 2
+export POST_PDN_TCL = $(BLOCK_HOME)/flow/post_pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.65
+export PRE_RESIZE_TCL = $(BLOCK_HOME)/flow/pre_resize.tcl
 
 # clock tree and repair
 # the stock choice builds the tree of BUFx24 alone, twice the area and 1.7 times the clock power of this list at the same latency and skew
