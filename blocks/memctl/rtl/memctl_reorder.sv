@@ -135,7 +135,8 @@ module memctl_reorder
       end
     end
 
-  // reorder data, lost reads complete with zero data
+  // reorder data, lost reads complete with zero data and data returning during the flush is
+  // discarded, since it belongs to a read issued before the reset
   logic        read_pending;
   logic        retire_read;
   logic [DATA_W-1:0] sram_data;
@@ -146,7 +147,7 @@ module memctl_reorder
     .access    (return_write || retire_read),
     .write     (return_write),
     .address   (8'(return_write ? return_tag : head)),
-    .write_data(sample && phy_valid ? phy_data : '0),
+    .write_data(flush ? '0 : phy_data),
     .read_data (sram_data)
   );
 
