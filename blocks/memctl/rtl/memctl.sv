@@ -97,14 +97,12 @@ module memctl
     .reset_n      (ctl_link_n)
   );
 
-  // reset status seen by controller logic
-  logic link_active;
-
-  memctl_sync #(.WIDTH(2)) u_status_sync (
+  // phy reset status seen by controller logic
+  memctl_sync u_status_sync (
     .clk    (clk_ctl),
     .reset_n(ctl_reset_n),
-    .d      ({phy_reset_n, ctl_link_n}),
-    .q      ({phy_active, link_active})
+    .d      (phy_reset_n),
+    .q      (phy_active)
   );
 
   // host requests
@@ -326,7 +324,7 @@ module memctl
     .clk           (clk_ctl),
     .test_mode     (test_mode),
     .reset_n       (ctl_reset_n),
-    .link_active   (link_active),
+    .link_reset_n  (ctl_link_n),
     .allocate      (accept),
     .allocate_write(request_write),
     .allocate_id   (request_id),

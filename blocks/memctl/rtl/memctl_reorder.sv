@@ -8,7 +8,7 @@ module memctl_reorder
   input  logic                 clk,
   input  logic                 test_mode,
   input  logic                 reset_n,
-  input  logic                 link_active,
+  input  logic                 link_reset_n,
 
   input  logic                 allocate,
   input  logic                 allocate_write,
@@ -117,23 +117,25 @@ module memctl_reorder
     );
   end
 
-  // a host link reset marks every slot as dropped and allocation clears the mark, so
-  // only requests accepted before the reset lose their response
+  // completion per slot
   logic [ROB_DEPTH-1:0] done, drop;
 
   always_ff @(posedge clk or negedge reset_n)
-    if (!reset_n) begin
-      done <= '0;
-      drop <= '0;
-    end else begin
-      for (int t = 0; t < ROB_DEPTH; t++) begin
+    if (!reset_n) done <= '0;
+    else
+      for (int t = 0; t < ROB_DEPTH; t++)
         if (allocate && allocate_tag == TAG_W'(t)) done[t] <= 1'b0;
         else if ((write_done && issue_tag == TAG_W'(t)) || (return_write && return_tag == TAG_W'(t)))
           done[t] <= 1'b1;
+
+  // The host link reset sets every drop mark asynchronously and allocation clears it, so
+  // only requests accepted before the reset lose their response. A synchronized copy of the
+  // link reset would mark the slots too late, after the response FIFO has left reset.
+  always_ff @(posedge clk or negedge link_reset_n)
+    if (!link_reset_n) drop <= '1;
+    else
+      for (int t = 0; t < ROB_DEPTH; t++)
         if (allocate && allocate_tag == TAG_W'(t)) drop[t] <= 1'b0;
-        else if (!link_active) drop[t] <= 1'b1;
-      end
-    end
 
   // reorder data, lost reads complete with zero data and data returning during the flush is
   // discarded, since it belongs to a read issued before the reset
@@ -151,7 +153,7 @@ module memctl_reorder
     .read_data (sram_data)
   );
 
-  // retire in allocation order
+  // retire in allocation order, the response stage is emptied by the host link reset
   logic response_valid;
   logic response_load;
 
@@ -161,8 +163,8 @@ module memctl_reorder
   assign retire_read   = retire && !drop[head] && !slot_write[head];
   assign response_load = read_pending || (retire && !drop[head] && slot_write[head]);
 
-  always_ff @(posedge clk or negedge reset_n)
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge link_reset_n)
+    if (!link_reset_n) begin
       read_pending   <= 1'b0;
       response_valid <= 1'b0;
     end else begin
