@@ -4,6 +4,9 @@ module memctl_phy_port
   input  logic              phy_clock,
   input  logic              reset_n,
   input  logic              test_mode,
+  input  logic              clk,
+  input  logic              phase,
+  input  logic              phy_active,
 
   input  logic [2:0]        cmd,
   input  logic [BANK_W-1:0] bank,
@@ -26,8 +29,18 @@ module memctl_phy_port
 );
 
   // command out
-  always_ff @(posedge phy_clock or negedge reset_n)
-    if (!reset_n) phy_cmd <= CMD_NOP;
+  // The command is cleared from the synchronized phy reset and only at a controller edge where
+  // the phy clock rises or would rise, so a command launched before the reset is still whole
+  // at the falling edge that ends the phase. Clearing it when rst_phy_n asserts would leave its
+  // address on the pins without it. The clear is released only at phy clock falls.
+  logic command_reset_n;
+
+  always_ff @(posedge clk)
+    if (phase) command_reset_n <= command_reset_n || phy_active;
+    else command_reset_n <= command_reset_n && phy_active;
+
+  always_ff @(posedge phy_clock or negedge command_reset_n)
+    if (!command_reset_n) phy_cmd <= CMD_NOP;
     else phy_cmd <= cmd;
 
   memctl_gated_reg #(.WIDTH(BANK_W + ROW_W + COL_W)) u_address (

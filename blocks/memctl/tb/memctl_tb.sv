@@ -339,10 +339,20 @@ module memctl_tb;
   realtime phy_clk_changed = 0;
   int      phy_edges_in_reset = 0;
 
-  always @(posedge clk_ctl)
-    if (phy_checking && !rst_phy_n && phy_cmd != CMD_NOP) fail_rule("phy_cmd not CMD_NOP while rst_phy_n is asserted");
+  // A command launched before rst_phy_n asserts stays until the phy clock has parked and the
+  // controller has seen the reset, which is three clk_ctl edges.
+  int ctl_edges_in_reset = 0;
 
-  always @(negedge rst_phy_n) phy_edges_in_reset = 0;
+  always @(posedge clk_ctl) begin
+    if (!rst_phy_n) ctl_edges_in_reset++;
+    if (phy_checking && !rst_phy_n && ctl_edges_in_reset > 3 && phy_cmd != CMD_NOP)
+      fail_rule("phy_cmd not CMD_NOP after phy_clk has parked in reset");
+  end
+
+  always @(negedge rst_phy_n) begin
+    phy_edges_in_reset = 0;
+    ctl_edges_in_reset = 0;
+  end
 
   always @(phy_clk) begin
     if (phy_checking && $realtime - phy_clk_changed < 0.9 * ctl_period)
