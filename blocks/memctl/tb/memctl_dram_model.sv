@@ -43,6 +43,8 @@ module memctl_dram_model
   read_return_t returns [$];
 
   bit verbose;
+  bit first_cycle_return;
+  bit released;
   int errors;
   int count_act, count_pre, count_rd, count_wr, count_ref;
 
@@ -64,6 +66,8 @@ module memctl_dram_model
     was_reinitializing    = 1'b1;
     launched_before_reset = 1'b0;
     last_address          = '0;
+    first_cycle_return    = 1'b0;
+    released              = 1'b0;
     errors                = 0;
     verbose               = $test$plusargs("verbose");
     {count_act, count_pre, count_rd, count_wr, count_ref} = '0;
@@ -115,7 +119,8 @@ module memctl_dram_model
     if (reinitialize || !enable) refresh_window_start = cycle;
     reset_cycles = controller_reset ? reset_cycles + 1 : 0;
     if (reinitialize || !enable) init_step = 0;
-    if (was_reinitializing && !reinitialize) init_start = cycle;
+    released = was_reinitializing && !reinitialize;
+    if (released) init_start = cycle;
     was_reinitializing = reinitialize;
 
     if (enable) begin
@@ -197,14 +202,20 @@ module memctl_dram_model
     launched_before_reset = 1'b0;
     last_address          = {phy_row, phy_bank, phy_col};
 
-    // read data drive
+    // Read data drive. When the bench asks for it, read data is also driven in the first phy
+    // cycle after a controller or phy reset ends, the oldest pending return brought forward or
+    // a beat that no RD asked for.
     phy_rdata_valid = 1'b0;
-    if (returns.size() != 0 && returns[0].due <= cycle) begin
+    if (returns.size() != 0 && (returns[0].due <= cycle || (released && first_cycle_return))) begin
       read_return_t item;
       item            = returns.pop_front();
       phy_rdata_valid = 1'b1;
       phy_rdata       = item.data;
+    end else if (released && first_cycle_return) begin
+      phy_rdata_valid = 1'b1;
+      phy_rdata       = {4{32'hdead_beef}};
     end
+    if (released) first_cycle_return = 1'b0;
   end
 
 endmodule

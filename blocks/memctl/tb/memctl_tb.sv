@@ -520,6 +520,7 @@ module memctl_tb;
     wait_host(24);
     accepted_before = accepted;
     present(write_request);
+    u_dram.first_cycle_return = domain != "host";
     release_reset(domain);
     while (accepted == accepted_before) @(negedge clk_host);
     while (host_cmd_valid) @(negedge clk_host);
@@ -527,7 +528,9 @@ module memctl_tb;
     send_one(read_request);
     hold_request = 1'b0;
     drain();
-    $display("%s reset: first-cycle write accepted and read back", domain);
+    if (u_dram.first_cycle_return) fail($sformatf("no read data driven in the first phy cycle after the %s reset", domain));
+    if (domain == "host") $display("host reset: first-cycle write accepted and read back");
+    else $display("%s reset: first-cycle write accepted and read back, read data driven in the first phy cycle", domain);
   endtask
 
   task automatic finish_bench();

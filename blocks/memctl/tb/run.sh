@@ -72,8 +72,8 @@ fi
 
 build_bench "$build/obj"
 
-# The same plusargs sets are listed for the sign-off bench check, which adds
-# +period_ns last.
+# The first twelve plusargs sets are also listed for the sign-off bench check, which
+# adds +period_ns last. The five after them are reset runs that failed on earlier RTL.
 runs=(
   "+test=workload +ctl_period_ns=$ctl_period_ns"
   "+test=stalls +seed=2 +ctl_period_ns=$ctl_period_ns"
@@ -87,6 +87,11 @@ runs=(
   "+test=reset_host +seed=3 +ctl_ratio=2.3"
   "+test=reset_phy +seed=19 +ctl_ratio=1.3"
   "+test=first_cycle +seed=11 +ctl_ratio=0.55"
+  "+test=reset_host +seed=6 +ctl_period_ns=$ctl_period_ns"
+  "+test=reset_host +seed=9 +ctl_ratio=2.3"
+  "+test=reset_phy +seed=6 +ctl_period_ns=$ctl_period_ns"
+  "+test=reset_phy +seed=5 +ctl_ratio=2.3"
+  "+test=first_cycle +seed=1 +ctl_ratio=1.3"
 )
 
 failed=0
