@@ -216,9 +216,11 @@ u_phy_reset_sync               phy clock  rst_phy_n
 u_clocks/u_divider_reset_sync  clk_ctl    rst_phy_n, for the divider
 ============================== ========== ==========================
 
-Both ends of the two asynchronous FIFOs are held in reset while the host or the controller domain is in reset, so their pointers restart together. host_cmd_ready and host_rsp_valid are low during that time.
+Both ends of the two asynchronous FIFOs are held in reset while the host or the controller domain is in reset, so their pointers restart together. host_cmd_ready and host_rsp_valid are low during that time. The same link reset (ctl_link_n) sets the drop mark of every reorder slot and clears the response stage of u_reorder as soon as it asserts, and allocation of a slot clears its mark. The marks are not taken from a synchronized copy of the link reset, because such a copy can arrive after the response FIFO has left a short reset, and a response retired in between would reach the host.
 
-After any controller or phy reset the controller waits INIT_WAIT (34) phy cycles, in which no command is issued and returning read data is discarded. It then issues PRE to each of the 16 banks in turn, because the device may still hold rows opened before the reset, and a refresh follows at once. The device must therefore accept PRE to an idle bank, which must meet T_RP only.
+After any controller or phy reset the controller waits INIT_WAIT (34) phy cycles, in which no command is issued. During the wait the reads still in flight complete with zero data, and read data returning from the device is discarded, because it belongs to a read issued before the reset. The controller then issues PRE to each of the 16 banks in turn, because the device may still hold rows opened before the reset, and a refresh follows at once. The device must therefore accept PRE to an idle bank, which must meet T_RP only.
+
+A phy reset parks the phy clock low at the end of its current phase (Clocks and modes). A command already on the phy port when rst_phy_n asserts stays there until that phase has ended, so the device samples it whole, with its address. phy_cmd is then cleared by u_phy_port.command_reset_n, a clk_ctl register that follows phy_active (u_status_sync). It asserts only at a clk_ctl edge where the phy clock rises or would rise, which is the third edge after rst_phy_n asserts, and it is released only at a phy clock fall, one clk_ctl cycle after phy_active returns. phy_bank, phy_row and phy_col keep their value throughout. Read data at the port is dropped while the phy domain is in reset.
 
 =========== ================================================================================
 Reset alone Behavior
@@ -229,10 +231,11 @@ rst_host_n  Requests in the request FIFO are discarded. Requests already in the 
 rst_ctl_n   Queues, bank state, reorder tracking and both FIFOs are emptied. The phy port sees
             only CMD_NOP until the initialization above. The host receives no response for
             requests accepted before the reset.
-rst_phy_n   phy_cmd is held at CMD_NOP, phy_clk stops and returning read data is dropped. The
-            controller stops issuing, keeps its queues, and completes reads still in flight
-            with zero data. Commands issued shortly before the reset can be lost, so data of
-            writes in flight at that moment is not guaranteed.
+rst_phy_n   A command already on the phy port is completed. phy_cmd is then held at CMD_NOP,
+            phy_clk stays low and returning read data is dropped. The controller stops
+            issuing, keeps its queues, and completes reads still in flight with zero data.
+            Commands chosen shortly before the reset but not yet on the phy port are lost,
+            so data of writes in flight at that moment is not guaranteed.
 =========== ================================================================================
 
 Verification
@@ -259,16 +262,23 @@ Plusargs                       Stimulus
 +test=reset_ctl +seed=4        The same sequence on rst_ctl_n
 +test=reset_phy +seed=8        The same sequence on rst_phy_n
 +test=first_cycle +seed=6      For all resets together and then each reset alone, a write presented in the
-                               first host cycle after the release, then a read of the same beat
+                               first host cycle after the release, then a read of the same beat. After a
+                               controller or phy reset the device also drives read data in the first
+                               phy cycle after the release.
 +test=random +seed=7/8         50% reads, 16 IDs, wide addresses with bits 27:26 set, half the masks partial,
                                clk_ctl at 0.6 and 1.7 times the host period
 +test=stalls +seed=9           As above, clk_ctl at 1.3 times the host period
 +test=reset_host +seed=3       As above, clk_ctl at 2.3 times the host period
 +test=reset_phy +seed=19       As above, clk_ctl at 1.3 times the host period
 +test=first_cycle +seed=11     As above, clk_ctl at 0.55 times the host period
++test=reset_host +seed=6       As seed 14
++test=reset_host +seed=9       As seed 14, clk_ctl at 2.3 times the host period
++test=reset_phy +seed=6        As seed 8
++test=reset_phy +seed=5        As seed 8, clk_ctl at 2.3 times the host period
++test=first_cycle +seed=1      As seed 6, clk_ctl at 1.3 times the host period
 ============================== ==============================================================================
 
-During each reset the driver keeps a request presented, so a transfer accepted in reset is seen. The runs without +ctl_ratio carry +ctl_period_ns, and the flow's clock periods are passed to them.
+During each reset the driver keeps a request presented, so a transfer accepted in reset is seen. The runs without +ctl_ratio carry +ctl_period_ns, and the flow's clock periods are passed to them. The last five runs failed on the RTL before the reset fixes (Results), and the sign-off bench check lists only the first twelve.
 
 Checks
 ~~~~~~
@@ -304,10 +314,15 @@ rst_host_n   host_cmd_ready and host_rsp_valid low while asserted. Requests acce
              during a reset longer than T_REFI, and phy_clk keeps running.
 rst_ctl_n    As for rst_host_n. No command after the first phy cycle of the reset, then the
              initialization above. phy_clk keeps running.
-rst_phy_n    phy_cmd is CMD_NOP and phy_clk does not toggle while asserted. Host requests may be accepted.
-             Reads outstanding at the reset may return zero data. Writes outstanding at the reset may be
-             lost, so their bytes are no longer predicted, also for reads accepted after them.
+rst_phy_n    phy_cmd is CMD_NOP from the fourth clk_ctl edge after the assertion until the release, and
+             phy_clk makes at most one edge (the end of its phase) while asserted. Host requests may be
+             accepted. Reads outstanding at the reset may return zero data. Writes outstanding at the reset
+             may be lost, so their bytes are no longer predicted, also for reads accepted after them.
 ============ =================================================================================================
+
+The phy_cmd rule allows a command for three clk_ctl edges after rst_phy_n asserts, because a command already on the port is completed (Resets). A rule that asked for CMD_NOP at every edge in reset could not be met together with the phy_clk phase that the divider finishes and the idle address rule.
+
+The response data check fails if read data driven in the first phy cycle after a controller or phy reset reaches the response of another read. The first_cycle run fails if the device model did not drive it.
 
 The following points are not stated in the sections above and are assumptions of the testbench. The T_REFI interval restarts when a controller or phy reset is released, because the controller cannot refresh in reset. A PRE to an idle bank is accepted without a timing check. Responses are checked per ID, although the block returns them in acceptance order. Address bits 27:26 are ignored, as the address map states. The first command sampled after a controller reset asserts may still be one launched before it.
 
@@ -326,3 +341,34 @@ Activity for power
 Coverage and mutation analysis are not goals of this smoke-level testbench and were not measured. test_mode is 0 in every run, and the block's function in test mode is not simulated.
 
 The bench is built with assertions on, so outputs_stable_at_phy_rise in memctl_scheduler is checked in every run. A copy of the RTL whose output register loads in every controller cycle fails it in the first run, 283 ns into the workload.
+
+Results
+~~~~~~~
+
+The runs of run.sh with a host period of 0.9 ns are listed below, before the reset fixes (RTL and testbench as they were) and after them. The cycles are those of the FIGURE line.
+
+================================ ===================================== ===============
+Run                              Before                                After (cycles)
+================================ ===================================== ===============
+workload                         pass                                  pass (27,644)
+stalls seed 2                    pass                                  pass (38,947)
+reset_host seed 14               pass                                  pass (29,702)
+reset_ctl seed 4                 pass                                  pass (26,740)
+reset_phy seed 8                 address changed without a command     pass (32,135)
+first_cycle seed 6               address changed without a command     pass (19,955)
+random seed 7, ratio 0.6         pass                                  pass (7,409)
+random seed 8, ratio 1.7         pass                                  pass (20,546)
+stalls seed 9, ratio 1.3         pass                                  pass (28,863)
+reset_host seed 3, ratio 2.3     pass                                  pass (23,829)
+reset_phy seed 19, ratio 1.3     address changed without a command     pass (15,896)
+first_cycle seed 11, ratio 0.55  pass                                  pass (4,166)
+reset_host seed 6                wrong read data                       pass (29,229)
+reset_host seed 9, ratio 2.3     response with no request outstanding  pass (24,091)
+reset_phy seed 6                 address changed, wrong read data      pass (32,754)
+reset_phy seed 5, ratio 2.3      address changed without a command     pass (26,582)
+first_cycle seed 1, ratio 1.3    address changed without a command     pass (9,237)
+================================ ===================================== ===============
+
+The four reset tests (reset_host, reset_ctl, reset_phy and first_cycle) were also run at seeds 1 to 12, each at the flow's periods and with clk_ctl at 0.55, 1.3 and 2.3 times the host period, which makes 192 runs. Before the fixes 85 of them failed, 75 first on the address rule, 5 on wrong read data and 5 on a response with no request outstanding. After the fixes all 192 pass.
+
+Each fix was also taken out of a copy of the fixed RTL. Without the flush discard, reset_phy seed 6 of run.sh and 6 of the 96 reset_phy and first_cycle runs of that set fail on wrong read data. A phy_cmd that is never cleared fails the phy_cmd rule in 7 of the 17 runs of run.sh. Taking the drop marks from a synchronized copy of the link reset, or leaving the response stage on the controller reset, each passes run.sh and all 96 reset_host and first_cycle runs, so neither half of the host reset fix is shown necessary by a run on its own. A copy with neither the flush discard nor the reset of the phy port's read data valid fails 21 of the 48 reset_phy runs and none of the 48 first_cycle runs, so the read data driven in the first phy cycle is not shown to catch a fault.
