@@ -205,7 +205,7 @@ u_request_fifo       host to controller   requests, Gray pointers, depth FIFO_DE
 u_response_fifo      controller to host   responses, Gray pointers, depth FIFO_DEPTH
 u_host_link_sync     to host              host or controller domain in reset
 u_ctl_link_sync      to controller        host or controller domain in reset
-u_status_sync        to controller        phy domain in reset, host link in reset
+u_status_sync        to controller        phy domain in reset
 ==================== ==================== ==========================================
 
 FIFO storage is written in the source domain and read through a multiplexer in the destination domain, after the pointer that covers it has been synchronized. The phy domain is related to clk_ctl, and u_status_sync is used only because the phy reset asserts asynchronously.
@@ -249,7 +249,7 @@ rst_phy_n   A command already on the phy port is completed. phy_cmd is then held
 Verification
 ------------
 
-The testbench memctl_tb in blocks/memctl/tb instantiates the block as dut with its default parameters, a device model (memctl_dram_model) on the phy port and a reference model of the host-visible memory. It is pure SystemVerilog for Verilator (--binary --timing) and uses no DPI and writes no files. blocks/memctl/tb/run.sh builds it into build/memctl-tb (or BUILD) and runs every plusargs set below. It exits non-zero if any run fails. PERIOD_NS and CTL_PERIOD_NS set the clock periods of the runs (0.9 and 2.52 ns by default, the flow's), and FILES replaces the file list (blocks/memctl/rtl/files.f), for example with a netlist.
+The testbench memctl_tb in blocks/memctl/tb instantiates the block as dut with its default parameters, a device model (memctl_dram_model) on the phy port and a reference model of the host-visible memory. It is pure SystemVerilog for Verilator (--binary --timing) and uses no DPI and writes no files. blocks/memctl/tb/run.sh builds it into build/memctl-tb (or BUILD) and runs every plusargs set below. It exits non-zero if any run fails. PERIOD_NS and CTL_PERIOD_NS set the clock periods of the runs (0.91 and 2.7 ns by default, the flow's), and FILES replaces the file list (blocks/memctl/rtl/files.f), for example with a netlist.
 
 With the RTL file list, run.sh also compiles memctl_tb_fifo_check, which reaches into u_request_fifo. At every clk_ctl edge that accepts a request it checks that the entry being read was written at least two controller periods earlier and has not changed since the previous clk_ctl edge, which is the assumption behind the request FIFO's crossing bound (Constraints). It prints the shortest distance seen. A netlist run leaves it out, because the netlist has no such hierarchy.
 
@@ -286,7 +286,7 @@ Plusargs                       Stimulus
 +test=first_cycle +seed=1      As seed 6, clk_ctl at 1.3 times the host period
 ============================== ==============================================================================
 
-During each reset the driver keeps a request presented, so a transfer accepted in reset is seen. The runs without +ctl_ratio carry +ctl_period_ns, and the flow's clock periods are passed to them. The last five runs failed on the RTL before the reset fixes (Results), and the sign-off bench check lists only the first twelve.
+During each reset the driver keeps a request presented, so a transfer accepted in reset is seen. The runs without +ctl_ratio carry +ctl_period_ns, and the flow's clock periods are passed to them. The last five runs failed on the RTL before the reset fixes (Results). The sign-off bench check lists all seventeen.
 
 Checks
 ~~~~~~

@@ -11,8 +11,8 @@ if [[ ! -s $files ]]; then
   echo "run.sh: no file list $files" >&2
   exit 1
 fi
-period_ns=${PERIOD_NS:-0.9}
-ctl_period_ns=${CTL_PERIOD_NS:-2.52}
+period_ns=${PERIOD_NS:-0.91}
+ctl_period_ns=${CTL_PERIOD_NS:-2.7}
 cores=${CORES:-3}
 
 # The kit's fakeram model ORs each write into the old word. A corrected copy is made in
@@ -72,8 +72,8 @@ fi
 
 build_bench "$build/obj"
 
-# The first twelve plusargs sets are also listed for the sign-off bench check, which
-# adds +period_ns last. The five after them are reset runs that failed on earlier RTL.
+# The same plusargs sets are listed for the sign-off bench check, which adds +period_ns
+# last. The last five are reset runs that failed on earlier RTL.
 runs=(
   "+test=workload +ctl_period_ns=$ctl_period_ns"
   "+test=stalls +seed=2 +ctl_period_ns=$ctl_period_ns"
