@@ -1,0 +1,15 @@
+netlist::design spec_derate 240 80
+netlist::input clk test_mode din
+netlist::mode func func.sdc
+netlist::mode plain plain.sdc
+
+# an enable from a distant register through a chain of logic, to a gate
+# that sits inside its compact bank
+netlist::cell DFFHQNx1 en_src {CLK clk D din QN en_src_q} {18 42}
+netlist::enable_register en_reg en_0 {20 40}
+for {set i 1} {$i <= 12} {incr i} {
+  netlist::cell AND2x2 u_chain_$i [list A en_[expr {$i - 1}] B en_src_q Y en_$i] \
+    [list [expr {20 + ($i % 6) * 1.0}] [expr {42 + ($i / 6) * 0.54}]]
+}
+netlist::gate cg_e en_12 gclk_e {200 40}
+netlist::cluster [netlist::ring e 8 gclk_e] {196 42}
