@@ -24,23 +24,23 @@ proc stock_liberty {description corner} {
 }
 
 # Writes the block as it stands and runs script in a child after the tree
-# is built there. The script reads its figures into the variable result,
-# which comes back as the value.
-proc stock_tree {name description sdc script} {
+# is built there, or on ideal clocks when tree is 0. The script reads its
+# figures into the variable result, which comes back as the value.
+proc stock_tree {name description sdc script {tree 1}} {
   set database [file join $::build_dir $name.odb]
   write_db $database
   set output [file join $::build_dir $name.result]
   file delete -force $output
   run_child $name [join [list \
     [list source [file join $::unit_dir lib stock_tree.tcl]] \
-    [list stock_tree_build $database $sdc $description] \
+    [list stock_tree_build $database $sdc $description $tree] \
     "set result {}" \
     $script \
     "write_text [list $output] \$result"] \n]
   return [read_text $output]
 }
 
-proc stock_tree_build {database sdc description} {
+proc stock_tree_build {database sdc description tree} {
   source [file join $::platform_dir liberty_suppressions.tcl]
   read_db $database
   define_corners slow fast
@@ -51,6 +51,10 @@ proc stock_tree_build {database sdc description} {
   }
   read_sdc $sdc
   source [file join $::platform_dir setRC.tcl]
+  if {!$tree} {
+    estimate_parasitics -placement
+    return
+  }
   repair_clock_inverters
   set_dont_use $::stock_dont_use
   clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $::stock_buffers
