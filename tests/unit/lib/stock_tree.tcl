@@ -42,13 +42,13 @@ proc stock_tree {name description sdc script {tree 1}} {
 
 proc stock_tree_build {database sdc description tree} {
   source [file join $::platform_dir liberty_suppressions.tcl]
-  read_db $database
   define_corners slow fast
   foreach corner {slow fast} {
     foreach file [stock_liberty $description $corner] {
       read_liberty -corner $corner $file
     }
   }
+  read_db $database
   read_sdc $sdc
   source [file join $::platform_dir setRC.tcl]
   if {!$tree} {
