@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] lib common.tcl]
 source [file join [file dirname [info script]] lib stock_tree.tcl]
+source [file join [file dirname [info script]] lib invariant_checks.tcl]
 unit_setup [info script]
 
 # Setup slack of every register data pin at both corners, and the spread
@@ -28,6 +29,7 @@ setup {
   trial_environment $description
   set registers [instances_of DFF*]
   set traces [clock_traces $registers]
+  set invariant_start [invariant_start {} 0.7]
 
   set start [stock_tree start $description $sdc $tree_script]
   set out [out_dir run]
@@ -79,9 +81,9 @@ test spec_confirm-2.3 {on the result's stock tree the clk_b skew is no larger th
   list [expr {$after <= $before + 1.0}] [format "%.1f -> %.1f ps over %d registers" $before $after [dict get $end registers_b]]
 } -match glob -result {1 *}
 
-test spec_confirm-2.4 {every invariant holds and every register keeps its clock path} -body {
+test spec_confirm-2.4 {every invariant holds by the independent checks and by the tool's own} -body {
   require_setup
-  list [trace_changes $traces [clock_traces $registers]] \
+  list [invariant_problems $invariant_start] \
     [error_of {check_clock_gates -modes $modes -density_cap 0.7 -reference [file join $out snapshot.tcl]}]
 } -result {{} {no error}}
 

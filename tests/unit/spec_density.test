@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] lib common.tcl]
+source [file join [file dirname [info script]] lib invariant_checks.tcl]
 unit_setup [info script]
 
 # A run or a replay in a child, with PLACE_DENSITY set to value or left
@@ -33,6 +34,7 @@ setup {
   set modes [case_modes $description func]
   set bin 2.16
   set start_density [bin_densities $bin]
+  set invariant_start [invariant_start {} 0.5 $bin]
   set out [out_dir capped]
   set run_error [error_of {optimize_clock_gates -modes $modes -trial_tree 0 -bin_um $bin -output_dir $out}]
   set snapshot [file join $out snapshot.tcl]
@@ -72,13 +74,13 @@ test spec_density-2.2 {no bin ends above the larger of 0.5 and its start density
   bins_over $start_density [bin_densities $bin] 0.5
 } -result {}
 
-test spec_density-2.3 {the check passes on the result} -body {
+test spec_density-2.3 {every invariant holds under the 0.5 cap, by the independent checks and by the tool's own} -body {
   require_setup
-  error_of {check_clock_gates -modes $modes -bin_um $bin -reference $snapshot}
-} -result {no error}
+  list [invariant_problems $invariant_start] [error_of {check_clock_gates -modes $modes -bin_um $bin -reference $snapshot}]
+} -result {{} {no error}}
 
-# Ten registers in an empty bin give a density of 0.625, which only a cap
-# of 0.5 forbids.
+# Nine registers and a gate in an empty bin give a density near 0.62, which
+# only a cap of 0.5 forbids.
 test spec_density-2.4 {a bin packed between 0.5 and 0.70 fails the check of the 0.5 run} -body {
   require_setup
   set bank [register_names v 0 7]
@@ -97,9 +99,9 @@ test spec_density-2.4 {a bin packed between 0.5 and 0.70 fails the check of the 
   set density [format %.3f [dict get [bin_densities $bin] $key]]
   set legal [placement_errors]
   set strict [error_of {check_clock_gates -modes $modes -bin_um $bin -reference $snapshot}]
-  set loose [error_of {check_clock_gates -modes $modes -bin_um $bin -density_cap 0.7 -reference $snapshot}]
+  set loose [bins_over $start_density [bin_densities $bin] 0.7]
   restore_placement $saved
   list $empty $density $legal [regexp -nocase {bin|densit} $strict] $loose
-} -match regexp -result {^1 0\.[5-6][0-9]* \{\} 1 \{no error\}$}
+} -match regexp -result {^1 0\.[5-6][0-9]* \{\} 1 \{\}$}
 
 cleanupTests

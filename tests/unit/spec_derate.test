@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] lib common.tcl]
 source [file join [file dirname [info script]] lib latency_spy.tcl]
 source [file join [file dirname [info script]] lib stock_tree.tcl]
+source [file join [file dirname [info script]] lib invariant_checks.tcl]
 unit_setup [info script]
 
 set watched {cg_e/CLK en_src/CLK en_reg/CLK}
@@ -53,6 +54,7 @@ setup {
   }
   set registers [instances_of DFF*]
   set traces [clock_traces $registers]
+  set invariant_start [invariant_start {} 0.7]
 
   set stock_script {
     set result [list [pin_slack cg_e/ENA slow] [pin_slack cg_e/ENA fast]]
@@ -167,9 +169,9 @@ test spec_derate-3.4 {every enable of the result meets setup or carries its reas
   set problems
 } -result {}
 
-test spec_derate-3.5 {every invariant holds and every register keeps its clock path} -body {
+test spec_derate-3.5 {every invariant holds by the independent checks and by the tool's own} -body {
   require_setup
-  list [trace_changes $traces [clock_traces $registers]] \
+  list [invariant_problems $invariant_start] \
     [error_of {check_clock_gates -modes $modes -density_cap 0.7 -reference [file join $out snapshot.tcl]}]
 } -result {{} {no error}}
 

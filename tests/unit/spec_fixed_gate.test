@@ -1,15 +1,8 @@
 source [file join [file dirname [info script]] lib common.tcl]
 source [file join [file dirname [info script]] lib stock_tree.tcl]
 source [file join [file dirname [info script]] lib latency_spy.tcl]
+source [file join [file dirname [info script]] lib invariant_checks.tcl]
 unit_setup [info script]
-
-# db_state lines of the named instances and their pins
-proc state_of {state names} {
-  lmap line $state {
-    set name [lindex [split [lindex $line 1] /] 0]
-    expr {[lindex $line 0] ne "net" && $name in $names ? $line : [continue]}
-  }
-}
 
 # the load with the most negative latency at the fixed gate, taken as the
 # slow corner's
@@ -28,9 +21,10 @@ setup {
   set modes [case_modes $description func]
   trial_environment $description
   set fixed [concat cg_w u_ram_w [register_names w 0 23]]
-  set fixed_before [state_of [db_state] $fixed]
+  set fixed_before [fixed_state $fixed]
   set registers [instances_of DFF*]
   set traces [clock_traces $registers]
+  set invariant_start [invariant_start $fixed 0.7]
   set ideal_w [pin_slack cg_w/ENA slow]
 
   set stock [stock_tree stock $description [dict get $description modes func] {
@@ -105,7 +99,7 @@ test spec_fixed_gate-3.1 {the run ends without error} -body {
 
 test spec_fixed_gate-3.2 {the fixed gate, its SRAM and its registers are unchanged} -body {
   require_setup
-  state_diff $fixed_before [state_of [db_state] $fixed]
+  state_diff $fixed_before [fixed_state $fixed]
 } -result {}
 
 test spec_fixed_gate-3.3 {the fixed gate keeps its reason after the run} -body {
@@ -114,9 +108,9 @@ test spec_fixed_gate-3.3 {the fixed gate keeps its reason after the run} -body {
   list [dict get $row action] [dict get $row reason]
 } -result {left macro_clock}
 
-test spec_fixed_gate-3.4 {every invariant holds and every register keeps its clock path} -body {
+test spec_fixed_gate-3.4 {every invariant holds by the independent checks and by the tool's own} -body {
   require_setup
-  list [trace_changes $traces [clock_traces $registers]] \
+  list [invariant_problems $invariant_start] \
     [error_of {check_clock_gates -modes $modes -density_cap 0.7 -reference [file join $out snapshot.tcl]}]
 } -result {{} {no error}}
 

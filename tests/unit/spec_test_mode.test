@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] lib common.tcl]
 source [file join [file dirname [info script]] lib stock_tree.tcl]
+source [file join [file dirname [info script]] lib invariant_checks.tcl]
 unit_setup [info script]
 
 set test_script {
@@ -12,6 +13,7 @@ setup {
   set test_sdc [dict get $description modes test]
   set registers [instances_of DFF*]
   set traces [clock_traces $registers]
+  set invariant_start [invariant_start {} 0.7]
   set gates_before [instances_of ICG*]
   set bank_b [location b_0]
   set start_b [location cg_b]
@@ -57,9 +59,9 @@ test spec_test_mode-2.4 {a gate whose edit was undone says why} -body {
     "cg_a [dict get $row action] reason {[dict get $row reason]}, new gates {$clones}"}
 } -result {}
 
-test spec_test_mode-2.5 {every invariant holds in both modes and every register keeps its clock path} -body {
+test spec_test_mode-2.5 {every invariant holds by the independent checks and by the tool's own in both modes} -body {
   require_setup
-  list [trace_changes $traces [clock_traces $registers]] \
+  list [invariant_problems $invariant_start] \
     [error_of {check_clock_gates -modes $modes -density_cap 0.7 -reference [file join $out snapshot.tcl]}]
 } -result {{} {no error}}
 
