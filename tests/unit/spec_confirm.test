@@ -27,8 +27,6 @@ setup {
   set modes [case_modes $description func]
   set sdc [dict get $description modes func]
   trial_environment $description
-  set registers [instances_of DFF*]
-  set traces [clock_traces $registers]
   set invariant_start [invariant_start {} 0.7]
 
   set start [stock_tree start $description $sdc $tree_script]

@@ -32,8 +32,8 @@ proc near_one_of {value figures {tolerance 1.5}} {
   return 0
 }
 
-# The trial tree predictions of the plain constraints come from a child,
-# because a derate once loaded stays in the timer.
+# The trial-tree prediction without the derate comes from a child that
+# loads the plain constraints as its functional mode.
 setup {
   run_child plain_trial {
     source [file join $::unit_dir lib stock_tree.tcl]
@@ -52,8 +52,6 @@ setup {
   if {[llength [derate_lines $sdc]] != 2} {
     error "$sdc does not carry the early and late derates"
   }
-  set registers [instances_of DFF*]
-  set traces [clock_traces $registers]
   set invariant_start [invariant_start {} 0.7]
 
   set stock_script {
@@ -73,10 +71,10 @@ setup {
 
   # start figures at every load, with the derate and without it
   set derated_start [value_of {figures $report_loads}]
-  set zero_derated [pin_slack cg_e/ENA slow]
+  set last_derated [pin_slack cg_e/ENA slow]
   unset_timing_derate
   set plain_start [value_of {figures $report_loads}]
-  set zero_plain [pin_slack cg_e/ENA slow]
+  set last_plain [pin_slack cg_e/ENA slow]
   foreach line [derate_lines $sdc] {
     eval $line
   }
@@ -92,8 +90,8 @@ setup {
 
 test spec_derate-1.1 {the derate takes more than 25 ps from the enable slack} -body {
   require_setup
-  set loss [expr {$zero_plain - $zero_derated}]
-  expr {$loss > 25.0 ? "" : [format "plain %.1f, derated %.1f ps" $zero_plain $zero_derated]}
+  set loss [expr {$last_plain - $last_derated}]
+  expr {$loss > 25.0 ? "" : [format "plain %.1f, derated %.1f ps" $last_plain $last_derated]}
 } -result {}
 
 test spec_derate-1.2 {at the latencies the tool loads, the enable meets the margin without the derate and fails with it} -body {

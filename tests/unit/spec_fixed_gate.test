@@ -22,8 +22,6 @@ setup {
   trial_environment $description
   set fixed [concat cg_w u_ram_w [register_names w 0 23]]
   set fixed_before [fixed_state $fixed]
-  set registers [instances_of DFF*]
-  set traces [clock_traces $registers]
   set invariant_start [invariant_start $fixed 0.7]
   set ideal_w [pin_slack cg_w/ENA slow]
 

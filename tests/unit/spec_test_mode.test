@@ -11,8 +11,6 @@ setup {
   set description [case_build spec_test_mode]
   set modes [case_modes $description func test]
   set test_sdc [dict get $description modes test]
-  set registers [instances_of DFF*]
-  set traces [clock_traces $registers]
   set invariant_start [invariant_start {} 0.7]
   set gates_before [instances_of ICG*]
   set bank_b [location b_0]
