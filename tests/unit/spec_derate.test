@@ -59,8 +59,6 @@ setup {
   }
   set stock_derated [stock_tree stock_derated $description $sdc $stock_script]
   set stock_plain [stock_tree stock_plain $description [dict get $description modes plain] $stock_script]
-  trial_environment $description
-  report_clock_gates -modes $modes -density_cap 0.7 -output_dir [out_dir derated_trial]
 
   latency_spy_start $watched
   set report_error [error_of {report_clock_gates -modes $modes -trial_tree 0 -density_cap 0.7 \
@@ -79,12 +77,20 @@ setup {
     eval $line
   }
 
+  trial_environment $description
   latency_spy_start $watched
   set out [out_dir run]
-  set run_error [error_of {optimize_clock_gates -modes $modes -trial_tree 0 -density_cap 0.7 -output_dir $out}]
+  set run_error [error_of {optimize_clock_gates -modes $modes -density_cap 0.7 -output_dir $out}]
   set run_loads [value_of {latency_spy_loads}]
   latency_spy_stop
   set derated_end [value_of {figures $run_loads}]
+
+  set stock_end [stock_tree stock_end $description $sdc {
+    foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+      set name [get_full_name $gate]
+      lappend result $name [list [pin_slack $name/ENA slow] [pin_slack $name/ENA fast]]
+    }
+  }]
 }
 
 
@@ -180,13 +186,28 @@ test spec_derate-4.1 {with a trial tree, the derate costs the predicted slack wh
   set problems {}
   foreach column {slack_slow_before slack_fast_before} stock_with [lmap value $stock_derated {format %.1f $value}] \
       stock_without [lmap value $stock_plain {format %.1f $value}] {
-    set with [dict get [report_row [out_dir derated_trial] cg_e] $column]
+    set with [dict get [report_row $out cg_e] $column]
     set without [dict get [report_row [out_dir plain_trial] cg_e] $column]
     set predicted [expr {$without - $with}]
     set stock [expr {$stock_without - $stock_with}]
     if {abs($predicted - $stock) > 5.0} {
       lappend problems [format "%s: predicted %.1f -> %.1f (%.1f), stock tree %.1f -> %.1f (%.1f)" \
         $column $without $with $predicted $stock_without $stock_with $stock]
+    }
+  }
+  set problems
+} -result {}
+
+test spec_derate-5.1 {on the stock tree of the result, with the derate, every enable meets setup or is called unfixable} -body {
+  require_setup
+  set problems {}
+  dict for {gate slacks} $stock_end {
+    foreach scene {slow fast} slack $slacks {
+      set row [report_row $out $gate]
+      if {$slack < 0.0 && [dict get $row reason] ne "unfixable"} {
+        lappend problems [format "%s %s %.1f ps on the tree, predicted %s" $gate $scene $slack \
+          [dict get $row slack_${scene}_after]]
+      }
     }
   }
   set problems
