@@ -3,8 +3,7 @@ source [file join [file dirname [info script]] lib stock_tree.tcl]
 source [file join [file dirname [info script]] lib invariant_checks.tcl]
 unit_setup [info script]
 
-# Setup slack of every register data pin at both corners, and the spread
-# of clk_b arrivals over its register clock pins, on a built tree.
+# data pin slacks and clk_b skew on a built tree
 set tree_script {
   set slacks {}
   set arrivals {}

@@ -10,8 +10,7 @@ proc derate_lines {sdc} {
   lsearch -all -inline -glob [split [read_text $sdc] \n] set_timing_derate*
 }
 
-# Enable setup slack of cg_e at one latency load: the worst over both
-# scenes, the way the tool reads a corner.
+# enable slack at one load, worst over both scenes
 proc load_slack {load} {
   dict for {pin value} $load {
     set_clock_latency $value [get_pins $pin]

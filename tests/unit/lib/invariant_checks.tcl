@@ -1,7 +1,4 @@
-# Invariants of a run checked from the database and the timer alone, so a
-# fault shared by the tool and its own check is still seen.
-
-# the start as these checks need it; fixed names the objects that must not change
+# start record for invariant_problems, with the objects that must not change
 proc invariant_start {fixed cap {bin 2.7}} {
   set registers [instances_of DFF*]
   return [dict create registers $registers traces [clock_traces $registers] \
@@ -15,6 +12,8 @@ proc fixed_state {names} {
   }
 }
 
+# Invariants read from the database and the timer alone, so a fault that
+# the tool shares with its own check is still seen.
 proc invariant_problems {start} {
   set problems {}
   set registers [dict get $start registers]

@@ -1,7 +1,6 @@
-# Records the ideal latencies that a command loads on watched clock pins.
-# Every call of set_clock_latency or unset_clock_latency that touches a
-# watched pin adds the latencies of all watched pins at that moment to
-# ::latency_spy_states, so each load can be timed again afterwards.
+# Wraps set_clock_latency and unset_clock_latency, and keeps the latencies
+# of the watched pins after every call that touches one of them, so each
+# load that a command makes can be timed again afterwards.
 proc latency_spy_start {pins} {
   set ::latency_spy_pins $pins
   set ::latency_spy_values {}

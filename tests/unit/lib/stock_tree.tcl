@@ -1,9 +1,9 @@
-# The stock clock tree, built on a copy of the block in a child process
-# with the flow's clock tree settings, for figures that the tool predicts.
-
+# flow clock tree settings
 set stock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set stock_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
+# The tool's trial tree child reads the flow's settings from the
+# environment, so they are set here from the case libraries.
 proc trial_environment {description} {
   set ::env(CORNERS) {slow fast}
   foreach corner {slow fast} {
@@ -40,6 +40,8 @@ proc stock_tree {name description sdc script {tree 1}} {
   return [read_text $output]
 }
 
+# Liberty is read before the database, as the flow does, because clock
+# tree synthesis finds no master for its dummy loads the other way round.
 proc stock_tree_build {database sdc description tree} {
   source [file join $::platform_dir liberty_suppressions.tcl]
   define_corners slow fast
