@@ -5,7 +5,7 @@ cgopt runs once on a placed block, after detailed placement and before
 clock-tree synthesis. It decides how many clock gates the block keeps and which
 registers each of them drives, places the gates it creates or moves, and hands
 the database back to the stock flow, which builds the clock tree and routes
-with the block's own settings. The aims are an enable that meets setup at every
+with the settings of the block. The aims are an enable that meets setup at each
 gate once the tree is built and routed, and a clock network with at least 10%
 less power than the stock flow gives on the same start.
 
@@ -16,10 +16,10 @@ results are read.
 Place in the flow
 -----------------
 
-In ORFS the tool sits between the ``place`` and ``cts`` targets. The project's
-flow script, ``flow/flow.sh BLOCK CONFIG STEP [VARIANT]``, builds one placed
-start and takes copies of it through the later steps, each copy being an ORFS
-flow variant under ``build/BLOCK-CONFIG``.
+In ORFS the tool sits between the ``place`` and ``cts`` targets. The flow
+script ``flow/flow.sh BLOCK CONFIG STEP [VARIANT]`` builds one placed start and
+takes copies of it through the later steps, each copy being an ORFS flow
+variant under ``build/BLOCK-CONFIG``.
 
 .. list-table::
    :header-rows: 1
@@ -51,13 +51,13 @@ block differ only by the tool's edits, which is what the judge's comparison
 needs.
 
 ``flow/cgopt_run.tcl`` is the whole tool session. The ORFS ``load_design``
-reads the placed database, the Liberty files of every corner and the flow's
-constraints. Parasitics are then estimated from placement, the package is
-loaded from ``CGOPT_HOME``, and ``optimize_clock_gates`` runs with the modes
-given in ``CGOPT_MODES`` and writes to ``CGOPT_OUT``. A plain OpenROAD flow
-needs a session in the same state: the database after detailed placement, one
-timing corner for each Liberty corner, the functional constraints read, the
-layer RC set and parasitics estimated from placement.
+reads the placed database, the Liberty files of all corners and the functional
+constraints of the flow. Parasitics are then estimated from placement, the
+package is loaded from ``CGOPT_HOME``, and ``optimize_clock_gates`` runs with
+the modes given in ``CGOPT_MODES`` and writes to ``CGOPT_OUT``. A plain
+OpenROAD flow needs a session in the same state: the database after detailed
+placement, one timing corner for each Liberty corner, the functional
+constraints read, the layer RC set and parasitics estimated from placement.
 
 Inputs
 ------
@@ -84,26 +84,27 @@ Inputs
        in the session's environment. Without it the cap falls back to 0.70, so
        a session outside ORFS must give ``-density_cap``.
 
-memctl's modes file holds two lines::
+The modes file of memctl holds two lines::
 
   func blocks/memctl/constraints/func.sdc
   test blocks/memctl/constraints/test.sdc
 
 Each of the two files only sets ``memctl_mode`` and sources ``memctl.sdc``,
 which is also the flow's ``SDC_FILE``, so the functional mode is the same
-constraint set that the flow placed with. The tool reads every mode's SDC again
-and times every mode at both corners. Its timer sees only what the SDC sets, so
-a derate that sign-off applies must be in the SDC (see Limits and known
-issues).
+constraint set that the flow placed with. The tool reads the SDC of each mode
+again and times all modes at both corners. Its timer sees only what the SDC
+sets, so a derate that sign-off applies must be in the SDC (see Limits and
+known issues).
 
 Worked example
 --------------
 
 The reduced memctl configuration keeps the block's clocks and modes, with one
 command queue of four entries, shallower buffers and 9 SRAMs rather than 12. It
-is the configuration that CI takes through the tool. The commands below are run from the repository root of a clean checkout.
-ORFS must be installed in ``FLOW_HOME``, with ``openroad`` and ``yosys`` on the
-path, and ``CORES`` sets the threads of every ORFS step::
+is the configuration that CI takes through the tool. The commands below are run
+from the repository root of a clean checkout. ORFS must be installed in
+``FLOW_HOME``, with ``openroad`` and ``yosys`` on the path, and ``CORES`` sets
+the threads of the ORFS steps::
 
   export FLOW_HOME=/opt/orfs/flow
   export CORES=2
@@ -116,8 +117,8 @@ stock clock tree then run on a copy of it::
   flow/flow.sh memctl reduced cgopt cgopt
   flow/flow.sh memctl reduced cts cgopt
 
-``tests/flow/reduced_tool.sh`` runs the same three steps and checks that every
-output was written, which is how CI runs them.
+``tests/flow/reduced_tool.sh`` runs the same three steps and checks that all
+outputs were written, which is how CI runs them.
 
 For comparison, the stock tree is built on an unedited copy, and both trees
 are measured with placement parasitics by ``flow/cts_figures.tcl``::
@@ -133,7 +134,9 @@ are measured with placement parasitics by ``flow/cts_figures.tcl``::
 The figures below come from one pass through these commands on 2 threads.
 The start took 6 min 47 s and the tool's step 3 min 3 s, of which the tool
 itself reports 163 s (trial tree 49 s, edits 65 s, verification 24 s). Each
-clock-tree step took about a minute. The reduced start has 173 clock gates,
+clock-tree step took about a minute. A second pass from an empty build folder
+gave the same change list, report and tree figures, with the start in
+7 min 33 s and the tool in 185 s. The reduced start has 173 clock gates,
 2,707 registers and 9 SRAMs after synthesis, and it has more slack than the
 full block (functional setup WNS +154.2 ps at the slow corner), so the example
 shows the mechanics of a run rather than an enable being rescued.
@@ -165,7 +168,7 @@ shows the mechanics of a run rather than an enable being rescued.
      - all pass, WNS and TNS unchanged in both modes
 
 The merges are the same kinds as on the full block: each queue entry's field
-gate into its row gate, the data slices of every FIFO entry, the four phy
+gate into its row gate, the data slices of each FIFO entry, the four phy
 read-data gates into one (128 registers), and the slices of the response-data
 and scheduler output registers. Test mode fails setup on 173 endpoints at the
 start (-194.1 ps at the slow corner) and the tool leaves those paths as they
@@ -175,7 +178,7 @@ were, as the Invariants table of ``report.txt`` shows::
   func     slow          154.2 (154.2)          0.0 (0.0)        58.1 (58.1)          0.0 (0.0)      0
   test     slow        -194.1 (-194.1) -27570.6 (-27570.6)        58.1 (58.1)          0.0 (0.0)    173
 
-After the stock tree, with placement parasitics, every input toggling at 0.1
+After the stock tree, with placement parasitics, all inputs toggling at 0.1
 a cycle and power at the slow corner, ``flow/cts_figures.tcl`` gave the
 figures below. They are an early look and not the bar, which is judged after
 routing.
@@ -205,9 +208,26 @@ routing.
    * - setup WNS, TNS
      - +142.8 ps, 0
      - +170.1 ps, 0
-   * - hold WNS
+   * - hold WNS after the post-tree repair
      - +14.0 ps
      - +10.0 ps
+   * - hold endpoints below the repair's 10 ps margin, before it
+     - 10 (worst +6.1 ps)
+     - 503 (worst -12.4 ps)
+   * - hold buffers inserted by the repair
+     - 5
+     - 201
+
+Hold is the figure that differs most. The endpoints are the data registers of
+the response FIFO, whose three slice gates in each entry were merged into one.
+The tool times hold with every register of a root at the same predicted
+arrival, so its report showed the hold WNS unchanged (+18.1 ps at the fast
+corner). The post-tree repair (``blocks/memctl/flow/post_cts.tcl``) logs the
+endpoints it found and the buffers it inserted, and the first line of its
+table gives the worst slack before the repair::
+
+  grep -E 'RSZ-00(46|32)' build/memctl-reduced/logs/asap7/memctl/base/4_1_cts.log \
+    build/memctl-reduced/logs/asap7/memctl/cgopt/4_1_cts.log
 
 The reduced block was not routed or judged for this guide.
 
@@ -248,14 +268,13 @@ the output folder. The flow's ``cgopt`` step then fails on the missing
 Reading the report
 ~~~~~~~~~~~~~~~~~~
 
-``report.txt`` opens with one row for every gate of the start and every gate
-the run created. A gate whose ``action`` is ``left`` carries the reason it was
-left, and a gate whose enable is still predicted below zero carries the reason
-it could not be fixed. ``unfixable`` means the enable fails even with no
+``report.txt`` opens with one row for each gate of the start and for each gate
+that the run created. A gate whose ``action`` is ``left`` carries the reason it
+was left, and a gate whose enable is still predicted below zero carries the
+reason it could not be fixed. ``unfixable`` means the enable fails even with no
 subtree below the gate at the best legal location, and the arithmetic follows
 under Unfixable enables. The slack columns are the tool's predictions with
-placement parasitics and its latency model, not the judged slack after
-routing.
+placement parasitics and its latency model, not the judged slack after routing.
 
 The summary follows the table.
 
@@ -280,7 +299,7 @@ The summary follows the table.
      - Seconds per step. ``edit`` is the decisions and their acceptance.
    * - Invariants
      - ``pass`` or ``fail`` for each invariant, then the setup and hold WNS and
-       TNS of every mode and corner with the start's figure in parentheses.
+       TNS of each mode and corner with the figure of the start in parentheses.
 
 ``report.tsv`` carries the same rows with a header line. A gate merged away
 has no slack after the run, and its empty fields must be skipped when the
@@ -306,13 +325,13 @@ instance name, because synthesis renames gates and nets but keeps register
 names. After a netlist drop the new netlist is taken through ``make start``
 again, the old list is replayed on a copy of the new start with
 ``replay_clock_gate_changes``, and ``optimize_clock_gates`` then handles the
-registers and gates that the list does not cover. The replay holds every edit
+registers and gates that the list does not cover. The replay holds each edit
 to the same acceptance as the original run and writes ``replay.txt`` and
-``replay.tsv``, with an outcome and a reason for every line of the list. It
+``replay.tsv``, with an outcome and a reason for each line of the list. It
 does not write the database, so the session does.
 
 memctl has had no netlist drop yet, so the example below replays the list of
-the worked example on a fresh copy of the same start, where every edit must
+the worked example on a fresh copy of the same start, where all edits must
 apply and the result must equal the tool's block. The session is written into
 the build folder and run through the ORFS ``run`` target. It replays the list,
 writes the database and netlist, and then lets ``optimize_clock_gates`` look at
@@ -348,9 +367,9 @@ the result as it would after a drop::
   tail -n 20 build/memctl-reduced/cgopt/replay/replay.txt
 
 On the reduced start the session took 4 min 48 s on 2 threads. The replay
-applied all 59 edits of the list, none of them re-placed, and every invariant
+applied all 59 edits of the list, none of them re-placed, and all invariants
 passed. ``diff`` printed nothing, so the netlist is the tool's, and a listing
-of every instance's master, location and orientation from the two databases
+of the master, location and orientation of each instance from the two databases
 was the same too. The timing table at the end of ``replay.txt`` has no start
 figures, although its last line says they are in parentheses.
 
@@ -370,21 +389,22 @@ Clock power as the judge counts it
 ----------------------------------
 
 The bar is the clock-network power of the routed block at the typical corner,
-with the activity of the block's own workload, at most 90% of the baseline's.
+with the activity of the block's workload, at most 90% of the baseline figure.
 The judge (Judge scripts, section Clock power) lists as clock network every
 cell with an output that carries a clock, and counts each with its internal,
 switching and leakage power. The switching of a cell covers the nets it
 drives, wire and pin capacitance together, so the load of the register clock
-pins is part of the figure. The registers' own internal power at their clock
+pins is part of the figure. The internal power of the registers at their clock
 pins is reported beside it as ``register_clock_internal_mw`` and is not part
-of the total. The tool cannot change it, because every register is kept.
+of the total. The tool cannot change it, because it keeps all registers.
 
 The judge splits the total into gates, buffers and inverters, muxes, clock
 wire and register clock-pin load. On the full memctl block the buffers carry
 about 70% of the total and the register clock-pin load about 6%, so the
 saving comes mostly from the buffers that the stock tree no longer builds for
-the merged gates. The tool's own predicted figure covers only its merge groups
-and should be read as a ranking of its decisions, not as the judged result.
+the merged gates. The figure that the tool predicts covers only its merge
+groups and should be read as a ranking of its decisions, not as the judged
+result.
 ``make compare`` takes both blocks through routing, sign-off and the judge
 and compares them, which takes several hours on the full block.
 
@@ -397,11 +417,12 @@ frozen start", and the open items are listed in the project overview, section
 Known issues. Those that concern the tool are summarized here.
 
 Derate
-  The tool times with what the modes' SDC set. The judge applies the
-  specification's derate on cell and net delays, and memctl's SDC had none
-  when the full block was run. No enable failed at the tree stage without the
-  derate, and 58 failed at the slow corner in the judge. The judge's four
-  settings must therefore be in every mode's SDC before the start is built::
+  The tool times with what the SDC of each mode sets. The judge applies the
+  derate of the specification to cell and net delays, and the SDC of memctl
+  had none when the full block was run. No enable failed at the tree stage
+  without the derate, and 58 failed at the slow corner in the judge. The four
+  settings of the judge must therefore be in the SDC of each mode before the
+  start is built::
 
     set_timing_derate -early -cell_delay 0.95
     set_timing_derate -early -net_delay 0.95
@@ -420,6 +441,14 @@ Skew of a small clock
   Merging the gates of a clock with few sinks reshapes its tree. On the full
   block the merge of the four phy read-data gates raised the skew of clk_phy
   from 34.2 to 57.7 ps. The reduced example makes the same merge.
+
+Hold after the tree
+  Acceptance and verification time hold with every register of a root at
+  the same predicted arrival, so a merge that builds one large subtree can
+  fail hold against the registers that launch into it once the stock tree is
+  built. The post-tree repair fixes such paths with hold buffers, which add
+  to the cell area that the bars limit. On the reduced block it inserted 201
+  of them in the tool's block against 5 on the start.
 
 Fixed gates
   The latency fit leaves out the fixed gates (14 on memctl), so their
@@ -441,8 +470,10 @@ Acceptance slack
 Density cap
   Without ``PLACE_DENSITY`` in the environment and without ``-density_cap``
   the cap falls back to 0.70, which may be above the density that the block
-  was placed with. The report's Invariants section does not print the cap, so
-  it is read from the ``bins`` line of ``snapshot.tcl``.
+  was placed with. The report does not print the cap, which is read from
+  the snapshot instead (0.65 in the worked example)::
+
+    grep -o '^bins {cap [0-9.]*' build/memctl-reduced/cgopt/cgopt/snapshot.tcl
 
 Replay after resynthesis
   Enable cones are cut after 200 cells, and the cut nets carry synthesized
