@@ -134,9 +134,9 @@ are measured with placement parasitics by ``flow/cts_figures.tcl``::
 The figures below come from one pass through these commands on 2 threads.
 The start took 6 min 47 s and the tool's step 3 min 3 s, of which the tool
 itself reports 163 s (trial tree 49 s, edits 65 s, verification 24 s). Each
-clock-tree step took about a minute. A second pass from an empty build folder
-gave the same change list, report and tree figures, with the start in
-7 min 33 s and the tool in 185 s. The reduced start has 173 clock gates,
+clock-tree step took about a minute. Two more passes from an empty build
+folder gave the same change list, report and tree figures, and the last of
+them ran every command of this guide in 18 min 51 s. The reduced start has 173 clock gates,
 2,707 registers and 9 SRAMs after synthesis, and it has more slack than the
 full block (functional setup WNS +154.2 ps at the slow corner), so the example
 shows the mechanics of a run rather than an enable being rescued.
