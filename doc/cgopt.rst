@@ -56,8 +56,12 @@ Options common to the commands:
      - Corners defined in the session for setup and hold. Default: the
        corners named ``slow`` and ``fast``, else the first and last corner.
    * - ``-density_cap D``
-     - Bin density limit. Default: the target density that global placement
-       used (``PLACE_DENSITY`` from the environment, else 0.70).
+     - Bin density limit, a fraction in (0, 1]. Default: the target density
+       that global placement used, taken from the flow. That is
+       ``PLACE_DENSITY`` from the environment, or the flow's own result when
+       ``PLACE_DENSITY_LB_ADDON`` is set. With neither the option nor
+       ``PLACE_DENSITY`` the command stops with an error.
+       ``check_clock_gates`` takes the limits of its snapshot instead.
    * - ``-bin_um W``
      - Side of a density bin. Default: 10 rows.
    * - ``-margin_ps M``
@@ -569,7 +573,8 @@ Errors
 
 A bad or unsupported input gives a clear error before any edit, and the
 database stays as it was: no placed database or no rows, no Liberty for a
-master, a constraint file that cannot be read, a port delay given for only one of -min and -max, a mode whose constraints clock
+master, no density cap (neither ``-density_cap`` nor ``PLACE_DENSITY``) or a
+cap that is not a fraction in (0, 1], a constraint file that cannot be read, a port delay given for only one of -min and -max, a mode whose constraints clock
 fewer register clock pins than the functional mode, a register with no clock
 in some mode, an unknown option, a change list that cannot be parsed, or a
 snapshot from another block. A refused mode leaves the functional mode's

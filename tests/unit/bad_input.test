@@ -84,6 +84,17 @@ test bad_input-3.2 {an option value out of range} -body {
     [refused {optimize_clock_gates -density_cap 1.5 -output_dir $run} $run]
 } -match regexp -result {^\{\{.*trial_tree.*\} 0 0 0\} \{\{.*density_cap.*\} 0 0 0\}$}
 
+test bad_input-3.3 {no density cap from the option or the flow, and a cap that is not a fraction} -body {
+  require_setup
+  set saved $env(PLACE_DENSITY)
+  unset env(PLACE_DENSITY)
+  set none [refused {optimize_clock_gates -modes $modes -trial_tree 0 -output_dir $run} $run]
+  set env(PLACE_DENSITY) 1.3
+  set over [refused {optimize_clock_gates -modes $modes -trial_tree 0 -output_dir $run} $run]
+  set env(PLACE_DENSITY) $saved
+  list $none $over
+} -match regexp -result {^\{\{.*-density_cap.*PLACE_DENSITY.*\} 0 0 0\} \{\{.*PLACE_DENSITY.*1\.3.*\} 0 0 0\}$}
+
 # change lists: the first line is a good move of a gate, so any edit
 # applied before the bad line shows in the block
 proc bad_list {name bad} {

@@ -88,12 +88,9 @@ namespace eval ::cgopt {
         error "cgopt: no corner [dict get $options $field] in the session (corners: $scenes)"
       }
     }
-    if {[dict get $options density_cap] eq ""} {
-      set cap 0.70
-      if {[info exists ::env(PLACE_DENSITY)] && [string is double -strict $::env(PLACE_DENSITY)]} {
-        set cap $::env(PLACE_DENSITY)
-      }
-      dict set options density_cap $cap
+    # a check measures bins against the limits of its snapshot, so it needs no cap
+    if {[dict get $options density_cap] eq "" && ![dict exists $options reference]} {
+      dict set options density_cap [place_density_default]
     }
     if {[dict get $options bin_um] eq ""} {
       set row [lindex [$block getRows] 0]

@@ -9,11 +9,26 @@ namespace eval ::cgopt {
   variable place_row_orient
 }
 
+# The cap is the target density that global placement used. With
+# PLACE_DENSITY_LB_ADDON the flow works it out from the lower bound, so its
+# own procedure must be loaded, otherwise PLACE_DENSITY is taken.
 proc ::cgopt::place_density_default {} {
-  if {[info exists ::env(PLACE_DENSITY)] && [string is double -strict $::env(PLACE_DENSITY)]} {
-    return $::env(PLACE_DENSITY)
+  if {[info exists ::env(PLACE_DENSITY_LB_ADDON)] && $::env(PLACE_DENSITY_LB_ADDON) ne ""} {
+    if {[info commands ::place_density_with_lb_addon] eq ""} {
+      error "cgopt: PLACE_DENSITY_LB_ADDON is set but the flow's place_density_with_lb_addon is not loaded; give -density_cap"
+    }
+    set cap [::place_density_with_lb_addon]
+    set source "the density from PLACE_DENSITY_LB_ADDON"
+  } elseif {[info exists ::env(PLACE_DENSITY)] && $::env(PLACE_DENSITY) ne ""} {
+    set cap $::env(PLACE_DENSITY)
+    set source PLACE_DENSITY
+  } else {
+    error "cgopt: no density cap: give -density_cap or set PLACE_DENSITY to the target density of global placement"
   }
-  return 0.70
+  if {![string is double -strict $cap] || $cap <= 0 || $cap > 1} {
+    error "cgopt: $source must be a fraction in (0, 1], not [list $cap]"
+  }
+  return $cap
 }
 
 # Free-space map of the core. Rows are cut by macros with their halos and

@@ -13,6 +13,10 @@ if {[info exists env(CGOPT_HOME)]} {
 }
 package require cgopt
 
+# The flow exports the target density of global placement, which the tool
+# takes as its cap. The cases were laid out against this one.
+set env(PLACE_DENSITY) 0.70
+
 proc unit_setup {script} {
   set ::test_name [file rootname [file tail $script]]
   set ::build_dir [file join $::repo_root build unit $::test_name]
