@@ -272,9 +272,17 @@ bounding box of the sinks and the gate. The subtree model is::
   s(n, b) = a0 + a1 * log2(n) + a2 * b
 
 A trial tree is built with the stock tree builder on a copy of the database in
-a child process. Its arrivals give L for every root and, for every gate, the
-measured s. The coefficients are fitted by least squares, and the fit's mean
-and largest error are printed in the report.
+a child process, with the functional mode's constraints. Its arrivals give L
+for every root and, for every gate, the measured s. The coefficients are fitted
+by least squares, and the fit's mean and largest error are printed in the
+report.
+
+The arrivals are read with the clock derate set to one, because the predicted
+latencies are ideal and the timer does not derate an ideal latency. Before
+that, the setup and hold slack of every enable is read at both corners with
+the constraints' own derate, and the rise in slack once the clock derate is
+set to one is the gate's derate loss. The loss includes the removal of common
+path pessimism, so it is smaller than the derate of the whole arrival.
 
 Enable timing
 ~~~~~~~~~~~~~
@@ -291,6 +299,31 @@ is::
 where t_enable is the clock-to-output and logic and wire delay of the enable
 path. The levers are a shallower subtree (fewer or closer sinks) and a shorter
 enable path (a gate nearer its enable driver).
+
+A derate in the constraints (``set_timing_derate``) is applied by the timer to
+every data path, the enable paths included. The clock side is added on the
+gate CK pins, which get an early latency, the offset less the gate's setup
+loss, and a late latency, the offset plus its hold loss, so setup reads the
+early one and hold the late one. The losses per corner come from the trial
+tree (see Latency under the stock tree). A gate that the trial did not time,
+such as a clone, takes the median loss of its root clock. Without a trial
+tree the whole predicted arrival is derated, with no credit for the common
+path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Loss
+   * - Setup
+     - (late - 1) L + (1 - early) t_ck(g)
+   * - Hold
+     - (1 - early) L + (late - 1) t_ck(g)
+
+The factors are the clock derates of the loaded mode. A mode whose
+constraints have no derate gets no loss, and its derate is reset when another
+mode is loaded, so one mode's derate never stays in force for the next.
 
 An enable is unfixable when it fails even with an ideal subtree (s = 0) and the
 enable wire recomputed for the best legal location of the gate, which is the
@@ -566,7 +599,9 @@ Reasons:
 
 ``report.txt`` gives the same table for people, followed by a summary: counts
 of each action, predicted clock power before and after, the latency model and
-its fit error, run time per step, and the result of each invariant.
+its fit error, the clock derate with the number of gates whose loss the trial
+tree measured and the worst setup loss, run time per step, and the result of
+each invariant.
 
 Errors
 ------

@@ -226,7 +226,8 @@ proc ::cgopt::latency_trial_run {model} {
   # sinks to measure
   set gates {}
   dict for {name record} [dict get $model gates] {
-    lappend gates [list $name [dict get $record pins ck] [dict get $record pins gclk] [dict get $record master]]
+    lappend gates [list $name [dict get $record pins ck] [dict get $record pins gclk] [dict get $record master] \
+                     [dict get $record pins en]]
   }
   set registers {}
   dict for {name record} [dict get $model registers] {
@@ -386,6 +387,67 @@ lassign $trial_scenes slow_scene fast_scene
 set block [ord::get_db_block]
 set micron [expr {double([$block getDefUnits])}]
 
+# enable slacks per scene, setup and hold
+proc trial_enable_slacks {} {
+  global trial_gates slow_scene fast_scene
+  set pins {}
+  set names {}
+  foreach item $trial_gates {
+    lassign $item name ck gclk master en
+    set pin [sta::find_pin $name/$en]
+    if {$pin ne "NULL" && $pin ne ""} {
+      lappend pins $pin
+      dict set names [get_full_name $pin] $name
+    }
+  }
+  set result {}
+  if {[llength $pins] == 0} {
+    return $result
+  }
+  foreach {corner scene} [list slow $slow_scene fast $fast_scene] {
+    foreach {check delay} {setup max hold min} {
+      foreach end [find_timing_paths -to $pins -scenes $scene -path_delay $delay \
+                     -endpoint_path_count 1 -group_path_count 100000000] {
+        set key [get_full_name [$end pin]]
+        if {[dict exists $names $key]} {
+          dict set result [dict get $names $key] $corner $check [expr {[$end slack] * 1e12}]
+        }
+      }
+    }
+  }
+  return $result
+}
+
+# The predicted latencies are counted on the nominal clock network, so the
+# arrivals below are read with the clock derate set to one. What the
+# constraints' derate costs each enable, with path pessimism removed, is the
+# difference in its slack.
+set derated [trial_enable_slacks]
+foreach side {early late} {
+  foreach kind {-cell_delay -net_delay} {
+    set_timing_derate -clock $kind -$side 1.0
+  }
+}
+set nominal [trial_enable_slacks]
+set derate {}
+dict for {name corners} $derated {
+  if {![dict exists $nominal $name]} {
+    continue
+  }
+  set record {}
+  foreach corner {slow fast} {
+    foreach check {setup hold} {
+      if {[dict exists $corners $corner $check] && [dict exists $nominal $name $corner $check]} {
+        set loss [expr {[dict get $nominal $name $corner $check] - [dict get $corners $corner $check]}]
+        dict set record $corner $check [expr {abs($loss) < 1e-3 ? 0.0 : $loss}]
+      }
+    }
+  }
+  if {[dict size $record] == 2} {
+    dict set derate $name $record
+  }
+}
+
 # arrivals in ps, late for the slow corner and early for the fast corner
 proc trial_arrival {name transition} {
   set pin [sta::find_pin $name]
@@ -506,7 +568,7 @@ set gates {}
 set gated_buffer_capacitance 0.0
 set gated_sinks 0
 foreach item $trial_gates {
-  lassign $item name ck gclk master
+  lassign $item name ck gclk master en
   set ck_arrival [trial_arrival $name/$ck rise]
   set gclk_arrival [trial_arrival $name/$gclk rise]
   set inst [$block findInst $name]
@@ -589,7 +651,7 @@ foreach clock [all_clocks] {
   }
 }
 
-set result [dict create registers $registers gates $gates \
+set result [dict create registers $registers gates $gates derate $derate \
   root [list capacitance_ff $root_capacitance sinks $root_sinks] \
   gated [list buffer_ff $gated_buffer_capacitance sinks $gated_sinks] \
   seconds [expr {([clock milliseconds] - $trial_start) / 1000.0}]]
@@ -707,7 +769,48 @@ proc ::cgopt::latency_fit_data {model data} {
   }
   dict set result cap [dict create root_per_sink_ff $root_per_sink wire_ff_per_um [latency_wire_ff_per_um] \
                          max_fanout $fanout buffer_ff_per_sink $buffer_per_sink]
+  dict set result derate [latency_derate_data $model $data]
   dict set result trial_seconds [dict get $data seconds]
+  return $result
+}
+
+# Enable losses to the clock derate measured in the trial tree. A gate that
+# the trial did not time, such as a clone, takes the median of its clock.
+proc ::cgopt::latency_derate_data {model data} {
+  set result [dict create gates {} clocks {}]
+  if {![dict exists $data derate]} {
+    return $result
+  }
+  set values {}
+  dict for {name record} [dict get $data derate] {
+    if {![dict exists $model gates $name]} {
+      continue
+    }
+    if {[dict get $record slow setup] == 0.0 && [dict get $record fast hold] == 0.0
+        && [dict get $record slow hold] == 0.0 && [dict get $record fast setup] == 0.0} {
+      continue
+    }
+    dict set result gates $name $record
+    set clock [latency_functional_clock $model [dict get $model gates $name]]
+    foreach corner {slow fast} {
+      foreach check {setup hold} {
+        dict lappend values $clock $corner $check [dict get $record $corner $check]
+      }
+    }
+  }
+  dict for {clock list} $values {
+    set record {}
+    foreach {corner check value} $list {
+      dict lappend record "$corner $check" $value
+    }
+    set median {}
+    dict for {key list} $record {
+      lassign $key corner check
+      set sorted [lsort -real $list]
+      dict set median $corner $check [lindex $sorted [expr {[llength $sorted] / 2}]]
+    }
+    dict set result clocks $clock $median
+  }
   return $result
 }
 

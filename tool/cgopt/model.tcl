@@ -54,7 +54,8 @@ proc ::cgopt::mode_load {mode {sdc ""} {force 0}} {
 # The timer has no command that drops a mode's constraints, and a second SDC
 # mode would detach the corners. The loaded file is therefore replayed with
 # each setting command replaced by its unset form, then every clock is
-# deleted. Derates, loads and drives are left for the next file to overwrite.
+# deleted. Loads and drives are left for the next file to overwrite. A
+# derate is reset, since a mode without one would otherwise keep the last.
 proc ::cgopt::model_sdc_unload {file} {
   set commands {
     create_clock create_generated_clock set_case_analysis set_logic_zero set_logic_one
@@ -140,6 +141,9 @@ proc ::cgopt::model_sdc_inverse {command words} {
     }
     set_clock_transition {
       catch {unset_clock_transition $objects}
+    }
+    set_timing_derate {
+      catch {unset_timing_derate}
     }
     set_input_delay - set_output_delay {
       set kept [model_sdc_options $words {-rise -fall -max -min -clock_fall} {-clock}]

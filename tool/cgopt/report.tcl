@@ -111,6 +111,7 @@ namespace eval ::cgopt {
     set fit [dict get $latency fit]
     puts $channel [format "  fit over %s gates: mean error %.1f ps, largest %.1f ps" \
       [dict get $fit count] [dict get $fit mean_ps] [dict get $fit max_ps]]
+    report_derate $channel $latency
 
     set unfixable [dict get $summary unfixable]
     if {[dict size $unfixable] > 0} {
@@ -133,6 +134,32 @@ namespace eval ::cgopt {
     puts $channel ""
     report_invariants $channel [dict create violations [dict get $summary violations] \
       summaries [dict get $summary summaries_final] start [dict get $summary summaries_start]]
+  }
+
+  proc report_derate {channel latency} {
+    set factors {early 1.0 late 1.0}
+    if {[dict exists $::cgopt::timing_arrivals factors]} {
+      set factors [dict get $::cgopt::timing_arrivals factors]
+    }
+    if {[dict get $factors early] == 1.0 && [dict get $factors late] == 1.0} {
+      puts $channel "  clock derate: none in the constraints"
+      return
+    }
+    puts $channel [format "  clock derate: early %.3f, late %.3f" [dict get $factors early] [dict get $factors late]]
+    set measured {}
+    if {[dict exists $latency derate gates]} {
+      set measured [dict get $latency derate gates]
+    }
+    if {[dict size $measured] == 0} {
+      puts $channel "    enable loss from the whole predicted arrival, no trial measurement"
+      return
+    }
+    set worst 0.0
+    dict for {gate record} $measured {
+      set worst [expr {max($worst, [dict get $record slow setup])}]
+    }
+    puts $channel [format "    enable loss measured in the trial tree on %d gates, worst %.1f ps for setup at the slow corner" \
+      [dict size $measured] $worst]
   }
 
   # A report is only written after verification, so every invariant listed

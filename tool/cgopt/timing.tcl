@@ -50,11 +50,80 @@ proc ::cgopt::timing_gate_values {latency model name} {
   return $values
 }
 
-proc ::cgopt::timing_predict {model latency} {
-  set arrivals [dict create gates {} registers {}]
+# Clock derate factors of the loaded constraints, from the timer's own
+# listing. A line without -data applies to the clock network.
+proc ::cgopt::timing_derate_factors {} {
+  set file [file join [model_scratch_dir] derate.sdc]
+  write_sdc -no_timestamp $file
+  set channel [open $file r]
+  set text [read $channel]
+  close $channel
+  file delete $file
+  set factors [dict create early 1.0 late 1.0]
+  foreach line [split $text \n] {
+    if {![string match "set_timing_derate *" $line] || [lsearch -exact $line -data] >= 0
+        || [lsearch -exact $line -cell_check] >= 0} {
+      continue
+    }
+    set value {}
+    foreach word [lrange $line 1 end] {
+      if {[string is double -strict $word]} {
+        set value $word
+        break
+      }
+    }
+    if {$value eq {}} {
+      continue
+    }
+    foreach side {early late} {
+      if {[lsearch -exact $line -$side] >= 0} {
+        set old [dict get $factors $side]
+        dict set factors $side [expr {$side eq "early" ? min($old, $value) : max($old, $value)}]
+      }
+    }
+  }
+  return $factors
+}
+
+# Setup and hold loss of a gate's enable from the clock derate, per corner.
+# The trial tree measures it with path pessimism removal, since the gate and
+# the enable's launching register share the top of the tree. Without a trial
+# the whole arrival is derated, which is the pessimistic bound.
+proc ::cgopt::timing_gate_spread {latency model name factors} {
+  set early [dict get $factors early]
+  set late [dict get $factors late]
+  set spread {}
+  if {$early == 1.0 && $late == 1.0} {
+    return $spread
+  }
+  if {[dict exists $latency derate gates $name]} {
+    return [dict get $latency derate gates $name]
+  }
+  set clock [latency_functional_clock $model [dict get $model gates $name]]
+  if {[dict exists $latency derate clocks $clock]} {
+    return [dict get $latency derate clocks $clock]
+  }
+  foreach corner {slow fast} {
+    set root [latency_root $latency $clock $corner]
+    set ck [expr {max(0.0, [latency_gate_arrival $latency $model $name $corner])}]
+    dict set spread $corner [dict create \
+      setup [expr {($late - 1.0) * $root + (1.0 - $early) * $ck}] \
+      hold [expr {(1.0 - $early) * $root + ($late - 1.0) * $ck}]]
+  }
+  return $spread
+}
+
+proc ::cgopt::timing_gate_record {latency model name factors} {
+  set record [dict get $model gates $name]
+  return [dict create pin $name/[dict get $record pins ck] \
+    arrival [timing_gate_values $latency $model $name] \
+    spread [timing_gate_spread $latency $model $name $factors]]
+}
+
+proc ::cgopt::timing_predict {model latency {factors {early 1.0 late 1.0}}} {
+  set arrivals [dict create gates {} registers {} factors $factors]
   dict for {name record} [dict get $model gates] {
-    dict set arrivals gates $name [dict create pin $name/[dict get $record pins ck] \
-      arrival [timing_gate_values $latency $model $name]]
+    dict set arrivals gates $name [timing_gate_record $latency $model $name $factors]
   }
   dict for {name record} [dict get $model registers] {
     dict set arrivals registers $name [dict create pin $name/[dict get $record pin] arrival {slow 0 fast 0}]
@@ -69,7 +138,7 @@ proc ::cgopt::timing_annotate {model latency} {
   variable timing_gate_masters
 
   set timing_latency $latency
-  set timing_arrivals [timing_predict $model $latency]
+  set timing_arrivals [timing_predict $model $latency [timing_derate_factors]]
   set timing_gate_masters {}
   dict for {name record} [dict get $model gates] {
     dict set timing_gate_masters [dict get $record master] 1
@@ -111,6 +180,9 @@ proc ::cgopt::timing_corner_ready {} {
 
 # The timer holds one latency per pin for every scene of a mode, so the
 # slow and fast predictions are loaded in turn before each corner is read.
+# Under a clock derate a gate pin gets an early latency for setup and a late
+# one for hold, which is how the stock tree's derated arrivals meet its
+# enable.
 proc ::cgopt::timing_corner_load {corner} {
   variable timing_arrivals
   variable timing_loaded_corner
@@ -130,7 +202,11 @@ proc ::cgopt::timing_corner_load {corner} {
     dict for {name record} [dict get $timing_arrivals $kind] {
       set pin [dict get $record pin]
       set value [dict get $record arrival $corner]
-      if {![dict exists $timing_set $pin] || [dict get $timing_set $pin] != $value} {
+      if {[dict exists $record spread $corner]} {
+        set spread [dict get $record spread $corner]
+        set value [list [expr {$value - [dict get $spread setup]}] [expr {$value + [dict get $spread hold]}]]
+      }
+      if {![dict exists $timing_set $pin] || [dict get $timing_set $pin] ne $value} {
         dict lappend groups $value $pin
         dict set timing_set $pin $value
       }
@@ -144,8 +220,14 @@ proc ::cgopt::timing_corner_load {corner} {
         lappend pins $pin
       }
     }
-    if {[llength $pins] > 0} {
+    if {[llength $pins] == 0} {
+      continue
+    }
+    if {[llength $value] == 1} {
       set_clock_latency [timing_time_to_user $value] $pins
+    } else {
+      set_clock_latency -min [timing_time_to_user [lindex $value 0]] $pins
+      set_clock_latency -max [timing_time_to_user [lindex $value 1]] $pins
     }
   }
   set timing_set_corner $corner
@@ -168,9 +250,8 @@ proc ::cgopt::timing_update {model gates registers} {
       }
       continue
     }
-    set record [dict get $model gates $name]
-    dict set timing_arrivals gates $name [dict create pin $name/[dict get $record pins ck] \
-      arrival [timing_gate_values $timing_latency $model $name]]
+    dict set timing_arrivals gates $name \
+      [timing_gate_record $timing_latency $model $name [dict get $timing_arrivals factors]]
   }
   foreach name $registers {
     if {![dict exists $model registers $name]} {
