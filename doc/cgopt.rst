@@ -277,6 +277,13 @@ for every root and, for every gate, the measured s. The coefficients are fitted
 by least squares, and the fit's mean and largest error are printed in the
 report.
 
+The fit takes only gates that are not fixed and whose subtree ends at
+registers and gates alone, because the tree builder gives a macro clock pin or
+a clock mux a branch of its own. Every gate left out, the fixed gates at SRAM
+clock pins among them, keeps the CK arrival measured for it in the trial tree,
+shifted by the model's change in s if its sinks change later. A fixed gate's
+sinks never change, so its arrival is exactly the measured one.
+
 The arrivals are read with the clock derate set to one, because the predicted
 latencies are ideal and the timer does not derate an ideal latency. Before
 that, the setup and hold slack of every enable is read at both corners with
@@ -328,7 +335,10 @@ mode is loaded, so one mode's derate never stays in force for the next.
 An enable is unfixable when it fails even with an ideal subtree (s = 0) and the
 enable wire recomputed for the best legal location of the gate, which is the
 legal location nearest the enable driver. The report then gives the period,
-the enable path at that location, the setup time and the gate delay.
+the enable path at that location, the setup time and the gate delay. A fixed
+gate is never decided on, so its enable is put to the same rule when the
+report is written, with its measured s. It is called unfixable only when the
+rule holds, and otherwise keeps the reason it is fixed for.
 
 Cost
 ~~~~
@@ -599,7 +609,7 @@ Reasons:
 
 ``report.txt`` gives the same table for people, followed by a summary: counts
 of each action, predicted clock power before and after, the latency model and
-its fit error, the clock derate with the number of gates whose loss the trial
+its fit error, the gates that keep their trial arrivals, the clock derate with the number of gates whose loss the trial
 tree measured and the worst setup loss, run time per step, and the result of
 each invariant.
 

@@ -683,6 +683,14 @@ namespace eval ::cgopt {
         set reason [dict get $reasons $name]
       }
       set failing [expr {($slow_after ne "" && $slow_after < 0) || ($fast_after ne "" && $fast_after < 0)}]
+
+      # a fixed gate is never decided on, so its failing enable is checked here
+      if {$failing && [dict get $gate fixed] ne "" && ![dict exists $unfixable $name] && $after ne {}} {
+        set check [timing_unfixable $model_final $name [dict create slow $slow_after fast $fast_after]]
+        if {$check ne {}} {
+          dict set unfixable $name $check
+        }
+      }
       if {$failing && [dict exists $unfixable $name]} {
         set reason unfixable
       } elseif {$failing && $reason eq "" && [dict exists $reasons $name]} {

@@ -79,15 +79,34 @@ proc ::cgopt::latency_root {latency clock {corner slow}} {
   return [tcl::mathop::max {*}$values]
 }
 
-# predicted CK arrival of a gate, from its sinks at their present locations
+# Predicted CK arrival of a gate, from its sinks at their present locations.
+# A gate that the fit leaves out keeps its arrival in the trial tree, moved
+# only by what the model gives for the change of its sinks since then.
 proc ::cgopt::latency_gate_arrival {latency model gate {corner slow}} {
   set record [dict get $model gates $gate]
-  set clock [latency_functional_clock $model $record]
   lassign [latency_gate_sinks $model $gate] count halfperimeter
-  set arrival [expr {[latency_root $latency $clock $corner]
-                     - [latency_gate_delay $latency [dict get $record master] $corner]
-                     - [latency_predict $latency $count $halfperimeter $corner]}]
-  return $arrival
+  set subtree [latency_predict $latency $count $halfperimeter $corner]
+  if {[dict exists $latency measured $gate]} {
+    set measured [dict get $latency measured $gate]
+    set start [latency_predict $latency [dict get $measured count] [dict get $measured halfperimeter] $corner]
+    return [expr {[dict get $measured ck $corner] - ($subtree - $start)}]
+  }
+  set clock [latency_functional_clock $model $record]
+  return [expr {[latency_root $latency $clock $corner]
+                - [latency_gate_delay $latency [dict get $record master] $corner] - $subtree}]
+}
+
+# subtree latency implied by a gate's predicted CK arrival under the balanced root
+proc ::cgopt::latency_gate_subtree {latency model gate {corner slow}} {
+  set record [dict get $model gates $gate]
+  if {![dict exists $latency measured $gate]} {
+    lassign [latency_gate_sinks $model $gate] count halfperimeter
+    return [latency_predict $latency $count $halfperimeter $corner]
+  }
+  set clock [latency_functional_clock $model $record]
+  return [expr {max(0.0, [latency_root $latency $clock $corner]
+                         - [latency_gate_delay $latency [dict get $record master] $corner]
+                         - [latency_gate_arrival $latency $model $gate $corner])}]
 }
 
 proc ::cgopt::latency_functional_clock {model record} {
@@ -651,7 +670,7 @@ foreach clock [all_clocks] {
   }
 }
 
-set result [dict create registers $registers gates $gates derate $derate \
+set result [dict create registers $registers gates $gates derate $derate enables $nominal \
   root [list capacitance_ff $root_capacitance sinks $root_sinks] \
   gated [list buffer_ff $gated_buffer_capacitance sinks $gated_sinks] \
   seconds [expr {([clock milliseconds] - $trial_start) / 1000.0}]]
@@ -769,6 +788,19 @@ proc ::cgopt::latency_fit_data {model data} {
   }
   dict set result cap [dict create root_per_sink_ff $root_per_sink wire_ff_per_um [latency_wire_ff_per_um] \
                          max_fanout $fanout buffer_ff_per_sink $buffer_per_sink]
+  # Gates left out of the fit, the fixed ones at SRAM clock pins among them,
+  # have subtrees that the fit does not describe, so their own arrivals are
+  # kept with the sinks they had.
+  set measured {}
+  dict for {name record} $gates {
+    if {[dict exists $typical $name] || ![dict exists $model gates $name]} {
+      continue
+    }
+    lassign [latency_gate_sinks $model $name] count halfperimeter
+    dict set measured $name [dict create ck [dict get $record ck] count $count halfperimeter $halfperimeter]
+  }
+  dict set result measured $measured
+
   dict set result derate [latency_derate_data $model $data]
   dict set result trial_seconds [dict get $data seconds]
   return $result

@@ -111,6 +111,10 @@ namespace eval ::cgopt {
     set fit [dict get $latency fit]
     puts $channel [format "  fit over %s gates: mean error %.1f ps, largest %.1f ps" \
       [dict get $fit count] [dict get $fit mean_ps] [dict get $fit max_ps]]
+    if {[dict exists $latency measured] && [dict size [dict get $latency measured]] > 0} {
+      puts $channel [format "  trial arrivals kept for %d gates outside the fit: %s" \
+        [dict size [dict get $latency measured]] [join [lsort -dictionary [dict keys [dict get $latency measured]]] {, }]]
+    }
     report_derate $channel $latency
 
     set unfixable [dict get $summary unfixable]

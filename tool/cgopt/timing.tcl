@@ -714,6 +714,43 @@ proc ::cgopt::accept_failures {pin values start margin} {
   return $failures
 }
 
+# The rule for an unfixable enable, applied to a gate that no decision
+# visits: it fails even with no subtree delay and the gate at the legal spot
+# nearest its enable driver. Returns the arithmetic per failing corner.
+proc ::cgopt::timing_unfixable {model gate slack} {
+  set latency $::cgopt::timing_latency
+  set record [dict get $model gates $gate]
+  set driver [dict get [decide_enable_driver $model $gate] xy]
+  set width [latency_optional $record width]
+  if {$width eq {}} {
+    set width 1.0
+  }
+  set best $driver
+  if {[catch {place_nearest $driver $width} spot] == 0} {
+    set best $spot
+  }
+  set master [dict get $record master]
+  set ratio [expr {[latency_gate_delay $latency $master fast] / max(1e-3, [latency_gate_delay $latency $master slow])}]
+  set failing {}
+  foreach corner {slow fast} {
+    if {![dict exists $slack $corner] || ![string is double -strict [dict get $slack $corner]]
+        || [dict get $slack $corner] >= 0} {
+      continue
+    }
+    set subtree [latency_gate_subtree $latency $model $gate $corner]
+    set wire [expr {[decide_wire_ps_per_um $model $gate] * ([decide_distance $best $driver]
+                                                            - [decide_distance [dict get $record xy] $driver])}]
+    if {$corner eq "fast"} {
+      set wire [expr {$wire * $ratio}]
+    }
+    set ideal [expr {[dict get $slack $corner] + $subtree - $wire}]
+    if {$ideal < 0} {
+      lappend failing $corner [timing_enable_arithmetic $model $gate $corner $ideal $subtree $wire $best]
+    }
+  }
+  return $failing
+}
+
 # period, enable path, setup time and gate delay of an enable, for the report
 proc ::cgopt::timing_enable_arithmetic {model gate corner ideal subtree wire best} {
   set record [dict get $model gates $gate]
