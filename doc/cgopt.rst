@@ -401,6 +401,16 @@ a bin that stays at or under its limit. The stock legalizer
 whose cells land in a bin over its limit is re-placed once, and otherwise
 dropped alone with reason ``no_legal_space``.
 
+The map limits cell area, not pin density. On memctl the start and the tool's
+output were compared in 10 um bins, counting the signal pins of standard cells
+in the bin of each cell's centre. The densest bin holds 2,078 pins per
+100 um2 in both and no bin exceeds 2,300. The tool's edits changed 61 bins,
+adding 45 pins and removing 473 (mostly those of merged gates), and no bin
+rose by more than 10 pins. The routed tool block had 87 more router markers
+than the routed baseline (2,252 against 2,165), but in the bins whose pin
+count rose the markers went only from 145 to 154, so no pin-density limit was
+added.
+
 Acceptance
 ~~~~~~~~~~
 

@@ -79,6 +79,7 @@ namespace eval ::cgopt {
 
   # session defaults
   proc cgopt_defaults {options} {
+    set ::cgopt::timing_derate_cache {}
     set block [ord::get_db_block]
     set scenes [get_scenes *]
     foreach {field name position} {slow_corner slow 0 fast_corner fast end} {

@@ -49,6 +49,7 @@ proc ::cgopt::mode_load {mode {sdc ""} {force 0}} {
     error "cgopt: cannot read the constraints of mode $mode ($file): $message"
   }
   set mode_loaded $mode
+  set ::cgopt::timing_derate_cache {}
 }
 
 # The timer has no command that drops a mode's constraints, and a second SDC

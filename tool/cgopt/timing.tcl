@@ -9,6 +9,7 @@ namespace eval ::cgopt {
   variable timing_prefetch {}
   variable timing_fanout {}
   variable timing_fanout_cap 5000
+  variable timing_derate_cache {}
 }
 
 proc ::cgopt::timing_time_to_user {ps} {
@@ -51,8 +52,14 @@ proc ::cgopt::timing_gate_values {latency model name} {
 }
 
 # Clock derate factors of the loaded constraints, from the timer's own
-# listing. A line without -data applies to the clock network.
+# listing. A line without -data applies to the clock network. The listing
+# holds every annotated latency too, so it is read once per loaded mode.
 proc ::cgopt::timing_derate_factors {} {
+  variable timing_derate_cache
+  set mode [expr {[info exists ::cgopt::mode_loaded] ? $::cgopt::mode_loaded : ""}]
+  if {[dict exists $timing_derate_cache $mode]} {
+    return [dict get $timing_derate_cache $mode]
+  }
   set file [file join [model_scratch_dir] derate.sdc]
   write_sdc -no_timestamp $file
   set channel [open $file r]
@@ -82,6 +89,7 @@ proc ::cgopt::timing_derate_factors {} {
       }
     }
   }
+  dict set timing_derate_cache $mode $factors
   return $factors
 }
 
