@@ -42,6 +42,23 @@ test fixed_gates-1.3 {the timer holds that arrival at the gate's CK pin} -body {
   format %.1f [expr {[$end target_clk_delay] * 1e12 - $offset}]
 } -result 0.0
 
+test fixed_gates-1.4 {after calibration every enable slack at the start is the trial tree's own} -body {
+  require_setup
+  set calibrated [cgopt::latency_calibrate $model $latency $data]
+  cgopt::timing_annotate $model $calibrated
+  set slacks [cgopt::timing_enable_slacks $model]
+  set off {}
+  dict for {gate trial} [dict get $data enables] {
+    foreach {corner check key} {slow setup slow fast setup fast slow hold hold_slow fast hold hold_fast} {
+      set difference [expr {[dict get $slacks $gate $key] - [dict get $trial $corner $check]}]
+      if {abs($difference) > 0.5} {
+        lappend off [format "%s %s %s %.1f" $gate $corner $check $difference]
+      }
+    }
+  }
+  list [dict size [dict get $data enables]] $off
+} -result {14 {}}
+
 # two SRAM gates that fail: one a move would repair, one that no move can
 proc fixed_enable_run {} {
   if {![file exists [file join $::build_dir fixed_enable.txt]]} {

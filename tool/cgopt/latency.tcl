@@ -28,8 +28,71 @@ proc ::cgopt::latency_fit {model args} {
   set start [clock milliseconds]
   set data [latency_trial_run $model]
   set result [latency_fit_data $model $data]
+  set result [latency_calibrate $model $result $data]
   dict set result trial_seconds [expr {([clock milliseconds] - $start) / 1000.0}]
   return $result
+}
+
+# The model's enable slacks at the start are set equal to the trial tree's,
+# which carry the constraints' derate and the real launch arrivals. Each
+# timed gate keeps the difference per corner and check, so later predictions
+# move from the trial's figure by what the model gives for an edit. A gate
+# that the trial did not time, such as a clone, takes the median of its merge
+# group, else of its root clock.
+proc ::cgopt::latency_calibrate {model latency data} {
+  if {![dict exists $data enables] || [dict size [dict get $data enables]] == 0} {
+    return $latency
+  }
+  dict set latency calibration [dict create reading 1 gates {} groups {} clocks {}]
+  timing_annotate $model $latency
+  set predicted [timing_enable_slacks $model]
+
+  set gates {}
+  set lists {}
+  dict for {name trial} [dict get $data enables] {
+    if {![dict exists $predicted $name] || ![dict exists $trial slow setup] || ![dict exists $trial fast hold]
+        || ![dict exists $trial slow hold] || ![dict exists $trial fast setup]} {
+      continue
+    }
+    set values [dict get $predicted $name]
+    set record {}
+    set usable 1
+    foreach corner {slow fast} {
+      foreach {check key} [list setup $corner hold hold_$corner] {
+        set model_slack [dict get $values $key]
+        set trial_slack [dict get $trial $corner $check]
+        if {![string is double -strict $model_slack] || abs($model_slack) > 1e15} {
+          set usable 0
+          continue
+        }
+        dict set record $corner $check [expr {$model_slack - $trial_slack}]
+      }
+    }
+    if {!$usable} {
+      continue
+    }
+    dict set gates $name $record
+    set gate [dict get $model gates $name]
+    foreach key [list group:[dict get $gate group] clock:[latency_functional_clock $model $gate]] {
+      dict lappend lists $key $record
+    }
+  }
+
+  set calibration [dict create gates $gates groups {} clocks {}]
+  dict for {key records} $lists {
+    set kind [lindex [split $key :] 0]
+    set id [string range $key [string length $kind:] end]
+    set median {}
+    foreach corner {slow fast} {
+      foreach check {setup hold} {
+        set values [lsort -real [lmap record $records {dict get $record $corner $check}]]
+        dict set median $corner $check [lindex $values [expr {[llength $values] / 2}]]
+      }
+    }
+    dict set calibration ${kind}s $id $median
+  }
+  dict set latency calibration $calibration
+  return $latency
 }
 
 proc ::cgopt::latency_predict {latency count halfperimeter {corner slow}} {
@@ -670,7 +733,7 @@ foreach clock [all_clocks] {
   }
 }
 
-set result [dict create registers $registers gates $gates derate $derate enables $nominal \
+set result [dict create registers $registers gates $gates derate $derate enables $derated \
   root [list capacitance_ff $root_capacitance sinks $root_sinks] \
   gated [list buffer_ff $gated_buffer_capacitance sinks $gated_sinks] \
   seconds [expr {([clock milliseconds] - $trial_start) / 1000.0}]]

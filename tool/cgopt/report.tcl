@@ -112,8 +112,21 @@ namespace eval ::cgopt {
     puts $channel [format "  fit over %s gates: mean error %.1f ps, largest %.1f ps" \
       [dict get $fit count] [dict get $fit mean_ps] [dict get $fit max_ps]]
     if {[dict exists $latency measured] && [dict size [dict get $latency measured]] > 0} {
-      puts $channel [format "  trial arrivals kept for %d gates outside the fit: %s" \
-        [dict size [dict get $latency measured]] [join [lsort -dictionary [dict keys [dict get $latency measured]]] {, }]]
+      puts $channel [format "  trial arrivals kept for %d gates outside the fit:" [dict size [dict get $latency measured]]]
+      foreach gate [lsort -dictionary [dict keys [dict get $latency measured]]] {
+        puts $channel "    $gate"
+      }
+    }
+    if {[dict exists $latency calibration gates] && [dict size [dict get $latency calibration gates]] > 0} {
+      set offsets {}
+      dict for {gate record} [dict get $latency calibration gates] {
+        lappend offsets [dict get $record slow setup]
+      }
+      set sizes [lmap value $offsets {expr {abs($value)}}]
+      puts $channel [format "  calibrated on the trial tree's enable slacks of %d gates" [llength $offsets]]
+      puts $channel [format "    model less trial, setup at the slow corner: mean %+.1f ps, mean size %.1f ps, largest %.1f ps" \
+        [expr {[tcl::mathop::+ {*}$offsets] / double([llength $offsets])}] \
+        [expr {[tcl::mathop::+ {*}$sizes] / double([llength $sizes])}] [tcl::mathfunc::max {*}$sizes]]
     }
     report_derate $channel $latency
 

@@ -93,24 +93,34 @@ proc ::cgopt::timing_derate_factors {} {
   return $factors
 }
 
-# Setup and hold loss of a gate's enable from the clock derate, per corner.
-# The trial tree measures it with path pessimism removal, since the gate and
-# the enable's launching register share the top of the tree. Without a trial
-# the whole arrival is derated, which is the pessimistic bound.
+# Setup and hold loss of a gate's enable against the balanced prediction,
+# per corner. With a trial tree it is the gate's calibration, which holds the
+# clock derate with path pessimism removed. Without one, only the clock
+# derate is added, over the whole arrival, which is the pessimistic bound.
 proc ::cgopt::timing_gate_spread {latency model name factors} {
+  set spread {}
+  if {[dict exists $latency calibration]} {
+    set calibration [dict get $latency calibration]
+    if {[dict exists $calibration reading]} {
+      return $spread
+    }
+    set gate [dict get $model gates $name]
+    set group [dict get $gate group]
+    set clock [latency_functional_clock $model $gate]
+    if {[dict exists $calibration gates $name]} {
+      return [dict get $calibration gates $name]
+    } elseif {$group ne {} && [dict exists $calibration groups $group]} {
+      return [dict get $calibration groups $group]
+    } elseif {[dict exists $calibration clocks $clock]} {
+      return [dict get $calibration clocks $clock]
+    }
+  }
   set early [dict get $factors early]
   set late [dict get $factors late]
-  set spread {}
   if {$early == 1.0 && $late == 1.0} {
     return $spread
   }
-  if {[dict exists $latency derate gates $name]} {
-    return [dict get $latency derate gates $name]
-  }
   set clock [latency_functional_clock $model [dict get $model gates $name]]
-  if {[dict exists $latency derate clocks $clock]} {
-    return [dict get $latency derate clocks $clock]
-  }
   foreach corner {slow fast} {
     set root [latency_root $latency $clock $corner]
     set ck [expr {max(0.0, [latency_gate_arrival $latency $model $name $corner])}]
