@@ -287,9 +287,10 @@ sinks never change, so its arrival is exactly the measured one.
 The arrivals are read with the clock derate set to one, because the predicted
 latencies are ideal and the timer does not derate an ideal latency. Before
 that, the setup and hold slack of every enable is read at both corners with
-the constraints' own derate, and the rise in slack once the clock derate is
-set to one is the gate's derate loss. The loss includes the removal of common
-path pessimism, so it is smaller than the derate of the whole arrival.
+the constraints' own derate, for the calibration (see Enable timing). The rise
+in slack once the clock derate is set to one is the gate's derate loss, which
+the report sums up. It includes the removal of common path pessimism, so it
+is smaller than the derate of the whole arrival.
 
 Enable timing
 ~~~~~~~~~~~~~
@@ -308,14 +309,24 @@ path. The levers are a shallower subtree (fewer or closer sinks) and a shorter
 enable path (a gate nearer its enable driver).
 
 A derate in the constraints (``set_timing_derate``) is applied by the timer to
-every data path, the enable paths included. The clock side is added on the
-gate CK pins, which get an early latency, the offset less the gate's setup
-loss, and a late latency, the offset plus its hold loss, so setup reads the
-early one and hold the late one. The losses per corner come from the trial
-tree (see Latency under the stock tree). A gate that the trial did not time,
-such as a clone, takes the median loss of its root clock. Without a trial
-tree the whole predicted arrival is derated, with no credit for the common
-path:
+every data path, the enable paths included, but not to an ideal latency.
+
+With a trial tree the predictions are calibrated. After the fit, the timer is
+loaded with the predicted latencies and the setup and hold slack of every
+enable is read at both corners. The difference from the trial tree's own slack
+of the same enable is the gate's offset. The trial's slack carries what the
+model leaves out: the clock derate with common path pessimism removed, the
+real arrival of the launching register and the gate's own CK arrival. The
+offset is applied on the gate's CK pin as two latencies, an early one (the
+prediction less the setup offset), which setup reads, and a late one (the
+prediction plus the hold offset), which hold reads. Every enable therefore
+starts at exactly its trial slack, and an edit moves it by what the model
+gives for the change. A gate that the trial did not time, such as a clone,
+takes the median offset of its merge group, else of its root clock. The
+report gives the mean and largest offset.
+
+Without a trial tree only the clock derate is added on the gate pins, over the
+whole predicted arrival and with no credit for the common path:
 
 .. list-table::
    :header-rows: 1
@@ -329,8 +340,9 @@ path:
      - (1 - early) L + (late - 1) t_ck(g)
 
 The factors are the clock derates of the loaded mode. A mode whose
-constraints have no derate gets no loss, and its derate is reset when another
-mode is loaded, so one mode's derate never stays in force for the next.
+constraints have no derate gets no loss. A mode's derate is reset when
+another mode is loaded, so it never stays in force for the next. The
+calibration is taken in the functional mode and applied in every mode.
 
 An enable is unfixable when it fails even with an ideal subtree (s = 0) and the
 enable wire recomputed for the best legal location of the gate, which is the
@@ -619,7 +631,8 @@ Reasons:
 
 ``report.txt`` gives the same table for people, followed by a summary: counts
 of each action, predicted clock power before and after, the latency model and
-its fit error, the gates that keep their trial arrivals, the clock derate with the number of gates whose loss the trial
+its fit error, the gates that keep their trial arrivals, the calibration
+offsets, the clock derate with the number of gates whose loss the trial
 tree measured and the worst setup loss, run time per step, and the result of
 each invariant.
 
