@@ -74,8 +74,9 @@ Options common to the commands:
      - Enable activities (TSV of net name and toggle rate per clock cycle, or
        a VCD read by the timer). Default: 0.3 for every enable.
    * - ``-trial_tree 0|1``
-     - Fit the latency model on a trial tree in a child process (default 1).
-       With 0 the stored default coefficients are used, and the report says so.
+     - Fit the latency model on a trial tree in a child process and calibrate
+       the enable predictions on it (default 1). With 0 the stored default
+       coefficients are used with no calibration, and the report says so.
    * - ``-output_dir DIR``
      - Where the outputs are written. Default: ``cgopt_out``.
    * - ``-dry_run``
