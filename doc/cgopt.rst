@@ -421,7 +421,9 @@ in the bin of each cell's centre. The densest bin holds 2,078 pins per
 adding 45 pins and removing 473 (mostly those of merged gates), and no bin
 rose by more than 10 pins. The routed tool block had 87 more router markers
 than the routed baseline (2,252 against 2,165), but in the bins whose pin
-count rose the markers went only from 145 to 154, so no pin-density limit was
+count rose the markers went only from 145 to 154. Measured again after the
+stock tree of both blocks, the change in markers per bin is barely correlated
+with the change in pins (0.16 over 142 bins), so no pin-density limit was
 added.
 
 Acceptance
