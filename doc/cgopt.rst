@@ -273,7 +273,8 @@ bounding box of the sinks and the gate. The subtree model is::
   s(n, b) = a0 + a1 * log2(n) + a2 * b
 
 A trial tree is built with the stock tree builder on a copy of the database in
-a child process, with the functional mode's constraints. Its arrivals give L
+a child process, with the functional mode's constraints and every derate that
+the session holds, so a derate set outside the mode's file counts too. Its arrivals give L
 for every root and, for every gate, the measured s. The coefficients are fitted
 by least squares, and the fit's mean and largest error are printed in the
 report.

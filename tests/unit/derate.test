@@ -69,12 +69,16 @@ test derate-3.1 {a mode without a derate does not keep the derate of the mode be
   read_text [file join $::build_dir modes.txt]
 } -result {1 0.00}
 
-test derate-4.1 {the trial tree measures what the clock derate costs the enable} -body {
-  require_setup
-  run_child trial {
+# The trial tree needs the flow's Liberty and parasitics settings.
+proc trial_run {name sdc session} {
+  if {[info exists ::trial_results($name)]} {
+    return $::trial_results($name)
+  }
+  run_child $name [string map [list @SDC@ $sdc @SESSION@ $session @NAME@ $name] {
     set description [case_build derate -stop place]
-    set sdc [dict get $description modes derate]
+    set sdc [dict get $description modes @SDC@]
     read_sdc $sdc
+    @SESSION@
     source [file join $::platform_dir setRC.tcl]
     estimate_parasitics -placement
     set env(CORNERS) {slow fast}
@@ -82,13 +86,31 @@ test derate-4.1 {the trial tree measures what the clock derate costs the enable}
     set env(FAST_LIB_FILES) [liberty_files fast {}]
     set env(PLATFORM_DIR) $::platform_dir
     set env(TMPDIR) $::build_dir
-    report_clock_gates -modes [list func $sdc] -trial_tree 1 -output_dir [out_dir trial]
-  }
-  set text [read_text [file join [out_dir trial] report.txt]]
-  if {![regexp {measured in the trial tree on (\d+) gates, worst ([-0-9.]+) ps} $text - count worst]} {
+    report_clock_gates -modes [list func $sdc] -trial_tree 1 -output_dir [out_dir @NAME@]
+  }]
+  set text [read_text [file join [out_dir $name] report.txt]]
+  set worst {}
+  regexp {measured in the trial tree on \d+ gates, worst ([-0-9.]+) ps} $text - worst
+  set ::trial_results($name) [list $worst [dict get [report_row [out_dir $name] cg_d] slack_slow_before]]
+  return $::trial_results($name)
+}
+
+test derate-4.1 {the trial tree measures what the clock derate costs the enable} -body {
+  require_setup
+  lassign [trial_run trial derate {}] worst slack
+  if {$worst eq {}} {
     error "no measured clock derate in the report"
   }
-  list $count [expr {$worst > 5.0 && $worst < 50.0}]
-} -result {1 1}
+  expr {$worst > 5.0 && $worst < 50.0}
+} -result 1
+
+test derate-4.2 {a derate set in the session rather than in the mode's file reaches the trial tree} -body {
+  require_setup
+  lassign [trial_run session func {set_timing_derate -early 0.95; set_timing_derate -late 1.05}] worst slack
+  if {$worst eq {}} {
+    error "no measured clock derate in the report"
+  }
+  format %.1f [expr {$slack - [lindex [trial_run trial derate {}] 1]}]
+} -result 0.0
 
 cleanupTests

@@ -326,6 +326,7 @@ proc ::cgopt::latency_trial_run {model} {
   puts $channel [list set trial_gates $gates]
   puts $channel [list set trial_registers $registers]
   puts $channel [list set trial_scenes [latency_corner_scenes]]
+  puts $channel [list set trial_derate [timing_derate_lines]]
   close $channel
 
   set channel [open $script w]
@@ -464,7 +465,11 @@ if {[catch {detailed_placement} message]} {
 estimate_parasitics -placement
 sta::find_timing_cmd 1
 
+# A derate set in the session outside the mode's file is set here too.
 source @INPUT@
+foreach line $trial_derate {
+  eval $line
+}
 lassign $trial_scenes slow_scene fast_scene
 set block [ord::get_db_block]
 set micron [expr {double([$block getDefUnits])}]

@@ -60,15 +60,9 @@ proc ::cgopt::timing_derate_factors {} {
   if {[dict exists $timing_derate_cache $mode]} {
     return [dict get $timing_derate_cache $mode]
   }
-  set file [file join [model_scratch_dir] derate.sdc]
-  write_sdc -no_timestamp $file
-  set channel [open $file r]
-  set text [read $channel]
-  close $channel
-  file delete $file
   set factors [dict create early 1.0 late 1.0]
-  foreach line [split $text \n] {
-    if {![string match "set_timing_derate *" $line] || [lsearch -exact $line -data] >= 0
+  foreach line [timing_derate_lines] {
+    if {[lsearch -exact $line -data] >= 0
         || [lsearch -exact $line -cell_check] >= 0} {
       continue
     }
@@ -91,6 +85,16 @@ proc ::cgopt::timing_derate_factors {} {
   }
   dict set timing_derate_cache $mode $factors
   return $factors
+}
+
+proc ::cgopt::timing_derate_lines {} {
+  set file [file join [model_scratch_dir] derate.sdc]
+  write_sdc -no_timestamp $file
+  set channel [open $file r]
+  set text [read $channel]
+  close $channel
+  file delete $file
+  return [lsearch -all -inline -glob [split $text \n] "set_timing_derate *"]
 }
 
 # Setup and hold loss of a gate's enable against the balanced prediction,
