@@ -874,42 +874,21 @@ proc ::cgopt::latency_fit_data {model data} {
   return $result
 }
 
-# Enable losses to the clock derate measured in the trial tree. A gate that
-# the trial did not time, such as a clone, takes the median of its clock.
+# Enable losses to the clock derate measured in the trial tree, for the
+# report. The calibration already holds them.
 proc ::cgopt::latency_derate_data {model data} {
-  set result [dict create gates {} clocks {}]
+  set result [dict create gates {}]
   if {![dict exists $data derate]} {
     return $result
   }
-  set values {}
   dict for {name record} [dict get $data derate] {
     if {![dict exists $model gates $name]} {
       continue
     }
-    if {[dict get $record slow setup] == 0.0 && [dict get $record fast hold] == 0.0
-        && [dict get $record slow hold] == 0.0 && [dict get $record fast setup] == 0.0} {
-      continue
+    set losses [concat [dict values [dict get $record slow]] [dict values [dict get $record fast]]]
+    if {[tcl::mathfunc::max {*}[lmap loss $losses {expr {abs($loss)}}]] > 0.0} {
+      dict set result gates $name $record
     }
-    dict set result gates $name $record
-    set clock [latency_functional_clock $model [dict get $model gates $name]]
-    foreach corner {slow fast} {
-      foreach check {setup hold} {
-        dict lappend values $clock $corner $check [dict get $record $corner $check]
-      }
-    }
-  }
-  dict for {clock list} $values {
-    set record {}
-    foreach {corner check value} $list {
-      dict lappend record "$corner $check" $value
-    }
-    set median {}
-    dict for {key list} $record {
-      lassign $key corner check
-      set sorted [lsort -real $list]
-      dict set median $corner $check [lindex $sorted [expr {[llength $sorted] / 2}]]
-    }
-    dict set result clocks $clock $median
   }
   return $result
 }

@@ -202,9 +202,8 @@ proc ::cgopt::timing_corner_ready {} {
 
 # The timer holds one latency per pin for every scene of a mode, so the
 # slow and fast predictions are loaded in turn before each corner is read.
-# Under a clock derate a gate pin gets an early latency for setup and a late
-# one for hold, which is how the stock tree's derated arrivals meet its
-# enable.
+# A gate pin with a calibration or a clock derate gets an early latency,
+# which setup reads, and a late one, which hold reads.
 proc ::cgopt::timing_corner_load {corner} {
   variable timing_arrivals
   variable timing_loaded_corner
