@@ -274,10 +274,10 @@ bounding box of the sinks and the gate. The subtree model is::
 
 A trial tree is built with the stock tree builder on a copy of the database in
 a child process, with the functional mode's constraints and every derate that
-the session holds, so a derate set outside the mode's file counts too. Its arrivals give L
-for every root and, for every gate, the measured s. The coefficients are fitted
-by least squares, and the fit's mean and largest error are printed in the
-report.
+the session holds, so a derate set outside the mode's file counts too. Its
+arrivals give L for every root and, for every gate, the measured s. The
+coefficients are fitted by least squares, and the fit's mean and largest error
+are printed in the report.
 
 The fit takes only gates that are not fixed and whose subtree ends at
 registers and gates alone, because the tree builder gives a macro clock pin or
