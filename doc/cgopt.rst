@@ -56,8 +56,12 @@ Options common to the commands:
      - Corners defined in the session for setup and hold. Default: the
        corners named ``slow`` and ``fast``, else the first and last corner.
    * - ``-density_cap D``
-     - Bin density limit. Default: the target density that global placement
-       used (``PLACE_DENSITY`` from the environment, else 0.70).
+     - Bin density limit, a fraction in (0, 1]. Default: the target density
+       that global placement used, taken from the flow. That is
+       ``PLACE_DENSITY`` from the environment, or the flow's own result when
+       ``PLACE_DENSITY_LB_ADDON`` is set. With neither the option nor
+       ``PLACE_DENSITY`` the command stops with an error.
+       ``check_clock_gates`` takes the limits of its snapshot instead.
    * - ``-bin_um W``
      - Side of a density bin. Default: 10 rows.
    * - ``-margin_ps M``
@@ -70,8 +74,9 @@ Options common to the commands:
      - Enable activities (TSV of net name and toggle rate per clock cycle, or
        a VCD read by the timer). Default: 0.3 for every enable.
    * - ``-trial_tree 0|1``
-     - Fit the latency model on a trial tree in a child process (default 1).
-       With 0 the stored default coefficients are used, and the report says so.
+     - Fit the latency model on a trial tree in a child process and calibrate
+       the enable predictions on it (default 1). With 0 the stored default
+       coefficients are used with no calibration, and the report says so.
    * - ``-output_dir DIR``
      - Where the outputs are written. Default: ``cgopt_out``.
    * - ``-dry_run``
@@ -268,9 +273,26 @@ bounding box of the sinks and the gate. The subtree model is::
   s(n, b) = a0 + a1 * log2(n) + a2 * b
 
 A trial tree is built with the stock tree builder on a copy of the database in
-a child process. Its arrivals give L for every root and, for every gate, the
-measured s. The coefficients are fitted by least squares, and the fit's mean
-and largest error are printed in the report.
+a child process, with the functional mode's constraints and every derate that
+the session holds, so a derate set outside the mode's file counts too. Its
+arrivals give L for every root and, for every gate, the measured s. The
+coefficients are fitted by least squares, and the fit's mean and largest error
+are printed in the report.
+
+The fit takes only gates that are not fixed and whose subtree ends at
+registers and gates alone, because the tree builder gives a macro clock pin or
+a clock mux a branch of its own. Every gate left out, the fixed gates at SRAM
+clock pins among them, keeps the CK arrival measured for it in the trial tree,
+shifted by the model's change in s if its sinks change later. A fixed gate's
+sinks never change, so its arrival is exactly the measured one.
+
+The arrivals are read with the clock derate set to one, because the predicted
+latencies are ideal and the timer does not derate an ideal latency. Before
+that, the setup and hold slack of every enable is read at both corners with
+the constraints' own derate, for the calibration (see Enable timing). The rise
+in slack once the clock derate is set to one is the gate's derate loss, which
+the report sums up. It includes the removal of common path pessimism, so it
+is smaller than the derate of the whole arrival.
 
 Enable timing
 ~~~~~~~~~~~~~
@@ -288,10 +310,49 @@ where t_enable is the clock-to-output and logic and wire delay of the enable
 path. The levers are a shallower subtree (fewer or closer sinks) and a shorter
 enable path (a gate nearer its enable driver).
 
+A derate in the constraints (``set_timing_derate``) is applied by the timer to
+every data path, the enable paths included, but not to an ideal latency.
+
+With a trial tree the predictions are calibrated. After the fit, the timer is
+loaded with the predicted latencies and the setup and hold slack of every
+enable is read at both corners. The difference from the trial tree's own slack
+of the same enable is the gate's offset. The trial's slack carries what the
+model leaves out: the clock derate with common path pessimism removed, the
+real arrival of the launching register and the gate's own CK arrival. The
+offset is applied on the gate's CK pin as two latencies, an early one (the
+prediction less the setup offset), which setup reads, and a late one (the
+prediction plus the hold offset), which hold reads. Every enable therefore
+starts at exactly its trial slack, and an edit moves it by what the model
+gives for the change. A gate that the trial did not time, such as a clone,
+takes the median offset of its merge group, else of its root clock. The
+report gives the mean and largest offset.
+
+Without a trial tree only the clock derate is added on the gate pins, over the
+whole predicted arrival and with no credit for the common path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Loss
+   * - Setup
+     - (late - 1) L + (1 - early) t_ck(g)
+   * - Hold
+     - (1 - early) L + (late - 1) t_ck(g)
+
+The factors are the clock derates of the loaded mode. A mode whose
+constraints have no derate gets no loss. A mode's derate is reset when
+another mode is loaded, so it never stays in force for the next. The
+calibration is taken in the functional mode and applied in every mode.
+
 An enable is unfixable when it fails even with an ideal subtree (s = 0) and the
 enable wire recomputed for the best legal location of the gate, which is the
 legal location nearest the enable driver. The report then gives the period,
-the enable path at that location, the setup time and the gate delay.
+the enable path at that location, the setup time and the gate delay. A fixed
+gate is never decided on, so its enable is put to the same rule when the
+report is written, with its measured s. It is called unfixable only when the
+rule holds, and otherwise keeps the reason it is fixed for.
 
 Cost
 ~~~~
@@ -353,6 +414,18 @@ a bin that stays at or under its limit. The stock legalizer
 (``detailed_placement``) then runs with every unmoved cell locked. An edit
 whose cells land in a bin over its limit is re-placed once, and otherwise
 dropped alone with reason ``no_legal_space``.
+
+The map limits cell area, not pin density. On memctl the start and the tool's
+output were compared in 10 um bins, counting the signal pins of standard cells
+in the bin of each cell's centre. The densest bin holds 2,078 pins per
+100 um2 in both and no bin exceeds 2,300. The tool's edits changed 61 bins,
+adding 45 pins and removing 473 (mostly those of merged gates), and no bin
+rose by more than 10 pins. The routed tool block had 87 more router markers
+than the routed baseline (2,252 against 2,165), but in the bins whose pin
+count rose the markers went only from 145 to 154. Measured again after the
+stock tree of both blocks, the change in markers per bin is barely correlated
+with the change in pins (0.16 over 142 bins), so no pin-density limit was
+added.
 
 Acceptance
 ~~~~~~~~~~
@@ -562,14 +635,18 @@ Reasons:
 
 ``report.txt`` gives the same table for people, followed by a summary: counts
 of each action, predicted clock power before and after, the latency model and
-its fit error, run time per step, and the result of each invariant.
+its fit error, the gates that keep their trial arrivals, the calibration
+offsets, the clock derate with the number of gates whose loss the trial
+tree measured and the worst setup loss, run time per step, and the result of
+each invariant.
 
 Errors
 ------
 
 A bad or unsupported input gives a clear error before any edit, and the
 database stays as it was: no placed database or no rows, no Liberty for a
-master, a constraint file that cannot be read, a port delay given for only one of -min and -max, a mode whose constraints clock
+master, no density cap (neither ``-density_cap`` nor ``PLACE_DENSITY``) or a
+cap that is not a fraction in (0, 1], a constraint file that cannot be read, a port delay given for only one of -min and -max, a mode whose constraints clock
 fewer register clock pins than the functional mode, a register with no clock
 in some mode, an unknown option, a change list that cannot be parsed, or a
 snapshot from another block. A refused mode leaves the functional mode's

@@ -79,6 +79,7 @@ namespace eval ::cgopt {
 
   # session defaults
   proc cgopt_defaults {options} {
+    set ::cgopt::timing_derate_cache {}
     set block [ord::get_db_block]
     set scenes [get_scenes *]
     foreach {field name position} {slow_corner slow 0 fast_corner fast end} {
@@ -88,12 +89,9 @@ namespace eval ::cgopt {
         error "cgopt: no corner [dict get $options $field] in the session (corners: $scenes)"
       }
     }
-    if {[dict get $options density_cap] eq ""} {
-      set cap 0.70
-      if {[info exists ::env(PLACE_DENSITY)] && [string is double -strict $::env(PLACE_DENSITY)]} {
-        set cap $::env(PLACE_DENSITY)
-      }
-      dict set options density_cap $cap
+    # a check measures bins against the limits of its snapshot, so it needs no cap
+    if {[dict get $options density_cap] eq "" && ![dict exists $options reference]} {
+      dict set options density_cap [place_density_default]
     }
     if {[dict get $options bin_um] eq ""} {
       set row [lindex [$block getRows] 0]
@@ -686,6 +684,14 @@ namespace eval ::cgopt {
         set reason [dict get $reasons $name]
       }
       set failing [expr {($slow_after ne "" && $slow_after < 0) || ($fast_after ne "" && $fast_after < 0)}]
+
+      # a fixed gate is never decided on, so its failing enable is checked here
+      if {$failing && [dict get $gate fixed] ne "" && ![dict exists $unfixable $name] && $after ne {}} {
+        set check [timing_unfixable $model_final $name [dict create slow $slow_after fast $fast_after]]
+        if {$check ne {}} {
+          dict set unfixable $name $check
+        }
+      }
       if {$failing && [dict exists $unfixable $name]} {
         set reason unfixable
       } elseif {$failing && $reason eq "" && [dict exists $reasons $name]} {

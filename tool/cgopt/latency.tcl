@@ -28,8 +28,71 @@ proc ::cgopt::latency_fit {model args} {
   set start [clock milliseconds]
   set data [latency_trial_run $model]
   set result [latency_fit_data $model $data]
+  set result [latency_calibrate $model $result $data]
   dict set result trial_seconds [expr {([clock milliseconds] - $start) / 1000.0}]
   return $result
+}
+
+# The model's enable slacks at the start are set equal to the trial tree's,
+# which carry the constraints' derate and the real launch arrivals. Each
+# timed gate keeps the difference per corner and check, so later predictions
+# move from the trial's figure by what the model gives for an edit. A gate
+# that the trial did not time, such as a clone, takes the median of its merge
+# group, else of its root clock.
+proc ::cgopt::latency_calibrate {model latency data} {
+  if {![dict exists $data enables] || [dict size [dict get $data enables]] == 0} {
+    return $latency
+  }
+  dict set latency calibration [dict create reading 1 gates {} groups {} clocks {}]
+  timing_annotate $model $latency
+  set predicted [timing_enable_slacks $model]
+
+  set gates {}
+  set lists {}
+  dict for {name trial} [dict get $data enables] {
+    if {![dict exists $predicted $name] || ![dict exists $trial slow setup] || ![dict exists $trial fast hold]
+        || ![dict exists $trial slow hold] || ![dict exists $trial fast setup]} {
+      continue
+    }
+    set values [dict get $predicted $name]
+    set record {}
+    set usable 1
+    foreach corner {slow fast} {
+      foreach {check key} [list setup $corner hold hold_$corner] {
+        set model_slack [dict get $values $key]
+        set trial_slack [dict get $trial $corner $check]
+        if {![string is double -strict $model_slack] || abs($model_slack) > 1e15} {
+          set usable 0
+          continue
+        }
+        dict set record $corner $check [expr {$model_slack - $trial_slack}]
+      }
+    }
+    if {!$usable} {
+      continue
+    }
+    dict set gates $name $record
+    set gate [dict get $model gates $name]
+    foreach key [list group:[dict get $gate group] clock:[latency_functional_clock $model $gate]] {
+      dict lappend lists $key $record
+    }
+  }
+
+  set calibration [dict create gates $gates groups {} clocks {}]
+  dict for {key records} $lists {
+    set kind [lindex [split $key :] 0]
+    set id [string range $key [string length $kind:] end]
+    set median {}
+    foreach corner {slow fast} {
+      foreach check {setup hold} {
+        set values [lsort -real [lmap record $records {dict get $record $corner $check}]]
+        dict set median $corner $check [lindex $values [expr {[llength $values] / 2}]]
+      }
+    }
+    dict set calibration ${kind}s $id $median
+  }
+  dict set latency calibration $calibration
+  return $latency
 }
 
 proc ::cgopt::latency_predict {latency count halfperimeter {corner slow}} {
@@ -79,15 +142,34 @@ proc ::cgopt::latency_root {latency clock {corner slow}} {
   return [tcl::mathop::max {*}$values]
 }
 
-# predicted CK arrival of a gate, from its sinks at their present locations
+# Predicted CK arrival of a gate, from its sinks at their present locations.
+# A gate that the fit leaves out keeps its arrival in the trial tree, moved
+# only by what the model gives for the change of its sinks since then.
 proc ::cgopt::latency_gate_arrival {latency model gate {corner slow}} {
   set record [dict get $model gates $gate]
-  set clock [latency_functional_clock $model $record]
   lassign [latency_gate_sinks $model $gate] count halfperimeter
-  set arrival [expr {[latency_root $latency $clock $corner]
-                     - [latency_gate_delay $latency [dict get $record master] $corner]
-                     - [latency_predict $latency $count $halfperimeter $corner]}]
-  return $arrival
+  set subtree [latency_predict $latency $count $halfperimeter $corner]
+  if {[dict exists $latency measured $gate]} {
+    set measured [dict get $latency measured $gate]
+    set start [latency_predict $latency [dict get $measured count] [dict get $measured halfperimeter] $corner]
+    return [expr {[dict get $measured ck $corner] - ($subtree - $start)}]
+  }
+  set clock [latency_functional_clock $model $record]
+  return [expr {[latency_root $latency $clock $corner]
+                - [latency_gate_delay $latency [dict get $record master] $corner] - $subtree}]
+}
+
+# subtree latency implied by a gate's predicted CK arrival under the balanced root
+proc ::cgopt::latency_gate_subtree {latency model gate {corner slow}} {
+  set record [dict get $model gates $gate]
+  if {![dict exists $latency measured $gate]} {
+    lassign [latency_gate_sinks $model $gate] count halfperimeter
+    return [latency_predict $latency $count $halfperimeter $corner]
+  }
+  set clock [latency_functional_clock $model $record]
+  return [expr {max(0.0, [latency_root $latency $clock $corner]
+                         - [latency_gate_delay $latency [dict get $record master] $corner]
+                         - [latency_gate_arrival $latency $model $gate $corner])}]
 }
 
 proc ::cgopt::latency_functional_clock {model record} {
@@ -226,7 +308,8 @@ proc ::cgopt::latency_trial_run {model} {
   # sinks to measure
   set gates {}
   dict for {name record} [dict get $model gates] {
-    lappend gates [list $name [dict get $record pins ck] [dict get $record pins gclk] [dict get $record master]]
+    lappend gates [list $name [dict get $record pins ck] [dict get $record pins gclk] [dict get $record master] \
+                     [dict get $record pins en]]
   }
   set registers {}
   dict for {name record} [dict get $model registers] {
@@ -243,6 +326,7 @@ proc ::cgopt::latency_trial_run {model} {
   puts $channel [list set trial_gates $gates]
   puts $channel [list set trial_registers $registers]
   puts $channel [list set trial_scenes [latency_corner_scenes]]
+  puts $channel [list set trial_derate [timing_derate_lines]]
   close $channel
 
   set channel [open $script w]
@@ -381,10 +465,75 @@ if {[catch {detailed_placement} message]} {
 estimate_parasitics -placement
 sta::find_timing_cmd 1
 
+# A derate set in the session outside the mode's file is set here too.
 source @INPUT@
+foreach line $trial_derate {
+  eval $line
+}
 lassign $trial_scenes slow_scene fast_scene
 set block [ord::get_db_block]
 set micron [expr {double([$block getDefUnits])}]
+
+# enable slacks per scene, setup and hold
+proc trial_enable_slacks {} {
+  global trial_gates slow_scene fast_scene
+  set pins {}
+  set names {}
+  foreach item $trial_gates {
+    lassign $item name ck gclk master en
+    set pin [sta::find_pin $name/$en]
+    if {$pin ne "NULL" && $pin ne ""} {
+      lappend pins $pin
+      dict set names [get_full_name $pin] $name
+    }
+  }
+  set result {}
+  if {[llength $pins] == 0} {
+    return $result
+  }
+  foreach {corner scene} [list slow $slow_scene fast $fast_scene] {
+    foreach {check delay} {setup max hold min} {
+      foreach end [find_timing_paths -to $pins -scenes $scene -path_delay $delay \
+                     -endpoint_path_count 1 -group_path_count 100000000] {
+        set key [get_full_name [$end pin]]
+        if {[dict exists $names $key]} {
+          dict set result [dict get $names $key] $corner $check [expr {[$end slack] * 1e12}]
+        }
+      }
+    }
+  }
+  return $result
+}
+
+# The predicted latencies are counted on the nominal clock network, so the
+# arrivals below are read with the clock derate set to one. What the
+# constraints' derate costs each enable, with path pessimism removed, is the
+# difference in its slack.
+set derated [trial_enable_slacks]
+foreach side {early late} {
+  foreach kind {-cell_delay -net_delay} {
+    set_timing_derate -clock $kind -$side 1.0
+  }
+}
+set nominal [trial_enable_slacks]
+set derate {}
+dict for {name corners} $derated {
+  if {![dict exists $nominal $name]} {
+    continue
+  }
+  set record {}
+  foreach corner {slow fast} {
+    foreach check {setup hold} {
+      if {[dict exists $corners $corner $check] && [dict exists $nominal $name $corner $check]} {
+        set loss [expr {[dict get $nominal $name $corner $check] - [dict get $corners $corner $check]}]
+        dict set record $corner $check [expr {abs($loss) < 1e-3 ? 0.0 : $loss}]
+      }
+    }
+  }
+  if {[dict size $record] == 2} {
+    dict set derate $name $record
+  }
+}
 
 # arrivals in ps, late for the slow corner and early for the fast corner
 proc trial_arrival {name transition} {
@@ -506,7 +655,7 @@ set gates {}
 set gated_buffer_capacitance 0.0
 set gated_sinks 0
 foreach item $trial_gates {
-  lassign $item name ck gclk master
+  lassign $item name ck gclk master en
   set ck_arrival [trial_arrival $name/$ck rise]
   set gclk_arrival [trial_arrival $name/$gclk rise]
   set inst [$block findInst $name]
@@ -589,7 +738,7 @@ foreach clock [all_clocks] {
   }
 }
 
-set result [dict create registers $registers gates $gates \
+set result [dict create registers $registers gates $gates derate $derate enables $derated \
   root [list capacitance_ff $root_capacitance sinks $root_sinks] \
   gated [list buffer_ff $gated_buffer_capacitance sinks $gated_sinks] \
   seconds [expr {([clock milliseconds] - $trial_start) / 1000.0}]]
@@ -707,7 +856,40 @@ proc ::cgopt::latency_fit_data {model data} {
   }
   dict set result cap [dict create root_per_sink_ff $root_per_sink wire_ff_per_um [latency_wire_ff_per_um] \
                          max_fanout $fanout buffer_ff_per_sink $buffer_per_sink]
+  # Gates left out of the fit, the fixed ones at SRAM clock pins among them,
+  # have subtrees that the fit does not describe, so their own arrivals are
+  # kept with the sinks they had.
+  set measured {}
+  dict for {name record} $gates {
+    if {[dict exists $typical $name] || ![dict exists $model gates $name]} {
+      continue
+    }
+    lassign [latency_gate_sinks $model $name] count halfperimeter
+    dict set measured $name [dict create ck [dict get $record ck] count $count halfperimeter $halfperimeter]
+  }
+  dict set result measured $measured
+
+  dict set result derate [latency_derate_data $model $data]
   dict set result trial_seconds [dict get $data seconds]
+  return $result
+}
+
+# Enable losses to the clock derate measured in the trial tree, for the
+# report. The calibration already holds them.
+proc ::cgopt::latency_derate_data {model data} {
+  set result [dict create gates {}]
+  if {![dict exists $data derate]} {
+    return $result
+  }
+  dict for {name record} [dict get $data derate] {
+    if {![dict exists $model gates $name]} {
+      continue
+    }
+    set losses [concat [dict values [dict get $record slow]] [dict values [dict get $record fast]]]
+    if {[tcl::mathfunc::max {*}[lmap loss $losses {expr {abs($loss)}}]] > 0.0} {
+      dict set result gates $name $record
+    }
+  }
   return $result
 }
 

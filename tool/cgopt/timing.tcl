@@ -9,6 +9,7 @@ namespace eval ::cgopt {
   variable timing_prefetch {}
   variable timing_fanout {}
   variable timing_fanout_cap 5000
+  variable timing_derate_cache {}
 }
 
 proc ::cgopt::timing_time_to_user {ps} {
@@ -50,11 +51,101 @@ proc ::cgopt::timing_gate_values {latency model name} {
   return $values
 }
 
-proc ::cgopt::timing_predict {model latency} {
-  set arrivals [dict create gates {} registers {}]
+# Clock derate factors of the loaded constraints, from the timer's own
+# listing. A line without -data applies to the clock network. The listing
+# holds every annotated latency too, so it is read once per loaded mode.
+proc ::cgopt::timing_derate_factors {} {
+  variable timing_derate_cache
+  set mode [expr {[info exists ::cgopt::mode_loaded] ? $::cgopt::mode_loaded : ""}]
+  if {[dict exists $timing_derate_cache $mode]} {
+    return [dict get $timing_derate_cache $mode]
+  }
+  set factors [dict create early 1.0 late 1.0]
+  foreach line [timing_derate_lines] {
+    if {[lsearch -exact $line -data] >= 0
+        || [lsearch -exact $line -cell_check] >= 0} {
+      continue
+    }
+    set value {}
+    foreach word [lrange $line 1 end] {
+      if {[string is double -strict $word]} {
+        set value $word
+        break
+      }
+    }
+    if {$value eq {}} {
+      continue
+    }
+    foreach side {early late} {
+      if {[lsearch -exact $line -$side] >= 0} {
+        set old [dict get $factors $side]
+        dict set factors $side [expr {$side eq "early" ? min($old, $value) : max($old, $value)}]
+      }
+    }
+  }
+  dict set timing_derate_cache $mode $factors
+  return $factors
+}
+
+proc ::cgopt::timing_derate_lines {} {
+  set file [file join [model_scratch_dir] derate.sdc]
+  write_sdc -no_timestamp $file
+  set channel [open $file r]
+  set text [read $channel]
+  close $channel
+  file delete $file
+  return [lsearch -all -inline -glob [split $text \n] "set_timing_derate *"]
+}
+
+# Setup and hold loss of a gate's enable against the balanced prediction,
+# per corner. With a trial tree it is the gate's calibration, which holds the
+# clock derate with path pessimism removed. Without one, only the clock
+# derate is added, over the whole arrival, which is the pessimistic bound.
+proc ::cgopt::timing_gate_spread {latency model name factors} {
+  set spread {}
+  if {[dict exists $latency calibration]} {
+    set calibration [dict get $latency calibration]
+    if {[dict exists $calibration reading]} {
+      return $spread
+    }
+    set gate [dict get $model gates $name]
+    set group [dict get $gate group]
+    set clock [latency_functional_clock $model $gate]
+    if {[dict exists $calibration gates $name]} {
+      return [dict get $calibration gates $name]
+    } elseif {$group ne {} && [dict exists $calibration groups $group]} {
+      return [dict get $calibration groups $group]
+    } elseif {[dict exists $calibration clocks $clock]} {
+      return [dict get $calibration clocks $clock]
+    }
+  }
+  set early [dict get $factors early]
+  set late [dict get $factors late]
+  if {$early == 1.0 && $late == 1.0} {
+    return $spread
+  }
+  set clock [latency_functional_clock $model [dict get $model gates $name]]
+  foreach corner {slow fast} {
+    set root [latency_root $latency $clock $corner]
+    set ck [expr {max(0.0, [latency_gate_arrival $latency $model $name $corner])}]
+    dict set spread $corner [dict create \
+      setup [expr {($late - 1.0) * $root + (1.0 - $early) * $ck}] \
+      hold [expr {(1.0 - $early) * $root + ($late - 1.0) * $ck}]]
+  }
+  return $spread
+}
+
+proc ::cgopt::timing_gate_record {latency model name factors} {
+  set record [dict get $model gates $name]
+  return [dict create pin $name/[dict get $record pins ck] \
+    arrival [timing_gate_values $latency $model $name] \
+    spread [timing_gate_spread $latency $model $name $factors]]
+}
+
+proc ::cgopt::timing_predict {model latency {factors {early 1.0 late 1.0}}} {
+  set arrivals [dict create gates {} registers {} factors $factors]
   dict for {name record} [dict get $model gates] {
-    dict set arrivals gates $name [dict create pin $name/[dict get $record pins ck] \
-      arrival [timing_gate_values $latency $model $name]]
+    dict set arrivals gates $name [timing_gate_record $latency $model $name $factors]
   }
   dict for {name record} [dict get $model registers] {
     dict set arrivals registers $name [dict create pin $name/[dict get $record pin] arrival {slow 0 fast 0}]
@@ -69,7 +160,7 @@ proc ::cgopt::timing_annotate {model latency} {
   variable timing_gate_masters
 
   set timing_latency $latency
-  set timing_arrivals [timing_predict $model $latency]
+  set timing_arrivals [timing_predict $model $latency [timing_derate_factors]]
   set timing_gate_masters {}
   dict for {name record} [dict get $model gates] {
     dict set timing_gate_masters [dict get $record master] 1
@@ -111,6 +202,8 @@ proc ::cgopt::timing_corner_ready {} {
 
 # The timer holds one latency per pin for every scene of a mode, so the
 # slow and fast predictions are loaded in turn before each corner is read.
+# A gate pin with a calibration or a clock derate gets an early latency,
+# which setup reads, and a late one, which hold reads.
 proc ::cgopt::timing_corner_load {corner} {
   variable timing_arrivals
   variable timing_loaded_corner
@@ -130,7 +223,11 @@ proc ::cgopt::timing_corner_load {corner} {
     dict for {name record} [dict get $timing_arrivals $kind] {
       set pin [dict get $record pin]
       set value [dict get $record arrival $corner]
-      if {![dict exists $timing_set $pin] || [dict get $timing_set $pin] != $value} {
+      if {[dict exists $record spread $corner]} {
+        set spread [dict get $record spread $corner]
+        set value [list [expr {$value - [dict get $spread setup]}] [expr {$value + [dict get $spread hold]}]]
+      }
+      if {![dict exists $timing_set $pin] || [dict get $timing_set $pin] ne $value} {
         dict lappend groups $value $pin
         dict set timing_set $pin $value
       }
@@ -144,8 +241,14 @@ proc ::cgopt::timing_corner_load {corner} {
         lappend pins $pin
       }
     }
-    if {[llength $pins] > 0} {
+    if {[llength $pins] == 0} {
+      continue
+    }
+    if {[llength $value] == 1} {
       set_clock_latency [timing_time_to_user $value] $pins
+    } else {
+      set_clock_latency -min [timing_time_to_user [lindex $value 0]] $pins
+      set_clock_latency -max [timing_time_to_user [lindex $value 1]] $pins
     }
   }
   set timing_set_corner $corner
@@ -168,9 +271,8 @@ proc ::cgopt::timing_update {model gates registers} {
       }
       continue
     }
-    set record [dict get $model gates $name]
-    dict set timing_arrivals gates $name [dict create pin $name/[dict get $record pins ck] \
-      arrival [timing_gate_values $timing_latency $model $name]]
+    dict set timing_arrivals gates $name \
+      [timing_gate_record $timing_latency $model $name [dict get $timing_arrivals factors]]
   }
   foreach name $registers {
     if {![dict exists $model registers $name]} {
@@ -631,6 +733,43 @@ proc ::cgopt::accept_failures {pin values start margin} {
     }
   }
   return $failures
+}
+
+# The rule for an unfixable enable, applied to a gate that no decision
+# visits: it fails even with no subtree delay and the gate at the legal spot
+# nearest its enable driver. Returns the arithmetic per failing corner.
+proc ::cgopt::timing_unfixable {model gate slack} {
+  set latency $::cgopt::timing_latency
+  set record [dict get $model gates $gate]
+  set driver [dict get [decide_enable_driver $model $gate] xy]
+  set width [latency_optional $record width]
+  if {$width eq {}} {
+    set width 1.0
+  }
+  set best $driver
+  if {[catch {place_nearest $driver $width} spot] == 0} {
+    set best $spot
+  }
+  set master [dict get $record master]
+  set ratio [expr {[latency_gate_delay $latency $master fast] / max(1e-3, [latency_gate_delay $latency $master slow])}]
+  set failing {}
+  foreach corner {slow fast} {
+    if {![dict exists $slack $corner] || ![string is double -strict [dict get $slack $corner]]
+        || [dict get $slack $corner] >= 0} {
+      continue
+    }
+    set subtree [latency_gate_subtree $latency $model $gate $corner]
+    set wire [expr {[decide_wire_ps_per_um $model $gate] * ([decide_distance $best $driver]
+                                                            - [decide_distance [dict get $record xy] $driver])}]
+    if {$corner eq "fast"} {
+      set wire [expr {$wire * $ratio}]
+    }
+    set ideal [expr {[dict get $slack $corner] + $subtree - $wire}]
+    if {$ideal < 0} {
+      lappend failing $corner [timing_enable_arithmetic $model $gate $corner $ideal $subtree $wire $best]
+    }
+  }
+  return $failing
 }
 
 # period, enable path, setup time and gate delay of an enable, for the report
