@@ -3,17 +3,21 @@ CONFIG ?= full
 STAMPS = build/$(BLOCK)-$(CONFIG)/stamps
 STAGE = flow/stage.sh
 FLOW = flow/flow.sh $(BLOCK) $(CONFIG)
-START_INPUTS = blocks/$(BLOCK)/rtl blocks/$(BLOCK)/constraints blocks/$(BLOCK)/flow
-FLOW_SETTINGS = $(wildcard blocks/$(BLOCK)/flow/*.mk blocks/$(BLOCK)/flow/*.tcl) flow/flow.sh
+START_SETTINGS = $(wildcard blocks/$(BLOCK)/flow/*.mk blocks/$(BLOCK)/flow/*.tcl)
+START_INPUTS = blocks/$(BLOCK)/rtl blocks/$(BLOCK)/constraints $(START_SETTINGS)
+FLOW_SETTINGS = $(START_SETTINGS) blocks/$(BLOCK)/flow/finish flow/flow.sh
 JUDGE_CONFIG = blocks/$(BLOCK)/flow/judge.cfg
 
-.PHONY: test start baseline tool judge-base judge-tool judge compare pool all model
+.PHONY: test synth start baseline tool judge-base judge-tool judge compare pool all model
 
 test:
 	tests/run.sh
 
-start:
-	$(STAGE) $(STAMPS)/start.stamp $(START_INPUTS) -- $(FLOW) start
+synth:
+	$(STAGE) $(STAMPS)/synth.stamp blocks/$(BLOCK)/rtl $(START_SETTINGS) -- $(FLOW) synth
+
+start: synth
+	$(STAGE) $(STAMPS)/start.stamp $(STAMPS)/synth.stamp $(START_INPUTS) -- $(FLOW) start
 
 baseline: start
 	$(STAGE) $(STAMPS)/base.stamp $(STAMPS)/start.stamp $(FLOW_SETTINGS) -- \

@@ -20,10 +20,33 @@ orfs() {
 }
 
 case $step in
+  synth)
+    for area in results logs reports objects; do
+      rm -rf "$work/$area/$platform/$block/synth"
+    done
+    orfs FLOW_VARIANT=synth synth
+    ;;
+
   start)
     for area in results logs reports objects; do
       rm -rf "$work/$area/$platform/$block/start"
+      mkdir -p "$work/$area/$platform/$block/start"
     done
+    # the netlist is mapped for a fixed period, so it is taken from the synth stage and only the
+    # constraints are read afresh; the copies are touched in order, or make would synthesize again
+    synth=$results/synth
+    for file in clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v mem.json; do
+      test -s "$synth/$file" || { echo "flow.sh: no $synth/$file, run the synth step" >&2; exit 1; }
+    done
+    cp "$synth/clock_period.txt" "$results/start/"
+    sleep 1
+    cp "$synth/1_1_yosys_canonicalize.rtlil" "$results/start/"
+    sleep 1
+    cp "$synth/1_2_yosys.v" "$synth/mem.json" "$results/start/"
+    sdc=$(orfs print-SDC_FILE | sed -n 's/^SDC_FILE: //p')
+    cp "$sdc" "$results/start/1_2_yosys.sdc"
+    cp -a "$work/logs/$platform/$block/synth/." "$work/logs/$platform/$block/start/"
+    cp -a "$work/reports/$platform/$block/synth/." "$work/reports/$platform/$block/start/"
     orfs FLOW_VARIANT=start place
     ;;
 

@@ -3,42 +3,42 @@ kit = "asap7"
 cells = 45000
 
 [timing]
-max_delay_ns = 2.7
+max_delay_ns = 2.66
 
 [[timing.clock]]
 name = "clk_host"
-period_ns = 0.91
+period_ns = 1.05
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "*"
-period_ns = 2.7
+period_ns = 2.66
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "clk_half"
-period_ns = 5.4
+period_ns = 5.32
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "clk_phy"
-period_ns = 5.4
+period_ns = 5.32
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "phy_clk_out"
-period_ns = 5.4
+period_ns = 5.32
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.port]]
 name = "*"
-input_ns = [0.091, 0.2275]
-output_ns = [0.0, 0.2275]
+input_ns = [0.105, 0.2625]
+output_ns = [0.0, 0.2625]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
 
 [[timing.port]]
 name = "phy_rdata*"
-input_ns = [0.09, 1.35]
+input_ns = [0.09, 1.33]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2

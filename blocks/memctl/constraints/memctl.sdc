@@ -4,8 +4,8 @@ if {![info exists memctl_mode]} {
   set memctl_mode func
 }
 
-set ctl_period 2700
-set host_period 910
+set ctl_period 2660
+set host_period 1050
 
 # controller clock
 create_clock -name clk_ctl -period $ctl_period [get_ports clk_ctl]

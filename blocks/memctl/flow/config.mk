@@ -12,6 +12,13 @@ export CORNER = WC
 export ASAP7_USE_VT = RVT LVT
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 500
+# AND-OR cells with three to five inputs one poly pitch apart on short M1 bars leave pin clashes on
+# M2 that detailed routing never clears, so synthesis and repair do without them; the platform's own
+# list comes first, and override is needed since the platform assigns the list after this file
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+  AO221x*_ASAP7* AO222x2_ASAP7* AO32x*_ASAP7* AO322x2_ASAP7* AO33x2_ASAP7* \
+  AO331x*_ASAP7* AO332x*_ASAP7* AO333x*_ASAP7* OA222x2_ASAP7* OA33x2_ASAP7* \
+  OA331x*_ASAP7* OA332x*_ASAP7* OA333x*_ASAP7* AND5x1_ASAP7*
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export GDS_ALLOW_EMPTY = fakeram.*
@@ -34,23 +41,5 @@ export POST_PDN_TCL = $(BLOCK_HOME)/flow/post_pdn.tcl
 export PLACE_DENSITY = 0.65
 export PRE_RESIZE_TCL = $(BLOCK_HOME)/flow/pre_resize.tcl
 
-# clock tree and repair
-# the stock choice builds the tree of BUFx24 alone, twice the area and 1.7 times the clock power of this list at the same latency and skew
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(BLOCK_HOME)/flow/post_cts.tcl
-export MEMCTL_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
-export TNS_END_PERCENT = 100
-
-# global route
-export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_HOME)/flow/pre_global_route.tcl
-
-# detailed route
-# two passes (0 and 1) only: on this block a pass takes 45 to 90 minutes with 7 threads and the
-# third left nine tenths of the second's markers on the earlier start, so the router stops after
-# the second and leaves its markers for the layout check to count (both blocks alike)
-export DETAILED_ROUTE_END_ITERATION = 1
-
-# reports
-export SKIP_REPORT_METRICS = 1
+# clock tree, routing and reports
+include $(BLOCK_HOME)/flow/finish/finish.mk

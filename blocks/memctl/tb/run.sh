@@ -11,8 +11,8 @@ if [[ ! -s $files ]]; then
   echo "run.sh: no file list $files" >&2
   exit 1
 fi
-period_ns=${PERIOD_NS:-0.91}
-ctl_period_ns=${CTL_PERIOD_NS:-2.7}
+period_ns=${PERIOD_NS:-1.05}
+ctl_period_ns=${CTL_PERIOD_NS:-2.66}
 cores=${CORES:-3}
 
 # The kit's fakeram model ORs each write into the old word. A corrected copy is made in
