@@ -143,7 +143,7 @@ test_mode drives the SE pin of every clock gate. The input is held at 0 by case 
 Clock periods
 ~~~~~~~~~~~~~
 
-clk_ctl has a period of 2,520 ps and clk_host of 900 ps. At the start (slow corner, placement parasitics) the worst host path runs from the response FIFO's read pointer to host_rsp_data and leaves 64.2 ps (7.1%) against the 25% output budget. The worst controller path runs from a command-queue entry's fields to another queue's valid bit, 2,305.7 ps, and leaves 159.7 ps (6.3%) after 20 ps of uncertainty and the setup time. Synthesis maps for 500 ps, so the netlist does not depend on the periods, and both were chosen from placements of the same netlist (runs/memctl-period.md).
+clk_ctl has a period of 2,520 ps and clk_host of 900 ps. At the start (slow corner, placement parasitics) the worst host path runs from the response FIFO's read pointer to host_rsp_data and leaves 64.2 ps (7.1%) against the 25% output budget. The worst controller path runs from a command-queue entry's fields to another queue's valid bit, 2,305.7 ps, and leaves 159.7 ps (6.3%) after 20 ps of uncertainty and the setup time. Synthesis maps for 500 ps, so the netlist does not depend on the periods, and both were chosen from placements of the same netlist (runs/memctl-5f67d37-period.md).
 
 In test mode (test_mode at 1) the phy domain is clocked by clk_ctl and every clock gate is transparent. The mode exists for structural test and timing, and the block's function is not defined in it.
 

@@ -52,7 +52,7 @@ content of its inputs changes (flow/stage.sh).
 ## Status
 
 The figures come from the frozen memctl start of commit 5f67d37, the tool's run on it with the
-tool of 52bb788 (unchanged in what it decides since; runs/memctl-cgopt.md), both blocks routed
+tool of 52bb788 (unchanged in what it decides since; runs/memctl-5f67d37-cgopt.md), both blocks routed
 with the flow settings of a0643d0 and judged with the judge of 12cdd98. Routing stops after the
 router's second pass in both blocks (known issues), so the layout is not clean.
 
@@ -71,12 +71,12 @@ router's second pass in both blocks (known issues), so the layout is not clean.
 
 Both blocks fail enable pins for the same reason: the judge times with the specification's 5%
 derate, and the block's SDC, from which the flow repairs and the tool predicts, has none; the
-worst baseline enable has about +15 ps without it (runs/memctl-baseline.md). The clock-power pool
+worst baseline enable has about +15 ps without it (runs/memctl-5f67d37-baseline.md). The clock-power pool
 of the baseline puts 15.5% of its clock power in reach of the tool's levers, 117 gates in 87 legal
 merge groups.
 
-The start, the baseline with its pool and the tool's run are in runs/memctl-start.md,
-runs/memctl-baseline.md and runs/memctl-cgopt.md, the choice of period in runs/memctl-period.md.
+The start, the baseline with its pool and the tool's run are in runs/memctl-5f67d37-start.md,
+runs/memctl-5f67d37-baseline.md and runs/memctl-5f67d37-cgopt.md, the choice of period in runs/memctl-5f67d37-period.md.
 
 | Part | State |
 |---|---|
@@ -106,7 +106,7 @@ runs/memctl-baseline.md and runs/memctl-cgopt.md, the choice of period in runs/m
   reduced configuration, nearly half the first pass's markers lie in the
   eighth of the placed area with the most pins (24 to 30 a square micron,
   AND-OR cells), a fifth in the channel between the SRAM rows
-  (runs/memctl-baseline.md). The placement's target density does not see
+  (runs/memctl-5f67d37-baseline.md). The placement's target density does not see
   pin density; what would cure it changes the start.
 - **No derate in the block's SDC.** The judge applies the specification's
   5% derate; the SDC, which the flow's repair and the tool read, has none.
@@ -133,7 +133,7 @@ runs/memctl-baseline.md and runs/memctl-cgopt.md, the choice of period in runs/m
   12cdd98; drc was run on its own afterwards.
 - **Utilization** is 60% (cells and SRAMs over the core), five points under
   the "about 65%" of the specification, because the block at 65% did not
-  route (runs/memctl-start.md).
+  route (runs/memctl-5f67d37-start.md).
 - **Sign-off's constraint checks.** An early sign-off run on the start
   (`signoff run --early`) fails its sdc check on three counts, in both
   modes: the SDC sets no 5% timing derate (the judge's own sessions apply it,
@@ -144,7 +144,7 @@ runs/memctl-baseline.md and runs/memctl-cgopt.md, the choice of period in runs/m
 - **Fixed gates' predicted slack.** The latency fit leaves out the 14 fixed
   gates, and the report's enable slack for them can be far off: the gate of
   a write-data SRAM was predicted at +159.0 ps and stood at -94.5 ps before
-  the tree's repair (runs/memctl-cgopt.md). The tool does not edit fixed
+  the tree's repair (runs/memctl-5f67d37-cgopt.md). The tool does not edit fixed
   gates, so no decision rested on it.
 - **Acceptance per mode.** Groups are accepted in the functional mode; test
   mode is timed once at verification, and a failure there undoes the whole

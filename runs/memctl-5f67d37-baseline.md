@@ -1,5 +1,7 @@
 # memctl: the baseline, routed and judged
 
+This record describes the start frozen at commit 5f67d37, which was superseded by the start of commit fe22f1c (derated constraints, buffered test enable, reset fixes, periods of 2,660 and 1,050 ps, a cell list without the pin-dense AND-OR masters). Its figures stand as they were measured.
+
 `make baseline` copies the frozen start (commit 5f67d37) and continues the stock flow with the
 committed settings: the clock tree with its post-tree repair (blocks/memctl/flow/post_cts.tcl),
 global routing with the flow's repair, detailed routing, fill and the final report. The tool's
@@ -92,7 +94,7 @@ derate this path has about +15 ps, which is what the flow's repair and the tree-
 (+19.8 ps worst) saw: the SDC sets no derate (signoff's sdc check fails on it), so neither the
 flow's repair nor the tool's timing works against the slack the judge measures.
 
-Other findings of the judge's signoff run, also found in the tool's block (figures in runs/memctl-cgopt.md):
+Other findings of the judge's signoff run, also found in the tool's block (figures in runs/memctl-5f67d37-cgopt.md):
 
 - The test-mode setup misses come mostly from test_mode itself: the input drives 502 pins (every
   gate's SE and the clock mux) unbuffered, 460 to 494 fF against 92 fF allowed, and reaches the SE

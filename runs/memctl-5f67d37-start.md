@@ -1,5 +1,7 @@
 # memctl: the frozen start
 
+This record describes the start frozen at commit 5f67d37, which was superseded by the start of commit fe22f1c (derated constraints, buffered test enable, reset fixes, periods of 2,660 and 1,050 ps, a cell list without the pin-dense AND-OR masters). Its figures stand as they were measured.
+
 The start is the full configuration of memctl taken by ORFS from synthesis to detailed placement
 with the settings and constraints committed with it, and it is the database from which both the
 baseline and the tool run continue. `make start` builds it; `flow/report_start.tcl` timed it with
@@ -40,7 +42,7 @@ The worst path of each group, slow corner:
 | pin placement and global placement (two passes) | 5 min 31 s |
 | resizing and detailed placement | 1 min 26 s |
 
-![memctl start: SRAMs and clock gates (green)](images/memctl-start.png)
+![memctl start: SRAMs and clock gates (green)](images/memctl-5f67d37-start.png)
 
 The picture was drawn by flow/placement_image.tcl with flow/placement_view.tcl from the start's
 3_place.odb: the 12 SRAMs along the top and bottom edges and the 501 clock gates.
@@ -50,7 +52,7 @@ The picture was drawn by flow/placement_image.tcl with flow/placement_view.tcl f
 An earlier start (commit e08043f: 65% utilization, placement density 0.72, clocks of 2,400 and
 1,000 ps, the stock tree buffers) could not be routed. Its baseline's detailed route ran 4 h 47 min
 with 8 threads and still had 2,225 markers in its fourth pass, two thirds of them on M2
-(runs/memctl-baseline.md). Read from its databases, standard cells filled 67.7% of the row area at
+(runs/memctl-5f67d37-baseline.md). Read from its databases, standard cells filled 67.7% of the row area at
 placement and 77.2% after the clock tree and global-route repair. The tree alone added 2,062 BUFx24
 cells, 902 um2 or 8.8% of the rows, because the stock tree builder chose its largest buffer
 everywhere. Bins of 5 um held cells at 80 to 100% of their area over about a third of the rows.

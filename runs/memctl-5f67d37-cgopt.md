@@ -1,5 +1,7 @@
 # memctl: cgopt on the frozen start
 
+This record describes the start frozen at commit 5f67d37, which was superseded by the start of commit fe22f1c (derated constraints, buffered test enable, reset fixes, periods of 2,660 and 1,050 ps, a cell list without the pin-dense AND-OR masters). Its figures stand as they were measured.
+
 `make tool` copied the frozen start (commit 5f67d37), ran `optimize_clock_gates` through
 flow/cgopt_run.tcl on 3_place.odb with both modes, and continued the stock flow from its output with
 the baseline's settings. The tool is the one committed at 52bb788 and unchanged since. The baseline
@@ -83,7 +85,7 @@ of 12cdd98 and compared with flow/compare.sh (build/memctl-full/compare/comparis
 baseline was judged by `make judge-base`; for the tool's block, `make judge-tool` ran signoff and
 was stopped in the judge's clock-power session (the fault mended in 12cdd98), and
 flow/judge/judge.tcl was then run by hand on that signoff output. The judge's signoff runs had no GDS (see
-runs/memctl-baseline.md), so signoff's drc check ran on its own on each GDS afterwards, on the same
+runs/memctl-5f67d37-baseline.md), so signoff's drc check ran on its own on each GDS afterwards, on the same
 45 of 225 windows. Typical corner for power, with the workload's activity.
 
 | Bar | Mode, corner | Baseline | cgopt | Limit | Verdict |
@@ -119,7 +121,7 @@ What the misses come from, as far as the reports show:
   queues' entry gates (u_age, u_dependency, u_row, and u_fields in the baseline, which the tool
   merged into u_row) and the four fixed write-data SRAM gates. The tool's worst is -106.9 ps
   (g_queue[2].u_queue.g_entry[13].u_age), the baseline's -123.8 ps. The worst baseline path
-  (excerpt in runs/memctl-baseline.md) has about +15 ps without the judge's 5% derate and -124 ps
+  (excerpt in runs/memctl-5f67d37-baseline.md) has about +15 ps without the judge's 5% derate and -124 ps
   with it. The SDC carries no derate, so the tool predicted and accepted every enable without it,
   as the flow's repair did; at the tree stage without derate neither block failed an enable. The
   tool cannot meet a bar that its timing does not see: the fix is the derate in the block's SDC
@@ -141,14 +143,14 @@ What the misses come from, as far as the reports show:
   block left 111 more markers by signoff's count and 21 more in the deck's sample, with the same
   rules in both.
 
-![memctl after cgopt: SRAMs and clock gates (green)](images/memctl-cgopt.png)
+![memctl after cgopt: SRAMs and clock gates (green)](images/memctl-5f67d37-cgopt.png)
 
 The picture was drawn by flow/placement_image.tcl with flow/placement_view.tcl from the tool's
 output (3_place.odb of the cgopt variant): 394 gates.
 
 ## Runs on the earlier start
 
-The earlier start (commit e08043f) could not be routed (runs/memctl-start.md). On it the tool of
+The earlier start (commit e08043f) could not be routed (runs/memctl-5f67d37-start.md). On it the tool of
 652584a merged 107 gates and moved 95, predicted -12.68% for its merge groups, and took the
 functional setup WNS from +17.1 to +0.8 ps through a side load on a shared enable net (group 117),
 which review case S7 and the acceptance change of ccb3fa9 now cover. The tool of ccb3fa9 then made

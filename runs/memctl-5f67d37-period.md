@@ -1,5 +1,7 @@
 # memctl: choice of the clock period
 
+This record describes the start frozen at commit 5f67d37, which was superseded by the start of commit fe22f1c (derated constraints, buffered test enable, reset fixes, periods of 2,660 and 1,050 ps, a cell list without the pin-dense AND-OR masters). Its figures stand as they were measured.
+
 The controller clock period was chosen from placements of the full configuration, with synthesis
 mapped at 500 ps in each case (`ABC_CLOCK_PERIOD_IN_PS`), so that only the constraints changed
 between them.
@@ -98,7 +100,7 @@ therefore needs a new start and baseline.
 ## The new start at 2,400, 2,480 and 2,520 ps
 
 The block was frozen again with a lower utilization, a smaller tree buffer list and the request
-FIFO's storage paths bounded by one controller period (runs/memctl-start.md). Each placement below
+FIFO's storage paths bounded by one controller period (runs/memctl-5f67d37-start.md). Each placement below
 is from the same netlist, timed by `flow/report_start.tcl`.
 
 | clk_ctl / clk_host | Worst setup slack | clk_ctl worst | clk_host worst |
