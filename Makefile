@@ -14,7 +14,7 @@ test:
 	tests/run.sh
 
 synth:
-	$(STAGE) $(STAMPS)/synth.stamp blocks/$(BLOCK)/rtl $(START_SETTINGS) -- $(FLOW) synth
+	$(STAGE) $(STAMPS)/synth.stamp blocks/$(BLOCK)/rtl blocks/$(BLOCK)/flow/synth.mk blocks/$(BLOCK)/flow/$(CONFIG).mk -- $(FLOW) synth
 
 start: synth
 	$(STAGE) $(STAMPS)/start.stamp $(STAMPS)/synth.stamp $(START_INPUTS) -- $(FLOW) start

@@ -10,7 +10,7 @@ cd "$root"
 
 : "${FLOW_HOME:?FLOW_HOME is not set}"
 cores=${CORES:-$(nproc)}
-platform=$(sed -n 's/^export PLATFORM *= *//p' "blocks/$block/flow/config.mk")
+platform=$(sed -n 's/^export PLATFORM *= *//p' "blocks/$block"/flow/*.mk | head -n 1)
 work=build/$block-$config
 results=$work/results/$platform/$block
 orfs() {

@@ -8,7 +8,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 work=build/$block-$config
-platform=$(sed -n 's/^export PLATFORM *= *//p' "blocks/$block/flow/config.mk")
+platform=$(sed -n 's/^export PLATFORM *= *//p' "blocks/$block"/flow/*.mk | head -n 1)
 odb=$work/results/$platform/$block/$variant/6_final.odb
 test -s "$odb" || { echo "judge.sh: no finished run at $odb" >&2; exit 1; }
 

@@ -1,27 +1,4 @@
-export PLATFORM = asap7
-export DESIGN_NAME = memctl
-export DESIGN_NICKNAME = memctl
-BLOCK_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-PROJECT_HOME := $(abspath $(BLOCK_HOME)/../..)
-
-# synthesis
-export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(addprefix $(PROJECT_HOME)/,$(shell cat $(BLOCK_HOME)/rtl/files.f))
-export SDC_FILE = $(BLOCK_HOME)/constraints/memctl.sdc
-export CORNER = WC
-export ASAP7_USE_VT = RVT LVT
-export ADDER_MAP_FILE =
-export ABC_CLOCK_PERIOD_IN_PS = 500
-# AND-OR cells with three to five inputs one poly pitch apart on short M1 bars leave pin clashes on
-# M2 that detailed routing never clears, so synthesis and repair do without them; the platform's own
-# list comes first, and override is needed since the platform assigns the list after this file
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
-  AO221x*_ASAP7* AO222x2_ASAP7* AO32x*_ASAP7* AO322x2_ASAP7* AO33x2_ASAP7* \
-  AO331x*_ASAP7* AO332x*_ASAP7* AO333x*_ASAP7* OA222x2_ASAP7* OA33x2_ASAP7* \
-  OA331x*_ASAP7* OA332x*_ASAP7* OA333x*_ASAP7* AND5x1_ASAP7*
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
-export GDS_ALLOW_EMPTY = fakeram.*
+include $(dir $(lastword $(MAKEFILE_LIST)))synth.mk
 
 # corners
 export CORNERS = slow fast
@@ -40,6 +17,7 @@ export POST_PDN_TCL = $(BLOCK_HOME)/flow/post_pdn.tcl
 # placement
 export PLACE_DENSITY = 0.65
 export PRE_RESIZE_TCL = $(BLOCK_HOME)/flow/pre_resize.tcl
+export POST_RESIZE_TCL = $(BLOCK_HOME)/flow/post_resize.tcl
 
 # clock tree, routing and reports
 include $(BLOCK_HOME)/flow/finish/finish.mk
