@@ -12,9 +12,7 @@ proc derate_lines {sdc} {
 
 # enable slack at one load, worst over both scenes
 proc load_slack {load} {
-  dict for {pin value} $load {
-    set_clock_latency $value [get_pins $pin]
-  }
+  latency_spy_apply $load
   expr {min([pin_slack cg_e/ENA slow], [pin_slack cg_e/ENA fast])}
 }
 
