@@ -4,14 +4,29 @@ source [file join [file dirname [info script]] lib latency_spy.tcl]
 source [file join [file dirname [info script]] lib invariant_checks.tcl]
 unit_setup [info script]
 
-# the load with the most negative early latency at the fixed gate, taken
-# as the slow corner's
+# A split load adds the calibration's setup and hold loss from the trial
+# tree (enable slew and setup time included) to the latency, so only loads
+# with equal early and late latencies are read as the tool's latency model.
+# Of these, the one most negative at the fixed gate is the slow corner's.
 proc slow_load {loads} {
   set best {}
   foreach load $loads {
+    set split 0
+    dict for {pin pair} $load {
+      lassign $pair early late
+      if {$early != $late} {
+        set split 1
+      }
+    }
+    if {$split} {
+      continue
+    }
     if {$best eq "" || [latency_spy_early $load cg_w/CLK] < [latency_spy_early $best cg_w/CLK]} {
       set best $load
     }
+  }
+  if {$best eq ""} {
+    error "no load with equal early and late latencies among [llength $loads]"
   }
   return $best
 }
@@ -69,15 +84,13 @@ test spec_fixed_gate-2.2 {the fixed gate's predicted enable slack is as close to
   expr {abs($gap) <= 10.0 ? "" : [format "gap %.1f ps: %s" $gap [join $figures ", "]]}
 } -result {}
 
-# A setup check at the enable reads the gate's early latency against the
-# launch register's late one, so the prediction is that pair.
 test spec_fixed_gate-2.3 {the fixed gate's predicted clock latency is as close to the stock tree as the free gate's} -body {
   require_setup
   set load [slow_load $loads]
   set figures {}
   set errors {}
   foreach gate {cg_w cg_c} {
-    set predicted [expr {[latency_spy_early $load $gate/CLK] - [latency_spy_late $load en_src/CLK]}]
+    set predicted [expr {[latency_spy_early $load $gate/CLK] - [latency_spy_early $load en_src/CLK]}]
     set built [expr {[dict get $stock $gate/CLK] - [dict get $stock en_src/CLK]}]
     dict set errors $gate [expr {$predicted - $built}]
     lappend figures [format "%s predicted %.1f stock %.1f" $gate $predicted $built]
