@@ -384,9 +384,125 @@ is left to verification.
 A group that fails is tried once more without its register moves, and
 otherwise its edits are undone with reason ``rejected_timing``. After an undo,
 only the nets of the undone edits, and any net that a deleted gate of an
-earlier group left behind, are estimated again. Acceptance is done in the
-functional mode. The other modes are timed once at verification, and a failure
-there undoes the run.
+earlier group left behind, are estimated again.
+
+Every group is held to the same rule in every mode. The timer keeps one mode's
+constraints at a time, and loading another costs a full timing update of the
+block, so the other modes are not read group by group. Each of them is loaded
+once after the last group, with its own start slacks as the reference, and
+every kept group's touched endpoints, drivers and fanout cones are read again
+in that mode on the edited block. A group that fails in any mode is tried
+without its register moves, or undone with ``rejected_timing`` if it has none
+or was already tried without them. The block is then rebuilt without the
+failing edits (see Rebuild) and every mode, the functional mode included, is
+read again for the groups that remain. This is repeated at most three times,
+and a group that still fails in the third round is undone without a further
+read, so only verification sees the block after it.
+
+Rebuild
+~~~~~~~
+
+The ECO journal can only undo the most recent edits, so an earlier group is
+taken out by rebuilding. The journal of the run is undone, which restores the
+start, and the edits of the remaining groups are applied again in their
+original order at the locations that they recorded. Each group is legalized
+and checked against the bin limits as in the run, and a group that now leaves
+a bin over its limit is undone with ``no_legal_space``. Parasitics are then
+estimated for the whole block.
+
+Confirmation
+~~~~~~~~~~~~
+
+Acceptance relies on predicted latencies. The stock builder does not keep to
+them once gates change, because it clusters and balances the root tree again
+on the new set of sinks. Registers that no edit touched can then change
+latency, and a small clock domain can lose its balance. The edited block is
+therefore confirmed against a trial tree of itself before verification.
+
+A confirmation tree is built by the stock builder in a child process, with the
+steps and flow settings of the latency fit's trial tree (see Latency under the
+stock tree), on a copy of the database. The child then propagates every clock,
+estimates parasitics from placement and loads each mode's constraints in turn,
+so that the timing includes that mode's derate, case analysis and exceptions.
+The start gets the same tree. Its child is started on the database as loaded,
+before the first edit, and runs beside the edit step. Both trees are built and
+timed the same way, so the comparison shows only what the edits changed.
+
+Each tree gives these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Figure
+     - Per
+     - Contents
+   * - Endpoint slack
+     - mode, corner, setup and hold
+     - Every endpoint below the margin, gate enables included, with the
+       instance of the startpoint of its worst path.
+   * - Register arrival
+     - mode, corner
+     - The mean of the early and late arrival of the active edge at each
+       register clock pin.
+   * - Skew
+     - mode, corner, clock
+     - The spread of the register arrivals among the registers of one clock.
+
+An endpoint fails confirmation when its slack is below zero and more than
+1 ps below its slack on the start's tree. An endpoint missing from the start's
+list had at least the margin there. A clock fails when its skew is more than
+1 ps above the start's. Both rules apply in every mode at both corners, for
+setup and hold. The 1 ps allows for rounding only, since both trees come from
+the same builder on the same settings.
+
+The groups blamed for a failure are found from the edits, using the model of
+the edited block:
+
+#. For an endpoint, a group that moved or reassigned its capturing register
+   or its startpoint's register, or that edited the gate whose enable it is or
+   the gate of either register.
+#. For a clock, a group that moved or reassigned a register of that clock, or
+   edited its gate, when that register now arrives outside the window of the
+   start's earliest and latest arrivals for the clock.
+#. Otherwise the failure comes from the root tree, as for an ungated capturing
+   register. A changed root sink is a gate that an edit moved, created or
+   deleted, or an ungated register that it moved. The groups with a changed
+   root sink of the same root clock within 50 um of the capturing register
+   (or of any register outside the window) are blamed, and always the group
+   of the nearest one, because the builder clusters root sinks by location.
+
+A blamed group whose register moves touch the failing endpoint's startpoint
+or capturing register is redone without its register moves, once. Every other
+blamed group is undone with reason ``rejected_confirmation``. The block is
+rebuilt without them (see Rebuild) and a new tree is built.
+
+From the second tree on, a failure that remains blames every group of its
+root clock, and of the startpoint's root clock for an endpoint. Those groups
+are undone, so every sink of those clocks stands where it stood at the start.
+A third tree confirms the result. If it still fails, the journal of the run is
+undone and the command stops with an error naming the failures. At most three
+trees are built on the edited block, and a group undone in one round stays
+undone. Every round and every failure, with the groups that it blamed, is
+written to ``confirm.tsv`` in the output folder.
+
+On the 48,000-cell memory controller, the latency fit's trial tree takes
+87 s, and a confirmation tree also reads every mode at both corners, so about
+two minutes per tree is assumed until a full-size run measures it. The start's
+tree runs beside the edit step, which takes ten minutes and uses one thread,
+and adds nothing while the machine has threads to spare. A run whose first tree
+passes costs one tree. Each further round adds a rebuild and a tree, about
+three minutes. The run of 807 s recorded on that block, with about a minute
+more for reading the other modes in acceptance, would reach about 16 minutes
+with one tree, 19 minutes with two and 22 minutes with three, which is over
+the aim of 20 minutes.
+
+Confirmation cannot be skipped by an error. A child that fails, exceeds its
+time limit of 30 minutes, or writes a result that lacks a mode, a corner or a
+clock, or that cannot be parsed, undoes the run, and the command stops with
+an error. With ``-trial_tree 0`` no tree is built, neither for the latency fit
+nor for confirmation. The block is then not confirmed, and the report and
+``confirm.tsv`` say so. The flow never uses that setting.
 
 Verification
 ~~~~~~~~~~~~
