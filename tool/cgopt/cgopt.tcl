@@ -210,23 +210,39 @@ namespace eval ::cgopt {
   }
 
   proc cgopt_summaries {model latency} {
-    set modes [dict get $model modes]
     set summaries {}
-    if {[dict size $modes] > 1} {
-      foreach mode [lrange [dict keys $modes] 1 end] {
+    cgopt_visit_modes $model $latency [cgopt_other_modes $model] {
+      set summaries [dict merge $summaries [timing_summary]]
+    }
+    return [dict merge [timing_summary] $summaries]
+  }
+
+  proc cgopt_other_modes {model} {
+    return [lrange [dict keys [dict get $model modes]] 1 end]
+  }
+
+  # Runs a script with each named mode loaded in turn, then loads the
+  # functional mode again, also when the script fails.
+  proc cgopt_visit_modes {model latency modes script} {
+    upvar 1 mode mode
+    set function_mode [lindex [dict keys [dict get $model modes]] 0]
+    try {
+      foreach mode $modes {
         mode_load $mode
         timing_annotate $model $latency
-        set summaries [dict merge $summaries [timing_summary]]
+        uplevel 1 $script
       }
-      mode_load [lindex [dict keys $modes] 0]
+    } finally {
+      mode_load $function_mode
+      timing_annotate $model $latency
     }
-    timing_annotate $model $latency
-    return [dict merge [timing_summary] $summaries]
   }
 
   # Every register D pin is kept at the start, so acceptance compares a group
   # against the block as it was loaded and never against an earlier group.
-  proc cgopt_reference {slacks} {
+  # The gates' test enables are kept too, because a moved gate puts its own
+  # on the test-enable net, whose cone reaches every other gate's.
+  proc cgopt_reference {model slacks} {
     set pins {}
     foreach pin [all_registers -data_pins] {
       set iterm [sta::sta_to_db_pin $pin]
@@ -234,6 +250,11 @@ namespace eval ::cgopt {
     }
     foreach port [all_outputs] {
       lappend pins [get_full_name $port]
+    }
+    dict for {name gate} [dict get $model gates] {
+      if {[dict get $gate pins te] ne ""} {
+        lappend pins $name/[dict get $gate pins te]
+      }
     }
     return [dict merge [timing_endpoint_slacks $pins] $slacks]
   }
@@ -266,8 +287,13 @@ namespace eval ::cgopt {
     cgopt_step timing {
       timing_annotate $model $latency
       set slacks [timing_enable_slacks $model]
-      set reference [cgopt_reference $slacks]
-      set summaries [cgopt_summaries $model $latency]
+      set reference [cgopt_reference $model $slacks]
+      set summaries [timing_summary]
+      set references [dict create [lindex [dict keys [dict get $model modes]] 0] $reference]
+      cgopt_visit_modes $model $latency [cgopt_other_modes $model] {
+        set summaries [dict merge $summaries [timing_summary]]
+        dict set references $mode [cgopt_reference $model [timing_enable_slacks $model]]
+      }
       lassign [cgopt_prefetch_plan $model] prefetch prefetch_after
       set ::cgopt::timing_prefetch {}
     }
@@ -276,7 +302,7 @@ namespace eval ::cgopt {
       set bins [place_map_limits]
     }
     return [dict create model $model latency $latency slacks $slacks reference $reference \
-      summaries $summaries bins $bins options $options prefetch $prefetch prefetch_after $prefetch_after]
+      references $references summaries $summaries bins $bins options $options prefetch $prefetch prefetch_after $prefetch_after]
   }
 
   # Register inputs that a later group's decision may read, in the order the
@@ -530,6 +556,132 @@ namespace eval ::cgopt {
     return [list $before $result]
   }
 
+  proc cgopt_group_edits {groups} {
+    set edits {}
+    foreach group $groups {
+      lappend edits {*}[dict get $group edits]
+    }
+    return $edits
+  }
+
+  proc cgopt_gate_edits {edits} {
+    set kept {}
+    foreach edit $edits {
+      if {[dict get $edit kind] ne "move_register"} {
+        lappend kept $edit
+      }
+    }
+    return $kept
+  }
+
+  # A failing group loses its register moves once, when it has both kinds of
+  # edit, and is otherwise left with none.
+  proc cgopt_take_out {group reason failures {reduce 1}} {
+    set edits [dict get $group edits]
+    set gate_edits [cgopt_gate_edits $edits]
+    dict set group failures [lrange $failures 0 2]
+    if {$reduce && ![dict exists $group reduced] && [llength $gate_edits] > 0
+        && [llength $gate_edits] < [llength $edits]} {
+      dict set group edits $gate_edits
+      dict set group reduced 1
+      return $group
+    }
+    dict set group edits {}
+    dict set group reason $reason
+    dict set group power_after [dict get $group power_before]
+    return $group
+  }
+
+  # Every kept group against each mode's start slacks, with the edited block
+  # as it stands. The first round reads only the modes that the group loop
+  # did not, later rounds read every mode on the rebuilt block.
+  proc cgopt_accept_modes {start model groups} {
+    set latency [dict get $start latency]
+    set margin [dict get $start options margin_ps]
+    set modes [cgopt_other_modes $model]
+    if {[llength $modes] == 0} {
+      return [list $model $groups]
+    }
+    set function_mode [lindex [dict keys [dict get $model modes]] 0]
+    for {set round 1} {$round <= 3} {incr round} {
+      set failing {}
+      set ::cgopt::timing_prefetch {}
+      set visits [expr {$round == 1 ? $modes : [concat [list $function_mode] $modes]}]
+      cgopt_visit_modes $model $latency $visits {
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+          set edits [dict get [lindex $groups $index] edits]
+          if {[llength $edits] == 0} {
+            continue
+          }
+          set verdict [accept_group $model $edits [dict get $start references $mode] $margin]
+          if {![lindex $verdict 0]} {
+            foreach failure [lindex $verdict 2] {
+              dict lappend failing $index "$mode: $failure"
+            }
+          }
+        }
+      }
+      if {[dict size $failing] == 0} {
+        break
+      }
+      dict for {index failures} $failing {
+        set group [cgopt_take_out [lindex $groups $index] rejected_timing $failures [expr {$round < 3}]]
+        lset groups $index $group
+        puts [format "cgopt: modes round %d group %-5s %s, %s" $round [dict get $group id] \
+          [expr {[llength [dict get $group edits]] > 0 ? "without register moves" : "undone"}] \
+          [join [lrange $failures 0 2] {; }]]
+      }
+      lassign [cgopt_rebuild $start $groups] model groups
+    }
+    return [list $model $groups]
+  }
+
+  # The journal keeps no way to take out an earlier group alone, so the run
+  # is undone and the remaining groups are applied again in order at their
+  # recorded locations.
+  proc cgopt_rebuild {start groups} {
+    variable stale_nets
+    journal_undo_all
+    journal_begin
+    set model [dict get $start model]
+    set bins [dict get $start bins]
+    place_map_build [dict get $bins cap] [dict get $bins bin_um] $bins
+    set rebuilt {}
+    foreach group $groups {
+      set edits [dict get $group edits]
+      if {[llength $edits] == 0} {
+        lappend rebuilt $group
+        continue
+      }
+      set before $model
+      journal_begin
+      if {[catch {
+        lassign [cgopt_apply $model $edits] model applied
+        lassign [cgopt_settle $model $applied] model applied
+      } message]} {
+        set applied $edits
+        set legal 0
+      } else {
+        set legal [cgopt_bins_ok]
+      }
+      if {$legal} {
+        journal_commit
+        place_map_update [cgopt_touched $applied]
+        dict set group edits $applied
+      } else {
+        journal_undo
+        set model $before
+        place_map_update [cgopt_touched $applied]
+        set group [cgopt_take_out $group no_legal_space {} 0]
+      }
+      lappend rebuilt $group
+    }
+    set stale_nets {}
+    estimate_parasitics -placement
+    timing_annotate $model [dict get $start latency]
+    return [list $model $rebuilt]
+  }
+
   # Every invariant against the start. The parasitics and the bins are
   # measured again from the database, so a change that no acceptance looked
   # at is still seen.
@@ -745,7 +897,6 @@ namespace eval ::cgopt {
 
     set model [dict get $start model]
     set groups {}
-    set edits {}
     journal_begin
     if {[catch {
       cgopt_step edit {
@@ -760,9 +911,12 @@ namespace eval ::cgopt {
           if {[dict exists $result failures] && [llength [dict get $result failures]] > 0} {
             puts "cgopt:   [join [dict get $result failures] {; }]"
           }
-          set edits [concat $edits [dict get $result edits]]
         }
       }
+      cgopt_step modes {
+        lassign [cgopt_accept_modes $start $model $groups] model groups
+      }
+      set edits [cgopt_group_edits $groups]
       set final [cgopt_finish $start $model]
       lassign [cgopt_rows $start $final $groups] rows unfixable
       cgopt_step write {

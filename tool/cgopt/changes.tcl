@@ -725,6 +725,12 @@ namespace eval ::cgopt {
           set outcomes [concat $outcomes $group_outcomes]
         }
       }
+      cgopt_step modes {
+        set groups [replay_groups $replayed]
+        lassign [cgopt_accept_modes $start $model $groups] model groups
+        set replayed [cgopt_group_edits $groups]
+        set outcomes [replay_mark $outcomes $groups]
+      }
       set final [cgopt_finish $start $model]
     } message options_out]} {
       set replay_state {}
@@ -735,6 +741,44 @@ namespace eval ::cgopt {
     set replay_state {}
     journal_commit
     return [dict create start $start final $final outcomes $outcomes edits $replayed]
+  }
+
+  proc replay_groups {edits} {
+    set members {}
+    foreach edit $edits {
+      dict lappend members [dict get $edit group] $edit
+    }
+    set groups {}
+    dict for {id list} $members {
+      lappend groups [dict create id $id reason "" edits $list power_before 0.0 power_after 0.0]
+    }
+    return $groups
+  }
+
+  # outcomes of the edits that acceptance in the other modes took out
+  proc replay_mark {outcomes groups} {
+    set kept {}
+    set failures {}
+    foreach group $groups {
+      set id [dict get $group id]
+      dict set kept $id [lmap edit [dict get $group edits] {dict get $edit kind}]
+      if {[dict exists $group failures]} {
+        dict set failures $id [dict get $group failures]
+      }
+    }
+    set marked {}
+    foreach outcome $outcomes {
+      set edit [dict get $outcome edit]
+      set id [dict get $edit group]
+      if {[dict get $outcome status] eq "applied" && [dict exists $failures $id]} {
+        set kinds [dict get $kept $id]
+        if {[llength $kinds] == 0 || ([dict get $edit kind] eq "move_register" && "move_register" ni $kinds)} {
+          set outcome [changes_outcome $outcome rejected_timing [dict get $failures $id] rejected]
+        }
+      }
+      lappend marked $outcome
+    }
+    return $marked
   }
 
   proc replay_report_write {result dir} {
