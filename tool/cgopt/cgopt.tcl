@@ -5,7 +5,7 @@ namespace eval ::cgopt {
   variable step_times {}
   variable stale_nets {}
 
-  foreach part {cells model verify latency timing decide place edit changes report} {
+  foreach part {cells model verify latency timing decide place edit changes report confirm} {
     source [file join $home $part.tcl]
   }
 
@@ -149,7 +149,9 @@ namespace eval ::cgopt {
     set started [clock milliseconds]
     set code [catch {uplevel 1 $script} result options]
     set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
-    dict incr step_times $name 0
+    if {![dict exists $step_times $name]} {
+      dict set step_times $name 0.0
+    }
     dict set step_times $name [expr {[dict get $step_times $name] + $seconds}]
     puts [format "cgopt: %-12s %8.2f s" $name $seconds]
     return -options $options $result
@@ -271,7 +273,9 @@ namespace eval ::cgopt {
     return $cells
   }
 
-  proc cgopt_start {options} {
+  # A command that edits gets the start's confirmation tree launched here,
+  # so that it runs beside the latency fit and the edits.
+  proc cgopt_start {options {confirm 0}} {
     variable step_times
     variable stale_nets
     set step_times {}
@@ -281,6 +285,22 @@ namespace eval ::cgopt {
       model_keep_patterns [dict get $options keep] [dict get $options synchronizers]
       set model [model_build [dict get $options modes]]
     }
+    set reference_tree {}
+    if {$confirm && [dict get $options trial_tree]} {
+      cgopt_step confirm {
+        set reference_tree [confirm_launch $model start]
+      }
+    }
+    try {
+      set result [cgopt_start_timing $model $options]
+    } on error {message details} {
+      confirm_abandon $reference_tree
+      return -options $details $message
+    }
+    return [dict merge $result [dict create reference_tree $reference_tree]]
+  }
+
+  proc cgopt_start_timing {model options} {
     cgopt_step latency {
       set latency [latency_fit $model -trial [dict get $options trial_tree]]
     }
@@ -302,7 +322,8 @@ namespace eval ::cgopt {
       set bins [place_map_limits]
     }
     return [dict create model $model latency $latency slacks $slacks reference $reference \
-      references $references summaries $summaries bins $bins options $options prefetch $prefetch prefetch_after $prefetch_after]
+      references $references summaries $summaries bins $bins options $options prefetch $prefetch \
+      prefetch_after $prefetch_after]
   }
 
   # Register inputs that a later group's decision may read, in the order the
@@ -583,7 +604,7 @@ namespace eval ::cgopt {
     if {$reduce && ![dict exists $group reduced] && [llength $gate_edits] > 0
         && [llength $gate_edits] < [llength $edits]} {
       dict set group edits $gate_edits
-      dict set group reduced 1
+      dict set group reduced $reason
       return $group
     }
     dict set group edits {}
@@ -889,7 +910,8 @@ namespace eval ::cgopt {
     set options [cgopt_defaults $options]
     set dir [dict get $options output_dir]
     file mkdir $dir
-    set start [cgopt_start $options]
+    set start [cgopt_start $options 1]
+    set reference_tree [dict get $start reference_tree]
     cgopt_step snapshot {
       snapshot_write [dict get $start model] [file join $dir snapshot.tcl] [dict create \
         bins [dict get $start bins] timing [dict get $start summaries] latency [dict get $start latency]]
@@ -916,6 +938,11 @@ namespace eval ::cgopt {
       cgopt_step modes {
         lassign [cgopt_accept_modes $start $model $groups] model groups
       }
+      cgopt_step confirm {
+        set tree $reference_tree
+        set reference_tree {}
+        lassign [confirm_run $start $model $groups $tree] model groups
+      }
       set edits [cgopt_group_edits $groups]
       set final [cgopt_finish $start $model]
       lassign [cgopt_rows $start $final $groups] rows unfixable
@@ -928,6 +955,7 @@ namespace eval ::cgopt {
         report_write [dict get $final model] $rows [cgopt_summary $start $final $groups $rows $unfixable] $dir
       }
     } message options_out]} {
+      confirm_abandon $reference_tree
       journal_undo_all
       catch {cgopt_refresh [dict get $start model] [dict get $start latency]}
       return -options $options_out $message

@@ -656,7 +656,8 @@ namespace eval ::cgopt {
   proc replay {file options} {
     variable replay_state
     set entries [changes_read $file]
-    set start [cgopt_start $options]
+    set start [cgopt_start $options 1]
+    set reference_tree [dict get $start reference_tree]
     set model [dict get $start model]
     set outcomes {}
     set replayed {}
@@ -728,11 +729,17 @@ namespace eval ::cgopt {
       cgopt_step modes {
         set groups [replay_groups $replayed]
         lassign [cgopt_accept_modes $start $model $groups] model groups
-        set replayed [cgopt_group_edits $groups]
-        set outcomes [replay_mark $outcomes $groups]
       }
+      cgopt_step confirm {
+        set tree $reference_tree
+        set reference_tree {}
+        lassign [confirm_run $start $model $groups $tree] model groups
+      }
+      set replayed [cgopt_group_edits $groups]
+      set outcomes [replay_mark $outcomes $groups]
       set final [cgopt_finish $start $model]
     } message options_out]} {
+      confirm_abandon $reference_tree
       set replay_state {}
       journal_undo_all
       catch {cgopt_refresh [dict get $start model] [dict get $start latency]}
@@ -755,25 +762,29 @@ namespace eval ::cgopt {
     return $groups
   }
 
-  # outcomes of the edits that acceptance in the other modes took out
+  # outcomes of the edits that acceptance in the other modes or confirmation
+  # took out
   proc replay_mark {outcomes groups} {
     set kept {}
-    set failures {}
+    set taken {}
     foreach group $groups {
       set id [dict get $group id]
       dict set kept $id [lmap edit [dict get $group edits] {dict get $edit kind}]
-      if {[dict exists $group failures]} {
-        dict set failures $id [dict get $group failures]
+      if {[dict get $group reason] ne ""} {
+        dict set taken $id [list [dict get $group reason] [dict get $group failures]]
+      } elseif {[dict exists $group reduced]} {
+        dict set taken $id [list [dict get $group reduced] [dict get $group failures]]
       }
     }
     set marked {}
     foreach outcome $outcomes {
       set edit [dict get $outcome edit]
       set id [dict get $edit group]
-      if {[dict get $outcome status] eq "applied" && [dict exists $failures $id]} {
+      if {[dict get $outcome status] eq "applied" && [dict exists $taken $id]} {
         set kinds [dict get $kept $id]
         if {[llength $kinds] == 0 || ([dict get $edit kind] eq "move_register" && "move_register" ni $kinds)} {
-          set outcome [changes_outcome $outcome rejected_timing [dict get $failures $id] rejected]
+          lassign [dict get $taken $id] reason failures
+          set outcome [changes_outcome $outcome $reason $failures rejected]
         }
       }
       lappend marked $outcome

@@ -1,0 +1,82 @@
+source [file join [file dirname [info script]] lib common.tcl]
+unit_setup [info script]
+
+# settings that the flow gives the trial and confirmation trees
+proc tree_settings {} {
+  set ::env(CORNERS) {slow fast}
+  set ::env(SLOW_LIB_FILES) [liberty_files slow {}]
+  set ::env(FAST_LIB_FILES) [liberty_files fast {}]
+  set ::env(PLATFORM_DIR) $::platform_dir
+  set ::env(CTS_BUF_LIST) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+  set ::env(NUM_CORES) 1
+}
+
+proc merges {model pairs} {
+  set edits {}
+  foreach {gate into} $pairs {
+    lappend edits [dict create kind merge group [dict get $model gates $gate group] \
+      gate [list [dict get $model gates $gate key] $gate] \
+      into [list [dict get $model gates $into key] $into] \
+      registers [dict get $model gates $gate registers] expect [expect_of $model $gate]]
+  }
+  return $edits
+}
+
+proc confirm_rows {dir} {
+  return [lindex [tsv_read [file join $dir confirm.tsv]] 1]
+}
+
+proc failure_rows {dir object} {
+  set found {}
+  foreach row [confirm_rows $dir] {
+    if {[dict get $row object] eq $object} {
+      lappend found [list [dict get $row tree] [dict get $row kind] [dict get $row check] \
+        [expr {[dict get $row value_ps] < 0.0}]]
+    }
+  }
+  return $found
+}
+
+# Merging the four read-data banks of clk_p into one gate leaves a deeper
+# gated branch beside the ungated registers of that small clock, and its skew
+# rises. The main clock keeps its own.
+setup {
+  tree_settings
+  set description [case_build confirm_skew]
+  set modes [case_modes $description func]
+  set start [cgopt::model_build $modes]
+  set partition [register_partition [registers_of $start]]
+  set changes [write_changes [merges $start {rd_cg_1 rd_cg_0 rd_cg_2 rd_cg_0 rd_cg_3 rd_cg_0}] \
+    [file join $::build_dir skew.tcl]]
+  set out [out_dir skew]
+  set run_error [error_of {replay_clock_gate_changes -file $changes -modes $modes -output_dir $out}]
+}
+
+test confirm_skew-1.1 {the replay ends without error} -body {
+  require_setup
+  set run_error
+} -result {no error}
+
+test confirm_skew-1.2 {the first tree sees the skew of clk_p rise at both corners, and no other clock's} -body {
+  require_setup
+  set found {}
+  foreach row [confirm_rows $out] {
+    if {[dict get $row kind] eq "skew"} {
+      lappend found [list [dict get $row tree] [dict get $row corner] [dict get $row object] \
+        [expr {[dict get $row value_ps] > [dict get $row start_ps] + 1.0}]]
+    }
+  }
+  lsort $found
+} -result {{1 fast clk_p 1} {1 slow clk_p 1}}
+
+test confirm_skew-1.3 {the merges are not kept} -body {
+  require_setup
+  list [expr {[register_partition [registers_of $start]] eq $partition}] [value_of {reasons_of $out rd_cg_1}]
+} -result {1 rejected_confirmation}
+
+test confirm_skew-1.4 {the second tree passes} -body {
+  require_setup
+  lindex [confirm_rows $out] end
+} -result {tree 2 kind passed mode {} corner {} check {} object {} value_ps {} start_ps {} groups {}}
+
+cleanupTests
