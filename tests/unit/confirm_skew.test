@@ -39,14 +39,18 @@ proc failure_rows {dir object} {
 
 # Merging the four read-data banks of clk_p into one gate leaves a deeper
 # gated branch beside the ungated registers of that small clock, and its skew
-# rises. The main clock keeps its own.
+# rises. A short move of cg_0 on the main clock is another group.
 setup {
   tree_settings
   set description [case_build confirm_skew]
   set modes [case_modes $description func]
   set start [cgopt::model_build $modes]
   set partition [register_partition [registers_of $start]]
-  set changes [write_changes [merges $start {rd_cg_1 rd_cg_0 rd_cg_2 rd_cg_0 rd_cg_3 rd_cg_0}] \
+  set cg_0_at [location cg_0]
+  set shift [dict create kind move group 1 gate [list [dict get $start gates cg_0 key] cg_0] from $cg_0_at \
+    at [list [expr {[lindex $cg_0_at 0] + 2}] [lindex $cg_0_at 1]] expect [expect_of $start cg_0] \
+    holds [dict get $start gates cg_0 registers]]
+  set changes [write_changes [concat [list $shift] [merges $start {rd_cg_1 rd_cg_0 rd_cg_2 rd_cg_0 rd_cg_3 rd_cg_0}]] \
     [file join $::build_dir skew.tcl]]
   set out [out_dir skew]
   set run_error [error_of {replay_clock_gate_changes -file $changes -modes $modes -output_dir $out}]
@@ -74,9 +78,10 @@ test confirm_skew-1.3 {the merges are not kept} -body {
   list [expr {[register_partition [registers_of $start]] eq $partition}] [value_of {reasons_of $out rd_cg_1}]
 } -result {1 rejected_confirmation}
 
-test confirm_skew-1.4 {the second tree passes} -body {
+test confirm_skew-1.4 {the move of cg_0 on the main clock stands, confirmed by a second tree} -body {
   require_setup
-  lindex [confirm_rows $out] end
-} -result {tree 2 kind passed mode {} corner {} check {} object {} value_ps {} start_ps {} groups {}}
+  list [expr {[distance [location cg_0] $cg_0_at] > 1.0}] [value_of {reasons_of $out cg_0}] \
+    [lindex [confirm_rows $out] end]
+} -result {1 {} {tree 2 kind passed mode {} corner {} check {} object {} value_ps {} start_ps {} groups {}}}
 
 cleanupTests

@@ -67,9 +67,9 @@ test confirm-1.3 {the merges are not kept} -body {
   list [expr {[register_partition [registers_of $start]] eq $partition}] [value_of {reasons_of $out cg_1}]
 } -result {1 rejected_confirmation}
 
-test confirm-1.4 {the second tree passes} -body {
+test confirm-1.4 {with no group left, the start stands and no further tree is built} -body {
   require_setup
-  lindex [confirm_rows $out] end
-} -result {tree 2 kind passed mode {} corner {} check {} object {} value_ps {} start_ps {} groups {}}
+  lsort -unique [lmap row [confirm_rows $out] {dict get $row tree}]
+} -result 1
 
 cleanupTests

@@ -615,23 +615,25 @@ namespace eval ::cgopt {
 
   # Every kept group against each mode's start slacks, with the edited block
   # as it stands. The first round reads only the modes that the group loop
-  # did not, later rounds read every mode on the rebuilt block.
-  proc cgopt_accept_modes {start model groups} {
+  # did not, later rounds read every mode on the rebuilt block. Groups named
+  # in a subset, such as those redone without their register moves, are
+  # read in every mode from the first round.
+  proc cgopt_accept_modes {start model groups {subset {}}} {
     set latency [dict get $start latency]
     set margin [dict get $start options margin_ps]
     set modes [cgopt_other_modes $model]
-    if {[llength $modes] == 0} {
+    if {[llength $modes] == 0 && [llength $subset] == 0} {
       return [list $model $groups]
     }
     set function_mode [lindex [dict keys [dict get $model modes]] 0]
     for {set round 1} {$round <= 3} {incr round} {
       set failing {}
       set ::cgopt::timing_prefetch {}
-      set visits [expr {$round == 1 ? $modes : [concat [list $function_mode] $modes]}]
+      set visits [expr {$round == 1 && [llength $subset] == 0 ? $modes : [concat [list $function_mode] $modes]}]
       cgopt_visit_modes $model $latency $visits {
         for {set index 0} {$index < [llength $groups]} {incr index} {
           set edits [dict get [lindex $groups $index] edits]
-          if {[llength $edits] == 0} {
+          if {[llength $edits] == 0 || ([llength $subset] > 0 && $index ni $subset)} {
             continue
           }
           set verdict [accept_group $model $edits [dict get $start references $mode] $margin]
@@ -927,6 +929,9 @@ namespace eval ::cgopt {
           set ::cgopt::timing_prefetch [lrange [dict get $start prefetch] [dict get $start prefetch_after $id] end]
           lassign [cgopt_group $model $id $start] model result
           lappend groups $result
+          if {[llength $groups] % 20 == 0} {
+            set reference_tree [confirm_poll $reference_tree]
+          }
           puts [format "cgopt: group %-5s %2d gates %2d edits %-16s %6.2f s" $id \
             [llength [dict get $model groups $id gates]] [llength [dict get $result edits]] \
             [dict get $result reason] [expr {([clock milliseconds] - $started) / 1000.0}]]

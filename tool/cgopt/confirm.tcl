@@ -22,6 +22,24 @@ package require cgopt
 source @INPUT@
 lassign $confirm_scenes slow_scene fast_scene
 
+# The flow's tree stage repairs timing after the tree unless told not to and
+# then runs its own post hook, so the children do the same where the flow's
+# scripts are at hand. Port budgets that count from the built tree need the
+# flag before any constraints are read again.
+set ::clock_tree_built 1
+set repair_stage [expr {![trial_env SKIP_CTS_REPAIR_TIMING] || !$::env(SKIP_CTS_REPAIR_TIMING)}]
+if {[trial_env SCRIPTS_DIR]} {
+  source $::env(SCRIPTS_DIR)/util.tcl
+  if {$repair_stage} {
+    repair_timing_helper
+    detailed_placement
+  }
+}
+if {[trial_env POST_CTS_TCL]} {
+  source $::env(POST_CTS_TCL)
+}
+estimate_parasitics -placement
+
 proc confirm_name {pin} {
   if {[sta::Pin_is_top_level_port $pin]} {
     return [get_full_name $pin]
@@ -45,9 +63,10 @@ proc confirm_instance {pin} {
 }
 
 # Endpoints below the margin per corner and check, with the worst slack in
-# ps and the startpoint. The paths at each endpoint are read one by one,
-# because path enumeration by group leaves out an endpoint whose worst path
-# is in another group, such as a path delay exception.
+# ps, the startpoint and the pins of the worst path. The paths at each
+# endpoint are read one by one, because path enumeration by group leaves out
+# an endpoint whose worst path is in another group, such as a path delay
+# exception.
 proc confirm_endpoints {corners margin} {
   sta::worst_slack_cmd max
   sta::worst_slack_cmd min
@@ -78,7 +97,8 @@ proc confirm_endpoints {corners margin} {
           }
           set start [$path start_path]
           set from [expr {$start eq "NULL" || $start eq "" ? "" : [confirm_instance [$start pin]]}]
-          dict set result $corner $check $name [list $slack $from]
+          set through [lmap step [$path pins] {confirm_name $step}]
+          dict set result $corner $check $name [list $slack $from $through]
         }
         $paths finish
       }
@@ -118,15 +138,99 @@ proc confirm_arrivals {name transition} {
   return $result
 }
 
+# The clock cells above a sink, nearest first: buffers, inverters and the
+# gates of the model, up to a port, a clock mux or any other cell.
+proc confirm_passes {inst} {
+  global confirm_clock_cells confirm_kinds
+  set name [$inst getName]
+  if {[dict exists $confirm_clock_cells $name]} {
+    return [dict get $confirm_clock_cells $name]
+  }
+  set master [[$inst getMaster] getName]
+  if {![dict exists $confirm_kinds $master]} {
+    set kind ""
+    foreach cell [get_lib_cells -quiet */$master] {
+      if {[$cell is_buffer] || [$cell is_inverter]} {
+        set kind A
+      }
+      break
+    }
+    dict set confirm_kinds $master $kind
+  }
+  if {[dict get $confirm_kinds $master] eq ""} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND}} {
+      return [[$iterm getMTerm] getName]
+    }
+  }
+  return ""
+}
+
+proc confirm_tree_path {inst pin} {
+  set chain {}
+  set iterm [$inst findITerm $pin]
+  for {set depth 0} {$depth < 64 && $iterm ne "NULL"} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    lappend chain [$cell getName]
+    set input [confirm_passes $cell]
+    set iterm [expr {$input eq "" ? "NULL" : [$cell findITerm $input]}]
+  }
+  return $chain
+}
+
+set confirm_kinds {}
+
+# every constraint file of a mode that reads no derate gets the bars' 5%
+proc confirm_derate_seen {args} {
+  set ::confirm_derated 1
+}
+trace add execution set_timing_derate enter confirm_derate_seen
+
 foreach {mode sdc} $confirm_modes {
   dict set ::cgopt::mode_files $mode $sdc
 }
 set ::cgopt::mode_loaded [lindex $confirm_modes 0]
 
-set result [dict create modes {} arrivals {}]
+set result [dict create modes {} arrivals {} derated {} tree {}]
+set block [ord::get_db_block]
+foreach item $confirm_sinks {
+  lassign $item name pin
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    dict set result tree $name [confirm_tree_path $inst $pin]
+  }
+}
+
 foreach {mode sdc} $confirm_modes {
-  ::cgopt::mode_load $mode
-  set_propagated_clock [all_clocks]
+  set ::confirm_derated 0
+  ::cgopt::mode_load $mode {} 1
+  if {!$::confirm_derated} {
+    set_timing_derate -early 0.95 -cell_delay -net_delay
+    set_timing_derate -late 1.05 -cell_delay -net_delay
+  }
+  dict set result derated $mode $::confirm_derated
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+  estimate_parasitics -placement
   dict set result modes $mode [confirm_endpoints [dict create $slow_scene slow $fast_scene fast] $confirm_margin]
   set arrivals {}
   foreach item $confirm_registers {
@@ -179,9 +283,20 @@ proc ::cgopt::confirm_launch {model label} {
     }
     lappend registers [list $name [dict get $record pin] $polarities]
   }
+  set sinks {}
+  set clock_cells {}
+  dict for {name record} [dict get $model registers] {
+    lappend sinks [list $name [dict get $record pin]]
+  }
+  dict for {name record} [dict get $model gates] {
+    lappend sinks [list $name [dict get $record pins ck]]
+    dict set clock_cells $name [dict get $record pins ck]
+  }
   set channel [open $input w]
   puts $channel [list set confirm_modes $modes]
   puts $channel [list set confirm_registers $registers]
+  puts $channel [list set confirm_sinks $sinks]
+  puts $channel [list set confirm_clock_cells $clock_cells]
   puts $channel [list set confirm_scenes [latency_corner_scenes]]
   puts $channel [list set confirm_margin [dict get $::cgopt::options margin_ps]]
   puts $channel [list set confirm_output $output]
@@ -282,21 +397,64 @@ proc ::cgopt::confirm_skews {data} {
   return $windows
 }
 
-proc ::cgopt::confirm_compare {reference data} {
+proc ::cgopt::confirm_capture {pin} {
+  set slash [string last / $pin]
+  return [expr {$slash < 0 ? "" : [string range $pin 0 [expr {$slash - 1}]]}]
+}
+
+proc ::cgopt::confirm_summary {ends} {
+  set worst 0.0
+  set total 0.0
+  set count 0
+  dict for {pin record} $ends {
+    set slack [lindex $record 0]
+    if {$slack < 0.0} {
+      set worst [expr {min($worst, $slack)}]
+      set total [expr {$total + $slack}]
+      incr count
+    }
+  }
+  return [list $worst $total $count]
+}
+
+# Failures of the edited tree against the start's. An endpoint fails below
+# zero and 1 ps under its start, an enable under the lesser of its start and
+# the margin as in acceptance. A mode, corner and check whose worst slack,
+# total or count of failing endpoints is worse makes every failing endpoint
+# that lost slack a failure, so small losses cannot add up unseen.
+proc ::cgopt::confirm_compare {reference data model} {
   set margin [dict get $::cgopt::options margin_ps]
+  set enables {}
+  dict for {name gate} [dict get $model gates] {
+    dict set enables $name/[dict get $gate pins en] 1
+  }
   set failures {}
   dict for {mode corners} [dict get $data modes] {
     dict for {corner checks} $corners {
       dict for {check ends} $checks {
+        set before {}
+        if {[dict exists $reference modes $mode $corner $check]} {
+          set before [dict get $reference modes $mode $corner $check]
+        }
+        lassign [confirm_summary $before] worst_before total_before count_before
+        lassign [confirm_summary $ends] worst total count
+        set summary_worse [expr {$worst < $worst_before - 1.0 || $total < $total_before - 1.0
+                                 || $count > $count_before}]
         dict for {pin record} $ends {
-          lassign $record slack from
+          lassign $record slack from through
           set start $margin
-          if {[dict exists $reference modes $mode $corner $check $pin]} {
-            set start [lindex [dict get $reference modes $mode $corner $check $pin] 0]
+          if {[dict exists $before $pin]} {
+            set start [lindex [dict get $before $pin] 0]
           }
-          if {$slack < 0.0 && $slack < $start - 1.0} {
+          if {[dict exists $enables $pin]} {
+            set failing [expr {$slack < min($start, $margin) - 1e-3}]
+          } else {
+            set failing [expr {$slack < 0.0 && ($slack < $start - 1.0 || ($summary_worse && $slack < $start))}]
+          }
+          if {$failing} {
             lappend failures [dict create kind endpoint mode $mode corner $corner check $check \
-              object $pin value $slack start $start from $from]
+              object $pin value $slack start $start from $from through $through \
+              capture [confirm_capture $pin]]
           }
         }
       }
@@ -313,35 +471,54 @@ proc ::cgopt::confirm_compare {reference data} {
         }
         lassign $window low high
         lassign [dict get $after $mode $corner $clock] now_low now_high
-        set skew [expr {$now_high - $now_low}]
-        if {$skew <= $high - $low + 1.0} {
+        set rise [expr {($now_high - $now_low) - ($high - $low)}]
+        if {$rise <= 1.0} {
           continue
         }
-        set outside {}
-        dict for {register record} [dict get $data arrivals $mode] {
-          if {[dict exists $record $corner $clock]} {
-            set time [dict get $record $corner $clock]
-            if {$time > $high || $time < $low} {
-              lappend outside $register
-            }
-          }
-        }
         lappend failures [dict create kind skew mode $mode corner $corner check skew object $clock \
-          value $skew start [expr {$high - $low}] outside $outside]
+          value [expr {$now_high - $now_low}] start [expr {$high - $low}] \
+          movers [confirm_movers $reference $data $mode $corner $clock $rise]]
       }
     }
   }
   return $failures
 }
 
+# Registers whose own arrival moved by at least half the rise, once the
+# common shift of the clock is taken off. A spread that grew by the rise has
+# at least one end that moved that far.
+proc ::cgopt::confirm_movers {reference data mode corner clock rise} {
+  set shifts {}
+  dict for {register record} [dict get $data arrivals $mode] {
+    if {[dict exists $record $corner $clock]
+        && [dict exists $reference arrivals $mode $register $corner $clock]} {
+      dict set shifts $register [expr {[dict get $record $corner $clock]
+                                       - [dict get $reference arrivals $mode $register $corner $clock]}]
+    }
+  }
+  if {[dict size $shifts] == 0} {
+    return {}
+  }
+  set sorted [lsort -real [dict values $shifts]]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  set movers {}
+  dict for {register shift} $shifts {
+    if {abs($shift - $median) >= $rise / 2.0} {
+      lappend movers $register
+    }
+  }
+  return $movers
+}
+
 # What a group's edits touch: the registers that they move or reassign, or
-# that sit on a gate they name, the root clocks of those, and the changed
-# sinks of the root tree with their locations.
+# that sit on a gate they name, the gates themselves, the root clocks of
+# those, and the signal nets of the cells that they move or create.
 proc ::cgopt::confirm_footprint {start_model model edits} {
   set function_mode [lindex [dict keys [dict get $start_model modes]] 0]
   set gates {}
   set registers {}
   set moved {}
+  set placed {}
   foreach edit $edits {
     foreach key {gate into} {
       if {[dict exists $edit $key]} {
@@ -360,100 +537,84 @@ proc ::cgopt::confirm_footprint {start_model model edits} {
       dict set registers [dict get $edit register] 1
       dict set moved [dict get $edit register] 1
     }
+    foreach cell [edit_cells $edit] {
+      dict set placed $cell 1
+    }
   }
 
-  set sinks {}
   set clocks {}
   foreach gate [dict keys $gates] {
     foreach state [list $start_model $model] {
-      if {![dict exists $state gates $gate]} {
-        continue
+      if {[dict exists $state gates $gate]} {
+        set record [dict get $state gates $gate]
+        foreach register [dict get $record registers] {
+          dict set registers $register 1
+        }
+        dict set clocks [latency_functional_clock $state $record] 1
       }
-      set record [dict get $state gates $gate]
-      foreach register [dict get $record registers] {
-        dict set registers $register 1
-      }
-      set clock [latency_functional_clock $state $record]
-      dict set clocks $clock 1
-      lappend sinks [list $clock {*}[dict get $record xy]]
     }
   }
   foreach register [dict keys $registers] {
     foreach state [list $start_model $model] {
-      if {![dict exists $state registers $register path $function_mode root]} {
-        continue
-      }
-      set clock [dict get $state registers $register path $function_mode root]
-      dict set clocks $clock 1
-      if {[dict exists $moved $register] && [dict get $state registers $register gate] eq ""} {
-        lappend sinks [list $clock {*}[dict get $state registers $register xy]]
+      if {[dict exists $state registers $register path $function_mode root]} {
+        dict set clocks [dict get $state registers $register path $function_mode root] 1
       }
     }
   }
-  return [dict create registers $registers moved $moved sinks $sinks clocks [dict keys $clocks]]
+  set nets {}
+  foreach name [dict keys [timing_signal_nets $model [dict keys $placed]]] {
+    dict set nets [edit_plain $name] 1
+  }
+  return [dict create gates $gates registers $registers moved $moved nets $nets clocks [dict keys $clocks]]
 }
 
-proc ::cgopt::confirm_root {model name} {
-  set function_mode [lindex [dict keys [dict get $model modes]] 0]
-  if {[dict exists $model registers $name path $function_mode root]} {
-    return [dict get $model registers $name path $function_mode root]
-  }
-  if {[dict exists $model gates $name]} {
-    return [latency_functional_clock $model [dict get $model gates $name]]
-  }
-  return ""
-}
-
-proc ::cgopt::confirm_location {model name} {
-  foreach kind {registers gates} {
-    if {[dict exists $model $kind $name xy]} {
-      return [dict get $model $kind $name xy]
-    }
-  }
-  return {}
-}
-
-# Groups with a changed root sink of the clock near any of the points,
-# always with the nearest one.
-proc ::cgopt::confirm_nearby {footprints clock points} {
-  variable confirm_radius_um
-  set blamed {}
-  set nearest {}
-  set best Inf
+# Groups below each clock cell of the edited tree, from the sinks that
+# they changed.
+proc ::cgopt::confirm_branches {footprints tree} {
+  set branches {}
   dict for {index footprint} $footprints {
-    foreach sink [dict get $footprint sinks] {
-      lassign $sink sink_clock x y
-      if {$sink_clock ne $clock} {
+    foreach sink [concat [dict keys [dict get $footprint gates]] [dict keys [dict get $footprint registers]]] {
+      if {![dict exists $tree $sink]} {
         continue
       }
-      foreach point $points {
-        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
-        if {$distance <= $confirm_radius_um} {
-          dict set blamed $index 1
-        }
-        if {$distance < $best} {
-          set best $distance
-          set nearest $index
-        }
+      foreach node [dict get $tree $sink] {
+        dict set branches $node $index 1
       }
     }
   }
-  if {$nearest ne {}} {
-    dict set blamed $nearest 1
-  }
-  return [dict keys $blamed]
+  return $branches
 }
 
-# Groups blamed for one failure, each with undo or redo. From the second
-# tree on, every group of the clocks concerned is blamed.
-proc ::cgopt::confirm_blame {failure footprints start_model model tree} {
-  set blamed {}
+proc ::cgopt::confirm_net_of {pin} {
+  set slash [string last / $pin]
+  if {$slash < 0} {
+    set bterm [[ord::get_db_block] findBTerm $pin]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      return ""
+    }
+    return [edit_plain [[$bterm getNet] getName]]
+  }
+  set inst [edit_find Inst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    return ""
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  return [edit_plain [[$iterm getNet] getName]]
+}
+
+# Groups blamed for one failure, each with undo or redo: those that touch
+# the failing path's registers or gate, or a net on its worst path, then
+# those below the deepest clock cell above the failing sinks that holds a
+# changed sink. A failure that only the clock root explains, or that a
+# previous tree showed already, blames every group of its clocks.
+proc ::cgopt::confirm_blame {failure footprints branches tree start_model model repeated} {
   if {[dict get $failure kind] eq "endpoint"} {
-    set pin [dict get $failure object]
-    set capture [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set cells [list $capture [dict get $failure from]]
+    set cells [list [dict get $failure capture] [dict get $failure from]]
   } else {
-    set cells [dict get $failure outside]
+    set cells [dict get $failure movers]
   }
   set cells [lsearch -all -inline -not -exact $cells ""]
 
@@ -467,51 +628,95 @@ proc ::cgopt::confirm_blame {failure footprints start_model model tree} {
       }
     }
   }
-  if {[dict get $failure kind] eq "skew" && [dict size $clocks] == 0} {
+  if {[dict get $failure kind] eq "skew"} {
     dict set clocks [dict get $failure object] 1
   }
 
-  if {$tree > 1} {
-    dict for {index footprint} $footprints {
-      foreach clock [dict get $footprint clocks] {
-        if {[dict exists $clocks $clock]} {
-          dict set blamed $index undo
+  set blamed {}
+  if {!$repeated} {
+    set nets {}
+    if {[dict get $failure kind] eq "endpoint"} {
+      foreach pin [dict get $failure through] {
+        set net [confirm_net_of $pin]
+        if {$net ne ""} {
+          dict set nets $net 1
         }
       }
     }
-    return $blamed
+    dict for {index footprint} $footprints {
+      set action ""
+      foreach cell $cells {
+        if {[dict exists $footprint registers $cell] || [dict exists $footprint gates $cell]} {
+          set action [expr {[dict get $failure kind] eq "endpoint" && [dict exists $footprint moved $cell] ? "redo" : "undo"}]
+        }
+      }
+      foreach net [dict keys $nets] {
+        if {[dict exists $footprint nets $net] && $action eq ""} {
+          set action [expr {[dict size [dict get $footprint moved]] > 0 ? "redo" : "undo"}]
+        }
+      }
+      if {$action ne ""} {
+        dict set blamed $index $action
+      }
+    }
+    if {[dict size $blamed] > 0} {
+      return $blamed
+    }
+
+    set global 0
+    foreach cell $cells {
+      if {![dict exists $tree $cell]} {
+        set global 1
+        continue
+      }
+      set chain [dict get $tree $cell]
+      set found 0
+      for {set level 0} {$level < [llength $chain] && !$found} {incr level} {
+        set node [lindex $chain $level]
+        if {[dict exists $branches $node]} {
+          set found 1
+          if {$level == [llength $chain] - 1} {
+            set global 1
+          } else {
+            foreach index [dict keys [dict get $branches $node]] {
+              dict set blamed $index undo
+            }
+          }
+        }
+      }
+      if {!$found} {
+        set global 1
+      }
+    }
+    if {[dict size $blamed] > 0 || !$global} {
+      return $blamed
+    }
   }
 
   dict for {index footprint} $footprints {
-    foreach cell $cells {
-      if {[dict exists $footprint registers $cell]} {
-        set action undo
-        if {[dict get $failure kind] eq "endpoint" && [dict exists $footprint moved $cell]} {
-          set action redo
-        }
-        if {![dict exists $blamed $index] || [dict get $blamed $index] eq "redo"} {
-          dict set blamed $index $action
-        }
+    foreach clock [dict get $footprint clocks] {
+      if {[dict exists $clocks $clock]} {
+        dict set blamed $index undo
       }
     }
   }
-  if {[dict size $blamed] > 0} {
-    return $blamed
-  }
-
-  set points {}
-  foreach cell [lrange $cells 0 [expr {[dict get $failure kind] eq "endpoint" ? 0 : "end"}]] {
-    set point [confirm_location $start_model $cell]
-    if {$point ne {}} {
-      lappend points $point
-    }
-  }
-  dict for {clock -} $clocks {
-    foreach index [confirm_nearby $footprints $clock $points] {
-      dict set blamed $index undo
-    }
-  }
   return $blamed
+}
+
+proc ::cgopt::confirm_root {model name} {
+  set function_mode [lindex [dict keys [dict get $model modes]] 0]
+  if {[dict exists $model registers $name path $function_mode root]} {
+    return [dict get $model registers $name path $function_mode root]
+  }
+  if {[dict exists $model gates $name]} {
+    return [latency_functional_clock $model [dict get $model gates $name]]
+  }
+  return ""
+}
+
+proc ::cgopt::confirm_key {failure} {
+  return [list [dict get $failure kind] [dict get $failure mode] [dict get $failure corner] \
+            [dict get $failure check] [dict get $failure object]]
 }
 
 proc ::cgopt::confirm_note {tree failure blamed groups} {
@@ -520,9 +725,8 @@ proc ::cgopt::confirm_note {tree failure blamed groups} {
   dict for {index action} $blamed {
     lappend names "[dict get [lindex $groups $index] id]:$action"
   }
-  set where [dict get $failure check]
   lappend confirm_rows [list $tree [dict get $failure kind] [dict get $failure mode] [dict get $failure corner] \
-    $where [dict get $failure object] [format %.1f [dict get $failure value]] \
+    [dict get $failure check] [dict get $failure object] [format %.1f [dict get $failure value]] \
     [format %.1f [dict get $failure start]] [join $names ,]]
 }
 
@@ -537,11 +741,40 @@ proc ::cgopt::confirm_write {dir} {
   close $channel
 }
 
+# A child that has ended is collected at once, so a failed start tree stops
+# the run during the edits and not after them.
+proc ::cgopt::confirm_poll {handle} {
+  if {$handle eq {} || [dict exists $handle data]} {
+    return $handle
+  }
+  foreach id [pid [dict get $handle channel]] {
+    if {[file exists /proc/$id/stat]} {
+      set channel [open /proc/$id/stat r]
+      set state [lindex [split [read $channel]] 2]
+      close $channel
+      if {$state ne "Z"} {
+        return $handle
+      }
+    }
+  }
+  dict set handle data [confirm_collect $handle]
+  return $handle
+}
+
+proc ::cgopt::confirm_data {handle} {
+  if {[dict exists $handle data]} {
+    return [dict get $handle data]
+  }
+  return [confirm_collect $handle]
+}
+
 # Trees on the edited block until one passes against the start's tree. The
-# start's tree was launched before the first edit.
+# start's tree was launched before the first edit. A third tree that still
+# fails leaves the start, which alone is confirmed by construction.
 proc ::cgopt::confirm_run {start model groups reference_tree} {
   variable confirm_rows
   variable confirm_trees
+  variable confirm_limit_s
   set confirm_rows {}
   set dir [dict get $start options output_dir]
   if {$reference_tree eq {}} {
@@ -550,62 +783,89 @@ proc ::cgopt::confirm_run {start model groups reference_tree} {
     puts "cgopt: no confirmation tree with -trial_tree 0, the block is not confirmed"
     return [list $model $groups]
   }
-  set reference [confirm_collect $reference_tree]
+  set reference [confirm_data $reference_tree]
   set start_model [dict get $start model]
+  set limit $confirm_limit_s
+  set confirm_limit_s [expr {min($limit, max(300, round(5 * [dict get $reference seconds])))}]
 
-  for {set tree 1} {$tree <= $confirm_trees} {incr tree} {
-    set data [confirm_collect [confirm_launch $model edited$tree]]
-    set failures [confirm_compare $reference $data]
-    puts [format "cgopt: confirmation tree %d, %d failures, child %.1f s" $tree [llength $failures] \
-      [dict get $data seconds]]
-    if {[llength $failures] == 0} {
-      lappend confirm_rows [list $tree passed {} {} {} {} {} {} {}]
-      confirm_write $dir
-      return [list $model $groups]
-    }
+  try {
+    set previous {}
+    for {set tree 1} {$tree <= $confirm_trees} {incr tree} {
+      set data [confirm_collect [confirm_launch $model edited$tree]]
+      set failures [confirm_compare $reference $data $model]
+      puts [format "cgopt: confirmation tree %d, %d failures, child %.1f s" $tree [llength $failures] \
+        [dict get $data seconds]]
+      if {[llength $failures] == 0} {
+        lappend confirm_rows [list $tree passed {} {} {} {} {} {} {}]
+        confirm_write $dir
+        return [list $model $groups]
+      }
 
-    set footprints {}
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-      set edits [dict get [lindex $groups $index] edits]
-      if {[llength $edits] > 0} {
-        dict set footprints $index [confirm_footprint $start_model $model $edits]
-      }
-    }
-    set actions {}
-    set causes {}
-    foreach failure $failures {
-      set blamed [confirm_blame $failure $footprints $start_model $model $tree]
-      if {[dict size $blamed] == 0} {
-        set blamed [confirm_blame $failure $footprints $start_model $model [expr {$tree + 1}]]
-      }
-      confirm_note $tree $failure $blamed $groups
-      dict for {index action} $blamed {
-        if {![dict exists $actions $index] || $action eq "undo"} {
-          dict set actions $index $action
+      set footprints {}
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        set edits [dict get [lindex $groups $index] edits]
+        if {[llength $edits] > 0} {
+          dict set footprints $index [confirm_footprint $start_model $model $edits]
         }
-        dict lappend causes $index [format "%s %s %s %s %.1f ps" [dict get $failure mode] \
-          [dict get $failure corner] [dict get $failure check] [dict get $failure object] [dict get $failure value]]
       }
-    }
-    confirm_write $dir
-    if {$tree == $confirm_trees || [dict size $actions] == 0} {
-      set lines {}
-      foreach failure [lrange $failures 0 9] {
-        lappend lines [format "%s %s %s %s %s %.1f ps, start %.1f ps" [dict get $failure kind] \
-          [dict get $failure mode] [dict get $failure corner] [dict get $failure check] \
-          [dict get $failure object] [dict get $failure value] [dict get $failure start]]
+      set branches [confirm_branches $footprints [dict get $data tree]]
+      set actions {}
+      set causes {}
+      set seen {}
+      foreach failure $failures {
+        set key [confirm_key $failure]
+        dict set seen $key 1
+        set blamed [confirm_blame $failure $footprints $branches [dict get $data tree] $start_model $model \
+          [dict exists $previous $key]]
+        if {$tree == $confirm_trees} {
+          set blamed {}
+        }
+        confirm_note $tree $failure $blamed $groups
+        dict for {index action} $blamed {
+          if {![dict exists $actions $index] || $action eq "undo"} {
+            dict set actions $index $action
+          }
+          dict lappend causes $index [format "%s %s %s %s %.1f ps" [dict get $failure mode] \
+            [dict get $failure corner] [dict get $failure check] [dict get $failure object] [dict get $failure value]]
+        }
       }
-      error "cgopt: confirmation failed on tree $tree of $confirm_trees, the block is restored:\n  [join $lines "\n  "]"
-    }
+      set previous $seen
 
-    dict for {index action} $actions {
-      set group [lindex $groups $index]
-      set group [cgopt_take_out $group rejected_confirmation [dict get $causes $index] [expr {$action eq "redo"}]]
-      lset groups $index $group
-      puts [format "cgopt: confirmation tree %d group %-5s %s" $tree [dict get $group id] \
-        [expr {[llength [dict get $group edits]] > 0 ? "without register moves" : "undone"}]]
+      # nothing left to blame, so every group goes
+      if {[dict size $actions] == 0} {
+        dict for {index footprint} $footprints {
+          dict set actions $index undo
+          dict set causes $index [list "confirmation tree $tree failed, the start is kept"]
+        }
+        lappend confirm_rows [list $tree restored {} {} {} {} {} {} "every group undone"]
+      }
+      confirm_write $dir
+
+      set redone {}
+      dict for {index action} $actions {
+        set group [cgopt_take_out [lindex $groups $index] rejected_confirmation [dict get $causes $index] \
+          [expr {$action eq "redo"}]]
+        lset groups $index $group
+        if {[llength [dict get $group edits]] > 0} {
+          lappend redone $index
+        }
+        puts [format "cgopt: confirmation tree %d group %-5s %s" $tree [dict get $group id] \
+          [expr {[llength [dict get $group edits]] > 0 ? "without register moves" : "undone"}]]
+      }
+      lassign [cgopt_rebuild $start $groups] model groups
+      if {[llength [cgopt_group_edits $groups]] == 0} {
+        puts "cgopt: confirmation tree $tree left no group, the start is kept"
+        return [list $model $groups]
+      }
+      if {[llength $redone] > 0} {
+        lassign [cgopt_accept_modes $start $model $groups $redone] model groups
+      }
+      if {$tree == $confirm_trees} {
+        puts "cgopt: confirmation failed on the last tree, every group is undone"
+      }
     }
-    lassign [cgopt_rebuild $start $groups] model groups
+  } finally {
+    set confirm_limit_s $limit
   }
   return [list $model $groups]
 }
