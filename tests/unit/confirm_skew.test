@@ -22,8 +22,18 @@ proc merges {model pairs} {
   return $edits
 }
 
-proc confirm_rows {dir} {
+proc all_rows {dir} {
   return [lindex [tsv_read [file join $dir confirm.tsv]] 1]
+}
+
+proc confirm_rows {dir} {
+  set rows {}
+  foreach row [all_rows $dir] {
+    if {[dict get $row kind] ne "derate"} {
+      lappend rows $row
+    }
+  }
+  return $rows
 }
 
 proc failure_rows {dir object} {

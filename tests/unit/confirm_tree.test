@@ -22,8 +22,18 @@ proc merges {model pairs} {
   return $edits
 }
 
-proc confirm_rows {dir} {
+proc all_rows {dir} {
   return [lindex [tsv_read [file join $dir confirm.tsv]] 1]
+}
+
+proc confirm_rows {dir} {
+  set rows {}
+  foreach row [all_rows $dir] {
+    if {[dict get $row kind] ne "derate"} {
+      lappend rows $row
+    }
+  }
+  return $rows
 }
 
 proc failure_rows {dir object} {
@@ -61,6 +71,14 @@ test confirm-1.2 {the first tree sees the new hold failure at the ungated captur
   require_setup
   failure_rows $out capture_b/D
 } -result {{1 endpoint hold 1}}
+
+test confirm-1.2a {a mode without a derate is timed with the bars' derate on every tree} -body {
+  require_setup
+  lmap row [all_rows $out] {
+    if {[dict get $row kind] ne "derate"} continue
+    list [dict get $row tree] [dict get $row mode]
+  }
+} -result {{start func} {1 func}}
 
 test confirm-1.3 {the merges are not kept} -body {
   require_setup

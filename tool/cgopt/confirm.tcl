@@ -220,11 +220,11 @@ foreach item $confirm_sinks {
 foreach {mode sdc} $confirm_modes {
   set ::confirm_derated 0
   ::cgopt::mode_load $mode {} 1
+  dict set result derated $mode $::confirm_derated
   if {!$::confirm_derated} {
     set_timing_derate -early 0.95 -cell_delay -net_delay
     set_timing_derate -late 1.05 -cell_delay -net_delay
   }
-  dict set result derated $mode $::confirm_derated
   foreach clock [all_clocks] {
     if {![get_property $clock is_virtual]} {
       set_propagated_clock $clock
@@ -356,7 +356,8 @@ proc ::cgopt::confirm_collect {handle} {
   set channel [open [dict get $handle output] r]
   set data [read $channel]
   close $channel
-  if {[catch {dict size $data}] || ![dict exists $data modes] || ![dict exists $data arrivals]} {
+  if {[catch {dict size $data}] || ![dict exists $data modes] || ![dict exists $data arrivals]
+      || ![dict exists $data derated] || ![dict exists $data tree] || ![dict exists $data seconds]} {
     error "cgopt: the $label confirmation tree's result cannot be parsed: [dict get $handle output]"
   }
   foreach mode [dict get $handle modes] {
@@ -730,6 +731,15 @@ proc ::cgopt::confirm_note {tree failure blamed groups} {
     [format %.1f [dict get $failure start]] [join $names ,]]
 }
 
+proc ::cgopt::confirm_note_derate {tree data} {
+  variable confirm_rows
+  dict for {mode own} [dict get $data derated] {
+    if {!$own} {
+      lappend confirm_rows [list $tree derate $mode {} {} {} {} {} "no derate in the mode, 0.95 early and 1.05 late applied"]
+    }
+  }
+}
+
 proc ::cgopt::confirm_write {dir} {
   variable confirm_rows
   file mkdir $dir
@@ -790,8 +800,10 @@ proc ::cgopt::confirm_run {start model groups reference_tree} {
 
   try {
     set previous {}
+    confirm_note_derate start $reference
     for {set tree 1} {$tree <= $confirm_trees} {incr tree} {
       set data [confirm_collect [confirm_launch $model edited$tree]]
+      confirm_note_derate $tree $data
       set failures [confirm_compare $reference $data $model]
       puts [format "cgopt: confirmation tree %d, %d failures, child %.1f s" $tree [llength $failures] \
         [dict get $data seconds]]
