@@ -391,7 +391,10 @@ constraints at a time, and loading another costs a full timing update of the
 block, so the other modes are not read group by group. Each of them is loaded
 once after the last group, with its own start slacks as the reference, and
 every kept group's touched endpoints, drivers and fanout cones are read again
-in that mode on the edited block. A group that fails in any mode is tried
+in that mode on the edited block. The start slacks of every mode cover the
+register data pins, the outputs, the gate enables and the gate test enables,
+because a moved gate is on the test-enable net, whose cone reaches every other
+gate's test enable. A group that fails in any mode is tried
 without its register moves, or undone with ``rejected_timing`` if it has none
 or was already tried without them. The block is then rebuilt without the
 failing edits (see Rebuild) and every mode, the functional mode included, is
@@ -419,14 +422,28 @@ on the new set of sinks. Registers that no edit touched can then change
 latency, and a small clock domain can lose its balance. The edited block is
 therefore confirmed against a trial tree of itself before verification.
 
-A confirmation tree is built by the stock builder in a child process, with the
-steps and flow settings of the latency fit's trial tree (see Latency under the
-stock tree), on a copy of the database. The child then propagates every clock,
-estimates parasitics from placement and loads each mode's constraints in turn,
-so that the timing includes that mode's derate, case analysis and exceptions.
+A confirmation tree is built in a child process on a copy of the database,
+with the steps and flow settings of the latency fit's trial tree (see Latency
+under the stock tree). The child then runs the post-tree step of the flow's
+tree stage where the flow's scripts are present (``SCRIPTS_DIR``): the timing
+repair unless ``SKIP_CTS_REPAIR_TIMING`` is set, and the stage's
+``POST_CTS_TCL``. The tree is confirmed as the flow will deliver it, because
+the repair can turn a gain before it into a loss after it. Outside the flow
+no repair is run.
+
+Each mode's constraints are then read again with ``::clock_tree_built`` set,
+so that port budgets count from the built tree, and every clock that is not
+virtual is propagated after the read, since reading a mode creates its clocks
+afresh as ideal ones. A mode whose constraints set no timing derate gets the
+derate of the bars (0.95 early, 1.05 late, on cell and net delays), as the
+judge of routed blocks applies it. The child reports whether each mode
+carried its own.
+
 The start gets the same tree. Its child is started on the database as loaded,
-before the first edit, and runs beside the edit step. Both trees are built and
-timed the same way, so the comparison shows only what the edits changed.
+right after the model is built, and runs beside the latency fit and the edit
+step. It is looked at after every 20 groups, so a start tree that fails stops
+the run during the edits. Both trees are built and timed the same way, so the
+comparison shows only what the edits changed.
 
 Each tree gives these figures:
 
@@ -440,7 +457,10 @@ Each tree gives these figures:
    * - Endpoint slack
      - mode, corner, setup and hold
      - Every endpoint below the margin, gate enables included, with the
-       instance of the startpoint of its worst path.
+       instance of the startpoint and the pins of its worst path. The paths
+       at each endpoint are read one by one, because an enumeration by path
+       group leaves out an endpoint whose worst path is a path delay
+       exception.
    * - Register arrival
      - mode, corner
      - The mean of the early and late arrival of the active edge at each
@@ -448,61 +468,99 @@ Each tree gives these figures:
    * - Skew
      - mode, corner, clock
      - The spread of the register arrivals among the registers of one clock.
+   * - Tree path
+     - sink
+     - The clock cells above each register and gate, nearest first.
 
-An endpoint fails confirmation when its slack is below zero and more than
-1 ps below its slack on the start's tree. An endpoint missing from the start's
-list had at least the margin there. A clock fails when its skew is more than
-1 ps above the start's. Both rules apply in every mode at both corners, for
-setup and hold. The 1 ps allows for rounding only, since both trees come from
-the same builder on the same settings.
+These rules apply in every mode at both corners, for setup and hold:
 
-The groups blamed for a failure are found from the edits, using the model of
-the edited block:
+#. A gate enable fails below the lesser of its slack on the start's tree
+   and the margin, which is acceptance's rule.
+#. Any other endpoint fails when its slack is below zero and more than 1 ps
+   below its slack on the start's tree. An endpoint missing from the start's
+   list had at least the margin there.
+#. When the worst negative slack, the total negative slack (by more than
+   1 ps) or the count of failing endpoints is worse than on the start's
+   tree, every failing endpoint that lost any slack fails.
+#. A clock fails when its skew is more than 1 ps above the start's.
 
-#. For an endpoint, a group that moved or reassigned its capturing register
-   or its startpoint's register, or that edited the gate whose enable it is or
-   the gate of either register.
-#. For a clock, a group that moved or reassigned a register of that clock, or
-   edited its gate, when that register now arrives outside the window of the
-   start's earliest and latest arrivals for the clock.
-#. Otherwise the failure comes from the root tree, as for an ungated capturing
-   register. A changed root sink is a gate that an edit moved, created or
-   deleted, or an ungated register that it moved. The groups with a changed
-   root sink of the same root clock within 50 um of the capturing register
-   (or of any register outside the window) are blamed, and always the group
-   of the nearest one, because the builder clusters root sinks by location.
+The groups blamed for a failure are found in this order, and the first rule
+that names a group ends the search:
 
-A blamed group whose register moves touch the failing endpoint's startpoint
-or capturing register is redone without its register moves, once. Every other
-blamed group is undone with reason ``rejected_confirmation``. The block is
-rebuilt without them (see Rebuild) and a new tree is built.
+#. The path. A group that moved or reassigned the capturing register or the
+   startpoint's register, or edited the gate whose enable is the endpoint or
+   the gate of either register, or that moved or created a cell on a net of
+   the worst path. For a clock, the same holds for the registers that moved
+   against the others: the clock's median shift between the two trees is
+   taken off every register's shift, and the registers left with at least
+   half the rise are the ones that widened the spread.
+#. The tree. Above the capturing register and the startpoint (or the
+   registers that moved), the edited tree is climbed from the sink. The
+   first clock cell that has below it a gate or register that a group edited
+   names the groups of those sinks, because the builder rebuilt that
+   branch around them.
+#. The clock. When only the clock root has such a sink below it, or the
+   failure was already seen on the previous tree, every group of the clocks
+   concerned is blamed.
 
-From the second tree on, a failure that remains blames every group of its
-root clock, and of the startpoint's root clock for an endpoint. Those groups
-are undone, so every sink of those clocks stands where it stood at the start.
-A third tree confirms the result. If it still fails, the journal of the run is
-undone and the command stops with an error naming the failures. At most three
-trees are built on the edited block, and a group undone in one round stays
-undone. Every round and every failure, with the groups that it blamed, is
-written to ``confirm.tsv`` in the output folder.
+A blamed group is redone without its register moves, once, when its register
+moves touch the failing path. Every other blamed group is undone with reason
+``rejected_confirmation``. The block is rebuilt without them (see Rebuild).
+A redone group is then accepted again in every mode, so its enable keeps
+acceptance's rule, and a new tree is built. Every failure of every tree is
+handled this way, whether it is new or not.
 
-On the 48,000-cell memory controller, the latency fit's trial tree takes
-87 s, and a confirmation tree also reads every mode at both corners, so about
-two minutes per tree is assumed until a full-size run measures it. The start's
-tree runs beside the edit step, which takes ten minutes and uses one thread,
-and adds nothing while the machine has threads to spare. A run whose first tree
-passes costs one tree. Each further round adds a rebuild and a tree, about
-three minutes. The run of 807 s recorded on that block, with about a minute
-more for reading the other modes in acceptance, would reach about 16 minutes
-with one tree, 19 minutes with two and 22 minutes with three, which is over
+At most three trees are built on the edited block. A third tree that still
+fails, or a failure that blames no group, leaves every group undone, since
+only the start is confirmed by construction. That is reported as
+``rejected_confirmation`` for every group and is not an error. Every tree,
+every failure and the groups that it blamed are written to ``confirm.tsv`` in
+the output folder.
+
+Replay confirms its groups in the same way, against a tree of the database
+as it was before replay. After a netlist drop, the optimizing run that
+follows replay confirms its own groups against the replayed block, whose
+groups replay has confirmed against the block before replay. The two steps
+together can lose at most 1 ps on an endpoint beyond what each allows alone.
+
+Confirmation cannot be skipped by an error. A child that fails, or writes a
+result that lacks a mode, a corner or a clock, or that cannot be parsed,
+undoes the run, and the command stops with an error. The start's child has a
+time limit of 30 minutes, and each later child five times the start's time,
+at least 5 minutes. With ``-trial_tree 0`` no tree is built, neither for the
+latency fit nor for confirmation. The block is then not confirmed, and
+``confirm.tsv`` says so. The flow never uses that setting.
+
+Run time
+~~~~~~~~
+
+The recorded run on the 48,000-cell memory controller took 807 s, of which
+87 s were the latency fit's trial tree and 591 s the edit step. The flow's
+post-tree repair took 80 s on the same block. A confirmation tree is
+therefore taken as about 220 s (the trial tree, the repair, and the reading
+of two modes), reading one mode in acceptance as 60 s and a rebuild as 60 s.
+The rebuild and the tree have not been measured on that block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Case
+     - Added
+     - Run
+   * - Every group passes in every mode, the first tree passes
+     - 280 s
+     - 18 min
+   * - One round of confirmation
+     - 680 s
+     - 25 min
+   * - Three rounds of acceptance, three trees
+     - 1,560 s
+     - 39 min
+
+The start's tree adds nothing while it runs beside the latency fit and the
+edits, when the machine has the threads for it. Only the first case meets
 the aim of 20 minutes.
-
-Confirmation cannot be skipped by an error. A child that fails, exceeds its
-time limit of 30 minutes, or writes a result that lacks a mode, a corner or a
-clock, or that cannot be parsed, undoes the run, and the command stops with
-an error. With ``-trial_tree 0`` no tree is built, neither for the latency fit
-nor for confirmation. The block is then not confirmed, and the report and
-``confirm.tsv`` say so. The flow never uses that setting.
 
 Verification
 ~~~~~~~~~~~~

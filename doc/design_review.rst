@@ -5,8 +5,11 @@ The plan of cgopt was reviewed twice before design work, each time against the
 requirements alone, by working concrete cases through it. The table keeps each
 fault that a case showed, its severity, the fix now in the specification and
 the test or run that covers it. S7 was found later, on the full-size memory
-controller start, and is kept in the same form. Tests are in ``tests/unit``.
-A case marked open is in the known issues of the README.
+controller start, and is kept in the same form. The confirmation of the
+edited block against a trial tree (C1 to C10) changed the architecture and
+was reviewed in the same way, against the requirements and the reference,
+before it was built. Tests are in ``tests/unit``. A case marked open is in
+the known issues of the README.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +155,103 @@ A case marked open is in the known issues of the README.
        fanout. Verification holds the functional setup WNS to the lesser of
        its start value and the margin.
      - ``s7_side_load.test``, the full-size memctl run
+   * - C1
+     - The memctl constraints set no derate. The path to the ungated
+       valid[4] that the judge put at -47.8 ps has about +100 ps on both
+       trees without the bars' 5%, so the case that called for confirmation
+       would pass it.
+     - high
+     - A mode whose constraints set no derate is timed in the children with
+       0.95 early and 1.05 late on cell and net delays, and ``confirm.tsv``
+       says so.
+     - ``confirm_tree.test`` (1.2a)
+   * - C2
+     - Clocks were to be propagated before each mode was read, and reading a
+       mode creates its clocks again as ideal ones, so every skew was 0 on
+       both trees. Without the tree flag, the host port budgets count from
+       the ideal edge and every host input register fails hold on both
+       trees.
+     - high
+     - Each mode is read with ``::clock_tree_built`` set, and every clock
+       that is not virtual is propagated after the read.
+     - ``confirm_skew.test`` (a rise of clk_p's skew is seen)
+   * - C3
+     - The trees were compared before the flow's post-tree repair. The
+       fixed write-data SRAM gate's enable is 21.1 ps better before repair
+       and 17.9 ps worse after it.
+     - high
+     - The children run the post-tree step of the flow's tree stage where
+       the flow's scripts are present: the timing repair unless skipped, and
+       the stage's post hook.
+     - Open: the unit cases run outside the flow, without repair. The
+       reduced memctl run is listed in the run record.
+   * - C4
+     - Replay was not confirmed. After a netlist drop, a replayed merge that
+       damages the new tree becomes part of the next run's start tree and
+       can never be blamed.
+     - high
+     - Replay confirms its groups against a tree of the database before
+       replay. The optimizing run after it confirms its own groups against
+       the replayed block, so the two steps can lose 1 ps more on an
+       endpoint than one step.
+     - ``confirm_tree.test``, ``confirm_skew.test`` (both through replay)
+   * - C5
+     - Blame by distance from the capturing register missed causes on the
+       launch side, above an unedited gate, at a gate enable and on the
+       worst data path, undid an innocent group, and in round 2 undid every
+       group of clk_ctl, which holds 100 of the 107 merges.
+     - high
+     - Blame comes from the worst path (its registers, gate and nets), then
+       from the deepest clock cell of the edited tree above the launching or
+       capturing sink that has an edited sink below it. Only a failure that
+       the clock root alone explains, or that a tree showed already, blames
+       a whole clock.
+     - Open in part: a latency shift that the builder spreads over a whole
+       clock, as at valid[4], still undoes every group of that clock.
+       ``confirm_tree.test`` covers the tree rule for an ungated capturing
+       register.
+   * - C6
+     - A common shift of a clock put every moved register at the low end of
+       the start's arrival window outside it, and their groups were blamed
+       for a skew rise that none caused.
+     - medium
+     - The clock's median shift is taken off first, and only registers left
+       with at least half the rise are blamed.
+     - ``confirm_rules.test`` (3.1)
+   * - C7
+     - A group redone without its register moves was never accepted again,
+       and the tree asked only for slack of zero, so an enable could ship at
+       +4.2 ps from a start of +8 ps.
+     - medium
+     - Enables on the tree are held to acceptance's rule, and a redone group
+       is accepted again in every mode before the next tree.
+     - ``confirm_rules.test`` (2.1)
+   * - C8
+     - A failure first seen on tree 2 or 3 was covered by no rule, and a
+       failing third tree undid the run with an error, which stops the flow
+       on a legal input.
+     - medium
+     - Every failure of every tree is blamed. A third tree that still fails
+       leaves every group undone, which is the start, and is no error.
+     - ``confirm_rules.test`` (4.1, 4.2)
+   * - C9
+     - The 1 ps allowance was per endpoint, so sixteen endpoints each 0.9 ps
+       worse lost 14.4 ps of TNS, and an endpoint going from +0.5 to -0.4 ps
+       added a failure, both unseen.
+     - medium
+     - The worst slack, the total and the count of failing endpoints are
+       compared per mode, corner and check, and when one is worse every
+       failing endpoint that lost slack fails.
+     - ``confirm_rules.test`` (1.1 to 1.3)
+   * - C10
+     - The stated ceiling left out the second and third rounds of
+       acceptance. Counted in full, the worst case is far over the aim, and
+       a stuck child was found only after 30 minutes.
+     - medium
+     - The run time is derived with every round counted (reference, Run
+       time), each later child is limited to five times the start tree's
+       time, and the start's child is looked at during the edits. Taking the
+       start's figures from the latency fit's child, which builds the same
+       tree, is not done, because the fit's child does not run the flow's
+       repair or read the modes.
+     - Open: only the first case of the run-time table meets the aim.
