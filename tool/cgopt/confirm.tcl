@@ -5,25 +5,28 @@ namespace eval ::cgopt {
   variable confirm_rows {}
 }
 
-# The child builds its tree with the latency fit's own steps, cut where that
-# script starts measuring, so both trees come from the same flow settings.
-proc ::cgopt::confirm_script {database constraints input} {
-  variable home
-  set marker "source @CONFIRM_INPUT@"
+# The children take the latency fit's own steps, cut from its script, so
+# that both trees come from the same flow settings. The tree child builds
+# the tree, runs the flow's post-tree step and writes the result. Each mode
+# is then timed in a fresh child on that database, because deleting the
+# clocks of a mode whose input delays have a reference pin makes the timer
+# fail later.
+proc ::cgopt::confirm_trial_part {database constraints marker} {
   set trial [latency_trial_script $database $constraints @CONFIRM_INPUT@ @CONFIRM_OUTPUT@]
   set cut [string first $marker $trial]
   if {$cut < 0} {
     error "cgopt: the trial tree script has no line '$marker', so no confirmation tree can be built"
   }
-  set text [string range $trial 0 [expr {$cut - 1}]]
-  append text [string map [list @HOME@ [list [file dirname $home]] @INPUT@ [list $input]] {
-lappend auto_path @HOME@
-package require cgopt
+  return [string range $trial 0 [expr {$cut - 1}]]
+}
+
+proc ::cgopt::confirm_tree_script {database constraints input tree_database output} {
+  set text [confirm_trial_part $database $constraints "source @CONFIRM_INPUT@"]
+  set body {
 source @INPUT@
-lassign $confirm_scenes slow_scene fast_scene
 
 # The flow's tree stage repairs timing after the tree unless told not to and
-# then runs its own post hook, so the children do the same where the flow's
+# then runs its own post hook, so the child does the same where the flow's
 # scripts are at hand. Port budgets that count from the built tree need the
 # flag before any constraints are read again.
 set ::clock_tree_built 1
@@ -38,8 +41,82 @@ if {[trial_env SCRIPTS_DIR]} {
 if {[trial_env POST_CTS_TCL]} {
   source $::env(POST_CTS_TCL)
 }
-estimate_parasitics -placement
+write_db @TREE@
+}
+  append body [confirm_tree_part] {
+set tree {}
+set block [ord::get_db_block]
+foreach item $confirm_sinks {
+  lassign $item name pin
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    dict set tree $name [confirm_tree_path $inst $pin]
+  }
+}
+set channel [open @OUTPUT@.part w]
+puts $channel [list tree $tree seconds [expr {([clock milliseconds] - $trial_start) / 1000.0}]]
+close $channel
+file rename -force @OUTPUT@.part @OUTPUT@
+}
+  append text [string map [list @INPUT@ [list $input] @TREE@ [list $tree_database] @OUTPUT@ [list $output]] $body]
+  return $text
+}
 
+proc ::cgopt::confirm_mode_script {tree_database constraints input mode output} {
+  set text "set ::clock_tree_built 1\n"
+  append text {
+# a mode whose constraints read no derate gets the bars' 5%
+set ::confirm_derated 0
+proc confirm_derate_seen {args} {
+  set ::confirm_derated 1
+}
+trace add execution set_timing_derate enter confirm_derate_seen
+}
+  append text [confirm_trial_part $tree_database $constraints "# stock clock tree"]
+  set body {
+source @INPUT@
+lassign $confirm_scenes slow_scene fast_scene
+set mode @MODE@
+set derated $::confirm_derated
+if {!$derated} {
+  set_timing_derate -early 0.95 -cell_delay -net_delay
+  set_timing_derate -late 1.05 -cell_delay -net_delay
+}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+estimate_parasitics -placement
+}
+  append body [confirm_measure_part] {
+set ends [confirm_endpoints [dict create $slow_scene slow $fast_scene fast] $confirm_margin]
+set arrivals {}
+foreach item $confirm_registers {
+  lassign $item name pin polarities
+  set transition rise
+  if {[dict exists $polarities $mode] && [dict get $polarities $mode] eq "fall"} {
+    set transition fall
+  }
+  set found [confirm_arrivals $name/$pin $transition]
+  foreach {corner scene} [list slow $slow_scene fast $fast_scene] {
+    if {[dict exists $found $scene]} {
+      dict set arrivals $name $corner [dict get $found $scene]
+    }
+  }
+}
+set channel [open @OUTPUT@.part w]
+puts $channel [list modes $ends arrivals $arrivals derated $derated \
+  seconds [expr {([clock milliseconds] - $trial_start) / 1000.0}]]
+close $channel
+file rename -force @OUTPUT@.part @OUTPUT@
+}
+  append text [string map [list @INPUT@ [list $input] @MODE@ [list $mode] @OUTPUT@ [list $output]] $body]
+  return $text
+}
+
+proc ::cgopt::confirm_measure_part {} {
+  return {
 proc confirm_name {pin} {
   if {[sta::Pin_is_top_level_port $pin]} {
     return [get_full_name $pin]
@@ -138,6 +215,11 @@ proc confirm_arrivals {name transition} {
   return $result
 }
 
+}
+}
+
+proc ::cgopt::confirm_tree_part {} {
+  return {
 # The clock cells above a sink, nearest first: buffers, inverters and the
 # gates of the model, up to a port, a clock mux or any other cell.
 proc confirm_passes {inst} {
@@ -196,79 +278,18 @@ proc confirm_tree_path {inst pin} {
 
 set confirm_kinds {}
 
-# every constraint file of a mode that reads no derate gets the bars' 5%
-proc confirm_derate_seen {args} {
-  set ::confirm_derated 1
 }
-trace add execution set_timing_derate enter confirm_derate_seen
-
-foreach {mode sdc} $confirm_modes {
-  dict set ::cgopt::mode_files $mode $sdc
-}
-set ::cgopt::mode_loaded [lindex $confirm_modes 0]
-
-set result [dict create modes {} arrivals {} derated {} tree {}]
-set block [ord::get_db_block]
-foreach item $confirm_sinks {
-  lassign $item name pin
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    dict set result tree $name [confirm_tree_path $inst $pin]
-  }
 }
 
-foreach {mode sdc} $confirm_modes {
-  set ::confirm_derated 0
-  ::cgopt::mode_load $mode {} 1
-  dict set result derated $mode $::confirm_derated
-  if {!$::confirm_derated} {
-    set_timing_derate -early 0.95 -cell_delay -net_delay
-    set_timing_derate -late 1.05 -cell_delay -net_delay
-  }
-  foreach clock [all_clocks] {
-    if {![get_property $clock is_virtual]} {
-      set_propagated_clock $clock
-    }
-  }
-  estimate_parasitics -placement
-  dict set result modes $mode [confirm_endpoints [dict create $slow_scene slow $fast_scene fast] $confirm_margin]
-  set arrivals {}
-  foreach item $confirm_registers {
-    lassign $item name pin polarities
-    set transition rise
-    if {[dict exists $polarities $mode] && [dict get $polarities $mode] eq "fall"} {
-      set transition fall
-    }
-    set found [confirm_arrivals $name/$pin $transition]
-    foreach {corner scene} [list slow $slow_scene fast $fast_scene] {
-      if {[dict exists $found $scene]} {
-        dict set arrivals $name $corner [dict get $found $scene]
-      }
-    }
-  }
-  dict set result arrivals $mode $arrivals
-}
-dict set result seconds [expr {([clock milliseconds] - $trial_start) / 1000.0}]
-
-set channel [open $confirm_output.part w]
-puts $channel $result
-close $channel
-file rename -force $confirm_output.part $confirm_output
-}]
-  return $text
-}
-
-# Writes the database as it stands and starts the child, which runs beside
-# the caller until confirm_collect waits for it.
+# Writes the database as it stands and starts the children, one after the
+# other in a shell, beside the caller until confirm_collect waits for them.
 proc ::cgopt::confirm_launch {model label} {
   variable confirm_limit_s
   set directory [file join [latency_temp_root] cgopt_confirm_[pid]_[clock milliseconds]_$label]
   file mkdir $directory
   set database [file join $directory $label.odb]
+  set tree_database [file join $directory tree.odb]
   set input [file join $directory input.tcl]
-  set output [file join $directory result.tcl]
-  set script [file join $directory confirm.tcl]
-  set log [file join $directory confirm.log]
   write_db $database
 
   set modes {}
@@ -276,34 +297,26 @@ proc ::cgopt::confirm_launch {model label} {
     lappend modes $mode [file normalize $sdc]
   }
   set registers {}
+  set sinks {}
   dict for {name record} [dict get $model registers] {
     set polarities {}
     dict for {mode path} [dict get $record path] {
       dict set polarities $mode [dict get $path polarity]
     }
     lappend registers [list $name [dict get $record pin] $polarities]
-  }
-  set sinks {}
-  set clock_cells {}
-  dict for {name record} [dict get $model registers] {
     lappend sinks [list $name [dict get $record pin]]
   }
+  set clock_cells {}
   dict for {name record} [dict get $model gates] {
     lappend sinks [list $name [dict get $record pins ck]]
     dict set clock_cells $name [dict get $record pins ck]
   }
   set channel [open $input w]
-  puts $channel [list set confirm_modes $modes]
   puts $channel [list set confirm_registers $registers]
   puts $channel [list set confirm_sinks $sinks]
   puts $channel [list set confirm_clock_cells $clock_cells]
   puts $channel [list set confirm_scenes [latency_corner_scenes]]
   puts $channel [list set confirm_margin [dict get $::cgopt::options margin_ps]]
-  puts $channel [list set confirm_output $output]
-  close $channel
-
-  set channel [open $script w]
-  puts $channel [confirm_script $database [lindex $modes 1] $input]
   close $channel
 
   set threads [sta::thread_count]
@@ -314,15 +327,40 @@ proc ::cgopt::confirm_launch {model label} {
   if {![string match *openroad* [file tail $executable]]} {
     set executable openroad
   }
-  set command [list timeout $confirm_limit_s $executable -exit -no_init -threads $threads $script >& $log]
-  set channel [open |$command w]
-  return [dict create channel $channel label $label directory $directory database $database \
-    output $output log $log modes [dict keys [dict get $model modes]]]
+
+  # children in order: the tree, then one per mode
+  set children {}
+  set script [file join $directory tree.tcl]
+  set channel [open $script w]
+  puts $channel [confirm_tree_script $database [lindex $modes 1] $input $tree_database \
+    [file join $directory tree.result]]
+  close $channel
+  lappend children [list tree $script [file join $directory tree.result] [file join $directory tree.log]]
+  set index 0
+  foreach {mode sdc} $modes {
+    incr index
+    set script [file join $directory mode$index.tcl]
+    set channel [open $script w]
+    puts $channel [confirm_mode_script $tree_database $sdc $input $mode [file join $directory mode$index.result]]
+    close $channel
+    lappend children [list $mode $script [file join $directory mode$index.result] [file join $directory mode$index.log]]
+  }
+  set shell [file join $directory run.sh]
+  set channel [open $shell w]
+  puts $channel "set -e"
+  foreach child $children {
+    lassign $child name script result log
+    puts $channel "timeout $confirm_limit_s [list $executable] -exit -no_init -threads $threads [list $script] > [list $log] 2>&1 < /dev/null"
+  }
+  close $channel
+  set channel [open |[list sh $shell >& [file join $directory run.log]] w]
+  return [dict create channel $channel label $label directory $directory children $children \
+    databases [list $database $tree_database] modes [dict keys [dict get $model modes]]]
 }
 
-# the child's pids, for a run that stops before it collects the child
+# the shell's pids, for a run that stops before it collects the children
 proc ::cgopt::confirm_abandon {handle} {
-  if {$handle eq {}} {
+  if {$handle eq {} || [dict exists $handle data]} {
     return
   }
   set channel [dict get $handle channel]
@@ -330,35 +368,62 @@ proc ::cgopt::confirm_abandon {handle} {
     return
   }
   foreach id $ids {
+    catch {exec pkill -P $id}
     catch {exec kill $id}
   }
   catch {close $channel}
 }
 
-# Waits for the child and reads its result. Anything short of a complete
-# result is an error, never a pass.
-proc ::cgopt::confirm_collect {handle} {
-  set label [dict get $handle label]
-  set log [dict get $handle log]
-  set failed [catch {close [dict get $handle channel]} message options]
-  if {$failed} {
-    set status [lindex [dict get $options -errorcode] 0]
-    if {$status eq "CHILDSTATUS" && [lindex [dict get $options -errorcode] 2] == 124} {
-      error "cgopt: the $label confirmation tree ran past its limit of $::cgopt::confirm_limit_s s, see $log"
-    }
-    if {$status eq "CHILDSTATUS" || ![file exists [dict get $handle output]]} {
-      error "cgopt: the $label confirmation tree failed, see $log: [latency_log_tail $log]"
-    }
-  }
-  if {![file exists [dict get $handle output]]} {
-    error "cgopt: the $label confirmation tree wrote no result, see $log: [latency_log_tail $log]"
-  }
-  set channel [open [dict get $handle output] r]
+proc ::cgopt::confirm_read {file} {
+  set channel [open $file r]
   set data [read $channel]
   close $channel
-  if {[catch {dict size $data}] || ![dict exists $data modes] || ![dict exists $data arrivals]
-      || ![dict exists $data derated] || ![dict exists $data tree] || ![dict exists $data seconds]} {
-    error "cgopt: the $label confirmation tree's result cannot be parsed: [dict get $handle output]"
+  if {[catch {dict size $data}]} {
+    error "cgopt: a confirmation result cannot be parsed: $file"
+  }
+  return $data
+}
+
+# Waits for the children and reads their results. Anything short of a
+# complete result is an error, never a pass.
+proc ::cgopt::confirm_collect {handle} {
+  set label [dict get $handle label]
+  set failed [catch {close [dict get $handle channel]} message options]
+  foreach child [dict get $handle children] {
+    lassign $child name script result log
+    if {[file exists $result]} {
+      continue
+    }
+    if {$failed && [lindex [dict get $options -errorcode] 0] eq "CHILDSTATUS"
+        && [lindex [dict get $options -errorcode] 2] == 124} {
+      error "cgopt: the $label confirmation tree's $name child ran past its limit of $::cgopt::confirm_limit_s s, see $log"
+    }
+    error "cgopt: the $label confirmation tree's $name child failed, see $log: [latency_log_tail $log]"
+  }
+  if {$failed} {
+    error "cgopt: the $label confirmation tree ended with an error ($message), see [dict get $handle directory]"
+  }
+
+  set data [dict create modes {} arrivals {} derated {} seconds 0.0]
+  foreach child [dict get $handle children] {
+    lassign $child name script result log
+    set part [confirm_read $result]
+    if {$name eq "tree"} {
+      if {![dict exists $part tree] || ![dict exists $part seconds]} {
+        error "cgopt: the $label confirmation tree's result lacks the tree paths: $result"
+      }
+      dict set data tree [dict get $part tree]
+    } else {
+      foreach key {modes arrivals derated seconds} {
+        if {![dict exists $part $key]} {
+          error "cgopt: the $label confirmation tree's result of mode $name lacks $key: $result"
+        }
+      }
+      dict set data modes $name [dict get $part modes]
+      dict set data arrivals $name [dict get $part arrivals]
+      dict set data derated $name [dict get $part derated]
+    }
+    dict set data seconds [expr {[dict get $data seconds] + [dict get $part seconds]}]
   }
   foreach mode [dict get $handle modes] {
     foreach corner {slow fast} {
@@ -368,12 +433,14 @@ proc ::cgopt::confirm_collect {handle} {
         }
       }
     }
-    if {![dict exists $data arrivals $mode] || [dict size [dict get $data arrivals $mode]] == 0} {
+    if {[dict size [dict get $data arrivals $mode]] == 0} {
       error "cgopt: the $label confirmation tree's result has no register arrivals in mode $mode"
     }
   }
   if {![info exists ::env(CGOPT_KEEP_TRIAL)]} {
-    file delete -force [dict get $handle database]
+    foreach database [dict get $handle databases] {
+      file delete -force $database
+    }
   }
   return $data
 }
