@@ -431,13 +431,15 @@ repair unless ``SKIP_CTS_REPAIR_TIMING`` is set, and the stage's
 the repair can turn a gain before it into a loss after it. Outside the flow
 no repair is run.
 
-Each mode's constraints are then read again with ``::clock_tree_built`` set,
-so that port budgets count from the built tree, and every clock that is not
-virtual is propagated after the read, since reading a mode creates its clocks
-afresh as ideal ones. A mode whose constraints set no timing derate gets the
-derate of the bars (0.95 early, 1.05 late, on cell and net delays), as the
-judge of routed blocks applies it. The child reports whether each mode
-carried its own.
+The tree child writes its database, and each mode is then timed in a fresh
+child on it. A mode is not loaded after another in one session, because
+deleting the clocks of a mode whose input delays have a reference pin makes
+the timer fail later. The mode's constraints are read with
+``::clock_tree_built`` set, so that port budgets count from the built tree,
+and every clock that is not virtual is propagated after the read. A mode
+whose constraints set no timing derate gets the derate of the bars (0.95
+early, 1.05 late, on cell and net delays), as the judge of routed blocks
+applies it, and ``confirm.tsv`` says so.
 
 The start gets the same tree. Its child is started on the database as loaded,
 right after the model is built, and runs beside the latency fit and the edit
@@ -470,7 +472,8 @@ Each tree gives these figures:
      - The spread of the register arrivals among the registers of one clock.
    * - Tree path
      - sink
-     - The clock cells above each register and gate, nearest first.
+     - The clock cells above each register and gate, nearest first, read
+       by the tree child.
 
 These rules apply in every mode at both corners, for setup and hold:
 
@@ -479,9 +482,9 @@ These rules apply in every mode at both corners, for setup and hold:
 #. Any other endpoint fails when its slack is below zero and more than 1 ps
    below its slack on the start's tree. An endpoint missing from the start's
    list had at least the margin there.
-#. When the worst negative slack, the total negative slack (by more than
-   1 ps) or the count of failing endpoints is worse than on the start's
-   tree, every failing endpoint that lost any slack fails.
+#. When the worst or the total negative slack is more than 1 ps worse than
+   on the start's tree, or more endpoints fail, every failing endpoint that
+   lost any slack fails.
 #. A clock fails when its skew is more than 1 ps above the start's.
 
 The groups blamed for a failure are found in this order, and the first rule
