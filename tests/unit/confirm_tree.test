@@ -90,4 +90,14 @@ test confirm-1.4 {with no group left, the start stands and no further tree is bu
   lsort -unique [lmap row [confirm_rows $out] {dict get $row tree}]
 } -result 1
 
+test confirm-2.1 {a confirmation child past its time limit stops the run with an error and leaves the block} -body {
+  require_setup
+  set state [db_state]
+  set limit $cgopt::confirm_limit_s
+  set cgopt::confirm_limit_s 1
+  set message [error_of {replay_clock_gate_changes -file $changes -modes $modes -output_dir [out_dir limit]}]
+  set cgopt::confirm_limit_s $limit
+  list [string match "*ran past its limit of 1 s*" $message] [state_diff $state [db_state]]
+} -result {1 {}}
+
 cleanupTests

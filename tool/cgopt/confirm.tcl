@@ -345,13 +345,24 @@ proc ::cgopt::confirm_launch {model label} {
     close $channel
     lappend children [list $mode $script [file join $directory mode$index.result] [file join $directory mode$index.log]]
   }
+  # the modes run side by side once the tree is written, sharing the threads
   set shell [file join $directory run.sh]
   set channel [open $shell w]
   puts $channel "set -e"
+  set share [expr {max(1, $threads / max(1, [llength $children] - 1))}]
+  set waits {}
   foreach child $children {
     lassign $child name script result log
-    puts $channel "timeout $confirm_limit_s [list $executable] -exit -no_init -threads $threads [list $script] > [list $log] 2>&1 < /dev/null"
+    set line "timeout $confirm_limit_s [list $executable] -exit -no_init"
+    if {$name eq "tree"} {
+      puts $channel "$line -threads $threads [list $script] > [list $log] 2>&1 < /dev/null"
+    } else {
+      puts $channel "$line -threads $share [list $script] > [list $log] 2>&1 < /dev/null &"
+      puts $channel "pid[llength $waits]=\$!"
+      lappend waits "wait \$pid[llength $waits]"
+    }
   }
+  puts $channel [join $waits \n]
   close $channel
   set channel [open |[list sh $shell >& [file join $directory run.log]] w]
   return [dict create channel $channel label $label directory $directory children $children \
