@@ -537,12 +537,19 @@ latency fit nor for confirmation. The block is then not confirmed, and
 Run time
 ~~~~~~~~
 
-The recorded run on the 48,000-cell memory controller took 807 s, of which
-87 s were the latency fit's trial tree and 591 s the edit step. The flow's
-post-tree repair took 80 s on the same block. A confirmation tree is
-therefore taken as about 220 s (the trial tree, the repair, and the reading
-of two modes), reading one mode in acceptance as 60 s and a rebuild as 60 s.
-The rebuild and the tree have not been measured on that block.
+On the reduced memory controller (14,745 instances, 3 threads), acceptance
+in the test mode took 47 s for 25 edited groups, and confirmation 101 s: the
+edited block's tree child took 63 s with the flow's post-tree repair, and its
+two modes 33 s side by side, while the start's tree ran beside the edits. The
+whole run took 306 s, of which the two new steps are about half.
+
+The full-size figures are derived from the recorded run of 807 s on the
+48,000-cell block, of which 87 s were the latency fit's trial tree and 591 s
+the edit step, and from the flow's post-tree repair of 80 s on the same
+block. A tree is then about 270 s: the trial tree, the repair, and the modes
+at three times the reduced block's time. Acceptance in the test mode, scaled
+by block size and by about 100 edited groups, is about 370 s. A rebuild is
+taken as 60 s, since it has not been measured.
 
 .. list-table::
    :header-rows: 1
@@ -552,18 +559,18 @@ The rebuild and the tree have not been measured on that block.
      - Added
      - Run
    * - Every group passes in every mode, the first tree passes
-     - 280 s
-     - 18 min
+     - 640 s
+     - 24 min
    * - One round of confirmation
-     - 680 s
-     - 25 min
+     - 1,030 s
+     - 31 min
    * - Three rounds of acceptance, three trees
-     - 1,560 s
-     - 39 min
+     - 3,080 s
+     - 65 min
 
-The start's tree adds nothing while it runs beside the latency fit and the
-edits, when the machine has the threads for it. Only the first case meets
-the aim of 20 minutes.
+None of the cases meets the aim of 20 minutes. The acceptance in the other
+modes is the largest part, because every group is read again there with its
+nets estimated again.
 
 Verification
 ~~~~~~~~~~~~

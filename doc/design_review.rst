@@ -174,7 +174,10 @@ the known issues of the README.
      - high
      - Each mode is read with ``::clock_tree_built`` set, and every clock
        that is not virtual is propagated after the read.
-     - ``confirm_skew.test`` (a rise of clk_p's skew is seen)
+     - ``confirm_skew.test`` (a rise of clk_p's skew is seen), and the
+       reduced memctl run, whose first attempt showed the timer failing
+       after a mode's clocks were deleted, so each mode is now timed in a
+       fresh child
    * - C3
      - The trees were compared before the flow's post-tree repair. The
        fixed write-data SRAM gate's enable is 21.1 ps better before repair
@@ -183,8 +186,8 @@ the known issues of the README.
      - The children run the post-tree step of the flow's tree stage where
        the flow's scripts are present: the timing repair unless skipped, and
        the stage's post hook.
-     - Open: the unit cases run outside the flow, without repair. The
-       reduced memctl run is listed in the run record.
+     - The reduced memctl run (memctl reduced: confirmation against trial
+       trees). The unit cases run outside the flow, without repair.
    * - C4
      - Replay was not confirmed. After a netlist drop, a replayed merge that
        damages the new tree becomes part of the next run's start tree and
@@ -254,4 +257,5 @@ the known issues of the README.
        start's figures from the latency fit's child, which builds the same
        tree, is not done, because the fit's child does not run the flow's
        repair or read the modes.
-     - Open: only the first case of the run-time table meets the aim.
+     - Open: no case of the run-time table meets the aim of 20 minutes
+       on the full block. The reduced memctl run measured the new steps.
