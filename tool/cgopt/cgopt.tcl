@@ -630,17 +630,17 @@ namespace eval ::cgopt {
       set failing {}
       set ::cgopt::timing_prefetch {}
       set visits [expr {$round == 1 && [llength $subset] == 0 ? $modes : [concat [list $function_mode] $modes]}]
+      set indices {}
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        if {[llength [dict get [lindex $groups $index] edits]] > 0 && ([llength $subset] == 0 || $index in $subset)} {
+          lappend indices $index
+        }
+      }
+      cgopt_refresh $model $latency
       cgopt_visit_modes $model $latency $visits {
-        for {set index 0} {$index < [llength $groups]} {incr index} {
-          set edits [dict get [lindex $groups $index] edits]
-          if {[llength $edits] == 0 || ([llength $subset] > 0 && $index ni $subset)} {
-            continue
-          }
-          set verdict [accept_group $model $edits [dict get $start references $mode] $margin]
-          if {![lindex $verdict 0]} {
-            foreach failure [lindex $verdict 2] {
-              dict lappend failing $index "$mode: $failure"
-            }
+        dict for {index failures} [cgopt_mode_failures $model $groups $indices [dict get $start references $mode] $margin] {
+          foreach failure $failures {
+            dict lappend failing $index "$mode: $failure"
           }
         }
       }
@@ -657,6 +657,97 @@ namespace eval ::cgopt {
       lassign [cgopt_rebuild $start $groups] model groups
     }
     return [list $model $groups]
+  }
+
+  # Acceptance's rule for many groups with one read of the timer. The block
+  # stands as edited with fresh parasitics and latencies, so unlike a single
+  # group's acceptance nothing is estimated or annotated again per group.
+  proc cgopt_mode_failures {model groups indices reference margin} {
+    variable ::cgopt::timing_fanout_cap
+    set wanted {}
+    set plans {}
+    foreach index $indices {
+      set edits [dict get [lindex $groups $index] edits]
+      set pins [timing_touched_pins $model $edits]
+      set drivers [timing_changed_drivers $model $edits]
+      set aliases {}
+      foreach edit $edits {
+        if {[dict get $edit kind] eq "clone"} {
+          set source [lindex [dict get $edit gate] 1]
+          set new [dict get $edit new]
+          if {[dict exists $model gates $new] && [dict exists $model gates $source]} {
+            dict set aliases $new/[dict get $model gates $new pins en] $source/[dict get $model gates $source pins en]
+          }
+        }
+      }
+      dict set plans $index [list $pins $drivers $aliases]
+      foreach pin [concat $pins $drivers] {
+        dict set wanted $pin 1
+      }
+    }
+    set read [timing_endpoint_slacks [dict keys $wanted]]
+
+    # fanout cones of the drivers below the margin, read together
+    set cones {}
+    set side {}
+    dict for {index plan} $plans {
+      foreach driver [lindex $plan 1] {
+        if {[dict exists $cones $driver] || [accept_failures $driver [dict get $read $driver] {} $margin] eq {}} {
+          continue
+        }
+        set ends [timing_fanout_endpoints $driver]
+        dict set cones $driver $ends
+        if {[llength $ends] <= $timing_fanout_cap} {
+          foreach end $ends {
+            if {![dict exists $read $end]} {
+              dict set side $end 1
+            }
+          }
+        }
+      }
+    }
+    if {[dict size $side] > 0} {
+      set read [dict merge $read [timing_endpoint_slacks [dict keys $side]]]
+    }
+
+    set result {}
+    dict for {index plan} $plans {
+      lassign $plan pins drivers aliases
+      set failures {}
+      set checked $pins
+      foreach driver $drivers {
+        if {![dict exists $cones $driver]} {
+          continue
+        }
+        set ends [dict get $cones $driver]
+        if {[llength $ends] > $timing_fanout_cap} {
+          lappend failures "$driver drives [llength $ends] endpoints, over the cap of $timing_fanout_cap"
+          continue
+        }
+        lappend checked {*}$ends
+      }
+      foreach pin [lsort -unique $checked] {
+        set start {}
+        if {[dict exists $reference $pin]} {
+          set start [dict get $reference $pin]
+        } elseif {[dict exists $aliases $pin] && [dict exists $reference [dict get $aliases $pin]]} {
+          set start [dict get $reference [dict get $aliases $pin]]
+        } else {
+          set gate [file dirname $pin]
+          if {[dict exists $aliases $pin]} {
+            set gate [file dirname [dict get $aliases $pin]]
+          }
+          if {[dict exists $model gates $gate] && [dict exists $reference $gate]} {
+            set start [dict get $reference $gate]
+          }
+        }
+        lappend failures {*}[accept_failures $pin [dict get $read $pin] $start $margin]
+      }
+      if {[llength $failures] > 0} {
+        dict set result $index $failures
+      }
+    }
+    return $result
   }
 
   # The journal keeps no way to take out an earlier group alone, so the run
