@@ -391,7 +391,8 @@ constraints at a time, and loading another costs a full timing update of the
 block, so the other modes are not read group by group. Each of them is loaded
 once after the last group, with its own start slacks as the reference, and
 every kept group's touched endpoints, drivers and fanout cones are read again
-in that mode on the edited block. The start slacks of every mode cover the
+in that mode on the edited block. Parasitics are estimated once for the whole
+block, and the pins of all groups are read together. The start slacks of every mode cover the
 register data pins, the outputs, the gate enables and the gate test enables,
 because a moved gate is on the test-enable net, whose cone reaches every other
 gate's test enable. A group that fails in any mode is tried
