@@ -539,18 +539,18 @@ Run time
 ~~~~~~~~
 
 On the reduced memory controller (14,745 instances, 3 threads), acceptance
-in the test mode took 47 s for 25 edited groups, and confirmation 101 s: the
-edited block's tree child took 63 s with the flow's post-tree repair, and its
-two modes 33 s side by side, while the start's tree ran beside the edits. The
-whole run took 306 s, of which the two new steps are about half.
+in the test mode took 6.6 s for 25 edited groups, and confirmation 112 s:
+the edited block's tree child took about 63 s with the flow's post-tree
+repair, and its two modes about 33 s side by side, while the start's tree ran
+beside the edits. The whole run took 260 s.
 
 The full-size figures are derived from the recorded run of 807 s on the
 48,000-cell block, of which 87 s were the latency fit's trial tree and 591 s
 the edit step, and from the flow's post-tree repair of 80 s on the same
 block. A tree is then about 270 s: the trial tree, the repair, and the modes
-at three times the reduced block's time. Acceptance in the test mode, scaled
-by block size and by about 100 edited groups, is about 370 s. A rebuild is
-taken as 60 s, since it has not been measured.
+at three times the reduced block's time. Reading one mode in acceptance,
+with the whole block's parasitics estimated, is taken as 30 s, and a
+rebuild as 60 s, since neither has been measured on that block.
 
 .. list-table::
    :header-rows: 1
@@ -560,18 +560,16 @@ taken as 60 s, since it has not been measured.
      - Added
      - Run
    * - Every group passes in every mode, the first tree passes
-     - 640 s
-     - 24 min
+     - 300 s
+     - 18 min
    * - One round of confirmation
-     - 1,030 s
-     - 31 min
+     - 690 s
+     - 25 min
    * - Three rounds of acceptance, three trees
-     - 3,080 s
-     - 65 min
+     - 1,380 s
+     - 36 min
 
-None of the cases meets the aim of 20 minutes. The acceptance in the other
-modes is the largest part, because every group is read again there with its
-nets estimated again.
+Only the first case meets the aim of 20 minutes.
 
 Verification
 ~~~~~~~~~~~~

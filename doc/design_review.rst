@@ -257,5 +257,6 @@ the known issues of the README.
        start's figures from the latency fit's child, which builds the same
        tree, is not done, because the fit's child does not run the flow's
        repair or read the modes.
-     - Open: no case of the run-time table meets the aim of 20 minutes
-       on the full block. The reduced memctl run measured the new steps.
+     - Open: only the first case of the run-time table meets the aim of
+       20 minutes on the full block. The reduced memctl run measured the
+       new steps.

@@ -49,6 +49,10 @@ are the phy outputs that fail at the start already.
 | verification and outputs | 23 |
 | whole run | 306 |
 
+With 860a93f, which reads every group's pins in the test mode with one read of the timer, the same
+run gave the same 948 failures and outcome. Acceptance in the test mode took 6.6 s instead of 47 s,
+confirmation 112 s, and the whole run 260 s.
+
 The stock clock tree then ran on the tool's output in 53 s. Not checked: the full-size block, the
 judge on a routed result, and a block whose constraints carry the derate, on which the post-tree
 repair would work to the derated hold margin.
