@@ -483,9 +483,13 @@ These rules apply in every mode at both corners, for setup and hold:
 #. Any other endpoint fails when its slack is below zero and more than 1 ps
    below its slack on the start's tree. An endpoint missing from the start's
    list had at least the margin there.
-#. When the worst or the total negative slack is more than 1 ps worse than
-   on the start's tree, or more endpoints fail, every failing endpoint that
-   lost any slack fails.
+#. When the worst negative slack is more than 1 ps worse than on the
+   start's tree, or more endpoints fail, or the total negative slack is
+   worse by more than 0.5 ps for each endpoint that fails at the start (at
+   least 1 ps), every failing endpoint that lost more than 0.5 ps fails. A
+   tree built again on the reduced memory controller after every group was
+   undone differed by up to 0.5 ps on the test-mode outputs that fail at the
+   start, so smaller differences are not taken as the edits' doing.
 #. A clock fails when its skew is more than 1 ps above the start's.
 
 The groups blamed for a failure are found in this order, and the first rule

@@ -244,7 +244,9 @@ the known issues of the README.
      - medium
      - The worst slack, the total and the count of failing endpoints are
        compared per mode, corner and check, and when one is worse every
-       failing endpoint that lost slack fails.
+       failing endpoint that lost more than 0.5 ps fails. The total is
+       allowed 0.5 ps per endpoint failing at the start, the difference
+       measured between two trees of the same reduced memctl block.
      - ``confirm_rules.test`` (1.1 to 1.3)
    * - C10
      - The stated ceiling left out the second and third rounds of

@@ -61,6 +61,16 @@ test rules-1.3 {an endpoint that starts to fail adds a failure even within 1 ps}
   lmap failure $failures {dict get $failure object}
 } -result {r/D}
 
+test rules-1.4 {losses within the measured noise on many endpoints failing at the start are not failures} -body {
+  set before {}
+  set after {}
+  for {set i 0} {$i < 66} {incr i} {
+    dict set before slow setup out$i -750.0
+    dict set after slow setup out$i -750.4
+  }
+  llength [cgopt::confirm_compare [tree_data $before {}] [tree_data $after {}] [model_of {}]]
+} -result 0
+
 test rules-2.1 {an enable is held to the lesser of its start and the margin} -body {
   set model [model_of {} {g}]
   set low [cgopt::confirm_compare [tree_data {slow {setup {g/ENA 8.0}}} {}] \

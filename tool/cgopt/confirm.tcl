@@ -1,8 +1,12 @@
 namespace eval ::cgopt {
-  variable confirm_radius_um 50.0
   variable confirm_trees 3
   variable confirm_limit_s 1800
   variable confirm_rows {}
+
+  # A tree built again on the reduced memctl after every group was undone
+  # differed by up to 0.5 ps on endpoints that failed at the start, so the
+  # total of failing slack is allowed that much per such endpoint.
+  variable confirm_noise_ps 0.5
 }
 
 # The children take the latency fit's own steps, cut from its script, so
@@ -500,8 +504,10 @@ proc ::cgopt::confirm_summary {ends} {
 # zero and 1 ps under its start, an enable under the lesser of its start and
 # the margin as in acceptance. A mode, corner and check whose worst slack,
 # total or count of failing endpoints is worse makes every failing endpoint
-# that lost slack a failure, so small losses cannot add up unseen.
+# that lost more than the noise a failure, so small losses cannot add up
+# unseen.
 proc ::cgopt::confirm_compare {reference data model} {
+  variable confirm_noise_ps
   set margin [dict get $::cgopt::options margin_ps]
   set enables {}
   dict for {name gate} [dict get $model gates] {
@@ -517,7 +523,8 @@ proc ::cgopt::confirm_compare {reference data model} {
         }
         lassign [confirm_summary $before] worst_before total_before count_before
         lassign [confirm_summary $ends] worst total count
-        set summary_worse [expr {$worst < $worst_before - 1.0 || $total < $total_before - 1.0
+        set allowance [expr {max(1.0, $confirm_noise_ps * $count_before)}]
+        set summary_worse [expr {$worst < $worst_before - 1.0 || $total < $total_before - $allowance
                                  || $count > $count_before}]
         dict for {pin record} $ends {
           lassign $record slack from through
@@ -528,7 +535,8 @@ proc ::cgopt::confirm_compare {reference data model} {
           if {[dict exists $enables $pin]} {
             set failing [expr {$slack < min($start, $margin) - 1e-3}]
           } else {
-            set failing [expr {$slack < 0.0 && ($slack < $start - 1.0 || ($summary_worse && $slack < $start))}]
+            set failing [expr {$slack < 0.0 && ($slack < $start - 1.0
+                                                || ($summary_worse && $slack < $start - $confirm_noise_ps))}]
           }
           if {$failing} {
             lappend failures [dict create kind endpoint mode $mode corner $corner check $check \
@@ -943,12 +951,12 @@ proc ::cgopt::confirm_run {start model groups reference_tree} {
           [expr {[llength [dict get $group edits]] > 0 ? "without register moves" : "undone"}]]
       }
       lassign [cgopt_rebuild $start $groups] model groups
+      if {[llength $redone] > 0} {
+        lassign [cgopt_accept_modes $start $model $groups $redone] model groups
+      }
       if {[llength [cgopt_group_edits $groups]] == 0} {
         puts "cgopt: confirmation tree $tree left no group, the start is kept"
         return [list $model $groups]
-      }
-      if {[llength $redone] > 0} {
-        lassign [cgopt_accept_modes $start $model $groups $redone] model groups
       }
       if {$tree == $confirm_trees} {
         puts "cgopt: confirmation failed on the last tree, every group is undone"

@@ -53,6 +53,28 @@ With 860a93f, which reads every group's pins in the test mode with one read of t
 run gave the same 948 failures and outcome. Acceptance in the test mode took 6.6 s instead of 47 s,
 confirmation 112 s, and the whole run 260 s.
 
+## With the derate before the repair
+
+The constraints are to carry the bars' derate, and the flow's post-tree repair will then work to
+the derated hold margin. To see what confirmation does on such a flow, the run was made once more
+with the tree children applying the derate before the repair. That change was local to this run
+and is not in the tool.
+
+| Failures on the first tree | Without the derate in the repair | With it |
+|---|---|---|
+| all | 948 | 206 |
+| hold, func and test, slow and fast | 743 | 1 |
+| setup, test, slow and fast (phy outputs failing at the start) | 199 | 199 |
+| skew (clk_ctl slow 68.1 to 92.1 ps, clk_ctl and clk_host fast) | 6 | 6 |
+
+The skew rises and the phy outputs still blamed all 25 groups. 23 were undone, and two were redone
+without their register moves and then failed acceptance in the test mode on a gate's test enable
+(-497.5 against -492.4 ps), so every group was undone. The second tree, on the block with every group undone,
+showed 66 test-mode phy outputs 0.2 to 0.5 ps worse than the start's tree, which the rule on total
+slack then took as failures. That difference between two trees of the same block is now allowed
+for, 0.5 ps per endpoint failing at the start, and a run that is left with no group builds no
+further tree.
+
 The stock clock tree then ran on the tool's output in 53 s. Not checked: the full-size block, the
 judge on a routed result, and a block whose constraints carry the derate, on which the post-tree
 repair would work to the derated hold margin.
