@@ -501,7 +501,8 @@ that names a group ends the search:
    the worst path. For a clock, the same holds for the registers that moved
    against the others: the clock's median shift between the two trees is
    taken off every register's shift, and the registers left with at least
-   half the rise are the ones that widened the spread.
+   half the rise, and of those the ones now outside the start's window
+   where there are any, are the ones that widened the spread.
 #. The tree. Above the capturing register and the startpoint (or the
    registers that moved), the edited tree is climbed from the sink. The
    first clock cell that has below it a gate or register that a group edited

@@ -772,7 +772,11 @@ namespace eval ::cgopt {
       if {[catch {
         lassign [cgopt_apply $model $edits] model applied
         lassign [cgopt_settle $model $applied] model applied
-      } message]} {
+      } message details]} {
+        if {![string match *no_legal_space* $message]} {
+          journal_undo
+          return -options $details $message
+        }
         set applied $edits
         set legal 0
       } else {

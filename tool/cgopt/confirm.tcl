@@ -564,7 +564,7 @@ proc ::cgopt::confirm_compare {reference data model} {
         }
         lappend failures [dict create kind skew mode $mode corner $corner check skew object $clock \
           value [expr {$now_high - $now_low}] start [expr {$high - $low}] \
-          movers [confirm_movers $reference $data $mode $corner $clock $rise]]
+          movers [confirm_movers $reference $data $mode $corner $clock $rise $window]]
       }
     }
   }
@@ -572,9 +572,10 @@ proc ::cgopt::confirm_compare {reference data model} {
 }
 
 # Registers whose own arrival moved by at least half the rise, once the
-# common shift of the clock is taken off. A spread that grew by the rise has
-# at least one end that moved that far.
-proc ::cgopt::confirm_movers {reference data mode corner clock rise} {
+# common shift of the clock is taken off, and those of them that now lie
+# outside the start's window, which widened the spread, where there are any.
+# A spread that grew by the rise has at least one end that moved that far.
+proc ::cgopt::confirm_movers {reference data mode corner clock rise window} {
   set shifts {}
   dict for {register record} [dict get $data arrivals $mode] {
     if {[dict exists $record $corner $clock]
@@ -588,13 +589,20 @@ proc ::cgopt::confirm_movers {reference data mode corner clock rise} {
   }
   set sorted [lsort -real [dict values $shifts]]
   set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  lassign $window low high
   set movers {}
+  set outside {}
   dict for {register shift} $shifts {
-    if {abs($shift - $median) >= $rise / 2.0} {
-      lappend movers $register
+    if {abs($shift - $median) < $rise / 2.0} {
+      continue
+    }
+    lappend movers $register
+    set time [expr {[dict get $data arrivals $mode $register $corner $clock] - $median}]
+    if {$time > $high || $time < $low} {
+      lappend outside $register
     }
   }
-  return $movers
+  return [expr {[llength $outside] > 0 ? $outside : $movers}]
 }
 
 # What a group's edits touch: the registers that they move or reassign, or
