@@ -392,7 +392,11 @@ block, so the other modes are not read group by group. Each of them is loaded
 once after the last group, with its own start slacks as the reference, and
 every kept group's touched endpoints, drivers and fanout cones are read again
 in that mode on the edited block. Parasitics are estimated once for the whole
-block, and the pins of all groups are read together. The start slacks of every mode cover the
+block, and the pins of all groups are read together. The enable and test
+enable of an edited gate are held to the rule by the gate's own group only,
+since they follow its predicted clock, and a test-enable net that is live in
+test mode would otherwise bring every gate's pins into the cone of every
+group that moved a gate. The start slacks of every mode cover the
 register data pins, the outputs, the gate enables and the gate test enables,
 because a moved gate is on the test-enable net, whose cone reaches every other
 gate's test enable. A group that fails in any mode is tried

@@ -662,13 +662,36 @@ namespace eval ::cgopt {
   # Acceptance's rule for many groups with one read of the timer. The block
   # stands as edited with fresh parasitics and latencies, so unlike a single
   # group's acceptance nothing is estimated or annotated again per group.
+  # The enable and test-enable pins of an edited gate are its own group's:
+  # they move with the gate's predicted clock, and a live test-enable net
+  # would otherwise put every gate's pins in the cone of every group that
+  # moved a gate.
   proc cgopt_mode_failures {model groups indices reference margin} {
     variable ::cgopt::timing_fanout_cap
+    set owners {}
+    foreach index $indices {
+      foreach name [timing_touched_insts $model [dict get [lindex $groups $index] edits]] {
+        if {[dict exists $model gates $name]} {
+          foreach role {en te} {
+            set pin [dict get $model gates $name pins $role]
+            if {$pin ne ""} {
+              dict set owners $name/$pin $index
+            }
+          }
+        }
+      }
+    }
     set wanted {}
     set plans {}
     foreach index $indices {
       set edits [dict get [lindex $groups $index] edits]
       set pins [timing_touched_pins $model $edits]
+      dict for {pin owner} $owners {
+        if {$owner == $index} {
+          lappend pins $pin
+        }
+      }
+      set pins [lsort -unique $pins]
       set drivers [timing_changed_drivers $model $edits]
       set aliases {}
       foreach edit $edits {
@@ -724,7 +747,11 @@ namespace eval ::cgopt {
           lappend failures "$driver drives [llength $ends] endpoints, over the cap of $timing_fanout_cap"
           continue
         }
-        lappend checked {*}$ends
+        foreach end $ends {
+          if {![dict exists $owners $end] || [dict get $owners $end] == $index} {
+            lappend checked $end
+          }
+        }
       }
       foreach pin [lsort -unique $checked] {
         set start {}
