@@ -75,6 +75,14 @@ slack then took as failures. That difference between two trees of the same block
 for, 0.5 ps per endpoint failing at the start, and a run that is left with no group builds no
 further tree.
 
+The same run was made with e724866 and 0e1c1fa, which blame for a skew rise only the registers
+that left the start's window. The first tree then blamed 17 groups: 11 were undone and 6 redone
+without their register moves, and the clk_ctl rise blamed groups 22 and 123 only. The 6 redone
+groups failed acceptance in the test mode on the test enable of u_request_fifo's entry 0 slice 2
+gate (-481.9 against -435.0 ps), which sits on the unbuffered test_mode net that every moved gate
+loads. The second tree still showed clk_ctl at 95.6 ps against 68.1 ps, so that repeated failure
+undid the 8 groups left on clk_ctl, and the start was kept.
+
 The stock clock tree then ran on the tool's output in 53 s. Not checked: the full-size block, the
 judge on a routed result, and a block whose constraints carry the derate, on which the post-tree
 repair would work to the derated hold margin.
