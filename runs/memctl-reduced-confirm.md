@@ -75,7 +75,7 @@ slack then took as failures. That difference between two trees of the same block
 for, 0.5 ps per endpoint failing at the start, and a run that is left with no group builds no
 further tree.
 
-The same run was made with e724866 and 0e1c1fa, which blame for a skew rise only the registers
+The same run was made with 44951d0, which blames for a skew rise only the registers
 that left the start's window. The first tree then blamed 17 groups: 11 were undone and 6 redone
 without their register moves, and the clk_ctl rise blamed groups 22 and 123 only. The 6 redone
 groups failed acceptance in the test mode on the test enable of u_request_fifo's entry 0 slice 2
