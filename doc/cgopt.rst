@@ -457,9 +457,201 @@ is left to verification.
 A group that fails is tried once more without its register moves, and
 otherwise its edits are undone with reason ``rejected_timing``. After an undo,
 only the nets of the undone edits, and any net that a deleted gate of an
-earlier group left behind, are estimated again. Acceptance is done in the
-functional mode. The other modes are timed once at verification, and a failure
-there undoes the run.
+earlier group left behind, are estimated again.
+
+Every group is held to the same rule in every mode. The timer keeps one mode's
+constraints at a time, and loading another costs a full timing update of the
+block, so the other modes are not read group by group. Each of them is loaded
+once after the last group, with its own start slacks as the reference, and
+every kept group's touched endpoints, drivers and fanout cones are read again
+in that mode on the edited block. Parasitics are estimated once for the whole
+block, and the pins of all groups are read together. The enable and test
+enable of an edited gate are held to the rule by the gate's own group only,
+since they follow its predicted clock, and a test-enable net that is live in
+test mode would otherwise bring every gate's pins into the cone of every
+group that moved a gate. The start slacks of every mode cover the
+register data pins, the outputs, the gate enables and the gate test enables,
+because a moved gate is on the test-enable net, whose cone reaches every other
+gate's test enable. A group that fails in any mode is tried
+without its register moves, or undone with ``rejected_timing`` if it has none
+or was already tried without them. The block is then rebuilt without the
+failing edits (see Rebuild) and every mode, the functional mode included, is
+read again for the groups that remain. This is repeated at most three times,
+and a group that still fails in the third round is undone without a further
+read, so only verification sees the block after it.
+
+Rebuild
+~~~~~~~
+
+The ECO journal can only undo the most recent edits, so an earlier group is
+taken out by rebuilding. The journal of the run is undone, which restores the
+start, and the edits of the remaining groups are applied again in their
+original order at the locations that they recorded. Each group is legalized
+and checked against the bin limits as in the run, and a group that now leaves
+a bin over its limit is undone with ``no_legal_space``. Parasitics are then
+estimated for the whole block.
+
+Confirmation
+~~~~~~~~~~~~
+
+Acceptance relies on predicted latencies. The stock builder does not keep to
+them once gates change, because it clusters and balances the root tree again
+on the new set of sinks. Registers that no edit touched can then change
+latency, and a small clock domain can lose its balance. The edited block is
+therefore confirmed against a trial tree of itself before verification.
+
+A confirmation tree is built in a child process on a copy of the database,
+with the steps and flow settings of the latency fit's trial tree (see Latency
+under the stock tree). The child then runs the post-tree step of the flow's
+tree stage where the flow's scripts are present (``SCRIPTS_DIR``): the timing
+repair unless ``SKIP_CTS_REPAIR_TIMING`` is set, and the stage's
+``POST_CTS_TCL``. The tree is confirmed as the flow will deliver it, because
+the repair can turn a gain before it into a loss after it. Outside the flow
+no repair is run.
+
+The tree child writes its database, and each mode is then timed in a fresh
+child on it. A mode is not loaded after another in one session, because
+deleting the clocks of a mode whose input delays have a reference pin makes
+the timer fail later. The mode's constraints are read with
+``::clock_tree_built`` set, so that port budgets count from the built tree,
+and every clock that is not virtual is propagated after the read. A mode
+whose constraints set no timing derate gets the derate of the bars (0.95
+early, 1.05 late, on cell and net delays), as the judge of routed blocks
+applies it, and ``confirm.tsv`` says so.
+
+The start gets the same tree. Its child is started on the database as loaded,
+right after the model is built, and runs beside the latency fit and the edit
+step. It is looked at after every 20 groups, so a start tree that fails stops
+the run during the edits. Both trees are built and timed the same way, so the
+comparison shows only what the edits changed.
+
+Each tree gives these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Figure
+     - Per
+     - Contents
+   * - Endpoint slack
+     - mode, corner, setup and hold
+     - Every endpoint below the margin, gate enables included, with the
+       instance of the startpoint and the pins of its worst path. The paths
+       at each endpoint are read one by one, because an enumeration by path
+       group leaves out an endpoint whose worst path is a path delay
+       exception.
+   * - Register arrival
+     - mode, corner
+     - The mean of the early and late arrival of the active edge at each
+       register clock pin.
+   * - Skew
+     - mode, corner, clock
+     - The spread of the register arrivals among the registers of one clock.
+   * - Tree path
+     - sink
+     - The clock cells above each register and gate, nearest first, read
+       by the tree child.
+
+These rules apply in every mode at both corners, for setup and hold:
+
+#. A gate enable fails below the lesser of its slack on the start's tree
+   and the margin, which is acceptance's rule.
+#. Any other endpoint fails when its slack is below zero and more than 1 ps
+   below its slack on the start's tree. An endpoint missing from the start's
+   list had at least the margin there.
+#. When the worst negative slack is more than 1 ps worse than on the
+   start's tree, or more endpoints fail, or the total negative slack is
+   worse by more than 0.5 ps for each endpoint that fails at the start (at
+   least 1 ps), every failing endpoint that lost more than 0.5 ps fails. A
+   tree built again on the reduced memory controller after every group was
+   undone differed by up to 0.5 ps on the test-mode outputs that fail at the
+   start, so smaller differences are not taken as the edits' doing.
+#. A clock fails when its skew is more than 1 ps above the start's.
+
+The groups blamed for a failure are found in this order, and the first rule
+that names a group ends the search:
+
+#. The path. A group that moved or reassigned the capturing register or the
+   startpoint's register, or edited the gate whose enable is the endpoint or
+   the gate of either register, or that moved or created a cell on a net of
+   the worst path. For a clock, the same holds for the registers that moved
+   against the others: the clock's median shift between the two trees is
+   taken off every register's shift, and the registers left with at least
+   half the rise, and of those the ones now outside the start's window
+   where there are any, are the ones that widened the spread.
+#. The tree. Above the capturing register and the startpoint (or the
+   registers that moved), the edited tree is climbed from the sink. The
+   first clock cell that has below it a gate or register that a group edited
+   names the groups of those sinks, because the builder rebuilt that
+   branch around them.
+#. The clock. When only the clock root has such a sink below it, or the
+   failure was already seen on the previous tree, every group of the clocks
+   concerned is blamed.
+
+A blamed group is redone without its register moves, once, when its register
+moves touch the failing path. Every other blamed group is undone with reason
+``rejected_confirmation``. The block is rebuilt without them (see Rebuild).
+A redone group is then accepted again in every mode, so its enable keeps
+acceptance's rule, and a new tree is built. Every failure of every tree is
+handled this way, whether it is new or not.
+
+At most three trees are built on the edited block. A third tree that still
+fails, or a failure that blames no group, leaves every group undone, since
+only the start is confirmed by construction. That is reported as
+``rejected_confirmation`` for every group and is not an error. Every tree,
+every failure and the groups that it blamed are written to ``confirm.tsv`` in
+the output folder.
+
+Replay confirms its groups in the same way, against a tree of the database
+as it was before replay. After a netlist drop, the optimizing run that
+follows replay confirms its own groups against the replayed block, whose
+groups replay has confirmed against the block before replay. The two steps
+together can lose at most 1 ps on an endpoint beyond what each allows alone.
+
+Confirmation cannot be skipped by an error. A child that fails, or writes a
+result that lacks a mode, a corner or a clock, or that cannot be parsed,
+undoes the run, and the command stops with an error. The start's child has a
+time limit of 30 minutes, and each later child five times the start's time,
+at least 5 minutes. With ``-trial_tree 0`` no tree is built, neither for the
+latency fit nor for confirmation. The block is then not confirmed, and
+``confirm.tsv`` says so. The flow never uses that setting.
+
+Run time
+~~~~~~~~
+
+On the reduced memory controller (14,745 instances, 3 threads), acceptance
+in the test mode took 6.6 s for 25 edited groups, and confirmation 112 s:
+the edited block's tree child took about 63 s with the flow's post-tree
+repair, and its two modes about 33 s side by side, while the start's tree ran
+beside the edits. The whole run took 260 s.
+
+The full-size figures are derived from the recorded run of 807 s on the
+48,000-cell block, of which 87 s were the latency fit's trial tree and 591 s
+the edit step, and from the flow's post-tree repair of 80 s on the same
+block. A tree is then about 270 s: the trial tree, the repair, and the modes
+at three times the reduced block's time. Reading one mode in acceptance,
+with the whole block's parasitics estimated, is taken as 30 s, and a
+rebuild as 60 s, since neither has been measured on that block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Case
+     - Added
+     - Run
+   * - Every group passes in every mode, the first tree passes
+     - 300 s
+     - 18 min
+   * - One round of confirmation
+     - 690 s
+     - 25 min
+   * - Three rounds of acceptance, three trees
+     - 1,380 s
+     - 36 min
+
+Only the first case meets the aim of 20 minutes.
 
 Verification
 ~~~~~~~~~~~~

@@ -5,7 +5,7 @@ namespace eval ::cgopt {
   variable step_times {}
   variable stale_nets {}
 
-  foreach part {cells model verify latency timing decide place edit changes report} {
+  foreach part {cells model verify latency timing decide place edit changes report confirm} {
     source [file join $home $part.tcl]
   }
 
@@ -147,7 +147,9 @@ namespace eval ::cgopt {
     set started [clock milliseconds]
     set code [catch {uplevel 1 $script} result options]
     set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
-    dict incr step_times $name 0
+    if {![dict exists $step_times $name]} {
+      dict set step_times $name 0.0
+    }
     dict set step_times $name [expr {[dict get $step_times $name] + $seconds}]
     puts [format "cgopt: %-12s %8.2f s" $name $seconds]
     return -options $options $result
@@ -208,23 +210,39 @@ namespace eval ::cgopt {
   }
 
   proc cgopt_summaries {model latency} {
-    set modes [dict get $model modes]
     set summaries {}
-    if {[dict size $modes] > 1} {
-      foreach mode [lrange [dict keys $modes] 1 end] {
+    cgopt_visit_modes $model $latency [cgopt_other_modes $model] {
+      set summaries [dict merge $summaries [timing_summary]]
+    }
+    return [dict merge [timing_summary] $summaries]
+  }
+
+  proc cgopt_other_modes {model} {
+    return [lrange [dict keys [dict get $model modes]] 1 end]
+  }
+
+  # Runs a script with each named mode loaded in turn, then loads the
+  # functional mode again, also when the script fails.
+  proc cgopt_visit_modes {model latency modes script} {
+    upvar 1 mode mode
+    set function_mode [lindex [dict keys [dict get $model modes]] 0]
+    try {
+      foreach mode $modes {
         mode_load $mode
         timing_annotate $model $latency
-        set summaries [dict merge $summaries [timing_summary]]
+        uplevel 1 $script
       }
-      mode_load [lindex [dict keys $modes] 0]
+    } finally {
+      mode_load $function_mode
+      timing_annotate $model $latency
     }
-    timing_annotate $model $latency
-    return [dict merge [timing_summary] $summaries]
   }
 
   # Every register D pin is kept at the start, so acceptance compares a group
   # against the block as it was loaded and never against an earlier group.
-  proc cgopt_reference {slacks} {
+  # The gates' test enables are kept too, because a moved gate puts its own
+  # on the test-enable net, whose cone reaches every other gate's.
+  proc cgopt_reference {model slacks} {
     set pins {}
     foreach pin [all_registers -data_pins] {
       set iterm [sta::sta_to_db_pin $pin]
@@ -232,6 +250,11 @@ namespace eval ::cgopt {
     }
     foreach port [all_outputs] {
       lappend pins [get_full_name $port]
+    }
+    dict for {name gate} [dict get $model gates] {
+      if {[dict get $gate pins te] ne ""} {
+        lappend pins $name/[dict get $gate pins te]
+      }
     }
     return [dict merge [timing_endpoint_slacks $pins] $slacks]
   }
@@ -248,7 +271,9 @@ namespace eval ::cgopt {
     return $cells
   }
 
-  proc cgopt_start {options} {
+  # A command that edits gets the start's confirmation tree launched here,
+  # so that it runs beside the latency fit and the edits.
+  proc cgopt_start {options {confirm 0}} {
     variable step_times
     variable stale_nets
     set step_times {}
@@ -258,14 +283,35 @@ namespace eval ::cgopt {
       model_keep_patterns [dict get $options keep] [dict get $options synchronizers]
       set model [model_build [dict get $options modes]]
     }
+    set reference_tree {}
+    if {$confirm && [dict get $options trial_tree]} {
+      cgopt_step confirm {
+        set reference_tree [confirm_launch $model start]
+      }
+    }
+    try {
+      set result [cgopt_start_timing $model $options]
+    } on error {message details} {
+      confirm_abandon $reference_tree
+      return -options $details $message
+    }
+    return [dict merge $result [dict create reference_tree $reference_tree]]
+  }
+
+  proc cgopt_start_timing {model options} {
     cgopt_step latency {
       set latency [latency_fit $model -trial [dict get $options trial_tree]]
     }
     cgopt_step timing {
       timing_annotate $model $latency
       set slacks [timing_enable_slacks $model]
-      set reference [cgopt_reference $slacks]
-      set summaries [cgopt_summaries $model $latency]
+      set reference [cgopt_reference $model $slacks]
+      set summaries [timing_summary]
+      set references [dict create [lindex [dict keys [dict get $model modes]] 0] $reference]
+      cgopt_visit_modes $model $latency [cgopt_other_modes $model] {
+        set summaries [dict merge $summaries [timing_summary]]
+        dict set references $mode [cgopt_reference $model [timing_enable_slacks $model]]
+      }
       lassign [cgopt_prefetch_plan $model] prefetch prefetch_after
       set ::cgopt::timing_prefetch {}
     }
@@ -274,7 +320,8 @@ namespace eval ::cgopt {
       set bins [place_map_limits]
     }
     return [dict create model $model latency $latency slacks $slacks reference $reference \
-      summaries $summaries bins $bins options $options prefetch $prefetch prefetch_after $prefetch_after]
+      references $references summaries $summaries bins $bins options $options prefetch $prefetch \
+      prefetch_after $prefetch_after]
   }
 
   # Register inputs that a later group's decision may read, in the order the
@@ -528,6 +575,256 @@ namespace eval ::cgopt {
     return [list $before $result]
   }
 
+  proc cgopt_group_edits {groups} {
+    set edits {}
+    foreach group $groups {
+      lappend edits {*}[dict get $group edits]
+    }
+    return $edits
+  }
+
+  proc cgopt_gate_edits {edits} {
+    set kept {}
+    foreach edit $edits {
+      if {[dict get $edit kind] ne "move_register"} {
+        lappend kept $edit
+      }
+    }
+    return $kept
+  }
+
+  # A failing group loses its register moves once, when it has both kinds of
+  # edit, and is otherwise left with none.
+  proc cgopt_take_out {group reason failures {reduce 1}} {
+    set edits [dict get $group edits]
+    set gate_edits [cgopt_gate_edits $edits]
+    dict set group failures [lrange $failures 0 2]
+    if {$reduce && ![dict exists $group reduced] && [llength $gate_edits] > 0
+        && [llength $gate_edits] < [llength $edits]} {
+      dict set group edits $gate_edits
+      dict set group reduced $reason
+      return $group
+    }
+    dict set group edits {}
+    dict set group reason $reason
+    dict set group power_after [dict get $group power_before]
+    return $group
+  }
+
+  # Every kept group against each mode's start slacks, with the edited block
+  # as it stands. The first round reads only the modes that the group loop
+  # did not, later rounds read every mode on the rebuilt block. Groups named
+  # in a subset, such as those redone without their register moves, are
+  # read in every mode from the first round.
+  proc cgopt_accept_modes {start model groups {subset {}}} {
+    set latency [dict get $start latency]
+    set margin [dict get $start options margin_ps]
+    set modes [cgopt_other_modes $model]
+    if {[llength $modes] == 0 && [llength $subset] == 0} {
+      return [list $model $groups]
+    }
+    set function_mode [lindex [dict keys [dict get $model modes]] 0]
+    for {set round 1} {$round <= 3} {incr round} {
+      set failing {}
+      set ::cgopt::timing_prefetch {}
+      set visits [expr {$round == 1 && [llength $subset] == 0 ? $modes : [concat [list $function_mode] $modes]}]
+      set indices {}
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        if {[llength [dict get [lindex $groups $index] edits]] > 0 && ([llength $subset] == 0 || $index in $subset)} {
+          lappend indices $index
+        }
+      }
+      cgopt_refresh $model $latency
+      cgopt_visit_modes $model $latency $visits {
+        dict for {index failures} [cgopt_mode_failures $model $groups $indices [dict get $start references $mode] $margin] {
+          foreach failure $failures {
+            dict lappend failing $index "$mode: $failure"
+          }
+        }
+      }
+      if {[dict size $failing] == 0} {
+        break
+      }
+      dict for {index failures} $failing {
+        set group [cgopt_take_out [lindex $groups $index] rejected_timing $failures [expr {$round < 3}]]
+        lset groups $index $group
+        puts [format "cgopt: modes round %d group %-5s %s, %s" $round [dict get $group id] \
+          [expr {[llength [dict get $group edits]] > 0 ? "without register moves" : "undone"}] \
+          [join [lrange $failures 0 2] {; }]]
+      }
+      lassign [cgopt_rebuild $start $groups] model groups
+    }
+    return [list $model $groups]
+  }
+
+  # Acceptance's rule for many groups with one read of the timer. The block
+  # stands as edited with fresh parasitics and latencies, so unlike a single
+  # group's acceptance nothing is estimated or annotated again per group.
+  # The enable and test-enable pins of an edited gate are its own group's:
+  # they move with the gate's predicted clock, and a live test-enable net
+  # would otherwise put every gate's pins in the cone of every group that
+  # moved a gate.
+  proc cgopt_mode_failures {model groups indices reference margin} {
+    variable ::cgopt::timing_fanout_cap
+    set owners {}
+    foreach index $indices {
+      foreach name [timing_touched_insts $model [dict get [lindex $groups $index] edits]] {
+        if {[dict exists $model gates $name]} {
+          foreach role {en te} {
+            set pin [dict get $model gates $name pins $role]
+            if {$pin ne ""} {
+              dict set owners $name/$pin $index
+            }
+          }
+        }
+      }
+    }
+    set wanted {}
+    set plans {}
+    foreach index $indices {
+      set edits [dict get [lindex $groups $index] edits]
+      set pins [timing_touched_pins $model $edits]
+      dict for {pin owner} $owners {
+        if {$owner == $index} {
+          lappend pins $pin
+        }
+      }
+      set pins [lsort -unique $pins]
+      set drivers [timing_changed_drivers $model $edits]
+      set aliases {}
+      foreach edit $edits {
+        if {[dict get $edit kind] eq "clone"} {
+          set source [lindex [dict get $edit gate] 1]
+          set new [dict get $edit new]
+          if {[dict exists $model gates $new] && [dict exists $model gates $source]} {
+            dict set aliases $new/[dict get $model gates $new pins en] $source/[dict get $model gates $source pins en]
+          }
+        }
+      }
+      dict set plans $index [list $pins $drivers $aliases]
+      foreach pin [concat $pins $drivers] {
+        dict set wanted $pin 1
+      }
+    }
+    set read [timing_endpoint_slacks [dict keys $wanted]]
+
+    # fanout cones of the drivers below the margin, read together
+    set cones {}
+    set side {}
+    dict for {index plan} $plans {
+      foreach driver [lindex $plan 1] {
+        if {[dict exists $cones $driver] || [accept_failures $driver [dict get $read $driver] {} $margin] eq {}} {
+          continue
+        }
+        set ends [timing_fanout_endpoints $driver]
+        dict set cones $driver $ends
+        if {[llength $ends] <= $timing_fanout_cap} {
+          foreach end $ends {
+            if {![dict exists $read $end]} {
+              dict set side $end 1
+            }
+          }
+        }
+      }
+    }
+    if {[dict size $side] > 0} {
+      set read [dict merge $read [timing_endpoint_slacks [dict keys $side]]]
+    }
+
+    set result {}
+    dict for {index plan} $plans {
+      lassign $plan pins drivers aliases
+      set failures {}
+      set checked $pins
+      foreach driver $drivers {
+        if {![dict exists $cones $driver]} {
+          continue
+        }
+        set ends [dict get $cones $driver]
+        if {[llength $ends] > $timing_fanout_cap} {
+          lappend failures "$driver drives [llength $ends] endpoints, over the cap of $timing_fanout_cap"
+          continue
+        }
+        foreach end $ends {
+          if {![dict exists $owners $end] || [dict get $owners $end] == $index} {
+            lappend checked $end
+          }
+        }
+      }
+      foreach pin [lsort -unique $checked] {
+        set start {}
+        if {[dict exists $reference $pin]} {
+          set start [dict get $reference $pin]
+        } elseif {[dict exists $aliases $pin] && [dict exists $reference [dict get $aliases $pin]]} {
+          set start [dict get $reference [dict get $aliases $pin]]
+        } else {
+          set gate [file dirname $pin]
+          if {[dict exists $aliases $pin]} {
+            set gate [file dirname [dict get $aliases $pin]]
+          }
+          if {[dict exists $model gates $gate] && [dict exists $reference $gate]} {
+            set start [dict get $reference $gate]
+          }
+        }
+        lappend failures {*}[accept_failures $pin [dict get $read $pin] $start $margin]
+      }
+      if {[llength $failures] > 0} {
+        dict set result $index $failures
+      }
+    }
+    return $result
+  }
+
+  # The journal keeps no way to take out an earlier group alone, so the run
+  # is undone and the remaining groups are applied again in order at their
+  # recorded locations.
+  proc cgopt_rebuild {start groups} {
+    variable stale_nets
+    journal_undo_all
+    journal_begin
+    set model [dict get $start model]
+    set bins [dict get $start bins]
+    place_map_build [dict get $bins cap] [dict get $bins bin_um] $bins
+    set rebuilt {}
+    foreach group $groups {
+      set edits [dict get $group edits]
+      if {[llength $edits] == 0} {
+        lappend rebuilt $group
+        continue
+      }
+      set before $model
+      journal_begin
+      if {[catch {
+        lassign [cgopt_apply $model $edits] model applied
+        lassign [cgopt_settle $model $applied] model applied
+      } message details]} {
+        if {![string match *no_legal_space* $message]} {
+          journal_undo
+          return -options $details $message
+        }
+        set applied $edits
+        set legal 0
+      } else {
+        set legal [cgopt_bins_ok]
+      }
+      if {$legal} {
+        journal_commit
+        place_map_update [cgopt_touched $applied]
+        dict set group edits $applied
+      } else {
+        journal_undo
+        set model $before
+        place_map_update [cgopt_touched $applied]
+        set group [cgopt_take_out $group no_legal_space {} 0]
+      }
+      lappend rebuilt $group
+    }
+    set stale_nets {}
+    estimate_parasitics -placement
+    timing_annotate $model [dict get $start latency]
+    return [list $model $rebuilt]
+  }
+
   # Every invariant against the start. The parasitics and the bins are
   # measured again from the database, so a change that no acceptance looked
   # at is still seen.
@@ -743,7 +1040,8 @@ namespace eval ::cgopt {
     set options [cgopt_defaults $options]
     set dir [dict get $options output_dir]
     file mkdir $dir
-    set start [cgopt_start $options]
+    set start [cgopt_start $options 1]
+    set reference_tree [dict get $start reference_tree]
     cgopt_step snapshot {
       snapshot_write [dict get $start model] [file join $dir snapshot.tcl] [dict create \
         bins [dict get $start bins] timing [dict get $start summaries] latency [dict get $start latency]]
@@ -751,7 +1049,6 @@ namespace eval ::cgopt {
 
     set model [dict get $start model]
     set groups {}
-    set edits {}
     journal_begin
     if {[catch {
       cgopt_step edit {
@@ -760,15 +1057,26 @@ namespace eval ::cgopt {
           set ::cgopt::timing_prefetch [lrange [dict get $start prefetch] [dict get $start prefetch_after $id] end]
           lassign [cgopt_group $model $id $start] model result
           lappend groups $result
+          if {[llength $groups] % 20 == 0} {
+            set reference_tree [confirm_poll $reference_tree]
+          }
           puts [format "cgopt: group %-5s %2d gates %2d edits %-16s %6.2f s" $id \
             [llength [dict get $model groups $id gates]] [llength [dict get $result edits]] \
             [dict get $result reason] [expr {([clock milliseconds] - $started) / 1000.0}]]
           if {[dict exists $result failures] && [llength [dict get $result failures]] > 0} {
             puts "cgopt:   [join [dict get $result failures] {; }]"
           }
-          set edits [concat $edits [dict get $result edits]]
         }
       }
+      cgopt_step modes {
+        lassign [cgopt_accept_modes $start $model $groups] model groups
+      }
+      cgopt_step confirm {
+        set tree $reference_tree
+        set reference_tree {}
+        lassign [confirm_run $start $model $groups $tree] model groups
+      }
+      set edits [cgopt_group_edits $groups]
       set final [cgopt_finish $start $model]
       lassign [cgopt_rows $start $final $groups] rows unfixable
       cgopt_step write {
@@ -780,6 +1088,7 @@ namespace eval ::cgopt {
         report_write [dict get $final model] $rows [cgopt_summary $start $final $groups $rows $unfixable] $dir
       }
     } message options_out]} {
+      confirm_abandon $reference_tree
       journal_undo_all
       catch {cgopt_refresh [dict get $start model] [dict get $start latency]}
       return -options $options_out $message

@@ -656,7 +656,8 @@ namespace eval ::cgopt {
   proc replay {file options} {
     variable replay_state
     set entries [changes_read $file]
-    set start [cgopt_start $options]
+    set start [cgopt_start $options 1]
+    set reference_tree [dict get $start reference_tree]
     set model [dict get $start model]
     set outcomes {}
     set replayed {}
@@ -725,8 +726,20 @@ namespace eval ::cgopt {
           set outcomes [concat $outcomes $group_outcomes]
         }
       }
+      cgopt_step modes {
+        set groups [replay_groups $replayed]
+        lassign [cgopt_accept_modes $start $model $groups] model groups
+      }
+      cgopt_step confirm {
+        set tree $reference_tree
+        set reference_tree {}
+        lassign [confirm_run $start $model $groups $tree] model groups
+      }
+      set replayed [cgopt_group_edits $groups]
+      set outcomes [replay_mark $outcomes $groups]
       set final [cgopt_finish $start $model]
     } message options_out]} {
+      confirm_abandon $reference_tree
       set replay_state {}
       journal_undo_all
       catch {cgopt_refresh [dict get $start model] [dict get $start latency]}
@@ -735,6 +748,48 @@ namespace eval ::cgopt {
     set replay_state {}
     journal_commit
     return [dict create start $start final $final outcomes $outcomes edits $replayed]
+  }
+
+  proc replay_groups {edits} {
+    set members {}
+    foreach edit $edits {
+      dict lappend members [dict get $edit group] $edit
+    }
+    set groups {}
+    dict for {id list} $members {
+      lappend groups [dict create id $id reason "" edits $list power_before 0.0 power_after 0.0]
+    }
+    return $groups
+  }
+
+  # outcomes of the edits that acceptance in the other modes or confirmation
+  # took out
+  proc replay_mark {outcomes groups} {
+    set kept {}
+    set taken {}
+    foreach group $groups {
+      set id [dict get $group id]
+      dict set kept $id [lmap edit [dict get $group edits] {dict get $edit kind}]
+      if {[dict get $group reason] ne ""} {
+        dict set taken $id [list [dict get $group reason] [dict get $group failures]]
+      } elseif {[dict exists $group reduced]} {
+        dict set taken $id [list [dict get $group reduced] [dict get $group failures]]
+      }
+    }
+    set marked {}
+    foreach outcome $outcomes {
+      set edit [dict get $outcome edit]
+      set id [dict get $edit group]
+      if {[dict get $outcome status] eq "applied" && [dict exists $taken $id]} {
+        set kinds [dict get $kept $id]
+        if {[llength $kinds] == 0 || ([dict get $edit kind] eq "move_register" && "move_register" ni $kinds)} {
+          lassign [dict get $taken $id] reason failures
+          set outcome [changes_outcome $outcome $reason $failures rejected]
+        }
+      }
+      lappend marked $outcome
+    }
+    return $marked
   }
 
   proc replay_report_write {result dir} {

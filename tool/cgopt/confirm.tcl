@@ -1,0 +1,977 @@
+namespace eval ::cgopt {
+  variable confirm_trees 3
+  variable confirm_limit_s 1800
+  variable confirm_rows {}
+
+  # A tree built again on the reduced memctl after every group was undone
+  # differed by up to 0.5 ps on endpoints that failed at the start, so the
+  # total of failing slack is allowed that much per such endpoint.
+  variable confirm_noise_ps 0.5
+}
+
+# The children take the latency fit's own steps, cut from its script, so
+# that both trees come from the same flow settings. The tree child builds
+# the tree, runs the flow's post-tree step and writes the result. Each mode
+# is then timed in a fresh child on that database, because deleting the
+# clocks of a mode whose input delays have a reference pin makes the timer
+# fail later.
+proc ::cgopt::confirm_trial_part {database constraints marker} {
+  set trial [latency_trial_script $database $constraints @CONFIRM_INPUT@ @CONFIRM_OUTPUT@]
+  set cut [string first $marker $trial]
+  if {$cut < 0} {
+    error "cgopt: the trial tree script has no line '$marker', so no confirmation tree can be built"
+  }
+  return [string range $trial 0 [expr {$cut - 1}]]
+}
+
+proc ::cgopt::confirm_tree_script {database constraints input tree_database output} {
+  set text [confirm_trial_part $database $constraints "source @CONFIRM_INPUT@"]
+  set body {
+source @INPUT@
+
+# The flow's tree stage repairs timing after the tree unless told not to and
+# then runs its own post hook, so the child does the same where the flow's
+# scripts are at hand. Port budgets that count from the built tree need the
+# flag before any constraints are read again.
+set ::clock_tree_built 1
+set repair_stage [expr {![trial_env SKIP_CTS_REPAIR_TIMING] || !$::env(SKIP_CTS_REPAIR_TIMING)}]
+if {[trial_env SCRIPTS_DIR]} {
+  source $::env(SCRIPTS_DIR)/util.tcl
+  if {$repair_stage} {
+    repair_timing_helper
+    detailed_placement
+  }
+}
+if {[trial_env POST_CTS_TCL]} {
+  source $::env(POST_CTS_TCL)
+}
+write_db @TREE@
+}
+  append body [confirm_tree_part] {
+set tree {}
+set block [ord::get_db_block]
+foreach item $confirm_sinks {
+  lassign $item name pin
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    dict set tree $name [confirm_tree_path $inst $pin]
+  }
+}
+set channel [open @OUTPUT@.part w]
+puts $channel [list tree $tree seconds [expr {([clock milliseconds] - $trial_start) / 1000.0}]]
+close $channel
+file rename -force @OUTPUT@.part @OUTPUT@
+}
+  append text [string map [list @INPUT@ [list $input] @TREE@ [list $tree_database] @OUTPUT@ [list $output]] $body]
+  return $text
+}
+
+proc ::cgopt::confirm_mode_script {tree_database constraints input mode output} {
+  set text "set ::clock_tree_built 1\n"
+  append text {
+# a mode whose constraints read no derate gets the bars' 5%
+set ::confirm_derated 0
+proc confirm_derate_seen {args} {
+  set ::confirm_derated 1
+}
+trace add execution set_timing_derate enter confirm_derate_seen
+}
+  append text [confirm_trial_part $tree_database $constraints "# stock clock tree"]
+  set body {
+source @INPUT@
+lassign $confirm_scenes slow_scene fast_scene
+set mode @MODE@
+set derated $::confirm_derated
+if {!$derated} {
+  set_timing_derate -early 0.95 -cell_delay -net_delay
+  set_timing_derate -late 1.05 -cell_delay -net_delay
+}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+estimate_parasitics -placement
+}
+  append body [confirm_measure_part] {
+set ends [confirm_endpoints [dict create $slow_scene slow $fast_scene fast] $confirm_margin]
+set arrivals {}
+foreach item $confirm_registers {
+  lassign $item name pin polarities
+  set transition rise
+  if {[dict exists $polarities $mode] && [dict get $polarities $mode] eq "fall"} {
+    set transition fall
+  }
+  set found [confirm_arrivals $name/$pin $transition]
+  foreach {corner scene} [list slow $slow_scene fast $fast_scene] {
+    if {[dict exists $found $scene]} {
+      dict set arrivals $name $corner [dict get $found $scene]
+    }
+  }
+}
+set channel [open @OUTPUT@.part w]
+puts $channel [list modes $ends arrivals $arrivals derated $derated \
+  seconds [expr {([clock milliseconds] - $trial_start) / 1000.0}]]
+close $channel
+file rename -force @OUTPUT@.part @OUTPUT@
+}
+  append text [string map [list @INPUT@ [list $input] @MODE@ [list $mode] @OUTPUT@ [list $output]] $body]
+  return $text
+}
+
+proc ::cgopt::confirm_measure_part {} {
+  return {
+proc confirm_name {pin} {
+  if {[sta::Pin_is_top_level_port $pin]} {
+    return [get_full_name $pin]
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "" || $iterm eq "NULL"} {
+    return [get_full_name $pin]
+  }
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc confirm_instance {pin} {
+  if {$pin eq "" || $pin eq "NULL" || [sta::Pin_is_top_level_port $pin]} {
+    return ""
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "" || $iterm eq "NULL"} {
+    return ""
+  }
+  return [[$iterm getInst] getName]
+}
+
+# Endpoints below the margin per corner and check, with the worst slack in
+# ps, the startpoint and the pins of the worst path. The paths at each
+# endpoint are read one by one, because path enumeration by group leaves out
+# an endpoint whose worst path is in another group, such as a path delay
+# exception.
+proc confirm_endpoints {corners margin} {
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  set result {}
+  foreach corner [dict keys $corners] {
+    dict set result $corner {setup {} hold {}}
+  }
+  foreach pin [sta::endpoints] {
+    set name [confirm_name $pin]
+    set vertex [lindex [$pin vertices] 0]
+    foreach {check side} {setup max hold min} {
+      foreach transition {rise fall} {
+        set paths [$vertex path_iterator $transition $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {![regexp {^\S+ (\S+) } [$path tag] -> scene] || ![dict exists $corners $scene]} {
+            continue
+          }
+          set corner [dict get $corners $scene]
+          set slack [$path slack]
+          if {![string is double -strict $slack] || abs($slack) > 1e-3} {
+            continue
+          }
+          set slack [expr {$slack * 1e12}]
+          if {$slack >= $margin || ([dict exists $result $corner $check $name]
+                                    && [lindex [dict get $result $corner $check $name] 0] <= $slack)} {
+            continue
+          }
+          set start [$path start_path]
+          set from [expr {$start eq "NULL" || $start eq "" ? "" : [confirm_instance [$start pin]]}]
+          set through [lmap step [$path pins] {confirm_name $step}]
+          dict set result $corner $check $name [list $slack $from $through]
+        }
+        $paths finish
+      }
+    }
+  }
+  return $result
+}
+
+# Mean of the early and late arrival of one edge at a pin, per scene and
+# clock, counted from the clock's own edge.
+proc confirm_arrivals {name transition} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    return {}
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator $transition $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) [v^](?:min|max) (\S+) ([v^]) \(clock} [$path tag] -> scene clock mark]} {
+        continue
+      }
+      set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+      set time [expr {([$path arrival] - [[sta::find_clock $clock] time $edge]) * 1e12}]
+      dict lappend times [list $scene $clock] $time
+    }
+    $paths finish
+  }
+  set result {}
+  dict for {key values} $times {
+    lassign $key scene clock
+    set mean [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+    dict set result $scene $clock $mean
+  }
+  return $result
+}
+
+}
+}
+
+proc ::cgopt::confirm_tree_part {} {
+  return {
+# The clock cells above a sink, nearest first: buffers, inverters and the
+# gates of the model, up to a port, a clock mux or any other cell.
+proc confirm_passes {inst} {
+  global confirm_clock_cells confirm_kinds
+  set name [$inst getName]
+  if {[dict exists $confirm_clock_cells $name]} {
+    return [dict get $confirm_clock_cells $name]
+  }
+  set master [[$inst getMaster] getName]
+  if {![dict exists $confirm_kinds $master]} {
+    set kind ""
+    foreach cell [get_lib_cells -quiet */$master] {
+      if {[$cell is_buffer] || [$cell is_inverter]} {
+        set kind A
+      }
+      break
+    }
+    dict set confirm_kinds $master $kind
+  }
+  if {[dict get $confirm_kinds $master] eq ""} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND}} {
+      return [[$iterm getMTerm] getName]
+    }
+  }
+  return ""
+}
+
+proc confirm_tree_path {inst pin} {
+  set chain {}
+  set iterm [$inst findITerm $pin]
+  for {set depth 0} {$depth < 64 && $iterm ne "NULL"} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    lappend chain [$cell getName]
+    set input [confirm_passes $cell]
+    set iterm [expr {$input eq "" ? "NULL" : [$cell findITerm $input]}]
+  }
+  return $chain
+}
+
+set confirm_kinds {}
+
+}
+}
+
+# Writes the database as it stands and starts the children, one after the
+# other in a shell, beside the caller until confirm_collect waits for them.
+proc ::cgopt::confirm_launch {model label} {
+  variable confirm_limit_s
+  set directory [file join [latency_temp_root] cgopt_confirm_[pid]_[clock milliseconds]_$label]
+  file mkdir $directory
+  set database [file join $directory $label.odb]
+  set tree_database [file join $directory tree.odb]
+  set input [file join $directory input.tcl]
+  write_db $database
+
+  set modes {}
+  dict for {mode sdc} [dict get $model modes] {
+    lappend modes $mode [file normalize $sdc]
+  }
+  set registers {}
+  set sinks {}
+  dict for {name record} [dict get $model registers] {
+    set polarities {}
+    dict for {mode path} [dict get $record path] {
+      dict set polarities $mode [dict get $path polarity]
+    }
+    lappend registers [list $name [dict get $record pin] $polarities]
+    lappend sinks [list $name [dict get $record pin]]
+  }
+  set clock_cells {}
+  dict for {name record} [dict get $model gates] {
+    lappend sinks [list $name [dict get $record pins ck]]
+    dict set clock_cells $name [dict get $record pins ck]
+  }
+  set channel [open $input w]
+  puts $channel [list set confirm_registers $registers]
+  puts $channel [list set confirm_sinks $sinks]
+  puts $channel [list set confirm_clock_cells $clock_cells]
+  puts $channel [list set confirm_scenes [latency_corner_scenes]]
+  puts $channel [list set confirm_margin [dict get $::cgopt::options margin_ps]]
+  close $channel
+
+  set threads [sta::thread_count]
+  if {[info exists ::env(NUM_CORES)] && [string is integer -strict $::env(NUM_CORES)]} {
+    set threads $::env(NUM_CORES)
+  }
+  set executable [info nameofexecutable]
+  if {![string match *openroad* [file tail $executable]]} {
+    set executable openroad
+  }
+
+  # children in order: the tree, then one per mode
+  set children {}
+  set script [file join $directory tree.tcl]
+  set channel [open $script w]
+  puts $channel [confirm_tree_script $database [lindex $modes 1] $input $tree_database \
+    [file join $directory tree.result]]
+  close $channel
+  lappend children [list tree $script [file join $directory tree.result] [file join $directory tree.log]]
+  set index 0
+  foreach {mode sdc} $modes {
+    incr index
+    set script [file join $directory mode$index.tcl]
+    set channel [open $script w]
+    puts $channel [confirm_mode_script $tree_database $sdc $input $mode [file join $directory mode$index.result]]
+    close $channel
+    lappend children [list $mode $script [file join $directory mode$index.result] [file join $directory mode$index.log]]
+  }
+  # the modes run side by side once the tree is written, sharing the threads
+  set shell [file join $directory run.sh]
+  set channel [open $shell w]
+  puts $channel "set -e"
+  set share [expr {max(1, $threads / max(1, [llength $children] - 1))}]
+  set waits {}
+  foreach child $children {
+    lassign $child name script result log
+    set line "timeout $confirm_limit_s [list $executable] -exit -no_init"
+    if {$name eq "tree"} {
+      puts $channel "$line -threads $threads [list $script] > [list $log] 2>&1 < /dev/null"
+    } else {
+      puts $channel "$line -threads $share [list $script] > [list $log] 2>&1 < /dev/null &"
+      puts $channel "pid[llength $waits]=\$!"
+      lappend waits "wait \$pid[llength $waits]"
+    }
+  }
+  puts $channel [join $waits \n]
+  close $channel
+  set channel [open |[list sh $shell >& [file join $directory run.log]] w]
+  return [dict create channel $channel label $label directory $directory children $children \
+    databases [list $database $tree_database] modes [dict keys [dict get $model modes]]]
+}
+
+# the shell's pids, for a run that stops before it collects the children
+proc ::cgopt::confirm_abandon {handle} {
+  if {$handle eq {} || [dict exists $handle data]} {
+    return
+  }
+  set channel [dict get $handle channel]
+  if {[catch {pid $channel} ids]} {
+    return
+  }
+  foreach id $ids {
+    catch {exec pkill -P $id}
+    catch {exec kill $id}
+  }
+  catch {close $channel}
+}
+
+proc ::cgopt::confirm_read {file} {
+  set channel [open $file r]
+  set data [read $channel]
+  close $channel
+  if {[catch {dict size $data}]} {
+    error "cgopt: a confirmation result cannot be parsed: $file"
+  }
+  return $data
+}
+
+# Waits for the children and reads their results. Anything short of a
+# complete result is an error, never a pass.
+proc ::cgopt::confirm_collect {handle} {
+  set label [dict get $handle label]
+  set failed [catch {close [dict get $handle channel]} message options]
+  foreach child [dict get $handle children] {
+    lassign $child name script result log
+    if {[file exists $result]} {
+      continue
+    }
+    if {$failed && [lindex [dict get $options -errorcode] 0] eq "CHILDSTATUS"
+        && [lindex [dict get $options -errorcode] 2] == 124} {
+      error "cgopt: the $label confirmation tree's $name child ran past its limit of $::cgopt::confirm_limit_s s, see $log"
+    }
+    error "cgopt: the $label confirmation tree's $name child failed, see $log: [latency_log_tail $log]"
+  }
+  if {$failed} {
+    error "cgopt: the $label confirmation tree ended with an error ($message), see [dict get $handle directory]"
+  }
+
+  set data [dict create modes {} arrivals {} derated {} seconds 0.0]
+  foreach child [dict get $handle children] {
+    lassign $child name script result log
+    set part [confirm_read $result]
+    if {$name eq "tree"} {
+      if {![dict exists $part tree] || ![dict exists $part seconds]} {
+        error "cgopt: the $label confirmation tree's result lacks the tree paths: $result"
+      }
+      dict set data tree [dict get $part tree]
+    } else {
+      foreach key {modes arrivals derated seconds} {
+        if {![dict exists $part $key]} {
+          error "cgopt: the $label confirmation tree's result of mode $name lacks $key: $result"
+        }
+      }
+      dict set data modes $name [dict get $part modes]
+      dict set data arrivals $name [dict get $part arrivals]
+      dict set data derated $name [dict get $part derated]
+    }
+    dict set data seconds [expr {[dict get $data seconds] + [dict get $part seconds]}]
+  }
+  foreach mode [dict get $handle modes] {
+    foreach corner {slow fast} {
+      foreach check {setup hold} {
+        if {![dict exists $data modes $mode $corner $check]} {
+          error "cgopt: the $label confirmation tree's result lacks $check at $corner in mode $mode"
+        }
+      }
+    }
+    if {[dict size [dict get $data arrivals $mode]] == 0} {
+      error "cgopt: the $label confirmation tree's result has no register arrivals in mode $mode"
+    }
+  }
+  if {![info exists ::env(CGOPT_KEEP_TRIAL)]} {
+    foreach database [dict get $handle databases] {
+      file delete -force $database
+    }
+  }
+  return $data
+}
+
+# earliest, latest and spread of the register arrivals per mode, corner and clock
+proc ::cgopt::confirm_skews {data} {
+  set windows {}
+  dict for {mode registers} [dict get $data arrivals] {
+    dict for {register corners} $registers {
+      dict for {corner clocks} $corners {
+        dict for {clock time} $clocks {
+          if {[dict exists $windows $mode $corner $clock]} {
+            lassign [dict get $windows $mode $corner $clock] low high
+            dict set windows $mode $corner $clock [list [expr {min($low, $time)}] [expr {max($high, $time)}]]
+          } else {
+            dict set windows $mode $corner $clock [list $time $time]
+          }
+        }
+      }
+    }
+  }
+  return $windows
+}
+
+proc ::cgopt::confirm_capture {pin} {
+  set slash [string last / $pin]
+  return [expr {$slash < 0 ? "" : [string range $pin 0 [expr {$slash - 1}]]}]
+}
+
+proc ::cgopt::confirm_summary {ends} {
+  set worst 0.0
+  set total 0.0
+  set count 0
+  dict for {pin record} $ends {
+    set slack [lindex $record 0]
+    if {$slack < 0.0} {
+      set worst [expr {min($worst, $slack)}]
+      set total [expr {$total + $slack}]
+      incr count
+    }
+  }
+  return [list $worst $total $count]
+}
+
+# Failures of the edited tree against the start's. An endpoint fails below
+# zero and 1 ps under its start, an enable under the lesser of its start and
+# the margin as in acceptance. A mode, corner and check whose worst slack,
+# total or count of failing endpoints is worse makes every failing endpoint
+# that lost more than the noise a failure, so small losses cannot add up
+# unseen.
+proc ::cgopt::confirm_compare {reference data model} {
+  variable confirm_noise_ps
+  set margin [dict get $::cgopt::options margin_ps]
+  set enables {}
+  dict for {name gate} [dict get $model gates] {
+    dict set enables $name/[dict get $gate pins en] 1
+  }
+  set failures {}
+  dict for {mode corners} [dict get $data modes] {
+    dict for {corner checks} $corners {
+      dict for {check ends} $checks {
+        set before {}
+        if {[dict exists $reference modes $mode $corner $check]} {
+          set before [dict get $reference modes $mode $corner $check]
+        }
+        lassign [confirm_summary $before] worst_before total_before count_before
+        lassign [confirm_summary $ends] worst total count
+        set allowance [expr {max(1.0, $confirm_noise_ps * $count_before)}]
+        set summary_worse [expr {$worst < $worst_before - 1.0 || $total < $total_before - $allowance
+                                 || $count > $count_before}]
+        dict for {pin record} $ends {
+          lassign $record slack from through
+          set start $margin
+          if {[dict exists $before $pin]} {
+            set start [lindex [dict get $before $pin] 0]
+          }
+          if {[dict exists $enables $pin]} {
+            set failing [expr {$slack < min($start, $margin) - 1e-3}]
+          } else {
+            set failing [expr {$slack < 0.0 && ($slack < $start - 1.0
+                                                || ($summary_worse && $slack < $start - $confirm_noise_ps))}]
+          }
+          if {$failing} {
+            lappend failures [dict create kind endpoint mode $mode corner $corner check $check \
+              object $pin value $slack start $start from $from through $through \
+              capture [confirm_capture $pin]]
+          }
+        }
+      }
+    }
+  }
+
+  set before [confirm_skews $reference]
+  set after [confirm_skews $data]
+  dict for {mode corners} $before {
+    dict for {corner clocks} $corners {
+      dict for {clock window} $clocks {
+        if {![dict exists $after $mode $corner $clock]} {
+          error "cgopt: the confirmation tree has no arrivals of clock $clock at $corner in mode $mode"
+        }
+        lassign $window low high
+        lassign [dict get $after $mode $corner $clock] now_low now_high
+        set rise [expr {($now_high - $now_low) - ($high - $low)}]
+        if {$rise <= 1.0} {
+          continue
+        }
+        lappend failures [dict create kind skew mode $mode corner $corner check skew object $clock \
+          value [expr {$now_high - $now_low}] start [expr {$high - $low}] \
+          movers [confirm_movers $reference $data $mode $corner $clock $rise $window]]
+      }
+    }
+  }
+  return $failures
+}
+
+# Registers whose own arrival moved by at least half the rise, once the
+# common shift of the clock is taken off, and those of them that now lie
+# outside the start's window, which widened the spread, where there are any.
+# A spread that grew by the rise has at least one end that moved that far.
+proc ::cgopt::confirm_movers {reference data mode corner clock rise window} {
+  set shifts {}
+  dict for {register record} [dict get $data arrivals $mode] {
+    if {[dict exists $record $corner $clock]
+        && [dict exists $reference arrivals $mode $register $corner $clock]} {
+      dict set shifts $register [expr {[dict get $record $corner $clock]
+                                       - [dict get $reference arrivals $mode $register $corner $clock]}]
+    }
+  }
+  if {[dict size $shifts] == 0} {
+    return {}
+  }
+  set sorted [lsort -real [dict values $shifts]]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  lassign $window low high
+  set movers {}
+  set outside {}
+  dict for {register shift} $shifts {
+    if {abs($shift - $median) < $rise / 2.0} {
+      continue
+    }
+    lappend movers $register
+    set time [expr {[dict get $data arrivals $mode $register $corner $clock] - $median}]
+    if {$time > $high || $time < $low} {
+      lappend outside $register
+    }
+  }
+  return [expr {[llength $outside] > 0 ? $outside : $movers}]
+}
+
+# What a group's edits touch: the registers that they move or reassign, or
+# that sit on a gate they name, the gates themselves, the root clocks of
+# those, and the signal nets of the cells that they move or create.
+proc ::cgopt::confirm_footprint {start_model model edits} {
+  set function_mode [lindex [dict keys [dict get $start_model modes]] 0]
+  set gates {}
+  set registers {}
+  set moved {}
+  set placed {}
+  foreach edit $edits {
+    foreach key {gate into} {
+      if {[dict exists $edit $key]} {
+        dict set gates [lindex [dict get $edit $key] 1] 1
+      }
+    }
+    if {[dict exists $edit new]} {
+      dict set gates [dict get $edit new] 1
+    }
+    if {[dict exists $edit registers]} {
+      foreach register [dict get $edit registers] {
+        dict set registers $register 1
+      }
+    }
+    if {[dict get $edit kind] eq "move_register"} {
+      dict set registers [dict get $edit register] 1
+      dict set moved [dict get $edit register] 1
+    }
+    foreach cell [edit_cells $edit] {
+      dict set placed $cell 1
+    }
+  }
+
+  set clocks {}
+  foreach gate [dict keys $gates] {
+    foreach state [list $start_model $model] {
+      if {[dict exists $state gates $gate]} {
+        set record [dict get $state gates $gate]
+        foreach register [dict get $record registers] {
+          dict set registers $register 1
+        }
+        dict set clocks [latency_functional_clock $state $record] 1
+      }
+    }
+  }
+  foreach register [dict keys $registers] {
+    foreach state [list $start_model $model] {
+      if {[dict exists $state registers $register path $function_mode root]} {
+        dict set clocks [dict get $state registers $register path $function_mode root] 1
+      }
+    }
+  }
+  set nets {}
+  foreach name [dict keys [timing_signal_nets $model [dict keys $placed]]] {
+    dict set nets [edit_plain $name] 1
+  }
+  return [dict create gates $gates registers $registers moved $moved nets $nets clocks [dict keys $clocks]]
+}
+
+# Groups below each clock cell of the edited tree, from the sinks that
+# they changed.
+proc ::cgopt::confirm_branches {footprints tree} {
+  set branches {}
+  dict for {index footprint} $footprints {
+    foreach sink [concat [dict keys [dict get $footprint gates]] [dict keys [dict get $footprint registers]]] {
+      if {![dict exists $tree $sink]} {
+        continue
+      }
+      foreach node [dict get $tree $sink] {
+        dict set branches $node $index 1
+      }
+    }
+  }
+  return $branches
+}
+
+proc ::cgopt::confirm_net_of {pin} {
+  set slash [string last / $pin]
+  if {$slash < 0} {
+    set bterm [[ord::get_db_block] findBTerm $pin]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      return ""
+    }
+    return [edit_plain [[$bterm getNet] getName]]
+  }
+  set inst [edit_find Inst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    return ""
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  return [edit_plain [[$iterm getNet] getName]]
+}
+
+# Groups blamed for one failure, each with undo or redo: those that touch
+# the failing path's registers or gate, or a net on its worst path, then
+# those below the deepest clock cell above the failing sinks that holds a
+# changed sink. A failure that only the clock root explains, or that a
+# previous tree showed already, blames every group of its clocks.
+proc ::cgopt::confirm_blame {failure footprints branches tree start_model model repeated} {
+  if {[dict get $failure kind] eq "endpoint"} {
+    set cells [list [dict get $failure capture] [dict get $failure from]]
+  } else {
+    set cells [dict get $failure movers]
+  }
+  set cells [lsearch -all -inline -not -exact $cells ""]
+
+  set clocks {}
+  foreach cell $cells {
+    foreach state [list $model $start_model] {
+      set clock [confirm_root $state $cell]
+      if {$clock ne ""} {
+        dict set clocks $clock 1
+        break
+      }
+    }
+  }
+  if {[dict get $failure kind] eq "skew"} {
+    dict set clocks [dict get $failure object] 1
+  }
+
+  set blamed {}
+  if {!$repeated} {
+    set nets {}
+    if {[dict get $failure kind] eq "endpoint"} {
+      foreach pin [dict get $failure through] {
+        set net [confirm_net_of $pin]
+        if {$net ne ""} {
+          dict set nets $net 1
+        }
+      }
+    }
+    dict for {index footprint} $footprints {
+      set action ""
+      foreach cell $cells {
+        if {[dict exists $footprint registers $cell] || [dict exists $footprint gates $cell]} {
+          set action [expr {[dict get $failure kind] eq "endpoint" && [dict exists $footprint moved $cell] ? "redo" : "undo"}]
+        }
+      }
+      foreach net [dict keys $nets] {
+        if {[dict exists $footprint nets $net] && $action eq ""} {
+          set action [expr {[dict size [dict get $footprint moved]] > 0 ? "redo" : "undo"}]
+        }
+      }
+      if {$action ne ""} {
+        dict set blamed $index $action
+      }
+    }
+    if {[dict size $blamed] > 0} {
+      return $blamed
+    }
+
+    set global 0
+    foreach cell $cells {
+      if {![dict exists $tree $cell]} {
+        set global 1
+        continue
+      }
+      set chain [dict get $tree $cell]
+      set found 0
+      for {set level 0} {$level < [llength $chain] && !$found} {incr level} {
+        set node [lindex $chain $level]
+        if {[dict exists $branches $node]} {
+          set found 1
+          if {$level == [llength $chain] - 1} {
+            set global 1
+          } else {
+            foreach index [dict keys [dict get $branches $node]] {
+              dict set blamed $index undo
+            }
+          }
+        }
+      }
+      if {!$found} {
+        set global 1
+      }
+    }
+    if {[dict size $blamed] > 0 || !$global} {
+      return $blamed
+    }
+  }
+
+  dict for {index footprint} $footprints {
+    foreach clock [dict get $footprint clocks] {
+      if {[dict exists $clocks $clock]} {
+        dict set blamed $index undo
+      }
+    }
+  }
+  return $blamed
+}
+
+proc ::cgopt::confirm_root {model name} {
+  set function_mode [lindex [dict keys [dict get $model modes]] 0]
+  if {[dict exists $model registers $name path $function_mode root]} {
+    return [dict get $model registers $name path $function_mode root]
+  }
+  if {[dict exists $model gates $name]} {
+    return [latency_functional_clock $model [dict get $model gates $name]]
+  }
+  return ""
+}
+
+proc ::cgopt::confirm_key {failure} {
+  return [list [dict get $failure kind] [dict get $failure mode] [dict get $failure corner] \
+            [dict get $failure check] [dict get $failure object]]
+}
+
+proc ::cgopt::confirm_note {tree failure blamed groups} {
+  variable confirm_rows
+  set names {}
+  dict for {index action} $blamed {
+    lappend names "[dict get [lindex $groups $index] id]:$action"
+  }
+  lappend confirm_rows [list $tree [dict get $failure kind] [dict get $failure mode] [dict get $failure corner] \
+    [dict get $failure check] [dict get $failure object] [format %.1f [dict get $failure value]] \
+    [format %.1f [dict get $failure start]] [join $names ,]]
+}
+
+proc ::cgopt::confirm_note_derate {tree data} {
+  variable confirm_rows
+  dict for {mode own} [dict get $data derated] {
+    if {!$own} {
+      lappend confirm_rows [list $tree derate $mode {} {} {} {} {} "no derate in the mode, 0.95 early and 1.05 late applied"]
+    }
+  }
+}
+
+proc ::cgopt::confirm_write {dir} {
+  variable confirm_rows
+  file mkdir $dir
+  set channel [open [file join $dir confirm.tsv] w]
+  puts $channel [join {tree kind mode corner check object value_ps start_ps groups} \t]
+  foreach row $confirm_rows {
+    puts $channel [join $row \t]
+  }
+  close $channel
+}
+
+# A child that has ended is collected at once, so a failed start tree stops
+# the run during the edits and not after them.
+proc ::cgopt::confirm_poll {handle} {
+  if {$handle eq {} || [dict exists $handle data]} {
+    return $handle
+  }
+  foreach id [pid [dict get $handle channel]] {
+    if {[file exists /proc/$id/stat]} {
+      set channel [open /proc/$id/stat r]
+      set state [lindex [split [read $channel]] 2]
+      close $channel
+      if {$state ne "Z"} {
+        return $handle
+      }
+    }
+  }
+  dict set handle data [confirm_collect $handle]
+  return $handle
+}
+
+proc ::cgopt::confirm_data {handle} {
+  if {[dict exists $handle data]} {
+    return [dict get $handle data]
+  }
+  return [confirm_collect $handle]
+}
+
+# Trees on the edited block until one passes against the start's tree. The
+# start's tree was launched before the first edit. A third tree that still
+# fails leaves the start, which alone is confirmed by construction.
+proc ::cgopt::confirm_run {start model groups reference_tree} {
+  variable confirm_rows
+  variable confirm_trees
+  variable confirm_limit_s
+  set confirm_rows {}
+  set dir [dict get $start options output_dir]
+  if {$reference_tree eq {}} {
+    lappend confirm_rows [list 0 skipped {} {} {} {} {} {} "-trial_tree 0, the block is not confirmed"]
+    confirm_write $dir
+    puts "cgopt: no confirmation tree with -trial_tree 0, the block is not confirmed"
+    return [list $model $groups]
+  }
+  set reference [confirm_data $reference_tree]
+  set start_model [dict get $start model]
+  set limit $confirm_limit_s
+  set confirm_limit_s [expr {min($limit, max(300, round(5 * [dict get $reference seconds])))}]
+
+  try {
+    set previous {}
+    confirm_note_derate start $reference
+    for {set tree 1} {$tree <= $confirm_trees} {incr tree} {
+      set data [confirm_collect [confirm_launch $model edited$tree]]
+      confirm_note_derate $tree $data
+      set failures [confirm_compare $reference $data $model]
+      puts [format "cgopt: confirmation tree %d, %d failures, child %.1f s" $tree [llength $failures] \
+        [dict get $data seconds]]
+      if {[llength $failures] == 0} {
+        lappend confirm_rows [list $tree passed {} {} {} {} {} {} {}]
+        confirm_write $dir
+        return [list $model $groups]
+      }
+
+      set footprints {}
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        set edits [dict get [lindex $groups $index] edits]
+        if {[llength $edits] > 0} {
+          dict set footprints $index [confirm_footprint $start_model $model $edits]
+        }
+      }
+      set branches [confirm_branches $footprints [dict get $data tree]]
+      set actions {}
+      set causes {}
+      set seen {}
+      foreach failure $failures {
+        set key [confirm_key $failure]
+        dict set seen $key 1
+        set blamed [confirm_blame $failure $footprints $branches [dict get $data tree] $start_model $model \
+          [dict exists $previous $key]]
+        if {$tree == $confirm_trees} {
+          set blamed {}
+        }
+        confirm_note $tree $failure $blamed $groups
+        dict for {index action} $blamed {
+          if {![dict exists $actions $index] || $action eq "undo"} {
+            dict set actions $index $action
+          }
+          dict lappend causes $index [format "%s %s %s %s %.1f ps" [dict get $failure mode] \
+            [dict get $failure corner] [dict get $failure check] [dict get $failure object] [dict get $failure value]]
+        }
+      }
+      set previous $seen
+
+      # nothing left to blame, so every group goes
+      if {[dict size $actions] == 0} {
+        dict for {index footprint} $footprints {
+          dict set actions $index undo
+          dict set causes $index [list "confirmation tree $tree failed, the start is kept"]
+        }
+        lappend confirm_rows [list $tree restored {} {} {} {} {} {} "every group undone"]
+      }
+      confirm_write $dir
+
+      set redone {}
+      dict for {index action} $actions {
+        set group [cgopt_take_out [lindex $groups $index] rejected_confirmation [dict get $causes $index] \
+          [expr {$action eq "redo"}]]
+        lset groups $index $group
+        if {[llength [dict get $group edits]] > 0} {
+          lappend redone $index
+        }
+        puts [format "cgopt: confirmation tree %d group %-5s %s" $tree [dict get $group id] \
+          [expr {[llength [dict get $group edits]] > 0 ? "without register moves" : "undone"}]]
+      }
+      lassign [cgopt_rebuild $start $groups] model groups
+      if {[llength $redone] > 0} {
+        lassign [cgopt_accept_modes $start $model $groups $redone] model groups
+      }
+      if {[llength [cgopt_group_edits $groups]] == 0} {
+        puts "cgopt: confirmation tree $tree left no group, the start is kept"
+        return [list $model $groups]
+      }
+      if {$tree == $confirm_trees} {
+        puts "cgopt: confirmation failed on the last tree, every group is undone"
+      }
+    }
+  } finally {
+    set confirm_limit_s $limit
+  }
+  return [list $model $groups]
+}
