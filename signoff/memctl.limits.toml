@@ -7,7 +7,7 @@ max_delay_ns = 2.66
 
 [[timing.clock]]
 name = "clk_host"
-period_ns = 1.05
+period_ns = 0.95
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
@@ -32,8 +32,8 @@ uncertainty_ns = [0.01, 0.02]
 
 [[timing.port]]
 name = "*"
-input_ns = [0.105, 0.2625]
-output_ns = [0.0, 0.2625]
+input_ns = [0.095, 0.2375]
+output_ns = [0.0, 0.2375]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
 

@@ -5,7 +5,7 @@ if {![info exists memctl_mode]} {
 }
 
 set ctl_period 2660
-set host_period 1050
+set host_period 950
 
 # controller clock
 create_clock -name clk_ctl -period $ctl_period [get_ports clk_ctl]

@@ -11,7 +11,7 @@ if [[ ! -s $files ]]; then
   echo "run.sh: no file list $files" >&2
   exit 1
 fi
-period_ns=${PERIOD_NS:-1.05}
+period_ns=${PERIOD_NS:-0.95}
 ctl_period_ns=${CTL_PERIOD_NS:-2.66}
 cores=${CORES:-3}
 
