@@ -86,3 +86,16 @@ test-enable buffer stood away from the port), and the first start of aed13b0 lef
 so the host period was set to 950 ps and only the start stage ran again. The synth stage's stamp
 was written by hand (`flow/stage.sh ... -- true`) after its settings moved into synth.mk, with the
 values of every synthesis variable unchanged, as printed by ORFS's print target before and after.
+
+## Early sign-off
+
+`signoff run signoff/memctl.toml -D run=start --early .../start/3_place.odb` on this start:
+
+    PASS  placement    2 of 2 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          23 of 23 items passed
+    figures: timed_endpoints=20163 exceptions=10 excepted_endpoints=29506 max_delays_ns=3.61 multicycles=1
+
+On the start of 5f67d37 the sdc check had failed in both modes on the derate, the clock ports'
+driving cell and the read-data -min.
