@@ -52,6 +52,11 @@ test derate-2.2 {the report gives the clock derate that it used} -body {
   regexp {clock derate: early 0\.950, late 1\.050} [read_text [file join [out_dir run] report.txt]]
 } -result 1
 
+test derate-2.3 {a wider derate on named cells, as an SRAM with a typical view only gets, leaves the clock derate at 5%} -body {
+  lassign [derate_run cells cells report_clock_gates] message row
+  list $message [regexp {clock derate: early 0\.950, late 1\.050} [read_text [file join [out_dir cells] report.txt]]]
+} -result {{no error} 1}
+
 test derate-3.1 {a mode without a derate does not keep the derate of the mode before it} -body {
   require_setup
   run_child modes {

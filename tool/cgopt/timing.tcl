@@ -62,8 +62,12 @@ proc ::cgopt::timing_derate_factors {} {
   }
   set factors [dict create early 1.0 late 1.0]
   foreach line [timing_derate_lines] {
-    if {[lsearch -exact $line -data] >= 0
-        || [lsearch -exact $line -cell_check] >= 0} {
+    # a derate of named cells or instances (an SRAM's wider one) is not the clock network's
+    if {[string first {[} $line] >= 0} {
+      continue
+    }
+    set line [regexp -all -inline {\S+} $line]
+    if {"-data" in $line || "-cell_check" in $line} {
       continue
     }
     set value {}
@@ -77,7 +81,7 @@ proc ::cgopt::timing_derate_factors {} {
       continue
     }
     foreach side {early late} {
-      if {[lsearch -exact $line -$side] >= 0} {
+      if {"-$side" in $line} {
         set old [dict get $factors $side]
         dict set factors $side [expr {$side eq "early" ? min($old, $value) : max($old, $value)}]
       }

@@ -3,6 +3,7 @@ netlist::input clk test_mode din
 netlist::mode func func.sdc
 netlist::mode data data.sdc
 netlist::mode derate derate.sdc
+netlist::mode cells cells.sdc
 
 # an enable that meets setup on nominal delays with a gate between distant halves
 netlist::enable_register en_d_reg en_d {20 20}

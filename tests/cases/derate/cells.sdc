@@ -1,0 +1,7 @@
+create_clock -name clk -period 531 [get_ports clk]
+set_case_analysis 0 [get_ports test_mode]
+set_input_delay 50 -clock clk [get_ports din]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */DFFHQNx1_ASAP7_75t_R]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */DFFHQNx1_ASAP7_75t_R]
