@@ -131,7 +131,7 @@ phy_clk_out     port phy_clk                          the forwarded phy clock
 
 clk_phy is defined at the mux output, because without it the timer traces the divided clock's latency through the mux select. In functional mode test_mode is held at 0 by case analysis. In test mode only the mux select pin (u_clocks.u_phy_mux_select/A) is held at 1, so the gates' test-enable net stays live and the registers behind the gates stay timed. Crossings between clk_host and the controller clocks pass synchronizers or a Gray-coded FIFO, and only their delay is bounded (set_max_delay -ignore_clock_latency of one host period, with hold not checked). The paths from the request FIFO's storage into the controller are bounded by one controller period instead. A word is written on a clk_host edge together with the write pointer that covers it; the controller sees that pointer only after its two synchronizer flip-flops, so the word is read no earlier than the second clk_ctl edge after the write and captured at the third, at least two controller periods after it was launched. The only entry whose storage can change while the controller reads it is the one at the read pointer of an empty FIFO, and an empty FIFO accepts nothing (accept includes !request_empty), so a value captured then is never used. One controller period is half of that margin. The response FIFO's storage is read on clk_host, so the host period bounds it as before. The resets are bounded by one host period too. The testbench checks the two-period distance at every accepted request (Verification). Host ports have budgets of 25% of the host period against the mean clock arrival. Phy outputs are timed to the falling edge of phy_clk_out, at which the device samples them, with a budget of half a controller period.
 
-The device launches read data from a rising phy_clk edge, as a source-synchronous device does, so it can change soon after that edge. The constraints take an output hold of 90 ps and valid data half a controller period after the edge, and the controller captures it at the next rising edge. Both figures are assumed, since the block has no datasheet to take them from, and the flow's hold repair pads the read-data inputs to the first. Clock and data inputs are driven by a BUFx2 and outputs carry 2 fF.
+The device drives read data from the falling edge of phy_clk, as the device model of the testbench does, and the controller captures it at the next rising edge. The constraints take 90 ps of output hold and valid data a quarter of a controller period after that edge. Both figures are assumed, since the block has no datasheet to take them from. Clock and data inputs are driven by a BUFx2 and outputs carry 2 fF.
 
 Every delay is derated by 5% (0.95 early, 1.05 late, cell and net delays), so the flow's repair, the tool and the judge time the same slack. The SRAM model has one typical view, which serves both corners, so its cells are derated by 10%.
 

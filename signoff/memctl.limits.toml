@@ -39,6 +39,6 @@ load_ff = 2
 
 [[timing.port]]
 name = "phy_rdata*"
-input_ns = [0.09, 1.33]
+input_ns = [0.09, 0.665]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
