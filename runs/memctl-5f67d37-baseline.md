@@ -1,6 +1,6 @@
 # memctl: the baseline, routed and judged
 
-This record describes the start frozen at commit 5f67d37, which was superseded by the start of commit fe22f1c (derated constraints, buffered test enable, reset fixes, periods of 2,660 and 1,050 ps, a cell list without the pin-dense AND-OR masters). Its figures stand as they were measured.
+This record describes the start frozen at commit 5f67d37, which was superseded by the start of commit e7749ae (derated constraints, buffered test enable, reset fixes, periods of 2,660 and 950 ps, a cell list without the pin-dense AND-OR masters). Its figures stand as they were measured.
 
 `make baseline` copies the frozen start (commit 5f67d37) and continues the stock flow with the
 committed settings: the clock tree with its post-tree repair (blocks/memctl/flow/post_cts.tcl),

@@ -1,6 +1,6 @@
 # memctl: cgopt on the frozen start
 
-This record describes the start frozen at commit 5f67d37, which was superseded by the start of commit fe22f1c (derated constraints, buffered test enable, reset fixes, periods of 2,660 and 1,050 ps, a cell list without the pin-dense AND-OR masters). Its figures stand as they were measured.
+This record describes the start frozen at commit 5f67d37, which was superseded by the start of commit e7749ae (derated constraints, buffered test enable, reset fixes, periods of 2,660 and 950 ps, a cell list without the pin-dense AND-OR masters). Its figures stand as they were measured.
 
 `make tool` copied the frozen start (commit 5f67d37), ran `optimize_clock_gates` through
 flow/cgopt_run.tcl on 3_place.odb with both modes, and continued the stock flow from its output with

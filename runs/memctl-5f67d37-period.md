@@ -1,6 +1,6 @@
 # memctl: choice of the clock period
 
-This record describes the start frozen at commit 5f67d37, which was superseded by the start of commit fe22f1c (derated constraints, buffered test enable, reset fixes, periods of 2,660 and 1,050 ps, a cell list without the pin-dense AND-OR masters). Its figures stand as they were measured.
+This record describes the start frozen at commit 5f67d37, which was superseded by the start of commit e7749ae (derated constraints, buffered test enable, reset fixes, periods of 2,660 and 950 ps, a cell list without the pin-dense AND-OR masters). Its figures stand as they were measured.
 
 The controller clock period was chosen from placements of the full configuration, with synthesis
 mapped at 500 ps in each case (`ABC_CLOCK_PERIOD_IN_PS`), so that only the constraints changed

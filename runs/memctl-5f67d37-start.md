@@ -1,6 +1,6 @@
 # memctl: the frozen start
 
-This record describes the start frozen at commit 5f67d37, which was superseded by the start of commit fe22f1c (derated constraints, buffered test enable, reset fixes, periods of 2,660 and 1,050 ps, a cell list without the pin-dense AND-OR masters). Its figures stand as they were measured.
+This record describes the start frozen at commit 5f67d37, which was superseded by the start of commit e7749ae (derated constraints, buffered test enable, reset fixes, periods of 2,660 and 950 ps, a cell list without the pin-dense AND-OR masters). Its figures stand as they were measured.
 
 The start is the full configuration of memctl taken by ORFS from synthesis to detailed placement
 with the settings and constraints committed with it, and it is the database from which both the

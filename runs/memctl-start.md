@@ -1,7 +1,7 @@
-# memctl: the start frozen at dedc206
+# memctl: the start frozen at e7749ae
 
 The start is the full configuration of memctl taken by ORFS from synthesis to detailed placement
-with the RTL, constraints and start settings of commit dedc206. `make start` built it in two
+with the RTL, constraints and start settings of commit e7749ae. `make start` built it in two
 stages: `synth` (Yosys, kept under the synth variant) and `start` (the netlist of the synth stage,
 the constraints read afresh, floorplan and placement). `flow/report_start.tcl` timed it with
 placement parasitics. Both the baseline and the tool run continue from its 3_place.odb.
@@ -57,7 +57,7 @@ The picture was drawn by flow/placement_image.tcl with flow/placement_view.tcl f
 | test_mode drove 502 SE pins unbuffered (5.7 ns transition) | pre_resize.tcl releases test_mode and the mux select, puts a BUFx4 at the pin, and repair_design builds the tree; post_resize.tcl holds the select again | 27 buffers in 2 nets at resizing; test_mode drives one buffer |
 | Supply pins of u_clocks.u_half_buf and u_clocks.u_phy_mux_select on no net | post_pdn.tcl releases them for global_connect | both cells on VDD and VSS after the grid stage |
 | Test mode timed the phy outputs to a falling edge at the controller rate (173 endpoints failed) | tester budgets in test mode: a quarter period before the next rising phy_clk edge, test_mode against the mean clock arrival | a test-mode figure of the routed blocks is in the baseline record |
-| sdc check: clock ports without a driving cell, phy read data -min of 1.26 ns against 0.09 allowed | BUFx2 on the clock ports; read data launched from the rising edge with 90 ps hold and valid half a controller period after it; limits file to match | `signoff run --early` below |
+| sdc check: clock ports without a driving cell, phy read data -min of 1.26 ns against 0.09 allowed | BUFx2 on the clock ports; read data timed from the falling edge of phy_clk, where the bench's device model drives it, with 90 ps of hold and a quarter controller period of clock-to-data; limits file to match | `signoff run --early` below |
 | Reset bugs (9 of 12 bench runs passed) | RTL fixes of the phy-reset command, the flush of returning read data and the host-link drop marks | 17 of 17 runs pass at the frozen periods |
 | Detailed routing did not converge; markers sat on AND-OR cells with three to five inputs one poly pitch apart | DONT_USE_CELLS of those masters in synth.mk | first-pass markers of the reduced block 2,667 against 2,923 (runs/memctl-routing.md) |
 
@@ -83,7 +83,12 @@ host path is the read pointer's buffer tree into the 128-bit response multiplexe
 buffer, whose lengths follow where the placer puts the FIFO and the ports. The start of commit
 fe22f1c failed in resizing (repair_design stopped with RSZ-3006 on the dont_touch mux select when the
 test-enable buffer stood away from the port), and the first start of aed13b0 left 13.9% on clk_host,
-so the host period was set to 950 ps and only the start stage ran again. The synth stage's stamp
+so the host period was set to 950 ps and only the start stage ran again (commit dedc206). The
+baseline's tree stage on that start found 1,074 hold misses of up to 646 ps on the phy read-data
+inputs, which were then timed from the rising edge of phy_clk with 90 ps of hold, while the bench's
+device model drives them from the falling edge. The input delays were moved to the falling edge
+(commit e7749ae), and the start stage ran once more; its placement figures were the same to the
+tenth of a picosecond. The synth stage's stamp
 was written by hand (`flow/stage.sh ... -- true`) after its settings moved into synth.mk, with the
 values of every synthesis variable unchanged, as printed by ORFS's print target before and after.
 
