@@ -59,7 +59,7 @@ The picture was drawn by flow/placement_image.tcl with flow/placement_view.tcl f
 | Test mode timed the phy outputs to a falling edge at the controller rate (173 endpoints failed) | tester budgets in test mode: a quarter period before the next rising phy_clk edge, test_mode against the mean clock arrival | a test-mode figure of the routed blocks is in the baseline record |
 | sdc check: clock ports without a driving cell, phy read data -min of 1.26 ns against 0.09 allowed | BUFx2 on the clock ports; read data timed from the falling edge of phy_clk, where the bench's device model drives it, with 90 ps of hold and a quarter controller period of clock-to-data; limits file to match | `signoff run --early` below |
 | Reset bugs (9 of 12 bench runs passed) | RTL fixes of the phy-reset command, the flush of returning read data and the host-link drop marks | 17 of 17 runs pass at the frozen periods |
-| Detailed routing did not converge; markers sat on AND-OR cells with three to five inputs one poly pitch apart | DONT_USE_CELLS of those masters in synth.mk | first-pass markers of the reduced block 2,667 against 2,923 (runs/memctl-routing.md) |
+| Detailed routing did not converge; markers sat on AND-OR cells with three to five inputs one poly pitch apart | DONT_USE_CELLS of those masters in synth.mk | first-pass markers of the reduced block 2,667 against 2,923 (2 threads, 54 against 60 minutes) |
 
 The bench (`blocks/memctl/tb/run.sh`, at 0.95 and 2.66 ns) passed all 17 runs in 37 s, and its
 workload run wrote the activity file (FIGURE cycles 27644, BENCH PASS).
