@@ -77,7 +77,7 @@ setup, skew and DRC bars, are in runs/memctl-5f67d37-baseline.md and runs/memctl
 
 | Part | State |
 |---|---|
-| cgopt: model, latency fit and calibration, timing with the derate, decisions, placement, acceptance in every mode, confirmation against a trial tree, verification, change list, replay, report | built; 249 unit tests pass, 3 listed misses |
+| cgopt: model, latency fit and calibration, timing with the derate, decisions, placement, acceptance in every mode, confirmation against a trial tree, verification, change list, replay, report | built; 246 unit tests pass in CI, 3 listed misses |
 | memctl: RTL, bench, constraints, flow, ordering models | built; frozen at e7749ae; 17 of 17 bench runs pass |
 | user guide (doc/user_guide.rst) | written and followed on the reduced configuration before the confirmation tree was added |
 | eccdp on IHP SG13G2, netlist drop of memctl | not started |
@@ -96,9 +96,9 @@ setup, skew and DRC bars, are in runs/memctl-5f67d37-baseline.md and runs/memctl
   reduced block) and synthesis without the worst of those cells (kept in the
   frozen start, 2,667 against 2,923). A wider list that also leaves out
   OA211x2, AND3, AND4, AO21 and OR3 cells (5% more cell area) gave 2,057
-  first-pass markers and routed the reduced block to zero markers in four
-  passes, with 2 threads a pass taking about an hour; it is not in the
-  frozen start. Neither full block has been routed to zero markers.
+  first-pass markers (54 minutes with 2 threads), and its run reported
+  zero markers on the reduced block after four passes (that log was not
+  read again here); it is not in the frozen start. Neither full block has been routed to zero markers.
 - **Utilization** is 60% (cells and SRAMs over the core), under the "about
   65%" of the specification, because no start has yet routed clean at 60%
   and the block at 65% did not route (runs/memctl-5f67d37-start.md).

@@ -56,7 +56,7 @@ The picture was drawn by flow/placement_image.tcl with flow/placement_view.tcl f
 | No derate in the constraints; the judge's 5% derate made enables fail that the flow and the tool timed as passing | set_timing_derate in memctl.sdc for both modes (10% on the typical-only SRAM) | the flow's repair, the tool and the judge time the same slack |
 | test_mode drove 502 SE pins unbuffered (5.7 ns transition) | pre_resize.tcl releases test_mode and the mux select, puts a BUFx4 at the pin, and repair_design builds the tree; post_resize.tcl holds the select again | 27 buffers in 2 nets at resizing; test_mode drives one buffer |
 | Supply pins of u_clocks.u_half_buf and u_clocks.u_phy_mux_select on no net | post_pdn.tcl releases them for global_connect | both cells on VDD and VSS after the grid stage |
-| Test mode timed the phy outputs to a falling edge at the controller rate (173 endpoints failed) | tester budgets in test mode: a quarter period before the next rising phy_clk edge, test_mode against the mean clock arrival | a test-mode figure of the routed blocks is in the baseline record |
+| Test mode timed the phy outputs to a falling edge at the controller rate (173 endpoints failed) | tester budgets in test mode: a quarter period before the next rising phy_clk edge, test_mode against the mean clock arrival | not measured: neither routed block of this start was judged |
 | sdc check: clock ports without a driving cell, phy read data -min of 1.26 ns against 0.09 allowed | BUFx2 on the clock ports; read data timed from the falling edge of phy_clk, where the bench's device model drives it, with 90 ps of hold and a quarter controller period of clock-to-data; limits file to match | `signoff run --early` below |
 | Reset bugs (9 of 12 bench runs passed) | RTL fixes of the phy-reset command, the flush of returning read data and the host-link drop marks | 17 of 17 runs pass at the frozen periods |
 | Detailed routing did not converge; markers sat on AND-OR cells with three to five inputs one poly pitch apart | DONT_USE_CELLS of those masters in synth.mk | first-pass markers of the reduced block 2,667 against 2,923 (2 threads, 54 against 60 minutes) |
