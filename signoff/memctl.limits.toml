@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 45000
 
 [timing]
-max_delay_ns = 2.66
+max_delay_ns = 2.72
 
 [[timing.clock]]
 name = "clk_host"
@@ -12,22 +12,22 @@ uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "*"
-period_ns = 2.66
+period_ns = 2.72
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "clk_half"
-period_ns = 5.32
+period_ns = 5.44
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "clk_phy"
-period_ns = 5.32
+period_ns = 5.44
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "phy_clk_out"
-period_ns = 5.32
+period_ns = 5.44
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.port]]
@@ -39,6 +39,6 @@ load_ff = 2
 
 [[timing.port]]
 name = "phy_rdata*"
-input_ns = [0.09, 0.665]
+input_ns = [0.09, 0.68]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2

@@ -4,7 +4,7 @@ if {![info exists memctl_mode]} {
   set memctl_mode func
 }
 
-set ctl_period 2660
+set ctl_period 2720
 set host_period 950
 
 # controller clock

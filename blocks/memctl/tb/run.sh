@@ -12,7 +12,7 @@ if [[ ! -s $files ]]; then
   exit 1
 fi
 period_ns=${PERIOD_NS:-0.95}
-ctl_period_ns=${CTL_PERIOD_NS:-2.66}
+ctl_period_ns=${CTL_PERIOD_NS:-2.72}
 cores=${CORES:-3}
 
 # The kit's fakeram model ORs each write into the old word. A corrected copy is made in

@@ -10,11 +10,8 @@ export TNS_END_PERCENT = 100
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_HOME)/flow/finish/pre_global_route.tcl
 
-# detailed route
-# the router stops after its first pass, so that baseline and tool run are routed and judged side
-# by side in a few hours: a pass of this block takes about an hour with 7 threads, and the router
-# has not yet been run to convergence on it
-export DETAILED_ROUTE_END_ITERATION = 0
+# detailed route: the router's own iteration limit
 
 # reports
+export PRE_FINAL_REPORT_TCL = $(BLOCK_HOME)/flow/finish/pre_final_report.tcl
 export SKIP_REPORT_METRICS = 1
