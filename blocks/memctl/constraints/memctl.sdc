@@ -101,12 +101,20 @@ set_output_delay {*}$host_clock -max [expr {0.25 * $host_period}] $host_outputs
 set_output_delay {*}$host_clock -min 0 $host_outputs
 
 # phy port
-# the device drives read data from the falling edge of phy_clk, 90 ps to a quarter controller period
-# after it, and the block captures it at the next rising edge
 set phy_inputs [get_ports {phy_rdata*}]
 set phy_outputs [get_ports {phy_cmd* phy_bank* phy_row* phy_col* phy_wdata* phy_wmask*}]
-set_input_delay -clock phy_clk_out -clock_fall -max [expr {0.25 * $ctl_period}] $phy_inputs
-set_input_delay -clock phy_clk_out -clock_fall -min 90 $phy_inputs
+if {$memctl_mode eq "test"} {
+  # the tester, not the device, drives read data, 90 ps to a quarter controller period after the
+  # rising test clock edge, as it drives test_mode; the device's timing from the falling edge of the
+  # forwarded clock would leave a quarter period less the forwarded clock's insertion delay
+  set_input_delay {*}$test_clock -max [expr {0.25 * $ctl_period}] $phy_inputs
+  set_input_delay {*}$test_clock -min 90 $phy_inputs
+} else {
+  # the device drives read data from the falling edge of phy_clk, 90 ps to a quarter controller
+  # period after it, and the block captures it at the next rising edge
+  set_input_delay -clock phy_clk_out -clock_fall -max [expr {0.25 * $ctl_period}] $phy_inputs
+  set_input_delay -clock phy_clk_out -clock_fall -min 90 $phy_inputs
+}
 if {$memctl_mode eq "test"} {
   # the tester strobes the phy outputs a quarter period ahead of the next rising phy_clk edge
   set_output_delay -clock phy_clk_out -max [expr {0.25 * $ctl_period}] $phy_outputs
