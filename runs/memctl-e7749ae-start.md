@@ -1,5 +1,8 @@
 # memctl: the start frozen at e7749ae
 
+This record describes the start frozen at e7749ae, which was superseded by the start of
+runs/memctl-start.md (wider dont-use list, 65% utilization, clk_ctl 2,720 ps).
+
 The start is the full configuration of memctl taken by ORFS from synthesis to detailed placement
 with the RTL, constraints and start settings of commit e7749ae. `make start` built it in two
 stages: `synth` (Yosys, kept under the synth variant) and `start` (the netlist of the synth stage,
@@ -44,7 +47,7 @@ placement parasitics. Both the baseline and the tool run continue from its 3_pla
 | resizing with the test-enable tree, detailed placement | 1 min 52 s |
 | start stage in all (8 to 10 threads, beside other runs) | 11 min 37 s |
 
-![memctl start: SRAMs and clock gates (green)](images/memctl-start.png)
+![memctl start: SRAMs and clock gates (green)](images/memctl-e7749ae-start.png)
 
 The picture was drawn by flow/placement_image.tcl with flow/placement_view.tcl from the start's
 3_place.odb: nine SRAMs along the bottom edge, three at the top right, and the 501 clock gates.
