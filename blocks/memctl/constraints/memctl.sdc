@@ -83,10 +83,15 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \
 set_load 2 [all_outputs]
 
 # test enable
+# test_mode is set by the tester before the test clocks start and held for the whole test. It gets
+# the tester's quarter-period budget against clk_ctl; the host-domain gates it reaches form a
+# crossing, bounded like the request FIFO's storage by one controller period, since timed as a
+# clk_ctl to clk_host path it would leave 10 ps or less between the 2,720 and 950 ps edges
 if {$memctl_mode eq "test"} {
   set test_clock [at_mean_arrival clk_ctl]
   set_input_delay {*}$test_clock -max [expr {0.25 * $ctl_period}] [get_ports test_mode]
   set_input_delay {*}$test_clock -min 0 [get_ports test_mode]
+  set_max_delay -ignore_clock_latency $ctl_period -from [get_ports test_mode] -to [get_clocks clk_host]
 }
 
 # host port
@@ -116,9 +121,12 @@ if {$memctl_mode eq "test"} {
   set_input_delay -clock phy_clk_out -clock_fall -min 90 $phy_inputs
 }
 if {$memctl_mode eq "test"} {
-  # the tester strobes the phy outputs a quarter period ahead of the next rising phy_clk edge
-  set_output_delay -clock phy_clk_out -max [expr {0.25 * $ctl_period}] $phy_outputs
-  set_output_delay -clock phy_clk_out -min 0 $phy_outputs
+  # the tester strobes the phy outputs a quarter period ahead of its next rising test clock edge,
+  # timed like the read data from that clock at the registers' mean arrival; against the forwarded
+  # clock at the port, hold at the same rising edge would count the forwarded clock's insertion
+  # delay against the block (up to 640 ps on the start's trial tree)
+  set_output_delay {*}$test_clock -max [expr {0.25 * $ctl_period}] $phy_outputs
+  set_output_delay {*}$test_clock -min 0 $phy_outputs
 } else {
   # the device samples commands and write data on the falling edge of phy_clk
   set_output_delay -clock phy_clk_out -clock_fall -max [expr {0.5 * $ctl_period}] $phy_outputs
