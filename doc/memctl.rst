@@ -135,7 +135,7 @@ The device drives read data from the falling edge of phy_clk, as the device mode
 
 Every delay is derated by 5% (0.95 early, 1.05 late, cell and net delays), so the flow's repair, the tool and the judge time the same slack. The SRAM model has one typical view, which serves both corners, so its cells are derated by 10%.
 
-In test mode the tester drives the block at the functional clock rates and reads the phy outputs itself, strobing them a quarter of a controller period ahead of the next rising phy_clk edge. It drives test_mode and the phy read data in place of the device, 90 ps to a quarter controller period after the rising clk_ctl edge at the registers' mean arrival. These are the tester's budgets, and they replace the device's falling-edge timing, which leaves half a controller period in functional mode and nothing when phy_clk runs at the controller rate; on the read side it would leave a quarter period less the forwarded clock's insertion delay, which the start's predicted latencies put 145 ps short at a phy read-data gate enable.
+In test mode the tester drives the block at the functional clock rates and reads the phy outputs itself, strobing them a quarter of a controller period ahead of its next rising clock edge, timed against clk_ctl at the registers' mean arrival (against the forwarded clock at the port, hold at the same edge would count the forwarded clock's insertion delay against the block). It drives test_mode and the phy read data in place of the device, 90 ps (test_mode: 0 ps) to a quarter controller period after the rising clk_ctl edge at the registers' mean arrival. test_mode is set before the test clocks start and held, so its paths into the host-domain gates are a crossing, bounded by one controller period like the request FIFO's storage; timed as clk_ctl to clk_host paths they would leave 10 ps or less between the two clocks' edges. These are the tester's budgets, and they replace the device's falling-edge timing, which leaves half a controller period in functional mode and nothing when phy_clk runs at the controller rate; on the read side it would leave a quarter period less the forwarded clock's insertion delay, which the start's predicted latencies put 145 ps short at a phy read-data gate enable.
 
 test_mode drives the SE pin of every clock gate. The input is held at 0 by case analysis in functional mode, so the flow's port buffering and repair pass over it. The flow therefore releases it before placement repair, puts a BUFx4 ahead of the gates and lets repair_design build the tree (blocks/memctl/flow/pre_resize.tcl). The mux select stays on the port. The two dont_touch cells of u_clocks are passed over by the grid's global connection, so the flow releases them for it (blocks/memctl/flow/post_pdn.tcl).
 

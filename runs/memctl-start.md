@@ -1,16 +1,16 @@
-# memctl: the start of 9ecad33
+# memctl: the start of d031b5b
 
 The start is the full configuration of memctl taken by ORFS from synthesis to detailed placement
-with the RTL, constraints and start settings of commit 9ecad33. `make start` built it in two
+with the RTL, constraints and start settings of commit d031b5b. `make start` built it in two
 stages: `synth` (Yosys, kept under the synth variant) and `start` (the netlist of the synth stage,
 the constraints read afresh, floorplan and placement). `flow/report_start.tcl` timed it with
 placement parasitics. Both the baseline and the tool run continue from its 3_place.odb.
 
 The start was placed three times on this machine: at 60% and clk_ctl 2,660 ps, then at 60% and
 65% with clk_ctl 2,720 ps side by side (the 65% placement kept as the start, the 60% one as the
-routing trial of `CONFIG=sparse`), and once more after the test-mode read-data budget changed in
-the constraints. That last placement reads only the functional constraints and was byte for byte
-the same database as the one before it, so the figures below hold for both.
+routing trial of `CONFIG=sparse`), and twice more after the test-mode budgets changed in the
+constraints. Those placements read only the functional constraints and were byte for byte the
+same database as the one before them, so the figures below hold for all three.
 
 | Figure | Value |
 |---|---|
@@ -65,6 +65,8 @@ The picture was drawn by flow/placement_image.tcl with flow/placement_view.tcl f
 | clk_ctl 2,660 to 2,720 ps (and clk_half, clk_phy, phy_clk_out with it) | the start's slack is to lie between 5% and 10% of the period | +146.9 ps (5.4%); host unchanged at 950 ps, +74.1 ps (7.8%) |
 | CORE_UTILIZATION 60 to 65, PLACE_DENSITY 0.65 to 0.70 (config.mk) | the specification's "about 65%"; at 60% with 2,720 ps the host path left only +43.2 ps (4.5%) | 65% |
 | test mode: phy read data driven by the tester from the rising clk_ctl edge at the registers' mean arrival | with the device's falling-edge timing of the forwarded clock the tool's predicted latencies put the phy read-data gate enable 145 ps short in test mode | sdc check passes; test mode meets setup with ideal clocks |
+| test mode: phy outputs strobed against the test clock at the registers' mean arrival, not the forwarded clock | on the trial tree of the tool run (stock tree and the flow's post-tree repair on this placement) 173 phy outputs failed hold in test mode by up to 462 ps (slow) and 640 ps (fast): the forwarded clock's insertion delay | not yet measured on a tree |
+| test mode: test_mode into the clk_host gates bounded as a crossing of one controller period | on the same trial tree 24 request-FIFO gate test enables failed setup by up to 1,179 ps as clk_ctl to clk_host paths | not yet measured on a tree |
 
 The bench (`blocks/memctl/tb/run.sh`, at 0.95 and 2.72 ns) passed all 17 runs in 24 s.
 
@@ -76,4 +78,4 @@ The bench (`blocks/memctl/tb/run.sh`, at 0.95 and 2.72 ns) passed all 17 runs in
     PASS  exceptions   3 of 3 items passed
     PASS  constrained  19 of 19 items passed
     PASS  sdc          23 of 23 items passed
-    figures: timed_endpoints=20163 exceptions=10 excepted_endpoints=29639 max_delays_ns=3.67 multicycles=1
+    figures: timed_endpoints=20163 exceptions=11 excepted_endpoints=29663 max_delays_ns=3.67 multicycles=1
