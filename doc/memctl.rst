@@ -50,12 +50,12 @@ INFLIGHT_DEPTH   16      8        reads issued and not yet returned
 HIT_LIMIT        8       8        column commands per ACT before a waiting miss wins
 ================ ======= ======== ==============================================
 
-The synthesized size of the full configuration, with the flow's flat Yosys synthesis mapped to the ASAP7 RVT and LVT slow corner libraries without the pin-dense AND-OR cells (blocks/memctl/flow/synth.mk), is given below.
+The synthesized size of the full configuration, with the flow's flat Yosys synthesis mapped to the ASAP7 RVT and LVT slow corner libraries without the pin-dense AND-OR, AND3, AND4, OR3 and AO21 cells (blocks/memctl/flow/synth.mk), is given below. The block is placed at 65% utilization with a placement density of 0.70.
 
 ============== ======= ========== ================= ======
 Configuration  Cells   Flip-flops Clock gates (ICG) SRAMs
 ============== ======= ========== ================= ======
-Full           48,864  7,998      501               12
+Full           48,857  7,998      501               12
 ============== ======= ========== ================= ======
 
 Ports
@@ -142,7 +142,7 @@ test_mode drives the SE pin of every clock gate. The input is held at 0 by case 
 Clock periods
 ~~~~~~~~~~~~~
 
-clk_ctl has a period of 2,660 ps and clk_host of 950 ps. At the start (slow corner, placement parasitics, with the derate) the worst host path runs from the response FIFO's read pointer to host_rsp_data and leaves 79.1 ps (8.3%) against the 25% output budget. The worst controller path runs from a command-queue entry's fields to a dependency-row gate enable, 2,372.7 ps, and leaves 215.0 ps (8.1%) after 20 ps of uncertainty and the gate's setup time. Synthesis maps for 500 ps, so the netlist does not depend on the periods. The periods were chosen from placements of the frozen constraints and then checked on the start itself (runs/memctl-start.md).
+clk_ctl has a period of 2,720 ps and clk_host of 950 ps. At the start (slow corner, placement parasitics, with the derate) the worst host path runs from the response FIFO's read pointer to host_rsp_data and leaves 74.1 ps (7.8%) against the 25% output budget. The worst controller path runs from a command-queue entry's fields to an age-row gate enable and leaves 146.9 ps (5.4%) after 20 ps of uncertainty and the gate's setup time. Synthesis maps for 500 ps, so the netlist does not depend on the periods. The periods were chosen from placements of the frozen constraints and then checked on the start itself (runs/memctl-start.md).
 
 In test mode (test_mode at 1) the phy domain is clocked by clk_ctl and every clock gate is transparent. The mode exists for structural test and timing, and the block's function is not defined in it.
 

@@ -81,8 +81,9 @@ Inputs
        as the flow's ``SDC_FILE`` that ``load_design`` has already read.
    * - density cap
      - ``PLACE_DENSITY``, exported by the block's ``config.mk`` and so present
-       in the session's environment. Without it the cap falls back to 0.70, so
-       a session outside ORFS must give ``-density_cap``.
+       in the session's environment. Without it, and without
+       ``-density_cap``, the tool stops with an error, so a session outside
+       ORFS must give ``-density_cap``.
 
 The modes file of memctl holds two lines::
 
@@ -468,10 +469,10 @@ Acceptance slack
   slow-corner hold, so a few edits that would pass may be refused.
 
 Density cap
-  Without ``PLACE_DENSITY`` in the environment and without ``-density_cap``
-  the cap falls back to 0.70, which may be above the density that the block
-  was placed with. The report does not print the cap, which is read from
-  the snapshot instead (0.65 in the worked example)::
+  The cap is ``-density_cap``, or else the flow's ``PLACE_DENSITY``, and the
+  tool stops with an error when neither is given. The report does not print
+  the cap, which is read from the snapshot instead (0.70 in the worked
+  example, the block's ``PLACE_DENSITY``)::
 
     grep -o '^bins {cap [0-9.]*' build/memctl-reduced/cgopt/cgopt/snapshot.tcl
 
