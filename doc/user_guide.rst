@@ -3,11 +3,12 @@ cgopt user guide
 
 cgopt runs once on a placed block, after detailed placement and before
 clock-tree synthesis. It decides how many clock gates the block keeps and which
-registers each of them drives, places the gates it creates or moves, and hands
-the database back to the stock flow, which builds the clock tree and routes
-with the settings of the block. The aims are an enable that meets setup at each
-gate once the tree is built and routed, and a clock network with at least 10%
-less power than the stock flow gives on the same start.
+registers each of them drives, places the gates it creates or moves, confirms
+the result against a trial clock tree, and hands the database back to the
+stock flow, which builds the clock tree and routes with the settings of the
+block. The aims are an enable that meets setup at each gate once the tree is
+built and routed, and a clock network with at least 10% less power than the
+stock flow gives on the same start.
 
 The commands, options, method and file formats are given in the cgopt
 reference. This guide shows how a block is taken through the tool and how its
@@ -17,9 +18,9 @@ Place in the flow
 -----------------
 
 In ORFS the tool sits between the ``place`` and ``cts`` targets. The flow
-script ``flow/flow.sh BLOCK CONFIG STEP [VARIANT]`` builds one placed start and
-takes copies of it through the later steps, each copy being an ORFS flow
-variant under ``build/BLOCK-CONFIG``.
+script ``flow/flow.sh BLOCK CONFIG STEP [VARIANT]`` synthesizes and places one
+start and takes copies of it through the later steps, each copy being an ORFS
+flow variant under ``build/BLOCK-CONFIG``.
 
 .. list-table::
    :header-rows: 1
@@ -27,28 +28,31 @@ variant under ``build/BLOCK-CONFIG``.
 
    * - Step
      - Work
+   * - ``synth``
+     - Synthesis in the variant ``synth``.
    * - ``start``
-     - Synthesis, floorplan and placement in the variant ``start``, up to
-       ``3_place.odb``.
+     - Floorplan and placement in the variant ``start``, up to
+       ``3_place.odb``, from the netlist of ``synth`` with the constraints
+       read afresh.
    * - ``copy VARIANT``
      - Copies the results, logs, reports and objects of ``start`` into the
        variant.
    * - ``cgopt VARIANT``
      - Runs the tool on the variant's ``3_place.odb`` through the ORFS ``run``
        target with ``flow/cgopt_run.tcl``, then copies the edited database over
-       that ``3_place.odb``.
+       that ``3_place.odb``. The step fails when the tool wrote no database.
    * - ``cts VARIANT``
      - The stock clock tree and its repair (``do-cts``).
    * - ``finish VARIANT``
      - The stock clock tree, routing, finishing and the GDS.
 
-The make targets chain these steps. ``make start`` builds the start,
-``make baseline`` takes a copy named ``base`` through ``finish`` with no edit,
-and ``make tool`` takes a copy named ``cgopt`` through the tool and then
-``finish``. A target is run again only when the content of its inputs changes.
-Because both copies come from one placed database, the baseline and the tool's
-block differ only by the tool's edits, which is what the judge's comparison
-needs.
+The make targets chain these steps. ``make start`` runs ``synth`` and then
+``start``, ``make baseline`` takes a copy named ``base`` through ``finish``
+with no edit, and ``make tool`` takes a copy named ``cgopt`` through the tool
+and then ``finish``. A target is run again only when the content of its inputs
+changes. Because both copies come from one placed database, the baseline and
+the tool's block differ only by the tool's edits, which is what the judge's
+comparison needs.
 
 ``flow/cgopt_run.tcl`` is the whole tool session. The ORFS ``load_design``
 reads the placed database, the Liberty files of all corners and the functional
@@ -58,6 +62,8 @@ the modes given in ``CGOPT_MODES`` and writes to ``CGOPT_OUT``. A plain
 OpenROAD flow needs a session in the same state: the database after detailed
 placement, one timing corner for each Liberty corner, the functional
 constraints read, the layer RC set and parasitics estimated from placement.
+It also needs the flow's settings in the environment, because the trial trees
+are built in child processes that read them there (see Inputs).
 
 Inputs
 ------
@@ -73,17 +79,25 @@ Inputs
    * - Liberty of every corner, macro views included
      - ``CORNERS`` and each corner's ``<CORNER>_LIB_FILES`` in the block's
        ``config.mk``. The corners named ``slow`` and ``fast`` are taken for
-       setup and hold, and other names need ``-slow_corner`` and
-       ``-fast_corner``.
+       setup and hold, else the first and last corner of the session, and
+       ``-slow_corner`` and ``-fast_corner`` choose others.
    * - constraints of every mode
      - ``blocks/BLOCK/flow/modes``, one mode a line, its name and then its SDC.
        The first is the functional mode, which must give the same constraints
        as the flow's ``SDC_FILE`` that ``load_design`` has already read.
    * - density cap
      - ``PLACE_DENSITY``, exported by the block's ``config.mk`` and so present
-       in the session's environment. Without it, and without
+       in the session's environment, or the flow's own figure when
+       ``PLACE_DENSITY_LB_ADDON`` is set. Without either, and without
        ``-density_cap``, the tool stops with an error, so a session outside
        ORFS must give ``-density_cap``.
+   * - clock-tree settings
+     - The environment of the ORFS session. The trial trees read ``CORNERS``
+       and the Liberty lists, ``LAYER_PARASITICS_FILE``, ``SET_RC_TCL`` or
+       ``PLATFORM_DIR`` for the wire RC, the ``CTS_*`` settings,
+       ``DONT_USE_CELLS`` and the detailed placement padding. A confirmation tree also runs the flow's post-tree
+       step when ``SCRIPTS_DIR`` is set: the repair unless
+       ``SKIP_CTS_REPAIR_TIMING`` is set, and ``POST_CTS_TCL``.
 
 The modes file of memctl holds two lines::
 
@@ -94,21 +108,27 @@ Each of the two files only sets ``memctl_mode`` and sources ``memctl.sdc``,
 which is also the flow's ``SDC_FILE``, so the functional mode is the same
 constraint set that the flow placed with. The tool reads the SDC of each mode
 again and times all modes at both corners. Its timer sees only what the SDC
-sets, so a derate that sign-off applies must be in the SDC (see Limits and
-known issues).
+sets, so the derate that sign-off applies must be in the SDC of every mode.
+``memctl.sdc`` sets 0.95 early and 1.05 late on every cell and net delay, and
+0.90 and 1.10 on the SRAM cells, whose model serves both corners. A mode
+whose SDC sets no derate is timed on the confirmation trees with 0.95 and
+1.05, and ``confirm.tsv`` says so, but acceptance then sees none.
 
 Worked example
 --------------
 
 The reduced memctl configuration keeps the block's clocks and modes, with one
-command queue of four entries, shallower buffers and 9 SRAMs rather than 12. It
-is the configuration that CI takes through the tool. The commands below are run
-from the repository root of a clean checkout. ORFS must be installed in
+command queue of four entries, shallower buffers and 9 SRAMs rather than 12.
+It takes the block's flow settings (placement density 0.70, the same cell
+list) but is placed at a core utilization of 45% rather than 65% (the
+floorplan reports 46%). It is the
+configuration that CI takes through the tool. The commands below are run from
+the repository root of a clean checkout. ORFS must be installed in
 ``FLOW_HOME``, with ``openroad`` and ``yosys`` on the path, and ``CORES`` sets
-the threads of the ORFS steps::
+the threads of the ORFS steps and of the tool's trial trees::
 
   export FLOW_HOME=/opt/orfs/flow
-  export CORES=2
+  export CORES=3
   make start CONFIG=reduced
 
 The start is built once and kept in ``build/memctl-reduced``. The tool and the
@@ -119,7 +139,8 @@ stock clock tree then run on a copy of it::
   flow/flow.sh memctl reduced cts cgopt
 
 ``tests/flow/reduced_tool.sh`` runs the same three steps and checks that all
-outputs were written, which is how CI runs them.
+outputs and the tree's database were written and that every one of the eight
+invariants in ``report.txt`` passes, which is how CI runs them.
 
 For comparison, the stock tree is built on an unedited copy, and both trees
 are measured with placement parasitics by ``flow/cts_figures.tcl``::
@@ -132,15 +153,36 @@ are measured with placement parasitics by ``flow/cts_figures.tcl``::
       RUN_SCRIPT=$PWD/flow/cts_figures.tcl RUN_LOG_NAME_STEM=4_9_figures run
   done
 
-The figures below come from one pass through these commands on 2 threads.
-The start took 6 min 47 s and the tool's step 3 min 3 s, of which the tool
-itself reports 163 s (trial tree 49 s, edits 65 s, verification 24 s). Each
-clock-tree step took about a minute. Two more passes from an empty build
-folder gave the same change list, report and tree figures, and the last of
-them ran every command of this guide in 18 min 51 s. The reduced start has 173 clock gates,
-2,707 registers and 9 SRAMs after synthesis, and it has more slack than the
-full block (functional setup WNS +154.2 ps at the slow corner), so the example
-shows the mechanics of a run rather than an enable being rescued.
+The figures below come from one pass through these commands from an empty
+build folder, on the reduced start of commit 2b84c0d with 3 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Command
+     - Time
+   * - ``make start CONFIG=reduced``
+     - 4 min 15 s (synthesis 43 s)
+   * - ``tests/flow/reduced_tool.sh`` (the three steps and the checks)
+     - 4 min 51 s
+   * - of which the ``cgopt`` step
+     - 4 min 18 s, 245 s by the tool's report
+   * - of which the ``cts`` step
+     - 31 s
+   * - ``copy base`` and ``cts base``
+     - 28 s
+   * - ``flow/cts_figures.tcl``, each variant
+     - 12 to 13 s
+   * - every command of this guide, the replay included, summed
+     - 15 min 48 s
+
+The tool's 245 s break down as the model and start timing 13 s, the latency
+fit's trial tree 30 s, the edits 35 s, acceptance in the test mode 3.5 s, confirmation 153 s and verification
+10 s. The reduced start has 173 clock gates, 2,706 registers and 9 SRAMs after
+synthesis, and it has more slack than the full block (functional setup WNS
++125.7 ps at the slow corner, with the tool's predicted latencies), so the
+example shows the mechanics of a run rather than an enable being rescued.
 
 .. list-table::
    :header-rows: 1
@@ -153,31 +195,57 @@ shows the mechanics of a run rather than an enable being rescued.
    * - fixed
      - 14 (8 ``macro_clock``, 6 ``synchronizer``)
    * - merged away
-     - 31, into 16 gates, so 142 remain
+     - 23, into 12 gates, so 150 remain
    * - moved
-     - 10 gates (87.8 um in all) and 18 registers
+     - 12 gates (88.3 um in all) and 17 registers
    * - left alone
-     - 117 (103 ``single``, 14 fixed)
+     - 126 (100 ``single``, 14 fixed, 12 ``rejected_confirmation``)
    * - predicted power of the merge groups
-     - 328.8 uW before, 277.8 uW after (-15.50%)
+     - 301.6 uW before, 280.6 uW after (-6.94%)
    * - latency model, slow corner
-     - s = 62.41 + 0 log2(n) + 0.4865 b ps, over 159 gates, mean error
-       2.5 ps, largest 19.2 ps
+     - s = 59.44 + 1.677 log2(n) + 0.3665 b ps
+   * - latency model, fast corner
+     - s = 30.81 + 0.4227 log2(n) + 0.2142 b ps
+   * - fit error over 159 gates
+     - mean 2.2 ps, largest 19.8 ps
+   * - clock derate
+     - 0.95 early, 1.05 late, worst enable loss 73.6 ps (slow setup)
    * - worst predicted enable setup slack after the run
-     - +242.1 ps (slow)
+     - +196.1 ps (slow), on a request FIFO gate left alone
+   * - confirmation trees
+     - 3, the third passed
    * - invariants
-     - all pass, WNS and TNS unchanged in both modes
+     - all pass, WNS unchanged in both modes
 
-The merges are the same kinds as on the full block: each queue entry's field
-gate into its row gate, the data slices of each FIFO entry, the four phy
-read-data gates into one (128 registers), and the slices of the response-data
-and scheduler output registers. Test mode fails setup on 173 endpoints at the
-start (-194.1 ps at the slow corner) and the tool leaves those paths as they
-were, as the Invariants table of ``report.txt`` shows::
+The merges are these: each queue entry's field gate into its row gate, the
+three data slices of each response FIFO entry, the four phy read-data gates
+into one (128 registers), the four response-data slices of the reorder
+buffer, its retire pointer gate into its response identity gate, and the
+scheduler's output data and mask gates into one (144 registers). The moves are ten of the scheduler's bank open-row
+gates and two other scheduler gates.
+
+The request FIFO's slice merges on clk_host (groups 35 to 38) passed
+acceptance in both modes and were then undone by confirmation. The first tree
+raised the skew of clk_host from 25.8 to 38.3 ps at the slow corner and from
+24.6 to 35.5 ps at the fast corner and blamed groups 35, 36 and 38. The second
+tree, with group 37 left on clk_host, still raised it to 29.6 ps, and the
+third, without any clk_host group, passed. ``confirm.tsv`` lists these rows::
+
+  tree  kind    mode  corner  check  object    value_ps  start_ps  groups
+  1     skew    func  slow    skew   clk_host  38.3      25.8      35:undo,36:undo,38:undo
+  1     skew    func  fast    skew   clk_host  35.5      24.6      38:undo
+  2     skew    func  slow    skew   clk_host  29.6      25.8      37:undo
+  3     passed
+
+The test-mode rows, the same as the functional ones, are left out here. The
+Invariants table of ``report.txt`` shows that the tool left the timing of
+both modes as it was. Under the predicted latencies the start already fails
+hold at 256 endpoints at the slow corner and 128 at the fast corner, and the
+tool only holds those endpoints to their start figures::
 
   mode     corner            setup_wns          setup_tns           hold_wns           hold_tns   fail
-  func     slow          154.2 (154.2)          0.0 (0.0)        58.1 (58.1)          0.0 (0.0)      0
-  test     slow        -194.1 (-194.1) -27570.6 (-27570.6)        58.1 (58.1)          0.0 (0.0)    173
+  func     slow          125.7 (125.7)          0.0 (0.0)    -453.9 (-453.9) -67968.8 (-67972.2)    256
+  func     fast          404.4 (404.4)          0.0 (0.0)    -111.3 (-111.3) -11096.1 (-11097.3)    128
 
 After the stock tree, with placement parasitics, all inputs toggling at 0.1
 a cycle and power at the slow corner, ``flow/cts_figures.tcl`` gave the
@@ -193,39 +261,38 @@ routing.
      - Stock tree after cgopt
    * - clock gates
      - 173
-     - 142
+     - 150
    * - clock-tree and delay buffers
-     - 819
-     - 752
+     - 808
+     - 760
    * - Clock group of ``report_power`` (mW)
-     - 0.584
-     - 0.463 (-20.7%)
+     - 0.538
+     - 0.498 (-7.4%)
    * - enable setup, slow corner: worst, failing
-     - +208.6 ps, 0
-     - +211.8 ps, 0
+     - +136.2 ps, 0
+     - +138.4 ps, 0
    * - enable setup, fast corner: worst
-     - +439.3 ps
-     - +438.3 ps
+     - +411.7 ps
+     - +412.5 ps
    * - setup WNS, TNS
-     - +142.8 ps, 0
-     - +170.1 ps, 0
+     - +129.3 ps, 0
+     - +127.6 ps, 0
    * - hold WNS after the post-tree repair
-     - +14.0 ps
-     - +10.0 ps
+     - +10.2 ps
+     - +10.3 ps
    * - hold endpoints below the repair's 10 ps margin, before it
-     - 10 (worst +6.1 ps)
-     - 503 (worst -12.4 ps)
+     - 384 (worst -31.5 ps)
+     - 538 (worst -16.1 ps)
    * - hold buffers inserted by the repair
-     - 5
-     - 201
+     - 267
+     - 156
 
-Hold is the figure that differs most. The endpoints are the data registers of
-the response FIFO, whose three slice gates in each entry were merged into one.
-The tool times hold with every register of a root at the same predicted
-arrival, so its report showed the hold WNS unchanged (+18.1 ps at the fast
-corner). The post-tree repair (``blocks/memctl/flow/post_cts.tcl``) logs the
-endpoints it found and the buffers it inserted, and the first line of its
-table gives the worst slack before the repair::
+The post-tree repair (``blocks/memctl/flow/finish/post_cts.tcl``) works to
+the derated hold margin of the SDC. On the start its worst endpoints are the
+data registers of the response FIFO. The tool's block has more endpoints below
+the margin but smaller misses, and the repair needed fewer buffers. The repair
+logs the endpoints it found and the buffers it inserted, and the first line of
+its table gives the worst slack before the repair::
 
   grep -E 'RSZ-00(46|32)' build/memctl-reduced/logs/asap7/memctl/base/4_1_cts.log \
     build/memctl-reduced/logs/asap7/memctl/cgopt/4_1_cts.log
@@ -248,6 +315,8 @@ its log is ``build/memctl-reduced/logs/asap7/memctl/cgopt/3_9_cgopt.log``.
      - The report for people, read first.
    * - ``report.tsv``
      - The same rows for scripts.
+   * - ``confirm.tsv``
+     - Every confirmation tree, its failures and the groups each one blamed.
    * - ``changes.tcl``
      - The change list, which replays the run on another copy of the start or
        on a new netlist.
@@ -261,10 +330,11 @@ its log is ``build/memctl-reduced/logs/asap7/memctl/cgopt/3_9_cgopt.log``.
      - The start's invariant data, for ``check_clock_gates`` on a later
        database.
 
-When the run stops with an error, the database is left as it was loaded and
-only ``snapshot.tcl``, which is written before the first edit, can be found in
-the output folder. The flow's ``cgopt`` step then fails on the missing
-``cgopt.odb``, and the reason is at the end of the log.
+When the run stops with an error, the database is left as it was loaded. The
+output folder then holds ``snapshot.tcl``, which is written before the first
+edit, and ``confirm.tsv`` if a confirmation tree was compared before the
+error. The flow's ``cgopt`` step fails on the missing ``cgopt.odb``, and the
+reason is at the end of the log.
 
 Reading the report
 ~~~~~~~~~~~~~~~~~~
@@ -272,10 +342,12 @@ Reading the report
 ``report.txt`` opens with one row for each gate of the start and for each gate
 that the run created. A gate whose ``action`` is ``left`` carries the reason it
 was left, and a gate whose enable is still predicted below zero carries the
-reason it could not be fixed. ``unfixable`` means the enable fails even with no
-subtree below the gate at the best legal location, and the arithmetic follows
-under Unfixable enables. The slack columns are the tool's predictions with
-placement parasitics and its latency model, not the judged slack after routing.
+reason it could not be fixed. ``rejected_confirmation`` marks a gate whose
+group a confirmation tree undid. ``unfixable`` means the enable fails even
+with no subtree below the gate at the best legal location, and the arithmetic
+follows under Unfixable enables. The slack columns are the tool's predictions
+with placement parasitics and its latency model, calibrated on the trial
+tree, not the judged slack after routing.
 
 The summary follows the table.
 
@@ -286,37 +358,62 @@ The summary follows the table.
    * - Section
      - Reading
    * - Actions
-     - Gates per action. A merge counts once as ``merged`` and once as
-       ``merged_into``.
+     - Gates per action. Each gate merged away counts as ``merged``, and each
+       gate that takes their registers counts once as ``merged_into``.
    * - Predicted clock power of the merge groups
      - The tool's cost model summed over the merge groups, in uW. It covers
        their gates, gated nets and registers and their share of the root tree,
        so it is not the judged figure.
    * - Latency model
-     - The coefficients fitted on the trial tree, the root latency of each
-       clock and the fit error over the gates that are not fixed. The largest
-       error was 27.5 ps on the full memctl block.
+     - The coefficients fitted on the trial tree and the root latency of each
+       clock, for each corner, and the fit error over the gates that are not
+       fixed. Then the gates that keep their trial arrivals (the 14 fixed
+       gates of the example), the calibration offsets, and the clock derate
+       with the worst enable loss that the trial tree measured.
+   * - Unfixable enables
+     - The arithmetic of each unfixable enable. The section is left out when
+       there is none.
    * - Run time
-     - Seconds per step. ``edit`` is the decisions and their acceptance.
+     - Seconds per step. ``confirm`` is the confirmation trees, ``edit`` the
+       decisions and their acceptance in the functional mode, and ``modes``
+       the acceptance in the other modes.
    * - Invariants
      - ``pass`` or ``fail`` for each invariant, then the setup and hold WNS and
        TNS of each mode and corner with the figure of the start in parentheses.
 
 ``report.tsv`` carries the same rows with a header line. A gate merged away
 has no slack after the run, and its empty fields must be skipped when the
-gates still failing at either corner are listed::
+gates still failing at either corner are listed. In the example the command
+below prints nothing::
 
   awk -F'\t' 'NR > 1 && (($11 != "" && $11 < 0) || ($12 != "" && $12 < 0)) {print $1, $11, $12, $13}' \
     build/memctl-reduced/cgopt/cgopt/report.tsv
 
 The report counts gates only. Register moves are the ``move_register`` lines of
-the change list::
+the change list (17 in the example)::
 
   grep -c '^cgopt::edit move_register' build/memctl-reduced/cgopt/cgopt/changes.tcl
 
 A later database, such as the tool's block after a hand edit, can be checked
 against the start with ``check_clock_gates -reference snapshot.tcl`` in a
-session loaded the same way, with the same ``-modes``.
+session loaded the same way, with the same ``-modes``. On the ``3_place.odb``
+of the example's ``cgopt`` variant it returned 0 in a 16 s ORFS ``run``.
+
+Confirmation
+~~~~~~~~~~~~
+
+Before verification the tool builds the stock tree on a copy of the edited
+block in a child process, runs the flow's post-tree step there, and times
+every mode at both corners against the same tree built on the start. A gate
+enable must keep the lesser of its start slack and the margin, any other
+endpoint may not fall below zero by more than 1 ps beyond the start, and a
+clock's skew may not rise by more than 1 ps. The groups blamed for a failure
+are undone, or redone once without their register moves, and another tree is
+built, at most three in all. ``confirm.tsv`` has one row for each failure,
+with the tree, the mode, corner and check, the object, its slack or skew on
+the edited tree and on the start's, and the blamed groups. A tree that passes
+gives a row ``passed``. The rules are given in the cgopt reference, section
+Confirmation.
 
 Replaying a change list
 -----------------------
@@ -327,9 +424,10 @@ names. After a netlist drop the new netlist is taken through ``make start``
 again, the old list is replayed on a copy of the new start with
 ``replay_clock_gate_changes``, and ``optimize_clock_gates`` then handles the
 registers and gates that the list does not cover. The replay holds each edit
-to the same acceptance as the original run and writes ``replay.txt`` and
-``replay.tsv``, with an outcome and a reason for each line of the list. It
-does not write the database, so the session does.
+to the same acceptance and confirmation as the original run and writes
+``replay.txt``, ``replay.tsv`` and ``confirm.tsv``, with an outcome and a
+reason for each line of the list. It does not write the database, so the
+session does.
 
 memctl has had no netlist drop yet, so the example below replays the list of
 the worked example on a fresh copy of the same start, where all edits must
@@ -367,24 +465,32 @@ the result as it would after a drop::
   diff -q build/memctl-reduced/cgopt/cgopt/cgopt.v build/memctl-reduced/cgopt/replay/replay.v
   tail -n 20 build/memctl-reduced/cgopt/replay/replay.txt
 
-On the reduced start the session took 4 min 48 s on 2 threads. The replay
-applied all 59 edits of the list, none of them re-placed, and all invariants
-passed. ``diff`` printed nothing, so the netlist is the tool's, and a listing
-of the master, location and orientation of each instance from the two databases
-was the same too. The timing table at the end of ``replay.txt`` has no start
-figures, although its last line says they are in parentheses.
+On the reduced start of commit 2b84c0d the session took 5 min 22 s on
+3 threads. The replay applied all 52 edits of the list, none of them
+re-placed, its one confirmation tree passed and all invariants passed. The
+replay's own steps took 137 s, of which the confirmation took 59 s.
+``diff`` printed nothing, so the netlist is the tool's, and a listing of the
+master, location, orientation and placement status of each of the 12,848
+instances from ``cgopt.odb`` and ``replay.odb`` was the same too. The timing
+table at the end of ``replay.txt`` has no start figures, although its last
+line says they are in parentheses.
 
-The optimizing run that followed in the same session moved two more gates,
-each alone in its group (``u_scheduler.g_bank[11].u_bank.u_activate_wait`` and
-``u_scheduler.u_out_address``), and one register, for a predicted change of
--0.01%. A second run on an optimized block is therefore not idle, and after a
-real drop its change list in ``optimize`` is kept beside the old one. The
+The optimizing run that followed in the same session took 175 s and made no
+edit. It merged the request FIFO slices of groups 35 to 38 again, and its
+confirmation undid them on the same clk_host skew as in the worked example
+(38.3 and then 29.6 ps against 25.8 ps), so its change list is empty and its
+report lists 150 gates, all ``left``. The run does not know which groups an
+earlier confirmation undid, and it spends the time of two trees on them. After
+a real drop its change list in ``optimize`` is kept beside the old one. The
 flow continues from the database that the optimizing run wrote, copied over
 the variant's placed database as the ``cgopt`` step does::
 
   cp build/memctl-reduced/cgopt/replay/optimize/cgopt.odb \
     build/memctl-reduced/results/asap7/memctl/replay/3_place.odb
   flow/flow.sh memctl reduced cts replay
+
+The tree step took 27 s, and its repair found the same 538 hold endpoints and
+inserted the same 156 buffers as on the tool's block.
 
 Clock power as the judge counts it
 ----------------------------------
@@ -400,68 +506,68 @@ pins is reported beside it as ``register_clock_internal_mw`` and is not part
 of the total. The tool cannot change it, because it keeps all registers.
 
 The judge splits the total into gates, buffers and inverters, muxes, clock
-wire and register clock-pin load. On the full memctl block the buffers carry
-about 70% of the total and the register clock-pin load about 6%, so the
+wire and register clock-pin load. On the routed baseline of the start frozen
+at 5f67d37 ("memctl: the baseline, routed and judged") the buffers carried
+about 72% of the total and the register clock-pin load about 6%, so the
 saving comes mostly from the buffers that the stock tree no longer builds for
 the merged gates. The figure that the tool predicts covers only its merge
 groups and should be read as a ranking of its decisions, not as the judged
 result.
+
 ``make compare`` takes both blocks through routing, sign-off and the judge
 and compares them, which takes several hours on the full block.
 
 Limits and known issues
 -----------------------
 
-The tool has been run on memctl alone, on ASAP7. Its full-size run and the
-judged comparison with the baseline are recorded in "memctl: cgopt on the
-frozen start", and the open items are listed in the project overview, section
-Known issues. Those that concern the tool are summarized here.
+The tool has been run on memctl alone, on ASAP7. The only judged comparison
+with the baseline is that of the start frozen at 5f67d37, before confirmation
+and before the derate was in the constraints ("memctl: cgopt on the frozen
+start"). The open items are listed in the project overview, section Known
+issues. Those that concern the tool are summarized here.
 
-Derate
-  The tool times with what the SDC of each mode sets. The judge applies the
-  derate of the specification to cell and net delays, and the SDC of memctl
-  had none when the full block was run. No enable failed at the tree stage
-  without the derate, and 58 failed at the slow corner in the judge. The four
-  settings of the judge must therefore be in the SDC of each mode before the
-  start is built::
-
-    set_timing_derate -early -cell_delay 0.95
-    set_timing_derate -early -net_delay 0.95
-    set_timing_derate -late -cell_delay 1.05
-    set_timing_derate -late -net_delay 1.05
+Confirmation undoes whole clocks
+  A skew rise is blamed on the groups whose registers moved against the
+  others on the edited tree, and when the same failure is seen again on the
+  next tree, on every group of that clock. In the worked example every
+  clk_host group was undone, and on the full block of
+  the start of e7749ae every group was undone, so no clock power was saved
+  there.
 
 Latency of ungated registers
   The model predicts the arrival at each gate from the balanced latency of its
   root, and takes that latency from the trial tree on the start. The stock
   tree built on fewer gates can clock the ungated registers earlier or later.
-  On the full block the capturing register
-  ``g_queue[2].u_queue.valid[4]`` was clocked 29.5 ps earlier, and the
-  functional setup WNS at the slow corner went from -22.7 to -47.8 ps.
+  Acceptance does not see this, and confirmation catches it only as far as
+  the trial tree matches the tree that the flow later builds.
 
 Skew of a small clock
-  Merging the gates of a clock with few sinks reshapes its tree. On the full
-  block the merge of the four phy read-data gates raised the skew of clk_phy
-  from 34.2 to 57.7 ps. The reduced example makes the same merge.
+  Merging the gates of a clock with few sinks reshapes its tree. Confirmation
+  refuses a skew rise of more than 1 ps, so such merges are undone, as the
+  request FIFO merges on clk_host were in the worked example. The merge of
+  the four phy read-data gates on clk_phy passed.
 
 Hold after the tree
-  Acceptance and verification time hold with every register of a root at
-  the same predicted arrival, so a merge that builds one large subtree can
-  fail hold against the registers that launch into it once the stock tree is
-  built. The post-tree repair fixes such paths with hold buffers, which add
-  to the cell area that the bars limit. On the reduced block it inserted 201
-  of them in the tool's block against 5 on the start.
+  Acceptance and verification time hold with predicted latencies, and a
+  merge that builds one large subtree can still fail hold against the
+  registers that launch into it once the stock tree is built. Confirmation
+  times hold on the trial tree after the flow's post-tree repair, with the
+  derate of the SDC. The repair fixes such paths with hold buffers, which
+  add to the cell area that the bars limit. In the worked example it inserted
+  156 of them in the tool's block against 267 on the start.
 
 Fixed gates
-  The latency fit leaves out the fixed gates (14 on memctl), so their
-  predicted slack in the report can be far off. A write-data SRAM gate was
-  predicted at +159.0 ps and stood at -94.5 ps under the stock tree before
-  its repair. No decision rests on these figures, because fixed gates are
-  never edited.
+  The latency fit leaves out the fixed gates (14 on the reduced memctl). They
+  keep the CK arrival measured on the trial tree, and their enables are
+  calibrated on the trial's slack like the others. No decision rests on
+  these figures, because fixed gates are never edited.
 
 Test mode
-  Groups are accepted in the functional mode only. The other modes are timed
-  once at verification, and a failure there undoes the whole run, which then
-  writes no database or report and names the failure in the log.
+  Every group is held to the same acceptance rule in every mode. The other
+  modes are read once after the last group, with their own start slacks. A
+  group that fails there is tried once without its register moves, or
+  undone with ``rejected_timing``, and the remaining groups are read again,
+  at most three times. Confirmation times every mode on each tree.
 
 Acceptance slack
   A pin's slack at a corner is its worst over the scenes with that corner's
@@ -469,8 +575,9 @@ Acceptance slack
   slow-corner hold, so a few edits that would pass may be refused.
 
 Density cap
-  The cap is ``-density_cap``, or else the flow's ``PLACE_DENSITY``, and the
-  tool stops with an error when neither is given. The report does not print
+  The cap is ``-density_cap``, or else the flow's ``PLACE_DENSITY`` (its own
+  figure when ``PLACE_DENSITY_LB_ADDON`` is set), and the tool stops with an
+  error when neither is given. The report does not print
   the cap, which is read from the snapshot instead (0.70 in the worked
   example, the block's ``PLACE_DENSITY``)::
 
@@ -487,5 +594,7 @@ Constraints
   renamed instance, stops the run with an error that names it.
 
 Run time
-  The full memctl block took 807 s on a shared machine, within the aim of
-  20 minutes, of which the edit step took 591 s.
+  The reduced block took 245 s with 3 threads, of which 153 s were
+  confirmation. The full block took 62 minutes with 7 threads beside other
+  runs, against the aim of 20 minutes, with 14 minutes of edits and over
+  20 minutes for each confirmation tree.
