@@ -817,6 +817,8 @@ Reasons:
      - No row gap under the bin limit was found.
    * - ``rejected_timing``
      - Acceptance failed.
+   * - ``rejected_confirmation``
+     - A confirmation tree blamed the group, and its edits were undone.
    * - ``unfixable``
      - The enable fails with an ideal subtree at the best location. The
        arithmetic follows in ``report.txt``.

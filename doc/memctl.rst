@@ -45,7 +45,7 @@ Parameter        Full    Reduced  Meaning
 NUM_QUEUES       4       1        command queues, bank groups are shared out
 QUEUE_DEPTH      16      4        entries per queue
 ROB_DEPTH        64      8        requests tracked between acceptance and response
-FIFO_DEPTH       8       2        entries of each asynchronous FIFO
+FIFO_DEPTH       8       4        entries of each asynchronous FIFO
 INFLIGHT_DEPTH   16      8        reads issued and not yet returned
 HIT_LIMIT        8       8        column commands per ACT before a waiting miss wins
 ================ ======= ======== ==============================================
