@@ -262,3 +262,17 @@ the known issues of the README.
      - Open: only the first case of the run-time table meets the aim of
        20 minutes on the full block. The reduced memctl run measured the
        new steps.
+   * - S8
+     - On the full memctl start of d031b5b, 120 groups passed acceptance in
+       both modes, and the first confirmation tree widened the middle 98% of
+       clk_ctl arrivals from 90.2 to 136.1 ps. Acceptance has no skew term,
+       so it cannot see that a merged gate's larger subtree delays its
+       registers against the rest of the clock. The second tree, with 13
+       groups undone, raised the clk_ctl spread to 206.8 ps on registers
+       that no edit touched, and every group was undone.
+     - high
+     - None yet. A skew term in acceptance (the predicted arrival of a
+       group's registers against the clock's window on the latency fit's
+       tree) and a blame rule that tells the tree builder's own variation
+       from an edit's are both needed.
+     - Open: ``runs/memctl-cgopt.md``.
