@@ -4,8 +4,8 @@ Design review
 The plan of cgopt was reviewed twice before design work, each time against the
 requirements alone, by working concrete cases through it. The table keeps each
 fault that a case showed, its severity, the fix now in the specification and
-the test or run that covers it. S7 was found later, on the full-size memory
-controller start, and is kept in the same form. The confirmation of the
+the test or run that covers it. S7 and S8 were found later, on the full-size memory
+controller start, and are kept in the same form. The confirmation of the
 edited block against a trial tree (C1 to C10) changed the architecture and
 was reviewed in the same way, against the requirements and the reference,
 before it was built. Tests are in ``tests/unit``. A case marked open is in
