@@ -10,8 +10,8 @@ shared the 15-core machine with it.
 
 | Stage | Time | Result |
 |---|---|---|
-| clock tree and post-tree repair (7 threads) | 8 min 3 s | 199 tree buffers in four clocks, 26 repair buffers, enable WNS +3.9 ps after repair |
-| global route with repair | 19 min 35 s | 406,401 um, setup WNS +10.1 ps after repair (repair_timing 819 s) |
+| clock tree and post-tree repair (7 threads) | 8 min 3 s | 199 tree buffers in four clocks; setup repair resized 26 cells and inserted 1 buffer (WNS +3.9 ps, at a write-data SRAM gate enable), hold repair 243 buffers |
+| global route with repair | 19 min 35 s | 406,401 um; setup repair 86 resized, 10 inserted (WNS +6.4 ps), hold repair 16 buffers (repair_timing 819 s) |
 | detailed route (7 threads) | 1 h 25 min 50 s | 8,848, 822, 515, 8, 1, 1 and 0 violations after its seven passes |
 | fill, final report, GDS | 2 min 8 s | supply check of VDD and VSS passed; no PSM-0069 |
 | baseline stage in all | 1 h 55 min 43 s | |
