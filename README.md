@@ -51,94 +51,93 @@ content of its inputs changes (flow/stage.sh).
 
 ## Status
 
-The figures come from the memctl start frozen at commit e7749ae (runs/memctl-start.md): derated
-constraints, a buffered test enable, the reset fixes, periods of 2,660 and 950 ps, and synthesis
-without the pin-dense AND-OR cells. The start's worst setup slack at the slow corner, with the
-derate, is +215.0 ps on clk_ctl (8.1%) and +79.1 ps on clk_host (8.3%), and an early sign-off run
-on it passes its sdc, exceptions, constrained and tap checks. The bench passes all 17 runs at the
-frozen periods. CI (`.ci/run` from a fresh clone) passed at 8211d60: 5 passed, 0 failed.
+The figures come from the memctl start of commit d031b5b (runs/memctl-start.md) and its baseline
+(runs/memctl-baseline.md). The start is synthesized without the pin-dense AND-OR, AND3, AND4, OR3
+and AO21 masters, placed at 65% utilization, with periods of 2,720 ps (clk_ctl) and 950 ps
+(clk_host). Its worst setup slack at the slow corner, with the derate, is +146.9 ps on clk_ctl
+(5.4%) and +74.1 ps on clk_host (7.8%), and an early sign-off run on it passes its sdc,
+exceptions, constrained and tap checks. The bench passes all 17 runs at these periods. CI
+(`.ci/run` from a fresh clone) passed at 2b84c0d: 5 passed, 0 failed; the commits after it change
+documents and run records only.
 
-The tool of 36e5246 ran on this start in 62 minutes. Its two confirmation trees (22 and 26 minutes)
-found 10 and 22 failures, and every edited group was undone, so the tool's block is the start:
-all 501 gates are reported as left. Baseline and tool block were routed (first pass of the
-router) but both stopped in the flow's final report with PSM-0069 (check connectivity failed on
-VDD), so neither was judged. The bars on this start are therefore not measured. The figures of the
-superseded start (5f67d37), where the tool met the clock-power bar (-17.4%) and missed the enable,
-setup, skew and DRC bars, are in runs/memctl-5f67d37-baseline.md and runs/memctl-5f67d37-cgopt.md.
+The baseline routed to zero router violations in seven passes (1 h 26 min), and signoff passes
+its routing, grid, ir, sdc, slack (setup and hold in both modes at both corners), clocks,
+constrained, exceptions, power, equiv and drc checks on it. Its electrical check fails on 114
+slew pins at the slow corner (the test-enable tree and the SRAM gates' outputs). No enable fails
+on the baseline (worst +68.9 ps, a write-data SRAM gate). Clock-network power is 1.300 mW at the
+typical corner, and the pool of merges and regrouping on it is 15.3%.
 
-| Bar (memctl, after routing and extraction, judged against the baseline) | State on the start of e7749ae |
+The tool of d031b5b ran on this start in 53 minutes (runs/memctl-cgopt.md). 120 groups passed
+acceptance in both modes, and the two confirmation trees undid all of them on rises of the
+clocks' arrival spread, so the tool's block is the start and no clock power is saved.
+
+| Bar (memctl, after routing and extraction, judged against the baseline) | State on the start of d031b5b |
 |---|---|
-| no enable setup violation at either corner | not measured (no judged run) |
-| clock-network power at least 10% below the baseline | not met in this run: the confirmation undid every edit |
-| other endpoints, skew, slew, capacitance, DRC no worse; area +3% at most | not measured |
-| logic equal to the synthesized netlist | not measured |
-| tool run time, aim 20 minutes | missed: 62 minutes, 42 of them in the confirmation trees |
-| start worst setup slack 5 to 10% of the period | met: 8.1% (clk_ctl) and 8.3% (clk_host) |
+| no enable setup violation at either corner | met by the baseline; the tool's block is the start |
+| clock-network power at least 10% below the baseline | not met: the confirmation undid every edit (pool 15.3%) |
+| other endpoints, skew, slew, capacitance, DRC no worse; area +3% at most | the tool's block is the start; its routed judge was not finished |
+| logic equal to the synthesized netlist | baseline: equiv passes |
+| tool run time, aim 20 minutes | missed: 53 minutes, 41 of them in the confirmation trees |
+| start worst setup slack 5 to 10% of the period | met: 5.4% (clk_ctl) and 7.8% (clk_host) |
 
 | Part | State |
 |---|---|
-| cgopt: model, latency fit and calibration, timing with the derate, decisions, placement, acceptance in every mode, confirmation against a trial tree, verification, change list, replay, report | built; 246 unit tests pass in CI, 3 listed misses |
-| memctl: RTL, bench, constraints, flow, ordering models | built; frozen at e7749ae; 17 of 17 bench runs pass |
-| user guide (doc/user_guide.rst) | written and followed on the reduced configuration before the confirmation tree was added |
+| cgopt: model, latency fit and calibration, timing with the derate, decisions, placement, acceptance in every mode, confirmation against a trial tree, verification, change list, replay, report | built; 247 unit tests pass in CI, 3 listed misses |
+| memctl: RTL, bench, constraints, flow, ordering models | built; start of d031b5b; 17 of 17 bench runs pass; baseline routed clean |
+| user guide (doc/user_guide.rst) | followed on the reduced start of 2b84c0d, with confirmation |
 | eccdp on IHP SG13G2, netlist drop of memctl | not started |
 
 ## Known issues
 
-- **Detailed routing of memctl does not converge.** The block's flow stops
-  the router after its first pass (`DETAILED_ROUTE_END_ITERATION = 0` in
-  blocks/memctl/flow/finish/finish.mk), so that baseline and tool run are
-  routed and judged side by side in a few hours; a pass of the full block
-  takes about an hour with 7 threads. The markers sit on AND-OR cells whose
-  three to five inputs stand one poly pitch apart on short M1 bars
-  (first pass of the reduced block). Three cures were tried: global-route layer
-  adjustments on M2 and M3 (kept, markers after two passes 2,165 against
-  4,908), cell padding (worse, 3,231 against 2,923 first-pass markers on the
-  reduced block) and synthesis without the worst of those cells (kept in the
-  frozen start, 2,667 against 2,923). A wider list that also leaves out
-  OA211x2, AND3, AND4, AO21 and OR3 cells (5% more cell area) gave 2,057
-  first-pass markers (54 minutes with 2 threads), and its run reported
-  zero markers on the reduced block after four passes (that log was not
-  read again here); it is not in the frozen start. Neither full block has been routed to zero markers.
-- **Utilization** is 60% (cells and SRAMs over the core), under the "about
-  65%" of the specification, because no start has yet routed clean at 60%
-  and the block at 65% did not route (runs/memctl-5f67d37-start.md).
+- **Slew at the slow corner on the baseline.** signoff's electrical check
+  fails on 114 pins over the 320 ps limit at SS, none at TT or FF: 105 on
+  the test-enable tree that repair_design builds at placement from
+  estimated wires (SE pins up to 400 ps), and the GCLK outputs of nine SRAM
+  gates (ICGx1, up to 427 ps). The flow repairs neither against the routed
+  load. A fix changes the flow and needs a new baseline (two hours).
+- **Routing cure costs area.** The start routes clean (zero violations in
+  seven passes) only since synthesis leaves out the pin-dense AND-OR, AND3,
+  AND4, OR3 and AO21 masters, which costs about 5% of cell area and slowed
+  the logic enough that clk_ctl went from 2,660 to 2,720 ps. The 60%
+  placement of the same netlist left only 4.5% on clk_host and was not
+  routed.
 - **Bench depth.** The bench is smoke-level for a test block: signoff's
   coverage and mutants checks were not run, and test mode is not simulated.
-- **Phy read-data budget** (90 ps of hold, a quarter controller period of
-  clock-to-data after the falling edge of phy_clk) is an assumed device
-  figure, as is the tester's quarter-period strobe in test mode.
+- **Phy and test budgets are assumed.** 90 ps of hold and a quarter
+  controller period of clock-to-data after the falling edge of phy_clk are
+  an assumed device figure, as are the tester's quarter-period budgets in
+  test mode (read data, test_mode and the strobe of the phy outputs, all
+  against the test clock at the registers' mean arrival).
 - **Listed misses of the unit tests** (tests/unit/misses.tsv): a fixed
   gate's predicted CK latency is 13.7 ps off the stock tree's relative to a
   free gate (limit 10 ps); in the derate case the confirmation tree undoes
   the move that fixes the derated enable, and the enable still fails; the
   same case's prediction after the run is +83.2 ps where the stock tree
   gives -10.1 ps.
-- **Confirmation keeps the start on the reduced block.** With the earlier
-  constraints (no derate in the SDC) every edited group of the reduced
-  memctl was undone by the first confirmation tree, on hold misses seen
-  only with the derate and a clk_ctl skew rise from 68.1 to 92.1 ps
-  (runs/memctl-reduced-confirm.md). A latency shift that the tree builder
-  spreads over a whole clock still blames every group of that clock, and
-  the start tree is built apart from the latency fit's (design review rows
-  C5 and C10).
+- **Confirmation keeps the start on the full block.** On the starts of
+  e7749ae and d031b5b every edited group was undone. On d031b5b the first
+  tree widened the middle 98% of clk_ctl arrivals from 90.2 to 136.1 ps,
+  and the second, with 13 groups undone, raised the whole clk_ctl spread
+  to 206.8 ps on registers that no edit touched, which blamed the rest.
+  Acceptance has no skew term, and the blame rules cannot tell the tree
+  builder's own variation from an edit's (design review S8, C5). On the
+  reduced block the confirmation keeps most groups (-7.4% clock power after
+  the stock tree in the user guide's example).
 - **Run after a replay.** The reference says that a run after a replay
   treats the replayed gates as decisions taken; no code carries that state,
-  and a second run on the tool's own output moved two gates and one
-  register more (-0.01% predicted). replay.txt's timing table prints no
+  so a run after a replay redoes the groups that the confirmation undid and
+  spends two trees undoing them again. replay.txt's timing table prints no
   start figures.
-- **Tool run time** is 62 minutes on the full block with 7 threads beside
-  other runs (aim 20 minutes): the edits take 14 minutes and each
-  confirmation tree over 20.
-- **Confirmation undoes every edit on the full block.** On the start of
-  e7749ae the two confirmation trees found 10 and 22 failures, and every
-  group was undone, so no clock power was saved. The failing endpoints were
-  not read yet.
-- **Final report of both full blocks** stops with PSM-0069 (check
-  connectivity failed on VDD) after the first router pass, so neither block
-  of e7749ae was judged. The cause was not read yet; the grid hook that
-  connects the two dont_touch cells of u_clocks is new in this start.
-- **signoff drc on a sample.** signoff's drc check runs the deck on 45 of
-  the die's 225 windows.
+- **Tool run time** is 53 minutes on the full block with 4 threads beside
+  other runs (aim 20 minutes): the edits take 9 minutes and the
+  confirmation trees 41, each running the flow's post-tree repair.
+- **PSM-0069 on the start of e7749ae.** Both blocks of that start stopped
+  in the flow's final report on a VDD connectivity failure whose cause was
+  not found (the databases were not kept). The flow now checks both supply
+  nets ahead of the stock drop analysis and names what is cut off; on the
+  baseline of d031b5b both nets passed.
+- **signoff drc on a sample.** signoff's drc check runs the deck on 40 of
+  the die's 196 windows.
 - **Deep enables.** Enable cones are cut after 200 cells, and the cut nets
   carry synthesized names, so after a resynthesis the replay of an edit on
   such a gate is skipped with precondition_enable.
@@ -150,5 +149,8 @@ setup, skew and DRC bars, are in runs/memctl-5f67d37-baseline.md and runs/memctl
   clock the slow corner's latency at the fast corner; the memctl constraints
   work around it (doc/memctl.rst), and the same flow serves baseline and
   tool run.
+- **Temporary folders.** The tool leaves each trial and confirmation
+  tree's folder under TMPDIR (scripts, logs and results, a few MB each;
+  the databases are deleted), and CI leaves about a hundred.
 - **Not started.** The ECC datapath on IHP SG13G2 and the memctl netlist
   drop.
