@@ -6,7 +6,7 @@ global routing with the flow's repair, detailed routing with the router's own it
 fill, the final report (after the supply check of pre_final_report.tcl) and the GDS. `make pool`
 then ran the judge (`make judge-base`) and the clock-power pool. signoff's drc check ran on its
 own (`--only drc`, own --out). Every stage ran under make; the tool's run and its block's routing
-shared the 15-core machine with it.
+shared the 15-core machine with it. The placement is the start's (runs/images/memctl-start.png).
 
 | Stage | Time | Result |
 |---|---|---|
