@@ -72,6 +72,12 @@ in the flow repairs it against the routed load. The other nine are the GCLK outp
 write-data and reorder-data SRAM gates (ICGx1 into an SRAM clock pin and its registers), up to
 427 ps. Both need a flow change and a new baseline; none was made here.
 
+A probe on the baseline's 5_1_grt.odb (not committed, not a flow stage) shows the way for the
+tree: with global-route parasitics the slow corner had 180 slew violators; after
+`unset_case_analysis` on test_mode, releasing the dont-touch mux select and `repair_design`
+(11 buffers in 6 nets, 1 cell resized), 8 remained, all of them the SRAM gates' GCLK nets, which
+repair_design leaves to the tree builder as clock nets.
+
 ## Clock-power pool
 
 `flow/pool.sh` on the baseline: merging every group of gates with one enable function and CK
