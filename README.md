@@ -94,7 +94,9 @@ clocks' arrival spread, so the tool's block is the start and no clock power is s
   the test-enable tree that repair_design builds at placement from
   estimated wires (SE pins up to 400 ps), and the GCLK outputs of nine SRAM
   gates (ICGx1, up to 427 ps). The flow repairs neither against the routed
-  load. A fix changes the flow and needs a new baseline (two hours).
+  load. A probe at global route cleared the tree with repair_design once
+  test_mode was released (180 violators to 8, the GCLK nets left). A fix
+  changes the flow and needs a new baseline (two hours).
 - **Routing cure costs area.** The start routes clean (zero violations in
   seven passes) only since synthesis leaves out the pin-dense AND-OR, AND3,
   AND4, OR3 and AO21 masters, which costs about 5% of cell area and slowed
