@@ -33,7 +33,9 @@ judge's skew). No endpoint failed.
 
 The spread follows a few clusters at each end, and those clusters change from tree to tree. On
 the first tree the middle 98% of clk_ctl arrivals at the slow corner widened from 90.2 to 136.1 ps,
-so the merges do delay their registers against the rest of the clock. On the second tree, with 13
+so the merges do delay their registers against the rest of the clock. The tree builder rebuilt the
+whole clock around them: ungated clk_ctl registers arrived 58.6 ps earlier than on the start's
+tree (a smaller tree above fewer gates), and single registers moved by -107 to +78 ps. On the second tree, with 13
 groups undone, it was 111.2 ps, while the whole spread rose to 206.8 ps on registers of
 u_scheduler.u_out_address, which no edit touched.
 
