@@ -6,9 +6,10 @@ stages: `synth` (Yosys, kept under the synth variant) and `start` (the netlist o
 the constraints read afresh, floorplan and placement). `flow/report_start.tcl` timed it with
 placement parasitics. Both the baseline and the tool run continue from its 3_place.odb.
 
-The start was placed three times on this machine: at 60% and clk_ctl 2,660 ps, then at 60% and
-65% with clk_ctl 2,720 ps side by side (the 65% placement kept as the start, the 60% one as the
-routing trial of `CONFIG=sparse`), and twice more after the test-mode budgets changed in the
+The start was placed first at 60% and clk_ctl 2,660 ps, then at 60% and 65% with clk_ctl
+2,720 ps side by side. The 65% placement was kept as the start. The 60% one became the routing
+trial of `CONFIG=sparse`, whose baseline was stopped at its clock tree to free the machine, so it
+was never routed. The 65% start was placed twice more after the test-mode budgets changed in the
 constraints. Those placements read only the functional constraints and were byte for byte the
 same database as the one before them, so the figures below hold for all three.
 
