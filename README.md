@@ -75,7 +75,7 @@ clocks' arrival spread, so the tool's block is the start and no clock power is s
 |---|---|
 | no enable setup violation at either corner | met by the baseline; the tool's block is the start |
 | clock-network power at least 10% below the baseline | not met: the confirmation undid every edit (pool 15.3%) |
-| other endpoints, skew, slew, capacitance, DRC no worse; area +3% at most | the tool's block is the start; its routed judge was not finished |
+| other endpoints, skew, slew, capacitance, DRC no worse; area +3% at most | not measured: the tool's block (the start after every undo) was in its router's seventh pass, 4 violations left, when the session's runs ended |
 | logic equal to the synthesized netlist | baseline: equiv passes |
 | tool run time, aim 20 minutes | missed: 53 minutes, 41 of them in the confirmation trees |
 | start worst setup slack 5 to 10% of the period | met: 5.4% (clk_ctl) and 7.8% (clk_host) |
