@@ -60,7 +60,7 @@ The run time is 2.7 times the 20-minute aim, three quarters of it in the trees, 
 the flow's post-tree repair (repair_timing took 588 s on the start's tree with 4 threads under load).
 
 Not done: no fix of either point was run. The flow's finish of the tool's block (the start after
-every undo, not identical to it: its global-route repair began at -76.8 ps against the
-baseline's -77.2 ps) reached its router's seventh pass with 4 violations
+every undo, not identical to it: its global-route repair began at -89.4 ps against the
+baseline's -87.1 ps) reached its router's seventh pass with 4 violations
 left (8,774, 793, 441, 11, 4 and 4 after the first six) before the session's runs ended; it was
 not judged or compared.
