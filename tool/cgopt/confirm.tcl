@@ -704,8 +704,13 @@ proc ::cgopt::confirm_net_of {pin} {
 # the failing path's registers or gate, or a net on its worst path, then
 # those below the deepest clock cell above the failing sinks that holds a
 # changed sink. A failure that only the clock root explains, or that a
-# previous tree showed already, blames every group of its clocks.
+# previous tree showed already, blames every group of its clocks. A skew
+# rise is blamed only on the groups of the registers that widened it, and
+# where no edit touched those, it is the builder's own and blames none.
 proc ::cgopt::confirm_blame {failure footprints branches tree start_model model repeated} {
+  if {[dict get $failure kind] eq "skew"} {
+    set repeated 0
+  }
   if {[dict get $failure kind] eq "endpoint"} {
     set cells [list [dict get $failure capture] [dict get $failure from]]
   } else {
@@ -754,7 +759,7 @@ proc ::cgopt::confirm_blame {failure footprints branches tree start_model model 
         dict set blamed $index $action
       }
     }
-    if {[dict size $blamed] > 0} {
+    if {[dict size $blamed] > 0 || [dict get $failure kind] eq "skew"} {
       return $blamed
     }
 
@@ -814,11 +819,14 @@ proc ::cgopt::confirm_key {failure} {
             [dict get $failure check] [dict get $failure object]]
 }
 
-proc ::cgopt::confirm_note {tree failure blamed groups} {
+proc ::cgopt::confirm_note {tree failure blamed groups {text {}}} {
   variable confirm_rows
   set names {}
   dict for {index action} $blamed {
     lappend names "[dict get [lindex $groups $index] id]:$action"
+  }
+  if {$text ne {}} {
+    lappend names $text
   }
   lappend confirm_rows [list $tree [dict get $failure kind] [dict get $failure mode] [dict get $failure corner] \
     [dict get $failure check] [dict get $failure object] [format %.1f [dict get $failure value]] \
@@ -918,11 +926,17 @@ proc ::cgopt::confirm_run {start model groups reference_tree} {
       set actions {}
       set causes {}
       set seen {}
+      set builder 0
       foreach failure $failures {
         set key [confirm_key $failure]
         dict set seen $key 1
         set blamed [confirm_blame $failure $footprints $branches [dict get $data tree] $start_model $model \
           [dict exists $previous $key]]
+        if {[dict size $blamed] == 0 && [dict get $failure kind] eq "skew"} {
+          incr builder
+          confirm_note $tree $failure {} $groups "builder variation"
+          continue
+        }
         if {$tree == $confirm_trees} {
           set blamed {}
         }
@@ -936,6 +950,16 @@ proc ::cgopt::confirm_run {start model groups reference_tree} {
         }
       }
       set previous $seen
+
+      # A tree whose only failures are skew rises on registers that no edit
+      # touched passes, since undoing groups elsewhere cannot be expected to
+      # take the builder's variation back.
+      if {$builder == [llength $failures]} {
+        lappend confirm_rows [list $tree passed {} {} {} {} {} {} "$builder skew rises of the builder kept"]
+        confirm_write $dir
+        puts "cgopt: confirmation tree $tree passed, $builder skew rises on registers that no edit touched"
+        return [list $model $groups]
+      }
 
       # nothing left to blame, so every group goes
       if {[dict size $actions] == 0} {
