@@ -506,7 +506,7 @@ proc ::cgopt::confirm_summary {ends} {
 # total or count of failing endpoints is worse makes every failing endpoint
 # that lost more than the noise a failure, so small losses cannot add up
 # unseen.
-proc ::cgopt::confirm_compare {reference data model} {
+proc ::cgopt::confirm_compare {reference data model {touched {}}} {
   variable confirm_noise_ps
   set margin [dict get $::cgopt::options margin_ps]
   set enables {}
@@ -564,7 +564,7 @@ proc ::cgopt::confirm_compare {reference data model} {
         }
         lappend failures [dict create kind skew mode $mode corner $corner check skew object $clock \
           value [expr {$now_high - $now_low}] start [expr {$high - $low}] \
-          movers [confirm_movers $reference $data $mode $corner $clock $rise $window]]
+          movers [confirm_movers $reference $data $mode $corner $clock $rise $window $touched]]
       }
     }
   }
@@ -575,19 +575,26 @@ proc ::cgopt::confirm_compare {reference data model} {
 # common shift of the clock is taken off, and those of them that now lie
 # outside the start's window, which widened the spread, where there are any.
 # A spread that grew by the rise has at least one end that moved that far.
-proc ::cgopt::confirm_movers {reference data mode corner clock rise window} {
+# The common shift is that of the registers that no group touched, since
+# edited registers can be most of a clock.
+proc ::cgopt::confirm_movers {reference data mode corner clock rise window {touched {}}} {
   set shifts {}
+  set untouched {}
   dict for {register record} [dict get $data arrivals $mode] {
     if {[dict exists $record $corner $clock]
         && [dict exists $reference arrivals $mode $register $corner $clock]} {
-      dict set shifts $register [expr {[dict get $record $corner $clock]
-                                       - [dict get $reference arrivals $mode $register $corner $clock]}]
+      set shift [expr {[dict get $record $corner $clock]
+                       - [dict get $reference arrivals $mode $register $corner $clock]}]
+      dict set shifts $register $shift
+      if {![dict exists $touched $register]} {
+        lappend untouched $shift
+      }
     }
   }
   if {[dict size $shifts] == 0} {
     return {}
   }
-  set sorted [lsort -real [dict values $shifts]]
+  set sorted [lsort -real [expr {[llength $untouched] > 0 ? $untouched : [dict values $shifts]}]]
   set median [lindex $sorted [expr {[llength $sorted] / 2}]]
   lassign $window low high
   set movers {}
@@ -906,7 +913,18 @@ proc ::cgopt::confirm_run {start model groups reference_tree} {
     for {set tree 1} {$tree <= $confirm_trees} {incr tree} {
       set data [confirm_collect [confirm_launch $model edited$tree]]
       confirm_note_derate $tree $data
-      set failures [confirm_compare $reference $data $model]
+      set footprints {}
+      set touched {}
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        set edits [dict get [lindex $groups $index] edits]
+        if {[llength $edits] > 0} {
+          dict set footprints $index [confirm_footprint $start_model $model $edits]
+          foreach register [dict keys [dict get $footprints $index registers]] {
+            dict set touched $register 1
+          }
+        }
+      }
+      set failures [confirm_compare $reference $data $model $touched]
       puts [format "cgopt: confirmation tree %d, %d failures, child %.1f s" $tree [llength $failures] \
         [dict get $data seconds]]
       if {[llength $failures] == 0} {
@@ -915,18 +933,12 @@ proc ::cgopt::confirm_run {start model groups reference_tree} {
         return [list $model $groups]
       }
 
-      set footprints {}
-      for {set index 0} {$index < [llength $groups]} {incr index} {
-        set edits [dict get [lindex $groups $index] edits]
-        if {[llength $edits] > 0} {
-          dict set footprints $index [confirm_footprint $start_model $model $edits]
-        }
-      }
       set branches [confirm_branches $footprints [dict get $data tree]]
       set actions {}
       set causes {}
       set seen {}
       set builder 0
+      set unexplained 0
       foreach failure $failures {
         set key [confirm_key $failure]
         dict set seen $key 1
@@ -936,6 +948,9 @@ proc ::cgopt::confirm_run {start model groups reference_tree} {
           incr builder
           confirm_note $tree $failure {} $groups "builder variation"
           continue
+        }
+        if {[dict size $blamed] == 0} {
+          incr unexplained
         }
         if {$tree == $confirm_trees} {
           set blamed {}
@@ -961,8 +976,10 @@ proc ::cgopt::confirm_run {start model groups reference_tree} {
         return [list $model $groups]
       }
 
-      # nothing left to blame, so every group goes
-      if {[dict size $actions] == 0} {
+      # an endpoint that no group explains, or nothing left to blame, so every group goes
+      if {$unexplained > 0 || [dict size $actions] == 0} {
+        set actions {}
+        set causes {}
         dict for {index footprint} $footprints {
           dict set actions $index undo
           dict set causes $index [list "confirmation tree $tree failed, the start is kept"]

@@ -481,12 +481,9 @@ proc ::cgopt::decide_group {model id latency slacks {options {}}} {
   }
   lappend candidates [list moved $moved]
 
-  # Without a trial tree a gate may take up to four times the default largest
-  # subtree, two doublings past the fitted range.
+  # The tree builder buffers any fanout, so a gate may take up to four times
+  # the largest subtree of the trial tree, two doublings past the fitted range.
   set fanout [expr {4 * [dict get $cap max_fanout]}]
-  if {[dict exists $cap depth_limit $clock limit]} {
-    set fanout [dict get $cap depth_limit $clock limit]
-  }
   set total [llength $registers]
   set low [expr {max(1, int(ceil($total / double($fanout))))}]
   set high [expr {[llength $gates] + 2}]

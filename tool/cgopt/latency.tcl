@@ -599,12 +599,11 @@ proc trial_trace {net parity} {
   set sinks {}
   set capacitance 0.0
   set buffer_capacitance 0.0
-  set depth 0
-  set pending [list [list $net $parity 0]]
+  set pending [list [list $net $parity]]
   set seen {}
   while {[llength $pending] > 0} {
     set pending [lassign $pending item]
-    lassign $item net parity level
+    lassign $item net parity
     if {[dict exists $seen [$net getName]]} {
       continue
     }
@@ -620,18 +619,17 @@ proc trial_trace {net parity} {
         set buffer_capacitance [expr {$buffer_capacitance + [trial_pin_cap $iterm]}]
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend pending [list [$out getNet] [expr {$kind eq "inverter" ? !$parity : $parity}] [expr {$level + 1}]]
+            lappend pending [list [$out getNet] [expr {$kind eq "inverter" ? !$parity : $parity}]]
           }
         }
       } else {
         lassign [$inst getLocation] x y
         lappend sinks [list "[$inst getName]/[[$iterm getMTerm] getName]" $parity \
                          [expr {$x / $micron}] [expr {$y / $micron}]]
-        set depth [expr {max($depth, $level)}]
       }
     }
   }
-  return [list $sinks $capacitance $buffer_capacitance $depth]
+  return [list $sinks $capacitance $buffer_capacitance]
 }
 
 # registers
@@ -668,7 +666,7 @@ foreach item $trial_gates {
   if {$net eq "NULL"} {
     continue
   }
-  lassign [trial_trace $net 0] sinks capacitance buffer_capacitance depth
+  lassign [trial_trace $net 0] sinks capacitance buffer_capacitance
   lassign [$inst getLocation] x y
   set points [list [list [expr {$x / $micron}] [expr {$y / $micron}]]]
   set sums {slow 0.0 fast 0.0}
@@ -707,7 +705,7 @@ foreach item $trial_gates {
   set gated_buffer_capacitance [expr {$gated_buffer_capacitance + $buffer_capacitance}]
   incr gated_sinks $count
   dict set gates $name [list master $master ck $ck_arrival gclk $gclk_arrival \
-                          sinks $count halfperimeter $halfperimeter subtree $subtree plain $plain depth $depth]
+                          sinks $count halfperimeter $halfperimeter subtree $subtree plain $plain]
 }
 
 # root trees from every clock source
@@ -857,8 +855,7 @@ proc ::cgopt::latency_fit_data {model data} {
     set fanout [dict get $latency_default max_fanout]
   }
   dict set result cap [dict create root_per_sink_ff $root_per_sink wire_ff_per_um [latency_wire_ff_per_um] \
-                         max_fanout $fanout buffer_ff_per_sink $buffer_per_sink \
-                         depth_limit [latency_depth_limits $model $typical]]
+                         max_fanout $fanout buffer_ff_per_sink $buffer_per_sink]
   # Gates left out of the fit, the fixed ones at SRAM clock pins among them,
   # have subtrees that the fit does not describe, so their own arrivals are
   # kept with the sinks they had.
@@ -990,52 +987,4 @@ proc ::cgopt::latency_solve {matrix size} {
     lappend solution [expr {[lindex $matrix $i $size] / [lindex $matrix $i $i]}]
   }
   return $solution
-}
-
-# Registers per gate that keep a subtree at its clock's usual depth, the
-# buffer levels that most of the clock's gates got in the trial tree. The
-# builder balances a deeper subtree short of the usual ones, by about 30 ps
-# at the slow corner on the memory controller, so a gate is kept below the
-# smallest gate of its clock that went deeper, and at most at the largest
-# that did not.
-proc ::cgopt::latency_depth_limits {model typical} {
-  set entries {}
-  dict for {name record} $typical {
-    if {![dict exists $record depth] || ![dict exists $model gates $name]} {
-      continue
-    }
-    set clock [latency_functional_clock $model [dict get $model gates $name]]
-    dict lappend entries $clock [list [dict get $record depth] [dict get $record sinks]]
-  }
-  set limits {}
-  dict for {clock list} $entries {
-    set counts {}
-    foreach entry $list {
-      dict incr counts [lindex $entry 0]
-    }
-    set usual {}
-    set most 0
-    foreach depth [lsort -integer [dict keys $counts]] {
-      if {[dict get $counts $depth] > $most} {
-        set most [dict get $counts $depth]
-        set usual $depth
-      }
-    }
-    set largest 0
-    set deeper {}
-    foreach entry $list {
-      lassign $entry depth sinks
-      if {$depth <= $usual} {
-        set largest [expr {max($largest, $sinks)}]
-      } elseif {$deeper eq {} || $sinks < $deeper} {
-        set deeper $sinks
-      }
-    }
-    set limit $largest
-    if {$deeper ne {}} {
-      set limit [expr {min($limit, $deeper - 1)}]
-    }
-    dict set limits $clock [dict create usual $usual limit [expr {max(1, $limit)}]]
-  }
-  return $limits
 }

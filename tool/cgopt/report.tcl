@@ -111,12 +111,6 @@ namespace eval ::cgopt {
     set fit [dict get $latency fit]
     puts $channel [format "  fit over %s gates: mean error %.1f ps, largest %.1f ps" \
       [dict get $fit count] [dict get $fit mean_ps] [dict get $fit max_ps]]
-    if {[dict exists $latency cap depth_limit]} {
-      dict for {clock record} [dict get $latency cap depth_limit] {
-        puts $channel [format "  registers per gate on %-16s at most %d (usual subtree depth %d)" $clock \
-          [dict get $record limit] [dict get $record usual]]
-      }
-    }
     if {[dict exists $latency measured] && [dict size [dict get $latency measured]] > 0} {
       puts $channel [format "  trial arrivals kept for %d gates outside the fit:" [dict size [dict get $latency measured]]]
       foreach gate [lsort -dictionary [dict keys [dict get $latency measured]]] {
