@@ -376,19 +376,10 @@ either corner.
 Decision
 ~~~~~~~~
 
-For each group, k runs from the smallest count that keeps every gate within
-the register limit of its clock to the start count plus two. The limit comes
-from the trial tree, which gives each gate's subtree a depth (the buffer levels
-between the gate and its deepest sink). The clock's usual depth is the one that
-most of its gates have. A gate may drive at most as many registers as the
-largest gate of the clock at the usual depth or less, and fewer than the
-smallest gate that the trial tree gave a deeper subtree. The builder balances
-a deeper subtree short of the usual ones. On the memory controller's start the
-registers below 3-level subtrees of clk_ctl arrived 17 ps before the clock's
-median at the slow corner and those below 2-level subtrees 14 ps after it, so
-merges into gates of 128 to 175 registers widened the middle 98% of the
-clock's arrivals from 90 to 136 ps. The limit is printed in the report.
-Without a trial tree it is four times the default fanout of 64. Registers are assigned by capacitated k-means on location, seeded from
+For each group, k runs from the smallest count that keeps every gate under four
+times the largest fanout seen in the trial tree's gated subtrees to the start
+count plus two. The tree builder buffers any fanout, and four times keeps the
+subtree model within two doublings of the sink counts it was fitted on. Registers are assigned by capacitated k-means on location, seeded from
 the start gates, and the candidate with the least cost wins. A candidate that
 is not cheaper than the start by at least 1% leaves the group alone. Fewer
 gates than at the start is a merge, more is a clone, and a changed assignment
@@ -585,10 +576,13 @@ that names a group ends the search:
    startpoint's register, or edited the gate whose enable is the endpoint or
    the gate of either register, or that moved or created a cell on a net of
    the worst path. For a clock, the same holds for the registers that moved
-   against the others: the clock's median shift between the two trees is
-   taken off every register's shift, and the registers left with at least
-   half the rise, and of those the ones now outside the start's window
-   where there are any, are the ones that widened the spread.
+   against the others: the median shift between the two trees of the
+   clock's registers that no group touched is taken off every register's
+   shift, and the registers left with at least half the rise, and of those
+   the ones now outside the start's window where there are any, are the
+   ones that widened the spread. The median leaves out edited registers,
+   because they can be most of a clock (888 of the 1,434 clk_host
+   registers changed gate on the first tree of the memory controller's start).
 #. The tree. Above the capturing register and the startpoint (or the
    registers that moved), the edited tree is climbed from the sink. The
    first clock cell that has below it a gate or register that a group edited
@@ -599,11 +593,14 @@ that names a group ends the search:
    concerned is blamed.
 
 A skew rise is blamed by the first rule alone. When no group edited the
-registers that widened the spread, the rise is the builder's own variation
-and blames no group. The second tree on the memory controller's start raised
-the clk_ctl spread by 45 ps on registers of a gate that no edit touched, while
-undoing 13 groups elsewhere. Such a rise is written to ``confirm.tsv`` with
-the words ``builder variation``.
+registers that widened the spread, the untouched registers moved against each
+other, and the rise is taken as the builder's own variation and blames no
+group. The second tree on the memory controller's start raised the clk_ctl
+spread by 45 ps on registers of a gate that no edit touched, while undoing 13
+groups elsewhere. Such a rise is written to ``confirm.tsv`` with the words
+``builder variation``. The rule cannot tell a rise that the edits caused
+through the builder's common balancing target from the builder's own
+variation, so such a rise stands in the result (design review S9).
 
 A blamed group is redone without its register moves, once, when its register
 moves touch the failing path. Every other blamed group is undone with reason
@@ -615,8 +612,8 @@ handled this way, whether it is new or not.
 At most three trees are built on the edited block. A tree whose only
 failures are skew rises of the builder passes, and the rises stand in the
 result. A third tree that still fails otherwise, or an endpoint failure that
-blames no group, leaves every group undone, since only the start is confirmed
-by construction. That is reported as
+blames no group, leaves every group undone, even beside failures that do
+blame a group, since only the start is confirmed by construction. That is reported as
 ``rejected_confirmation`` for every group and is not an error. Every tree,
 every failure and the groups that it blamed are written to ``confirm.tsv`` in
 the output folder.
