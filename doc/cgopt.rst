@@ -594,13 +594,14 @@ that names a group ends the search:
 
 A skew rise is blamed by the first rule alone. When no group edited the
 registers that widened the spread, the untouched registers moved against each
-other, and the rise is taken as the builder's own variation and blames no
-group. The second tree on the memory controller's start raised the clk_ctl
-spread by 45 ps on registers of a gate that no edit touched, while undoing 13
-groups elsewhere. Such a rise is written to ``confirm.tsv`` with the words
-``builder variation``. The rule cannot tell a rise that the edits caused
-through the builder's common balancing target from the builder's own
-variation, so such a rise stands in the result (design review S9).
+other. The rise is then taken as the builder's response to the new set of
+sinks as a whole and blames no group, because undoing groups elsewhere was not
+seen to take it back. The second tree on the memory controller's start raised
+the clk_ctl spread by 45 ps on registers of a gate that no edit touched, after
+13 groups elsewhere were undone. Such a rise is written to ``confirm.tsv`` with
+the words ``builder variation`` and stands in the result (design review S9).
+It is not noise of the builder: moving one register or one gate of the start
+by one site left every clock's skew within 0.1 ps.
 
 A blamed group is redone without its register moves, once, when its register
 moves touch the failing path. Every other blamed group is undone with reason

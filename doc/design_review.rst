@@ -4,8 +4,8 @@ Design review
 The plan of cgopt was reviewed twice before design work, each time against the
 requirements alone, by working concrete cases through it. The table keeps each
 fault that a case showed, its severity, the fix now in the specification and
-the test or run that covers it. S7 and S8 were found later, on the full-size memory
-controller start, and are kept in the same form. The confirmation of the
+the test or run that covers it. S7 to S10 were found later, on the full-size memory
+controller start and in the review of the changed confirmation, and are kept in the same form. The confirmation of the
 edited block against a trial tree (C1 to C10) changed the architecture and
 was reviewed in the same way, against the requirements and the reference,
 before it was built. Tests are in ``tests/unit``. A case marked open is in
@@ -271,8 +271,36 @@ the known issues of the README.
        groups undone, raised the clk_ctl spread to 206.8 ps on registers
        that no edit touched, and every group was undone.
      - high
-     - None yet. A skew term in acceptance (the predicted arrival of a
-       group's registers against the clock's window on the latency fit's
-       tree) and a blame rule that tells the tree builder's own variation
-       from an edit's are both needed.
-     - Open: ``runs/memctl-cgopt.md``.
+     - In part. The confirmation trees of that run showed the cause of the
+       widening: merged gates of 128 to 175 registers got subtrees of three
+       buffer levels where the clock's usual gates have two, and the builder
+       placed the registers below three levels about 30 ps early against
+       the rest. A register limit per clock from the trial tree's depths was
+       built and dropped again, because it would have cut the pool on the
+       baseline from 15.3% to 9.1%, under the power bar. The blame rule now
+       takes a clock's common shift from the registers that no group
+       touched, so a merge that moves its own registers is blamed even when
+       edited registers are most of the clock. Acceptance still has no skew
+       term.
+     - ``confirm_skew.test``, ``s8_skew_blame.test``;
+       ``runs/memctl-cgopt.md``.
+   * - S9
+     - A skew rise on registers that no edit touched blames no group and
+       the tree passes. One merged group whose edit makes the balancer pad
+       an untouched register 45 ps short passes in the same way, and the
+       routed skew bar then fails. Moving one register or gate of the
+       memctl start by one site left every skew within 0.1 ps, so such
+       rises are the builder's response to the edits and not noise.
+     - high
+     - None. Undoing 13 groups on the first tree of the d031b5b run was
+       followed by a larger rise elsewhere, so undoing more groups is not
+       known to take such a rise back, and undoing every group of the clock
+       misses the power bar.
+     - Open: the skew bar of the README, ``runs/memctl-cgopt.md``.
+   * - S10
+     - An endpoint failure that blamed no group, beside one that blamed a
+       group, undid only that group, and a passing second tree kept the
+       rest, against the reference.
+     - medium
+     - Such a failure undoes every group.
+     - ``s8_skew_blame.test`` (3.3)
