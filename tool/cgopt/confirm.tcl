@@ -509,9 +509,14 @@ proc ::cgopt::confirm_summary {ends} {
 proc ::cgopt::confirm_compare {reference data model {touched {}}} {
   variable confirm_noise_ps
   set margin [dict get $::cgopt::options margin_ps]
+  # A fixed gate is never edited, so its enable is held to the rule of
+  # other endpoints, and a loss of 1 ps from the tree elsewhere does not
+  # undo the run.
   set enables {}
   dict for {name gate} [dict get $model gates] {
-    dict set enables $name/[dict get $gate pins en] 1
+    if {![dict exists $gate fixed] || [dict get $gate fixed] eq {}} {
+      dict set enables $name/[dict get $gate pins en] 1
+    }
   }
   set failures {}
   dict for {mode corners} [dict get $data modes] {
