@@ -556,7 +556,11 @@ Each tree gives these figures:
 These rules apply in every mode at both corners, for setup and hold:
 
 #. A gate enable fails below the lesser of its slack on the start's tree
-   and the margin, which is acceptance's rule.
+   and the margin, which is acceptance's rule. The enable of a fixed gate,
+   which no group edits, is held to the rules of other endpoints below. On
+   the memory controller's start the write-data SRAM gates' enables stand
+   at +4.0 to +8.2 ps on the start's tree and lost up to 1.0 ps on trees of
+   edited blocks.
 #. Any other endpoint fails when its slack is below zero and more than 1 ps
    below its slack on the start's tree. An endpoint missing from the start's
    list had at least the margin there.

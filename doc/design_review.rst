@@ -4,7 +4,7 @@ Design review
 The plan of cgopt was reviewed twice before design work, each time against the
 requirements alone, by working concrete cases through it. The table keeps each
 fault that a case showed, its severity, the fix now in the specification and
-the test or run that covers it. S7 to S10 were found later, on the full-size memory
+the test or run that covers it. S7 to S11 were found later, on the full-size memory
 controller start and in the review of the changed confirmation, and are kept in the same form. The confirmation of the
 edited block against a trial tree (C1 to C10) changed the architecture and
 was reviewed in the same way, against the requirements and the reference,
@@ -304,3 +304,13 @@ the known issues of the README.
      - medium
      - Such a failure undoes every group.
      - ``s8_skew_blame.test`` (3.3)
+   * - S11
+     - On the d031b5b start, the third tree failed only on the enables of
+       the write-data SRAM gates, which are fixed and were not edited. They
+       stood at +4.0 to +8.2 ps on the start's tree and lost 0.1 to 1.0 ps,
+       under acceptance's rule of C7, and every group was undone.
+     - high
+     - The enable of a fixed gate is held to the rules of other endpoints,
+       so it fails once it goes below zero or the summary rules of C9 catch
+       it. C7 still holds for every gate that a group can edit.
+     - ``confirm_rules.test`` (2.2); ``runs/memctl-cgopt.md``.

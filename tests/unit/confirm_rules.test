@@ -80,6 +80,18 @@ test rules-2.1 {an enable is held to the lesser of its start and the margin} -bo
   list [lmap failure $low {dict get $failure object}] [llength $kept]
 } -result {g/ENA 0}
 
+test rules-2.2 {a fixed gate's enable that loses 1 ps above zero passes, one that starts to fail does not} -body {
+  set model [model_of {} {g f}]
+  dict set model gates f fixed sram_clock_pin
+  dict set model gates g fixed {}
+  set loss [cgopt::confirm_compare [tree_data {slow {setup {f/ENA 7.73 g/ENA 7.73}}} {}] \
+    [tree_data {slow {setup {f/ENA 6.70 g/ENA 6.70}}} {}] $model]
+  set negative [cgopt::confirm_compare [tree_data {slow {setup {f/ENA 0.5}}} {}] \
+    [tree_data {slow {setup {f/ENA -0.6}}} {}] $model]
+  list [lsort -unique [lmap failure $loss {dict get $failure object}]] \
+    [lsort -unique [lmap failure $negative {dict get $failure object}]]
+} -result {g/ENA f/ENA}
+
 test rules-3.1 {a common shift of the clock blames only the register that widened the spread} -body {
   set before {r1 100 r2 110 r3 120 r4 130 r5 140}
   set after {r1 80 r2 90 r3 100 r4 110 r5 125}
