@@ -145,7 +145,7 @@ What the misses come from, as far as the reports show:
 
 ![memctl after cgopt: SRAMs and clock gates (green)](images/memctl-5f67d37-cgopt.png)
 
-The picture was drawn by flow/placement_image.tcl with flow/placement_view.tcl from the tool's
+The picture was drawn by flow/placement_image.tcl (its GUI version, since replaced by a headless one) from the tool's
 output (3_place.odb of the cgopt variant): 394 gates.
 
 ## Runs on the earlier start

@@ -44,7 +44,7 @@ The worst path of each group, slow corner:
 
 ![memctl start: SRAMs and clock gates (green)](images/memctl-5f67d37-start.png)
 
-The picture was drawn by flow/placement_image.tcl with flow/placement_view.tcl from the start's
+The picture was drawn by flow/placement_image.tcl (its GUI version, since replaced by a headless one) from the start's
 3_place.odb: the 12 SRAMs along the top and bottom edges and the 501 clock gates.
 
 ## Why the block was frozen again

@@ -49,7 +49,7 @@ placement parasitics. Both the baseline and the tool run continue from its 3_pla
 
 ![memctl start: SRAMs and clock gates (green)](images/memctl-e7749ae-start.png)
 
-The picture was drawn by flow/placement_image.tcl with flow/placement_view.tcl from the start's
+The picture was drawn by flow/placement_image.tcl (its GUI version, since replaced by a headless one) from the start's
 3_place.odb: nine SRAMs along the bottom edge, three at the top right, and the 501 clock gates.
 
 ## What changed against the start of 5f67d37
