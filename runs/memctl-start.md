@@ -55,7 +55,7 @@ same database as the one before them, so the figures below hold for all three.
 
 ![memctl start: SRAMs and clock gates (green)](images/memctl-start.png)
 
-The picture was drawn by flow/placement_image.tcl with flow/placement_view.tcl from the start's
+The picture was drawn by flow/placement_image.tcl (IMAGE_ODB and IMAGE_OUT set, `openroad -no_init -exit`) from the start's
 3_place.odb: eight SRAMs along the bottom edge, four at the top right, and the 501 clock gates.
 
 ## What changed against the start of e7749ae (runs/memctl-e7749ae-start.md)
