@@ -183,6 +183,10 @@ fit's trial tree 30 s, the edits 35 s, acceptance in the test mode 3.5 s, confir
 synthesis, and it has more slack than the full block (functional setup WNS
 +125.7 ps at the slow corner, with the tool's predicted latencies), so the
 example shows the mechanics of a run rather than an enable being rescued.
+The tool of commit 5c383d0, in the test command's run on the same start
+beside a full-size run, left the same edits after two confirmation trees
+instead of three and took 146 s, 84 s of them in confirmation. The
+confirmation rows below are from that run, the other figures from 2b84c0d.
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +217,7 @@ example shows the mechanics of a run rather than an enable being rescued.
    * - worst predicted enable setup slack after the run
      - +196.1 ps (slow), on a request FIFO gate left alone
    * - confirmation trees
-     - 3, the third passed
+     - 2, the second passed
    * - invariants
      - all pass, WNS unchanged in both modes
 
@@ -227,15 +231,14 @@ gates and two other scheduler gates.
 The request FIFO's slice merges on clk_host (groups 35 to 38) passed
 acceptance in both modes and were then undone by confirmation. The first tree
 raised the skew of clk_host from 25.8 to 38.3 ps at the slow corner and from
-24.6 to 35.5 ps at the fast corner and blamed groups 35, 36 and 38. The second
-tree, with group 37 left on clk_host, still raised it to 29.6 ps, and the
-third, without any clk_host group, passed. ``confirm.tsv`` lists these rows::
+24.6 to 35.5 ps at the fast corner. The registers of those four groups had
+moved against the untouched registers of the clock, so all four were blamed,
+and the second tree, without them, passed. ``confirm.tsv`` lists these rows::
 
   tree  kind    mode  corner  check  object    value_ps  start_ps  groups
-  1     skew    func  slow    skew   clk_host  38.3      25.8      35:undo,36:undo,38:undo
-  1     skew    func  fast    skew   clk_host  35.5      24.6      38:undo
-  2     skew    func  slow    skew   clk_host  29.6      25.8      37:undo
-  3     passed
+  1     skew    func  slow    skew   clk_host  38.3      25.8      35:undo,36:undo,37:undo,38:undo
+  1     skew    func  fast    skew   clk_host  35.5      24.6      35:undo,36:undo,37:undo,38:undo
+  2     passed
 
 The test-mode rows, the same as the functional ones, are left out here. The
 Invariants table of ``report.txt`` shows that the tool left the timing of
@@ -407,9 +410,13 @@ block in a child process, runs the flow's post-tree step there, and times
 every mode at both corners against the same tree built on the start. A gate
 enable must keep the lesser of its start slack and the margin, any other
 endpoint may not fall below zero by more than 1 ps beyond the start, and a
-clock's skew may not rise by more than 1 ps. The groups blamed for a failure
+clock's skew may not rise by more than 1 ps. The enable of a fixed gate is
+held to the rule of other endpoints. The groups blamed for a failure
 are undone, or redone once without their register moves, and another tree is
-built, at most three in all. ``confirm.tsv`` has one row for each failure,
+built, at most three in all. A skew rise on registers that no group touched
+blames no group. It is written to ``confirm.tsv`` as ``builder variation`` and
+stands in the result, so a block that passed confirmation can still have a
+wider skew than the start. ``confirm.tsv`` has one row for each failure,
 with the tree, the mode, corner and check, the object, its slack or skew on
 the edited tree and on the start's, and the blamed groups. A tree that passes
 gives a row ``passed``. The rules are given in the cgopt reference, section
@@ -526,13 +533,13 @@ and before the derate was in the constraints ("memctl: cgopt on the frozen
 start"). The open items are listed in the project overview, section Known
 issues. Those that concern the tool are summarized here.
 
-Confirmation undoes whole clocks
+Skew rises of the tree builder
   A skew rise is blamed on the groups whose registers moved against the
-  others on the edited tree, and when the same failure is seen again on the
-  next tree, on every group of that clock. In the worked example every
-  clk_host group was undone, and on the full block of
-  the start of e7749ae every group was undone, so no clock power was saved
-  there.
+  untouched registers of the clock. A rise on untouched registers is kept as
+  the builder's response to the edits. On the full block of the start of
+  d031b5b the third tree passed with the clk_ctl spread at 206.8 ps against
+  161.6 ps on the start's tree, with both ends on registers that no edit
+  touched (see the run record of the tool on that start).
 
 Latency of ungated registers
   The model predicts the arrival at each gate from the balanced latency of its
@@ -594,7 +601,7 @@ Constraints
   renamed instance, stops the run with an error that names it.
 
 Run time
-  The reduced block took 245 s with 3 threads, of which 153 s were
-  confirmation. The full block took 62 minutes with 7 threads beside other
-  runs, against the aim of 20 minutes, with 14 minutes of edits and over
-  20 minutes for each confirmation tree.
+  The reduced block took 146 s in the test command's run of 5c383d0, of
+  which 84 s were confirmation. The full block took 43 minutes with 12 threads, against the
+  aim of 20 minutes, with 5 minutes of edits and 12 to 18 minutes for each
+  confirmation tree.
