@@ -51,52 +51,62 @@ content of its inputs changes (flow/stage.sh).
 
 ## Status
 
-The figures come from the memctl start of commit d031b5b (runs/memctl-start.md) and its baseline
-(runs/memctl-baseline.md). The start is synthesized without the pin-dense AND-OR, AND3, AND4, OR3
-and AO21 masters, placed at 65% utilization, with periods of 2,720 ps (clk_ctl) and 950 ps
-(clk_host). Its worst setup slack at the slow corner, with the derate, is +146.9 ps on clk_ctl
-(5.4%) and +74.1 ps on clk_host (7.8%), and an early sign-off run on it passes its sdc,
-exceptions, constrained and tap checks. The bench passes all 17 runs at these periods. CI
-(`.ci/run` from a fresh clone) passed at 2b84c0d: 5 passed, 0 failed; the commits after it change
-documents and run records only.
+This is release 1.0 of cgopt on memctl. The tool runs on the full block, keeps every invariant,
+and its routed block meets the enable, timing, slew, area, DRC and equivalence bars against the
+baseline, but it misses the clock-power bar (-7.2% of 10%) and the skew bar on clk_ctl. Both
+stay open after the runs listed under Known issues (runs/memctl-cgopt.md,
+runs/memctl-5f67d37-cgopt.md).
 
-The baseline routed to zero router violations in seven passes (1 h 26 min), and signoff passes
-its routing, grid, ir, sdc, slack (setup and hold in both modes at both corners), clocks,
-constrained, exceptions, power, equiv and drc checks on it. Its electrical check fails on 114
-slew pins at the slow corner (the test-enable tree and the SRAM gates' outputs). No enable fails
-on the baseline (worst +68.9 ps, a write-data SRAM gate). Clock-network power is 1.300 mW at the
-typical corner, and the pool of merges and regrouping on it is 15.3%.
+The figures come from the memctl start of commit d031b5b (runs/memctl-start.md), its baseline
+(runs/memctl-baseline.md) and the tool of commit 5c383d0 on that start (runs/memctl-cgopt.md),
+every stage made by `make` with content stamps. The start is synthesized without the pin-dense
+AND-OR, AND3, AND4, OR3 and AO21 masters, placed at 65% utilization, with periods of 2,720 ps
+(clk_ctl) and 950 ps (clk_host). The bench passes all 17 runs at these periods. `make test`
+passed at 4b44c51 (5 passed, 0 failed); the commits after it change the placement picture's
+script, documents and run records. `make all` from an empty build/ was not run in one pass for
+this release (about five hours); each of its stages ran under make from the committed inputs.
 
-The tool of d031b5b ran on this start in 53 minutes (runs/memctl-cgopt.md). 120 groups passed
-acceptance in both modes, and the two confirmation trees undid all of them on rises of the
-clocks' arrival spread, so the tool's block is the start and no clock power is saved.
+| Bar (memctl, after routing and extraction, judged against the baseline) | Baseline | Tool of 5c383d0 | State |
+|---|---|---|---|
+| start worst setup slack, slow, with the derate, 5 to 10% of the period | clk_ctl +146.9 ps (5.4%), clk_host +74.1 ps (7.8%) | | met |
+| no enable setup violation at either corner, both modes | 0 | 0 | met |
+| clock-network power at the typical corner, at least 10% below the baseline | 1.300 mW | 1.207 mW (-7.2%) | missed |
+| setup and hold on other endpoints, both modes and corners | no failing endpoint | no failing endpoint | met |
+| skew clk_ctl, slow / fast | 163.6 / 85.0 ps | 214.1 / 108.8 ps | missed |
+| skew clk_host, slow / fast | 30.8 / 20.8 ps | 30.5 / 18.6 ps | met |
+| skew clk_phy, slow / fast | 74.9 / 40.3 ps | 45.5 / 24.8 ps | met |
+| slew, capacitance and fanout violations | 114 slew at SS, 0, 0 | 38 slew at SS, 0, 0 | met |
+| router and drc markers | 0 | 0 | met |
+| cell area, at most +3% | 8,057.8 um2 | 7,999.4 um2 (-0.7%) | met |
+| logic equal (signoff equiv), legal placement | pass | pass | met |
+| tool run time, aim 20 minutes | | 43 minutes with 12 threads | missed |
 
-| Bar (memctl, after routing and extraction, judged against the baseline) | State on the start of d031b5b |
-|---|---|
-| no enable setup violation at either corner | met by the baseline; the tool's block is the start |
-| clock-network power at least 10% below the baseline | not met: the confirmation undid every edit (pool 15.3%) |
-| other endpoints, skew, slew, capacitance, DRC no worse; area +3% at most | not measured: the tool's block (the start after every undo) was in its router's seventh pass, 4 violations left, when the session's runs ended |
-| logic equal to the synthesized netlist | baseline: equiv passes |
-| tool run time, aim 20 minutes | missed: 53 minutes, 41 of them in the confirmation trees |
-| start worst setup slack 5 to 10% of the period | met: 5.4% (clk_ctl) and 7.8% (clk_host) |
+The tool kept 104 of the 120 groups that passed acceptance: 76 gates merged away and 39 moved,
+all on clk_ctl. The confirmation undid the request FIFO merges (clk_host) and the phy read-data
+merge (clk_phy), which hold most of the rest of the clock-power pool (15.3% on the baseline), on
+the skew rises they caused. Its third tree raised the clk_ctl spread from 161.6 to 206.8 ps on
+registers that no edit touched, which it keeps as the tree builder's response, and the routed block
+carries it (214.1 ps).
 
 | Part | State |
 |---|---|
-| cgopt: model, latency fit and calibration, timing with the derate, decisions, placement, acceptance in every mode, confirmation against a trial tree, verification, change list, replay, report | built; 247 unit tests pass in CI, 3 listed misses |
-| memctl: RTL, bench, constraints, flow, ordering models | built; start of d031b5b; 17 of 17 bench runs pass; baseline routed clean |
-| user guide (doc/user_guide.rst) | followed on the reduced start of 2b84c0d, with confirmation |
+| cgopt: model, latency fit and calibration, timing with the derate, decisions, placement, acceptance in every mode, confirmation against a trial tree, verification, change list, replay, report | built; 259 unit tests pass, 3 listed misses |
+| memctl: RTL, bench, constraints, flow, ordering models | built; start of d031b5b; 17 of 17 bench runs pass; baseline and tool block routed clean |
+| user guide (doc/user_guide.rst) | followed on the reduced start of 2b84c0d; its confirmation rows are from the test run of 5c383d0 |
 | eccdp on IHP SG13G2, netlist drop of memctl | not started |
 
 ## Known issues
 
-- **Slew at the slow corner on the baseline.** signoff's electrical check
-  fails on 114 pins over the 320 ps limit at SS, none at TT or FF: 105 on
-  the test-enable tree that repair_design builds at placement from
-  estimated wires (SE pins up to 400 ps), and the GCLK outputs of nine SRAM
-  gates (ICGx1, up to 427 ps). The flow repairs neither against the routed
-  load. A probe at global route cleared the tree with repair_design once
-  test_mode was released (180 violators to 8, the GCLK nets left). A fix
-  changes the flow and needs a new baseline (two hours).
+- **Slew at the slow corner.** signoff's electrical check fails on both
+  routed blocks at SS, none at TT or FF: 114 pins over the 320 ps limit on
+  the baseline and 38 on the tool's block. Most lie on the test-enable
+  tree that repair_design builds at placement from estimated wires (100 SE
+  pins on the baseline, 28 on the tool's block, up to 400 ps), the rest on
+  the GCLK outputs of nine SRAM gates (ICGx1, up to 427 ps). The flow
+  repairs neither against the routed load. A probe at global route cleared
+  the tree with repair_design once test_mode was released (180 violators
+  to 8, the GCLK nets left). A fix changes the flow and needs a new
+  baseline (two hours).
 - **Routing cure costs area.** The start routes clean (zero violations in
   seven passes) only since synthesis leaves out the pin-dense AND-OR, AND3,
   AND4, OR3 and AO21 masters, which costs about 5% of cell area and slowed
@@ -116,23 +126,30 @@ clocks' arrival spread, so the tool's block is the start and no clock power is s
   the move that fixes the derated enable, and the enable still fails; the
   same case's prediction after the run is +83.2 ps where the stock tree
   gives -10.1 ps.
-- **Confirmation keeps the start on the full block.** On the starts of
-  e7749ae and d031b5b every edited group was undone. On d031b5b the first
-  tree widened the middle 98% of clk_ctl arrivals from 90.2 to 136.1 ps,
-  and the second, with 13 groups undone, raised the whole clk_ctl spread
-  to 206.8 ps on registers that no edit touched, which blamed the rest.
-  Acceptance has no skew term, and the blame rules cannot tell the tree
-  builder's own variation from an edit's (design review S8, C5). On the
-  reduced block the confirmation keeps most groups (-7.4% clock power after
-  the stock tree in the user guide's example).
+- **Clock power and clk_ctl skew on the full block.** The tool's routed
+  block saves 7.2% of clock-network power (bar 10%) and widens the
+  clk_ctl spread from 163.6 to 214.1 ps at the slow corner and from 85.0
+  to 108.8 ps at the fast corner. Acceptance has no skew term, so merges
+  that move their registers against the rest of a clock are seen only on
+  a confirmation tree and undone there, which removes most of the pool
+  (the request FIFO and phy read-data merges). The merges that stand make
+  the stock builder rebalance clk_ctl, and the rise lies on registers that
+  no edit touched, so the confirmation keeps it as the builder's response
+  (design review S9). Moving one register or gate by one site left every
+  skew unchanged, so the rise is not noise. Earlier runs missed these bars
+  too: on the start of 5f67d37 without confirmation (-17.4% power, with
+  clk_phy skew and other endpoints missed), and with the earlier
+  confirmation rules on the starts of e7749ae and d031b5b, where every
+  group was undone (on d031b5b twice, the second time by the fixed-gate
+  enables of design review S11).
 - **Run after a replay.** The reference says that a run after a replay
   treats the replayed gates as decisions taken; no code carries that state,
   so a run after a replay redoes the groups that the confirmation undid and
   spends two trees undoing them again. replay.txt's timing table prints no
   start figures.
-- **Tool run time** is 53 minutes on the full block with 4 threads beside
-  other runs (aim 20 minutes): the edits take 9 minutes and the
-  confirmation trees 41, each running the flow's post-tree repair.
+- **Tool run time** is 43 minutes on the full block with 12 threads (aim
+  20 minutes): the edits take 5 minutes and the three confirmation trees
+  36, each running the flow's post-tree repair.
 - **PSM-0069 on the start of e7749ae.** Both blocks of that start stopped
   in the flow's final report on a VDD connectivity failure whose cause was
   not found (the databases were not kept). The flow now checks both supply

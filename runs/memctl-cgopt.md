@@ -20,7 +20,59 @@ endpoints.
 | verification and outputs | 30.4 |
 | whole run | 2,601.9 |
 
-@ROUTED@
+The finish took 71 minutes with 12 threads: the tree with its post-tree repair 10 min 36 s (399
+hold buffers against the baseline's 243), global route with repair 8 min 53 s (setup WNS +16.9 ps
+after it, against +6.4), detailed route 49 min 42 s (8,666, 763, 412, 3, 2, 2 and 0 violations
+after its seven passes), then fill, the final report and the GDS. The `make tool` stage took
+6,903 s in all. The judge took 16 minutes and signoff's drc check (own --out) 4 minutes.
+
+## Judged against the baseline
+
+From `make compare` (build/memctl-full/compare/comparison.md), with signoff's SPEF, the 5% derate
+and each mode and corner in a session of its own. Test mode gave the functional mode's figures.
+
+| Bar | Corner | Baseline | Tool | Verdict |
+|---|---|---|---|---|
+| enable setup violations, both modes | slow / fast | 0 / 0 | 0 / 0 | met |
+| setup WNS (ps), no failing endpoint in either | slow / fast | +51.9 / +365.6 | +50.4 / +365.7 | met |
+| hold WNS (ps), no failing endpoint in either | slow / fast | +29.1 / +7.4 | +26.2 / +9.2 | met |
+| skew clk_ctl (ps) | slow / fast | 163.6 / 85.0 | 214.1 / 108.8 | missed |
+| skew clk_host (ps) | slow / fast | 30.8 / 20.8 | 30.5 / 18.6 | met |
+| skew clk_phy (ps) | slow / fast | 74.9 / 40.3 | 45.5 / 24.8 | met |
+| slew violations | slow / fast | 114 / 0 | 38 / 0 | met |
+| capacitance and fanout violations | | 0 | 0 | met |
+| clock-network power (mW, typical, workload activity) | | 1.300 | 1.207 (-7.2%) | missed, at most 1.170 |
+| cell area (um2) | | 8,057.8 | 7,999.4 (-0.7%) | met |
+| router and drc markers | | 0 | 0 | met |
+| logic equivalence (signoff equiv) | | pass | pass | met |
+
+The clock power split (mW): buffers and inverters 0.945 to 0.867, gates 0.081 to 0.070, wire
+0.190 to 0.187, register clock-pin load 0.083 in both (internal clock-pin power 6.608 in both). The
+tool's block has 2,889 clock-network cells against 3,279. signoff passes the same checks on it as
+on the baseline (placement, grid, macros, equiv, parasitics, corners, slack, power, ir, routing,
+constrained, exceptions, clocks, sdc and drc), and its electrical check fails on 38 slew pins at
+SS against 114: 28 SE pins of the test-enable tree against 100 (the tree drives 76 fewer gates),
+the nine SRAM gates' GCLK outputs in both (up to 426.6 ps) and one tree buffer.
+
+The skew of clk_ctl is the third tree's (206.8 and 107.4 ps) carried into the routed block, which
+the confirmation kept as the builder's response (design review S9). The saving of 7.2% is the 76
+merges and 39 moves that stood. The eight request FIFO merges and the phy read-data merge, which
+hold most of the rest of the pool (15.3%), were undone on the first tree for clk_host and clk_phy
+skew.
+
+![memctl after cgopt: SRAMs and clock gates (green)](images/memctl-cgopt.png)
+
+The picture was drawn by flow/placement_image.tcl from the tool's output (3_place.odb of the
+cgopt variant): 425 gates.
+
+## What is left
+
+The routed figures show where the method stands. The merges that save most of the pool move
+their registers against the rest of a small clock, and the confirmation undoes them. Those that
+stand save 7.2%, and the stock builder answers them with a wider clk_ctl spread that no undo has
+taken back. Neither is seen before a tree is built, because acceptance has no skew term (S8).
+Not tried: a skew term in acceptance, undoing groups in halves across the trees, and a hand-built
+balance of the edited gates' subtrees.
 
 ## Confirmation
 
