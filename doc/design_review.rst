@@ -296,7 +296,9 @@ the known issues of the README.
        followed by a larger rise elsewhere, so undoing more groups is not
        known to take such a rise back, and undoing every group of the clock
        misses the power bar.
-     - Open: the skew bar of the README, ``runs/memctl-cgopt.md``.
+     - Open: the tool of 5c383d0 kept such a rise on its third tree
+       (clk_ctl 161.6 to 206.8 ps), and the routed block missed the skew
+       bar (163.6 to 214.1 ps at the slow corner), ``runs/memctl-cgopt.md``.
    * - S10
      - An endpoint failure that blamed no group, beside one that blamed a
        group, undid only that group, and a passing second tree kept the

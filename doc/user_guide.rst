@@ -527,10 +527,12 @@ and compares them, which takes several hours on the full block.
 Limits and known issues
 -----------------------
 
-The tool has been run on memctl alone, on ASAP7. The only judged comparison
-with the baseline is that of the start frozen at 5f67d37, before confirmation
-and before the derate was in the constraints ("memctl: cgopt on the frozen
-start"). The open items are listed in the project overview, section Known
+The tool has been run on memctl alone, on ASAP7. Two runs were routed and
+judged against their baselines: one on the start frozen at 5f67d37, before
+confirmation and before the derate was in the constraints ("memctl: cgopt on
+the frozen start"), and the tool of 5c383d0 on the start of d031b5b, which
+saved 7.2% of clock power and widened the clk_ctl skew from 163.6 to 214.1 ps
+at the slow corner ("memctl: the tool of 5c383d0 on the start of d031b5b"). The open items are listed in the project overview, section Known
 issues. Those that concern the tool are summarized here.
 
 Skew rises of the tree builder
