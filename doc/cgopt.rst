@@ -673,9 +673,9 @@ rebuild as 60 s, since neither has been measured on that block.
 
 Only the first case meets the aim of 20 minutes. On the full block the tool
 of 5c383d0 took 2,602 s with 12 threads, with three trees of 739, 903 and
-1,070 s, each well over the derived 270 s because the flow's post-tree repair
-and the timing of both modes take longer on the edited block than on the
-recorded run.
+1,070 s, each well over the derived 270 s. How each tree's time divides
+between the tree, the flow's post-tree repair and the timing of the modes was
+not read.
 
 Verification
 ~~~~~~~~~~~~
