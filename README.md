@@ -61,9 +61,8 @@ The figures come from the memctl start of commit d031b5b (runs/memctl-start.md),
 (runs/memctl-baseline.md) and the tool of commit 5c383d0 on that start (runs/memctl-cgopt.md),
 every stage made by `make` with content stamps. The start is synthesized without the pin-dense
 AND-OR, AND3, AND4, OR3 and AO21 masters, placed at 65% utilization, with periods of 2,720 ps
-(clk_ctl) and 950 ps (clk_host). The bench passes all 17 runs at these periods. `make test`
-passed at 4b44c51 (5 passed, 0 failed); the commits after it change the placement picture's
-script, documents and run records. `make all` from an empty build/ was not run in one pass for
+(clk_ctl) and 950 ps (clk_host). The bench passes all 17 runs at these periods. CI (`.ci/run`
+from a fresh clone, HOME unset) passed at 0bd61ba: 5 passed, 0 failed, 13 minutes. `make all` from an empty build/ was not run in one pass for
 this release (about five hours); each of its stages ran under make from the committed inputs.
 
 | Bar (memctl, after routing and extraction, judged against the baseline) | Baseline | Tool of 5c383d0 | State |
