@@ -13,8 +13,9 @@ cores=${CORES:-$(nproc)}
 platform=$(sed -n 's/^export PLATFORM *= *//p' "blocks/$block"/flow/*.mk | head -n 1)
 work=build/$block-$config
 results=$work/results/$platform/$block
+# ORFS's own targets are not safe under -j, so the sub-make never joins an outer jobserver
 orfs() {
-  make --no-print-directory -f "$FLOW_HOME/Makefile" \
+  MAKEFLAGS= MFLAGS= make --no-print-directory -f "$FLOW_HOME/Makefile" \
     DESIGN_CONFIG="$root/blocks/$block/flow/$config.mk" \
     WORK_HOME="$root/$work" NUM_CORES="$cores" "$@"
 }
