@@ -120,12 +120,12 @@ Worked example
 The reduced memctl configuration keeps the block's clocks and modes, with one
 command queue of four entries, shallower buffers and 9 SRAMs rather than 12.
 It takes the block's flow settings (placement density 0.70, the same cell
-list) but is placed at a core utilization of 45% rather than 65% (the
-floorplan reports 46%). It is the
-configuration that CI takes through the tool. The commands below are run from
-the repository root of a clean checkout. ORFS must be installed in
-``FLOW_HOME``, with ``openroad`` and ``yosys`` on the path, and ``CORES`` sets
-the threads of the ORFS steps and of the tool's trial trees::
+list) but is placed at a core utilization of 45% rather than 65% (46% once the
+tap cells are in). It is the configuration that CI takes through the tool.
+The commands below are run from the repository root of a clean checkout. ORFS
+must be installed in ``FLOW_HOME``, with ``openroad`` and ``yosys`` on the
+path, and ``CORES`` sets the threads of the ORFS steps and of the tool's trial
+trees::
 
   export FLOW_HOME=/opt/orfs/flow
   export CORES=3
@@ -138,9 +138,10 @@ stock clock tree then run on a copy of it::
   flow/flow.sh memctl reduced cgopt cgopt
   flow/flow.sh memctl reduced cts cgopt
 
-``tests/flow/reduced_tool.sh`` runs the same three steps and checks that all
-outputs and the tree's database were written and that every one of the eight
-invariants in ``report.txt`` passes, which is how CI runs them.
+``tests/flow/reduced_tool.sh`` runs the same three steps, which is how CI
+runs them. It checks that the database, netlist, change list, reports and
+snapshot of the tool and the tree's database were written, and that every one
+of the eight invariants in ``report.txt`` passes.
 
 For comparison, the stock tree is built on an unedited copy, and both trees
 are measured with placement parasitics by ``flow/cts_figures.tcl``::
@@ -153,8 +154,14 @@ are measured with placement parasitics by ``flow/cts_figures.tcl``::
       RUN_SCRIPT=$PWD/flow/cts_figures.tcl RUN_LOG_NAME_STEM=4_9_figures run
   done
 
-The figures below come from one pass through these commands from an empty
-build folder, on the reduced start of commit 2b84c0d with 3 threads.
+Every figure and time of this example comes from one pass through the
+commands of this guide on the reduced start and the tool of commit b868483.
+The pass began with an empty build folder and ran with 3 threads
+(``CORES=3``), in an environment that held only ``PATH``, ``LANG``, ``TERM``,
+a new and empty ``HOME`` and the two exports above.
+``tests/flow/reduced_tool.sh`` was run after the three steps and wrote the
+same change list, ``report.tsv``, ``confirm.tsv``, netlist and tree database
+again.
 
 .. list-table::
    :header-rows: 1
@@ -163,30 +170,33 @@ build folder, on the reduced start of commit 2b84c0d with 3 threads.
    * - Command
      - Time
    * - ``make start CONFIG=reduced``
-     - 4 min 15 s (synthesis 43 s)
+     - 3 min 53 s (synthesis 38 s)
+   * - ``copy cgopt`` and ``cgopt cgopt``
+     - 3 min 13 s, 183 s by the tool's report
+   * - ``cts cgopt``
+     - 34 s
    * - ``tests/flow/reduced_tool.sh`` (the three steps and the checks)
-     - 4 min 51 s
-   * - of which the ``cgopt`` step
-     - 4 min 18 s, 245 s by the tool's report
-   * - of which the ``cts`` step
-     - 31 s
+     - 3 min 57 s, 195 s by the tool's report
    * - ``copy base`` and ``cts base``
-     - 28 s
+     - 26 s
    * - ``flow/cts_figures.tcl``, each variant
-     - 12 to 13 s
-   * - every command of this guide, the replay included, summed
-     - 15 min 48 s
+     - 12 s
+   * - the replay session
+     - 3 min 35 s
+   * - ``cts replay``
+     - 31 s
+   * - the ``check_clock_gates`` session
+     - 18 s
+   * - every command of this guide, summed
+     - 16 min 52 s (12 min 55 s without the test script)
 
-The tool's 245 s break down as the model and start timing 13 s, the latency
-fit's trial tree 30 s, the edits 35 s, acceptance in the test mode 3.5 s, confirmation 153 s and verification
-10 s. The reduced start has 173 clock gates, 2,706 registers and 9 SRAMs after
-synthesis, and it has more slack than the full block (functional setup WNS
-+125.7 ps at the slow corner, with the tool's predicted latencies), so the
-example shows the mechanics of a run rather than an enable being rescued.
-The tool of commit 5c383d0, in the test command's run on the same start
-beside a full-size run, left the same edits after two confirmation trees
-instead of three and took 146 s, 84 s of them in confirmation. The
-confirmation rows below are from that run, the other figures from 2b84c0d.
+The tool's 183 s break down as the model, start timing and placement map
+9.5 s, the latency fit's trial tree 24.8 s, the edits 28.0 s, acceptance in
+the test mode 3.5 s, confirmation 107.6 s and verification 9.7 s. The reduced
+start has 173 clock gates, 2,706 registers and 9 SRAMs after synthesis, and it
+has more slack than the full block (functional setup WNS +125.7 ps at the slow
+corner, with the tool's predicted latencies), so the example shows the
+mechanics of a run rather than an enable being rescued.
 
 .. list-table::
    :header-rows: 1
@@ -295,9 +305,9 @@ the derated hold margin of the SDC. On the start its worst endpoints are the
 data registers of the response FIFO. The tool's block has more endpoints below
 the margin but smaller misses, and the repair needed fewer buffers. The repair
 logs the endpoints it found and the buffers it inserted, and the first line of
-its table gives the worst slack before the repair::
+its table (iteration 0) gives the worst slack before the repair::
 
-  grep -E 'RSZ-00(46|32)' build/memctl-reduced/logs/asap7/memctl/base/4_1_cts.log \
+  grep -E 'RSZ-00(46|32)|^ +0 \|' build/memctl-reduced/logs/asap7/memctl/base/4_1_cts.log \
     build/memctl-reduced/logs/asap7/memctl/cgopt/4_1_cts.log
 
 The reduced block was not routed or judged for this guide.
@@ -399,8 +409,30 @@ the change list (17 in the example)::
 
 A later database, such as the tool's block after a hand edit, can be checked
 against the start with ``check_clock_gates -reference snapshot.tcl`` in a
-session loaded the same way, with the same ``-modes``. On the ``3_place.odb``
-of the example's ``cgopt`` variant it returned 0 in a 16 s ORFS ``run``.
+session loaded the same way, with the same ``-modes``. The session below
+checks the ``3_place.odb`` of the example's ``cgopt`` variant, which holds the
+tool's database since the ``cgopt`` step. It returned 0 in an 18 s ORFS
+``run``. A violation makes the command raise an error that names it::
+
+  cat > build/check.tcl <<'EOF'
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design 3_place.odb 3_place.sdc
+  estimate_parasitics -placement
+
+  lappend auto_path $::env(CGOPT_HOME)
+  package require cgopt
+
+  set modes {}
+  foreach {name sdc} $::env(CGOPT_MODES) {
+    lappend modes $name [file normalize $sdc]
+  }
+  puts "check_clock_gates returned [check_clock_gates -reference $::env(CGOPT_REFERENCE) -modes $modes]"
+  EOF
+  make -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/blocks/memctl/flow/reduced.mk \
+    WORK_HOME=$PWD/build/memctl-reduced NUM_CORES=$CORES FLOW_VARIANT=cgopt \
+    CGOPT_HOME=$PWD/tool CGOPT_MODES="$(cat blocks/memctl/flow/modes)" \
+    CGOPT_REFERENCE=$PWD/build/memctl-reduced/cgopt/cgopt/snapshot.tcl \
+    RUN_SCRIPT=$PWD/build/check.tcl RUN_LOG_NAME_STEM=3_9_check run
 
 Confirmation
 ~~~~~~~~~~~~
@@ -472,31 +504,33 @@ the result as it would after a drop::
   diff -q build/memctl-reduced/cgopt/cgopt/cgopt.v build/memctl-reduced/cgopt/replay/replay.v
   tail -n 20 build/memctl-reduced/cgopt/replay/replay.txt
 
-On the reduced start of commit 2b84c0d the session took 5 min 22 s on
-3 threads. The replay applied all 52 edits of the list, none of them
-re-placed, its one confirmation tree passed and all invariants passed. The
-replay's own steps took 137 s, of which the confirmation took 59 s.
-``diff`` printed nothing, so the netlist is the tool's, and a listing of the
-master, location, orientation and placement status of each of the 12,848
-instances from ``cgopt.odb`` and ``replay.odb`` was the same too. The timing
-table at the end of ``replay.txt`` has no start figures, although its last
-line says they are in parentheses.
+In the pass of the worked example the session took 3 min 35 s. The replay
+applied all 52 edits of the list, none of them re-placed, its one confirmation
+tree passed and all invariants passed. The replay's own steps took 100 s by
+the step times in the log (``3_9_replay.log``), of which the confirmation took
+43 s. ``diff`` printed nothing, so the netlist is the tool's, and a listing
+of the master, location, orientation and placement status of each of the
+12,848 instances from ``cgopt.odb`` and ``replay.odb`` was the same too. The
+timing table at the end of ``replay.txt`` has no start figures, although its
+last line says they are in parentheses.
 
-The optimizing run that followed in the same session took 175 s and made no
-edit. It merged the request FIFO slices of groups 35 to 38 again, and its
-confirmation undid them on the same clk_host skew as in the worked example
-(38.3 and then 29.6 ps against 25.8 ps), so its change list is empty and its
-report lists 150 gates, all ``left``. The run does not know which groups an
-earlier confirmation undid, and it spends the time of two trees on them. After
-a real drop its change list in ``optimize`` is kept beside the old one. The
-flow continues from the database that the optimizing run wrote, copied over
-the variant's placed database as the ``cgopt`` step does::
+The optimizing run that followed in the same session took 107 s by its report
+and made no edit. It merged the request FIFO slices of groups 35 to 38 again,
+and its first confirmation tree undid them on the same clk_host skew as in the
+worked example (38.3 ps against 25.8 ps at the slow corner). No edited group
+was then left, so no second tree was built and the start was kept. Its change
+list is empty and its report lists 150 gates, all ``left``, the 12 gates of
+those groups with ``rejected_confirmation``. The run does not know which
+groups an earlier confirmation undid, and it spends one tree (62 s) on them.
+After a real drop its change list in ``optimize`` is kept beside the old one.
+The flow continues from the database that the optimizing run wrote, copied
+over the variant's placed database as the ``cgopt`` step does::
 
   cp build/memctl-reduced/cgopt/replay/optimize/cgopt.odb \
     build/memctl-reduced/results/asap7/memctl/replay/3_place.odb
   flow/flow.sh memctl reduced cts replay
 
-The tree step took 27 s, and its repair found the same 538 hold endpoints and
+The tree step took 31 s, and its repair found the same 538 hold endpoints and
 inserted the same 156 buffers as on the tool's block.
 
 Clock power as the judge counts it
@@ -603,7 +637,8 @@ Constraints
   renamed instance, stops the run with an error that names it.
 
 Run time
-  The reduced block took 146 s in the test command's run of 5c383d0, of
-  which 84 s were confirmation. The full block took 43 minutes with 12 threads, against the
-  aim of 20 minutes, with 5 minutes of edits and 12 to 18 minutes for each
-  confirmation tree.
+  The reduced block took 183 s with 3 threads in the worked example, of
+  which 108 s were confirmation. The full block took 43 minutes with 12
+  threads with the tool of 5c383d0, whose code is that of b868483, against
+  the aim of 20 minutes, with 5 minutes of edits and 12 to 18 minutes for
+  each confirmation tree.
