@@ -91,7 +91,7 @@ carries it (214.1 ps).
 |---|---|
 | cgopt: model, latency fit and calibration, timing with the derate, decisions, placement, acceptance in every mode, confirmation against a trial tree, verification, change list, replay, report | built; 259 unit tests pass, 3 listed misses |
 | memctl: RTL, bench, constraints, flow, ordering models | built; start of d031b5b; 17 of 17 bench runs pass; baseline and tool block routed clean |
-| user guide (doc/user_guide.rst) | followed on the reduced start of 2b84c0d; its confirmation rows are from the test run of 5c383d0 |
+| user guide (doc/user_guide.rst) | followed from a clean checkout on the reduced start and tool of b868483 (3 threads), every figure from that pass |
 | eccdp on IHP SG13G2, netlist drop of memctl | not started |
 
 ## Known issues
@@ -144,7 +144,7 @@ carries it (214.1 ps).
 - **Run after a replay.** The reference says that a run after a replay
   treats the replayed gates as decisions taken; no code carries that state,
   so a run after a replay redoes the groups that the confirmation undid and
-  spends two trees undoing them again. replay.txt's timing table prints no
+  spends a tree undoing them again (one tree of 62 s on the reduced start). replay.txt's timing table prints no
   start figures.
 - **Tool run time** is 43 minutes on the full block with 12 threads (aim
   20 minutes): the edits take 5 minutes and the three confirmation trees
