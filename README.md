@@ -8,8 +8,8 @@ stock flow's result. The stock flow (ORFS) continues from the edited database
 with its own settings.
 
 It is proved on test blocks written here and taken through ORFS. The first is
-memctl, a DDR-style memory controller of about 45,000 cells with 12 SRAMs on
-ASAP7 (doc/memctl.rst).
+memctl, a DDR-style memory controller of about 49,000 cells with 12 SRAMs on
+ASAP7 (doc/memctl.rst, runs/memctl-start.md).
 
 ## Use
 
@@ -89,7 +89,7 @@ carries it (214.1 ps).
 
 | Part | State |
 |---|---|
-| cgopt: model, latency fit and calibration, timing with the derate, decisions, placement, acceptance in every mode, confirmation against a trial tree, verification, change list, replay, report | built; 259 unit tests pass, 3 listed misses |
+| cgopt: model, latency fit and calibration, timing with the derate, decisions, placement, acceptance in every mode, confirmation against a trial tree, verification, change list, replay, report | built; 259 unit tests pass in the CI run of 0bd61ba, 3 listed misses |
 | memctl: RTL, bench, constraints, flow, ordering models | built; start of d031b5b; 17 of 17 bench runs pass; baseline and tool block routed clean |
 | user guide (doc/user_guide.rst) | followed from a clean checkout on the reduced start and tool of b868483 (3 threads), every figure from that pass |
 | eccdp on IHP SG13G2, netlist drop of memctl | not started |
@@ -97,7 +97,8 @@ carries it (214.1 ps).
 ## Known issues
 
 - **Slew at the slow corner.** signoff's electrical check fails on both
-  routed blocks at SS, none at TT or FF: 114 pins over the 320 ps limit on
+  routed blocks at SS, none at TT or FF (runs/memctl-baseline.md,
+  runs/memctl-cgopt.md): 114 pins over the 320 ps limit on
   the baseline and 38 on the tool's block. Most lie on the test-enable
   tree that repair_design builds at placement from estimated wires (100 SE
   pins on the baseline, 28 on the tool's block, up to 400 ps), the rest on
@@ -107,13 +108,15 @@ carries it (214.1 ps).
   to 8, the GCLK nets left). A fix changes the flow and needs a new
   baseline (two hours).
 - **Routing cure costs area.** The start routes clean (zero violations in
-  seven passes) only since synthesis leaves out the pin-dense AND-OR, AND3,
+  seven passes, runs/memctl-baseline.md) only since synthesis leaves out the pin-dense AND-OR, AND3,
   AND4, OR3 and AO21 masters, which costs about 5% of cell area and slowed
   the logic enough that clk_ctl went from 2,660 to 2,720 ps. The 60%
   placement of the same netlist left only 4.5% on clk_host and was not
-  routed.
+  routed (runs/memctl-start.md).
 - **Bench depth.** The bench is smoke-level for a test block: signoff's
   coverage and mutants checks were not run, and test mode is not simulated.
+  The eight directed tests that doc/memctl_model.rst draws from the
+  models' planted-fault counterexamples are not yet in the bench.
 - **Phy and test budgets are assumed.** 90 ps of hold and a quarter
   controller period of clock-to-data after the falling edge of phy_clk are
   an assumed device figure, as are the tester's quarter-period budgets in
@@ -126,7 +129,8 @@ carries it (214.1 ps).
   same case's prediction after the run is +83.2 ps where the stock tree
   gives -10.1 ps.
 - **Clock power and clk_ctl skew on the full block.** The tool's routed
-  block saves 7.2% of clock-network power (bar 10%) and widens the
+  block (runs/memctl-cgopt.md) saves 7.2% of clock-network power (bar 10%)
+  and widens the
   clk_ctl spread from 163.6 to 214.1 ps at the slow corner and from 85.0
   to 108.8 ps at the fast corner. Acceptance has no skew term, so merges
   that move their registers against the rest of a clock are seen only on
@@ -144,11 +148,19 @@ carries it (214.1 ps).
 - **Run after a replay.** The reference says that a run after a replay
   treats the replayed gates as decisions taken; no code carries that state,
   so a run after a replay redoes the groups that the confirmation undid and
-  spends a tree undoing them again (one tree of 62 s on the reduced start). replay.txt's timing table prints no
+  spends a tree undoing them again (one tree of 62 s on the reduced start
+  in the user guide's pass of b868483). replay.txt's timing table prints no
   start figures.
 - **Tool run time** is 43 minutes on the full block with 12 threads (aim
-  20 minutes): the edits take 5 minutes and the three confirmation trees
+  20 minutes, runs/memctl-cgopt.md): the edits take 5 minutes and the three confirmation trees
   36, each running the flow's post-tree repair.
+- **Blame of a whole clock.** An endpoint failure on a confirmation tree
+  that only the clock root explains, such as a latency shift that the
+  builder spreads over a whole clock, undoes every group of that clock
+  (design review C5).
+- **Release run.** `make all` from an empty build/ was not run in one pass
+  for this release, because it takes about five hours. Each of its stages
+  ran under make from the committed inputs.
 - **PSM-0069 on the start of e7749ae.** Both blocks of that start stopped
   in the flow's final report on a VDD connectivity failure whose cause was
   not found (the databases were not kept). The flow now checks both supply
