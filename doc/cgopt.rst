@@ -415,14 +415,15 @@ a bin that stays at or under its limit. The stock legalizer
 whose cells land in a bin over its limit is re-placed once, and otherwise
 dropped alone with reason ``no_legal_space``.
 
-The map limits cell area, not pin density. On memctl the start and the tool's
-output were compared in 10 um bins, counting the signal pins of standard cells
-in the bin of each cell's centre. The densest bin holds 2,078 pins per
-100 um2 in both and no bin exceeds 2,300. The tool's edits changed 61 bins,
-adding 45 pins and removing 473 (mostly those of merged gates), and no bin
-rose by more than 10 pins. The routed tool block had 87 more router markers
-than the routed baseline (2,252 against 2,165), but in the bins whose pin
-count rose the markers went only from 145 to 154. Measured again after the
+The map limits cell area, not pin density. On memctl the start of 5f67d37 and
+the tool's output on it were compared in 10 um bins, counting the signal pins
+of standard cells in the bin of each cell's centre. The densest bin holds
+2,078 pins per 100 um2 in both and no bin exceeds 2,300. The tool's edits
+changed 61 bins, adding 45 pins and removing 473 (mostly those of merged
+gates), and no bin rose by more than 10 pins. The routed tool block had 87
+more router markers than the routed baseline (2,252 against 2,165,
+runs/memctl-5f67d37-cgopt.md), but in the bins whose pin count rose the
+markers went only from 145 to 154. Measured again after the
 stock tree of both blocks, the change in markers per bin is barely correlated
 with the change in pins (0.16 over 142 bins), so no pin-density limit was
 added.
@@ -558,9 +559,10 @@ These rules apply in every mode at both corners, for setup and hold:
 #. A gate enable fails below the lesser of its slack on the start's tree
    and the margin, which is acceptance's rule. The enable of a fixed gate,
    which no group edits, is held to the rules of other endpoints below. On
-   the memory controller's start the write-data SRAM gates' enables stand
-   at +4.0 to +8.2 ps on the start's tree and lost up to 1.0 ps on trees of
-   edited blocks.
+   the memory controller's start of d031b5b the write-data SRAM gates'
+   enables stand at +4.0 to +8.2 ps on the start's tree and lost up to
+   3.3 ps on trees of edited blocks (the run of 25a69a8 in
+   runs/memctl-cgopt.md).
 #. Any other endpoint fails when its slack is below zero and more than 1 ps
    below its slack on the start's tree. An endpoint missing from the start's
    list had at least the margin there.
@@ -570,7 +572,8 @@ These rules apply in every mode at both corners, for setup and hold:
    least 1 ps), every failing endpoint that lost more than 0.5 ps fails. A
    tree built again on the reduced memory controller after every group was
    undone differed by up to 0.5 ps on the test-mode outputs that fail at the
-   start, so smaller differences are not taken as the edits' doing.
+   start (runs/memctl-reduced-confirm.md), so smaller differences are not
+   taken as the edits' doing.
 #. A clock fails when its skew is more than 1 ps above the start's.
 
 The groups blamed for a failure are found in this order, and the first rule
@@ -602,10 +605,11 @@ other. The rise is then taken as the builder's response to the new set of
 sinks as a whole and blames no group, because undoing groups elsewhere was not
 seen to take it back. The second tree on the memory controller's start raised
 the clk_ctl spread by 45 ps on registers of a gate that no edit touched, after
-13 groups elsewhere were undone. Such a rise is written to ``confirm.tsv`` with
-the words ``builder variation`` and stands in the result (design review S9).
+13 groups elsewhere were undone (the run of d031b5b in runs/memctl-cgopt.md).
+Such a rise is written to ``confirm.tsv`` with the words ``builder variation``
+and stands in the result (design review S9).
 It is not noise of the builder: moving one register or one gate of the start
-by one site left every clock's skew within 0.1 ps.
+by one site left every clock's skew within 0.1 ps (runs/memctl-cgopt.md).
 
 A blamed group is redone without its register moves, once, when its register
 moves touch the failing path. Every other blamed group is undone with reason
@@ -640,15 +644,15 @@ latency fit nor for confirmation. The block is then not confirmed, and
 Run time
 ~~~~~~~~
 
-On the reduced memory controller (14,745 instances, 3 threads), acceptance
-in the test mode took 6.6 s for 25 edited groups, and confirmation 112 s:
-the edited block's tree child took about 63 s with the flow's post-tree
-repair, and its two modes about 33 s side by side, while the start's tree ran
-beside the edits. The whole run took 260 s.
+On the reduced memory controller (14,745 instances, 3 threads,
+runs/memctl-reduced-confirm.md), acceptance in the test mode took 6.6 s for
+25 edited groups, and confirmation 112 s: the edited block's tree child took
+about 63 s with the flow's post-tree repair, and its two modes about 33 s side
+by side, while the start's tree ran beside the edits. The whole run took 260 s.
 
-The full-size figures are derived from the recorded run of 807 s on the
-48,000-cell block, of which 87 s were the latency fit's trial tree and 591 s
-the edit step, and from the flow's post-tree repair of 80 s on the same
+The full-size figures are derived from the run of 807 s on the 48,000-cell
+start of 5f67d37 (runs/memctl-5f67d37-cgopt.md), of which 87 s were the
+latency fit's trial tree and 591 s the edit step, and from the flow's post-tree repair of 80 s on the same
 block. A tree is then about 270 s: the trial tree, the repair, and the modes
 at three times the reduced block's time. Reading one mode in acceptance,
 with the whole block's parasitics estimated, is taken as 30 s, and a

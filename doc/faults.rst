@@ -146,15 +146,17 @@ Rows
        its own clear for each mode
    * - 3
      - ``memctl.sdc``, test enable:
-       ``set_input_delay -clock clk_ctl -min 0 [get_ports test_mode]``
+       ``set_input_delay {*}$test_clock -min 0 [get_ports test_mode]``
      - ``drop_constraint``
      - ``check_clock_gates``
-     - not caught. The hold checks from ``test_mode`` to the gate SE pins
-       (+124.5 ps of slack on the reduced start) disappear, and no figure gets worse.
+     - caught, since the fault step passed in the CI run of 0bd61ba. The
+       run of 4f53df1 did not catch it on the line before its rewrite
+       (fe22f1c).
    * - 4
      - ``model.tcl``, ``model_driver``: ``set result {}``
      - ``drop_statement``
      - unit tests, 19 files
      - caught by 26 tests, first in ``bad_input.test``
 
-The last run, on the reduced start that CI builds, took 232 s on three cores.
+The results of rows 1 and 4 are those of the run of 4f53df1, which took
+232 s on three cores on the reduced start that CI builds.

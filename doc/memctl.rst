@@ -50,7 +50,7 @@ INFLIGHT_DEPTH   16      8        reads issued and not yet returned
 HIT_LIMIT        8       8        column commands per ACT before a waiting miss wins
 ================ ======= ======== ==============================================
 
-The synthesized size of the full configuration, with the flow's flat Yosys synthesis mapped to the ASAP7 RVT and LVT slow corner libraries without the pin-dense AND-OR, AND3, AND4, OR3 and AO21 cells (blocks/memctl/flow/synth.mk), is given below. The block is placed at 65% utilization with a placement density of 0.70.
+The synthesized size of the full configuration, with the flow's flat Yosys synthesis mapped to the ASAP7 RVT and LVT slow corner libraries without the pin-dense AND-OR, AND3, AND4, OR3 and AO21 cells (blocks/memctl/flow/synth.mk), is given below (runs/memctl-start.md). The block is placed at 65% utilization with a placement density of 0.70.
 
 ============== ======= ========== ================= ======
 Configuration  Cells   Flip-flops Clock gates (ICG) SRAMs
@@ -122,8 +122,8 @@ One file, blocks/memctl/constraints/memctl.sdc, holds both modes, and func.sdc a
 =============== ===================================== ================================================
 Clock           Defined on                            Meaning
 =============== ===================================== ================================================
-clk_ctl         port clk_ctl                          controller clock, 2,520 ps
-clk_host        port clk_host                         host-bus clock, 900 ps, asynchronous
+clk_ctl         port clk_ctl                          controller clock, 2,720 ps
+clk_host        port clk_host                         host-bus clock, 950 ps, asynchronous
 clk_half        u_clocks.u_half_buf/Y                 divided by two from clk_ctl
 clk_phy         u_clocks.u_phy_mux/Y (combinational)  clk_half in functional mode, clk_ctl in test mode
 phy_clk_out     port phy_clk                          the forwarded phy clock
@@ -135,7 +135,7 @@ The device drives read data from the falling edge of phy_clk, as the device mode
 
 Every delay is derated by 5% (0.95 early, 1.05 late, cell and net delays), so the flow's repair, the tool and the judge time the same slack. The SRAM model has one typical view, which serves both corners, so its cells are derated by 10%.
 
-In test mode the tester drives the block at the functional clock rates and reads the phy outputs itself, strobing them a quarter of a controller period ahead of its next rising clock edge, timed against clk_ctl at the registers' mean arrival (against the forwarded clock at the port, hold at the same edge would count the forwarded clock's insertion delay against the block). It drives test_mode and the phy read data in place of the device, 90 ps (test_mode: 0 ps) to a quarter controller period after the rising clk_ctl edge at the registers' mean arrival. test_mode is set before the test clocks start and held, so its paths into the host-domain gates are a crossing, bounded by one controller period like the request FIFO's storage; timed as clk_ctl to clk_host paths they would leave 10 ps or less between the two clocks' edges. These are the tester's budgets, and they replace the device's falling-edge timing, which leaves half a controller period in functional mode and nothing when phy_clk runs at the controller rate; on the read side it would leave a quarter period less the forwarded clock's insertion delay, which the start's predicted latencies put 145 ps short at a phy read-data gate enable.
+In test mode the tester drives the block at the functional clock rates and reads the phy outputs itself, strobing them a quarter of a controller period ahead of its next rising clock edge, timed against clk_ctl at the registers' mean arrival (against the forwarded clock at the port, hold at the same edge would count the forwarded clock's insertion delay against the block). It drives test_mode and the phy read data in place of the device, 90 ps (test_mode: 0 ps) to a quarter controller period after the rising clk_ctl edge at the registers' mean arrival. test_mode is set before the test clocks start and held, so its paths into the host-domain gates are a crossing, bounded by one controller period like the request FIFO's storage; timed as clk_ctl to clk_host paths they would leave 10 ps or less between the two clocks' edges. These are the tester's budgets, and they replace the device's falling-edge timing, which leaves half a controller period in functional mode and nothing when phy_clk runs at the controller rate; on the read side it would leave a quarter period less the forwarded clock's insertion delay, which the start's predicted latencies put 145 ps short at a phy read-data gate enable (runs/memctl-start.md).
 
 test_mode drives the SE pin of every clock gate. The input is held at 0 by case analysis in functional mode, so the flow's port buffering and repair pass over it. The flow therefore releases it before placement repair, puts a BUFx4 ahead of the gates and lets repair_design build the tree (blocks/memctl/flow/pre_resize.tcl). The mux select stays on the port. The two dont_touch cells of u_clocks are passed over by the grid's global connection, so the flow releases them for it (blocks/memctl/flow/post_pdn.tcl).
 
@@ -248,7 +248,7 @@ rst_phy_n   A command already on the phy port is completed. phy_cmd is then held
 Verification
 ------------
 
-The testbench memctl_tb in blocks/memctl/tb instantiates the block as dut with its default parameters, a device model (memctl_dram_model) on the phy port and a reference model of the host-visible memory. It is pure SystemVerilog for Verilator (--binary --timing) and uses no DPI and writes no files. blocks/memctl/tb/run.sh builds it into build/memctl-tb (or BUILD) and runs every plusargs set below. It exits non-zero if any run fails. PERIOD_NS and CTL_PERIOD_NS set the clock periods of the runs (0.95 and 2.66 ns by default, the flow's), and FILES replaces the file list (blocks/memctl/rtl/files.f), for example with a netlist.
+The testbench memctl_tb in blocks/memctl/tb instantiates the block as dut with its default parameters, a device model (memctl_dram_model) on the phy port and a reference model of the host-visible memory. It is pure SystemVerilog for Verilator (--binary --timing) and uses no DPI and writes no files. blocks/memctl/tb/run.sh builds it into build/memctl-tb (or BUILD) and runs every plusargs set below. It exits non-zero if any run fails. PERIOD_NS and CTL_PERIOD_NS set the clock periods of the runs (0.95 and 2.72 ns by default, the flow's), and FILES replaces the file list (blocks/memctl/rtl/files.f), for example with a netlist.
 
 With the RTL file list, run.sh also compiles memctl_tb_fifo_check, which reaches into u_request_fifo. At every clk_ctl edge that accepts a request it checks that the entry being read was written at least two controller periods earlier and has not changed since the previous clk_ctl edge, which is the assumption behind the request FIFO's crossing bound (Constraints). It prints the shortest distance seen. A netlist run leaves it out, because the netlist has no such hierarchy.
 
