@@ -7,8 +7,8 @@ fault that a case showed, its severity, the fix now in the specification and
 the test or run that covers it. S7 to S11 were found later, on the full-size memory
 controller start and in the review of the changed confirmation, and are kept in the same form. The confirmation of the
 edited block against a trial tree (C1 to C10) changed the architecture and
-was reviewed in the same way, against the requirements and the reference,
-before it was built. Tests are in ``tests/unit``. A case marked open is in
+was reviewed in the same way, against the requirements and the reference.
+Tests are in ``tests/unit``. A case marked open is in
 the known issues of the README.
 
 .. list-table::
@@ -34,8 +34,8 @@ the known issues of the README.
        full-rate CK pin was left out of the cost.
      - high
      - The cost prices each gate's CK pin and root-side wire at the full
-       rate. The test blocks gate each register bank separately. The pool on
-       the memctl start is measured before tuning.
+       rate. The test blocks gate each register bank separately. The pool is
+       measured on the memctl baseline.
      - ``r2_clone_cost.test``, the pool record in ``runs/``
    * - R3
      - Raw WNS of +12 ps in the baseline and +9 ps in the result failed a
@@ -147,8 +147,9 @@ the known issues of the README.
      - A queue entry's gate was moved 23 um along its enable net, which also
        selects the entry's data muxes. The enable kept its margin, but the
        paths through that select to the entry's age registers lost 15 ps,
-       and the functional setup WNS fell from 17.1 ps to 0.8 ps while
-       acceptance and verification passed.
+       and the functional setup WNS fell from 17.1 ps to 0.8 ps (the tool
+       of 652584a, runs/memctl-5f67d37-cgopt.md) while acceptance and
+       verification passed.
      - high
      - Acceptance reads the slack of the driver of every net that a moved or
        new cell sits on, and below the margin reads every endpoint in its
@@ -157,7 +158,8 @@ the known issues of the README.
      - ``s7_side_load.test``, the full-size memctl run
    * - C1
      - The memctl constraints set no derate. The path to the ungated
-       valid[4] that the judge put at -47.8 ps has about +100 ps on both
+       valid[4] that the judge put at -47.8 ps
+       (runs/memctl-5f67d37-cgopt.md) has about +100 ps on both
        trees without the bars' 5%, so the case that called for confirmation
        would pass it.
      - high

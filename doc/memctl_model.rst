@@ -233,9 +233,9 @@ Directed tests
 --------------
 
 The models as written gave no counterexample. Each counterexample from a planted fault is
-a test for the block testbench. The addresses A and B are in one bank group unless stated,
-and every test ends by draining all responses and checking data, order and count against
-the scoreboard.
+written below as a test for the block testbench, and none of them is in the bench yet. The
+addresses A and B are in one bank group unless stated, and every test ends by draining all
+responses and checking data, order and count against the scoreboard.
 
 .. list-table::
    :header-rows: 1
