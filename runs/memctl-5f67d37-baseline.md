@@ -152,7 +152,8 @@ of M3's capacity to use and under 5% of M6 and M7. With 0.65 on M2 and 0.5 on M3
 halved (180,548 to 92,985) and M4 to M6 took the difference, with no overflow. The first pass's markers fell by a third and the second pass's to less than half
 of the earlier start's (2,165 against 4,908), with 1,008 end-of-line keep-out markers left on M2,
 but a pass still takes about an hour or more with 8 threads. The flat
-59,000-cell ASAP7 block of the sign-off tool's notes routed in about 50 minutes altogether, so this
+59,000-cell ASAP7 block of "closing: tool traps between a stock flow and sign-off" (section
+"asap7, at 20,000 cells and more") routed in about 50 minutes altogether, so this
 block is several times harder for the router than its size suggests. Standard cells fill 59% of
 the rows at placement.
 

@@ -78,7 +78,7 @@ list (build/probe, not committed), slow corner, placement parasitics, 0.1 input 
 
 The utilization is 5 points under the 65% that the specification gives as "about". At 65%, with the
 smaller tree, the rows would be about 72% full after the tree, close to where the earlier start did
-not route, and the block is routed twice (baseline and tool run) in each session.
+not route, and the block is routed twice (baseline and tool run) for each start.
 
 Synthesis maps for a fixed 500 ps (ABC_CLOCK_PERIOD_IN_PS), so the earlier start's netlist was
 reused: the synthesis results were copied and the flow continued from 1_synth. A fresh synthesis of

@@ -177,5 +177,5 @@ the flow's post-tree repair (repair_timing took 588 s on the start's tree with 4
 Not done: no fix of either point was run. The flow's finish of the tool's block (the start after
 every undo, not identical to it: its global-route repair began at -89.4 ps against the
 baseline's -87.1 ps) reached its router's seventh pass with 4 violations
-left (8,774, 793, 441, 11, 4 and 4 after the first six) before the session's runs ended; it was
-not judged or compared.
+left (8,774, 793, 441, 11, 4 and 4 after the first six) and did not finish. It was not judged or
+compared.
