@@ -652,11 +652,12 @@ by side, while the start's tree ran beside the edits. The whole run took 260 s.
 
 The full-size figures are derived from the run of 807 s on the 48,000-cell
 start of 5f67d37 (runs/memctl-5f67d37-cgopt.md), of which 87 s were the
-latency fit's trial tree and 591 s the edit step, and from the flow's post-tree repair of 80 s on the same
-block. A tree is then about 270 s: the trial tree, the repair, and the modes
-at three times the reduced block's time. Reading one mode in acceptance,
-with the whole block's parasitics estimated, is taken as 30 s, and a
-rebuild as 60 s, since neither has been measured on that block.
+latency fit's trial tree and 591 s the edit step, and from the flow's
+post-tree repair of 80 s on the same block. A tree is then about 270 s: the
+trial tree, the repair, and the modes at three times the reduced block's time.
+Reading one mode in acceptance, with the whole block's parasitics estimated, is
+taken as 30 s, and a rebuild as 60 s, since neither has been measured on that
+block.
 
 .. list-table::
    :header-rows: 1
