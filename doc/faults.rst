@@ -149,9 +149,10 @@ Rows
        ``set_input_delay {*}$test_clock -min 0 [get_ports test_mode]``
      - ``drop_constraint``
      - ``check_clock_gates``
-     - caught in the fault step of the CI run of 0bd61ba: the tool stops
-       on reading the test mode's constraints, since the input delay on
-       ``test_mode`` has no ``-min``. The run of 4f53df1 did not catch it on
+     - caught. The fault step passed in the CI run of 0bd61ba, and in a
+       local run of the same step the tool stopped on reading the test
+       mode's constraints, since the input delay on ``test_mode`` has no
+       ``-min``. The run of 4f53df1 did not catch it on
        the line before its rewrite (fe22f1c).
    * - 4
      - ``model.tcl``, ``model_driver``: ``set result {}``
