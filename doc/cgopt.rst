@@ -677,10 +677,11 @@ block.
      - 36 min
 
 Only the first case meets the aim of 20 minutes. On the full block the tool
-of 5c383d0 took 2,602 s with 12 threads, with three trees of 739, 903 and
-1,070 s, each well over the derived 270 s. How each tree's time divides
-between the tree, the flow's post-tree repair and the timing of the modes was
-not read.
+of 5c383d0 took 2,602 s with 12 threads (runs/memctl-cgopt.md), with three
+trees of 487, 665 and 834 s, each well over the derived 270 s. Of each, the
+tree with the flow's post-tree repair took 224 to 594 s, and the two modes
+side by side about 240 s. The log's child figure (739, 903 and 1,070 s) is
+the sum of the three children's own times, not the tree's wall time.
 
 Verification
 ~~~~~~~~~~~~

@@ -640,5 +640,5 @@ Run time
   The reduced block took 183 s with 3 threads in the worked example, of
   which 108 s were confirmation. The full block took 43 minutes with 12
   threads with the tool of 5c383d0, whose code is that of b868483, against
-  the aim of 20 minutes, with 5 minutes of edits and 12 to 18 minutes for
+  the aim of 20 minutes, with 5 minutes of edits and 8 to 14 minutes for
   each confirmation tree.

@@ -152,8 +152,11 @@ carries it (214.1 ps).
   in the user guide's pass of b868483). replay.txt's timing table prints no
   start figures.
 - **Tool run time** is 43 minutes on the full block with 12 threads (aim
-  20 minutes, runs/memctl-cgopt.md): the edits take 5 minutes and the three confirmation trees
-  36, each running the flow's post-tree repair.
+  20 minutes, runs/memctl-cgopt.md): the edits take 5 minutes and the
+  confirmation 36, of which the three trees of the edited block take 8, 11
+  and 14 minutes. Each runs the flow's post-tree repair (4 to 10 minutes)
+  and then times both modes side by side (about 4 minutes). The log's
+  "child" figure for a tree adds the three children's times.
 - **Blame of a whole clock.** An endpoint failure on a confirmation tree
   that only the clock root explains, such as a latency shift that the
   builder spreads over a whole clock, undoes every group of that clock

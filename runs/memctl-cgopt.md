@@ -16,7 +16,7 @@ endpoints.
 | start timing of both modes, bins | 14.8 |
 | edits with functional acceptance (380 groups, 120 with edits) | 313.9 |
 | acceptance in the test mode (no group refused) | 9.2 |
-| confirmation (start's tree beside the edits, then three trees: 739, 903 and 1,070 s) | 2,167.6 |
+| confirmation (start's tree beside the edits, then three trees of 487, 665 and 834 s) | 2,167.6 |
 | verification and outputs | 30.4 |
 | whole run | 2,601.9 |
 
@@ -88,6 +88,11 @@ balance of the edited gates' subtrees.
     cgopt: confirmation tree 3, 4 failures, child 1069.9 s
     cgopt: confirmation tree 3 passed, 4 skew rises on registers that no edit touched
 
+The log's child figure adds the tree child's time to the times of the two mode children, which run
+side by side once the tree is written. From the children's result files in TMPDIR, the tree with
+the flow's post-tree repair took 224, 420 and 594 s and the modes about 4 minutes after each, so
+the trees took 487, 665 and 834 s of wall time.
+
 104 groups stand, all on clk_ctl: 76 gates merged away into 67 (58 queue entries' fields gates into
 their row gates, 14 response FIFO slices into 7, four reorder gates into two) and 39 gates moved
 (most of them reorder slot identity gates). The report predicts -8.05% of the
@@ -127,7 +132,7 @@ group. The flow's finish then took the unchanged block through the tree and rout
 | start timing of both modes, bins | 28.0 |
 | edits with functional acceptance (380 groups, 120 with edits) | 566.3 |
 | acceptance in the test mode (no group refused) | 14.2 |
-| confirmation (start's tree beside the edits, then two trees of the edited block: 986 s and 1,704 s) | 2,446.3 |
+| confirmation (start's tree beside the edits, then two trees of the edited block: 697 s and 1,455 s) | 2,446.3 |
 | verification and outputs | 33.3 |
 | whole run | 3,207.6 |
 
@@ -157,6 +162,9 @@ u_scheduler.u_out_address, which no edit touched.
     cgopt: confirmation tree 1, 12 failures, child 986.1 s
     cgopt: confirmation tree 2, 8 failures, child 1703.5 s
     cgopt: confirmation tree 2 left no group, the start is kept
+
+As in the later run, the child figure is the sum of the tree child and the two mode children. The
+trees took 697 and 1,455 s of wall time, of which the tree with its repair took 392 and 1,197 s.
 
 A trial run of the same tool on this placement, before the test-mode budgets of d031b5b, showed
 what the start's trial tree looked like with the earlier test-mode constraints: 160 setup failures
