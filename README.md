@@ -101,8 +101,9 @@ carries it (214.1 ps).
   runs/memctl-cgopt.md): 114 pins over the 320 ps limit on
   the baseline and 38 on the tool's block. Most lie on the test-enable
   tree that repair_design builds at placement from estimated wires (100 SE
-  pins on the baseline, 28 on the tool's block, up to 400 ps), the rest on
-  the GCLK outputs of nine SRAM gates (ICGx1, up to 427 ps). The flow
+  pins on the baseline, 28 on the tool's block, up to 400 ps, and six and
+  two pins of the tree's buffers), the rest on the GCLK outputs of the
+  eight SRAM gates (ICGx1, up to 427 ps). The flow
   repairs neither against the routed load. A probe at global route cleared
   the tree with repair_design once test_mode was released (180 violators
   to 8, the GCLK nets left). A fix changes the flow and needs a new

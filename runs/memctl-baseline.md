@@ -65,12 +65,12 @@ g_queue[0].u_queue.g_entry[15].u_dependency at +142.0 ps.
 
 ## The slew misses
 
-All 114 are at the slow corner. 105 lie on the test-enable tree: the SE pins of the queue,
-scheduler, reorder and phy gates and three of the tree's own buffers (fanout7430 and fanout7431),
-up to 400 ps. repair_design built that tree at placement from estimated wires, and nothing later
-in the flow repairs it against the routed load. The other nine are the GCLK outputs of the
-write-data and reorder-data SRAM gates (ICGx1 into an SRAM clock pin and its registers), up to
-427 ps. Both need a flow change and a new baseline; none was made here.
+All 114 are at the slow corner (signoff's timing/func/SS/max_slew.rpt, whose first row repeats
+the worst pin). 106 lie on the test-enable tree: 100 SE pins of the queue, scheduler, reorder and
+phy gates and six pins of the tree's own buffers (fanout7431 to fanout7436), up to 400 ps.
+repair_design built that tree at placement from estimated wires, and nothing later in the flow
+repairs it against the routed load. The other eight are the GCLK outputs of the four write-data
+and four reorder-data SRAM gates (ICGx1 into an SRAM clock pin and its registers), up to 427 ps. Both need a flow change and a new baseline; none was made here.
 
 A probe on the baseline's 5_1_grt.odb (not committed, not a flow stage) shows the way for the
 tree: with global-route parasitics the slow corner had 180 slew violators; after
@@ -90,7 +90,7 @@ load 0.124 mW, gated wire 0.006 mW, of 1.300 mW).
 | Finding | Change | Result here |
 |---|---|---|
 | no derate in the constraints | derate in memctl.sdc (e7749ae) | the flow, the tool and signoff time the same slack: setup and hold met in both modes at both corners |
-| test_mode unbuffered (5.7 ns transition) | buffer and repair_design tree at placement (e7749ae) | met at TT and FF; 105 SE-side pins 20 to 80 ps over the 320 ps limit at SS |
+| test_mode unbuffered (5.7 ns transition) | buffer and repair_design tree at placement (e7749ae) | met at TT and FF; 106 pins of the test-enable tree 20 to 80 ps over the 320 ps limit at SS |
 | two dont-touch cells on no supply net | post_pdn.tcl (e7749ae) | grid passes, ir runs and passes |
 | test mode failed setup and hold | tester budgets against the test clock, test_mode into clk_host as a crossing (d031b5b) | test mode meets setup and hold at both corners |
 | sdc check failed | driving cells, read-data budget, limits file (e7749ae) | sdc passes |

@@ -52,7 +52,8 @@ tool's block has 2,889 clock-network cells against 3,279. signoff passes the sam
 on the baseline (placement, grid, macros, equiv, parasitics, corners, slack, power, ir, routing,
 constrained, exceptions, clocks, sdc and drc), and its electrical check fails on 38 slew pins at
 SS against 114: 28 SE pins of the test-enable tree against 100 (the tree drives 76 fewer gates),
-the nine SRAM gates' GCLK outputs in both (up to 426.6 ps) and one tree buffer.
+the eight SRAM gates' GCLK outputs in both (up to 426.6 ps) and two pins of the tree's buffers
+(fanout7431 and fanout7432) against six.
 
 The skew of clk_ctl is the third tree's (206.8 and 107.4 ps) carried into the routed block, which
 the confirmation kept as the builder's response (design review S9). The saving of 7.2% is the 76
