@@ -41,13 +41,16 @@ runs them).
 ## Full-size runs
 
 ```sh
-make all BLOCK=memctl       # start, baseline, tool run, judge and comparison
+make -j2 all BLOCK=memctl   # start, baseline, tool run, judge and comparison
 make pool BLOCK=memctl      # the baseline's judge and its clock-power pool alone
 make model                  # ordering models of memctl (rumur), outside CI
 ```
 
 Every stage keeps its database under build/ and is redone only when the
-content of its inputs changes (flow/stage.sh).
+content of its inputs changes (flow/stage.sh). With -j2 the baseline and the
+tool run side by side after the start, and `make all` takes about two and a
+half hours on 15 threads from an empty build/. It exits with status 1 while
+a bar is missed, after writing the comparison.
 
 ## Status
 
@@ -62,8 +65,9 @@ The figures come from the memctl start of commit d031b5b (runs/memctl-start.md),
 every stage made by `make` with content stamps. The start is synthesized without the pin-dense
 AND-OR, AND3, AND4, OR3 and AO21 masters, placed at 65% utilization, with periods of 2,720 ps
 (clk_ctl) and 950 ps (clk_host). The bench passes all 17 runs at these periods. CI (`.ci/run`
-from a fresh clone, HOME unset) passed at 0bd61ba: 5 passed, 0 failed, 13 minutes. `make all` from an empty build/ was not run in one pass for
-this release (about five hours); each of its stages ran under make from the committed inputs.
+from a fresh clone, HOME unset) passed at 0bd61ba: 5 passed, 0 failed, 13 minutes. `make -j2 all`
+from a fresh clone of ab4c079 with an empty build/ gave every figure of the table below again, to
+the last digit, in 2 h 28 min (runs/memctl-release.md).
 
 | Bar (memctl, after routing and extraction, judged against the baseline) | Baseline | Tool of 5c383d0 | State |
 |---|---|---|---|
@@ -162,9 +166,6 @@ carries it (214.1 ps).
   that only the clock root explains, such as a latency shift that the
   builder spreads over a whole clock, undoes every group of that clock
   (design review C5).
-- **Release run.** `make all` from an empty build/ was not run in one pass
-  for this release, because it takes about five hours. Each of its stages
-  ran under make from the committed inputs.
 - **PSM-0069 on the start of e7749ae.** Both blocks of that start stopped
   in the flow's final report on a VDD connectivity failure whose cause was
   not found (the databases were not kept). The flow now checks both supply
