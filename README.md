@@ -65,7 +65,7 @@ The figures come from the memctl start of commit d031b5b (runs/memctl-start.md),
 every stage made by `make` with content stamps. The start is synthesized without the pin-dense
 AND-OR, AND3, AND4, OR3 and AO21 masters, placed at 65% utilization, with periods of 2,720 ps
 (clk_ctl) and 950 ps (clk_host). The bench passes all 17 runs at these periods. CI (`.ci/run`
-from a fresh clone, HOME unset) passed at 0bd61ba: 5 passed, 0 failed, 13 minutes. `make -j2 all`
+from a fresh clone, HOME unset) passed at dd0f0c5: 5 passed, 0 failed, 13 minutes. `make -j2 all`
 from a fresh clone of ab4c079 with an empty build/ gave every figure of the table below again, to
 the last digit, in 2 h 28 min (runs/memctl-release.md).
 
@@ -93,7 +93,7 @@ carries it (214.1 ps).
 
 | Part | State |
 |---|---|
-| cgopt: model, latency fit and calibration, timing with the derate, decisions, placement, acceptance in every mode, confirmation against a trial tree, verification, change list, replay, report | built; 259 unit tests pass in the CI run of 0bd61ba, 3 listed misses |
+| cgopt: model, latency fit and calibration, timing with the derate, decisions, placement, acceptance in every mode, confirmation against a trial tree, verification, change list, replay, report | built; 259 unit tests pass in the CI run of dd0f0c5, 3 listed misses |
 | memctl: RTL, bench, constraints, flow, ordering models | built; start of d031b5b; 17 of 17 bench runs pass; baseline and tool block routed clean |
 | user guide (doc/user_guide.rst) | followed from a clean checkout on the reduced start and tool of b868483 (3 threads), every figure from that pass |
 | eccdp on IHP SG13G2, netlist drop of memctl | not started |
