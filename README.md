@@ -159,8 +159,9 @@ carries it (214.1 ps).
 - **Tool run time** is 43 minutes on the full block with 12 threads (aim
   20 minutes, runs/memctl-cgopt.md): the edits take 5 minutes and the
   confirmation 36, of which the three trees of the edited block take 8, 11
-  and 14 minutes. Each runs the flow's post-tree repair (4 to 10 minutes)
-  and then times both modes side by side (about 4 minutes). The log's
+  and 14 minutes. Each builds the tree and runs the flow's post-tree
+  repair (4 to 10 minutes together), then times both modes side by side
+  (about 4 minutes). The log's
   "child" figure for a tree adds the three children's times.
 - **Blame of a whole clock.** An endpoint failure on a confirmation tree
   that only the clock root explains, such as a latency shift that the
