@@ -125,7 +125,7 @@ LOG_DEPTH        16     4        entries of the error log, a power of two from 2
 BANK_WIDTH       16     16       bits of a wide register stage or FIFO entry under one gate
 ================ ====== ======== =============================================================
 
-The depths of 8 cover the pointer round trip of each FIFO. A request FIFO entry is seen free by the host about three memory cycles and three host cycles after it was written, 28 ns at the periods below, and the memory domain takes about five requests in that time, so eight entries keep it busy while the host sends back to back. The response FIFO has the same round trip and also counts the three reads that can be in the memory pipeline.
+The depths of 8 cover the pointer round trip of each FIFO. A request FIFO entry is seen free by the host about three memory cycles and three host cycles after it was written, about 32 ns at the block's periods (Constraints), and the memory domain takes about five requests in that time, so eight entries keep it busy while the host sends back to back. The response FIFO has the same round trip and also counts the three reads that can be in the memory pipeline.
 
 The synthesized sizes below come from the ORFS synth step (Yosys read_slang, flat, the platform's default mapping to the typical-corner Liberty with the speed script, clocks of 3.0 and 6.5 ns) run on blocks/eccdp/rtl/files.f with the SRAM's LEF and Liberty added and with the reduced configuration passed as VERILOG_TOP_PARAMS, that is ``make -f $FLOW_HOME/Makefile DESIGN_CONFIG=CONFIG synth`` with a configuration of only those settings. The cell counts include ABC's buffers (522 in the full configuration, 369 in the reduced one) and the two SRAMs. Mapping to the slow-corner Liberty instead gave 8,790 cells for the full configuration, with the same flip-flops and gates.
 
@@ -179,18 +179,16 @@ The select of u_clocks.u_mem_mux comes from the buffer u_clocks.u_mem_mux_select
 Clock periods
 ~~~~~~~~~~~~~
 
-The block is designed for a memory clock of 6.0 ns and a host clock of 3.3 ns at the slow corner (1.08 V, 125 C). Both are design targets, and the final periods are set by the flow from the placed block. The figures below are from OpenSTA (sta) on the netlist mapped to the slow-corner Liberty (Parameters), read with the slow-corner Liberty of the cells and the SRAM, with test_mode held at 0, ideal clocks, no wires and the paths from the reset synchronizers left out.
+The pipeline was designed for a memory clock of 6.0 ns and a host clock of 3.3 ns at the slow corner (1.08 V, 125 C). These were targets for the synthesized netlist before placement. The block's periods are longer. They were set on the placed block, whose paths include wires, repair buffers and the derate, and they are given under Constraints. The figures below are from OpenSTA (sta) on the netlist mapped to the slow-corner Liberty (Parameters), read with the slow-corner Liberty of the cells and the SRAM, with test_mode held at 0, ideal clocks, no wires and the paths from the reset synchronizers left out.
 
-The memory clock is bound by the SRAM read. RM_IHPSG13_1P_256x64_c2_bm_bist gives its data 5.15 ns after A_CLK at the slow corner (5.32 ns with a 0.6 ns clock edge), and the capture register u_mem.u_capture_code takes it with no logic between, with a setup time of 0.20 ns. This leaves 0.65 ns at 6.0 ns for clock skew and wire, since the SRAM clock passes its own gate. Every other memory-domain path is 3.6 ns or shorter, so the scrub decode (syndrome, classification and write-back enable, 3.3 ns from u_mem.u_capture_code) fits in one stage, and the scrub pipeline is read, capture, decode and write-back. A deeper SRAM (512 words) would take 6.48 ns and was not used for that reason.
+The memory clock is bound by the SRAM read. RM_IHPSG13_1P_256x64_c2_bm_bist gives its data 5.15 ns after A_CLK at the slow corner (5.32 ns with a 0.6 ns clock edge), and the capture register u_mem.u_capture_code takes it with no logic between, with a setup time of 0.20 ns. This left 0.65 ns at the memory target for clock skew and wire, since the SRAM clock passes its own gate. Every other memory-domain path is 3.6 ns or shorter, so the scrub decode (syndrome, classification and write-back enable, 3.3 ns from u_mem.u_capture_code) fits in one stage, and the scrub pipeline is read, capture, decode and write-back. A deeper SRAM (512 words) would take 6.48 ns and was not used for that reason.
 
-The host clock is set by the decode and encode stages. From the capture register to the syndrome register takes 1.77 ns (six XOR levels over 64 inputs), and from the syndrome register to the corrected output 1.46 ns (a syndrome compare and one XOR). In one stage they would take 3.2 ns with setup, which leaves nothing for wires and the clock tree at 3.3 ns, so the decode has three stages (capture from the response FIFO, syndrome, correct). The encoder takes 1.85 ns from the request stage to the FIFO entry and fits in one stage. The worst host-domain paths are the enables of the saturating read counters (2.63 ns, from the counter itself) and CONTROL (2.73 ns from cfg_addr, counting the input budget below), which leaves about 0.4 ns at 3.3 ns for the clock tree and wires.
-
-In test mode the memory domain runs at the host period, which is shorter than the SRAM read, so the SRAM read path cannot be met there. Together with the SRAMs being outside any scan chain, this makes the SRAM outputs unknown to a test pattern, and the capture banks keep their functional gating in test mode (Clock gating), so they load those outputs only after a read, which a pattern can keep out by holding the read stage invalid.
+The host clock is set by the decode and encode stages. From the capture register to the syndrome register takes 1.77 ns (six XOR levels over 64 inputs), and from the syndrome register to the corrected output 1.46 ns (a syndrome compare and one XOR). In one stage they would take 3.2 ns with setup, which left nothing for wires and the clock tree at the host target, so the decode has three stages (capture from the response FIFO, syndrome, correct). The encoder takes 1.85 ns from the request stage to the FIFO entry and fits in one stage. The worst host-domain paths were the enables of the saturating read counters (2.63 ns, from the counter itself) and CONTROL (2.73 ns from cfg_addr, counting the input budget at the host target), which left about 0.4 ns for the clock tree and wires.
 
 Interface budgets
 ~~~~~~~~~~~~~~~~~
 
-The block has no interface specification to take budgets from, so the figures below are assumed. Host-side inputs are valid 25% of the host period after the clk_host edge (0.83 ns at 3.3 ns) and outputs must be valid 25% of the period before the next edge. All outputs except host_req_ready and cfg_ready come straight from registers. cfg_write and cfg_addr reach cfg_ready through a few gates, which leaves half the host period for that path. host_rsp_ready reaches the enables of the decode stages and of the response FIFO's read pointer, and host_req_valid the enables of the request stage, so these enables start at the input budget.
+The block has no interface specification to take budgets from, so the port budgets are assumed. They are fractions of the clk_host period, so they scale with it, and they are listed with the port constraints under Constraints. The input and output budgets together take half of the period. The other half is left to the one path from inputs to outputs, from cfg_write and cfg_addr through a few gates to cfg_ready, since every other output comes from registers alone (Ports). host_rsp_ready reaches the enables of the decode stages and of the response FIFO's read pointer, and host_req_valid the enables of the request stage, so these enables start at the input budget.
 
 Constraints
 ~~~~~~~~~~~
@@ -263,7 +261,7 @@ u_mem.u_sram.g_half[h].u_gate (SRAM A_CLK)        2     SRAM access (issue stage
 
 The counters, the scrub timer and the scrub counter copies take part of their gate enable from the registers behind the same gate. u_mem.u_issue_code drives and u_mem.u_capture_code takes the data pins of both SRAMs, which span 763 um of each macro's bottom edge, so their banks spread across the block. The response FIFO entries and u_mem.u_writeback_code load from u_mem.u_capture_code and spread with it. The write-back enable is decoded from the syndrome of u_mem.u_capture_code, and the host stage enables come from host_rsp_ready through the ready chain of three stages.
 
-The banks of u_mem.u_capture_code have their test enable tied to 0, while u_mem.u_capture_address on the same enable has it on test_mode. The two behave alike in functional mode only. Valid bits, the pipeline control, the FIFO pointers, the scrub state, the synchronizers and the reset synchronizers are not gated.
+The banks of u_mem.u_capture_code have their test enable tied to 0, because the SRAMs are outside any scan chain and their outputs are unknown to a test pattern. In test mode these banks keep their functional gating and load the SRAM outputs only after a read, which a pattern can keep out by holding the read stage invalid. u_mem.u_capture_address, on the same enable, has its test enable on test_mode, and the two behave alike in functional mode only. Valid bits, the pipeline control, the FIFO pointers, the scrub state, the synchronizers and the reset synchronizers are not gated.
 
 Each SRAM clock gate drives its macro's A_CLK, which is in the middle of the bottom edge, alone. The kit has no stronger gate than sg13g2_slgcp_1, whose output at the slow corner reaches the pin's transition limit of 0.595 ns at a load of 93 fF. With the pin's 3.8 fF this leaves about 600 um of clock wire at the platform's clock-wire capacitance (0.145 fF/um), so the gate must be placed near the pin, and the flow may neither size it nor buffer its output.
 

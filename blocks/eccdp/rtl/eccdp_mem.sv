@@ -187,8 +187,8 @@ module eccdp_mem
   );
 
   // The code-word banks keep their functional gating in test mode, where the SRAM outputs are
-  // unknown to a test pattern (the macros are not scanned, and the host period is shorter than
-  // the SRAM read). They then load only after a read, which a pattern can keep out.
+  // unknown to a test pattern because the macros are not scanned. They then load only after a
+  // read, which a pattern can keep out.
   eccdp_gated_reg #(.WIDTH(CODE_W), .BANK_WIDTH(BANK_WIDTH)) u_capture_code (
     .clk        (clk),
     .test_enable(1'b0),
