@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[$master isBlock]} {
     paint [$box xMin] [$box yMin] [$box xMax] [$box yMax] $macro
-  } elseif {[string match ICG* [$master getName]]} {
+  } elseif {[$master findMTerm GCLK] ne "NULL"} {
     lappend gates $box
   } else {
     paint [$box xMin] [$box yMin] [$box xMax] [$box yMax] $cell

@@ -1,0 +1,58 @@
+# eccdp: cgopt of 237f91f on the start of 237f91f
+
+This is the first run of the tool on eccdp, with no setting fitted to the block: the flow calls
+`optimize_clock_gates` with the two modes alone (flow/cgopt_run.tcl), as for memctl. The tool is
+release 1.1 as in runs/memctl-cgopt.md. `CORES=5 make all BLOCK=eccdp` ran it, routed its block
+with the baseline's settings (stage `cgopt`, 1,101 s) and judged it (`judge-cgopt`, 137 s).
+
+## What the tool did
+
+The tool read both modes, built its trial tree in a child process and fitted the latency model on
+233 gates (mean error 5.6 ps, largest 75.9 ps). It formed 61 groups, 23 of them merge groups of
+the banks that share an enable (the same 23 that the pool finds), and edited them within the
+arrival windows of the trial tree (clk_host 1,533 to 1,687 ps, mem_clock 1,875 to 2,205 ps at the
+slow corner). The request FIFO entry 4 group was left outside its window, and parts of the other
+request FIFO groups found no legal space.
+
+Every skew tree of clk_host was above the start tree's skew, and the confirmation tree of the
+mem_clock set that passed its skew tree was not:
+
+    cgopt: skew group 18    undone, skew tree of candidate 0.1667: clk_host func slow 171.5 ps against 154.0 ps
+    cgopt: skew group 17    undone, skew tree of candidate 0.3333: clk_host func slow 252.7 ps against 154.0 ps
+    cgopt: skew group 45    undone, skew tree of candidate 1.0: mem_clock func slow 426.8 ps against 330.4 ps
+    cgopt: confirmation tree 1, 6 failures, 36.4 s
+    cgopt: confirmation tree 1 group 36    undone
+    cgopt: confirmation tree 1 group 39    undone
+    cgopt: confirmation tree 1 left no group, the start is kept
+
+confirm.tsv gives the confirmation tree's mem_clock skew as 435.1 ps (slow) against the start's
+330.4 ps, for the set whose skew tree had stayed at or under 330.4 ps. The two trees differ in the
+clk_host groups, which the skew search had already undone. The tool kept the start and wrote its
+input database unchanged (3_place.odb identical to the start's). The run took 204 s with 5
+threads: 37 s for the latency fit, 100 s for the skew and confirmation trees.
+
+## Routed result
+
+The routed block equals the baseline in every figure (runs/eccdp-baseline.md), and `flow/compare.sh`
+reports one bar missed:
+
+    | clock power (mW) | func | typical | 10.63 | 10.63 | <= 9.57114 | fail |
+    | cell area (um2) | - | - | 355200.0 | 355200.0 | <= 365902 | pass |
+    | router and DRC markers | - | - | 0 | 0 | <= 0 | pass |
+    compare: fail: 1 bars are not met
+
+## Cause
+
+The trees kept for analysis (a second run with CGOPT_KEEP_TRIAL, same result) show the mechanism
+found on memctl. In the start tree the earliest clk_host registers are gated (u_host.u_control at
+1,533 ps) and the latest are request FIFO banks (1,687 ps). With the two smallest merge groups
+applied (candidate 0.1667) the ungated registers arrive first, at 1,483 ps, one buffer level
+shallower (11 levels against 12 at the fast corner), and the request FIFO banks at 1,652 ps. The
+stock builder balances the ungated branch against the gated ones with delay buffers (42 for
+clk_host and 41 for mem_clock on the start tree, 41 and 32 with the smallest candidate, 29 and 28
+with the next), and it rebalances that branch whenever gate sinks go. The arrival windows hold
+the edited registers, but not the registers that no edit touches.
+
+This is the first of the three attempts on eccdp. The pool (29.1%, almost all in merges) shows
+that the bar is within reach only if merges are kept, so the next attempt has to keep the
+builder's balance of the ungated branch, or plan the merges with it.
