@@ -138,10 +138,31 @@ stock clock tree then run on a copy of it::
   flow/flow.sh memctl reduced cgopt cgopt
   flow/flow.sh memctl reduced cts cgopt
 
-``tests/flow/reduced_tool.sh`` runs the same three steps, which is how CI
-runs them. It checks that the database, netlist, change list, reports and
-snapshot of the tool and the tree's database were written, and that every one
-of the eight invariants in ``report.txt`` passes.
+``tests/flow/reduced_tool.sh memctl`` runs the same three steps, which is how
+CI runs them. The script takes the block name (memctl or eccdp) and stops when
+the block's reduced start has not been built. It checks that the database,
+netlist, change list, reports and snapshot of the tool and the tree's database
+were written, and that every one of the eight invariants in ``report.txt``
+passes. ``make test`` takes both blocks through it, each after its own reduced
+start:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Test step
+     - Command
+   * - ``memctl_start``
+     - ``make start BLOCK=memctl CONFIG=reduced``
+   * - ``memctl_tool``
+     - ``tests/flow/reduced_tool.sh memctl``
+   * - ``eccdp_start``
+     - ``make start BLOCK=eccdp CONFIG=reduced``
+   * - ``eccdp_tool``
+     - ``tests/flow/reduced_tool.sh eccdp``
+
+The planted faults (``tests/faults/run.sh``) run after these steps, on both
+reduced starts.
 
 For comparison, the stock tree is built on an unedited copy, and both trees
 are measured with placement parasitics by ``flow/cts_figures.tcl``::
@@ -159,7 +180,7 @@ commands of this guide on the reduced start and the tool of commit b868483.
 The pass began with an empty build folder and ran with 3 threads
 (``CORES=3``), in an environment that held only ``PATH``, ``LANG``, ``TERM``,
 a new and empty ``HOME`` and the two exports above.
-``tests/flow/reduced_tool.sh`` was run after the three steps and wrote the
+``tests/flow/reduced_tool.sh memctl`` was run after the three steps and wrote the
 same change list, ``report.tsv``, ``confirm.tsv``, netlist and tree database
 again.
 
@@ -175,7 +196,7 @@ again.
      - 3 min 13 s, 183 s by the tool's report
    * - ``cts cgopt``
      - 34 s
-   * - ``tests/flow/reduced_tool.sh`` (the three steps and the checks)
+   * - ``tests/flow/reduced_tool.sh memctl`` (the three steps and the checks)
      - 3 min 57 s, 195 s by the tool's report
    * - ``copy base`` and ``cts base``
      - 26 s

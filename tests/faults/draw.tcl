@@ -6,7 +6,10 @@ set tool_files {
   tool/cgopt/model.tcl tool/cgopt/verify.tcl tool/cgopt/changes.tcl
   tool/cgopt/decide.tcl tool/cgopt/place.tcl
 }
-set constraint_files {blocks/memctl/constraints/memctl.sdc blocks/memctl/flow/config.mk}
+set constraint_files {
+  memctl {blocks/memctl/constraints/memctl.sdc blocks/memctl/flow/config.mk}
+  eccdp {blocks/eccdp/constraints/eccdp.sdc blocks/eccdp/flow/config.mk}
+}
 set columns {id seed file context before text after operator occurrence mutated check status}
 
 # operators, by the language they apply to
@@ -529,6 +532,12 @@ proc candidates {files area reach taken} {
       } else {
         if {$language eq "mk" && (![regexp {^export\s+(\w+)} $text -> name] || $name ni $settings)} continue
         set check "session check_clock_gates"
+        # The early sign-off holds the constraints to the specification's
+        # limits, which catches a loosened period or bound that the tool's
+        # check passes. It reads no flow setting.
+        if {$language eq "sdc" && [file exists [file join $::root signoff [file_block $file].toml]]} {
+          append check " signoff_early"
+        }
       }
       set found [line_operators $text $language]
       if {[llength $found] == 0} continue
@@ -653,7 +662,7 @@ proc row_apply {row base} {
 # commands
 
 proc usage {} {
-  puts stderr "usage: tclsh tests/faults/draw.tcl -seed N ?-tool COUNT? ?-constraint COUNT?
+  puts stderr "usage: tclsh tests/faults/draw.tcl -seed N ?-tool COUNT? ?-constraint COUNT? ?-block NAME?
        tclsh tests/faults/draw.tcl -equivalent ID REASON
        tclsh tests/faults/draw.tcl -follow ID FILE TEXT
        tclsh tests/faults/draw.tcl -remove ID REASON
@@ -666,16 +675,21 @@ proc usage {} {
 proc command_draw {arguments} {
   set seed ""
   set counts {tool 0 constraint 0}
+  set block memctl
   foreach {option value} $arguments {
     switch -- $option {
       -seed { set seed $value }
       -tool { dict set counts tool $value }
       -constraint { dict set counts constraint $value }
+      -block { set block $value }
       default { usage }
     }
   }
   if {![string is integer -strict $seed]} {
     usage
+  }
+  if {![dict exists $::constraint_files $block]} {
+    error "no constraint files for block $block, only for [join [dict keys $::constraint_files] {, }]"
   }
   set rows [table_read]
   set taken {}
@@ -685,8 +699,13 @@ proc command_draw {arguments} {
     set next [expr {max($next, [dict get $row id] + 1)}]
   }
   random_seed $seed
-  set reach [unit_coverage]
-  foreach {area files} [list tool $::tool_files constraint $::constraint_files] {
+  # the coverage run is needed for tool lines only
+  set reach {}
+  if {[dict get $counts tool] > 0} {
+    set reach [unit_coverage]
+  }
+  foreach {area files} [list tool $::tool_files constraint [dict get $::constraint_files $block]] {
+    if {[dict get $counts $area] == 0} continue
     set pool [candidates $files $area $reach $taken]
     puts "$area pool: [llength $pool] lines"
     for {set count 0} {$count < [dict get $counts $area]} {incr count} {
@@ -763,10 +782,18 @@ proc command_recheck {} {
   table_write $result
 }
 
+proc file_block {file} {
+  set block ""
+  regexp {^blocks/([^/]+)/} $file -> block
+  return $block
+}
+
+# A session row runs on the reduced start of the block whose file it changes.
 proc command_rows {} {
   foreach row [table_read] {
+    set block [file_block [dict get $row file]]
     puts [join [list [dict get $row id] [lindex [dict get $row check] 0] \
-      [lrange [dict get $row check] 1 end] [field_escape [dict get $row status]]] \t]
+      [lrange [dict get $row check] 1 end] [field_escape [dict get $row status]] $block] \t]
   }
 }
 

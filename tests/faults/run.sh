@@ -3,7 +3,6 @@ set -u
 faults=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$faults/../.." && pwd)
 build=$root/build/faults
-start=${REDUCED_START:-$root/build/memctl-reduced/results/asap7/memctl/start}
 started=$(date +%s)
 
 give_up() {
@@ -12,7 +11,7 @@ give_up() {
     exit 1
 }
 
-for tool in tclsh openroad make timeout; do
+for tool in tclsh openroad signoff make timeout; do
     command -v "$tool" > /dev/null || give_up "$tool not found"
 done
 [ -n "${FLOW_HOME:-}" ] || give_up "FLOW_HOME is not set"
@@ -36,9 +35,8 @@ unit_jobs=2
 make_copy() {
     local dir=$build/$1
     rm -rf "$dir"
-    mkdir -p "$dir/blocks"
-    cp -a "$root/tool" "$root/tests" "$root/flow" "$dir/"
-    cp -a "$root/blocks/memctl" "$dir/blocks/"
+    mkdir -p "$dir"
+    cp -a "$root/tool" "$root/tests" "$root/flow" "$root/blocks" "$root/signoff" "$dir/"
     echo "$dir"
 }
 
@@ -108,17 +106,29 @@ unit_row() {
 }
 
 # session checks
+# A row in a block's files is checked on that block's reduced start, which the
+# test command builds before this runs.
+platform_of() {
+    sed -n 's/^export PLATFORM *= *//p' "$root/blocks/$1"/flow/*.mk | head -n 1
+}
+
+start_of() {
+    echo "$root/build/$1-reduced/results/$(platform_of "$1")/$1/start"
+}
+
 session_run() {
-    local dir=$1 stem=$2
-    local results=$dir/build/session/results/asap7/memctl/start
+    local dir=$1 block=$2 stem=$3
+    local start results
+    start=$(start_of "$block")
+    results=$dir/build/session/results/$(platform_of "$block")/$block/start
     mkdir -p "$results"
     ln -sf "$start/3_place.odb" "$start/3_place.sdc" "$results/"
     (cd "$dir" && timeout 300 make --no-print-directory -f "$FLOW_HOME/Makefile" \
-        DESIGN_CONFIG="$dir/blocks/memctl/flow/reduced.mk" WORK_HOME="$dir/build/session" \
+        DESIGN_CONFIG="$dir/blocks/$block/flow/reduced.mk" WORK_HOME="$dir/build/session" \
         FLOW_VARIANT=start NUM_CORES=1 CGOPT_HOME="$dir/tool" \
-        CGOPT_MODES="$(cat "$dir/blocks/memctl/flow/modes")" \
-        FAULT_REFERENCE="$build/reference.tcl" \
-        RUN_LOG_NAME_STEM="$stem" RUN_SCRIPT="$dir/tests/faults/session.tcl" run) > "$dir/session.log" 2>&1
+        CGOPT_MODES="$(cat "$dir/blocks/$block/flow/modes")" \
+        FAULT_REFERENCE="$build/reference-$block.tcl" \
+        RUN_LOG_NAME_STEM="$stem" RUN_SCRIPT="$dir/tests/faults/session.tcl" run) > "$dir/session-$block.log" 2>&1
 }
 
 # passed, tool (the tool's own error) or crash
@@ -133,39 +143,116 @@ session_verdict() {
     fi
 }
 
-session_row() {
-    local id=$1 dir=$2 place=$3
-    local message
-    if [ "$clean_session" != passed ]; then
-        echo "failed row $id ($place): not run, the clean session check did not pass"
-        return
+# early sign-off
+# The copy's constraints are held to the block's limits on its reduced start.
+# A failed check is a catch, and any other failure a crash.
+signoff_run() {
+    local dir=$1 block=$2
+    (cd "$dir" && timeout 300 signoff run "signoff/$block.toml" --early "$(start_of "$block")/3_place.odb" \
+        -j 1 --out "$dir/build/signoff-$block") > "$dir/signoff-$block.log" 2>&1
+}
+
+# passed, tool (a failed sign-off check) or crash
+signoff_verdict() {
+    local log=$1
+    if grep -a -q '^SIGNOFF PARTIAL' "$log" && ! grep -a -q -E '^(FAIL|ERROR) ' "$log"; then
+        echo passed
+    elif grep -a -q '^SIGNOFF FAIL' "$log" && grep -a -q -E '^ +fail ' "$log"; then
+        echo tool
+    else
+        echo crash
     fi
-    session_run "$dir" "fault_$id"
-    case $(session_verdict "$dir/session.log") in
-        tool)
-            message=$(grep -a -m 1 -A 2 '^fault check failed' "$dir/session.log" | tr -s ' \n' ' ' | cut -c 1-240)
-            echo "passed row $id ($place): caught, $message"
+}
+
+# runs one check of a row's list on a copy and prints its verdict
+check_run() {
+    local dir=$1 block=$2 check=$3 stem=$4
+    case $check in
+        check_clock_gates)
+            session_run "$dir" "$block" "$stem"
+            session_verdict "$dir/session-$block.log"
             ;;
-        passed)
-            echo "failed row $id ($place): not caught"
+        signoff_early)
+            signoff_run "$dir" "$block"
+            signoff_verdict "$dir/signoff-$block.log"
             ;;
         *)
-            echo "failed row $id ($place): the session crashed, see $dir/session.log"
+            echo "unknown check"
             ;;
     esac
 }
 
+check_message() {
+    local dir=$1 block=$2 check=$3
+    case $check in
+        check_clock_gates) grep -a -m 1 -A 2 '^fault check failed' "$dir/session-$block.log" ;;
+        signoff_early) grep -a -m 2 -E '^ +fail ' "$dir/signoff-$block.log" ;;
+    esac | tr -s ' \n' ' ' | sed 's/^ //' | cut -c 1-240
+}
+
+check_log() {
+    case $3 in
+        check_clock_gates) echo "$1/session-$2.log" ;;
+        *) echo "$1/signoff-$2.log" ;;
+    esac
+}
+
+# The named checks run in order, stopping at the first that catches. Only a
+# check that passes on the clean copy counts.
+session_row() {
+    local id=$1 dir=$2 place=$3 block=$4 checks=$5
+    local check verdict caught="" notes=""
+    if [ -z "$block" ]; then
+        echo "failed row $id ($place): not run, its file is in no block"
+        return
+    fi
+    for check in $checks; do
+        if [ "${clean_verdicts["$block $check"]}" != passed ]; then
+            notes+=", $check not run as the clean copy did not pass it"
+            continue
+        fi
+        verdict=$(check_run "$dir" "$block" "$check" "fault_$id")
+        case $verdict in
+            tool)
+                caught="$check, $(check_message "$dir" "$block" "$check")"
+                break
+                ;;
+            passed) notes+=", $check passed" ;;
+            *) notes+=", $check: $verdict, see $(check_log "$dir" "$block" "$check")" ;;
+        esac
+    done
+    if [ -n "$caught" ]; then
+        echo "passed row $id ($place): caught by $caught"
+    else
+        echo "failed row $id ($place): not caught$notes"
+    fi
+}
+
 # clean copy
-# Its session writes the reference while its unit tests run.
+# Its session and sign-off checks, one of each for every block that an active
+# row names them on, run one after another while its unit tests run. The
+# sessions also write the references.
 clean=$(make_copy copy-0)
-clean_session=passed
-if [ ! -s "$start/3_place.odb" ]; then
-    clean_session="no reduced start at $start"
-else
-    rm -f "$build/reference.tcl"
-    FAULT_WRITE_REFERENCE=1 session_run "$clean" fault_clean &
-    session_pid=$!
-fi
+declare -A clean_verdicts
+clean_checks=$(awk -F'\t' '$4 == "active" && $2 == "session" && $5 != "" {n = split($3, checks, " "); for (i = 1; i <= n; i++) print $5 " " checks[i]}' <<< "$rows" | sort -u)
+while read -r block check; do
+    [ -n "$block" ] || continue
+    rm -f "$build/reference-$block.tcl" "$build/clean-$block-$check"
+    if [ ! -d "$root/blocks/$block/flow" ]; then
+        clean_verdicts["$block $check"]="no block $block"
+    elif [ ! -s "$(start_of "$block")/3_place.odb" ]; then
+        clean_verdicts["$block $check"]="no reduced start at $(start_of "$block")"
+    else
+        clean_verdicts["$block $check"]=passed
+    fi
+done <<< "$clean_checks"
+(
+    while read -r block check; do
+        [ -n "$block" ] && [ "${clean_verdicts["$block $check"]}" = passed ] || continue
+        FAULT_WRITE_REFERENCE=1 check_run "$clean" "$block" "$check" "fault_clean_$block" > "$build/clean-$block-$check"
+    done <<< "$clean_checks"
+) &
+session_pid=$!
 unit_files=$(awk -F'\t' '$4 == "active" && $2 == "unit" {print $3}' <<< "$rows" | tr ' ' '\n' | sort -u | tr '\n' ' ')
 clean_failures=""
 if [ -n "$unit_files" ]; then
@@ -176,20 +263,26 @@ if [ -n "$unit_files" ]; then
     echo "clean copy, unit tests: $(tail -1 "$clean/unit.out")"
     [ -n "$clean_failures" ] && sed 's/^/    fails /' <<< "$clean_failures"
 fi
-if [ "$clean_session" = passed ]; then
-    wait "$session_pid"
-    clean_session=$(session_verdict "$clean/session.log")
-    [ "$clean_session" = passed ] && [ ! -s "$build/reference.tcl" ] && clean_session="no reference written"
-fi
-echo "clean copy, session check: $clean_session"
-[ "$clean_session" = passed ] || grep -a -E '^fault check failed|^Error' "$clean/session.log" 2> /dev/null | head -3 | cut -c 1-300 | sed 's/^/    /'
+wait "$session_pid"
+while read -r block check; do
+    [ -n "$block" ] || continue
+    key="$block $check"
+    if [ "${clean_verdicts[$key]}" = passed ]; then
+        clean_verdicts[$key]=$(cat "$build/clean-$block-$check" 2> /dev/null || echo "no verdict")
+        if [ "$check" = check_clock_gates ] && [ "${clean_verdicts[$key]}" = passed ] && [ ! -s "$build/reference-$block.tcl" ]; then
+            clean_verdicts[$key]="no reference written"
+        fi
+    fi
+    echo "clean copy, $block $check: ${clean_verdicts[$key]}"
+    [ "${clean_verdicts[$key]}" = passed ] || grep -a -E '^fault check failed|^Error|^ +fail |^SIGNOFF' "$(check_log "$clean" "$block" "$check")" 2> /dev/null | head -3 | cut -c 1-300 | sed 's/^/    /'
+done <<< "$clean_checks"
 
 # planted faults
 # Session rows run one after another in the background, unit rows in the
 # foreground, and the verdicts are printed in row order.
 session_jobs=()
 declare -A places
-while IFS=$'\t' read -r id kind arguments status; do
+while IFS=$'\t' read -r id kind arguments status block; do
     verdict=$build/verdict-$id
     rm -f "$verdict"
     if [ "$status" != active ]; then
@@ -203,7 +296,7 @@ while IFS=$'\t' read -r id kind arguments status; do
     fi
     places[$id]=$place
     case $kind in
-        session) session_jobs+=("$id|$dir|$place") ;;
+        session) session_jobs+=("$id|$dir|$place|$block|$arguments") ;;
         unit) ;;
         *) echo "failed row $id: unknown check $kind" > "$verdict" ;;
     esac
@@ -211,13 +304,13 @@ done <<< "$rows"
 
 (
     for job in "${session_jobs[@]}"; do
-        IFS='|' read -r id dir place <<< "$job"
-        session_row "$id" "$dir" "$place" > "$build/verdict-$id"
+        IFS='|' read -r id dir place block arguments <<< "$job"
+        session_row "$id" "$dir" "$place" "$block" "$arguments" > "$build/verdict-$id"
     done
 ) &
 sessions_pid=$!
 
-while IFS=$'\t' read -r id kind arguments status; do
+while IFS=$'\t' read -r id kind arguments status block; do
     [ "$status" = active ] && [ "$kind" = unit ] && [ ! -e "$build/verdict-$id" ] || continue
     unit_row "$id" "$build/copy-$id" "${places[$id]}" "$arguments" > "$build/verdict-$id"
 done <<< "$rows"
@@ -225,7 +318,7 @@ wait "$sessions_pid"
 
 passed=0
 failed=0
-while IFS=$'\t' read -r id kind arguments status; do
+while IFS=$'\t' read -r id kind arguments status block; do
     line=$(cat "$build/verdict-$id" 2> /dev/null || echo "failed row $id: no verdict")
     echo "${line#* }"
     case $line in

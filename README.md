@@ -31,10 +31,10 @@ make test
 ```
 
 It runs the unit tests (tests/unit), the judge's comparison tests
-(tests/judge), takes the reduced memctl configuration through synthesis and
-placement, runs the tool on it and builds the stock clock tree on the result,
-then plants the faults of tests/faults/faults.tsv and checks that each is
-caught. It needs openroad, yosys, signoff and ORFS in `$FLOW_HOME`. CI runs it
+(tests/judge), takes the reduced memctl and eccdp configurations through
+synthesis and placement, runs the tool on each and builds the stock clock tree
+on its result, then plants the faults of tests/faults/faults.tsv and checks
+that each is caught. It needs openroad, yosys, signoff and ORFS in `$FLOW_HOME`. CI runs it
 through `.ci/run`. The judge's sessions on a routed small case need an
 8-minute ORFS run and are left out of CI (`JUDGE_LAYOUT=1 tests/judge/run.sh`
 runs them).
