@@ -75,8 +75,9 @@ Options common to the commands:
        a VCD read by the timer). Default: 0.3 for every enable.
    * - ``-trial_tree 0|1``
      - Fit the latency model on a trial tree in a child process and calibrate
-       the enable predictions on it (default 1). With 0 the stored default
-       coefficients are used with no calibration, and the report says so.
+       the enable predictions on it (default 1). With 0 no tree is built, the
+       model is derived from the block's own libraries and wire parasitics
+       (see Library model) with no calibration, and the report says so.
    * - ``-output_dir DIR``
      - Where the outputs are written. Default: ``cgopt_out``.
    * - ``-dry_run``
@@ -293,6 +294,187 @@ the constraints' own derate, for the calibration (see Enable timing). The rise
 in slack once the clock derate is set to one is the gate's derate loss, which
 the report sums up. It includes the removal of common path pessimism, so it
 is smaller than the derate of the whole arrival.
+
+Library model
+~~~~~~~~~~~~~
+
+The tool stores no latency figure fitted on a block. With ``-trial_tree 0``
+every figure of the model is derived from the block's own Liberty views and
+the clock wire parasitics that the timer holds, at the slow and the fast
+corner, in ps, fF and um. With a trial tree, a figure for which the trial has
+no data is derived in the same way: the coefficients of a corner when no gate
+was measured, a1 or a2 of a corner when every measured gate has the same sink
+count or the same half perimeter (a0 and the other slope are then fitted with
+that figure held), the gate delay of a master that no fitted gate uses, the
+capacitance per root sink when no root sink was traced, the buffer capacitance
+per gated sink when no gated sink was traced, and the largest gated fanout
+when no gate was fitted. The report names each figure so taken.
+
+Three kinds of cell are used:
+
+- The clock buffer B. It is the buffer of least Liberty drive resistance
+  among the cells named in the flow's ``CTS_BUF_LIST``, or, when that is
+  unset, among every buffer of the libraries that is marked dont_use neither
+  in Liberty nor by ``set_dont_use``. A buffer is classified as under Cells
+  and must have a rising arc from its input to its output.
+- Every clock-gating cell of the libraries with a rising timing arc from its
+  clock pin to its gated clock pin. A clock-gating cell may be dont_use.
+- The register master most common in the block, with its clock pin.
+
+The sink count k is the largest sink count n of a gate of the block that is
+not fixed, else of any gate, and at least 2.
+
+Each stage is the rising arc of one cell, timed by the timer on scratch cells
+with ``report_delay_calc`` at the corner's scene, late at the slow corner and
+early at the fast corner, with the input slew annotated on the cell. The
+scratch cells are added to the block unplaced and apart from the design, and
+are removed before the derivation returns. The clock slew σ of a corner is
+the output slew of B driving one input of B with σ at its own input, iterated
+from zero until it moves by no more than 0.001 ps (at most 20 steps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Figure
+     - Definition, per corner
+   * - d_B
+     - Delay of B driving one input of B, input slew σ.
+   * - d_1, d_k
+     - Delay of B driving the clock pins of 1 and of k registers of the
+       common master, input slew σ.
+   * - d_gate(G)
+     - Delay of clock-gating cell G from its clock pin to its gated clock
+       pin, driving one input of B, clock slew σ.
+   * - C_B, C_r
+     - Input capacitance of B and clock-pin capacitance of the common
+       register at the corner.
+   * - r_w, c_w
+     - ``est::wire_clk_resistance`` and ``est::wire_clk_capacitance`` of the
+       corner's scene, in kohm/um and fF/um.
+
+The subtree coefficients of each corner are::
+
+  a0 = d_B + d_1
+  a1 = (d_k - d_1) / log2(k)
+  a2 = rho * c_w + r_w * C_B,   rho = (d_k - d_1) / ((k - 1) * C_r)
+
+where d_k - d_1 is taken as zero if it is negative. So s(1, 0) is a root
+buffer of the subtree and a sink buffer with one register, s(k, 0) the same
+with k registers, and each micron of half perimeter adds the buffer's load
+slope times the wire capacitance and the wire resistance into the next
+buffer input. The gate delay of master G is d_gate(G). The root latency L of
+a clock is s(N, b) of its N registers and their half perimeter b, plus the
+mean gate delay of the masters of the block's gates (of every derived master
+when the block has no gate).
+
+The capacitances are taken at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Derivation
+   * - Per root sink
+     - C_B / (k - 1) + c_w * sqrt(A / N_r) / 2, the share of a tree of
+       buffers that each drive k sinks, and the mean distance to the nearest
+       root sink when the root sinks are spread evenly. The root sinks are the
+       gates whose CK driver in the functional mode is the root net and the
+       registers without a gate, N_r is their count and A the area of their
+       bounding box. The wire term is zero for fewer than two.
+   * - Buffers per gated sink
+     - C_B * sum(1 + ceil(n_g / k)) / sum(n_g) over the gates g with at least
+       one sink, a root and a sink buffer for every k sinks, or 2 C_B when no
+       gate has a sink.
+   * - Largest gated fanout
+     - k.
+   * - Wire per micron
+     - c_w, as with a trial tree.
+
+These figures take the place of the trial's in Cost and Decision, so a gate
+may take up to 4k registers.
+
+The command stops with an error before any edit, and leaves the database as
+it was, when the libraries lack what the derivation needs: no clock-gating
+cell with the arc, a gate of the block whose master lacks it, no buffer that
+qualifies (the error names ``CTS_BUF_LIST`` when it is set), or no register
+in the block. With a trial tree these errors arise only when a figure has to
+be derived.
+
+On the ASAP7 probe case (``tests/cases/probe_small``, placed by the flow)
+the derived s(n, b) was compared with the subtree latency that the trial tree
+measured, for each gate that the fit takes. The derived model predicts within
+8 ps at the slow corner and 5 ps at the fast corner of the trial:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 14 14 14 14 14
+
+   * - Gate
+     - n
+     - b (um)
+     - Slow, trial
+     - Slow, derived
+     - Fast, trial
+     - Fast, derived
+   * - u_cg_a1
+     - 4
+     - 3.7
+     - 60.7
+     - 62.7
+     - 29.6
+     - 33.6
+   * - u_cg_inv
+     - 4
+     - 2.8
+     - 70.2
+     - 62.5
+     - 34.0
+     - 33.5
+   * - u_cg_a0
+     - 8
+     - 9.2
+     - 61.6
+     - 64.2
+     - 30.1
+     - 34.8
+   * - u_cg_a2
+     - 8
+     - 5.8
+     - 62.0
+     - 63.6
+     - 30.2
+     - 34.2
+   * - u_cg_self
+     - 9
+     - 11.6
+     - 62.8
+     - 64.7
+     - 30.7
+     - 35.2
+   * - u_cg_wide
+     - 16
+     - 10.2
+     - 63.4
+     - 64.9
+     - 30.9
+     - 35.2
+
+The figures are in ps. The mean error is 2.9 ps at the slow corner and 3.7 ps
+at the fast corner. The largest are 7.6 ps on u_cg_inv, whose registers sit
+behind a clock inverter, and 4.7 ps on u_cg_a0. The derived gate delay of the
+probe's master (ICGx1_ASAP7_75t_R) is 31.0 ps slow and 13.7 ps fast, against
+32.0 to 33.0 ps and 13.8 to 14.2 ps in the trial. The two gates outside the
+fit, whose single sink is a clock mux or a macro clock pin, measured 1.2 ps
+(u_cg_bypass) and 9.7 ps (u_cg_ram) at the slow corner, and the derived model,
+which does not tell them apart, predicts a full subtree for them. The
+comparison was made on placements with one and with three threads, which gave
+the same figures. The bound is measured only up to k sinks (16 on the probe),
+and a larger subtree is an extrapolation of the log2(n) term. On the derate
+unit case, whose gate cg_d spreads 16 registers over 187 um, the trial tree
+measured 104.6 ps slow and 61.4 ps fast against 93.8 ps and 62.6 ps derived,
+so the b term holds at that span to 11 ps.
 
 Register arrivals
 ~~~~~~~~~~~~~~~~~

@@ -75,19 +75,19 @@ proc ::cgopt::decide_period {clock} {
   return [expr {[get_property [lindex $found 0] period] * [sta::unit_scale time] * 1e12}]
 }
 
-# enable wire delay per micron at the slow corner: driver resistance times wire capacitance
+# Enable wire delay per micron at the slow corner: driver resistance times
+# wire capacitance. A port, or a driver without a drive resistance, is taken
+# to be as strong as the clock buffer of the library model.
 proc ::cgopt::decide_wire_ps_per_um {model gate} {
   set record [dict get $model gates $gate]
-  set resistance 2.0
+  set resistance {}
   set driver [decide_enable_driver $model $gate]
   if {[dict exists $driver master] && [dict get $driver master] ne {}} {
-    foreach port [get_lib_pins -quiet */[dict get $driver master]/[dict get $driver pin]] {
-      set value [get_property $port drive_resistance]
-      if {[string is double -strict $value] && $value > 0} {
-        set resistance [expr {$value * [sta::unit_scale resistance] / 1000.0}]
-      }
-      break
-    }
+    set resistance [latency_drive_kohm [dict get $driver master] [dict get $driver pin]]
+  }
+  if {$resistance eq {}} {
+    set buffer [latency_clock_buffer]
+    set resistance [latency_drive_kohm $buffer [dict get [cells_classify] $buffer pins out]]
   }
   set scene [lindex [latency_corner_scenes] 0]
   set capacitance [expr {[est::wire_signal_capacitance $scene] * 1e9}]

@@ -1,16 +1,4 @@
 namespace eval ::cgopt {
-  # Coefficients of s(n, b) in ps and ps/um, with gate delays and capacitances
-  # in ps and fF, as fitted on the ASAP7 probe case with the stock tree. They
-  # are used only when no trial tree is built. The fanout limit is a round
-  # figure, since the probe's largest gate drives only 16 registers.
-  variable latency_default {
-    slow {a0 62.9 a1 0.0 a2 0.042}
-    fast {a0 30.5 a1 0.0 a2 0.043}
-    gate_delay {slow 32.2 fast 13.9}
-    root_per_sink_ff 3.49
-    buffer_ff_per_sink 0.85
-    max_fanout 64
-  }
   variable latency_runs 0
 }
 
@@ -23,7 +11,7 @@ proc ::cgopt::latency_fit {model args} {
     }
   }
   if {!$trial} {
-    return [latency_default_model $model]
+    return [latency_library_model $model]
   }
 
   set start [clock milliseconds]
@@ -121,8 +109,7 @@ proc ::cgopt::latency_gate_delay {latency master {corner slow}} {
     }
   }
   if {[llength $values] == 0} {
-    variable latency_default
-    return [dict get $latency_default gate_delay $corner]
+    error "cgopt: the latency model has no gate delay for $master at the $corner corner"
   }
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -242,32 +229,32 @@ proc ::cgopt::latency_wire_ff_per_um {} {
   return [expr {[est::wire_clk_capacitance $scene] * 1e9}]
 }
 
-# default model: stored coefficients, roots from each clock's register spread
-proc ::cgopt::latency_default_model {model} {
-  variable latency_default
-  set result [dict create source default]
-  dict set result coefficients [dict get $latency_default slow]
-  dict set result corners fast coefficients [dict get $latency_default fast]
+# Without a trial tree every figure comes from the block's own libraries and
+# wire parasitics. Roots are the subtree model over each clock's registers
+# plus the mean gate delay.
+proc ::cgopt::latency_library_model {model} {
+  set figures [latency_library_figures $model]
+  set result [dict create source library library $figures]
+  dict set result coefficients [dict get $figures slow coefficients]
+  dict set result corners fast coefficients [dict get $figures fast coefficients]
+  dict set result gate_delay [dict get $figures gate_delay]
 
-  set gate_delay {}
-  dict for {name record} [dict get $model gates] {
-    dict set gate_delay [dict get $record master] [dict get $latency_default gate_delay]
+  set masters [lsort -unique [lmap record [dict values [dict get $model gates]] {dict get $record master}]]
+  if {[llength $masters] == 0} {
+    set masters [dict keys [dict get $figures gate_delay]]
   }
-  dict set result gate_delay $gate_delay
-
-  # root latency is the subtree model applied to every register of the clock
   set points {}
   dict for {name record} [dict get $model registers] {
     set path [lindex [dict values [dict get $record path]] 0]
     dict lappend points [dict get $path root] [dict get $record xy]
   }
   foreach corner {slow fast} {
+    set delays [lmap master $masters {dict get $figures gate_delay $master $corner}]
+    set delay [expr {[tcl::mathop::+ {*}$delays] / double([llength $delays])}]
     set roots {}
     dict for {clock list} $points {
-      set probe [dict create coefficients [dict get $latency_default slow] \
-                   corners [dict create fast [dict create coefficients [dict get $latency_default fast]]]]
-      set s [latency_predict $probe [llength $list] [latency_halfperimeter $list] $corner]
-      dict set roots $clock [expr {$s + [dict get $latency_default gate_delay $corner]}]
+      set s [latency_predict $result [llength $list] [latency_halfperimeter $list] $corner]
+      dict set roots $clock [expr {$s + $delay}]
     }
     if {$corner eq "slow"} {
       dict set result root $roots
@@ -277,13 +264,355 @@ proc ::cgopt::latency_default_model {model} {
   }
 
   dict set result fit {count 0 mean_ps 0.0 max_ps 0.0}
-  dict set result cap [dict create \
-    root_per_sink_ff [dict get $latency_default root_per_sink_ff] \
-    wire_ff_per_um [latency_wire_ff_per_um] \
-    max_fanout [dict get $latency_default max_fanout] \
-    buffer_ff_per_sink [dict get $latency_default buffer_ff_per_sink]]
+  dict set result cap [dict create root_per_sink_ff [dict get $figures root_per_sink_ff] \
+    wire_ff_per_um [latency_wire_ff_per_um] max_fanout [dict get $figures max_fanout] \
+    buffer_ff_per_sink [dict get $figures buffer_ff_per_sink]]
   dict set result trial_seconds 0.0
   return $result
+}
+
+# Figures of the library model, in ps, fF and um. The clock buffer, each
+# clock-gate master and the sink stages are timed on scratch cells, which
+# are removed before the procedure returns.
+proc ::cgopt::latency_library_figures {model} {
+  set cells [cells_classify]
+
+  # clock-gate masters with a CK to GCLK arc
+  set masters {}
+  set lacking {}
+  dict for {name entry} $cells {
+    if {[dict get $entry kind] ne "icg"} {
+      continue
+    }
+    if {[latency_library_arc $name [dict get $entry pins ck] [dict get $entry pins gclk]]} {
+      lappend masters $name
+    } else {
+      lappend lacking $name
+    }
+  }
+  if {[llength $masters] == 0} {
+    error "cgopt: the libraries hold no clock-gating cell with a timing arc from its clock pin to its gated clock pin, so no latency model can be derived"
+  }
+  foreach record [dict values [dict get $model gates]] {
+    set master [dict get $record master]
+    if {$master in $lacking} {
+      error "cgopt: clock-gating cell $master has no timing arc from [dict get $record pins ck] to [dict get $record pins gclk] in the libraries, so no latency model can be derived"
+    }
+  }
+  set buffer [latency_clock_buffer]
+
+  # sink stage: the most common register master, as many sinks as the largest gate
+  set counts {}
+  dict for {name record} [dict get $model registers] {
+    dict incr counts [list [dict get $record master] [dict get $record pin]]
+  }
+  if {[dict size $counts] == 0} {
+    error "cgopt: the block has no register clock pin, so no latency model can be derived"
+  }
+  set register [lindex [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 $counts]] 0]
+  set sinks [latency_library_fanout $model]
+
+  set measured [latency_library_measure $buffer $masters $register $sinks]
+
+  set result [dict create buffer $buffer register $register sinks $sinks gate_delay {}]
+  foreach corner {slow fast} {
+    set scene [timing_scene $corner]
+    set figures [dict get $measured $corner]
+    set resistance [expr {[est::wire_clk_resistance $scene] * 1e-9}]
+    set capacitance [expr {[est::wire_clk_capacitance $scene] * 1e9}]
+    set load [expr {max(0.0, [dict get $figures sink_delay_all] - [dict get $figures sink_delay_one])}]
+    set slope [expr {$load / (($sinks - 1) * [dict get $figures register_pin_ff])}]
+    dict set figures wire_kohm_per_um $resistance
+    dict set figures wire_ff_per_um $capacitance
+    dict set figures ps_per_ff $slope
+    dict set figures coefficients [dict create \
+      a0 [expr {[dict get $figures buffer_delay] + [dict get $figures sink_delay_one]}] \
+      a1 [expr {$load * log(2) / log($sinks)}] \
+      a2 [expr {$slope * $capacitance + $resistance * [dict get $figures buffer_pin_ff]}]]
+    dict for {master delay} [dict get $figures gate_delay] {
+      dict set result gate_delay $master $corner $delay
+    }
+    dict set result $corner [dict remove $figures gate_delay]
+  }
+
+  # Capacitances at the slow corner. A root sink carries its share of a tree
+  # of buffers that each drive the sink count, and the mean distance to its
+  # nearest neighbour among root sinks spread evenly over their bounding box.
+  set buffer_ff [dict get $result slow buffer_pin_ff]
+  set points {}
+  set functional [lindex [dict keys [dict get $model modes]] 0]
+  dict for {name record} [dict get $model gates] {
+    if {[string match root:* [latency_optional [latency_optional $record driver] $functional]]} {
+      lappend points [dict get $record xy]
+    }
+  }
+  dict for {name record} [dict get $model registers] {
+    if {[dict get $record gate] eq ""} {
+      lappend points [dict get $record xy]
+    }
+  }
+  set spacing 0.0
+  if {[llength $points] > 1} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set area [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                    * ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set spacing [expr {0.5 * sqrt($area / [llength $points])}]
+  }
+  dict set result root_spacing_um $spacing
+  dict set result root_per_sink_ff [expr {$buffer_ff / ($sinks - 1) + [dict get $result slow wire_ff_per_um] * $spacing}]
+
+  # two buffer inputs for a subtree up to the sink count, one more per further group
+  set buffers 0
+  set total 0
+  foreach gate [dict keys [dict get $model gates]] {
+    set count [lindex [latency_gate_sinks $model $gate] 0]
+    if {$count > 0} {
+      incr buffers [expr {1 + ($count + $sinks - 1) / $sinks}]
+      incr total $count
+    }
+  }
+  dict set result buffer_ff_per_sink [expr {$total > 0 ? $buffer_ff * $buffers / double($total) : 2.0 * $buffer_ff}]
+  dict set result max_fanout $sinks
+  return $result
+}
+
+# largest sink count of the block's free gates, else of any gate, at least two
+proc ::cgopt::latency_library_fanout {model} {
+  set free 0
+  set any 0
+  dict for {name record} [dict get $model gates] {
+    set count [lindex [latency_gate_sinks $model $name] 0]
+    set any [expr {max($any, $count)}]
+    if {[dict get $record fixed] eq ""} {
+      set free [expr {max($free, $count)}]
+    }
+  }
+  return [expr {max(2, $free > 0 ? $free : $any)}]
+}
+
+proc ::cgopt::latency_library_arc {master from to} {
+  set cell [sta::find_liberty_cell $master]
+  if {$cell eq "NULL" || $cell eq ""} {
+    return 0
+  }
+  foreach arc_set [$cell timing_arc_sets] {
+    if {[get_name [$arc_set from]] ne $from || [get_name [$arc_set to]] ne $to} {
+      continue
+    }
+    foreach arc [$arc_set timing_arcs] {
+      if {[$arc from_edge] eq "^" && [$arc to_edge] eq "^"} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# The clock buffer is the strongest, by Liberty drive resistance, of the
+# buffers that the flow names for the tree builder (CTS_BUF_LIST), else of
+# every buffer of the libraries that is not dont_use.
+proc ::cgopt::latency_clock_buffer {} {
+  set cells [cells_classify]
+  set listed {}
+  if {[info exists ::env(CTS_BUF_LIST)]} {
+    set listed [string trim $::env(CTS_BUF_LIST)]
+  }
+  set names {}
+  if {$listed ne ""} {
+    foreach name $listed {
+      if {[dict exists $cells $name] && [dict get $cells $name kind] eq "buffer"} {
+        lappend names $name
+      }
+    }
+  } else {
+    # marks of set_dont_use are held by the resizer, not in Liberty
+    sta::redirect_string_begin
+    rsz::report_dont_use
+    set marked [lrange [split [string trim [sta::redirect_string_end]] \n] 1 end]
+    set marked [lmap line $marked {string trim $line}]
+    dict for {name entry} $cells {
+      if {[dict get $entry kind] ne "buffer" || $name in $marked} {
+        continue
+      }
+      set cell [lindex [get_lib_cells -quiet */$name] 0]
+      if {$cell ne "" && ![get_property $cell dont_use]} {
+        lappend names $name
+      }
+    }
+  }
+
+  set best {}
+  foreach name [lsort $names] {
+    set pins [dict get $cells $name pins]
+    if {![latency_library_arc $name [dict get $pins in] [dict get $pins out]]} {
+      continue
+    }
+    set resistance [latency_drive_kohm $name [dict get $pins out]]
+    if {$resistance ne {} && ($best eq {} || $resistance < [lindex $best 1])} {
+      set best [list $name $resistance]
+    }
+  }
+  if {$best eq {}} {
+    if {$listed ne ""} {
+      error "cgopt: no cell of CTS_BUF_LIST ($listed) is a buffer with a timing arc and a drive resistance in the libraries, so no latency model can be derived"
+    }
+    error "cgopt: the libraries hold no usable clock buffer (one input, one output that follows it, not dont_use, with a timing arc and a drive resistance), so no latency model can be derived"
+  }
+  return [lindex $best 0]
+}
+
+# Liberty drive resistance of an output pin in kilohms, empty without one
+proc ::cgopt::latency_drive_kohm {master pin} {
+  set port [lindex [get_lib_pins -quiet */$master/$pin] 0]
+  if {$port eq ""} {
+    return {}
+  }
+  set value [get_property $port drive_resistance]
+  if {![string is double -strict $value] || $value <= 0} {
+    return {}
+  }
+  return [expr {$value * [sta::unit_scale resistance] / 1000.0}]
+}
+
+# Times the stages of the library model on scratch cells at both corners:
+# the buffer driving one buffer input at the slew it gives itself, the
+# buffer driving one and all the sinks, and each clock-gate master driving
+# one buffer input. The timer annotates no slew on a net that it has not
+# timed, so every stage input gets the converged slew by hand.
+proc ::cgopt::latency_library_measure {buffer masters register sinks} {
+  set cells [cells_classify]
+  set block [ord::get_db_block]
+  set prefix cgopt_scratch_[pid]
+  while {[$block findInst ${prefix}_pre] ne "NULL"} {
+    append prefix _
+  }
+  lassign $register register_master clock_pin
+  set in [dict get $cells $buffer pins in]
+  set out [dict get $cells $buffer pins out]
+  set insts {}
+  set nets {}
+  try {
+    # buffer to buffer, and the sink stages
+    set pre [latency_scratch_cell insts ${prefix}_pre $buffer]
+    set mid [latency_scratch_cell insts ${prefix}_mid $buffer]
+    latency_scratch_net nets ${prefix}_n_pre [$pre findITerm $out] [list [$mid findITerm $in]]
+    set one [latency_scratch_cell insts ${prefix}_one $buffer]
+    set first [latency_scratch_cell insts ${prefix}_r0 $register_master]
+    latency_scratch_net nets ${prefix}_n_one [$one findITerm $out] [list [$first findITerm $clock_pin]]
+    set all [latency_scratch_cell insts ${prefix}_all $buffer]
+    set loads {}
+    for {set index 1} {$index <= $sinks} {incr index} {
+      lappend loads [[latency_scratch_cell insts ${prefix}_r$index $register_master] findITerm $clock_pin]
+    }
+    latency_scratch_net nets ${prefix}_n_all [$all findITerm $out] $loads
+
+    # clock gates, each driving one buffer input
+    set index 0
+    foreach master $masters {
+      set pins [dict get $cells $master pins]
+      set gate [latency_scratch_cell insts ${prefix}_g$index $master]
+      set load [latency_scratch_cell insts ${prefix}_l$index $buffer]
+      latency_scratch_net nets ${prefix}_n_g$index [$gate findITerm [dict get $pins gclk]] [list [$load findITerm $in]]
+      incr index
+    }
+
+    set result {}
+    foreach corner {slow fast} {
+      set slew 0.0
+      for {set step 0} {$step < 20} {incr step} {
+        lassign [latency_library_stage ${prefix}_pre/$in ${prefix}_pre/$out $corner $slew] delay next
+        set change [expr {abs($next - $slew)}]
+        set slew $next
+        if {$change <= 1e-3} {
+          break
+        }
+      }
+      lassign [latency_library_stage ${prefix}_pre/$in ${prefix}_pre/$out $corner $slew] buffer_delay
+      lassign [latency_library_stage ${prefix}_one/$in ${prefix}_one/$out $corner $slew] sink_delay_one
+      lassign [latency_library_stage ${prefix}_all/$in ${prefix}_all/$out $corner $slew] sink_delay_all
+      set gate_delay {}
+      set index 0
+      foreach master $masters {
+        set pins [dict get $cells $master pins]
+        lassign [latency_library_stage ${prefix}_g$index/[dict get $pins ck] ${prefix}_g$index/[dict get $pins gclk] \
+                   $corner $slew] delay
+        dict set gate_delay $master $delay
+        incr index
+      }
+      dict set result $corner [dict create slew $slew buffer_delay $buffer_delay sink_delay_one $sink_delay_one \
+        sink_delay_all $sink_delay_all buffer_pin_ff [latency_library_pin_ff ${prefix}_mid/$in $corner] \
+        register_pin_ff [latency_library_pin_ff ${prefix}_r0/$clock_pin $corner] gate_delay $gate_delay]
+    }
+  } finally {
+    foreach inst $insts {
+      odb::dbInst_destroy $inst
+    }
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+  }
+  return $result
+}
+
+proc ::cgopt::latency_scratch_cell {listVar name master} {
+  upvar $listVar list
+  set db_master [[ord::get_db] findMaster $master]
+  if {$db_master eq "NULL"} {
+    error "cgopt: no LEF master $master for the library model"
+  }
+  set inst [odb::dbInst_create [ord::get_db_block] $db_master $name]
+  if {$inst eq "NULL"} {
+    error "cgopt: cannot make the scratch cell $name of the library model"
+  }
+  lappend list $inst
+  return $inst
+}
+
+proc ::cgopt::latency_scratch_net {listVar name driver loads} {
+  upvar $listVar list
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  lappend list $net
+  $driver connect $net
+  foreach load $loads {
+    $load connect $net
+  }
+}
+
+# rising delay and output slew of one cell arc in ps, late at the slow corner
+# and early at the fast corner, from the input slew given
+proc ::cgopt::latency_library_stage {from to corner slew} {
+  set scene [timing_scene $corner]
+  set min_max [expr {$corner eq "slow" ? "max" : "min"}]
+  set_assigned_transition -scene $scene -rise -fall [timing_time_to_user $slew] [get_pins $from]
+  set vertex [lindex [[sta::find_pin $from] vertices] 0]
+  set edges [$vertex out_edge_iterator]
+  set text {}
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[get_full_name [[$edge to] pin]] ne $to} {
+      continue
+    }
+    foreach arc [$edge timing_arcs] {
+      if {[$arc from_edge] eq "^" && [$arc to_edge] eq "^"} {
+        set text [sta::report_delay_calc_cmd $edge $arc [sta::find_scene $scene] $min_max 6]
+        break
+      }
+    }
+    break
+  }
+  $edges finish
+  if {![regexp {(?n)^Delay = (\S+)} $text -> delay] || ![regexp {(?n)^Slew = (\S+)} $text -> output]
+      || ![string is double -strict $delay] || ![string is double -strict $output]} {
+    error "cgopt: the timer gave no delay from $from to $to at the $corner corner for the library model"
+  }
+  set scale [expr {[sta::unit_scale time] * 1e12}]
+  return [list [expr {$delay * $scale}] [expr {$output * $scale}]]
+}
+
+proc ::cgopt::latency_library_pin_ff {name corner} {
+  set port [[sta::find_pin $name] liberty_port]
+  return [expr {[$port capacitance [sta::find_scene [timing_scene $corner]] max] * 1e15}]
 }
 
 proc ::cgopt::latency_trial_run {model} {
@@ -823,7 +1152,6 @@ file rename -force @OUTPUT@.part @OUTPUT@
 
 # least squares on s(n, b) per corner, roots and gate delays from the trial arrivals
 proc ::cgopt::latency_fit_data {model data} {
-  variable latency_default
   set registers [dict get $data registers]
   set gates [dict get $data gates]
   if {[dict size $registers] == 0} {
@@ -845,6 +1173,8 @@ proc ::cgopt::latency_fit_data {model data} {
   }
 
   set result [dict create source trial]
+  set library {}
+  set derived {}
   foreach corner {slow fast} {
     set sums {}
     dict for {name record} $registers {
@@ -864,7 +1194,35 @@ proc ::cgopt::latency_fit_data {model data} {
       lappend rows [list 1.0 [expr {log([dict get $record sinks]) / log(2)}] \
                       [dict get $record halfperimeter] [dict get $record subtree $corner]]
     }
-    set coefficients [latency_least_squares $rows [dict get $latency_default $corner]]
+    # A slope that every gate shares one value of cannot be resolved, so it
+    # is the library figure and the rest is fitted around it.
+    set fixed {}
+    foreach {name column} {a1 1 a2 2} {
+      set values [lmap row $rows {lindex $row $column}]
+      if {[llength $rows] > 0 && [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values] < 1e-9} {
+        latency_library_once library $model
+        dict set fixed $name [list $column [dict get $library $corner coefficients $name]]
+        lappend derived "$name at the $corner corner"
+      }
+    }
+    set solved $rows
+    dict for {name record} $fixed {
+      lassign $record column value
+      set solved [lmap row $solved {
+        lset row 3 [expr {[lindex $row 3] - $value * [lindex $row $column]}]
+        lset row $column 0.0
+      }]
+    }
+    set coefficients [latency_least_squares $solved]
+    if {$coefficients eq {}} {
+      latency_library_once library $model
+      set coefficients [dict get $library $corner coefficients]
+      lappend derived "coefficients at the $corner corner"
+    } else {
+      dict for {name record} $fixed {
+        dict set coefficients $name [lindex $record 1]
+      }
+    }
 
     set errors {}
     foreach row $rows {
@@ -893,6 +1251,13 @@ proc ::cgopt::latency_fit_data {model data} {
   if {![dict exists $result gate_delay]} {
     dict set result gate_delay {}
   }
+  foreach master [lsort -unique [lmap record [dict values [dict get $model gates]] {dict get $record master}]] {
+    if {![dict exists $result gate_delay $master]} {
+      latency_library_once library $model
+      dict set result gate_delay $master [dict get $library gate_delay $master]
+      lappend derived "gate delay of $master"
+    }
+  }
 
   # predicted against measured CK arrival
   set errors {}
@@ -909,22 +1274,34 @@ proc ::cgopt::latency_fit_data {model data} {
 
   # capacitance per root sink, gated buffers per sink, largest gated fanout
   set root_sinks [dict get $data root sinks]
-  set root_per_sink [dict get $latency_default root_per_sink_ff]
   if {$root_sinks > 0} {
     set root_per_sink [expr {[dict get $data root capacitance_ff] / $root_sinks}]
+  } else {
+    latency_library_once library $model
+    set root_per_sink [dict get $library root_per_sink_ff]
+    lappend derived "capacitance per root sink"
   }
   set gated_sinks [dict get $data gated sinks]
-  set buffer_per_sink [dict get $latency_default buffer_ff_per_sink]
   if {$gated_sinks > 0} {
     set buffer_per_sink [expr {[dict get $data gated buffer_ff] / $gated_sinks}]
+  } else {
+    latency_library_once library $model
+    set buffer_per_sink [dict get $library buffer_ff_per_sink]
+    lappend derived "buffer capacitance per gated sink"
   }
   set fanout 0
   dict for {name record} $typical {
     set fanout [expr {max($fanout, [dict get $record sinks])}]
   }
   if {$fanout == 0} {
-    set fanout [dict get $latency_default max_fanout]
+    latency_library_once library $model
+    set fanout [dict get $library max_fanout]
+    lappend derived "largest gated fanout"
   }
+  if {$library ne {}} {
+    dict set result library $library
+  }
+  dict set result derived $derived
   dict set result cap [dict create root_per_sink_ff $root_per_sink wire_ff_per_um [latency_wire_ff_per_um] \
                          max_fanout $fanout buffer_ff_per_sink $buffer_per_sink]
   # Gates left out of the fit, the fixed ones at SRAM clock pins among them,
@@ -944,6 +1321,14 @@ proc ::cgopt::latency_fit_data {model data} {
   dict set result derate [latency_derate_data $model $data]
   dict set result trial_seconds [dict get $data seconds]
   return $result
+}
+
+# library figures for what the trial does not give, derived once per fit
+proc ::cgopt::latency_library_once {figuresVar model} {
+  upvar $figuresVar figures
+  if {$figures eq {}} {
+    set figures [latency_library_figures $model]
+  }
 }
 
 # Enable losses to the clock derate measured in the trial tree, for the
@@ -1453,9 +1838,10 @@ proc ::cgopt::latency_arrival_spread {arrivals clock level halfperimeter corner}
 
 # A slope that the data cannot resolve (one sink count, one spread) or that
 # comes out negative is dropped and set to zero, so a small block still fits.
-proc ::cgopt::latency_least_squares {rows defaults} {
+# Empty when no column set can be solved.
+proc ::cgopt::latency_least_squares {rows} {
   set names {a0 a1 a2}
-  set result $defaults
+  set result {}
   if {[llength $rows] == 0} {
     return $result
   }

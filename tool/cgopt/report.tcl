@@ -87,8 +87,14 @@ namespace eval ::cgopt {
     puts $channel "Latency model"
     if {[dict get $latency source] eq "trial"} {
       puts $channel "  fitted on a trial tree built in a child process"
+      if {[dict exists $latency derived] && [llength [dict get $latency derived]] > 0} {
+        puts $channel "  derived from the libraries where the trial gave no data: [join [dict get $latency derived] {, }]"
+      }
     } else {
-      puts $channel "  stored default coefficients, no trial tree was built"
+      puts $channel "  default model derived from the libraries, not fitted, no trial tree was built"
+    }
+    if {[dict exists $latency library]} {
+      report_library $channel [dict get $latency library]
     }
     set corners [dict create slow [dict filter $latency key coefficients root]]
     if {[dict exists $latency corners]} {
@@ -109,8 +115,10 @@ namespace eval ::cgopt {
       }
     }
     set fit [dict get $latency fit]
-    puts $channel [format "  fit over %s gates: mean error %.1f ps, largest %.1f ps" \
-      [dict get $fit count] [dict get $fit mean_ps] [dict get $fit max_ps]]
+    if {[dict get $latency source] eq "trial"} {
+      puts $channel [format "  fit over %s gates: mean error %.1f ps, largest %.1f ps" \
+        [dict get $fit count] [dict get $fit mean_ps] [dict get $fit max_ps]]
+    }
     if {[dict exists $latency measured] && [dict size [dict get $latency measured]] > 0} {
       puts $channel [format "  trial arrivals kept for %d gates outside the fit:" [dict size [dict get $latency measured]]]
       foreach gate [lsort -dictionary [dict keys [dict get $latency measured]]] {
@@ -152,6 +160,23 @@ namespace eval ::cgopt {
     puts $channel ""
     report_invariants $channel [dict create violations [dict get $summary violations] \
       summaries [dict get $summary summaries_final] start [dict get $summary summaries_start]]
+  }
+
+  proc report_library {channel library} {
+    puts $channel [format "  clock buffer %s, sink stage of %d %s clock pins" [dict get $library buffer] \
+      [dict get $library sinks] [join [dict get $library register] /]]
+    foreach corner {slow fast} {
+      set figures [dict get $library $corner]
+      puts $channel [format "  %s: slew %.1f ps, buffer stage %.1f ps, sink stage %.1f to %.1f ps, buffer pin %.3f fF, register pin %.3f fF, wire %.4g kohm/um and %.4g fF/um" \
+        $corner [dict get $figures slew] [dict get $figures buffer_delay] [dict get $figures sink_delay_one] \
+        [dict get $figures sink_delay_all] [dict get $figures buffer_pin_ff] [dict get $figures register_pin_ff] \
+        [dict get $figures wire_kohm_per_um] [dict get $figures wire_ff_per_um]]
+    }
+    dict for {master delays} [dict get $library gate_delay] {
+      puts $channel [format "    gate delay %-24s slow %.1f ps, fast %.1f ps" $master [dict get $delays slow] [dict get $delays fast]]
+    }
+    puts $channel [format "  per root sink %.3f fF, buffers per gated sink %.3f fF, largest gated fanout %d" \
+      [dict get $library root_per_sink_ff] [dict get $library buffer_ff_per_sink] [dict get $library max_fanout]]
   }
 
   proc report_derate {channel latency} {

@@ -1,4 +1,5 @@
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+set ihp_platform_dir [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
 
 proc liberty_files {corner skip} {
   set files {}
@@ -14,6 +15,15 @@ proc liberty_files {corner skip} {
     lappend files [lindex $matches 0]
   }
   return $files
+}
+
+proc ihp_liberty_files {corner} {
+  set name [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner]
+  set file [file join $::ihp_platform_dir lib $name.lib]
+  if {![file exists $file]} {
+    error "no $corner Liberty $file"
+  }
+  return [list $file]
 }
 
 proc macro_files {} {
@@ -36,10 +46,30 @@ proc case_write {case variant} {
   }
   return [dict create case $case variant $variant top $netlist::top die $netlist::die \
     verilog $verilog modes $netlist::modes places $places renamed $renamed \
-    macros [expr {[lsearch -glob [dict values $netlist::cells] *fakeram*] >= 0}]]
+    macros [expr {[lsearch -glob [dict values $netlist::cells] *fakeram*] >= 0}] \
+    platform $netlist::platform]
 }
 
+# An IHP case may name Liberty files of its own folder (-liberty), which
+# then stand for the kit's at both corners.
 proc case_load_libraries {description skip} {
+  if {[dict get $description platform] eq "ihp"} {
+    read_lef [file join $::ihp_platform_dir lef sg13g2_tech.lef]
+    read_lef [file join $::ihp_platform_dir lef sg13g2_stdcell.lef]
+    define_corners slow fast
+    foreach corner {slow fast} {
+      set files [ihp_liberty_files $corner]
+      if {[dict exists $description liberty] && [dict get $description liberty] ne {}} {
+        set files [lmap file [dict get $description liberty] {
+          file join $::repo_root tests cases [dict get $description case] $file
+        }]
+      }
+      foreach file $files {
+        read_liberty -corner $corner $file
+      }
+    }
+    return
+  }
   read_lef [file join $::platform_dir lef asap7_tech_1x_201209.lef]
   read_lef [file join $::platform_dir lef asap7sc7p5t_28_R_1x_220121a.lef]
   if {[dict get $description macros]} {
@@ -64,6 +94,13 @@ proc case_link {description} {
 
 proc case_floorplan {description} {
   lassign [dict get $description die] width height
+  if {[dict get $description platform] eq "ihp"} {
+    initialize_floorplan -die_area [list 0 0 $width $height] \
+      -core_area [list 7.68 7.56 [expr {$width - 7.68}] [expr {$height - 7.56}]] -site CoreSite
+    source [file join $::ihp_platform_dir make_tracks.tcl]
+    place_pins -hor_layers Metal3 -ver_layers Metal2
+    return
+  }
   initialize_floorplan -die_area [list 0 0 $width $height] \
     -core_area [list 2.16 2.16 [expr {$width - 2.16}] [expr {$height - 2.16}]] -site asap7sc7p5t
   source [file join $::platform_dir openRoad make_tracks.tcl]
@@ -98,15 +135,42 @@ proc case_place {description} {
 
 proc case_timing {description} {
   read_sdc [dict get $description modes func]
-  source [file join $::platform_dir setRC.tcl]
+  source [file join [case_platform_dir $description] setRC.tcl]
   estimate_parasitics -placement
 }
 
+proc case_platform_dir {description} {
+  return [expr {[dict get $description platform] eq "ihp" ? $::ihp_platform_dir : $::platform_dir}]
+}
+
+# The trial tree child of the tool reads the flow's settings from the
+# environment. These are the IHP block's clock tree settings, with the
+# cluster size at the Liberty fanout limit of 8.
+proc ihp_trial_environment {} {
+  set ::env(CORNERS) {slow fast}
+  foreach corner {slow fast} {
+    set ::env([string toupper $corner]_LIB_FILES) [ihp_liberty_files $corner]
+  }
+  set ::env(PLATFORM_DIR) $::ihp_platform_dir
+  set ::env(CTS_BUF_LIST) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+  set ::env(CTS_CLUSTER_SIZE) 8
+  set ::env(CTS_BUF_DISTANCE) 100
+  set ::env(DONT_USE_CELLS) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+  set ::env(NUM_CORES) 1
+}
+
 # Builds the placed start of a case in this session. Options: -variant,
-# -skip (Liberty groups left out), -stop (link, floorplan or place).
+# -skip (Liberty groups left out), -liberty (IHP only), -stop (link,
+# floorplan or place).
 proc case_build {case args} {
-  set options [dict merge {-variant start -skip {} -stop timing} $args]
+  set options [dict merge {-variant start -skip {} -liberty {} -stop timing} $args]
   set description [case_write $case [dict get $options -variant]]
+  if {[dict get $options -liberty] ne {}} {
+    if {[dict get $description platform] ne "ihp"} {
+      error "case $case: -liberty is for IHP cases only"
+    }
+    dict set description liberty [dict get $options -liberty]
+  }
   case_load_libraries $description [dict get $options -skip]
   foreach step {link floorplan place timing} {
     case_$step $description

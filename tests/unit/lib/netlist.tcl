@@ -5,6 +5,7 @@ namespace eval netlist {
   variable cells {}
   variable modes {}
   variable case_dir ""
+  variable platform asap7
 }
 
 proc netlist::reset {dir} {
@@ -14,11 +15,18 @@ proc netlist::reset {dir} {
   variable cells {}
   variable modes {}
   variable case_dir $dir
+  variable platform asap7
 }
 
-proc netlist::design {name width height} {
+# platform is asap7 or ihp (IHP SG13G2)
+proc netlist::design {name width height {kit asap7}} {
   variable top $name
   variable die [list $width $height]
+  variable platform
+  if {$kit ni {asap7 ihp}} {
+    error "netlist: unknown platform $kit"
+  }
+  set platform $kit
 }
 
 proc netlist::input {args} {
@@ -43,6 +51,13 @@ proc netlist::mode {name file} {
 }
 
 proc netlist::master {kind} {
+  variable platform
+  if {$platform eq "ihp"} {
+    if {[string match sg13g2_* $kind]} {
+      return $kind
+    }
+    return sg13g2_$kind
+  }
   if {[string match *_ASAP7_* $kind] || [string match fakeram* $kind]} {
     return $kind
   }
@@ -82,7 +97,8 @@ proc netlist::location {name} {
 
 proc netlist::is_register {name} {
   variable cells
-  return [string match DFF* [dict get $cells $name master]]
+  set master [dict get $cells $name master]
+  return [expr {[string match DFF* $master] || [string match sg13g2_df* $master]}]
 }
 
 # Every instance other than a register, and every net other than a port,
@@ -164,32 +180,57 @@ proc netlist::write {file} {
   close $channel
 }
 
+# A flip-flop of the platform. The IHP register has an active-low reset,
+# which every case of that platform takes from its rst_n port.
+proc netlist::register {name clock data output at} {
+  variable platform
+  if {$platform eq "ihp"} {
+    cell dfrbpq_1 $name [list CLK $clock D $data RESET_B rst_n Q $output] $at
+  } else {
+    cell DFFHQNx1 $name [list CLK $clock D $data QN $output] $at
+  }
+}
+
 # a ring of registers on one clock net, unplaced
 proc netlist::ring {prefix count clock {first 0}} {
   set names {}
   for {set i $first} {$i < $first + $count} {incr i} {
     set previous [expr {$i == $first ? $first + $count - 1 : $i - 1}]
-    cell DFFHQNx1 ${prefix}_$i [list CLK $clock D ${prefix}_q$previous QN ${prefix}_q$i] {}
+    register ${prefix}_$i $clock ${prefix}_q$previous ${prefix}_q$i {}
     lappend names ${prefix}_$i
   }
   return $names
 }
 
 # cells on a grid of columns from an origin, one row of cells per two rows
-proc netlist::cluster {names origin {columns 4} {pitch 2.0}} {
+proc netlist::cluster {names origin {columns 4} {pitch {}}} {
+  variable platform
+  lassign [dict get {asap7 {2.0 0.54} ihp {14.4 7.56}} $platform] default_pitch step
+  if {$pitch eq {}} {
+    set pitch $default_pitch
+  }
   lassign $origin x y
   set i 0
   foreach name $names {
-    place $name [list [expr {$x + ($i % $columns) * $pitch}] [expr {$y + ($i / $columns) * 0.54}]]
+    place $name [list [expr {$x + ($i % $columns) * $pitch}] [expr {$y + ($i / $columns) * $step}]]
     incr i
   }
 }
 
+# An IHP gate with an empty test net is the plain latch gate, one with a
+# test net the gate with a scan enable.
 proc netlist::gate {name enable gclk at {clock clk} {test test_mode}} {
-  cell ICGx1 $name [list CLK $clock ENA $enable SE $test GCLK $gclk] $at
+  variable platform
+  if {$platform eq "ihp" && $test eq ""} {
+    cell lgcp_1 $name [list CLK $clock GATE $enable GCLK $gclk] $at
+  } elseif {$platform eq "ihp"} {
+    cell slgcp_1 $name [list CLK $clock GATE $enable SCE $test GCLK $gclk] $at
+  } else {
+    cell ICGx1 $name [list CLK $clock ENA $enable SE $test GCLK $gclk] $at
+  }
 }
 
 # an enable launched by a register of the root clock
 proc netlist::enable_register {name net at {data din} {clock clk}} {
-  cell DFFHQNx1 $name [list CLK $clock D $data QN $net] $at
+  register $name $clock $data $net $at
 }
