@@ -71,8 +71,14 @@ check that it ran:
     PASS  ir           2 of 2 items passed
     figures: ... power_mw=40.337 period_ns=4.3 setup_slack_ns=0.044761 hold_slack_ns=0.044347
 
-The drc check was run separately (see the README for its state), and the function, logic and
-decks groups that the judge does not call were not run on this layout.
+signoff's drc check, run on its own (`--only drc`, 794 s), passes as well:
+
+    PASS  drc          3 of 3 items passed
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The function and logic groups and lvs were not run on this layout, nor the stricter antenna deck
+for nets that cross an SRAM's edge.
 
 ![eccdp baseline: SRAMs and clock gates (green)](images/eccdp-baseline.png)
 
