@@ -9,8 +9,8 @@ with its own settings.
 
 It is proved on test blocks written here and taken through ORFS. The first is
 memctl, a DDR-style memory controller of about 49,000 cells with 12 SRAMs on
-ASAP7 (doc/memctl.rst, runs/memctl-start.md). The second, an ECC datapath on IHP SG13G2
-(doc/eccdp.rst), is being built.
+ASAP7 (doc/memctl.rst, runs/memctl-start.md). The second is eccdp, an ECC datapath of about
+16,600 placed instances with two SRAMs on IHP SG13G2 (doc/eccdp.rst, runs/eccdp-start.md).
 
 ## Use
 
@@ -98,18 +98,41 @@ The figures of release 1.0 (tool of 5c383d0 on the start of d031b5b: clock power
 skew 163.6 to 214.1 ps, 114 and 38 slew pins at SS, 43 minutes) are in
 runs/memctl-d031b5b-cgopt.md.
 
+### eccdp
+
+The start of 237f91f (runs/eccdp-start.md) and its baseline (runs/eccdp-baseline.md) were made by
+`make all BLOCK=eccdp` with content stamps. The baseline routes to zero markers and passes every
+signoff check that was run on it: timing, layout, equivalence, power, IR drop and drc. Its hold
+at the SRAM data inputs needed a second hold repair at global route (runs/eccdp-baseline.md). The
+tool names no block or kit: its latency model is fitted on the block's trial tree, and anything
+the trial does not give is derived from the block's own libraries (doc/cgopt.rst, Library model).
+On eccdp it kept the start, so the clock-power bar is missed with no saving (runs/eccdp-cgopt.md).
+
+| Bar (eccdp, after routing and extraction, judged against the baseline) | Baseline | Tool of 57f02e9 | State |
+|---|---|---|---|
+| start worst setup slack, slow, with the derate, 5 to 10% of the period | clk_host +0.383 ns (8.9%), mem_clock +0.430 ns (6.6%) | | met |
+| no enable setup violation at either corner, both modes | 0 (worst +0.195 ns) | 0 | met |
+| clock-network power at the typical corner, at least 10% below the baseline | 10.635 mW | 10.635 mW (0.0%) | missed |
+| setup and hold on other endpoints, both modes and corners | no failing endpoint | no failing endpoint | met |
+| skew clk_host, slow / fast | 189.3 / 75.1 ps | 189.3 / 75.1 ps | met |
+| skew mem_clock, slow / fast | 366.9 / 149.8 ps | 366.9 / 149.8 ps | met |
+| slew, capacitance and fanout violations | 0, 128, 0 | 0, 128, 0 | met (the 128 are the SRAM A_DOUT pins, Known issues) |
+| router and drc markers | 0 | 0 | met |
+| cell area, at most +3% | 355,245 um2 | 355,245 um2 (0.0%) | met |
+| logic equal (signoff equiv), legal placement | pass | pass | met |
+| tool run time, aim 20 minutes (set for memctl) | | 187 s with 4 threads | met |
+
 | Part | State |
 |---|---|
-| cgopt: model, latency fit, arrival windows, timing with the derate, decisions, placement, acceptance in every mode, skew trees and confirmation, verification, change list, replay, report | built; 323 unit tests pass, 3 listed misses |
+| cgopt: model, latency fit, library model, arrival windows, timing with the derate, decisions, placement, acceptance in every mode, skew trees and confirmation, verification, change list, replay, report | built; 355 unit tests pass (IHP SG13G2 cases among them), 3 listed misses |
 | memctl: RTL, bench, constraints, flow, ordering models | built; start of f3161f8; 17 of 17 bench runs pass; baseline routed clean |
+| eccdp: specification, RTL, bench, constraints, flow | built; start of 237f91f frozen; 35 bench runs pass; baseline routed clean and signed off (timing, layout, equiv, power, ir, drc) |
 | user guide (doc/user_guide.rst) | followed from a clean checkout on the reduced start and tool of b868483, before release 1.1 |
-| eccdp on IHP SG13G2: specification, RTL, bench | written; the bench passes all 35 runs on the full and reduced configurations |
-| eccdp: constraints and flow | written; start built and early sign-off passes; not frozen; baseline misses hold at SRAM inputs |
 | netlist drop of memctl | not started |
 
 ## Known issues
 
-- **Clock power on the full block.** Missed after three runs of the
+- **Clock power on memctl.** Missed after three runs of the
   method of release 1.1 on the start of f3161f8 (runs/memctl-cgopt.md):
   every candidate set of clk_ctl groups was above the start's skew on its
   tree (best 108.7 against 106.6 ps), so the tool kept the start and saves
@@ -140,17 +163,39 @@ runs/memctl-d031b5b-cgopt.md.
   group was left after the skew trees. The reference derives 22 minutes
   for a run with one confirmation tree; that case was not measured on this
   start.
-- **ECC datapath and netlist drop.** The eccdp specification, RTL, bench,
-  constraints and flow are in. Its start (clk_host 4.3 ns, +0.383 ns, 8.9%;
-  mem 6.5 ns, +0.430 ns, 6.6%; 65% utilization) passes early sign-off's
-  sdc, constrained and exceptions checks, but it is not frozen and has no
-  run record. Its first routed baseline (0 router markers) misses hold by
-  up to 20 ps at one or two SRAM data inputs per corner, and the judge
-  cannot run until design.json names the bench. The specification's
-  clock-period subsection still states the memory domain at the host
-  period in test mode, which the constraints found cannot be met (they
-  run clk_host at the memory period in test mode). The memctl netlist
-  drop is not started.
+- **Clock power on eccdp.** Missed in the first run of the tool on the
+  block (runs/eccdp-cgopt.md): every skew tree of clk_host was above the
+  start tree's 154.0 ps (171.5 ps with the two smallest merge groups), and
+  the one mem_clock set that passed its skew tree gave 435.1 ps against
+  330.4 ps on the confirmation tree, so the start was kept (0.0% against
+  10%; the baseline's pool is 29.1%, almost all in merges). As on memctl,
+  the ungated registers move when gate sinks go: the builder pads their
+  branch with delay buffers (42 on the start's clk_host tree, 29 on a
+  candidate's) and they arrived 50 to 63 ps early. One of the three
+  attempts on this block is spent. The skew search tries nested candidates
+  of all sets of clocks at once, so the combination that the confirmation
+  tree builds was never on a skew tree; that, and a search over more than
+  nested sets, are the next changes to try.
+- **eccdp checks not run.** The function and logic groups of signoff, lvs,
+  and the kit's stricter antenna deck for nets across the SRAMs' edges were
+  not run on the routed blocks. Early sign-off does not catch a removed
+  set_max_delay on a crossing, since signoff then counts the plain
+  cross-clock check as timed.
+- **SRAM pin limit in the judge.** The kit's SRAM Liberty gives A_DOUT a
+  max_capacitance of 6.4e-14 in pF units. The flow reads a run-time copy
+  with 0.064 pF, and signoff holds the pins to the SDC's limit
+  ([[timing.macro_pin]]), but the judge reads the kit's views, so it counts
+  the 128 A_DOUT pins as capacitance violations on every eccdp block. The
+  comparison is unaffected, since baseline and tool block count the same.
+- **SRAM hold at global route.** The eccdp flow repairs hold a second time at
+  global route with 0.15 ns more hold uncertainty at the SRAM clock pins,
+  since the global routes read wire capacitance 29% above the extraction
+  and the SRAM inputs lost up to 0.178 ns of hold slack once routed
+  (runs/eccdp-baseline.md). The figure is taken from one routed block.
+- **Skew guard band and noise allowance** (5.3 / 0.8 ps and 0.5 ps) were
+  measured on memctl (ASAP7) and are used unchanged on eccdp. They only
+  make the skew rule stricter; no routed IHP pair exists to measure them.
+- **Netlist drop.** The memctl netlist drop is not started.
 - **Routing cure costs area.** The start routes clean (zero violations in
   five passes, runs/memctl-baseline.md) only since synthesis leaves out the pin-dense AND-OR, AND3,
   AND4, OR3 and AO21 masters, which costs about 5% of cell area and slowed

@@ -56,3 +56,11 @@ the edited registers, but not the registers that no edit touches.
 This is the first of the three attempts on eccdp. The pool (29.1%, almost all in merges) shows
 that the bar is within reach only if merges are kept, so the next attempt has to keep the
 builder's balance of the ungated branch, or plan the merges with it.
+
+## Repeat with the library model (57f02e9)
+
+The tool of 57f02e9, which derives from the libraries whatever the trial tree does not give, was
+run again on the same start by `make compare BLOCK=eccdp` (stage `cgopt` 1,120 s, tool 187 s
+with 4 threads). The trial gave every figure, so the fitted model and every decision were the
+same, the start was kept, the output database equals the start's, and the comparison gives the
+same figures and the same one missed bar (clock power 10.63 against at most 9.57 mW).
