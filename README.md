@@ -170,8 +170,9 @@ On eccdp it kept the start, so the clock-power bar is missed with no saving (run
   330.4 ps on the confirmation tree, so the start was kept (0.0% against
   10%; the baseline's pool is 29.1%, almost all in merges). As on memctl,
   the ungated registers move when gate sinks go: the builder pads their
-  branch with delay buffers (42 on the start's clk_host tree, 29 on a
-  candidate's) and they arrived 50 to 63 ps early. One of the three
+  branch with whole delay buffers of about 90 ps (5 on the start tree's
+  ungated clk_host branch, 4 with the two smallest merge groups, whose
+  ungated registers then arrived 91 ps earlier on average). One of the three
   attempts on this block is spent. The skew search tries nested candidates
   of all sets of clocks at once, so the combination that the confirmation
   tree builds was never on a skew tree; that, and a search over more than

@@ -53,6 +53,14 @@ clk_host and 41 for mem_clock on the start tree, 41 and 32 with the smallest can
 with the next), and it rebalances that branch whenever gate sinks go. The arrival windows hold
 the edited registers, but not the registers that no edit touches.
 
+Counted per branch on the kept trees, the 159 ungated clk_host registers sit behind 5 delay
+buffers on the start tree (mean arrival 1,597.8 ps at the slow corner) and behind 4 on the tree
+of candidate 0.1667 (1,506.9 ps); the 67 ungated mem_clock registers go from 7 to 6 (1,849.2 to
+1,757.7 ps). No gated branch carries a delay buffer on either tree. The builder pads the ungated
+branch toward the latest mean arrival of the gate subtrees with whole buffers of about 90 ps at
+the slow corner, so a merge that moves that target by a few picoseconds can move every ungated
+register by a whole buffer. The tool has no prediction of that count.
+
 This is the first of the three attempts on eccdp. The pool (29.1%, almost all in merges) shows
 that the bar is within reach only if merges are kept, so the next attempt has to keep the
 builder's balance of the ungated branch, or plan the merges with it.
