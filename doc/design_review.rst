@@ -4,8 +4,8 @@ Design review
 The plan of cgopt was reviewed twice before design work, each time against the
 requirements alone, by working concrete cases through it. The table keeps each
 fault that a case showed, its severity, the fix now in the specification and
-the test or run that covers it. S7 to S11 were found later, on the full-size memory
-controller start and in the review of the changed confirmation, and are kept in the same form. The confirmation of the
+the test or run that covers it. S7 to S12 were found later, on the full-size memory
+controller start, on the ECC datapath and in the review of the changed confirmation, and are kept in the same form. The confirmation of the
 edited block against a trial tree (C1 to C10) changed the architecture and
 was reviewed in the same way, against the requirements and the reference.
 The arrival windows and the skew trees that answer S8 and S9 were reviewed in
@@ -492,3 +492,17 @@ the known issues of the README.
      - Built in part: each skew child is limited to five times the trial
        tree's time, at least 5 minutes, not scaled by the pool.
        ``confirm_timeout.test`` was not written.
+   * - S12
+     - On eccdp (IHP SG13G2) the two smallest merge groups of clk_host
+       moved no register outside its window, yet the tree's skew rose from
+       154.0 to 171.5 ps: the builder padded the 159 ungated registers with
+       4 delay buffers instead of 5, about 90 ps each at the slow corner, so
+       they arrived 91 ps earlier on average. The skew trees try nested
+       candidates of every set of clocks at once, so the mem_clock set that
+       passed its tree (with the clk_host groups in) was confirmed without
+       them and gave 435.1 ps against 330.4 ps.
+     - high
+     - None yet. The tool does not predict the builder's delay-buffer
+       count on the ungated branch, and the skew search does not build
+       the combination of sets that the confirmation builds.
+     - Open. ``runs/eccdp-cgopt.md``.

@@ -1,4 +1,7 @@
-# memctl: release run of `make all` from an empty build/
+# memctl: release run of `make all` from an empty build/ (release 1.0)
+
+This record describes the release run of release 1.0 on the start of d031b5b, which the start of
+f3161f8 has superseded (runs/memctl-release.md).
 
 `make -j2 all BLOCK=memctl` ran on a fresh clone of commit ab4c079, with build/ linked to an
 empty folder and CORES unset (15 threads for every ORFS step and for the tool). It started at
