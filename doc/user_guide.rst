@@ -401,7 +401,9 @@ The summary follows the table.
    * - Latency model
      - The coefficients fitted on the trial tree and the root latency of each
        clock, for each corner, and the fit error over the gates that are not
-       fixed. Then the gates that keep their trial arrivals (the 14 fixed
+       fixed. A figure that the trial tree gives no data for is derived from
+       the libraries, and the report names it with the clock buffer and the
+       stages it was timed on. Then the gates that keep their trial arrivals (the 14 fixed
        gates of the example), the calibration offsets, and the clock derate
        with the worst enable loss that the trial tree measured.
    * - Unfixable enables
@@ -582,12 +584,15 @@ and compares them, which takes several hours on the full block.
 Limits and known issues
 -----------------------
 
-The tool has been run on memctl alone, on ASAP7. Two runs were routed and
-judged against their baselines: one on the start frozen at 5f67d37, before
+The tool has been run at full size on memctl (ASAP7) and on eccdp (IHP
+SG13G2). On memctl, besides the runs of release 1.1 that kept the start, two
+runs were routed and judged against their baselines: one on the start frozen at 5f67d37, before
 confirmation and before the derate was in the constraints ("memctl: cgopt on
 the frozen start"), and the tool of 5c383d0 on the start of d031b5b, which
 saved 7.2% of clock power and widened the clk_ctl skew from 163.6 to 214.1 ps
-at the slow corner ("memctl: the tool of 5c383d0 on the start of d031b5b"). The open items are listed in the project overview, section Known
+at the slow corner ("memctl: the tool of 5c383d0 on the start of d031b5b").
+On eccdp the tool kept the start ("eccdp: cgopt of 237f91f on the start of
+237f91f"). The open items are listed in the project overview, section Known
 issues. Those that concern the tool are summarized here.
 
 Skew rises of the tree builder
