@@ -72,3 +72,6 @@ run again on the same start by `make compare BLOCK=eccdp` (stage `cgopt` 1,120 s
 with 4 threads). The trial gave every figure, so the fitted model and every decision were the
 same, the start was kept, the output database equals the start's, and the comparison gives the
 same figures and the same one missed bar (clock power 10.63 against at most 9.57 mW).
+
+signoff's drc check passes on the tool block of 57f02e9 as on the baseline
+(`signoff run signoff/eccdp.toml -D run=cgopt --only drc`, density not checked).
