@@ -68,9 +68,11 @@ The start of f3161f8 (runs/memctl-start.md) replaces the start of d031b5b of rel
 SRAM clock gates are ICGx2, and the test-enable tree is repaired again on global routes. Its
 baseline (runs/memctl-baseline.md) passes signoff's electrical check at every corner (114 slew
 pins at SS before). Every stage was made by `make` with content stamps. The bench passes all 17
-runs. CI (`.ci/run` from a fresh clone, HOME unset) passed at 1503aea: 5 passed, 0 failed, 13 minutes.
+runs. CI (`.ci/run` from a fresh clone, HOME unset) passed at 72061ae: 7 passed, 0 failed, in
+22 minutes while a full-size memctl run shared the machine (13 minutes alone at 1503aea, before the
+eccdp steps were added).
 
-| Bar (memctl, after routing and extraction, judged against the baseline) | Baseline | Tool of 1503aea | State |
+| Bar (memctl, after routing and extraction, judged against the baseline) | Baseline | Tool of 1503aea and of a0dd2c7 | State |
 |---|---|---|---|
 | start worst setup slack, slow, with the derate, 5 to 10% of the period | clk_ctl +137.2 ps (5.0%), clk_host +89.3 ps (9.4%) | | met |
 | no enable setup violation at either corner, both modes | 0 | 0 | met |
@@ -83,16 +85,19 @@ runs. CI (`.ci/run` from a fresh clone, HOME unset) passed at 1503aea: 5 passed,
 | router and drc markers | 0 | 0 | met |
 | cell area, at most +3% | 8,031.9 um2 | 8,031.9 um2 (0.0%) | met |
 | logic equal (signoff equiv), legal placement | pass | pass | met |
-| tool run time, aim 20 minutes | | about 9 minutes with 10 threads, no confirmation tree | met |
+| tool run time, aim 20 minutes | | 483 s with 12 threads (a0dd2c7), no confirmation tree | met |
 
 The tool of 1503aea kept no edit and handed the flow the start's database unchanged, so its
 routed block gives the baseline's figures. The run before it (c188886) wrote the same placement
 with its clock nets in a new order, and its routed skew of clk_host and clk_phy moved by up to
 3.1 ps with nothing else changed (runs/memctl-cgopt.md).
 
-`make -j2 all BLOCK=memctl` from an empty build/ in one pass was not run for release 1.1. Each
-stage ran under make with content stamps: the start and baseline from the block inputs of f3161f8,
-which are unchanged at HEAD, and the tool stage from a clone of 1503aea.
+`make -j2 all BLOCK=memctl` from an empty build/ on a fresh clone of 638319f gave every figure of
+this table, with a byte-identical start (runs/memctl-release.md). The tool of a0dd2c7, which derives
+from the libraries whatever its trial tree does not give (here the gate delay of the SRAM gates'
+ICGx2), was then run on the same start by `make compare` and again kept the start and handed on its
+database unchanged; its routed block (stage `cgopt` 4,187 s) gave judge figures identical to the
+run of 1503aea, with the same 8,907, 767, 397, 6, 0 markers per pass.
 
 The figures of release 1.0 (tool of 5c383d0 on the start of d031b5b: clock power -7.2%, clk_ctl
 skew 163.6 to 214.1 ps, 114 and 38 slew pins at SS, 43 minutes) are in
@@ -117,7 +122,7 @@ On eccdp it kept the start, so the clock-power bar is missed with no saving (run
 | skew clk_host, slow / fast | 189.3 / 75.1 ps | 189.3 / 75.1 ps | met |
 | skew mem_clock, slow / fast | 366.9 / 149.8 ps | 366.9 / 149.8 ps | met |
 | slew, capacitance and fanout violations | 0, 128, 0 | 0, 128, 0 | met (the 128 are the SRAM A_DOUT pins, Known issues) |
-| router and drc markers | 0 | 0 | met |
+| router markers; signoff drc | 0; pass | 0; pass | met |
 | cell area, at most +3% | 355,245 um2 | 355,245 um2 (0.0%) | met |
 | logic equal (signoff equiv), legal placement | pass | pass | met |
 | tool run time, aim 20 minutes (set for memctl) | | 187 s with 4 threads | met |
