@@ -4,6 +4,7 @@ namespace eval ::cgopt {
   variable options {}
   variable step_times {}
   variable stale_nets {}
+  variable rebuild_replaced 0
 
   foreach part {cells model verify latency timing decide place edit changes report confirm confirm_child} {
     source [file join $home $part.tcl]
@@ -789,6 +790,8 @@ namespace eval ::cgopt {
   # order are applied.
   proc cgopt_rebuild {start groups {order {}} {checkpoints {}}} {
     variable stale_nets
+    variable rebuild_replaced
+    set rebuild_replaced 0
     journal_undo_all
     journal_begin
     set model [dict get $start model]
@@ -833,7 +836,23 @@ namespace eval ::cgopt {
         journal_undo
         set model $before
         place_map_update [cgopt_touched $applied]
-        set group [cgopt_take_out $group no_legal_space {} 0]
+
+        # In another order than the run's, a group placed earlier can hold the
+        # recorded sites, so the group is placed again edit by edit at the next
+        # free gaps, and kept only whole.
+        journal_begin
+        lassign [cgopt_apply_singly $model $edits] model replaced dropped
+        if {[llength $dropped] == 0 && [llength $replaced] > 0} {
+          journal_commit
+          place_map_update [cgopt_touched $replaced]
+          dict set group edits $replaced
+          incr rebuild_replaced
+        } else {
+          journal_undo
+          set model $before
+          place_map_update [cgopt_touched $replaced]
+          set group [cgopt_take_out $group no_legal_space {} 0]
+        }
       }
       lset rebuilt $index $group
       incr count

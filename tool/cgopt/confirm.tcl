@@ -503,7 +503,7 @@ proc ::cgopt::confirm_apply_choice {start model groups components causes} {
   # the pass applied the groups by candidate, so the block is rebuilt in
   # acceptance order even when nothing was dropped
   lassign [cgopt_rebuild $start $groups] model groups
-  if {$dropped == 0} {
+  if {$dropped == 0 && $::cgopt::rebuild_replaced == 0} {
     return [list $model $groups]
   }
   set kept {}
