@@ -113,7 +113,7 @@ tool names no block or kit: its latency model is fitted on the block's trial tre
 the trial does not give is derived from the block's own libraries (doc/cgopt.rst, Library model).
 On eccdp it kept the start, so the clock-power bar is missed with no saving (runs/eccdp-cgopt.md).
 
-| Bar (eccdp, after routing and extraction, judged against the baseline) | Baseline | Tool of 57f02e9 | State |
+| Bar (eccdp, after routing and extraction, judged against the baseline) | Baseline | Tool of 6c29d02 | State |
 |---|---|---|---|
 | start worst setup slack, slow, with the derate, 5 to 10% of the period | clk_host +0.383 ns (8.9%), mem_clock +0.430 ns (6.6%) | | met |
 | no enable setup violation at either corner, both modes | 0 (worst +0.195 ns) | 0 | met |
@@ -125,7 +125,7 @@ On eccdp it kept the start, so the clock-power bar is missed with no saving (run
 | router markers; signoff drc | 0; pass | 0; pass | met |
 | cell area, at most +3% | 355,245 um2 | 355,245 um2 (0.0%) | met |
 | logic equal (signoff equiv), legal placement | pass | pass | met |
-| tool run time, aim 20 minutes (set for memctl) | | 187 s with 4 threads | met |
+| tool run time, aim 20 minutes (set for memctl) | | 174 s with 8 threads | met |
 
 | Part | State |
 |---|---|
@@ -142,7 +142,11 @@ On eccdp it kept the start, so the clock-power bar is missed with no saving (run
   every candidate set of clk_ctl groups was above the start's skew on its
   tree (best 108.7 against 106.6 ps), so the tool kept the start and saves
   nothing (bar 10%; the baseline's pool is 14.6% from merges and
-  regrouping). Arrival windows, the level rule and kept gate sites did not
+  regrouping). In those runs 27 gates of 20 groups, each placed and
+  accepted in the run, ended with reason no_legal_space. The skew search's
+  rebuild dropping such groups is a fault found later on eccdp and fixed
+  in 6c29d02; whether it dropped these was not checked, and memctl was not
+  run again with the fix. Arrival windows, the level rule and kept gate sites did not
   change that, because the stock builder rebalances the whole top tree of
   a clock when its sinks change. Not tried: judging candidates on routed
   skew rather than on the tree, and edits planned together with the
@@ -168,20 +172,22 @@ On eccdp it kept the start, so the clock-power bar is missed with no saving (run
   group was left after the skew trees. The reference derives 22 minutes
   for a run with one confirmation tree; that case was not measured on this
   start.
-- **Clock power on eccdp.** Missed in the first run of the tool on the
-  block (runs/eccdp-cgopt.md): every skew tree of clk_host was above the
-  start tree's 154.0 ps (171.5 ps with the two smallest merge groups), and
-  the one mem_clock set that passed its skew tree gave 435.1 ps against
-  330.4 ps on the confirmation tree, so the start was kept (0.0% against
-  10%; the baseline's pool is 29.1%, almost all in merges). As on memctl,
-  the ungated registers move when gate sinks go: the builder pads their
-  branch with whole delay buffers of about 90 ps (5 on the start tree's
-  ungated clk_host branch, 4 with the two smallest merge groups, whose
-  ungated registers then arrived 91 ps earlier on average). One of the three
-  attempts on this block is spent. The skew search tries nested candidates
-  of all sets of clocks at once, so the combination that the confirmation
-  tree builds was never on a skew tree; that, and a search over more than
-  nested sets, are the next changes to try.
+- **Clock power on eccdp.** Missed in two attempts (runs/eccdp-cgopt.md),
+  0.0% against 10%; the baseline's pool is 29.1%, almost all in merges.
+  In the first (tools of 237f91f and 57f02e9) every skew tree of clk_host
+  was above the start tree's 154.0 ps (171.5 ps with the two smallest merge
+  groups), and the rebuild of the skew search had dropped the FIFO merge
+  groups, most of the pool, with no_legal_space. The second (6c29d02)
+  places such groups again; they reach the skew trees, and every clk_host
+  candidate is still above the start (171.5 to 252.7 ps). The builder pads
+  the ungated branch with whole delay buffers of about 90 ps (5 on the
+  start tree's ungated clk_host branch, 4 with the two smallest merge
+  groups, whose ungated registers then arrived 91 ps earlier on average).
+  The one mem_clock set that passed its skew tree was built there with the
+  clk_host groups in, and gave 419.7 ps against 330.4 ps on the
+  confirmation tree without them. Not tried: predicting the builder's
+  delay-buffer count, and skew trees of the combination that the
+  confirmation builds (design review S12).
 - **eccdp checks not run.** The function and logic groups of signoff, lvs,
   and the kit's stricter antenna deck for nets across the SRAMs' edges were
   not run on the routed blocks. Early sign-off does not catch a removed

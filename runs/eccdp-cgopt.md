@@ -75,3 +75,37 @@ same figures and the same one missed bar (clock power 10.63 against at most 9.57
 
 signoff's drc check passes on the tool block of 57f02e9 as on the baseline
 (`signoff run signoff/eccdp.toml -D run=cgopt --only drc`, density not checked).
+
+## Second attempt: groups dropped by the rebuild (6c29d02)
+
+The report of both runs above gives 119 gates the reason no_legal_space, the FIFO merge groups
+that hold most of the pool (request and response FIFO entries, 136 of the 172 gates that merging
+removes). Their edits had been placed and accepted in the run, but the skew search rebuilds the
+block in the order of its candidates, where a group placed earlier can hold the sites that a later
+group recorded, and the rebuild took such a group out whole. The databases of the kept candidates
+show it: the largest candidate had 201 gates left of 236, with 140 of the 152 FIFO gates still in
+place. On memctl, 27 gates of release 1.1 runs ended with the same reason; whether the rebuild dropped
+them was not checked.
+
+The tool of 6c29d02 places such a group again at the next free gaps and keeps it only whole, and
+accepts the kept groups again in every mode when the final rebuild did so. A run on the same start
+(probe variant, not routed) then carried every group to the skew trees, with no gate left at
+no_legal_space:
+
+    cgopt: skew group 49    undone, skew tree of candidate 0.6667: clk_host func slow 204.5 ps against 154.0 ps
+    cgopt: skew group 18    undone, skew tree of candidate 0.1667: clk_host func slow 171.5 ps against 154.0 ps
+    cgopt: skew group 45    undone, skew tree of candidate 1.0: mem_clock func slow 394.4 ps against 330.4 ps
+    cgopt: confirmation tree 1, 6 failures, 31.8 s
+    cgopt: confirmation tree 1 left no group, the start is kept
+
+Every clk_host candidate stayed above the start tree's 154.0 ps (171.5 to 252.7 ps). The mem_clock
+candidate of 0.6667 (113 uW predicted) passed its skew tree with the clk_host groups of the same
+fraction applied, and gave 419.7 ps on the confirmation tree, which held no clk_host group; the
+clk_host skew at the fast corner there was 86.9 ps against 82.8 ps with no clk_host group at all.
+So the trees of one clock depend on the edits of the other, and the skew search does not build the
+combination that it confirms (design review S12).
+
+`make compare BLOCK=eccdp` on a fresh clone of 6c29d02 ran the tool in the flow (174 s with 8
+threads), which again kept the start and wrote its database unchanged; the routed block (stage
+`cgopt` 869 s) judges exactly as the baseline, and the comparison misses the clock-power bar
+alone.
