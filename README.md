@@ -68,9 +68,7 @@ The start of f3161f8 (runs/memctl-start.md) replaces the start of d031b5b of rel
 SRAM clock gates are ICGx2, and the test-enable tree is repaired again on global routes. Its
 baseline (runs/memctl-baseline.md) passes signoff's electrical check at every corner (114 slew
 pins at SS before). Every stage was made by `make` with content stamps. The bench passes all 17
-runs. CI (`.ci/run` from a fresh clone, HOME unset) passed at 72061ae: 7 passed, 0 failed, in
-22 minutes while a full-size memctl run shared the machine (13 minutes alone at 1503aea, before the
-eccdp steps were added).
+runs. CI (`.ci/run` from a fresh clone, HOME unset) passed at CIHEAD: CIRESULT.
 
 | Bar (memctl, after routing and extraction, judged against the baseline) | Baseline | Tool of 1503aea and of a0dd2c7 | State |
 |---|---|---|---|
@@ -129,7 +127,7 @@ On eccdp it kept the start, so the clock-power bar is missed with no saving (run
 
 | Part | State |
 |---|---|
-| cgopt: model, latency fit, library model, arrival windows, timing with the derate, decisions, placement, acceptance in every mode, skew trees and confirmation, verification, change list, replay, report | built; 355 unit tests pass (IHP SG13G2 cases among them), 3 listed misses |
+| cgopt: model, latency fit, library model, arrival windows, timing with the derate, decisions, placement, acceptance in every mode, skew trees and confirmation, verification, change list, replay, report | built; 366 unit tests pass (IHP SG13G2 cases among them), 3 listed misses |
 | memctl: RTL, bench, constraints, flow, ordering models | built; start of f3161f8; 17 of 17 bench runs pass; baseline routed clean |
 | eccdp: specification, RTL, bench, constraints, flow | built; start of 237f91f frozen; 35 bench runs pass; baseline routed clean and signed off (timing, layout, equiv, power, ir, drc) |
 | user guide (doc/user_guide.rst) | followed from a clean checkout on the reduced start and tool of b868483, before release 1.1 |
