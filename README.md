@@ -68,7 +68,7 @@ The start of f3161f8 (runs/memctl-start.md) replaces the start of d031b5b of rel
 SRAM clock gates are ICGx2, and the test-enable tree is repaired again on global routes. Its
 baseline (runs/memctl-baseline.md) passes signoff's electrical check at every corner (114 slew
 pins at SS before). Every stage was made by `make` with content stamps. The bench passes all 17
-runs. CI (`.ci/run` from a fresh clone, HOME unset) passed at fc74b8f: 7 passed, 0 failed, in 20 minutes (366 unit tests, the reduced memctl and eccdp through the tool and the stock tree, six planted faults caught).
+runs. CI (`.ci/run` from a fresh clone, HOME unset) passed at fc74b8f: 7 passed, 0 failed, in 20 minutes (366 unit tests, the reduced memctl and eccdp through the tool and the stock tree, each of the five active planted faults caught).
 
 | Bar (memctl, after routing and extraction, judged against the baseline) | Baseline | Tool of 1503aea and of a0dd2c7 | State |
 |---|---|---|---|
