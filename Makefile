@@ -6,8 +6,14 @@ FLOW = flow/flow.sh $(BLOCK) $(CONFIG)
 START_SETTINGS = $(wildcard blocks/$(BLOCK)/flow/*.mk blocks/$(BLOCK)/flow/*.tcl)
 START_INPUTS = blocks/$(BLOCK)/rtl blocks/$(BLOCK)/constraints $(START_SETTINGS)
 FLOW_SETTINGS = $(START_SETTINGS) blocks/$(BLOCK)/flow/finish flow/flow.sh
-JUDGE_CONFIG = blocks/$(BLOCK)/flow/judge.cfg
-SIGNOFF_CONFIG = signoff/$(BLOCK).limits.toml signoff/$(BLOCK).toml
+# a netlist drop (a block's second RTL revision) has its own judge and signoff settings
+SETTINGS_NAME_drop = _drop
+SETTINGS_NAME_reduced_drop = _drop
+SETTINGS_NAME = $(SETTINGS_NAME_$(CONFIG))
+JUDGE_CONFIG = blocks/$(BLOCK)/flow/judge$(SETTINGS_NAME).cfg
+SIGNOFF_TOML = signoff/$(BLOCK)$(SETTINGS_NAME).toml
+SIGNOFF_CONFIG = signoff/$(BLOCK).limits.toml $(SIGNOFF_TOML)
+JUDGE_INPUTS = $(sort $(JUDGE_CONFIG) blocks/$(BLOCK)/flow/judge.cfg)
 PLATFORM = $(shell sed -n 's/^export PLATFORM *= *//p' blocks/$(BLOCK)/flow/*.mk | head -n 1)
 
 # A netlist drop replays the change list that the tool wrote on the configuration it replaces.
@@ -44,12 +50,12 @@ tool: start old-changes
 	  sh -c '$(FLOW) copy cgopt && CGOPT_REPLAY=$(OLD_CHANGES) $(FLOW) cgopt cgopt && $(FLOW) finish cgopt'
 
 judge-base: baseline
-	$(STAGE) $(STAMPS)/judge-base.stamp $(STAMPS)/base.stamp $(JUDGE_CONFIG) flow/judge flow/judge.sh $(SIGNOFF_CONFIG) -- \
-	  flow/judge.sh $(BLOCK) $(CONFIG) base
+	$(STAGE) $(STAMPS)/judge-base.stamp $(STAMPS)/base.stamp $(JUDGE_INPUTS) flow/judge flow/judge.sh $(SIGNOFF_CONFIG) -- \
+	  env JUDGE_CONFIG=$(JUDGE_CONFIG) SIGNOFF_TOML=$(SIGNOFF_TOML) flow/judge.sh $(BLOCK) $(CONFIG) base
 
 judge-tool: tool
-	$(STAGE) $(STAMPS)/judge-cgopt.stamp $(STAMPS)/cgopt.stamp $(JUDGE_CONFIG) flow/judge flow/judge.sh $(SIGNOFF_CONFIG) -- \
-	  flow/judge.sh $(BLOCK) $(CONFIG) cgopt
+	$(STAGE) $(STAMPS)/judge-cgopt.stamp $(STAMPS)/cgopt.stamp $(JUDGE_INPUTS) flow/judge flow/judge.sh $(SIGNOFF_CONFIG) -- \
+	  env JUDGE_CONFIG=$(JUDGE_CONFIG) SIGNOFF_TOML=$(SIGNOFF_TOML) flow/judge.sh $(BLOCK) $(CONFIG) cgopt
 
 judge: judge-base judge-tool
 
@@ -57,8 +63,8 @@ compare: judge
 	flow/compare.sh $(BLOCK) $(CONFIG)
 
 pool: judge-base
-	$(STAGE) $(STAMPS)/pool.stamp $(STAMPS)/judge-base.stamp $(JUDGE_CONFIG) flow/judge -- \
-	  flow/pool.sh -config blocks/$(BLOCK)/flow/judge.cfg \
+	$(STAGE) $(STAMPS)/pool.stamp $(STAMPS)/judge-base.stamp $(JUDGE_INPUTS) flow/judge -- \
+	  flow/pool.sh -config $(JUDGE_CONFIG) \
 	  -odb build/$(BLOCK)-$(CONFIG)/results/$(PLATFORM)/$(BLOCK)/base/6_final.odb \
 	  -signoff build/$(BLOCK)-$(CONFIG)/signoff-base -out build/$(BLOCK)-$(CONFIG)/pool
 

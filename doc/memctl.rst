@@ -384,7 +384,7 @@ Each fix was also taken out of a copy of the fixed RTL. Without the flush discar
 Revision 2
 ----------
 
-Revision 2 is a netlist drop of the same block, written to test the replay of an old change list on a resynthesized netlist (cgopt reference, Replay). It has the ports, parameters, constraints and bench workload of revision 1, and each kind of change that a drop brings to clock gates occurs in it with several gates. Its top file is blocks/memctl/rtl/memctl_r2.sv, which also defines module memctl, and its file list is blocks/memctl/rtl/files_r2.f. Every other module is shared. The parameters that revision 2 sets on memctl_scheduler (WRITE_SLICE) and memctl_phy_port (WRITE_SLICE, READ_QUALIFIED) default to the structure of revision 1, whose synthesized netlists in the full and reduced configurations are byte-identical to those before revision 2 was added. blocks/memctl/flow/drop.mk and blocks/memctl/flow/reduced_drop.mk are the full and reduced configurations with the revision 2 file list (MEMCTL_FILE_LIST).
+Revision 2 is a netlist drop of the same block, written to test the replay of an old change list on a resynthesized netlist (cgopt reference, Replay). It has the ports, parameters and bench workload of revision 1, and its constraints but for the host period (Flow and bench), and each kind of change that a drop brings to clock gates occurs in it with several gates. Its top file is blocks/memctl/rtl/memctl_r2.sv, which also defines module memctl, and its file list is blocks/memctl/rtl/files_r2.f. Every other module is shared. The parameters that revision 2 sets on memctl_scheduler (WRITE_SLICE) and memctl_phy_port (WRITE_SLICE, READ_QUALIFIED) default to the structure of revision 1, whose synthesized netlists in the full and reduced configurations are byte-identical to those before revision 2 was added. blocks/memctl/flow/drop.mk and blocks/memctl/flow/reduced_drop.mk are the full and reduced configurations with the revision 2 file list (MEMCTL_FILE_LIST).
 
 Each write response carries a write count in host_rsp_data[15:0], with the other bits zero. The count is the number of write responses of the same ID since the last host link reset, this one included, modulo 65,536, so the first write response of an ID after the reset carries 1. A host or controller reset restarts every count, and a phy reset does not. Read responses are as in revision 1.
 
@@ -444,5 +444,7 @@ No depth parameter is raised. A deeper reorder buffer, queue or FIFO widens poin
 
 Flow and bench
 ~~~~~~~~~~~~~~
+
+blocks/memctl/constraints/memctl.sdc serves both revisions. It takes the revision from the Tcl variable memctl_revision, which func_r2.sdc and test_r2.sdc set to 2, or else from the environment variable MEMCTL_REVISION, which blocks/memctl/flow/synth.mk exports for the flow (2 with the file list of revision 2), or else 1. It stops with an error when the revision does not match the netlist (the write-count bank is there in revision 2 alone). Revision 2's host period, 951 ps against 950 ps, was chosen from its own placements, as revision 1's was: at 950 ps its start left 10.2% of the host period (runs/memctl-drop-start.md). The drop configurations are judged and signed off with blocks/memctl/flow/judge_drop.cfg, signoff/memctl_drop.toml and blocks/memctl/design_r2.json, which name revision 2's files, mode files and host period and build the bench with MEMCTL_TB_REVISION=2.
 
 ``FILES=blocks/memctl/rtl/files_r2.f blocks/memctl/tb/run.sh`` runs the seventeen plusargs sets on revision 2. The write count is checked against the reference model at every write response, and the reference model restarts its counts at each host or controller reset. All 17 runs pass on each revision at the default periods. A bench built for one revision fails every run on the other, and two faults planted in a copy of memctl_r2.sv were caught: counts reset by the controller reset alone fail 7 of the 17 runs (the host reset and first-cycle runs), and counts that also advance on read responses fail all 17.

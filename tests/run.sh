@@ -24,6 +24,7 @@ run() {
 run unit tests/unit/run.sh
 run judge env JUDGE_LAYOUT=${JUDGE_LAYOUT:-0} tests/judge/run.sh
 run memctl_start make --no-print-directory start BLOCK=memctl CONFIG=reduced
+run memctl_revision tests/flow/revision_guard.sh
 run memctl_tool tests/flow/reduced_tool.sh memctl
 run eccdp_start make --no-print-directory start BLOCK=eccdp CONFIG=reduced
 run eccdp_tool tests/flow/reduced_tool.sh eccdp

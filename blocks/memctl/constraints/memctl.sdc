@@ -4,8 +4,24 @@ if {![info exists memctl_mode]} {
   set memctl_mode func
 }
 
+# The RTL revision (doc/memctl.rst, Revision 2): a mode file may set memctl_revision, signoff's
+# mode settings and the flow (synth.mk) set MEMCTL_REVISION, and revision 1 is the default. Only
+# revision 2 has the write-count bank, so constraints of one revision read on the other's netlist
+# stop here instead of timing it with the wrong host period.
+if {![info exists memctl_revision]} {
+  set memctl_revision [expr {[info exists ::env(MEMCTL_REVISION)] ? $::env(MEMCTL_REVISION) : 1}]
+}
+if {$memctl_revision ni {1 2}} {
+  error "memctl.sdc: no revision $memctl_revision, only 1 and 2"
+}
+if {([llength [get_cells -quiet u_write_count*]] > 0) != ($memctl_revision == 2)} {
+  error "memctl.sdc: the constraints of revision $memctl_revision are read on a netlist of the other revision"
+}
+
+# Revision 2's host period is chosen from its own placements, as revision 1's was
+# (runs/memctl-drop-start.md).
 set ctl_period 2720
-set host_period 950
+set host_period [dict get {1 950 2 951} $memctl_revision]
 
 # controller clock
 create_clock -name clk_ctl -period $ctl_period [get_ports clk_ctl]

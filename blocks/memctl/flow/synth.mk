@@ -9,6 +9,8 @@ export SYNTH_HDL_FRONTEND = slang
 # drop.mk selects the file list of the second RTL revision
 MEMCTL_FILE_LIST ?= $(BLOCK_HOME)/rtl/files.f
 $(if $(wildcard $(MEMCTL_FILE_LIST)),,$(error no RTL file list $(MEMCTL_FILE_LIST)))
+# the constraints take the revision's host period from the environment (memctl.sdc)
+export MEMCTL_REVISION = $(if $(filter %/files_r2.f,$(MEMCTL_FILE_LIST)),2,1)
 export VERILOG_FILES = $(addprefix $(PROJECT_HOME)/,$(shell cat $(MEMCTL_FILE_LIST)))
 export SDC_FILE = $(BLOCK_HOME)/constraints/memctl.sdc
 export CORNER = WC
