@@ -438,7 +438,7 @@ u_scheduler.g_out_data[2:3]  2               CMD_WR staged, tick 0 g_out_data[1]
 u_phy_port.g_wdata[2:3]      2               CMD_WR                g_wdata[1]
 ============================ =============== ===================== =============================
 
-Apart from these and the slices that take the registers of removed gates, every gate keeps its name, registers and enable function. A compare of the reduced netlists, with every enable cone followed to registers, ports and macro outputs, found exactly the four changed cones and the ten cones with renamed leaves above. cgopt cuts a cone after 200 cells, and 107 of the 153 gates that keep their names have longer cones. Their leaves then include synthesized net names at the cut, which differ between the two netlists although the function does not, so their replay is skipped with precondition_enable (a known issue of the tool).
+Apart from these and the slices that take the registers of removed gates, every gate keeps its name, registers and enable function. A compare of the reduced netlists, with every enable cone followed to registers, ports and macro outputs, found exactly the four changed cones and the ten cones with renamed leaves above. cgopt cuts a cone after 200 cells, and 107 of the 153 gates that keep their names have longer cones. Their leaves then include synthesized net names at the cut, which differ between the two netlists although the function does not, so the change list also records their full cones, which the replay compares where the cut cones differ (cgopt reference, Replay).
 
 No depth parameter is raised. A deeper reorder buffer, queue or FIFO widens pointers that reach the enable of nearly every gate (reorder_full is part of accept), so no gate of the block would keep its enable.
 

@@ -1,4 +1,4 @@
-# memctl revision 2: first placements of the start
+# memctl revision 2: the start
 
 Revision 2 (doc/memctl.rst, Revision 2) was synthesized by `make start BLOCK=memctl CONFIG=drop`
 on 49ba50e with the flow and constraints of revision 1. Synthesis took 642 s with 4 threads and gave
@@ -20,17 +20,61 @@ between the SRAMs of the top row. A larger macro halo (4 um) left no room (GPL-0
 utilization). A wider reach of the detailed placer, `-max_displacement {100 40}` in drop.mk only,
 legalized them (largest move 53.0 um, no placement violation). Revision 1 is placed as before.
 
-## Start slack
+## Start slack and the host period
 
 | Placement | clk_ctl slack (2,720 ps) | clk_host slack | Instances |
 |---|---|---|---|
 | host period 950 ps, as revision 1 | +230.1 ps (8.5%) | +97.2 ps (10.2%, to host_rsp_data[15]) | 52,057 |
 | host period 940 ps (trial copy of the constraints, not committed) | +207.9 ps (7.6%) | +15.8 ps (1.7%, to host_rsp_data[119]) | 52,094 |
 
-At 950 ps the worst host path leaves 0.2% more than the band allows, and the placement moves so
-much with the period that 10 ps less left 1.7%. As for revision 1, the period has to be chosen
-from several placements, and revision 2 would then need constraints of its own, though the host
-bus is the same. This is not decided, and the start of revision 2 is not frozen.
+At 950 ps the worst host path leaves 0.2% more than the band allows. It runs from the return
+FIFO's read pointer through three placement buffers of fanout 23 to 28 and five gates of the
+response data multiplexer to the port (595.3 ps against 692.5 ps required). Revision 2 therefore
+got a host period of its own,
+chosen from placements as revision 1's was. Each trial below placed the synthesized netlist of
+49ba50e with the committed flow settings and a copy of the constraints with another host period
+(2 threads, 950 ps again with 6), and was timed by flow/report_start.tcl at the slow corner with
+placement parasitics.
+
+| Host period (ps) | clk_ctl slack | clk_host slack, endpoint | Crossing (max_delay) slack |
+|---|---|---|---|
+| 945 | +256.0 ps (9.4%) | +80.9 ps (8.6%), host_rsp_data[59] | +376.2 ps |
+| 946 | +231.2 ps (8.5%) | +64.8 ps (6.8%), host_rsp_data[46] | +363.7 ps |
+| 947 | +214.5 ps (7.9%) | +76.2 ps (8.0%), host_rsp_data[60] | +380.1 ps |
+| 948 | +262.7 ps (9.7%) | +60.7 ps (6.4%), host_rsp_data[108] | +376.5 ps |
+| 949 | +232.2 ps (8.5%) | +83.0 ps (8.7%), host_rsp_data[59] | +341.7 ps |
+| 950 (repeated) | +230.1 ps (8.5%) | +97.2 ps (10.2%), host_rsp_data[15] | |
+| 951 | +210.8 ps (7.8%) | +73.6 ps (7.7%), host_rsp_data[48] | +377.5 ps |
+
+Every trial from 945 to 951 ps but 950 lies in the band on both clocks. Of the two nearest to
+revision 1's period, 951 ps lies nearer the middle of the band on both clocks and was taken
+(8b8841b). memctl.sdc now takes the revision from the mode files or the flow (doc/memctl.rst,
+Flow and bench), so revision 1's constraints are unchanged. The repeat at 950 ps gave the same
+slack as the first placement, so the placement repeats on the same inputs, but it moves by tens
+of picoseconds with one picosecond of period.
+
+## The frozen start
+
+`CORES=7 make -j2 all BLOCK=memctl CONFIG=drop` on a fresh clone of 8b8841b, with build/ linked to
+an empty folder, made the start through make (synth 879 s, start 795 s, beside the revision 1
+start of the same run and the eccdp release run). Its placed database is byte-identical to the
+951 ps trial's (3_place.odb md5 e1b965d7…, synthesized netlist 9102a9c8…), so the trial's report
+is the start's. The revision 1 start of the same run is byte-identical to that of release 1.1
+(3_place.odb md5 803343e7…).
+
+| Figure (slow corner, placement parasitics, flow/report_start.tcl) | Value |
+|---|---|
+| controller clock / host clock | 2,720 ps / 951 ps |
+| clk_ctl setup slack | +210.8 ps (7.8%), queue 2 entry 6 age gate enable |
+| clk_host setup slack | +73.6 ps (7.7%), host_rsp_data[48] |
+| crossings (max_delay) | +377.5 ps, host_rsp_data[94] |
+| hold WNS, before the tree | +0.5 ps |
+| instances, design area | 52,067, 12,084 um2 (65%) |
+
+![memctl revision 2 start](images/memctl-drop-start.png)
+
+The picture was drawn by flow/placement_image.tcl from the start's 3_place.odb (cells grey,
+SRAMs dark, clock gates green).
 
 ## Replay on the reduced revision
 
