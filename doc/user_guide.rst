@@ -491,12 +491,8 @@ to the same acceptance and confirmation as the original run and writes
 reason for each line of the list. It does not write the database, so the
 session does.
 
-For memctl's second RTL revision (doc/memctl.rst, Revision 2) the flow does
-this itself: ``make tool BLOCK=memctl CONFIG=reduced_drop`` (or ``drop``)
-writes the change list of the tool on the revision 1 start (``make changes``),
-replays it on the revision 2 start and runs ``optimize_clock_gates
--decisions`` on the result. That procedure has not been followed from a clean
-checkout as written here.
+After a netlist drop the flow makes these steps itself, as described under
+Netlist drop below.
 
 The example below replays the list of
 the worked example on a fresh copy of the same start, where all edits must
@@ -563,6 +559,242 @@ over the variant's placed database as the ``cgopt`` step does::
 
 The tree step took 31 s, and its repair found the same 538 hold endpoints and
 inserted the same 156 buffers as on the tool's block.
+
+Netlist drop
+------------
+
+A netlist drop is a new RTL revision of a block that has already been through
+the tool. The new revision is synthesized and placed as a configuration of its
+own. The change list that the tool wrote on the start of the previous revision
+is replayed on the new start where it still applies, the tool then runs on the
+replayed block, and the stock flow builds the tree and routes the result.
+memctl's second revision (memctl, section Revision 2) is set up this way, with
+the configurations ``reduced_drop`` and ``drop`` in place of ``reduced`` and
+``full``.
+
+Files of a drop
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - memctl revision 2
+   * - RTL file list
+     - ``blocks/memctl/rtl/files_r2.f``, which names the new top file
+       ``memctl_r2.sv`` and the shared modules.
+   * - configuration
+     - ``blocks/memctl/flow/reduced_drop.mk`` and ``drop.mk``. Each sets
+       ``MEMCTL_FILE_LIST`` to the new list and includes the settings of the
+       configuration it replaces. ``drop.mk`` also widens the reach of the
+       detailed placer, because the macro placer puts the SRAMs of the full
+       revision 2 elsewhere.
+   * - ``REPLACES`` entry
+     - ``REPLACES_reduced_drop = reduced`` and ``REPLACES_drop = full`` in the
+       Makefile. The entry names the configuration whose change list is
+       replayed.
+   * - judge and signoff settings
+     - ``SETTINGS_NAME_reduced_drop`` and ``SETTINGS_NAME_drop`` in the
+       Makefile select ``blocks/memctl/flow/judge_drop.cfg`` and
+       ``signoff/memctl_drop.toml``. They read the mode files ``func_r2.sdc``
+       and ``test_r2.sdc`` and the design file ``blocks/memctl/design_r2.json``,
+       because revision 2 has its own host period and bench. A drop whose
+       constraints and files are those of the old revision needs no settings
+       of its own.
+
+The tool reads the block's modes file (``blocks/memctl/flow/modes``) on both
+revisions. Its mode files source ``memctl.sdc``, which takes the revision from
+``MEMCTL_REVISION``. ``synth.mk`` exports 2 with the file list of revision 2,
+and the constraints stop with an error when they do not match the netlist.
+
+Commands
+~~~~~~~~
+
+The reduced drop is made from the repository root by the commands below. The
+full drop is made by the same commands with ``CONFIG=full`` and
+``CONFIG=drop``. Neither sets ``CGOPT_SKEW_BUDGET_S``, so the skew search has
+its default budget of 480 s on both::
+
+  export FLOW_HOME=/opt/orfs/flow
+  export CORES=3
+  make changes BLOCK=memctl CONFIG=reduced
+  make start BLOCK=memctl CONFIG=reduced_drop
+  make tool BLOCK=memctl CONFIG=reduced_drop
+  make compare BLOCK=memctl CONFIG=reduced_drop
+
+``make changes`` builds the old start where needed and runs the tool on a copy
+of it (variant ``changes``), with no tree or routing after it. Its list,
+``build/memctl-reduced/cgopt/changes/changes.tcl``, is the one that is
+replayed. ``make tool`` makes it as well when it is missing or its inputs have
+changed. The first command can therefore be left out, and is given so that the
+old run can be read before the drop is made.
+
+``make start`` synthesizes and places revision 2 in
+``build/memctl-reduced_drop``. ``make tool`` copies that start into the
+variant ``cgopt`` and runs ``flow/cgopt_run.tcl`` on it with the old list in
+``CGOPT_REPLAY``. The session replays the list with
+``replay_clock_gate_changes``, runs ``optimize_clock_gates -decisions`` on the
+replayed block and writes its database, which the step copies over the
+variant's ``3_place.odb``. The stock tree, routing and the GDS follow in the
+same target, so the replay report can be read while the block routes.
+``make compare`` routes an unedited copy of the new start as the baseline,
+judges both blocks with the drop's settings and compares them (Judge
+scripts).
+
+Replay report
+~~~~~~~~~~~~~
+
+The replay writes into ``build/memctl-reduced_drop/cgopt/cgopt/replay``. The
+run after it writes the outputs of a plain run (see Outputs) into
+``build/memctl-reduced_drop/cgopt/cgopt``, and both log to
+``build/memctl-reduced_drop/logs/asap7/memctl/cgopt/3_9_cgopt.log``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - Use
+   * - ``replay.txt``
+     - One row for each line of the list, the outcome counts, then the
+       invariants and the timing after replay with the start's figures in
+       parentheses. Read first.
+   * - ``replay.tsv``
+     - The same rows for scripts, with the columns ``line``, ``group``,
+       ``kind``, ``object``, ``status``, ``reason`` and ``detail``.
+   * - ``replay_counts.tsv``
+     - The number of rows of each status (cause ``all``) and of each status
+       and reason.
+   * - ``decisions.tsv``
+     - The gates whose groups are decided, read by the run that follows.
+   * - ``confirm.tsv``
+     - The replay's skew and confirmation trees.
+
+Every line of the list ends with one of four statuses. ``applied`` is an edit
+made again, ``skipped`` one that was not made, ``rejected`` one that was made
+and then undone by acceptance, placement or a tree, and ``left`` a gate that
+the old run's trees had left alone and that was found again. The reason says
+why, and ``detail`` names the gate or register and the value that failed.
+After a drop most skips carry one of two reasons:
+
+* ``register_missing`` when no register of the line exists under its old
+  name, as for a bank that was removed or renamed.
+* ``precondition_enable`` when the gate that now holds the registers has
+  another enable function. Because an enable is compared as a function of its
+  leaves, this covers an enable that changed and also one whose cone reads
+  renamed registers.
+
+The other reasons are listed in the cgopt reference, section Replay. The
+skipped lines are printed with their reason and gate by::
+
+  awk -F'\t' '$5 == "skipped" {print $1, $6, $4}' \
+    build/memctl-reduced_drop/cgopt/cgopt/replay/replay.tsv
+
+The run after the replay
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every gate in ``decisions.tsv`` is fixed with its registers and the reason
+``replayed``, whether its group was kept or undone by a tree. The run forms no
+merge group of these gates, so it spends neither a decision nor a tree on
+them, and its verification holds them to their state after replay. The gates
+of skipped lines, the groups that acceptance or placement undid in the replay
+and the new gates are decided afresh, as in a plain run. A register that the
+drop adds under a listed gate stays on that gate. The run's change list holds
+its own edits and the groups its own trees undid, and not the replayed gates.
+
+Checks
+~~~~~~
+
+A failed invariant stops the replay or the run with an error and leaves no
+``cgopt.odb``, so the ``cgopt`` step and ``make tool`` fail. Before the routed
+block is judged, the replay and the run are read as follows:
+
+* The invariants of ``replay.txt`` and ``report.txt`` all pass, and the timing
+  tables at their ends show no loss against the start figures in
+  parentheses.
+* The last row of the run's ``confirm.tsv`` is ``passed``, or ``restored``
+  when the start was kept. Rows named ``builder variation`` are skew rises
+  that stand in the result.
+* The number of gates with the reason ``replayed`` in ``report.tsv`` equals
+  the number of rows of ``decisions.tsv``, and none of them has a group.
+* No enable of ``report.tsv`` is still failing (see Reading the report).
+
+The first three are read by::
+
+  cd build/memctl-reduced_drop/cgopt/cgopt
+  sed -n '/^Invariants$/,$p' replay/replay.txt
+  sed -n '/^Invariants$/,$p' report.txt
+  tail -n 1 confirm.tsv
+  awk -F'\t' '$13 == "replayed" {n++; if ($4 != "") g++} END {print n, g + 0}' report.tsv
+  tail -n +2 replay/decisions.tsv | wc -l
+
+Pass on the reduced drop
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The commands of this section were followed on a fresh clone of commit
+8b8841b, with an empty build folder and 3 threads (``CORES=3``), in an
+environment that held only ``PATH``, ``LANG``, ``TERM``, ``TMPDIR``, a new and
+empty ``HOME`` and the two exports. ``make compare`` was not run, so no
+baseline of the reduced drop was routed and neither block was judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Command
+     - Time
+   * - ``make changes BLOCK=memctl CONFIG=reduced``
+     - 10 min 45 s (synthesis 46 s, placement 244 s, tool 355 s)
+   * - ``make start BLOCK=memctl CONFIG=reduced_drop``
+     - 5 min 19 s (synthesis 44 s, placement 274 s)
+   * - ``make tool BLOCK=memctl CONFIG=reduced_drop``
+     - 78 min 31 s, of which the replay and the tool 7 min 6 s and detailed
+       routing 65 min 46 s
+   * - ``make compare BLOCK=memctl CONFIG=reduced_drop``
+     - not run
+   * - the first three commands, summed
+     - 94 min 35 s
+
+The run on revision 1 kept its start, so the list held 37 ``left`` lines with
+the reason ``rejected_skew`` and no edit. Its replay on revision 2 gave these
+counts (``replay_counts.tsv``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Status
+     - Reason
+     - Lines
+   * - ``left``
+     - ``rejected_skew``
+     - 19
+   * - ``skipped``
+     - ``precondition_enable``
+     - 10
+   * - ``skipped``
+     - ``register_missing``
+     - 8
+
+The 8 ``register_missing`` lines are the six gates of the renamed response
+FIFO and the two scheduler gates that revision 2 removes. The 10
+``precondition_enable`` lines are the four phy read-data gates, whose enable
+changed, and the six reorder gates whose cones read the renamed FIFO
+registers. Of the 19 gates found, 16 were matched on their full cones. No edit
+was made, so the replay built no tree, and its steps took 72 s by the log.
+
+The run after the replay fixed the 19 gates of ``decisions.tsv`` as
+``replayed``, and none of them was in a group of its skew or confirmation
+trees. Its skew search tried 13 groups in four batches and kept 11 of the 12
+on clk_ctl and the one on clk_phy, and its single confirmation tree passed. It
+merged 6 gates into 5, moved 14 gates and 13 registers and regrouped 14 gates,
+for a predicted saving of 1.62% on the merge groups, and every invariant passed.
+It took 339 s by its report, of which 256 s were the skew search and the
+confirmation tree. The group that its skew trees undid is entry 2 of the
+renamed return FIFO, which the run on revision 1 had undone under its old
+name. A renamed register is not matched, so the old decision was not used.
+The detailed router of ``make tool`` ended with no violation.
 
 Clock power as the judge counts it
 ----------------------------------
@@ -662,9 +894,10 @@ Density cap
 
 Replay after resynthesis
   Enable cones are cut after 200 cells, and the cut nets carry synthesized
-  names. An edit on a gate with such an enable is skipped with
-  ``precondition_enable`` after a resynthesis and is left to the new
-  optimizing run.
+  names. The change list also records the full cone of such a gate, which
+  replay compares where the cut cones differ. Registers are matched by name
+  only, so a gate whose cone reads renamed registers is skipped with
+  ``precondition_enable`` and is left to the new optimizing run.
 
 Constraints
   An object of any mode's SDC that matches nothing in the netlist, such as a

@@ -1,0 +1,58 @@
+# memctl revision 2: replay and tool run after the netlist drop
+
+`CORES=7 make -j2 all BLOCK=memctl CONFIG=drop` on a fresh clone of 8b8841b, with build/ linked to an
+empty folder, made every stage of this record: the revision 1 change list (`make changes
+BLOCK=memctl CONFIG=full`), the revision 2 start (runs/memctl-drop-start.md), the baseline, the
+replay and the optimizing run, both routed blocks, their judge and the comparison. The eccdp release
+run of the same commit and CI shared the 15-core machine with it for the first hour.
+
+## The change list of revision 1
+
+The tool of 8b8841b, on the revision 1 start of release 1.1 (byte-identical again), kept the start.
+Its skew search built 4 batches in 631 s, 3 of clk_ctl before that clock's share of the budget ran
+out with 85 groups not tried and 1 of clk_phy, and no candidate held the start's skew. Its change
+list holds 35 `left` lines for the gates of the 14 groups that those trees decided, and no edit. It took 1,189 s with 7 threads (confirmation 638 s, edits 351 s).
+
+## Replay on revision 2
+
+`replay_clock_gate_changes` gave every line of the list an outcome (replay/replay_counts.tsv):
+
+| Outcome | Reason | Lines | Gates and cause |
+|---|---|---|---|
+| left | rejected_skew | 25 | 11 groups of queue-entry gates (fields and row) and 3 scheduler gates, found under their names with the recorded enable (the queue gates on their full cones) |
+| skipped | precondition_enable | 4 | u_phy_port.g_rdata[0..3]: the enable is now qualified by the phy reset (doc/memctl.rst, Revision 2) |
+| skipped | precondition_enable | 4 | u_reorder.g_response_data[0..3]: same function, but the full cone reads the renamed return FIFO registers, which replay does not match by function |
+| skipped | register_missing | 2 | u_scheduler.g_out_data[2..3]: the gates are removed and their registers are gone under the old names |
+
+No edit was applied, since the list held none, so no confirmation tree was built for the replay.
+The 25 `left` lines became decisions (decisions.tsv), and the optimizing run fixed those 25 gates
+with reason `replayed` and built no tree for them.
+
+    cgopt: 25 gates of .../replay/decisions.tsv fixed as replayed decisions
+
+The reduced drop's replay gave 19 left, 10 precondition_enable and 8 register_missing on its own list
+(runs/memctl-drop-start.md).
+
+## The optimizing run
+
+The run after the replay merged the fields gate of a queue entry into its row gate in 7 entries
+(clk_ctl) and merged, moved and regrouped the four phy read-data gates of group 193 (clk_phy), whose
+enable revision 2 changed. Its skew search built 5 batches in 730 s: clk_ctl kept 1 group in its
+second batch and 7 in its third and then reached its share of the budget with 53 groups not tried,
+clk_phy kept its one group, and clk_host's one group was above the start on its tree (44.4 against
+19.5 ps). The confirmation tree passed with no failure.
+
+| Action | Gates |
+|---|---|
+| merged (removed) | 8 |
+| merged into | 8 |
+| moved | 4 |
+| regrouped | 2 |
+| left | 495 (301 single, 112 rejected_skew, 45 arrival_window, 25 replayed, 8 macro_clock, 4 synchronizer) |
+
+The predicted clock power of the merge groups fell by 0.88% (770.7 to 763.9 uW).
+
+| Step (7 threads, machine shared with the baseline's route) | Time |
+|---|---|
+| replay session (model, latency fit, timing, verification) | about 257 s |
+| optimizing run | 1,437 s (skew search 730 s, confirmation tree 175 s, edits 330 s) |
