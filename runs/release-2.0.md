@@ -1,0 +1,35 @@
+# Release 2.0: `make -j2 all` from an empty build/
+
+Both release runs started on a fresh clone of 8b8841b with build/ linked to an empty folder, on
+2026-12-24, side by side on the 15-core machine, with CI of the same commit and a reduced run of
+the user guide beside them for the first hour. Nothing was stamped by hand.
+
+    CORES=7 make -j2 all BLOCK=memctl CONFIG=drop
+    CORES=4 make -j2 all BLOCK=eccdp
+
+## eccdp
+
+| Stage | Time (s) |
+|---|---|
+| synth | 17 |
+| start | 82 |
+| base (copy and finish) | 1,068 |
+| judge-base | 349 |
+| pool | 29 |
+| cgopt (copy, tool run, finish) | 1,641 |
+| judge-cgopt | 195 |
+
+The run ends with `compare: fail: 1 bars are not met`, the clock-power row (10.63 mW against at
+most 9.571 mW), and make's exit status 2. Every other stage passed.
+
+| Compared with the build of the README's earlier eccdp figures (82ef5bc and f6490aa) | Result |
+|---|---|
+| synthesized netlist (1_2_yosys.v), placed start (3_place.odb) | byte-identical |
+| baseline 6_final.odb | byte-identical |
+| baseline judge figures, clock-power pool | identical |
+| tool block 6_final.odb | byte-identical to the baseline's (the start was kept) |
+
+The tool of 8b8841b kept the start, as those of 6c29d02 and f6490aa did. Its run took 388 s with 4
+threads. Its skew search built 6 batches in 283 s, and every candidate was above its clock's limit
+on its skew tree (clk_host 154.0 to 285.6 ps against 148.7 ps, mem_clock 367.9 to 458.3 ps against
+325.1 ps at the slow corner), as in runs/eccdp-cgopt.md.
