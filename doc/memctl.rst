@@ -445,6 +445,6 @@ No depth parameter is raised. A deeper reorder buffer, queue or FIFO widens poin
 Flow and bench
 ~~~~~~~~~~~~~~
 
-blocks/memctl/constraints/memctl.sdc serves both revisions. It takes the revision from the Tcl variable memctl_revision, which func_r2.sdc and test_r2.sdc set to 2, or else from the environment variable MEMCTL_REVISION, which blocks/memctl/flow/synth.mk exports for the flow (2 with the file list of revision 2), or else 1. It stops with an error when the revision does not match the netlist (the write-count bank is there in revision 2 alone). Revision 2's host period, 951 ps against 950 ps, was chosen from its own placements, as revision 1's was: at 950 ps its start left 10.2% of the host period (runs/memctl-drop-start.md). The drop configurations are judged and signed off with blocks/memctl/flow/judge_drop.cfg, signoff/memctl_drop.toml and blocks/memctl/design_r2.json, which name revision 2's files, mode files and host period and build the bench with MEMCTL_TB_REVISION=2.
+blocks/memctl/constraints/memctl.sdc serves both revisions. It takes the revision from the Tcl variable memctl_revision, which func_r2.sdc and test_r2.sdc set to 2, or else from the environment variable MEMCTL_REVISION, which blocks/memctl/flow/synth.mk exports for the flow (2 with the file list of revision 2), or else 1. It stops with an error when the revision does not match the netlist (the write-count bank is there in revision 2 alone). Revision 2's host period, 949 ps against 950 ps, was chosen from its own placements, as revision 1's was: at 950 ps its start left 10.2% of the host period, and 949 ps is the longest period within the block's limit of 0.95 ns that left 5 to 10% (runs/memctl-drop-start.md). The drop configurations are judged and signed off with blocks/memctl/flow/judge_drop.cfg, signoff/memctl_drop.toml and blocks/memctl/design_r2.json, which name revision 2's files, mode files and host period and build the bench with MEMCTL_TB_REVISION=2.
 
 ``FILES=blocks/memctl/rtl/files_r2.f blocks/memctl/tb/run.sh`` runs the seventeen plusargs sets on revision 2. The write count is checked against the reference model at every write response, and the reference model restarts its counts at each host or controller reset. All 17 runs pass on each revision at the default periods. A bench built for one revision fails every run on the other, and two faults planted in a copy of memctl_r2.sv were caught: counts reset by the controller reset alone fail 7 of the 17 runs (the host reset and first-cycle runs), and counts that also advance on read responses fail all 17.

@@ -21,7 +21,7 @@ if {([llength [get_cells -quiet u_write_count*]] > 0) != ($memctl_revision == 2)
 # Revision 2's host period is chosen from its own placements, as revision 1's was
 # (runs/memctl-drop-start.md).
 set ctl_period 2720
-set host_period [dict get {1 950 2 951} $memctl_revision]
+set host_period [dict get {1 950 2 949} $memctl_revision]
 
 # controller clock
 create_clock -name clk_ctl -period $ctl_period [get_ports clk_ctl]
