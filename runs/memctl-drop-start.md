@@ -47,29 +47,37 @@ placement parasitics.
 | 951 | +210.8 ps (7.8%) | +73.6 ps (7.7%), host_rsp_data[48] | +377.5 ps |
 
 Every trial from 945 to 951 ps but 950 lies in the band on both clocks. Of the two nearest to
-revision 1's period, 951 ps lies nearer the middle of the band on both clocks and was taken
-(8b8841b). memctl.sdc now takes the revision from the mode files or the flow (doc/memctl.rst,
+revision 1's period, 951 ps lies nearer the middle of the band on both clocks and was taken first
+(8b8841b). Its routed baseline then failed signoff's sdc check, which holds clk_host to the
+block's limit of 0.95 ns:
+
+    FAIL  sdc          21 of 23 items passed, 668 s
+            fail period/func: clk_host: 0.951 ns (at most 0.95, [[timing.clock]] period_ns)
+
+A longer period eases that target, so 949 ps, the longest trial period within it, was taken
+instead (5e26259). memctl.sdc now takes the revision from the mode files or the flow (doc/memctl.rst,
 Flow and bench), so revision 1's constraints are unchanged. The repeat at 950 ps gave the same
 slack as the first placement, so the placement repeats on the same inputs, but it moves by tens
 of picoseconds with one picosecond of period.
 
 ## The frozen start
 
-`CORES=7 make -j2 all BLOCK=memctl CONFIG=drop` on a fresh clone of 8b8841b, with build/ linked to
-an empty folder, made the start through make (synth 879 s, start 795 s, beside the revision 1
-start of the same run and the eccdp release run). Its placed database is byte-identical to the
-951 ps trial's (3_place.odb md5 e1b965d7…, synthesized netlist 9102a9c8…), so the trial's report
-is the start's. The revision 1 start of the same run is byte-identical to that of release 1.1
-(3_place.odb md5 803343e7…).
+`CORES=7 make -j2 all BLOCK=memctl CONFIG=drop` on a fresh clone of 5e26259, with build/ linked to
+an empty folder, made the start through make (synth 806 s, start 403 s, beside the revision 1
+start of the same run and the tool run of the 951 ps release run). Its placed database is
+byte-identical to the 949 ps trial's (3_place.odb md5 d4d0db89…, synthesized netlist 9102a9c8…), so
+the trial's report is the start's. The revision 1 start of the same run is byte-identical to that of
+release 1.1 (3_place.odb md5 803343e7…). The 951 ps start of 8b8841b, made the same way, was
+byte-identical to its trial too (md5 e1b965d7…).
 
 | Figure (slow corner, placement parasitics, flow/report_start.tcl) | Value |
 |---|---|
-| controller clock / host clock | 2,720 ps / 951 ps |
-| clk_ctl setup slack | +210.8 ps (7.8%), queue 2 entry 6 age gate enable |
-| clk_host setup slack | +73.6 ps (7.7%), host_rsp_data[48] |
-| crossings (max_delay) | +377.5 ps, host_rsp_data[94] |
-| hold WNS, before the tree | +0.5 ps |
-| instances, design area | 52,067, 12,084 um2 (65%) |
+| controller clock / host clock | 2,720 ps / 949 ps |
+| clk_ctl setup slack | +232.2 ps (8.5%), queue 2 entry 8 dependency register |
+| clk_host setup slack | +83.0 ps (8.7%), host_rsp_data[59] |
+| crossings (max_delay) | +341.7 ps, host_rsp_data[94] |
+| hold WNS, before the tree | +0.4 ps |
+| instances, design area | 52,073, 12,084 um2 (65%) |
 
 ![memctl revision 2 start](images/memctl-drop-start.png)
 
