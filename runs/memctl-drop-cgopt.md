@@ -1,19 +1,21 @@
 # memctl revision 2: replay and tool run after the netlist drop
 
+## Host period 951 ps (8b8841b)
+
 `CORES=7 make -j2 all BLOCK=memctl CONFIG=drop` on a fresh clone of 8b8841b, with build/ linked to an
 empty folder, made every stage of this record: the revision 1 change list (`make changes
 BLOCK=memctl CONFIG=full`), the revision 2 start (runs/memctl-drop-start.md), the baseline, the
 replay and the optimizing run, both routed blocks, their judge and the comparison. The eccdp release
 run of the same commit and CI shared the 15-core machine with it for the first hour.
 
-## The change list of revision 1
+### The change list of revision 1
 
 The tool of 8b8841b, on the revision 1 start of release 1.1 (byte-identical again), kept the start.
 Its skew search built 4 batches in 631 s, 3 of clk_ctl before that clock's share of the budget ran
 out with 85 groups not tried and 1 of clk_phy, and no candidate held the start's skew. Its change
 list holds 35 `left` lines for the gates of the 14 groups that those trees decided, and no edit. It took 1,189 s with 7 threads (confirmation 638 s, edits 351 s).
 
-## Replay on revision 2
+### Replay on revision 2
 
 `replay_clock_gate_changes` gave every line of the list an outcome (replay/replay_counts.tsv):
 
@@ -33,7 +35,7 @@ with reason `replayed` and built no tree for them.
 The reduced drop's replay gave 19 left, 10 precondition_enable and 8 register_missing on its own list
 (runs/memctl-drop-start.md).
 
-## The optimizing run
+### The optimizing run
 
 The run after the replay merged the fields gate of a queue entry into its row gate in 7 entries
 (clk_ctl) and merged, moved and regrouped the four phy read-data gates of group 193 (clk_phy), whose
@@ -56,3 +58,37 @@ The predicted clock power of the merge groups fell by 0.88% (770.7 to 763.9 uW).
 |---|---|
 | replay session (model, latency fit, timing, verification) | about 257 s |
 | optimizing run | 1,437 s (skew search 730 s, confirmation tree 175 s, edits 330 s) |
+
+### Routed and judged beside the baseline
+
+The tool block was routed with the same flow settings as the baseline (runs/memctl-drop-baseline.md)
+and judged the same way. Detailed routing took 1 h 38 min 58 s with 7 threads and ended clean
+(9,347, 703, 396, 4, 1, 1 and 0 violations after its seven passes). The tool stage took 8,360 s in
+all. `flow/compare.sh` ended with `compare: fail: 9 bars are not met`.
+
+| Bar (func, both modes gave the same) | Baseline | Tool block | Verdict |
+|---|---|---|---|
+| clock-network power, typical (mW) | 1.237 | 1.210 (-2.2%) | missed (at most 1.113) |
+| clock buffers / wire / gates / register pins (mW) | 0.885 / 0.186 / 0.083 / 0.083 | 0.861 / 0.184 / 0.082 / 0.083 | |
+| enable setup WNS slow / fast (ps), failing | +22.5 / +466.8, 0 | +29.8 / +467.3, 0 | met |
+| setup WNS slow / fast (ps), failing | +55.2 / +377.6, 0 | +56.9 / +381.5, 0 | met |
+| hold WNS slow / fast (ps), failing | +39.1 / +9.0, 0 | +35.4 / +10.5, 0 | met |
+| skew clk_ctl slow / fast (ps) | 96.7 / 48.3 | 88.5 / 42.4 | met |
+| skew clk_host slow / fast (ps) | 23.5 / 10.3 | 25.8 / 11.6 | missed |
+| skew clk_phy slow / fast (ps) | 43.4 / 21.2 | 52.1 / 22.9 | missed |
+| slew, capacitance, fanout violations | 0, 0, 0 | 0, 0, 0 | met |
+| router and drc markers | 0 | 0 | met |
+| cell area (um2) | 8,264.5 | 8,255.2 (-0.1%) | met |
+| signoff equiv, placement | pass | pass | met |
+
+The eight skew rows are the two clocks at both corners in both modes. clk_phy holds the four phy
+read-data gates that the run merged and moved. Their skew tree passed, but routed skew at the slow
+corner rose by 8.7 ps. clk_host kept no edit, and its routed skew still rose by 2.3 ps, which no
+tree predicted. The cause of either rise was not read. The 7 queue-entry merges lowered clk_ctl skew
+and took 2.2% off the clock network, against the 10% bar. signoff failed the sdc check on the host
+period (0.951 ns against 0.95 ns), as on the baseline, and passed every other check of its timing,
+layout and equiv groups.
+
+![memctl revision 2 tool block of 8b8841b](images/memctl-drop-8b8841b-cgopt.png)
+
+The picture was drawn by flow/placement_image.tcl from the tool's cgopt.odb (505 gates).
