@@ -9,8 +9,10 @@ with its own settings.
 
 It is proved on test blocks written here and taken through ORFS. The first is
 memctl, a DDR-style memory controller of about 49,000 cells with 12 SRAMs on
-ASAP7 (doc/memctl.rst, runs/memctl-start.md). The second is eccdp, an ECC datapath of about
-16,600 placed instances with two SRAMs on IHP SG13G2 (doc/eccdp.rst, runs/eccdp-start.md).
+ASAP7 (doc/memctl.rst, runs/memctl-start.md), and its second RTL revision of about 50,000 cells,
+a netlist drop on which the tool's last change list is replayed (doc/memctl.rst, Revision 2). The
+second is eccdp, an ECC datapath of about 16,600 placed instances with two SRAMs on IHP SG13G2
+(doc/eccdp.rst, runs/eccdp-start.md).
 
 ## Use
 
@@ -42,36 +44,83 @@ runs them).
 ## Full-size runs
 
 ```sh
-make -j2 all BLOCK=memctl   # start, baseline, tool run, judge and comparison
-make pool BLOCK=memctl      # the baseline's judge and its clock-power pool alone
-make model                  # ordering models of memctl (rumur), outside CI
+make -j2 all BLOCK=memctl CONFIG=drop   # memctl revision 2: start, baseline, replay and tool run, judge, comparison
+make -j2 all BLOCK=eccdp                 # the same for eccdp
+make -j2 all BLOCK=memctl                # memctl revision 1 (release 1.1)
+make pool BLOCK=memctl                   # the baseline's judge and its clock-power pool alone
+make model                               # ordering models of memctl (rumur), outside CI
 ```
+
+The drop configuration first makes the tool's change list on the revision 1
+start (`make changes BLOCK=memctl CONFIG=full`) and replays it on the revision 2
+start before the tool runs (doc/user_guide.rst, Netlist drop).
 
 Every stage keeps its database under build/ and is redone only when the
 content of its inputs changes (flow/stage.sh). With -j2 the baseline and the
-tool run side by side after the start, and `make all` takes about two and a
-half hours on 15 threads from an empty build/. It exits with status 1 while
-a bar is missed, after writing the comparison.
+tool run side by side after the start. From an empty build/ `make all` takes
+about two and a half hours on 15 threads for memctl, and about three and a
+half hours with 7 threads a stage for its drop, beside other runs
+(runs/release-2.0.md). It stops with make's error status while a bar is
+missed, after writing the comparison.
 
 ## Status
 
-This is release 1.1 of cgopt on memctl. Each merge and clone is held to its clock's register-arrival
-window from the trial tree, and skew is settled on skew trees of candidate sets ranked by saving
-before the confirmation tree, which never keeps a tree above the start's skew (doc/cgopt.rst,
-Register arrivals and Confirmation). On the new start of memctl every edited set widened clk_ctl
-on its tree in three runs of this method, so the tool keeps the start: every other bar holds on the
-routed block, and the clock-power bar is missed with no saving (runs/memctl-cgopt.md). The stock
-builder rebuilds and rebalances the whole top tree of a clock when some of its sinks move or go,
-and gates that no edit touched shifted by -25 to +59 ps. Since release 1.1 the skew search tries
-the groups in batches, each skew tree holding a combination that the confirmation can build, and
-replay after a netlist drop matches deep enables on their full cones; the memctl figures below are
-still those of release 1.1, and the tool of c327ce7 kept the same start (runs/eccdp-cgopt.md).
+This is release 2.0 of cgopt, on memctl after a netlist drop (revision 2) and on eccdp. Each merge
+and clone is held to its clock's register-arrival window from the trial tree, skew is settled on
+skew trees of candidate sets in batches, one clock at a time, and the confirmation tree never keeps
+a tree above the start's skew (doc/cgopt.rst, Register arrivals and Confirmation). After a drop the
+change list of the previous revision is replayed, with an outcome and a reason for each line, and
+the run that follows takes the replayed gates as decisions (doc/cgopt.rst, Replay). The figures of
+both tables below come from `make -j2 all` on a fresh clone of 8b8841b with an empty build/
+(runs/release-2.0.md). The clock-power bar is missed on both blocks. CI (`.ci/run` from a fresh
+clone, HOME unset) passed at 8b8841b: 8 passed, 0 failed, in 1,882 s on a machine shared with both
+release runs (478 unit tests, the reduced memctl and eccdp through the tool and the stock tree, the
+constraints' revision check, each of the five active planted faults caught).
 
-The start of f3161f8 (runs/memctl-start.md) replaces the start of d031b5b of release 1.0: the
-SRAM clock gates are ICGx2, and the test-enable tree is repaired again on global routes. Its
-baseline (runs/memctl-baseline.md) passes signoff's electrical check at every corner (114 slew
-pins at SS before). Every stage was made by `make` with content stamps. The bench passes all 17
-runs. CI (`.ci/run` from a fresh clone, HOME unset) passed at c5f8c31: 7 passed, 0 failed, in 21 minutes (478 unit tests, the reduced memctl and eccdp through the tool and the stock tree, each of the five active planted faults caught).
+### memctl revision 2 (netlist drop)
+
+Revision 2 adds a bank of 16 write counters with their own gates, renames the response FIFO and the
+write buffer, changes the enable of the four phy read-data gates and removes four gates
+(doc/memctl.rst, Revision 2). The change list of the tool on the revision 1 start (35 lines, all
+`left`, since that run kept its start) replays with 25 `left`, 8 `precondition_enable` and 2
+`register_missing` outcomes. The run after it fixed the 25 replayed gates as decisions and spent no
+tree on them. It merged the fields gate into the row gate in 7 queue entries and merged, moved and
+regrouped the four phy read-data gates, and its confirmation tree passed
+(runs/memctl-drop-cgopt.md).
+
+The table is the release run of 8b8841b, whose host period of 951 ps was chosen from placements of
+the start, since at revision 1's 950 ps it left 10.2%. signoff's sdc check then failed both routed
+blocks on that period, which is above the block's limit of 0.95 ns, so the frozen start is now that
+of 5e26259 at 949 ps (clk_ctl +232.2 ps, 8.5%, clk_host +83.0 ps, 8.7%, runs/memctl-drop-start.md).
+On that start the replay gave the same outcome on every line, and the run after it kept one
+queue-entry merge and a regrouping of request FIFO entry 0 on clk_host (predicted -0.2% on the merge
+groups, 28 minutes). Its baseline and tool block were still routing when this was written, so the
+bars of the frozen start are open.
+
+| Bar (memctl revision 2, after routing and extraction, judged against the baseline) | Baseline of 8b8841b | Tool of 8b8841b after the replay | State |
+|---|---|---|---|
+| start worst setup slack, slow, with the derate, 5 to 10% of the period | clk_ctl +210.8 ps (7.8%), clk_host +73.6 ps (7.7%) | | met |
+| host period within the block's limit of 950 ps (signoff sdc) | 951 ps | 951 ps | missed; 949 ps from 5e26259 |
+| no enable setup violation at either corner, both modes | 0 (worst +22.5 ps) | 0 (worst +29.8 ps) | met |
+| clock-network power at the typical corner, at least 10% below the baseline | 1.237 mW | 1.210 mW (-2.2%) | missed |
+| setup and hold on other endpoints, both modes and corners | no failing endpoint | no failing endpoint | met |
+| skew clk_ctl, slow / fast | 96.7 / 48.3 ps | 88.5 / 42.4 ps | met |
+| skew clk_host, slow / fast | 23.5 / 10.3 ps | 25.8 / 11.6 ps | missed |
+| skew clk_phy, slow / fast | 43.4 / 21.2 ps | 52.1 / 22.9 ps | missed |
+| slew, capacitance and fanout violations | 0, 0, 0 | 0, 0, 0 | met |
+| router markers; signoff drc (45 of 225 windows) | 0; pass | 0; pass | met |
+| cell area, at most +3% | 8,264.5 um2 | 8,255.2 um2 (-0.1%) | met |
+| logic equal (signoff equiv), legal placement | pass | pass | met |
+| replay: an outcome and a reason for every line | | 35 of 35 lines | met |
+| tool run time, aim 20 minutes | | replay about 4 minutes, run 24 minutes, 7 threads, one confirmation tree | missed |
+
+### memctl revision 1 (release 1.1, kept as released)
+
+The table below is release 1.1's, on the start of f3161f8 (runs/memctl-start.md, baseline in
+runs/memctl-baseline.md). Its routed blocks were not made again for release 2.0. The revision 1
+start that the drop run made again is byte-identical to that start, and the tool of 8b8841b kept it
+too (runs/memctl-drop-cgopt.md). The baseline fails signoff's clocks check on four register clock
+pins (Known issues).
 
 | Bar (memctl, after routing and extraction, judged against the baseline) | Baseline | Tool of 1503aea and of a0dd2c7 | State |
 |---|---|---|---|
@@ -114,10 +163,11 @@ at the SRAM data inputs needed a second hold repair at global route (runs/eccdp-
 tool names no block or kit: its latency model is fitted on the block's trial tree, and anything
 the trial does not give is derived from the block's own libraries (doc/cgopt.rst, Library model).
 On eccdp it kept the start in three attempts, so the clock-power bar is missed with no saving
-(runs/eccdp-cgopt.md). `make -j2 all BLOCK=eccdp` from an empty build/ on a fresh clone
-of 82ef5bc, on another machine, gave every figure of the table again.
+(runs/eccdp-cgopt.md). `make -j2 all BLOCK=eccdp` from an empty build/ gave every figure of the
+table again on a fresh clone of 82ef5bc on another machine, and for release 2.0 on a fresh clone
+of 8b8841b, with byte-identical start and routed blocks (runs/release-2.0.md).
 
-| Bar (eccdp, after routing and extraction, judged against the baseline) | Baseline | Tool of 6c29d02 and of f6490aa | State |
+| Bar (eccdp, after routing and extraction, judged against the baseline) | Baseline | Tool of 6c29d02, f6490aa and 8b8841b | State |
 |---|---|---|---|
 | start worst setup slack, slow, with the derate, 5 to 10% of the period | clk_host +0.383 ns (8.9%), mem_clock +0.430 ns (6.6%) | | met |
 | no enable setup violation at either corner, both modes | 0 (worst +0.195 ns) | 0 | met |
@@ -129,15 +179,15 @@ of 82ef5bc, on another machine, gave every figure of the table again.
 | router markers; signoff drc | 0; pass | 0; pass | met |
 | cell area, at most +3% | 355,245 um2 | 355,245 um2 (0.0%) | met |
 | logic equal (signoff equiv), legal placement | pass | pass | met |
-| tool run time, aim 20 minutes (set for memctl) | | 174 s (6c29d02), 595 s (f6490aa) with 8 threads | met |
+| tool run time, aim 20 minutes (set for memctl) | | 174 s (6c29d02), 595 s (f6490aa) with 8 threads, 388 s (8b8841b) with 4 | met |
 
 | Part | State |
 |---|---|
 | cgopt: model, latency fit, library model, arrival windows, timing with the derate, decisions, placement, acceptance in every mode, skew trees and confirmation, verification, change list, replay, report | built; 478 unit tests pass (IHP SG13G2 cases among them), 3 listed misses |
-| memctl: RTL, bench, constraints, flow, ordering models | built; start of f3161f8; 17 of 17 bench runs pass; baseline routed clean |
+| memctl: RTL, bench, constraints, flow, ordering models | built; revision 1 start of f3161f8, revision 2 start of 8b8841b; 17 of 17 bench runs pass on each revision (signoff's bench 21 of 21 items on revision 2); both baselines routed clean |
 | eccdp: specification, RTL, bench, constraints, flow | built; start of 237f91f frozen; 35 bench runs pass; baseline routed clean and signed off (timing, layout, power, ir, drc, lvs, function and logic groups but coverage and mutants) |
-| user guide (doc/user_guide.rst) | followed from a clean checkout on the reduced start and tool of b868483, before release 1.1 |
-| netlist drop of memctl | revision 2 RTL written (doc/memctl.rst, Revision 2), 17 of 17 bench runs pass on each revision, revision 1's netlist unchanged; `CONFIG=drop` and `reduced_drop` replay the previous configuration's change list before the tool; start, baseline and replay run not yet recorded |
+| user guide (doc/user_guide.rst) | worked example followed from a clean checkout on the reduced start and tool of b868483; Netlist drop followed from a clean checkout of 8b8841b on the reduced drop (its compare step not run) |
+| netlist drop of memctl | at 951 ps (8b8841b): start, baseline, replay and tool run routed and judged (runs/memctl-drop-cgopt.md); at 949 ps (5e26259): start frozen, replay and tool run made, baseline and tool block not yet routed and judged |
 
 ## Known issues
 
@@ -161,6 +211,12 @@ of 82ef5bc, on another machine, gave every figure of the table again.
   a clock when its sinks change. Not tried: judging candidates on routed
   skew rather than on the tree, and edits planned together with the
   builder's top tree.
+- **Clock power and skew on memctl revision 2.** The run after the replay
+  kept 7 queue-entry merges and the phy read-data group and took 2.2% off
+  the routed clock network (bar 10%). Routed clk_phy skew rose from 43.4 to
+  52.1 ps at the slow corner although its skew tree passed, and clk_host,
+  which kept no edit, rose from 23.5 to 25.8 ps. The cause of either rise
+  was not read (runs/memctl-drop-cgopt.md).
 - **Skew on the tree stands in for routed skew.** The baseline's clk_ctl
   skew is 106.6 ps on its tree and 85.4 ps routed, since the three ungated
   registers that set the tree's early end are not earliest once routed.
@@ -177,12 +233,18 @@ of 82ef5bc, on another machine, gave every figure of the table again.
   instances and locations. A run that keeps no edit now writes its input
   database unchanged; a run that keeps edits carries this effect in its
   tree.
-- **Tool run time** met the 20-minute aim on the full block with about 9
-  minutes (10 threads) before the skew search ran in batches, and 19
-  minutes (6 threads) with the batch search and its budget of 600 s, since
-  then cut to 480 s (runs/eccdp-cgopt.md). Neither run built a confirmation
-  tree. With the reference's own figures a run with one confirmation tree
-  takes about 28 minutes (design review B4); that case was not measured.
+- **Tool run time on memctl** is over the 20-minute aim after the drop: the
+  replay session took about 257 s and the run after it 1,437 s (24 minutes)
+  with 7 threads, on a machine shared with the baseline's route, with one
+  confirmation tree of 175 s (runs/memctl-drop-cgopt.md). Every clock gets
+  at least one batch of skew trees beyond the 480 s budget, so its skew
+  search took 730 s. On revision 1 the tool of 8b8841b, which built no
+  confirmation tree, took 1,189 s (20 minutes) in the same run; before the
+  batch search it took about 9 minutes with 10 threads.
+- **CI time.** CI at 8b8841b took 1,882 s (31 minutes) on a machine shared
+  with both release runs, and 21 minutes alone at c5f8c31, over the
+  20-minute aim. Most of the growth is the skew search's test harness,
+  which polls every 2 s, and the 90 s search budget of each reduced tool run.
 - **Clock power on eccdp.** Missed after three attempts (runs/eccdp-cgopt.md),
   0.0% against 10%; the baseline's pool is 29.1%, almost all in merges.
   In the first (tools of 237f91f and 57f02e9) every skew tree of clk_host
@@ -225,13 +287,22 @@ of 82ef5bc, on another machine, gave every figure of the table again.
 - **Skew guard band and noise allowance** (5.3 / 0.8 ps and 0.5 ps) were
   measured on memctl (ASAP7) and are used unchanged on eccdp. They only
   make the skew rule stricter; no routed IHP pair exists to measure them.
-- **Netlist drop.** Revision 2 of memctl and its flow are in place, but
-  its start is not frozen: at the shared host period its worst host path
-  leaves 10.2% (runs/memctl-drop-start.md), and its baseline, replay and
-  routed tool run are not made. On the reduced revision a list of 37 lines
-  replays with 10 precondition_enable skips once the list carries the full
-  cones (26 before): the 4 changed enables, and 6 gates whose cones read
-  renamed registers, which replay does not match by function.
+- **Replay matches registers by name.** On the full drop the four reorder
+  response-data gates, whose enable function is unchanged but whose full
+  cones read the renamed return FIFO, are skipped with precondition_enable
+  and decided afresh by the run after the replay (runs/memctl-drop-cgopt.md).
+  On the reduced drop a return FIFO group that revision 1's run had undone
+  under its old name was tried and undone again. Matching renamed
+  registers by function is not built.
+- **Change list after a replay.** The run after a replay writes no line for
+  the gates it took as replayed decisions, so a later drop that replays its
+  list loses those decisions.
+- **Stamps of a block's configurations.** Every `*.mk` of a block is an
+  input of the start of each of its configurations, so an edit of drop.mk
+  makes the revision 1 stages run again, with identical results.
+- **signoff's design check** fails on both memctl revisions: the bench has
+  17 runs and signoff allows 12. The runs were not cut, and the design and
+  bench groups are not part of the judge's signoff run.
 - **Routing cure costs area.** The start routes clean (zero violations in
   five passes, runs/memctl-baseline.md) only since synthesis leaves out the pin-dense AND-OR, AND3,
   AND4, OR3 and AO21 masters, which costs about 5% of cell area and slowed
@@ -256,8 +327,8 @@ of 82ef5bc, on another machine, gave every figure of the table again.
 - **Run after a replay.** A replay writes decisions.tsv, and
   `optimize_clock_gates -decisions FILE` takes the gates that replay
   created, moved or found left alone by the earlier run as decisions
-  (reason replayed), so it spends no tree on them. No memctl or eccdp block
-  has been run this way yet. After a run whose confirmation kept the start,
+  (reason replayed), so it spends no tree on them. On the full and reduced
+  drops no skew or confirmation tree named a replayed gate. After a run whose confirmation kept the start,
   every group that its trees tried is recorded as left alone, so a run after
   a replay never retries them, and a register that a drop adds under a
   decided gate stays on that gate.

@@ -87,8 +87,36 @@ corner rose by 8.7 ps. clk_host kept no edit, and its routed skew still rose by 
 tree predicted. The cause of either rise was not read. The 7 queue-entry merges lowered clk_ctl skew
 and took 2.2% off the clock network, against the 10% bar. signoff failed the sdc check on the host
 period (0.951 ns against 0.95 ns), as on the baseline, and passed every other check of its timing,
-layout and equiv groups.
+layout and equiv groups. `signoff run --only drc` (own --out) passed on 45 of the die's 225 windows,
+with 19,128 markers in 17 rules that stock blocks break too (19,237 on the baseline).
 
 ![memctl revision 2 tool block of 8b8841b](images/memctl-drop-8b8841b-cgopt.png)
 
 The picture was drawn by flow/placement_image.tcl from the tool's cgopt.odb (505 gates).
+
+## Host period 949 ps (5e26259)
+
+The same command on a fresh clone of 5e26259, with build/ linked to another empty folder, made the
+949 ps start (runs/memctl-drop-start.md) and ran beside the end of the 951 ps run. The revision 1
+change list came out byte-identical to the one above (35 `left` lines), and its replay gave the same
+outcome and reason on every line (25 left, 8 precondition_enable, 2 register_missing). The run after
+it fixed the same 25 gates as replayed decisions.
+
+On this start the skew search kept fewer groups. clk_ctl kept one group in its second batch before
+its share of the budget ran out with 64 groups not tried. The phy read-data group was above the
+start on its tree (clk_phy 45.9 against 41.7 ps at the slow corner), and clk_host kept the
+regrouping of request FIFO entry 0. The confirmation tree passed with no failure.
+
+| Action | Gates |
+|---|---|
+| merged (removed) | 1 |
+| merged into | 1 |
+| moved and regrouped | 2 |
+| regrouped | 1 |
+| left | 508 (299 single, 125 rejected_skew, 45 arrival_window, 25 replayed, 8 macro_clock, 4 synchronizer, 2 no_legal_space) |
+
+The predicted clock power of the merge groups fell by 0.20% (772.0 to 770.4 uW). The run took
+1,664 s (28 minutes) with 7 threads beside the baseline's route, of which the skew search took 822 s
+and the confirmation tree 220 s.
+
+The baseline and the tool block of this start were still routing when this record was written.

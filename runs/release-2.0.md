@@ -33,3 +33,24 @@ The tool of 8b8841b kept the start, as those of 6c29d02 and f6490aa did. Its run
 threads. Its skew search built 6 batches in 283 s, and every candidate was above its clock's limit
 on its skew tree (clk_host 154.0 to 285.6 ps against 148.7 ps, mem_clock 367.9 to 458.3 ps against
 325.1 ps at the slow corner), as in runs/eccdp-cgopt.md.
+
+## memctl revision 2 at 951 ps (8b8841b)
+
+| Stage | Time (s) |
+|---|---|
+| synth, revision 2 and revision 1 side by side | 879, 851 |
+| start, revision 2 and revision 1 | 795, 760 |
+| changes (the tool on the revision 1 start) | 1,219 |
+| base (copy and finish) | 6,142 |
+| judge-base | 852 |
+| pool | 96 |
+| cgopt (copy, replay and tool run, finish) | 8,360 |
+| judge-cgopt | 831 |
+
+The run took 3 h 22 min and ends with `compare: fail: 9 bars are not met` (clock power and the
+skew of clk_host and clk_phy, runs/memctl-drop-cgopt.md). The revision 1 start is byte-identical to
+release 1.1's. signoff's sdc check, which the judge runs, failed both routed blocks on the host
+period of 951 ps, so the start was made again at 949 ps from 5e26259 with the same command on another
+empty build/. That run made the synth (806 and 762 s), start (403 and
+414 s) and changes (1,559 s) stages and the replay and tool run, whose figures are in runs/memctl-drop-cgopt.md. Its baseline and tool block
+were still routing when this record was written, so release 2.0 has no memctl table from 5e26259.
