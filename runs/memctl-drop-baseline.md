@@ -44,3 +44,9 @@ passed here. `signoff run --only drc` (own --out) passed on 45 of the die's 225 
     FAIL  sdc          21 of 23 items passed
             fail period/func: clk_host: 0.951 ns (at most 0.95, [[timing.clock]] period_ns)
     SIGNOFF FAIL memctl-drop (not signed off): 14 passed; failed: sdc; not applicable: antenna
+
+## Host period 949 ps (5e26259)
+
+Made by the run of 5e26259 (runs/release-2.0.md) with 7 threads, beside the tool block's route.
+Detailed routing took 1 h 56 min 8 s and ended clean, with 9,055, 890, 434, 7, 3, 3 and 0
+violations after its seven passes. The baseline was not yet judged when this record was written.
