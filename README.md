@@ -94,9 +94,11 @@ blocks on that period, which is above the block's limit of 0.95 ns, so the froze
 of 5e26259 at 949 ps (clk_ctl +232.2 ps, 8.5%, clk_host +83.0 ps, 8.7%, runs/memctl-drop-start.md).
 On that start the replay gave the same outcome on every line, and the run after it kept one
 queue-entry merge and a regrouping of request FIFO entry 0 on clk_host (predicted -0.2% on the merge
-groups, 28 minutes). Its baseline routed clean (9,055, 890, 434, 7, 3, 3 and 0 violations after the
-router's seven passes) but was not yet judged, and its tool block was still routing when this was
-written, so the bars of the frozen start are open.
+groups, 28 minutes). Its baseline routed clean and was judged (runs/memctl-drop-baseline.md): no
+failing endpoint or enable (worst enable +17.1 ps), clock power 1.239 mW, and signoff's sdc check
+passes, with its clocks check failing on one register clock pin at the typical corner as revision
+1's does on four. Its tool block was still routing when this was written, so the bars of the tool
+on the frozen start are open.
 
 | Bar (memctl revision 2, after routing and extraction, judged against the baseline) | Baseline of 8b8841b | Tool of 8b8841b after the replay | State |
 |---|---|---|---|
@@ -188,7 +190,7 @@ of 8b8841b, with byte-identical start and routed blocks (runs/release-2.0.md).
 | memctl: RTL, bench, constraints, flow, ordering models | built; revision 1 start of f3161f8, revision 2 start of 8b8841b; 17 of 17 bench runs pass on each revision (signoff's bench 21 of 21 items on revision 2); both baselines routed clean |
 | eccdp: specification, RTL, bench, constraints, flow | built; start of 237f91f frozen; 35 bench runs pass; baseline routed clean and signed off (timing, layout, power, ir, drc, lvs, function and logic groups but coverage and mutants) |
 | user guide (doc/user_guide.rst) | worked example followed from a clean checkout on the reduced start and tool of b868483; Netlist drop followed from a clean checkout of 8b8841b on the reduced drop (its compare step not run) |
-| netlist drop of memctl | at 951 ps (8b8841b): start, baseline, replay and tool run routed and judged (runs/memctl-drop-cgopt.md); at 949 ps (5e26259): start frozen, replay and tool run made, baseline routed clean but not judged, tool block not routed |
+| netlist drop of memctl | at 951 ps (8b8841b): start, baseline, replay and tool run routed and judged (runs/memctl-drop-cgopt.md); at 949 ps (5e26259): start frozen, replay and tool run made, baseline routed clean and judged, tool block not routed |
 
 ## Known issues
 

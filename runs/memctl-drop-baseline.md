@@ -49,4 +49,24 @@ passed here. `signoff run --only drc` (own --out) passed on 45 of the die's 225 
 
 Made by the run of 5e26259 (runs/release-2.0.md) with 7 threads, beside the tool block's route.
 Detailed routing took 1 h 56 min 8 s and ended clean, with 9,055, 890, 434, 7, 3, 3 and 0
-violations after its seven passes. The baseline was not yet judged when this record was written.
+violations after its seven passes. The baseline stage took 7,874 s and its judge 705 s.
+
+| Figure | func slow | func fast |
+|---|---|---|
+| setup WNS / failing (ps) | +89.1 / 0 | +408.8 / 0 |
+| hold WNS / failing (ps) | +23.2 / 0 | +9.4 / 0 |
+| enable setup WNS (ps), failing of 513 | +17.1, 0 | +454.0, 0 |
+| enable hold WNS (ps) | +162.8 | +73.1 |
+| skew clk_ctl / clk_host / clk_phy (ps) | 109.5 / 28.9 / 45.1 | 54.8 / 18.2 / 22.2 |
+| slew / capacitance / fanout violations | 0 / 0 / 0 | 0 / 0 / 0 |
+
+Test mode gave the same figures. Cell area is 8,270.6 um2 (52,635 cells), total power 10.31 mW and
+clock-network power 1.239 mW at the typical corner (buffers 0.894, wire 0.179, gates 0.083, register
+clock-pin load 0.083). signoff's sdc check passes at 949 ps. Its clocks check fails on one register
+clock pin at the typical corner, as revision 1's baseline fails on four (the cause was not read):
+
+    FAIL  clocks       20 of 22 items passed
+            fail slew/func/TT: 68.234 ps (at most 60), u_scheduler.g_bank[9].u_bank.open$_DFFE_PN0P_/CLK; 1 of 8254 pins over
+    SIGNOFF FAIL memctl-drop (not signed off): 14 passed; failed: clocks; not applicable: antenna
+
+signoff drc was not run on this baseline.

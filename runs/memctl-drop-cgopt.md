@@ -119,5 +119,5 @@ The predicted clock power of the merge groups fell by 0.20% (772.0 to 770.4 uW).
 1,664 s (28 minutes) with 7 threads beside the baseline's route, of which the skew search took 822 s
 and the confirmation tree 220 s.
 
-The baseline of this start routed clean but was not yet judged, and its tool block was still
-routing when this record was written.
+The baseline of this start routed clean and was judged (runs/memctl-drop-baseline.md). Its tool
+block was still routing when this record was written.

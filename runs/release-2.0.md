@@ -52,6 +52,6 @@ skew of clk_host and clk_phy, runs/memctl-drop-cgopt.md). The revision 1 start i
 release 1.1's. signoff's sdc check, which the judge runs, failed both routed blocks on the host
 period of 951 ps, so the start was made again at 949 ps from 5e26259 with the same command on another
 empty build/. That run made the synth (806 and 762 s), start (403 and
-414 s) and changes (1,559 s) stages and the replay and tool run, whose figures are in runs/memctl-drop-cgopt.md. Its baseline routed clean but
-was not yet judged, and its tool block was still routing when this record was written, so release
+414 s) and changes (1,559 s) stages and the replay and tool run, whose figures are in runs/memctl-drop-cgopt.md. Its baseline routed clean and
+was judged (base 7,874 s, judge-base 705 s, pool 77 s), and its tool block was still routing when this record was written, so release
 2.0 has no memctl table from 5e26259.
