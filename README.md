@@ -187,7 +187,7 @@ of 8b8841b, with byte-identical start and routed blocks (runs/release-2.0.md).
 | Part | State |
 |---|---|
 | cgopt: model, latency fit, library model, arrival windows, timing with the derate, decisions, placement, acceptance in every mode, skew trees and confirmation, verification, change list, replay, report | built; 478 unit tests pass (IHP SG13G2 cases among them), 3 listed misses |
-| memctl: RTL, bench, constraints, flow, ordering models | built; revision 1 start of f3161f8, revision 2 start of 8b8841b; 17 of 17 bench runs pass on each revision (signoff's bench 21 of 21 items on revision 2); both baselines routed clean |
+| memctl: RTL, bench, constraints, flow, ordering models | built; revision 1 start of f3161f8, revision 2 start of 5e26259 (949 ps, replacing the 951 ps start of 8b8841b); 17 of 17 bench runs pass on each revision (signoff's bench 21 of 21 items on revision 2); both baselines routed clean |
 | eccdp: specification, RTL, bench, constraints, flow | built; start of 237f91f frozen; 35 bench runs pass; baseline routed clean and signed off (timing, layout, power, ir, drc, lvs, function and logic groups but coverage and mutants) |
 | user guide (doc/user_guide.rst) | worked example followed from a clean checkout on the reduced start and tool of b868483; Netlist drop followed from a clean checkout of 8b8841b on the reduced drop (its compare step not run) |
 | netlist drop of memctl | at 951 ps (8b8841b): start, baseline, replay and tool run routed and judged (runs/memctl-drop-cgopt.md); at 949 ps (5e26259): start frozen, replay and tool run made, baseline routed clean and judged, tool block not routed |
