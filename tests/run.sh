@@ -2,33 +2,69 @@
 # unit tests, judge tests, the reduced memctl and eccdp through the tool and the clock tree, then the planted faults
 set -uo pipefail
 cd "$(dirname "$0")/.."
+logs=build/tests
+rm -rf "$logs"
+mkdir -p "$logs"
 
-passed=0
-failed=0
-missed=()
-run() {
+# lanes
+# The three lanes share no build folder, so they run side by side, and each
+# flow session gets a share of the cores.
+cores=$(nproc)
+export CORES=${CORES:-$(( cores > 5 ? cores / 3 : 2 ))}
+export JOBS=${JOBS:-4}
+
+step() {
   local name=$1
   shift
   local started=$SECONDS
-  echo "== $name"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - started)) s)"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "PASS $name ($((SECONDS - started)) s)" > "$logs/$name.result"
   else
-    failed=$((failed + 1))
-    missed+=("$name")
-    echo "FAIL $name ($((SECONDS - started)) s)"
+    echo "FAIL $name ($((SECONDS - started)) s)" > "$logs/$name.result"
+    return 1
   fi
 }
 
-run unit tests/unit/run.sh
-run judge env JUDGE_LAYOUT=${JUDGE_LAYOUT:-0} tests/judge/run.sh
-run memctl_start make --no-print-directory start BLOCK=memctl CONFIG=reduced
-run memctl_revision tests/flow/revision_guard.sh
-run memctl_tool tests/flow/reduced_tool.sh memctl
-run eccdp_start make --no-print-directory start BLOCK=eccdp CONFIG=reduced
-run eccdp_tool tests/flow/reduced_tool.sh eccdp
-run faults tests/faults/run.sh
+lane_checks() {
+  step unit tests/unit/run.sh
+  step judge env JUDGE_LAYOUT=${JUDGE_LAYOUT:-0} tests/judge/run.sh
+}
+
+lane_memctl() {
+  step memctl_start make --no-print-directory start BLOCK=memctl CONFIG=reduced &&
+    step memctl_revision tests/flow/revision_guard.sh &&
+    step memctl_tool tests/flow/reduced_tool.sh memctl
+}
+
+lane_eccdp() {
+  step eccdp_start make --no-print-directory start BLOCK=eccdp CONFIG=reduced &&
+    step eccdp_tool tests/flow/reduced_tool.sh eccdp
+}
+
+lane_checks &
+lane_memctl &
+lane_eccdp &
+wait
+
+# the faults' clean copy reads both reduced starts
+step faults tests/faults/run.sh
+
+# results in a fixed order; a step that never ran fails
+passed=0
+failed=0
+missed=()
+for name in unit judge memctl_start memctl_revision memctl_tool eccdp_start eccdp_tool faults; do
+  echo "== $name"
+  cat "$logs/$name.log" 2> /dev/null
+  if grep -q '^PASS' "$logs/$name.result" 2> /dev/null; then
+    passed=$((passed + 1))
+    cat "$logs/$name.result"
+  else
+    failed=$((failed + 1))
+    missed+=("$name")
+    cat "$logs/$name.result" 2> /dev/null || echo "FAIL $name (not run, an earlier step of its lane failed)"
+  fi
+done
 
 [ "$failed" -eq 0 ] || echo "failed: ${missed[*]}"
 echo "wall time $SECONDS s"

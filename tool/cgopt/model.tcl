@@ -98,6 +98,10 @@ proc ::cgopt::model_sdc_clear_clocks {} {
   set text [read $channel]
   close $channel
   file delete $file
+
+  # the folder goes once empty; a run's copy of its input keeps it
+  catch {file delete [file dirname $file]}
+
   foreach {- name type} [regexp -all -inline {set_clock_groups\s+-name\s+(\S+)\s+(-\w+)} $text] {
     unset_clock_groups $type -name $name
   }

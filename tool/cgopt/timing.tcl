@@ -98,6 +98,7 @@ proc ::cgopt::timing_derate_lines {} {
   set text [read $channel]
   close $channel
   file delete $file
+  catch {file delete [file dirname $file]}
   return [lsearch -all -inline -glob [split $text \n] "set_timing_derate *"]
 }
 
