@@ -33,8 +33,8 @@ Commands
 ``replay_clock_gate_changes -file F``
   Applies a change list to the loaded database where its preconditions still
   hold, with the same acceptance, confirmation and verification as an
-  optimizing run, and writes a replay report and a decisions file (see
-  Replay). It writes no database. On any error the database is left as it
+  optimizing run, and writes a replay report, a decisions file and its own
+  change list (see Replay). It writes no database. On any error the database is left as it
   was loaded.
 
 ``check_clock_gates -reference F``
@@ -89,9 +89,11 @@ Options common to the commands:
    * - ``-decisions F``
      - ``optimize_clock_gates`` only. The ``decisions.tsv`` of a replay on
        the loaded database. Every gate it lists, and every register that such
-       a gate drives, is fixed with reason ``replayed`` (see Decisions). A
-       listed name that is not a clock gate of the loaded block stops the
-       command before any edit.
+       a gate drives, is fixed with reason ``replayed`` (see Decisions). The
+       replay's ``changes.tcl`` in the same folder heads the run's change
+       list (see Replayed change list). A listed name that is not a clock
+       gate of the loaded block, or a missing or unreadable ``changes.tcl``,
+       stops the command before any edit.
 
 Outputs
 ~~~~~~~
@@ -121,8 +123,9 @@ Outputs
 
 The caller writes the database to the flow's own file name when the run passes.
 ``replay_clock_gate_changes`` writes ``replay.tsv``, ``replay.txt``,
-``replay_counts.tsv``, ``decisions.tsv`` and ``confirm.tsv`` (see Replay
-report), and the caller writes the database.
+``replay_counts.tsv``, ``decisions.tsv``, ``changes.tcl`` and ``confirm.tsv``
+(see Replay report and Replayed change list), and the caller writes the
+database.
 
 Model
 -----
@@ -1092,7 +1095,8 @@ Change list
 
 The change list is a Tcl file with a header line that gives the cgopt version,
 then one edit a line in the order applied, then the gates that the run's trees
-left alone. Each line is a call of ``cgopt::edit``:
+left alone. A run after a replay puts the lines of the replay's list first
+(see Replayed change list). Each line is a call of ``cgopt::edit``:
 
 .. code-block:: tcl
 
@@ -1501,7 +1505,66 @@ then fixed with reason ``replayed``. As fixed objects they form no merge
 group, so the run neither decides on them nor builds a skew or confirmation
 tree for them, and its verification holds them to their state after replay.
 New and renamed registers on other gates are handled afresh. A register that
-the drop added under a listed gate stays on that gate.
+the drop added under a listed gate stays on that gate. The run also reads the
+replay's change list from the folder of the decisions file (see Replayed
+change list).
+
+Replayed change list
+^^^^^^^^^^^^^^^^^^^^
+
+Replay also writes a change list, ``changes.tcl``, beside ``decisions.tsv``
+in the format of Change list. It records the replayed block as edits made on
+the netlist at hand, so that a later drop can replay them again.
+
+Every edit that the block holds after replay gets one line. These are the
+lines with status ``applied``, whose reason is empty or ``re_placed``. A cell
+that the legalizer moved for a kept group and that has no applied line of its
+own gets the ``move`` or ``move_register`` line that a run would write for it.
+Each line is written as the edit was made:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Option
+     - Value
+   * - ``-gate``, ``-into``
+     - The stable key and instance name of the gate on the netlist at hand.
+   * - ``-registers``
+     - The registers that the edit reassigned. A register skipped alone is
+       left out.
+   * - ``-holds``, ``-into_holds``
+     - The registers that the gates drove just before the edit.
+   * - ``-expect``
+     - The record of the gate on the netlist at hand, with its whole cone
+       where the cut cone is cut.
+   * - ``-from``
+     - The location of the cell just before the edit.
+   * - ``-at``
+     - The location where the cell was placed after legalization. For
+       ``re_placed`` this is the new location, not the stored one.
+   * - ``-group``
+     - The group of the old line with the prefix ``r`` (group 12 becomes
+       ``r12``), so that no carried group shares its name with a group of
+       the run that follows.
+
+The edit lines keep the order of the old list. They are followed by a
+``left`` line for every gate that ``decisions.tsv`` lists as ``rejected_skew``
+or ``rejected_confirmation``, with that reason and the registers that the gate
+drives after replay. Skipped lines and the edits of groups undone by
+acceptance or for want of space get no line.
+
+``optimize_clock_gates -decisions F`` reads ``changes.tcl`` from the folder of
+F. When that file is missing, cannot be read or cannot be parsed, the command
+stops before any edit with an error that names it, and the database is left as
+loaded. The ``changes.tcl`` of the run begins with every line of the replay's
+list, unchanged, followed by the run's edits and ``left`` lines.
+
+Replayed on the start that the replay was made on, with the settings of the
+run, the run's list gives the netlist and placement of the run's block. Every carried
+edit is applied with an empty reason, and every carried ``left`` line is found
+and gets status ``left``. A later drop that replays the run's list therefore
+carries the replayed decisions as well as those of the run.
 
 Report
 ------
@@ -1590,6 +1653,7 @@ master, no density cap (neither ``-density_cap`` nor ``PLACE_DENSITY``) or a
 cap that is not a fraction in (0, 1], a constraint file that cannot be read, a port delay given for only one of -min and -max, a mode whose constraints clock
 fewer register clock pins than the functional mode, a register with no clock
 in some mode, an unknown option, a change list that cannot be parsed, or a
-snapshot from another block. A refused mode leaves the functional mode's
+snapshot from another block, or a decisions file without the replay's change
+list beside it. A refused mode leaves the functional mode's
 constraints loaded in the timer, as they were before the command. An error
 after the first edit undoes the journal before it is raised.

@@ -668,6 +668,10 @@ run after it writes the outputs of a plain run (see Outputs) into
        and reason.
    * - ``decisions.tsv``
      - The gates whose groups are decided, read by the run that follows.
+   * - ``changes.tcl``
+     - The replayed edits and decided gates as a change list of the new
+       netlist. The run that follows copies it to the head of its own list,
+       so the next drop replays both.
    * - ``confirm.tsv``
      - The replay's skew and confirmation trees.
 

@@ -112,10 +112,14 @@ test replay_decisions-2.4 {the new bank of the drop is merged afresh} -body {
   first_actions $run_out [list [dict get $renamed cg_n1] [dict get $renamed cg_n2]]
 } -result {merged merged_into}
 
-test replay_decisions-2.5 {the run's change list names no listed gate or its registers} -body {
+# The lines carried from the replay (groups r...) name the listed gates by design.
+test replay_decisions-2.5 {the run's own lines name no listed gate or its registers} -body {
   require_setup
   set named {}
   foreach entry [change_list_read [file join $run_out changes.tcl]] {
+    if {[string match r* [dict get $entry group]]} {
+      continue
+    }
     foreach field {gate into} {
       if {[dict exists $entry $field]} {
         lappend named [lindex [dict get $entry $field] 1]

@@ -1107,6 +1107,10 @@ namespace eval ::cgopt {
   proc optimize {options} {
     variable step_times
     cgopt_check_inputs
+    set carried {}
+    if {[dict get $options decisions] ne ""} {
+      set carried [changes_carried_read [dict get $options decisions]]
+    }
     set options [cgopt_defaults $options]
     set dir [dict get $options output_dir]
     file mkdir $dir
@@ -1162,7 +1166,7 @@ namespace eval ::cgopt {
       lassign [cgopt_rows $start $final $groups] rows unfixable
       cgopt_step write {
         changes_write [concat $edits [changes_left_entries [dict get $start model] $groups]] \
-          [file join $dir changes.tcl] [dict get $start model]
+          [file join $dir changes.tcl] [dict get $start model] $carried
         if {![dict get $options dry_run]} {
           if {[llength $edits] == 0} {
             file copy -force $input [file join $dir cgopt.odb]

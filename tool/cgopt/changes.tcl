@@ -23,8 +23,8 @@ namespace eval ::cgopt {
   # With the model of the start, an expectation whose cone was cut also gets
   # the whole cone, found through the enable net of a start gate with the
   # same cut cone. Edits leave the enable logic alone, so the net still
-  # carries that cone.
-  proc changes_write {edits file {model {}}} {
+  # carries that cone. Carried lines are written as given, ahead of the edits.
+  proc changes_write {edits file {model {}} {carried {}}} {
     variable changes_options
     variable changes_optional
     variable version
@@ -42,6 +42,9 @@ namespace eval ::cgopt {
     }
     set channel [open $file w]
     puts $channel "# cgopt $version change list"
+    foreach line $carried {
+      puts $channel $line
+    }
     foreach edit $edits {
       if {[dict exists $edit expect]} {
         set expect [dict get $edit expect]
@@ -748,6 +751,22 @@ namespace eval ::cgopt {
       }
     }
 
+    # The replay's own change list records the edit as made on the netlist
+    # at hand, not as the old list gave it.
+    if {$kind ne "move_register"} {
+      set name [lindex [dict get $resolved gate] 1]
+      dict set resolved gate [list [dict get $model gates $name key] $name]
+      dict set resolved expect [cgopt_expect $model $name]
+      if {[dict exists $resolved into]} {
+        set target [lindex [dict get $resolved into] 1]
+        dict set resolved into [list [dict get $model gates $target key] $target]
+        dict set resolved into_holds [dict get $model gates $target registers]
+      }
+      if {$kind eq "move"} {
+        dict set resolved holds [dict get $model gates $name registers]
+      }
+    }
+
     # location
     set ignore [dict get $replay_state movers]
     set cell ""
@@ -761,11 +780,13 @@ namespace eval ::cgopt {
         set cell [lindex [dict get $resolved gate] 1]
         set master [[edit_inst $cell] getMaster]
         set stored [changes_at_from $cell [dict get $edit from]]
+        dict set resolved from [edit_location $cell]
       }
       move_register {
         set cell [dict get $edit register]
         set master [[edit_inst $cell] getMaster]
         set stored [changes_at_from $cell [dict get $edit from]]
+        dict set resolved from [edit_location $cell]
       }
     }
     set target {}
@@ -929,7 +950,7 @@ namespace eval ::cgopt {
             dict set outcome line [dict get $entry line]
             lappend group_outcomes $outcome
             if {[dict get $outcome status] eq "applied"} {
-              lappend applied [dict get $outcome edit]
+              lappend applied [dict replace [dict get $outcome edit] line [dict get $entry line]]
             }
           }
 
@@ -1159,12 +1180,48 @@ namespace eval ::cgopt {
     report_invariants $channel $final
     close $channel
 
+    set decisions [replay_decisions $result]
     set channel [open [file join $dir decisions.tsv] w]
     puts $channel [join {gate group line outcome} \t]
-    foreach row [replay_decisions $result] {
+    foreach row $decisions {
       puts $channel [join $row \t]
     }
     close $channel
+
+    changes_write [replay_changes $result $decisions] [file join $dir changes.tcl] [dict get $result start model]
+  }
+
+  # The edits that the replayed block holds, in the order of the old list,
+  # then a left line for every gate that a tree took out. Groups get the
+  # prefix r, so that they never share a name with a group of the run that
+  # follows.
+  proc replay_changes {result decisions} {
+    set model [dict get $result final model]
+    set ordered {}
+    foreach group [dict get $result groups] {
+      set edits [dict get $group edits]
+      set lines [lmap edit $edits {expr {[dict exists $edit line] ? [dict get $edit line] : [continue]}}]
+      if {[llength $lines] > 0} {
+        lappend ordered [list [tcl::mathfunc::min {*}$lines] $edits]
+      }
+    }
+    set entries {}
+    foreach item [lsort -integer -index 0 $ordered] {
+      foreach edit [lindex $item 1] {
+        dict set edit group r[dict get $edit group]
+        lappend entries $edit
+      }
+    }
+
+    foreach row $decisions {
+      lassign $row gate group line outcome
+      if {$outcome ni {rejected_skew rejected_confirmation}} {
+        continue
+      }
+      lappend entries [dict create kind left group r$group gate [list [dict get $model gates $gate key] $gate] \
+        holds [dict get $model gates $gate registers] expect [cgopt_expect $model $gate] reason $outcome]
+    }
+    return $entries
   }
 
   # the run's own record of groups its trees undid, for the change list
@@ -1208,6 +1265,28 @@ namespace eval ::cgopt {
       lappend gates [lindex $fields 0]
     }
     return $gates
+  }
+
+  # The replay writes its change list beside its decisions. The run keeps
+  # its lines, as written, ahead of its own.
+  proc changes_carried_read {decisions} {
+    set file [file join [file dirname $decisions] changes.tcl]
+    if {![file exists $file]} {
+      error "cgopt: no change list $file beside the decisions file $decisions, where the replay writes it"
+    }
+    if {![file isfile $file] || ![file readable $file]} {
+      error "cgopt: the change list $file beside the decisions file $decisions is not a readable file"
+    }
+    if {[catch {
+      changes_read $file
+      set channel [open $file r]
+      set lines [split [string trimright [read $channel] \n] \n]
+      close $channel
+    } message]} {
+      error "cgopt: the change list of the replay beside the decisions file $decisions is refused: [regsub {^cgopt: } $message {}]"
+    }
+    set header [lsearch -regexp $lines {^\s*#\s*cgopt\s+(\S+)\s+change list}]
+    return [lrange $lines [expr {$header + 1}] end]
   }
 
   # Fixed gates form no merge group, so no decision, skew tree or

@@ -297,9 +297,17 @@ of 8b8841b, with byte-identical start and routed blocks (runs/release-2.0.md).
   On the reduced drop a return FIFO group that revision 1's run had undone
   under its old name was tried and undone again. Matching renamed
   registers by function is not built.
-- **Change list after a replay.** The run after a replay writes no line for
-  the gates it took as replayed decisions, so a later drop that replays its
-  list loses those decisions.
+- **Change list after a replay.** A replay writes a change list beside
+  decisions.tsv, and the run after it begins its list with those lines, so a
+  later drop that replays the run's list keeps the replayed decisions
+  (doc/cgopt.rst, Replayed change list). A group number that appears in two
+  separate runs of lines of the old list is carried as one group, at its
+  first place. On a reduced drop start kept from a build at 951 ps, the run's list (3 carried `left` lines,
+  then 7 edits and 17 `left` lines of its own) replayed on the drop's start
+  with every line applied or left and gave the run's netlist and placement.
+  With `-trial_tree 0` the same replay undid the run's 7 edits on a hold
+  check 0.1 ps under the start's, since acceptance then reads other
+  latencies than the run did. It was not run on the full-size drop.
 - **Stamps of a block's configurations.** Every `*.mk` of a block is an
   input of the start of each of its configurations, so an edit of drop.mk
   makes the revision 1 stages run again, with identical results.
