@@ -704,8 +704,10 @@ merge group of these gates, so it spends neither a decision nor a tree on
 them, and its verification holds them to their state after replay. The gates
 of skipped lines, the groups that acceptance or placement undid in the replay
 and the new gates are decided afresh, as in a plain run. A register that the
-drop adds under a listed gate stays on that gate. The run's change list holds
-its own edits and the groups its own trees undid, and not the replayed gates.
+drop adds under a listed gate stays on that gate. The run's change list
+begins with the lines of the replay's ``changes.tcl`` (groups named ``r`` and
+the old group), followed by its own edits and the groups its own trees undid,
+so the next drop replays both.
 
 Checks
 ~~~~~~
