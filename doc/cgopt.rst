@@ -1496,7 +1496,10 @@ the reason that undid the group:
 
 Gates of a group undone by acceptance or for want of space are not listed,
 since those steps cost no tree and the netlist at hand may allow another
-decision. Gates of skipped lines are not listed either.
+decision. A group that the replay's skew search left out when its time ran
+out was held by no tree, so its gates are not listed either, although its
+rows keep the reason ``rejected_skew`` with a detail that names the time.
+Gates of skipped lines are not listed.
 
 After a netlist drop the flow replays the old list on the new start, writes
 the database, and runs ``optimize_clock_gates -decisions`` with the replay's

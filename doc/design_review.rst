@@ -589,9 +589,9 @@ the known issues of the README.
        the run after a replay, though no tree held it.
      - medium
      - Such a group gets no ``left`` line. Its reason is still rejected_skew,
-       with a cause that names the time, and a replay's own decisions were
-       not checked for it.
-     - ``left_lines.test``. Open for replay.
+       with a cause that names the time. A replay leaves such a group out of
+       its decisions and of its own change list.
+     - ``left_lines.test``, ``replay_budget.test``.
    * - B10
      - A group left out with the groups of other clocks in force is recorded
        as left alone, and stays a decision after a drop in which those groups

@@ -1039,9 +1039,13 @@ namespace eval ::cgopt {
   proc replay_mark {outcomes groups} {
     set kept {}
     set taken {}
+    set untried {}
     foreach group $groups {
       set id [dict get $group id]
       dict set kept $id [lmap edit [dict get $group edits] {dict get $edit kind}]
+      if {[dict exists $group untried]} {
+        dict set untried $id 1
+      }
       if {[dict get $group reason] ne ""} {
         dict set taken $id [list [dict get $group reason] [dict get $group failures]]
       } elseif {[dict exists $group reduced]} {
@@ -1057,6 +1061,9 @@ namespace eval ::cgopt {
         if {[llength $kinds] == 0 || ([dict get $edit kind] eq "move_register" && "move_register" ni $kinds)} {
           lassign [dict get $taken $id] reason failures
           set outcome [changes_outcome $outcome $reason [join $failures "; "] rejected]
+          if {[dict exists $untried $id]} {
+            dict set outcome untried 1
+          }
         }
       }
       lappend marked $outcome
@@ -1082,13 +1089,17 @@ namespace eval ::cgopt {
   }
 
   # Kept groups and those that a tree took out are decisions taken. Groups
-  # undone by acceptance or for want of space are left to the next run,
-  # which spends no tree on them and may find another decision.
+  # undone by acceptance or for want of space, or left out when the skew
+  # search ran out of time, are left to the next run, which may find another
+  # decision.
   proc replay_decisions {result} {
     set model [dict get $result final model]
     set rows {}
     set seen {}
     foreach outcome [dict get $result outcomes] {
+      if {[dict exists $outcome untried]} {
+        continue
+      }
       set status [dict get $outcome status]
       set reason [dict get $outcome reason]
       if {$status eq "applied"} {
