@@ -63,10 +63,17 @@ violations after its seven passes. The baseline stage took 7,874 s and its judge
 Test mode gave the same figures. Cell area is 8,270.6 um2 (52,635 cells), total power 10.31 mW and
 clock-network power 1.239 mW at the typical corner (buffers 0.894, wire 0.179, gates 0.083, register
 clock-pin load 0.083). signoff's sdc check passes at 949 ps. Its clocks check fails on one register
-clock pin at the typical corner, as revision 1's baseline fails on four (the cause was not read):
+clock pin at the typical corner, as revision 1's baseline fails on four:
 
     FAIL  clocks       20 of 22 items passed
             fail slew/func/TT: 68.234 ps (at most 60), u_scheduler.g_bank[9].u_bank.open$_DFFE_PN0P_/CLK; 1 of 8254 pins over
     SIGNOFF FAIL memctl-drop (not signed off): 14 passed; failed: clocks; not applicable: antenna
 
-signoff drc was not run on this baseline.
+The pin belongs to an ungated register that the stock tree builder hung on a net of its second
+level, clknet_2_1_0_clk_ctl_regs, which a BUFx12 drives to 11 sinks spread over 65 by 32 um (read
+from 6_final.odb). That net's wire, not a gate of the block, sets the slew.
+
+`signoff run --only drc` (own --out) passed on 45 of the die's 225 windows, with 19,486 markers in
+16 rules that stock blocks break too, which signoff does not judge:
+
+    PASS  drc          3 of 3 items passed, 381 s

@@ -34,6 +34,27 @@ threads. Its skew search built 6 batches in 283 s, and every candidate was above
 on its skew tree (clk_host 154.0 to 285.6 ps against 148.7 ps, mem_clock 367.9 to 458.3 ps against
 325.1 ps at the slow corner), as in runs/eccdp-cgopt.md.
 
+### eccdp again on 5e26259
+
+`CORES=3 make -j2 all BLOCK=eccdp` on a fresh clone of 5e26259 with an empty build/, beside the
+end of the memctl run of the same commit, CI and a reduced drop. The tool's files are those of
+8b8841b, and every result came out the same.
+
+| Stage | Time (s) |
+|---|---|
+| synth | 17 |
+| start | 165 |
+| base (copy and finish) | 1,571 |
+| judge-base | 166 |
+| pool | 19 |
+| cgopt (copy, tool run, finish) | 1,898 |
+| judge-cgopt | 137 |
+
+The synthesized netlist, the start, both 6_final.odb and the judge figures and pool are
+byte-identical to those of the run of 8b8841b above. The tool kept the start again after 6 skew
+batches in 357 s and took 570 s with 3 threads. The run ends with `compare: fail: 1 bars are not
+met`, the clock-power row.
+
 ## memctl revision 2 at 951 ps (8b8841b)
 
 | Stage | Time (s) |
