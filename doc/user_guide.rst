@@ -724,9 +724,11 @@ block is judged, the replay and the run are read as follows:
   that stand in the result.
 * The number of gates with the reason ``replayed`` in ``report.tsv`` equals
   the number of rows of ``decisions.tsv``, and none of them has a group.
+* The run's ``changes.tcl`` begins with the lines of the replay's
+  ``changes.tcl``, unchanged.
 * No enable of ``report.tsv`` is still failing (see Reading the report).
 
-The first three are read by::
+The first four are read by::
 
   cd build/memctl-reduced_drop/cgopt/cgopt
   sed -n '/^Invariants$/,$p' replay/replay.txt
@@ -734,15 +736,22 @@ The first three are read by::
   tail -n 1 confirm.tsv
   awk -F'\t' '$13 == "replayed" {n++; if ($4 != "") g++} END {print n, g + 0}' report.tsv
   tail -n +2 replay/decisions.tsv | wc -l
+  awk 'FNR == 1 {next} NR == FNR {old[++n] = $0; next} FNR - 1 <= n {m += ($0 == old[FNR - 1]); next}
+    {own++} END {print n + 0, m + 0, own + 0}' replay/changes.tcl changes.tcl
+
+The last command prints the number of lines that the replay's list holds after
+its header, the number of them that the run's list begins with, and the number
+of the run's own lines. The first two must be equal.
 
 Pass on the reduced drop
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The commands of this section were followed on a fresh clone of commit
-8b8841b, with an empty build folder and 3 threads (``CORES=3``), in an
-environment that held only ``PATH``, ``LANG``, ``TERM``, ``TMPDIR``, a new and
-empty ``HOME`` and the two exports. ``make compare`` was not run, so no
-baseline of the reduced drop was routed and neither block was judged.
+d064352, with revision 2's host period at 949 ps, an empty build folder and 3
+threads (``CORES=3``), in an environment that held only ``PATH``, ``LANG``,
+``TERM``, ``TMPDIR``, a new and empty ``HOME`` and the two exports. The machine
+was shared with other flow runs. ``make compare`` was not run, so no baseline
+of the reduced drop was routed and neither block was judged.
 
 .. list-table::
    :header-rows: 1
@@ -751,16 +760,16 @@ baseline of the reduced drop was routed and neither block was judged.
    * - Command
      - Time
    * - ``make changes BLOCK=memctl CONFIG=reduced``
-     - 10 min 45 s (synthesis 46 s, placement 244 s, tool 355 s)
+     - 9 min 33 s (synthesis 38 s, placement 190 s, tool 345 s)
    * - ``make start BLOCK=memctl CONFIG=reduced_drop``
-     - 5 min 19 s (synthesis 44 s, placement 274 s)
+     - 4 min 5 s (synthesis 48 s, placement 197 s)
    * - ``make tool BLOCK=memctl CONFIG=reduced_drop``
-     - 78 min 31 s, of which the replay and the tool 7 min 6 s and detailed
-       routing 65 min 46 s
+     - 65 min 41 s, of which the replay and the tool 7 min 24 s and detailed
+       routing 53 min 15 s
    * - ``make compare BLOCK=memctl CONFIG=reduced_drop``
      - not run
    * - the first three commands, summed
-     - 94 min 35 s
+     - 79 min 19 s
 
 The run on revision 1 kept its start, so the list held 37 ``left`` lines with
 the reason ``rejected_skew`` and no edit. Its replay on revision 2 gave these
@@ -788,19 +797,27 @@ FIFO and the two scheduler gates that revision 2 removes. The 10
 ``precondition_enable`` lines are the four phy read-data gates, whose enable
 changed, and the six reorder gates whose cones read the renamed FIFO
 registers. Of the 19 gates found, 16 were matched on their full cones. No edit
-was made, so the replay built no tree, and its steps took 72 s by the log.
+was made, so the replay built no skew or confirmation tree, and its steps took
+74 s by the log. Its ``changes.tcl`` holds the 19 ``left`` lines, in groups
+``r6`` to ``r123``.
 
 The run after the replay fixed the 19 gates of ``decisions.tsv`` as
-``replayed``, and none of them was in a group of its skew or confirmation
-trees. Its skew search tried 13 groups in four batches and kept 11 of the 12
-on clk_ctl and the one on clk_phy, and its single confirmation tree passed. It
-merged 6 gates into 5, moved 14 gates and 13 registers and regrouped 14 gates,
-for a predicted saving of 1.62% on the merge groups, and every invariant passed.
-It took 339 s by its report, of which 256 s were the skew search and the
-confirmation tree. The group that its skew trees undid is entry 2 of the
-renamed return FIFO, which the run on revision 1 had undone under its old
-name. A renamed register is not matched, so the old decision was not used.
-The detailed router of ``make tool`` ended with no violation.
+``replayed``. None of them was in a group of its skew or confirmation trees,
+and its log does not name them. Its skew search tried 14 groups in five
+batches and kept 9 of the 13 on clk_ctl and the one on clk_phy, and its single
+confirmation tree passed. It merged 7 gates into 5, moved 9 gates and 6
+registers and regrouped 4 gates, for a predicted saving of 1.78% on the merge
+groups, and every invariant passed. It took 359 s by its report, of which 281 s
+were the skew search and the confirmation tree. The four groups that its skew
+trees undid are the entries of the renamed return FIFO, which gave 84.5 to
+88.7 ps of clk_ctl skew at the slow corner against the start tree's 80.0 ps.
+The run on revision 1 had undone entries 0 and 2 under their old names. A
+renamed register is not matched, so those decisions were not used.
+
+The run's ``changes.tcl`` begins with the 19 lines of the replay's list,
+unchanged, followed by 36 lines of its own: 24 edits and the 12 ``left`` lines
+of the four return FIFO groups. The detailed router of ``make tool`` ended
+with no violation after six passes.
 
 Clock power as the judge counts it
 ----------------------------------

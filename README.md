@@ -227,8 +227,12 @@ of 8b8841b, with byte-identical start and routed blocks (runs/release-2.0.md).
   1.0 and was not measured again on this start, because no edited block was
   routed.
 - **Clock slew at the typical corner.** signoff's clocks check fails on
-  the baseline: four register clock pins of the phy read-data slice 2 at
-  69.1 ps against 60 ps (runs/memctl-baseline.md). The cause was not read.
+  the baselines of both memctl revisions, which the stock flow builds with no
+  edit. On revision 1 four register clock pins of the phy read-data slice 2
+  reach 69.1 ps against 60 ps (runs/memctl-baseline.md), whose cause was not
+  read. On revision 2 one pin reaches 68.2 ps. Its ungated register hangs on
+  a second-level net of the stock tree, which drives 11 sinks over 65 by
+  32 um (runs/memctl-drop-baseline.md).
 - **Net order.** The stock tree builder follows the order of the clock
   nets in the database. Undone edits recreate nets, and the tool of
   c188886, which kept no edit, gave a block whose routed clk_host and
@@ -294,20 +298,23 @@ of 8b8841b, with byte-identical start and routed blocks (runs/release-2.0.md).
   response-data gates, whose enable function is unchanged but whose full
   cones read the renamed return FIFO, are skipped with precondition_enable
   and decided afresh by the run after the replay (runs/memctl-drop-cgopt.md).
-  On the reduced drop a return FIFO group that revision 1's run had undone
-  under its old name was tried and undone again. Matching renamed
+  On the reduced drop (the user guide's pass of d064352) the four renamed
+  return FIFO entries were tried and undone, two of which revision 1's run
+  had undone under their old names. Matching renamed
   registers by function is not built.
 - **Change list after a replay.** A replay writes a change list beside
   decisions.tsv, and the run after it begins its list with those lines, so a
   later drop that replays the run's list keeps the replayed decisions
   (doc/cgopt.rst, Replayed change list). A group number that appears in two
   separate runs of lines of the old list is carried as one group, at its
-  first place. On a reduced drop start kept from a build at 951 ps, the run's list (3 carried `left` lines,
+  first place. In the user guide's pass on the reduced drop (d064352) the
+  run's list began with the replay's 19 lines, unchanged. On a reduced drop
+  start kept from a build at 951 ps, the run's list (3 carried `left` lines,
   then 7 edits and 17 `left` lines of its own) replayed on the drop's start
   with every line applied or left and gave the run's netlist and placement.
   With `-trial_tree 0` the same replay undid the run's 7 edits on a hold
   check 0.1 ps under the start's, since acceptance then reads other
-  latencies than the run did. It was not run on the full-size drop.
+  latencies than the run did.
 - **Stamps of a block's configurations.** Every `*.mk` of a block is an
   input of the start of each of its configurations, so an edit of drop.mk
   makes the revision 1 stages run again, with identical results.
