@@ -70,52 +70,61 @@ and clone is held to its clock's register-arrival window from the trial tree, sk
 skew trees of candidate sets in batches, one clock at a time, and the confirmation tree never keeps
 a tree above the start's skew (doc/cgopt.rst, Register arrivals and Confirmation). After a drop the
 change list of the previous revision is replayed, with an outcome and a reason for each line, and
-the run that follows takes the replayed gates as decisions (doc/cgopt.rst, Replay). The figures of
-both tables below come from `make -j2 all` on a fresh clone of 8b8841b with an empty build/
-(runs/release-2.0.md). The clock-power bar is missed on both blocks. CI (`.ci/run` from a fresh
-clone, HOME unset) passed at 8b8841b: 8 passed, 0 failed, in 1,882 s on a machine shared with both
-release runs (478 unit tests, the reduced memctl and eccdp through the tool and the stock tree, the
-constraints' revision check, each of the five active planted faults caught).
+the run that follows takes the replayed gates as decisions (doc/cgopt.rst, Replay).
+
+The release figures come from `make -j2 all` on fresh clones of 5e26259 with empty build/ folders
+(runs/release-2.0.md): memctl revision 2 below, and eccdp, whose start, routed blocks and judge
+figures were byte-identical to those of 8b8841b. The clock-power bar is missed on both blocks.
+Every other bar is met on both. Since 5e26259 the replay writes its own change list, which the run
+after it carries at the head of its own, and a group left out on the skew search's time budget is no
+longer a replayed decision (doc/cgopt.rst, Replayed change list and Decisions). These change only
+the change lists and what a replay fixes, and were run on the full drop up to the tool's result
+(runs/release-2.0.md), not yet routed there.
+
+CI (`.ci/run` from a fresh clone, HOME unset) runs the unit and judge tests, the reduced memctl
+chain and the reduced eccdp chain side by side, then the planted faults. It passed at 670c56c: 8
+passed, 0 failed, in 730 s on a machine shared with two full-size runs (the reduced memctl and eccdp
+through the tool and the stock tree, the constraints' revision check, each of the five active planted
+faults caught).
 
 ### memctl revision 2 (netlist drop)
 
 Revision 2 adds a bank of 16 write counters with their own gates, renames the response FIFO and the
 write buffer, changes the enable of the four phy read-data gates and removes four gates
-(doc/memctl.rst, Revision 2). The change list of the tool on the revision 1 start (35 lines, all
+(doc/memctl.rst, Revision 2). Its host period is 949 ps, within the block's limit of 0.95 ns, and
+its start of 5e26259 leaves clk_ctl +232.2 ps (8.5%) and clk_host +83.0 ps (8.7%)
+(runs/memctl-drop-start.md). The change list of the tool on the revision 1 start (35 lines, all
 `left`, since that run kept its start) replays with 25 `left`, 8 `precondition_enable` and 2
 `register_missing` outcomes. The run after it fixed the 25 replayed gates as decisions and spent no
-tree on them. It merged the fields gate into the row gate in 7 queue entries and merged, moved and
-regrouped the four phy read-data gates, and its confirmation tree passed
-(runs/memctl-drop-cgopt.md).
+tree on them. It merged one queue entry's fields gate into its row gate and regrouped request FIFO
+entry 0 on clk_host, and its confirmation tree passed (runs/memctl-drop-cgopt.md).
 
-The table is the release run of 8b8841b, whose host period of 951 ps was chosen from placements of
-the start, since at revision 1's 950 ps it left 10.2%. signoff's sdc check then failed both routed
-blocks on that period, which is above the block's limit of 0.95 ns, so the frozen start is now that
-of 5e26259 at 949 ps (clk_ctl +232.2 ps, 8.5%, clk_host +83.0 ps, 8.7%, runs/memctl-drop-start.md).
-On that start the replay gave the same outcome on every line, and the run after it kept one
-queue-entry merge and a regrouping of request FIFO entry 0 on clk_host (predicted -0.2% on the merge
-groups, 28 minutes). Its baseline routed clean and was judged (runs/memctl-drop-baseline.md): no
-failing endpoint or enable (worst enable +17.1 ps), clock power 1.239 mW, and signoff's sdc check
-passes, with its clocks check failing on one register clock pin at the typical corner as revision
-1's does on four. Its tool block was still routing when this was written, so the bars of the tool
-on the frozen start are open.
+The routed tool block meets every bar but clock power, which rose by 0.6%: the stock builder made 4
+tree buffers fewer and 4 delay buffers more. Every routed skew fell. Both blocks fail signoff's clocks
+check on one register clock pin at the typical corner (Known issues), the tool block at 64.0 ps and
+the baseline at 68.2 ps.
 
-| Bar (memctl revision 2, after routing and extraction, judged against the baseline) | Baseline of 8b8841b | Tool of 8b8841b after the replay | State |
+| Bar (memctl revision 2, after routing and extraction, judged against the baseline) | Baseline of 5e26259 | Tool of 5e26259 after the replay | State |
 |---|---|---|---|
-| start worst setup slack, slow, with the derate, 5 to 10% of the period | clk_ctl +210.8 ps (7.8%), clk_host +73.6 ps (7.7%) | | met |
-| host period within the block's limit of 950 ps (signoff sdc) | 951 ps | 951 ps | missed; 949 ps from 5e26259 |
-| no enable setup violation at either corner, both modes | 0 (worst +22.5 ps) | 0 (worst +29.8 ps) | met |
-| clock-network power at the typical corner, at least 10% below the baseline | 1.237 mW | 1.210 mW (-2.2%) | missed |
+| start worst setup slack, slow, with the derate, 5 to 10% of the period | clk_ctl +232.2 ps (8.5%), clk_host +83.0 ps (8.7%) | | met |
+| host period within the block's limit of 950 ps (signoff sdc) | 949 ps, pass | 949 ps, pass | met |
+| no enable setup violation at either corner, both modes | 0 (worst +17.1 ps) | 0 (worst +23.9 ps) | met |
+| clock-network power at the typical corner, at least 10% below the baseline | 1.239 mW | 1.247 mW (+0.6%) | missed |
 | setup and hold on other endpoints, both modes and corners | no failing endpoint | no failing endpoint | met |
-| skew clk_ctl, slow / fast | 96.7 / 48.3 ps | 88.5 / 42.4 ps | met |
-| skew clk_host, slow / fast | 23.5 / 10.3 ps | 25.8 / 11.6 ps | missed |
-| skew clk_phy, slow / fast | 43.4 / 21.2 ps | 52.1 / 22.9 ps | missed |
+| skew clk_ctl, slow / fast | 109.5 / 54.8 ps | 105.5 / 52.7 ps | met |
+| skew clk_host, slow / fast | 28.9 / 18.2 ps | 22.0 / 9.4 ps | met |
+| skew clk_phy, slow / fast | 45.1 / 22.2 ps | 42.3 / 19.4 ps | met |
 | slew, capacitance and fanout violations | 0, 0, 0 | 0, 0, 0 | met |
 | router markers; signoff drc (45 of 225 windows) | 0; pass | 0; pass | met |
-| cell area, at most +3% | 8,264.5 um2 | 8,255.2 um2 (-0.1%) | met |
+| cell area, at most +3% | 8,270.6 um2 | 8,268.9 um2 (-0.02%) | met |
 | logic equal (signoff equiv), legal placement | pass | pass | met |
 | replay: an outcome and a reason for every line | | 35 of 35 lines | met |
-| tool run time, aim 20 minutes | | replay about 4 minutes, run 24 minutes, 7 threads, one confirmation tree | missed |
+| tool run time, aim 20 minutes | | replay 522 s, run 1,566 s (26 minutes), 7 threads, one confirmation tree | missed |
+
+The first release run of the drop, on 8b8841b at a host period of 951 ps, failed signoff's sdc check
+on both blocks, since the period is over the block's limit. Its tool kept 7 queue-entry merges and
+the phy read-data group and took 2.2% off the routed clock network, with routed skew of clk_host and
+clk_phy above the baseline's (runs/memctl-drop-cgopt.md).
 
 ### memctl revision 1 (release 1.1, kept as released)
 
@@ -186,11 +195,11 @@ of 8b8841b, with byte-identical start and routed blocks (runs/release-2.0.md).
 
 | Part | State |
 |---|---|
-| cgopt: model, latency fit, library model, arrival windows, timing with the derate, decisions, placement, acceptance in every mode, skew trees and confirmation, verification, change list, replay, report | built; 478 unit tests pass (IHP SG13G2 cases among them), 3 listed misses |
+| cgopt: model, latency fit, library model, arrival windows, timing with the derate, decisions, placement, acceptance in every mode, skew trees and confirmation, verification, change list, replay, report | built; 511 unit tests pass (IHP SG13G2 cases among them), 3 listed misses |
 | memctl: RTL, bench, constraints, flow, ordering models | built; revision 1 start of f3161f8, revision 2 start of 5e26259 (949 ps, replacing the 951 ps start of 8b8841b); 17 of 17 bench runs pass on each revision (signoff's bench 21 of 21 items on revision 2); both baselines routed clean |
 | eccdp: specification, RTL, bench, constraints, flow | built; start of 237f91f frozen; 35 bench runs pass; baseline routed clean and signed off (timing, layout, power, ir, drc, lvs, function and logic groups but coverage and mutants) |
-| user guide (doc/user_guide.rst) | worked example followed from a clean checkout on the reduced start and tool of b868483; Netlist drop followed from a clean checkout of 8b8841b on the reduced drop (its compare step not run) |
-| netlist drop of memctl | at 951 ps (8b8841b): start, baseline, replay and tool run routed and judged (runs/memctl-drop-cgopt.md); at 949 ps (5e26259): start frozen, replay and tool run made, baseline routed clean and judged, tool block not routed |
+| user guide (doc/user_guide.rst) | worked example followed from a clean checkout on the reduced start and tool of b868483; Netlist drop followed from a clean checkout of d064352 on the reduced drop at 949 ps (its compare step not run) |
+| netlist drop of memctl | at 949 ps (5e26259): start frozen, baseline and the tool run after the replay routed clean and judged, every bar met but clock power (runs/memctl-drop-cgopt.md); at 951 ps (8b8841b): the same, replaced since its period failed signoff's sdc check |
 
 ## Known issues
 
@@ -214,12 +223,19 @@ of 8b8841b, with byte-identical start and routed blocks (runs/release-2.0.md).
   a clock when its sinks change. Not tried: judging candidates on routed
   skew rather than on the tree, and edits planned together with the
   builder's top tree.
-- **Clock power and skew on memctl revision 2.** The run after the replay
-  kept 7 queue-entry merges and the phy read-data group and took 2.2% off
-  the routed clock network (bar 10%). Routed clk_phy skew rose from 43.4 to
-  52.1 ps at the slow corner although its skew tree passed, and clk_host,
-  which kept no edit, rose from 23.5 to 25.8 ps. The cause of either rise
-  was not read (runs/memctl-drop-cgopt.md).
+- **Clock power on memctl revision 2.** Missed with the method of the
+  release, which holds every routed skew (bar 10%). On the frozen start of
+  5e26259 the skew search kept one merge and one regrouping (-0.20%
+  predicted on the merge groups), and the routed network rose by 0.6%
+  (1.239 to 1.247 mW), since the stock builder added 4 delay buffers while
+  it made 4 tree buffers fewer. The best figure, -2.2%, came from the 951 ps
+  start of 8b8841b, whose tool kept 7 queue-entry merges and the phy
+  read-data group. There routed clk_phy skew rose from 43.4 to 52.1 ps at
+  the slow corner although its skew tree passed, and clk_host, which kept
+  no edit, rose from 23.5 to 25.8 ps, with the cause not read
+  (runs/memctl-drop-cgopt.md). The baseline's pool puts 13.6% within
+  reach of merges and regrouping. The limit is the same as on revision 1:
+  the stock builder rebalances the tree of a clock whose gate sinks change.
 - **Skew on the tree stands in for routed skew.** The baseline's clk_ctl
   skew is 106.6 ps on its tree and 85.4 ps routed, since the three ungated
   registers that set the tree's early end are not earliest once routed.
@@ -240,18 +256,16 @@ of 8b8841b, with byte-identical start and routed blocks (runs/release-2.0.md).
   instances and locations. A run that keeps no edit now writes its input
   database unchanged; a run that keeps edits carries this effect in its
   tree.
-- **Tool run time on memctl** is over the 20-minute aim after the drop: the
-  replay session took about 257 s and the run after it 1,437 s (24 minutes)
-  with 7 threads, on a machine shared with the baseline's route, with one
-  confirmation tree of 175 s (runs/memctl-drop-cgopt.md). Every clock gets
-  at least one batch of skew trees beyond the 480 s budget, so its skew
-  search took 730 s. On revision 1 the tool of 8b8841b, which built no
-  confirmation tree, took 1,189 s (20 minutes) in the same run; before the
-  batch search it took about 9 minutes with 10 threads.
-- **CI time.** CI at 8b8841b took 1,882 s (31 minutes) on a machine shared
-  with both release runs, and 21 minutes alone at c5f8c31, over the
-  20-minute aim. Most of the growth is the skew search's test harness,
-  which polls every 2 s, and the 90 s search budget of each reduced tool run.
+- **Tool run time on memctl** is over the 20-minute aim after the drop. On
+  the start of 5e26259 the replay session took 522 s and the run after it
+  1,566 s with 7 threads, on a machine shared with CI and other flow runs
+  (runs/memctl-drop-cgopt.md). The replay applied no edit, yet its confirm
+  step took 238 s, waiting on the reference trees that it launches at its
+  start. The skew search took 822 s against its budget of 480 s, because
+  every clock gets at least one batch of skew trees after clk_ctl has used
+  its share, and the edit step took 364 s. On revision 1 the tool of
+  8b8841b, which built no confirmation tree, took 1,189 s (20 minutes);
+  before the batch search it took about 9 minutes with 10 threads.
 - **Clock power on eccdp.** Missed after three attempts (runs/eccdp-cgopt.md),
   0.0% against 10%; the baseline's pool is 29.1%, almost all in merges.
   In the first (tools of 237f91f and 57f02e9) every skew tree of clk_host

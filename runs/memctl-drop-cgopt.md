@@ -119,5 +119,46 @@ The predicted clock power of the merge groups fell by 0.20% (772.0 to 770.4 uW).
 1,664 s (28 minutes) with 7 threads beside the baseline's route, of which the skew search took 822 s
 and the confirmation tree 220 s.
 
-The baseline of this start routed clean and was judged (runs/memctl-drop-baseline.md). Its tool
-block was still routing when this record was written.
+The baseline of this start routed clean and was judged (runs/memctl-drop-baseline.md).
+
+### Tool block routed and judged (5e26259)
+
+The session stop ended the first route of the tool block, so its stage was not stamped. On the same
+build/ and clone, `CORES=7 make -j2 all BLOCK=memctl CONFIG=drop` found every other stage up to date
+and made the tool stage again, then its judge and the comparison. The replay gave the same outcome
+on every line, and the run after it kept the same groups as the first time (1 merge, the request
+FIFO regrouping on clk_host, -0.20% predicted) in 1,566 s, with CI, the eccdp release run and a
+reduced drop on the machine. Detailed routing took 1 h 31 min 56 s with 7 threads and ended clean
+(8,748, 814, 436, 5, 2, 2 and 0 violations after its seven passes). The tool stage took 8,264 s and
+its judge 740 s. `flow/compare.sh` ended with `compare: fail: 1 bars are not met`.
+
+| Bar (func; test mode gave the same) | Baseline | Tool block | Verdict |
+|---|---|---|---|
+| clock-network power, typical (mW) | 1.239 | 1.247 (+0.6%) | missed (at most 1.115) |
+| clock buffers / wire / gates / register pins (mW) | 0.894 / 0.179 / 0.083 / 0.083 | 0.899 / 0.181 / 0.083 / 0.083 | |
+| enable setup WNS slow / fast (ps), failing | +17.1 / +454.0, 0 | +23.9 / +454.9, 0 | met |
+| setup WNS slow / fast (ps), failing | +89.1 / +408.8, 0 | +78.2 / +396.0, 0 | met |
+| hold WNS slow / fast (ps), failing | +23.2 / +9.4, 0 | +22.8 / +8.7, 0 | met |
+| skew clk_ctl slow / fast (ps) | 109.5 / 54.8 | 105.5 / 52.7 | met |
+| skew clk_host slow / fast (ps) | 28.9 / 18.2 | 22.0 / 9.4 | met |
+| skew clk_phy slow / fast (ps) | 45.1 / 22.2 | 42.3 / 19.4 | met |
+| slew, capacitance, fanout violations | 0, 0, 0 | 0, 0, 0 | met |
+| router markers; signoff drc (45 of 225 windows) | 0; pass | 0; pass | met |
+| cell area (um2) | 8,270.6 | 8,268.9 (-0.02%) | met |
+| signoff equiv, placement | pass | pass | met |
+
+Every bar but clock power is met, and every skew row fell. The network's power rose by 0.6%. The
+stock builder made 4 tree buffers fewer below the merged gates (1,932 against 1,936 BUFx8) and 4
+delay buffers more (101 against 97), and its load cells changed by a few inverters. The delay buffers
+were not traced to their branches, so where the extra 5 uW of buffer power sits was not read. The
+baseline's pool (build/memctl-drop/pool/pool.txt) puts 13.6% of the network within reach of merges and
+regrouping, but the skew search kept one merge, whose predicted saving (-0.20% on the merge groups)
+is below what the builder's rebalancing cost here.
+
+signoff passed every check of its timing, layout and equiv groups on the tool block but clocks,
+which fails on the same register clock pin as the baseline, at 64.0 ps against the baseline's
+68.2 ps (limit 60 ps at TT). Its sdc check passes at 949 ps.
+
+![memctl revision 2 tool block of 5e26259](images/memctl-drop-5e26259-cgopt.png)
+
+The picture was drawn by flow/placement_image.tcl from the tool's cgopt.odb (512 gates).

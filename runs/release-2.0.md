@@ -72,7 +72,43 @@ The run took 3 h 22 min and ends with `compare: fail: 9 bars are not met` (clock
 skew of clk_host and clk_phy, runs/memctl-drop-cgopt.md). The revision 1 start is byte-identical to
 release 1.1's. signoff's sdc check, which the judge runs, failed both routed blocks on the host
 period of 951 ps, so the start was made again at 949 ps from 5e26259 with the same command on another
-empty build/. That run made the synth (806 and 762 s), start (403 and
-414 s) and changes (1,559 s) stages and the replay and tool run, whose figures are in runs/memctl-drop-cgopt.md. Its baseline routed clean and
-was judged (base 7,874 s, judge-base 705 s, pool 77 s), and its tool block was still routing when this record was written, so release
-2.0 has no memctl table from 5e26259.
+empty build/.
+
+## memctl revision 2 at 949 ps (5e26259)
+
+The run started from an empty build/ on a fresh clone of 5e26259. A session stop ended it while the
+tool block was in detailed routing, so its tool stage was not stamped. The same command, run again
+on the same clone and build/, found every other stage up to date and made the tool stage, its judge
+and the comparison. Nothing was stamped by hand.
+
+| Stage | Time (s) |
+|---|---|
+| synth, revision 2 and revision 1 side by side | 806, 762 |
+| start, revision 2 and revision 1 | 403, 414 |
+| changes (the tool on the revision 1 start) | 1,559 |
+| base (copy and finish) | 7,874 |
+| judge-base | 705 |
+| pool | 77 |
+| cgopt (copy, replay and tool run, finish), second attempt | 8,264 |
+| judge-cgopt | 740 |
+
+The run ends with `compare: fail: 1 bars are not met`, the clock-power row (1.247 mW against at
+most 1.115 mW), and make's exit status 2. Every other bar is met, and signoff's sdc check passes on
+both blocks (runs/memctl-drop-cgopt.md). The README's memctl revision 2 table comes from this run.
+
+## The full drop on a later tool (9f910d1)
+
+The tool's change list after a replay and the replay's handling of groups left out on the search
+budget came after 5e26259. To run them at full size, a fresh clone of 9f910d1 was given a copy of
+the 949 ps build/ without its tool stage and ran `CORES=6 make -j2 all BLOCK=memctl CONFIG=drop`. The
+tool's files had changed, so make ran the revision 1 change list (changes, 1,298 s) and the tool
+stage again, with the start, baseline and its judge up to date.
+
+The revision 1 run differs from the one on 5e26259 because its skew search is bounded in wall time:
+on a busier machine it built 5 batches where that run built 4, so its list holds 47 `left` lines
+instead of 35. The replay gave 37 left, 8 precondition_enable and 2 register_missing, and its own
+changes.tcl holds the 37 `left` lines in 18 groups (r3 to r375). The run after it fixed the 37 gates as
+replayed, merged 3 gates, regrouped 3 and moved 5 (-0.45% predicted on the merge groups) in 1,407 s,
+and its changes.tcl begins with the 37 carried lines, followed by 19 edits and 12 `left` lines of its
+own.
+Its tool block was being routed when this record was written.
