@@ -996,6 +996,13 @@ at least 5 minutes. With ``-trial_tree 0`` no tree is built, neither for the
 latency fit nor for confirmation. The block is then not confirmed, and
 ``confirm.tsv`` says so. The flow never uses that setting.
 
+When no group holds an edit once the skew search is over, as in a replay that
+applied none, the start is kept and its two trees are stopped without being
+read, and ``confirm.tsv`` has the single row ``restored`` with the note ``no
+group left``. A start tree that would have failed after the last look during
+the edits is then not seen, which costs nothing, since the block is the one
+loaded.
+
 Run time
 ~~~~~~~~
 

@@ -862,6 +862,17 @@ proc ::cgopt::confirm_run {start model groups reference_tree {skew_reference {}}
 
   lassign [confirm_skew_search $start $model $groups $skew_reference] model groups components
   confirm_write $dir
+
+  # With no edit left the start is kept, so its trees are stopped rather
+  # than waited for.
+  if {[llength [cgopt_group_edits $groups]] == 0} {
+    confirm_abandon $reference_tree
+    confirm_abandon $skew_reference
+    puts "cgopt: no group left before confirmation tree 1, the start is kept"
+    lappend confirm_rows [list 1 restored {} {} {} {} {} {} "no group left"]
+    confirm_write $dir
+    return [list $model $groups]
+  }
   set reference [confirm_data $reference_tree]
   set limit $confirm_limit_s
   set confirm_limit_s [expr {min($limit, max(300, round(5 * [dict get $reference seconds])))}]

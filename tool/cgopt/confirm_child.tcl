@@ -434,7 +434,7 @@ proc ::cgopt::confirm_launch {model label {options {}}} {
 
 # the shell's pids, for a run that stops before it collects the children
 proc ::cgopt::confirm_abandon {handle} {
-  if {$handle eq {} || [dict exists $handle data]} {
+  if {$handle eq {} || [dict exists $handle data] || ![dict exists $handle channel]} {
     return
   }
   set channel [dict get $handle channel]
