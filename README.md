@@ -78,12 +78,14 @@ figures were byte-identical to those of 8b8841b. The clock-power bar is missed o
 Every other bar is met on both. Since 5e26259 the replay writes its own change list, which the run
 after it carries at the head of its own, and a group left out on the skew search's time budget is no
 longer a replayed decision (doc/cgopt.rst, Replayed change list and Decisions). These change only
-the change lists and what a replay fixes, and were run on the full drop up to the tool's result
-(runs/release-2.0.md), not yet routed there.
+the change lists and what a replay fixes, and were run on the full drop of 9f910d1 up to the tool's
+result (runs/release-2.0.md). From 388ab92 a replay or run that has no edit left after its skew
+search stops the start's trees instead of waiting for them (doc/cgopt.rst, Confirmation), which
+changes no decision and was run on the reduced drop only.
 
 CI (`.ci/run` from a fresh clone, HOME unset) runs the unit and judge tests, the reduced memctl
-chain and the reduced eccdp chain side by side, then the planted faults. It passed at 670c56c: 8
-passed, 0 failed, in 730 s on a machine shared with two full-size runs (the reduced memctl and eccdp
+chain and the reduced eccdp chain side by side, then the planted faults. It passed at 388ab92: 8
+passed, 0 failed, in 754 s on a machine shared with a full-size run (522 unit tests, the reduced memctl and eccdp
 through the tool and the stock tree, the constraints' revision check, each of the five active planted
 faults caught).
 
@@ -195,7 +197,7 @@ of 8b8841b, with byte-identical start and routed blocks (runs/release-2.0.md).
 
 | Part | State |
 |---|---|
-| cgopt: model, latency fit, library model, arrival windows, timing with the derate, decisions, placement, acceptance in every mode, skew trees and confirmation, verification, change list, replay, report | built; 511 unit tests pass (IHP SG13G2 cases among them), 3 listed misses |
+| cgopt: model, latency fit, library model, arrival windows, timing with the derate, decisions, placement, acceptance in every mode, skew trees and confirmation, verification, change list, replay, report | built; 522 unit tests pass (IHP SG13G2 cases among them), 3 listed misses |
 | memctl: RTL, bench, constraints, flow, ordering models | built; revision 1 start of f3161f8, revision 2 start of 5e26259 (949 ps, replacing the 951 ps start of 8b8841b); 17 of 17 bench runs pass on each revision (signoff's bench 21 of 21 items on revision 2); both baselines routed clean |
 | eccdp: specification, RTL, bench, constraints, flow | built; start of 237f91f frozen; 35 bench runs pass; baseline routed clean and signed off (timing, layout, power, ir, drc, lvs, function and logic groups but coverage and mutants) |
 | user guide (doc/user_guide.rst) | worked example followed from a clean checkout on the reduced start and tool of b868483; Netlist drop followed from a clean checkout of d064352 on the reduced drop at 949 ps (its compare step not run) |
@@ -261,7 +263,8 @@ of 8b8841b, with byte-identical start and routed blocks (runs/release-2.0.md).
   1,566 s with 7 threads, on a machine shared with CI and other flow runs
   (runs/memctl-drop-cgopt.md). The replay applied no edit, yet its confirm
   step took 238 s, waiting on the reference trees that it launches at its
-  start. The skew search took 822 s against its budget of 480 s, because
+  start. From 388ab92 those trees are stopped instead, which was not yet
+  timed on the full drop. The skew search took 822 s against its budget of 480 s, because
   every clock gets at least one batch of skew trees after clk_ctl has used
   its share, and the edit step took 364 s. On revision 1 the tool of
   8b8841b, which built no confirmation tree, took 1,189 s (20 minutes);
