@@ -111,4 +111,9 @@ changes.tcl holds the 37 `left` lines in 18 groups (r3 to r375). The run after i
 replayed, merged 3 gates, regrouped 3 and moved 5 (-0.45% predicted on the merge groups) in 1,407 s,
 and its changes.tcl begins with the 37 carried lines, followed by 19 edits and 12 `left` lines of its
 own.
-Its tool block was being routed when this record was written.
+Its tool block routed clean (8,705, 756, 381, 8, 6, 6 and 0 violations; tool stage 9,242 s,
+judge 661 s) and `flow/compare.sh` ended with `compare: fail: 5 bars are not met`: clock power
+1.239 to 1.242 mW (+0.2%) and the skew of clk_phy (45.1 to 46.4 ps at the slow corner, in both
+modes, and at the fast corner). clk_ctl skew fell to 100.3 ps and clk_host to 22.6 ps, and cell area
+is 8,265 um2. These are figures of 9f910d1 on a change list that differs from the release's, not
+release figures.
