@@ -78,8 +78,9 @@ figures were byte-identical to those of 8b8841b. The clock-power bar is missed o
 Every other bar is met on both. Since 5e26259 the replay writes its own change list, which the run
 after it carries at the head of its own, and a group left out on the skew search's time budget is no
 longer a replayed decision (doc/cgopt.rst, Replayed change list and Decisions). These change only
-the change lists and what a replay fixes, and were run on the full drop of 9f910d1 up to the tool's
-result (runs/release-2.0.md). From 388ab92 a replay or run that has no edit left after its skew
+the change lists and what a replay fixes, and were run on the full drop of 9f910d1, where the
+routed tool block missed clock power (+0.2%) and clk_phy skew (+1.3 ps) on a
+revision 1 change list that the busier machine made longer (runs/release-2.0.md). From 388ab92 a replay or run that has no edit left after its skew
 search stops the start's trees instead of waiting for them (doc/cgopt.rst, Confirmation), which
 changes no decision and was run on the reduced drop only.
 
