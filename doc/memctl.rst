@@ -17,21 +17,21 @@ row          [25:11]       row
 (ignored)    [27:26]       not decoded, so these addresses alias
 ============ ============= =======================================
 
-Each queue entry holds an age row and a dependency row. An entry depends on every older entry of its queue with the same address, unless both are reads, and it is not scheduled until those entries have issued. A read therefore returns the data of the latest write accepted before it. Among the remaining entries, the oldest row hit whose bank has met T_RCD is a column candidate. The oldest entry that misses is a row candidate, which asks for ACT on a closed bank or PRE on an open bank. PRE for a miss is held back while row hits to the same bank are waiting, until the bank has served HIT_LIMIT column commands since its ACT. The scheduler issues at most one command per phy cycle, in this order of priority: initialization PRE, refresh PRE and REF, column commands, then row commands. Queues are served round robin within each class.
+Each queue entry holds an age row and a dependency row. An entry depends on every older entry of its queue with the same address, unless both are reads, and it is not scheduled until those entries have issued. A read therefore returns the data of the latest write accepted before it. Among the remaining entries, the oldest row hit whose bank has met T_RCD is a column candidate. The oldest entry that misses and whose bank can take its ACT or PRE now is a row candidate, so an older miss whose bank is not ready is passed over. A row candidate asks for ACT on a closed bank or PRE on an open bank. PRE for a miss is held back while row hits to the same bank are waiting, until the bank has served HIT_LIMIT column commands since its ACT. Once the limit is reached, row hits to that bank are held while a miss to it is among the remaining entries, so that the miss's PRE can issue. A held hit is not a column candidate, and a younger row hit of the queue is chosen in its place. RD is also held while INFLIGHT_DEPTH - 2 or more reads are in flight. This hold applies after each queue has chosen its column candidate, so a queue whose oldest ready row hit is a read issues no column command in that cycle, even if it holds a ready write. The scheduler issues at most one command per phy cycle, in this order of priority: initialization PRE, refresh PRE and REF, column commands, then row commands. Queues are served round robin within each class.
 
 The device timing is applied per bank with the meaning below, in phy cycles.
 
-=========== ======================================
-Parameter   Minimum distance
-=========== ======================================
-T_RCD       ACT to RD or WR of the same bank
-T_RAS       ACT to PRE of the same bank
-T_RTP       RD to PRE of the same bank
-T_WR        WR to PRE of the same bank
-T_RP        PRE to ACT of the same bank, PRE to REF
-T_RFC       REF to any ACT or REF
-T_REFI      maximum REF to REF distance
-=========== ======================================
+=========== ====== ======================================
+Parameter   Value  Minimum distance
+=========== ====== ======================================
+T_RCD       4      ACT to RD or WR of the same bank
+T_RAS       10     ACT to PRE of the same bank
+T_RTP       3      RD to PRE of the same bank
+T_WR        6      WR to PRE of the same bank
+T_RP        4      PRE to ACT of the same bank, PRE to REF
+T_RFC       24     REF to any ACT or REF
+T_REFI      390    maximum REF to REF distance
+=========== ====== ======================================
 
 A refresh is requested REFRESH_MARGIN (40) phy cycles before T_REFI has passed since the last REF. Column and row commands are then held, open banks are precharged as they become ready, and REF is issued once every bank is closed and has met T_RP.
 
@@ -83,17 +83,24 @@ host_rsp_write   out   1     clk_host  1 for a write completion, 0 for read data
 host_rsp_id      out   4     clk_host  ID of the request
 host_rsp_data    out   128   clk_host  read data
 phy_clk          out   1               forwarded phy clock
-phy_cmd          out   3     phy_clk   CMD_* of memctl_pkg, CMD_NOP when idle
+phy_cmd          out   3     phy_clk   command, 0 CMD_NOP (idle), 1 CMD_ACT, 2 CMD_RD,
+                                       3 CMD_WR, 4 CMD_PRE, 5 CMD_REF
 phy_bank         out   4     phy_clk   bank
 phy_row          out   15    phy_clk   row
 phy_col          out   7     phy_clk   column in beats
 phy_wdata        out   128   phy_clk   write data, valid with CMD_WR
 phy_wmask        out   16    phy_clk   byte write enables, valid with CMD_WR
-phy_rdata_valid  in    1     phy_clk   read data valid, READ_LATENCY cycles after each RD
+phy_rdata_valid  in    1     phy_clk   read data valid, one beat per RD in RD order, 1 to
+                                       INIT_WAIT (34) phy cycles after the RD,
+                                       READ_LATENCY (6) in the testbench
 phy_rdata        in    128   phy_clk   read data
 ================ ===== ===== ========= ====================================================
 
+A request is taken into the request FIFO at a rising clk_host edge where host_cmd_valid and host_cmd_ready are both high. host_cmd_ready does not depend on host_cmd_valid, and nothing is taken before the handshake, so host_cmd_valid may fall again before the request is taken.
+
 phy_bank, phy_row and phy_col hold their last value between commands. phy_row is meaningful with CMD_ACT only.
+
+Read data is matched to the RDs in issue order, so the block needs no fixed read latency. The upper limit of INIT_WAIT phy cycles comes from the resets. Data of a read issued before a controller or phy reset is discarded when it returns during the wait after the release (Resets), and data returning later can be taken for a read issued after the reset. Without resets a longer latency only lowers the read rate, since RD is held while INFLIGHT_DEPTH - 2 or more reads are in flight.
 
 Clocks and modes
 ----------------
@@ -244,6 +251,8 @@ rst_phy_n   A command already on the phy port is completed. phy_cmd is then held
             Commands chosen shortly before the reset but not yet on the phy port are lost,
             so data of writes in flight at that moment is not guaranteed.
 =========== ================================================================================
+
+A write whose response has reached host_rsp_valid before a reset asserts was already on the phy port, so no reset loses it. A phy reset can lose only writes not yet answered when it asserts, and such a write may still be answered after the reset.
 
 Verification
 ------------
