@@ -217,8 +217,12 @@ sizes leave out the following, which the testbench must cover:
 
 * Resets. The drop marks of the reorder buffer and the flush after a reset are not modelled.
 * Starvation under continuous traffic. The deadlock check lets the host stop sending, so a
-  request held back forever by a stream of row hits is not found. The RTL bounds that with
-  the hit streak limit (``HIT_LIMIT``).
+  request held back forever by a stream of row hits is not found. In the RTL the hit streak
+  limit (``HIT_LIMIT``) bounds only the row hits to the miss's own bank. Row hits to other
+  banks are column commands, which take priority over the miss's row command (memctl,
+  Function), so they can hold the miss until the reorder buffer is full. Responses retire in
+  acceptance order, so at most ``ROB_DEPTH`` - 1 requests are accepted behind the miss while
+  it waits, and the hits that pass it are bounded by the depth of the reorder buffer.
 * Timing. Bank timers, refresh and read latency appear only as free choices.
 * Byte masks. Every write is a full beat.
 * In the pipeline model, a second queue. With one queue, the write buffer stall is implied
