@@ -34,14 +34,14 @@ A response is presented on host_rsp_valid with host_rsp_data and host_rsp_status
 Error injection
 ~~~~~~~~~~~~~~~
 
-The code word of a write is XORed with the injection masks as it is pushed into the request FIFO, while CONTROL.inject is not 0. INJECT_DATA0 to INJECT_DATA3 hold the mask of the data bits and INJECT_CHECK the mask of the check bits. CONTROL.inject selects the mode: 0 off, 1 for the next write only, 2 (or 3) for every write. Mode 1 falls back to 0 by itself when the masks have been applied to one write. A write accepted before the CONTROL write but still waiting in the request stage is pushed later and takes the masks too. A mask with one bit set makes a word that reads as corrected, and one with two bits set makes a word that reads as uncorrectable. Reads are never altered.
+The code word of a write is XORed with the injection masks as it is pushed into the request FIFO, while CONTROL.inject is not 0. INJECT_DATA0 to INJECT_DATA3 hold the mask of the data bits and INJECT_CHECK the mask of the check bits. CONTROL.inject selects the mode: 0 off, 1 for the next write only, 2 (or 3) for every write. Mode 1 falls back to 0 by itself when the masks have been applied to one write. A write takes the mode and masks that stand before the clk_host edge that pushes it, so a register write at that edge applies to later writes only. A CONTROL write at the edge that pushes a mode-1 write sets the mode as written, in place of the fall back to 0. A write accepted before the CONTROL write but still waiting in the request stage is pushed later and takes the masks too. A mask with one bit set makes a word that reads as corrected, and one with two bits set makes a word that reads as uncorrectable. Reads are never altered.
 
 Scrub
 ~~~~~
 
 When CONTROL.scrub is 1 the scrub engine reads one word every SCRUB_INTERVAL memory cycles, walking the addresses from 0 to 255 and then from 0 again. A scrub read that finds a correctable error writes the corrected code word back to the same address, unless a host write to that address reached the SRAM in the meantime (Conflicts). Every error that the scrub engine finds is counted in SCRUB_COUNTS and, while the log has room, logged in the LOG register with its address, syndrome and kind. A word with an uncorrectable error is left as it is. SCRUB_PASSES counts the completed walks over all 256 words.
 
-Only one scrub is in flight at a time. The next scrub read becomes due SCRUB_INTERVAL memory cycles after the previous one was selected, or when the previous scrub has finished if that is later. A scrub takes the SRAM in two cycles at most (the read and the write-back), so with an interval of 8 or more it takes at most a quarter of the SRAM cycles. A walk is counted in SCRUB_PASSES when the scrub of word 255 finishes. Clearing CONTROL.scrub stops the engine after the scrub in flight, and the walk continues from the next address when it is set again.
+Only one scrub is in flight at a time. The next scrub read becomes due SCRUB_INTERVAL memory cycles after the previous one was selected, or when the previous scrub has finished if that is later. A scrub read selected in memory cycle S (Memory pipeline) has finished in cycle S+3, or in S+4 when it writes back, and the next scrub read can be selected in the cycle after, so scrub reads are at least 4 memory cycles apart, or 5 after a write-back. The interval is loaded into the scrub timer when a scrub read is selected, so a changed SCRUB_INTERVAL takes effect only after the count already started has run out, which can take up to 65,535 memory cycles. A scrub takes the SRAM in two cycles at most (the read and the write-back), so with an interval of 8 or more it takes at most a quarter of the SRAM cycles. A walk is counted in SCRUB_PASSES when the scrub of word 255 finishes. Clearing CONTROL.scrub stops the engine after the scrub in flight, and the walk continues from the next address when it is set again.
 
 The SRAM contents are undefined at power-up, so every word should be written before the scrub engine is enabled. Otherwise the scrub counts and the log report whatever the SRAMs held.
 
@@ -98,13 +98,15 @@ Index Register          Type Fields
 2-5   INJECT_DATA0-3    rw   data bits 32k+31 to 32k of the injection mask, INJECT_DATA3 holds bits 119 to
                              96 in [23:0] (reset 0)
 6     INJECT_CHECK      rw   [7:0] check bits of the injection mask (reset 0)
-7     READ_COUNTS       ro   [15:0] host reads returned corrected, [31:16] host reads returned uncorrectable
+7     READ_COUNTS       ro   [15:0] host reads returned corrected, [31:16] host reads returned uncorrectable.
+                             A read is counted when its response is loaded into the output register, so a
+                             response that a memory-domain reset then drops is counted
 8     SCRUB_COUNTS      ro   [15:0] correctable errors found by the scrub, [31:16] uncorrectable errors
                              found by the scrub
 9     SCRUB_PASSES      ro   [15:0] completed walks over all words
 10    LOG               ro   a read takes the oldest entry. [31] valid, [16] 1 for uncorrectable,
-                             [15:8] syndrome, [7:0] address. With [31] at 0 the log was empty and
-                             nothing was taken
+                             [15:8] syndrome, [7:0] address. An empty LOG reads as 0, and nothing is
+                             taken
 ===== ================= ==== ================================================================================
 
 The counters stop at 65,535, except SCRUB_PASSES, which wraps. None of them can be cleared except by reset. The scrub counters and SCRUB_PASSES are kept in the memory domain and reach the register port through synchronizers and one more register in the host domain, so a read shows them as they were three to four host cycles earlier. The log holds LOG_DEPTH entries, and an error found while it is full is counted but not logged.
