@@ -1,6 +1,7 @@
 blocks/memctl/rtl/memctl_pkg.sv
 blocks/memctl/rtl/memctl_cells_asap7.sv
 blocks/memctl/rtl/memctl_reset_sync.sv
+blocks/memctl/rtl/memctl_link_sync.sv
 blocks/memctl/rtl/memctl_sync.sv
 blocks/memctl/rtl/memctl_gated_reg.sv
 blocks/memctl/rtl/memctl_gated_reg_reset.sv

@@ -47,23 +47,9 @@ module memctl
   localparam int REQUEST_W  = 1 + ADDR_W + ID_W + MASK_W + DATA_W;
   localparam int RESPONSE_W = 1 + ID_W + DATA_W;
 
-  // clocks
-  logic phy_clock;
-  logic phase;
-
-  memctl_clocks u_clocks (
-    .clk_ctl  (clk_ctl),
-    .test_mode(test_mode),
-    .rst_phy_n(rst_phy_n),
-    .phy_clock(phy_clock),
-    .phase    (phase)
-  );
-
-  assign phy_clk = phy_clock;
-
   // resets
   logic host_reset_n, ctl_reset_n, phy_reset_n;
-  logic host_link_n, ctl_link_n, phy_active;
+  logic host_link_n, ctl_link_n, host_link_seen;
 
   memctl_reset_sync u_host_reset_sync (
     .clk          (clk_host),
@@ -77,33 +63,45 @@ module memctl
     .reset_n      (ctl_reset_n)
   );
 
+  // the phy clock stops in reset, so the phy reset runs on clk_ctl, from which it is divided
   memctl_reset_sync u_phy_reset_sync (
-    .clk          (phy_clock),
+    .clk          (clk_ctl),
     .async_reset_n(rst_phy_n),
     .reset_n      (phy_reset_n)
   );
 
-  // both ends of the host link are held in reset while either domain is, so the
-  // FIFO pointers restart together
-  memctl_reset_sync u_host_link_sync (
-    .clk          (clk_host),
-    .async_reset_n(host_reset_n && ctl_reset_n),
-    .reset_n      (host_link_n)
-  );
-
-  memctl_reset_sync u_ctl_link_sync (
+  // The two ends of the host link must be in reset together, so that the FIFO pointers restart
+  // together. The controller end waits until the host end has seen it in reset, and the host end
+  // until the controller end has been released.
+  memctl_link_sync u_ctl_link_sync (
     .clk          (clk_ctl),
     .async_reset_n(ctl_reset_n && host_reset_n),
-    .reset_n      (ctl_link_n)
+    .far_n        (!host_link_seen),
+    .reset_n      (ctl_link_n),
+    .seen         ()
   );
 
-  // phy reset status seen by controller logic
-  memctl_sync u_status_sync (
-    .clk    (clk_ctl),
-    .reset_n(ctl_reset_n),
-    .d      (phy_reset_n),
-    .q      (phy_active)
+  memctl_link_sync u_host_link_sync (
+    .clk          (clk_host),
+    .async_reset_n(host_reset_n && ctl_reset_n && ctl_link_n),
+    .far_n        (ctl_link_n),
+    .reset_n      (host_link_n),
+    .seen         (host_link_seen)
   );
+
+  // clocks
+  logic phy_clock;
+  logic phase;
+
+  memctl_clocks u_clocks (
+    .clk_ctl  (clk_ctl),
+    .test_mode(test_mode),
+    .reset_n  (phy_reset_n),
+    .phy_clock(phy_clock),
+    .phase    (phase)
+  );
+
+  assign phy_clk = phy_clock;
 
   // host requests
   logic                 request_full, request_empty;
@@ -233,7 +231,7 @@ module memctl
     .test_mode      (test_mode),
     .reset_n        (ctl_reset_n),
     .tick           (!phase),
-    .phy_active     (phy_active),
+    .phy_active     (phy_reset_n),
     .read_stall     (read_stall),
     .bank_open      (bank_open),
     .bank_row       (bank_row),
@@ -295,7 +293,7 @@ module memctl
     .test_mode      (test_mode),
     .clk            (clk_ctl),
     .phase          (phase),
-    .phy_active     (phy_active),
+    .phy_active     (phy_reset_n),
     .cmd            (out_cmd),
     .bank           (out_bank),
     .row            (out_row),

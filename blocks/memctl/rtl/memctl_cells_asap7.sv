@@ -40,28 +40,22 @@ endmodule
 module memctl_clocks (
   input  logic clk_ctl,
   input  logic test_mode,
-  input  logic rst_phy_n,
+  input  logic reset_n,
   output logic phy_clock,
   output logic phase
 );
 
-  logic divider_reset_n;
   logic half_toggle;
   logic half_clock;
   logic select;
   logic select_n;
 
-  memctl_reset_sync u_divider_reset_sync (
-    .clk          (clk_ctl),
-    .async_reset_n(rst_phy_n),
-    .reset_n      (divider_reset_n)
-  );
-
   // divide by two
-  // The reset is taken synchronously and parks the clock low, so asserting rst_phy_n never cuts a phase short.
+  // The phy reset, synchronized to clk_ctl, is taken synchronously and parks the clock low, so a
+  // reset never cuts a phase short.
   DFFASRHQNx1_ASAP7_75t_R u_half_reg (
     .CLK   (clk_ctl),
-    .D     (half_toggle | ~divider_reset_n),
+    .D     (half_toggle | ~reset_n),
     .RESETN(1'b1),
     .SETN  (1'b1),
     .QN    (half_toggle)
@@ -94,7 +88,7 @@ module memctl_clocks (
 
   // divider copy for controller logic, 0 in the cycle that ends on a phy clock rise
   always_ff @(posedge clk_ctl)
-    if (!divider_reset_n) phase <= 1'b0;
+    if (!reset_n) phase <= 1'b0;
     else phase <= ~phase;
 
 endmodule

@@ -32,7 +32,9 @@ module memctl_phy_port
   // The command is cleared from the synchronized phy reset and only at a controller edge where
   // the phy clock rises or would rise, so a command launched before the reset is still whole
   // at the falling edge that ends the phase. Clearing it when rst_phy_n asserts would leave its
-  // address on the pins without it. The clear is released only at phy clock falls.
+  // address on the pins without it. The clear is released only at phy clock falls, and the
+  // address register is held with it, because the first phy clock rise after a phy reset still
+  // sees the command that the scheduler's output register held through the reset.
   logic command_reset_n;
 
   always_ff @(posedge clk)
@@ -46,7 +48,7 @@ module memctl_phy_port
   memctl_gated_reg #(.WIDTH(BANK_W + ROW_W + COL_W)) u_address (
     .clk      (phy_clock),
     .test_mode(test_mode),
-    .enable   (cmd != CMD_NOP && reset_n),
+    .enable   (cmd != CMD_NOP && command_reset_n),
     .d        ({bank, row, col}),
     .q        ({phy_bank, phy_row, phy_col})
   );

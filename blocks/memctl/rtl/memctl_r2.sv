@@ -42,28 +42,31 @@ module memctl
   localparam int REQUEST_W  = 1 + ADDR_W + ID_W + MASK_W + DATA_W;
   localparam int RESPONSE_W = 1 + ID_W + DATA_W;
 
-  // clocks
-  logic phy_clock, phase;
-
-  memctl_clocks u_clocks (.clk_ctl, .test_mode, .rst_phy_n, .phy_clock, .phase);
-
-  assign phy_clk = phy_clock;
-
   // resets
   logic host_reset_n, ctl_reset_n, phy_reset_n;
-  logic host_link_n, ctl_link_n, phy_active;
+  logic host_link_n, ctl_link_n, host_link_seen;
 
   memctl_reset_sync u_host_reset_sync (.clk(clk_host), .async_reset_n(rst_host_n), .reset_n(host_reset_n));
   memctl_reset_sync u_ctl_reset_sync (.clk(clk_ctl), .async_reset_n(rst_ctl_n), .reset_n(ctl_reset_n));
-  memctl_reset_sync u_phy_reset_sync (.clk(phy_clock), .async_reset_n(rst_phy_n), .reset_n(phy_reset_n));
 
-  // either domain in reset holds both ends of the host link
-  memctl_reset_sync u_host_link_sync (
-    .clk(clk_host), .async_reset_n(host_reset_n && ctl_reset_n), .reset_n(host_link_n));
-  memctl_reset_sync u_ctl_link_sync (
-    .clk(clk_ctl), .async_reset_n(ctl_reset_n && host_reset_n), .reset_n(ctl_link_n));
+  // on clk_ctl, since the phy clock stops in reset
+  memctl_reset_sync u_phy_reset_sync (.clk(clk_ctl), .async_reset_n(rst_phy_n), .reset_n(phy_reset_n));
 
-  memctl_sync u_status_sync (.clk(clk_ctl), .reset_n(ctl_reset_n), .d(phy_reset_n), .q(phy_active));
+  // the controller end of the host link waits until the host end has seen it in reset, the host
+  // end until the controller end has been released
+  memctl_link_sync u_ctl_link_sync (
+    .clk(clk_ctl), .async_reset_n(ctl_reset_n && host_reset_n), .far_n(!host_link_seen),
+    .reset_n(ctl_link_n), .seen());
+  memctl_link_sync u_host_link_sync (
+    .clk(clk_host), .async_reset_n(host_reset_n && ctl_reset_n && ctl_link_n), .far_n(ctl_link_n),
+    .reset_n(host_link_n), .seen(host_link_seen));
+
+  // clocks
+  logic phy_clock, phase;
+
+  memctl_clocks u_clocks (.clk_ctl, .test_mode, .reset_n(phy_reset_n), .phy_clock, .phase);
+
+  assign phy_clk = phy_clock;
 
   // host requests
   logic                 request_full, request_empty, accept;
@@ -139,7 +142,8 @@ module memctl
   memctl_scheduler #(
     .WRITE_SLICE(64), .NUM_QUEUES(NUM_QUEUES), .DEPTH(QUEUE_DEPTH), .HIT_LIMIT(HIT_LIMIT)
   ) u_scheduler (
-    .clk(clk_ctl), .reset_n(ctl_reset_n), .tick(!phase), .stage_mask(payload_mask[stage_queue]), .*);
+    .clk(clk_ctl), .reset_n(ctl_reset_n), .tick(!phase), .phy_active(phy_reset_n),
+    .stage_mask(payload_mask[stage_queue]), .*);
 
   // write data buffer, addressed by queue entry
   logic write_store;
@@ -156,8 +160,8 @@ module memctl
   logic [DATA_W-1:0] rdata;
 
   memctl_phy_port #(.WRITE_SLICE(64), .READ_QUALIFIED(1'b1)) u_phy_port (
-    .reset_n(phy_reset_n), .clk(clk_ctl), .cmd(out_cmd), .bank(out_bank), .row(out_row), .col(out_col),
-    .wdata(out_wdata), .wmask(out_wmask), .*);
+    .reset_n(phy_reset_n), .clk(clk_ctl), .phy_active(phy_reset_n), .cmd(out_cmd), .bank(out_bank),
+    .row(out_row), .col(out_col), .wdata(out_wdata), .wmask(out_wmask), .*);
 
   // read reorder and responses
   logic              return_push, return_full, return_empty, return_write;

@@ -128,9 +128,9 @@ module memctl_reorder
         else if ((write_done && issue_tag == TAG_W'(t)) || (return_write && return_tag == TAG_W'(t)))
           done[t] <= 1'b1;
 
-  // The host link reset sets every drop mark asynchronously and allocation clears it, so
-  // only requests accepted before the reset lose their response. A synchronized copy of the
-  // link reset would mark the slots too late, after the response FIFO has left reset.
+  // The host link reset sets every drop mark and allocation clears it, so only requests
+  // accepted before the reset lose their response. The same reset clears the write side of the
+  // response FIFO, whose read side leaves reset only after this one has been released.
   always_ff @(posedge clk or negedge link_reset_n)
     if (!link_reset_n) drop <= '1;
     else

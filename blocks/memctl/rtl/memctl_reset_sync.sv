@@ -4,15 +4,17 @@ module memctl_reset_sync (
   output logic reset_n
 );
 
-  logic meta;
+  logic meta, stage;
 
+  // The capture flop keeps a pulse of any length. The output changes only at clock edges, so a
+  // register that it clears changes just after an edge, like any other register of the domain.
   always_ff @(posedge clk or negedge async_reset_n)
-    if (!async_reset_n) begin
-      meta    <= 1'b0;
-      reset_n <= 1'b0;
-    end else begin
-      meta    <= 1'b1;
-      reset_n <= meta;
-    end
+    if (!async_reset_n) meta <= 1'b0;
+    else meta <= 1'b1;
+
+  always_ff @(posedge clk) begin
+    stage   <= meta;
+    reset_n <= stage;
+  end
 
 endmodule

@@ -255,10 +255,11 @@ module memctl_scheduler
   assign stage_write = stage_cmd == CMD_WR;
 
   // The output register is written only on phy clock falls and holds across the phy clock rise
-  // that samples it, so the transfer does not depend on the order of same-time clock edges.
-  always_ff @(posedge clk or negedge reset_n)
-    if (!reset_n) out_cmd <= CMD_NOP;
-    else if (!tick) out_cmd <= stage_cmd;
+  // that samples it, so the transfer does not depend on the order of same-time clock edges. It has
+  // no reset, since a reset would change it at any edge. It takes CMD_NOP from the cleared issue
+  // stage at the first phy clock fall after the controller reset.
+  always_ff @(posedge clk)
+    if (!tick) out_cmd <= stage_cmd;
 
   memctl_gated_reg #(.WIDTH(BANK_W + ROW_W + COL_W)) u_out_address (
     .clk      (clk),

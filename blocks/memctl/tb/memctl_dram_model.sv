@@ -38,7 +38,7 @@ module memctl_dram_model
   int           init_step;
   longint       init_start;
   bit           was_reinitializing;
-  bit           launched_before_reset;
+  int           launched_before_reset;
   logic [25:0]  last_address;
   read_return_t returns [$];
 
@@ -64,7 +64,7 @@ module memctl_dram_model
     init_step             = 0;
     init_start            = 0;
     was_reinitializing    = 1'b1;
-    launched_before_reset = 1'b0;
+    launched_before_reset = 0;
     last_address          = '0;
     first_cycle_return    = 1'b0;
     released              = 1'b0;
@@ -104,12 +104,14 @@ module memctl_dram_model
     return initial_beat(address);
   endfunction
 
-  // phy_clk stops while rst_phy_n is asserted, so the reset is also taken from its edge
+  // phy_clk stops while rst_phy_n is asserted, so the reset is also taken from its edge. The
+  // controller sees a reset two clk_ctl edges after the port, so the next two samples may still
+  // hold commands that it launched before.
   always @(posedge reinitialize) begin
     refresh_window_start = cycle;
     init_step            = 0;
     was_reinitializing    = 1'b1;
-    launched_before_reset = 1'b1;
+    launched_before_reset = 2;
   end
 
   // Outputs change only on phy_clk rises, so the pins are sampled in the middle of the cycle.
@@ -181,11 +183,10 @@ module memctl_dram_model
       endcase
 
       if ((phy_cmd == CMD_ACT || phy_cmd == CMD_REF) && cycle - last_ref < T_RFC) violation("T_RFC");
-      if (phy_cmd != CMD_NOP && reset_cycles >= 2) violation("command while rst_ctl_n is asserted");
+      if (phy_cmd != CMD_NOP && reset_cycles >= 3) violation("command while rst_ctl_n is asserted");
 
-      // Initialization after a controller or phy reset. The first sample after the reset
-      // asserts can still hold a command launched before it.
-      if (phy_cmd != CMD_NOP && init_step >= 0 && !reinitialize && !launched_before_reset) begin
+      // initialization after a controller or phy reset
+      if (phy_cmd != CMD_NOP && init_step >= 0 && !reinitialize && launched_before_reset == 0) begin
         if (cycle - init_start < INIT_WAIT) violation("command within INIT_WAIT of a reset release");
         else if (init_step < 16 && !(phy_cmd == CMD_PRE && phy_bank == 4'(init_step)))
           violation($sformatf("initialization expects PRE to bank %0d", init_step));
@@ -199,7 +200,7 @@ module memctl_dram_model
 
       if (cycle - refresh_window_start == T_REFI + 1) violation("T_REFI passed without REF");
     end
-    launched_before_reset = 1'b0;
+    if (launched_before_reset > 0) launched_before_reset--;
     last_address          = {phy_row, phy_bank, phy_col};
 
     // Read data drive. When the bench asks for it, read data is also driven in the first phy

@@ -117,6 +117,11 @@ module memctl_tb;
   memctl_tb_fifo_check u_fifo_check ();
 `endif
 
+  // reset-cleared signals change only at edges
+`ifdef MEMCTL_TB_EDGE_CHECK
+  memctl_tb_edge_check u_edge_check ();
+`endif
+
   // bench state
   string  test_name = "workload";
   int     seed = 1;
@@ -324,6 +329,37 @@ module memctl_tb;
         end
   endfunction
 
+  // host link reset
+  // The host link asserts at the fourth clk_host edge after rst_host_n falls, and at the second
+  // clk_host edge after the second clk_ctl edge after rst_ctl_n falls. Until then both host
+  // ports work as usual, and from the next host edge host_cmd_ready and host_rsp_valid must be
+  // low. They stay low for some cycles after the release, so a pulse shorter than the latency is
+  // judged once, at that edge. Requests still outstanding then get no response.
+  realtime host_fall_time = -1;
+  realtime ctl_fall_time = -1;
+  realtime ctl_synced_time = -1;
+  int      host_fall_edges = 0;
+  int      ctl_fall_edges = 0;
+  int      ctl_synced_edges = 0;
+
+  always @(negedge rst_host_n) begin
+    host_fall_time  = $realtime;
+    host_fall_edges = 0;
+  end
+
+  always @(negedge rst_ctl_n) begin
+    ctl_fall_time    = $realtime;
+    ctl_fall_edges   = 0;
+    ctl_synced_time  = -1;
+    ctl_synced_edges = 0;
+  end
+
+  always @(posedge clk_ctl)
+    if (ctl_fall_time >= 0 && $realtime > ctl_fall_time && ctl_fall_edges < 2) begin
+      ctl_fall_edges++;
+      if (ctl_fall_edges == 2) ctl_synced_time = $realtime;
+    end
+
   // host monitor
   bit           response_held = 1'b0;
   bit           held_write;
@@ -331,18 +367,31 @@ module memctl_tb;
   logic [127:0] held_data;
 
   always @(posedge clk_host) begin
+    bit link_down, link_window;
+
     host_cycles++;
 
+    if (host_fall_time >= 0 && $realtime > host_fall_time && host_fall_edges < 5) begin
+      host_fall_edges++;
+      if (host_fall_edges == 5) abandon_outstanding();
+    end
+    if (ctl_synced_time >= 0 && $realtime > ctl_synced_time && ctl_synced_edges < 3) begin
+      ctl_synced_edges++;
+      if (ctl_synced_edges == 3) abandon_outstanding();
+    end
+    link_down   = host_fall_edges == 5 || ctl_synced_edges == 3;
+    link_window = host_fall_time >= 0 || ctl_fall_time >= 0;
+
     if (checking) begin
-      if (!(rst_host_n && rst_ctl_n) && host_cmd_ready) fail_rule("host_cmd_ready high while the host link is in reset");
-      if (!(rst_host_n && rst_ctl_n) && host_rsp_valid) fail_rule("host_rsp_valid high while the host link is in reset");
+      if (link_down && host_cmd_ready) fail_rule("host_cmd_ready high while the host link is in reset");
+      if (link_down && host_rsp_valid) fail_rule("host_rsp_valid high while the host link is in reset");
 
       if (host_cmd_valid && host_cmd_ready) begin
         record_request(current);
         accept_seen = 1'b1;
       end
 
-      if (response_held && rst_host_n && rst_ctl_n) begin
+      if (response_held && !link_window) begin
         if (!host_rsp_valid) fail("host_rsp_valid dropped before host_rsp_ready");
         else if (host_rsp_write != held_write || host_rsp_id != held_id || host_rsp_data !== held_data)
           fail("response changed while waiting for host_rsp_ready");
@@ -352,24 +401,35 @@ module memctl_tb;
 
       if (host_rsp_valid && host_rsp_ready) check_response(host_rsp_write, host_rsp_id, host_rsp_data);
     end
+
+    if (rst_host_n && host_fall_edges == 5) begin
+      host_fall_time  = -1;
+      host_fall_edges = 0;
+    end
+    if (rst_ctl_n && ctl_synced_edges == 3) begin
+      ctl_fall_time    = -1;
+      ctl_fall_edges   = 0;
+      ctl_synced_time  = -1;
+      ctl_synced_edges = 0;
+    end
   end
 
   // phy domain in reset, and the forwarded clock
   realtime phy_clk_changed = 0;
-  int      phy_edges_in_reset = 0;
+  int      phy_rises_in_reset = 0;
 
-  // A command launched before rst_phy_n asserts stays until the phy clock has parked and the
-  // controller has seen the reset, which is three clk_ctl edges.
+  // The phy clock parks at the third clk_ctl edge after rst_phy_n falls, and phy_cmd is cleared
+  // at the third or fourth.
   int ctl_edges_in_reset = 0;
 
   always @(posedge clk_ctl) begin
     if (!rst_phy_n) ctl_edges_in_reset++;
-    if (phy_checking && !rst_phy_n && ctl_edges_in_reset > 3 && phy_cmd != CMD_NOP)
+    if (phy_checking && !rst_phy_n && ctl_edges_in_reset > 4 && phy_cmd != CMD_NOP)
       fail_rule("phy_cmd not CMD_NOP after phy_clk has parked in reset");
   end
 
   always @(negedge rst_phy_n) begin
-    phy_edges_in_reset = 0;
+    phy_rises_in_reset = 0;
     ctl_edges_in_reset = 0;
   end
 
@@ -379,8 +439,8 @@ module memctl_tb;
                 $sformatf(": %0.3f ns ending in a %0s edge", $realtime - phy_clk_changed, phy_clk ? "rising" : "falling"));
     phy_clk_changed = $realtime;
     if (phy_clk) phy_edges++;
-    if (!rst_phy_n) phy_edges_in_reset++;
-    if (phy_checking && phy_edges_in_reset > 1) fail_rule("phy_clk toggles while rst_phy_n is asserted");
+    if (!rst_phy_n && phy_clk) phy_rises_in_reset++;
+    if (phy_checking && !rst_phy_n && phy_rises_in_reset > 1) fail_rule("phy_clk rises twice while rst_phy_n is asserted");
   end
 
   // host driver, inputs change on the falling edge
@@ -450,8 +510,8 @@ module memctl_tb;
 
   // Registers start random in gate-level runs. The resets are first held high for a few
   // clocks, so the synchronizers drive 1 and asserting them gives the falling edge that the
-  // asynchronous resets of gated registers need. Host outputs are judged from the second host
-  // clock in reset, phy outputs from the fourth phy clock after the release, because phy_clk
+  // asynchronous resets of gated registers need. Host outputs are judged once the host link
+  // has asserted, phy outputs from the fourth phy clock after the release, because phy_clk
   // is stopped in reset.
   task automatic reset_all();
     repeat (12) @(negedge clk_ctl);
@@ -475,7 +535,6 @@ module memctl_tb;
     if (domain == "ctl" || domain == "all") rst_ctl_n = 1'b0;
     if (domain == "phy" || domain == "all") rst_phy_n = 1'b0;
     if (domain == "phy") allow_phy_losses();
-    else abandon_outstanding();
   endtask
 
   task automatic release_reset(input string domain);
@@ -561,6 +620,9 @@ module memctl_tb;
              u_dram.count_wr, u_dram.count_pre, u_dram.count_ref);
 `ifdef MEMCTL_TB_FIFO_CHECK
     u_fifo_check.summarize();
+`endif
+`ifdef MEMCTL_TB_EDGE_CHECK
+    u_edge_check.summarize();
 `endif
     $display("FIGURE cycles %0d", host_cycles - start_cycle);
     if (errors + rule_errors + u_dram.errors == 0) $display("BENCH PASS");

@@ -48,9 +48,10 @@ bench=(
   +define+MEMCTL_TB_REVISION="$revision"
 )
 
-# the request FIFO check reads RTL names, so a netlist run leaves it out
+# the request FIFO and edge checks read RTL names, so a netlist run leaves them out
 if [[ $files == blocks/memctl/rtl/files.f || $files == blocks/memctl/rtl/files_r2.f ]]; then
-  bench=(blocks/memctl/tb/memctl_tb_fifo_check.sv "${bench[@]}" +define+MEMCTL_TB_FIFO_CHECK)
+  bench=(blocks/memctl/tb/memctl_tb_fifo_check.sv blocks/memctl/tb/memctl_tb_edge_check.sv "${bench[@]}"
+    +define+MEMCTL_TB_FIFO_CHECK +define+MEMCTL_TB_EDGE_CHECK)
 fi
 
 build_bench() {
