@@ -35,11 +35,18 @@ module memctl_phy_port
   // address on the pins without it. The clear is released only at phy clock falls, and the
   // address register is held with it, because the first phy clock rise after a phy reset still
   // sees the command that the scheduler's output register held through the reset.
-  logic command_reset_n;
+  // A phy reset of one clk_ctl cycle can fall entirely on a phy clock fall, so a reset seen
+  // there is kept as reset_missed and clears the command at the next rise.
+  logic command_reset_n, reset_missed;
 
   always_ff @(posedge clk)
-    if (phase) command_reset_n <= command_reset_n || phy_active;
-    else command_reset_n <= command_reset_n && phy_active;
+    if (phase) begin
+      command_reset_n <= command_reset_n || phy_active;
+      reset_missed    <= !phy_active;
+    end else begin
+      command_reset_n <= command_reset_n && phy_active && !reset_missed;
+      reset_missed    <= 1'b0;
+    end
 
   always_ff @(posedge phy_clock or negedge command_reset_n)
     if (!command_reset_n) phy_cmd <= CMD_NOP;
@@ -48,7 +55,7 @@ module memctl_phy_port
   memctl_gated_reg #(.WIDTH(BANK_W + ROW_W + COL_W)) u_address (
     .clk      (phy_clock),
     .test_mode(test_mode),
-    .enable   (cmd != CMD_NOP && command_reset_n),
+    .enable   (cmd != CMD_NOP && command_reset_n && !reset_missed),
     .d        ({bank, row, col}),
     .q        ({phy_bank, phy_row, phy_col})
   );
