@@ -117,7 +117,7 @@ u_clocks/u_phy_mux_invert  INVx1       Y, inverted select
 u_clocks/u_phy_mux         AO22x1      A1 (clk_ctl), B1 (half-rate clock), Y (phy clock)
 ========================== =========== ===================================================
 
-u_half_reg takes the reset of u_clocks/u_divider_reset_sync, which synchronizes rst_phy_n to clk_ctl, synchronously: the phy clock finishes its current phase and then stays low while the phy domain is in reset. u_half_buf and u_phy_mux_select are dont_touch from synthesis on, because the constraints name them and buffer removal would otherwise take them out. The divider register is left free, since the tree builder must reconnect its clock pin. The register u_clocks.phase is a copy of the divider state for controller logic, and is 0 in the clk_ctl cycle that ends on a rising phy clock edge.
+u_half_reg takes the synchronized phy reset (u_phy_reset_sync, on clk_ctl) synchronously, so the phy clock ends a phase before it parks low, and it stays low while the phy domain is in reset (Resets). u_half_buf and u_phy_mux_select are dont_touch from synthesis on, because the constraints name them and buffer removal would otherwise take them out. The divider register is left free, since the tree builder must reconnect its clock pin. The register u_clocks.phase is a copy of the divider state for controller logic, and is 0 in the clk_ctl cycle that ends on a rising phy clock edge.
 
 The transfers between the controller and the phy domain are synchronous single-cycle paths at the clk_ctl period, with no exception. The scheduler decides in a cycle where phase is 0 and registers the command in an issue stage. The output registers u_scheduler.out_* take it at the next phy clock fall and hold it across the following rise, at which the phy domain samples them, one clk_ctl period after they were written. Because they never change on a rising phy clock edge, zero-delay simulation samples them as the layout does, and the constraints check hold on these paths one controller cycle later (set_multicycle_path -hold 1 from clk_ctl to clk_phy). The assertion outputs_stable_at_phy_rise in memctl_scheduler states the property, and the bench runs with assertions on. Read data captured on a phy clock edge is consumed by the controller in the next clk_ctl cycle, in which phase is 1.
 
@@ -209,32 +209,28 @@ Instance             Direction            Carries
 ==================== ==================== ==========================================
 u_request_fifo       host to controller   requests, Gray pointers, depth FIFO_DEPTH
 u_response_fifo      controller to host   responses, Gray pointers, depth FIFO_DEPTH
-u_host_link_sync     to host              host or controller domain in reset
-u_ctl_link_sync      to controller        host or controller domain in reset
-u_status_sync        to controller        phy domain in reset
+u_host_link_sync     to host              reset requests, controller end of the link reset
+u_ctl_link_sync      to controller        reset requests, answer of the host end
 ==================== ==================== ==========================================
 
-FIFO storage is written in the source domain and read through a multiplexer in the destination domain, after the pointer that covers it has been synchronized. The phy domain is related to clk_ctl, and u_status_sync is used only because the phy reset asserts asynchronously.
+FIFO storage is written in the source domain and read through a multiplexer in the destination domain, after the pointer that covers it has been synchronized. The phy domain is related to clk_ctl, and its reset is synchronized to clk_ctl, so it has no crossing.
 
 Resets
 ------
 
-Each reset port asserts asynchronously and is released by a two-flop synchronizer in its own domain.
+Each reset port clears the capture flip-flop of its reset synchronizer asynchronously, so a pulse of any length is kept. Two flip-flops without reset carry it on, and the synchronized reset asserts at the second edge of its clock after the port falls and is released at the third edge after the port rises. It therefore changes only just after an edge of its own clock, so the registers that it clears change like any other register of the domain and every receiver takes the change at the same edge. A reset asserts only while its clock runs, and every port needs a reset after power-up, because the synchronizer outputs start unknown.
 
-============================== ========== ==========================
-Synchronizer                   Clock      Reset
-============================== ========== ==========================
+============================== ========== ==================================================
+Synchronizer                   Clock      Input
+============================== ========== ==================================================
 u_host_reset_sync              clk_host   rst_host_n
 u_ctl_reset_sync               clk_ctl    rst_ctl_n
-u_phy_reset_sync               phy clock  rst_phy_n
-u_clocks/u_divider_reset_sync  clk_ctl    rst_phy_n, for the divider
-============================== ========== ==========================
+u_phy_reset_sync               clk_ctl    rst_phy_n
+u_ctl_link_sync                clk_ctl    host or controller reset, controller end of the link
+u_host_link_sync               clk_host   host or controller reset or ctl_link_n, host end
+============================== ========== ==================================================
 
-Both ends of the two asynchronous FIFOs are held in reset while the host or the controller domain is in reset, so their pointers restart together. host_cmd_ready and host_rsp_valid are low during that time. The same link reset (ctl_link_n) sets the drop mark of every reorder slot and clears the response stage of u_reorder as soon as it asserts, and allocation of a slot clears its mark. The marks are not taken from a synchronized copy of the link reset, because such a copy can arrive after the response FIFO has left a short reset, and a response retired in between would reach the host.
-
-After any controller or phy reset the controller waits INIT_WAIT (34) phy cycles, in which no command is issued. During the wait the reads still in flight complete with zero data, and read data returning from the device is discarded, because it belongs to a read issued before the reset. The controller then issues PRE to each of the 16 banks in turn, because the device may still hold rows opened before the reset, and a refresh follows at once. The device must therefore accept PRE to an idle bank, which must meet T_RP only.
-
-A phy reset parks the phy clock low at the end of its current phase (Clocks and modes). A command already on the phy port when rst_phy_n asserts stays there until that phase has ended, so the device samples it whole, with its address. phy_cmd is then cleared by u_phy_port.command_reset_n, a clk_ctl register that follows phy_active (u_status_sync). It asserts only at a clk_ctl edge where the phy clock rises or would rise, which is the third edge after rst_phy_n asserts, and it is released only at a phy clock fall, one clk_ctl cycle after phy_active returns. phy_bank, phy_row and phy_col keep their value throughout. Read data at the port is dropped while the phy domain is in reset.
+The phy reset is synchronized to clk_ctl, because the phy clock is parked while it is asserted. It also parks the divider, so the phy clock and the logic that follows phase leave reset at the same edge.
 
 =========== ================================================================================
 Reset alone Behavior
@@ -242,10 +238,11 @@ Reset alone Behavior
 rst_host_n  Requests in the request FIFO are discarded. Requests already in the queues are
             still executed, but their responses are dropped, including those that complete
             after the reset ends. Requests accepted after the reset are answered normally.
-rst_ctl_n   Queues, bank state, reorder tracking and both FIFOs are emptied. The phy port sees
-            only CMD_NOP until the initialization above. The host receives no response for
-            requests accepted before the reset.
-rst_phy_n   A command already on the phy port is completed. phy_cmd is then held at CMD_NOP,
+rst_ctl_n   Queues, bank state, reorder tracking and both FIFOs are emptied. After the
+            commands already decided, the phy port sees only CMD_NOP until the
+            initialization above. The host receives no response for requests accepted
+            before the reset.
+rst_phy_n   A command on the phy port is completed. phy_cmd is then held at CMD_NOP,
             phy_clk stays low and returning read data is dropped. The controller stops
             issuing, keeps its queues, and completes reads still in flight with zero data.
             Commands chosen shortly before the reset but not yet on the phy port are lost,
@@ -254,12 +251,60 @@ rst_phy_n   A command already on the phy port is completed. phy_cmd is then held
 
 A write whose response has reached host_rsp_valid before a reset asserts was already on the phy port, so no reset loses it. A phy reset can lose only writes not yet answered when it asserts, and such a write may still be answered after the reset.
 
+Host link
+~~~~~~~~~
+
+Both ends of the two asynchronous FIFOs must be in reset at the same time, so that their pointers restart together. A host or controller reset requests the link reset at both ends, and each end asserts at the second edge of its own clock after the request. A handshake decides the release.
+
+* The controller end (ctl_link_n) is requested while host_reset_n or ctl_reset_n is low. It is released once the request has gone and the host end has answered that it has seen ctl_link_n low.
+* The host end (host_link_n) is requested while host_reset_n, ctl_reset_n or ctl_link_n is low. It is released once the request has gone and it has seen ctl_link_n low at a clk_host edge since it asserted. The answer to the controller end (host_link_seen) is set at that edge and cleared when the host end is released.
+
+Each end samples the other's signal through two flip-flops, and only while it is in reset itself, so every value that it acts on was taken after its own assertion and none is left over from an earlier reset.
+
+The handshake cannot deadlock. While the controller end is in reset, the request of the host end is present, so the host end asserts within two clk_host edges and stays in reset. The controller end waits for the answer, so the host end finds ctl_link_n low and answers, and the controller end is released a few clk_ctl edges after its request has gone. The host end's request is then gone too once the ports are released, and it has already seen the controller end. Every reset of the host end comes from a request that also reaches the controller end, whose capture flip-flop keeps any pulse, so the host end never waits for a controller reset that does not come.
+
+The two resets always overlap. The answer is set from a sample at which both ends are in reset, and the controller end is released only after it has sampled the answer set, after its own assertion, while the host end is still in reset. The host end is released only after it has seen ctl_link_n low after its own assertion and then ctl_link_n released. Neither argument depends on the ratio or phase of the two clocks or on the length of the pulse. A plain reset synchronizer as the host end would not do, because a slow controller end can assert only after a short host reset has already ended, and requests accepted in between would then be lost.
+
+A link reset moves a Gray pointer back to zero in one step, a change of several bits that the synchronizer at the other end could capture mixed. Both ends assert at the second edge of their own clock after the same request, so the change leaves the other end's synchronizer no earlier than the edge at which that end's own link reset clears it.
+
+Until the link reset has asserted, both host ports work as usual: a request accepted then is treated as accepted before the reset, and a response taken then is delivered. host_cmd_ready and host_rsp_valid fall just after the fourth clk_host edge after rst_host_n falls, and just after the second clk_host edge that follows the second clk_ctl edge after rst_ctl_n falls.
+
+ctl_link_n also sets the drop mark of every reorder slot and clears the response stage of u_reorder and the write side of the response FIFO, all at one clk_ctl edge. Allocation of a slot clears its mark. The read side of the response FIFO is held by host_link_n, which cannot leave reset before ctl_link_n has asserted and then been released, so no response retired before the marks were set reaches the host after host_rsp_valid has fallen.
+
+Controller and phy
+~~~~~~~~~~~~~~~~~~
+
+After any controller or phy reset the controller waits INIT_WAIT (34) phy cycles, in which no command is issued. During the wait the reads still in flight complete with zero data, and read data returning from the device is discarded, because it belongs to a read issued before the reset. The controller then issues PRE to each of the 16 banks in turn, because the device may still hold rows opened before the reset, and a refresh follows at once. The device must therefore accept PRE to an idle bank, which must meet T_RP only. The first PRE is launched on phy_cmd 36.5 to 37.5 phy cycles (73 to 75 clk_ctl periods) after rst_ctl_n or rst_phy_n is released.
+
+u_scheduler.out_cmd has no reset, since a reset could change it at a rising phy clock edge. It loads only at controller edges that are not phy clock rises, from the issue stage, which the controller reset clears. A command decided before the reset can therefore still be launched, and the device samples no command from the third phy_clk fall after rst_ctl_n falls.
+
+A phy reset parks the phy clock low at the third clk_ctl edge after rst_phy_n falls, at the end of a phase, so the clock rises at most once between the port falling and the parking (Clocks and modes). A command on the phy port at that point stays there until the phase has ended, so the device samples it whole, with its address. phy_cmd is then cleared by u_phy_port.command_reset_n, a clk_ctl register that follows the synchronized phy reset. It asserts only at a clk_ctl edge where the phy clock rises or would rise, the third or fourth edge after rst_phy_n falls, and it is released only at a phy clock fall, the second clk_ctl edge after the synchronized phy reset is released. A port pulse shorter than a clk_ctl period gives a synchronized reset of one cycle, which can end on a phy clock fall, so u_phy_port.reset_missed keeps it until the next rise and command_reset_n asserts there. The phy address register is held while either is set, because the scheduler's output register keeps its last command through the reset and the first phy clock rise after the release still sees it. phy_bank, phy_row and phy_col keep their value throughout. Read data at the port is dropped while the phy domain is in reset.
+
+Reset crossings
+~~~~~~~~~~~~~~~
+
+Every register cleared by a synchronized reset changes just after an edge of its own clock and is timed like any other path of that clock. The registers cleared by a reset whose output reaches another clock are listed below.
+
+======================================== ============================== =========================================
+Register                                 Reaches                        Safe because
+======================================== ============================== =========================================
+capture flip-flop of every synchronizer  next flip-flop of the same     first stage of a two-flop synchronizer
+                                         synchronizer
+FIFO Gray pointers (link resets)         pointer synchronizer of the    first stage of a two-flop synchronizer,
+                                         other end                      the reset step is covered above
+host_reset_n, ctl_reset_n, ctl_link_n    capture flip-flops of the      asynchronous clear of a capture flip-flop
+                                         link synchronizers
+ctl_link_n, host_link_seen               the other link end             first stage of a two-flop synchronizer
+phy_reset_n, command_reset_n             phy port registers, divider    the phy clock is divided from clk_ctl,
+                                                                        so the paths are synchronous
+======================================== ============================== =========================================
+
 Verification
 ------------
 
 The testbench memctl_tb in blocks/memctl/tb instantiates the block as dut with its default parameters, a device model (memctl_dram_model) on the phy port and a reference model of the host-visible memory. It is pure SystemVerilog for Verilator (--binary --timing) and uses no DPI and writes no files. blocks/memctl/tb/run.sh builds it into build/memctl-tb (or BUILD) and runs every plusargs set below. It exits non-zero if any run fails. PERIOD_NS and CTL_PERIOD_NS set the clock periods of the runs (0.95 and 2.72 ns by default, the flow's), and FILES replaces the file list (blocks/memctl/rtl/files.f), for example with a netlist. REVISION (1 or 2) selects the revision whose write responses the bench expects. It is 2 with blocks/memctl/rtl/files_r2.f and 1 with any other list, so a netlist of revision 2 needs REVISION=2.
 
-With either RTL file list, run.sh also compiles memctl_tb_fifo_check, which reaches into u_request_fifo. At every clk_ctl edge that accepts a request it checks that the entry being read was written at least two controller periods earlier and has not changed since the previous clk_ctl edge, which is the assumption behind the request FIFO's crossing bound (Constraints). It prints the shortest distance seen. A netlist run leaves it out, because the netlist has no such hierarchy.
+With either RTL file list, run.sh also compiles memctl_tb_fifo_check and memctl_tb_edge_check, which reach into the RTL. memctl_tb_fifo_check watches u_request_fifo. At every clk_ctl edge that accepts a request it checks that the entry being read was written at least two controller periods earlier and has not changed since the previous clk_ctl edge, which is the assumption behind the request FIFO's crossing bound (Constraints). It prints the shortest distance seen. memctl_tb_edge_check fails when a signal behind one of the reset hazards changes between clk_ctl edges: the request FIFO's empty flag, the phy port's read data valid, and the scheduler's output command, which must also keep still at every edge where the phy clock rises or would rise, in reset too. Zero-delay simulation cannot show receivers that resolve a late change differently, only a change that does not come at an edge. A copy of the RTL in which every synchronizer asserts with its port, the phy reset is synchronized to the phy clock and out_cmd is reset asynchronously fails it in 11 of the 17 runs. A netlist run leaves both checks out, because the netlist has no such hierarchy.
 
 clk_host runs at +period_ns. clk_ctl runs at +ctl_period_ns, or at +ctl_ratio times the host period, and defaults to the host period. clk_ctl starts 0.37 of its period after clk_host, so equal periods do not give coincident edges. +seed selects the stimulus and +requests the number of requests (3000 by default). +verbose lists every accepted request, response, reset edge and device command.
 
@@ -326,29 +371,30 @@ The reset checks follow the Resets section above.
 ============ =================================================================================================
 Reset alone  Checked
 ============ =================================================================================================
-rst_host_n   host_cmd_ready and host_rsp_valid low while asserted. Requests accepted before it get no
-             response. Beats written by them are no longer predicted until written again. A REF is issued
-             during a reset longer than T_REFI, and phy_clk keeps running.
-rst_ctl_n    As for rst_host_n. No command after the first phy cycle of the reset, then the
+rst_host_n   host_cmd_ready and host_rsp_valid low from the edge after the host link reset has asserted
+             until the release, judged once at that edge for a shorter pulse. Requests still outstanding
+             then get no response, and beats written by them are no longer predicted until written again.
+             A REF is issued during a reset longer than T_REFI, and phy_clk keeps running.
+rst_ctl_n    As for rst_host_n. No command sampled from the third phy_clk fall of the reset, then the
              initialization above. phy_clk keeps running.
-rst_phy_n    phy_cmd is CMD_NOP from the fourth clk_ctl edge after the assertion until the release, and
-             phy_clk makes at most one edge (the end of its phase) while asserted. Host requests may be
+rst_phy_n    phy_cmd is CMD_NOP from the fifth clk_ctl edge after the assertion until the release, and
+             phy_clk rises at most once while asserted. Host requests may be
              accepted. Reads outstanding at the reset may return zero data. Writes outstanding at the reset
              may be lost, so their bytes are no longer predicted, also for reads accepted after them.
 ============ =================================================================================================
 
-The phy_cmd rule allows a command for three clk_ctl edges after rst_phy_n asserts, because a command already on the port is completed (Resets). A rule that asked for CMD_NOP at every edge in reset could not be met together with the phy_clk phase that the divider finishes and the idle address rule.
+The phy_cmd rule allows a command for four clk_ctl edges after rst_phy_n asserts, because a command on the port is completed (Resets). A rule that asked for CMD_NOP at every edge in reset could not be met together with the phy_clk phase that the divider finishes and the idle address rule.
 
 The response data check fails if read data driven in the first phy cycle after a controller or phy reset reaches the response of another read. The first_cycle run fails if the device model did not drive it.
 
-The following points are not stated in the sections above and are assumptions of the testbench. The T_REFI interval restarts when a controller or phy reset is released, because the controller cannot refresh in reset. A PRE to an idle bank is accepted without a timing check. Responses are checked per ID, although the block returns them in acceptance order. Address bits 27:26 are ignored, as the address map states. The first command sampled after a controller reset asserts may still be one launched before it.
+The following points are not stated in the sections above and are assumptions of the testbench. The T_REFI interval restarts when a controller or phy reset is released, because the controller cannot refresh in reset. A PRE to an idle bank is accepted without a timing check. Responses are checked per ID, although the block returns them in acceptance order. Address bits 27:26 are ignored, as the address map states. The first two commands sampled after a controller or phy reset asserts may still be ones launched before the controller saw the reset.
 
 Cell and memory models
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The kit's standard-cell models in $FLOW_HOME/platforms/asap7/verilog/stdcell compile in Verilator and are read by path. The fakeram7_256x32 model is read from $FLOW_HOME/platforms/asap7/verilog, and run.sh writes a copy into build/memctl-tb in which a write replaces the word instead of ORing into it, as the sign-off simulation does.
 
-Registers start random in gate-level runs, and an asynchronous reset whose net already starts low gives no falling edge in simulation, so a gated register behind it would never be reset. The bench therefore holds every reset high for 12 clk_ctl and 4 clk_host cycles before asserting them. Host outputs are judged from the second host clock in reset, phy outputs from the fourth phy_clk rise after the release, since phy_clk is stopped in reset. The runs were also repeated with random register initialization (+verilator+rand+reset+2) and from all ones (+verilator+rand+reset+1).
+Registers start random in gate-level runs, and an asynchronous reset whose net already starts low gives no falling edge in simulation, so a gated register behind it would never be reset. The bench therefore holds every reset high for 12 clk_ctl and 4 clk_host cycles before asserting them. Host outputs are judged once the host link reset has asserted, phy outputs from the fourth phy_clk rise after the release, since phy_clk is stopped in reset. The runs were also repeated with random register initialization (+verilator+rand+reset+2) and from all ones (+verilator+rand+reset+1).
 
 Activity for power
 ~~~~~~~~~~~~~~~~~~
@@ -367,28 +413,28 @@ The runs of run.sh with a host period of 0.9 ns are listed below, before the res
 ================================ ===================================== ===============
 Run                              Before                                After (cycles)
 ================================ ===================================== ===============
-workload                         pass                                  pass (27,644)
-stalls seed 2                    pass                                  pass (38,947)
-reset_host seed 14               pass                                  pass (29,702)
-reset_ctl seed 4                 pass                                  pass (26,740)
-reset_phy seed 8                 address changed without a command     pass (32,135)
-first_cycle seed 6               address changed without a command     pass (19,955)
-random seed 7, ratio 0.6         pass                                  pass (7,409)
-random seed 8, ratio 1.7         pass                                  pass (20,546)
-stalls seed 9, ratio 1.3         pass                                  pass (28,863)
-reset_host seed 3, ratio 2.3     pass                                  pass (23,829)
-reset_phy seed 19, ratio 1.3     address changed without a command     pass (15,896)
-first_cycle seed 11, ratio 0.55  pass                                  pass (4,166)
-reset_host seed 6                wrong read data                       pass (29,229)
-reset_host seed 9, ratio 2.3     response with no request outstanding  pass (24,091)
-reset_phy seed 6                 address changed, wrong read data      pass (32,754)
-reset_phy seed 5, ratio 2.3      address changed without a command     pass (26,582)
-first_cycle seed 1, ratio 1.3    address changed without a command     pass (9,237)
+workload                         pass                                  pass (29,904)
+stalls seed 2                    pass                                  pass (39,700)
+reset_host seed 14               pass                                  pass (31,304)
+reset_ctl seed 4                 pass                                  pass (29,717)
+reset_phy seed 8                 address changed without a command     pass (35,148)
+first_cycle seed 6               address changed without a command     pass (21,049)
+random seed 7, ratio 0.6         pass                                  pass (7,405)
+random seed 8, ratio 1.7         pass                                  pass (20,917)
+stalls seed 9, ratio 1.3         pass                                  pass (28,453)
+reset_host seed 3, ratio 2.3     pass                                  pass (23,824)
+reset_phy seed 19, ratio 1.3     address changed without a command     pass (15,869)
+first_cycle seed 11, ratio 0.55  pass                                  pass (4,075)
+reset_host seed 6                wrong read data                       pass (31,056)
+reset_host seed 9, ratio 2.3     response with no request outstanding  pass (23,877)
+reset_phy seed 6                 address changed, wrong read data      pass (34,302)
+reset_phy seed 5, ratio 2.3      address changed without a command     pass (26,811)
+first_cycle seed 1, ratio 1.3    address changed without a command     pass (9,185)
 ================================ ===================================== ===============
 
 The four reset tests (reset_host, reset_ctl, reset_phy and first_cycle) were also run at seeds 1 to 12, each at the flow's periods and with clk_ctl at 0.55, 1.3 and 2.3 times the host period, which makes 192 runs. Before the fixes 85 of them failed, 75 first on the address rule, 5 on wrong read data and 5 on a response with no request outstanding. After the fixes all 192 pass.
 
-Each fix was also taken out of a copy of the fixed RTL. Without the flush discard, reset_phy seed 6 of run.sh and 6 of the 96 reset_phy and first_cycle runs of that set fail on wrong read data. A phy_cmd that is never cleared fails the phy_cmd rule in 7 of the 17 runs of run.sh. Taking the drop marks from a synchronized copy of the link reset, or leaving the response stage on the controller reset, each passes run.sh and all 96 reset_host and first_cycle runs, so neither half of the host reset fix is shown necessary by a run on its own. A copy with neither the flush discard nor the reset of the phy port's read data valid fails 21 of the 48 reset_phy runs and none of the 48 first_cycle runs, so the read data driven in the first phy cycle is not shown to catch a fault.
+Each fix was also taken out of a copy of the fixed RTL. Without the flush discard, reset_phy seed 6 of run.sh and 6 of the 96 reset_phy and first_cycle runs of that set fail on wrong read data. A phy_cmd that is never cleared fails the phy_cmd rule in 7 of the 17 runs of run.sh. Leaving the response stage on the controller reset passes run.sh and all 96 reset_host and first_cycle runs, so that part of the host reset fix is not shown necessary by a run on its own. A copy with neither the flush discard nor the reset of the phy port's read data valid fails 21 of the 48 reset_phy runs and none of the 48 first_cycle runs, so the read data driven in the first phy cycle is not shown to catch a fault.
 
 Revision 2
 ----------
@@ -430,7 +476,7 @@ u_write_buffer.g_slice[s]...   u_write_data.g_slice[s]...   4           SRAM acc
 
 Gate counts in parentheses are those of the reduced configuration where it differs. The FIFO's write pointer and synchronized read pointer decide whether the reorder buffer can retire, so the enable cones of ten gates in u_reorder read the renamed registers with their function unchanged: u_retire_pointer, u_response_identity, the four g_response_data gates and the four SRAM gates of u_data.
 
-The read data registers of the phy port take the synchronized phy reset as a qualifier, as the address register already does. They are then not clocked in reset, where rdata_valid drops the data anyway.
+The read data registers of the phy port take the synchronized phy reset as a qualifier. They are then not clocked in reset, where rdata_valid drops the data anyway.
 
 ============================ ===== ===================== ======================================
 Changed bank                 Gates Revision 1 enable     Revision 2 enable
