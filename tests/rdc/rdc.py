@@ -219,10 +219,11 @@ def elaborate(design, work, flow_home, log):
         handle.write(f'tee -q -o {drivers} select -list t:$*ff* t:$*dlatch* t:$sr\n')
         handle.write('techmap\nopt_clean\n')
         handle.write(f'write_json {netlist}\n')
-    if not shutil.which('yosys'):
-        raise CannotRun('yosys not found')
+    yosys = os.environ.get('YOSYS', 'yosys')
+    if not shutil.which(yosys):
+        raise CannotRun(f'{yosys} not found')
     environment = dict(os.environ, TMPDIR=os.environ.get('TMPDIR', '/tmp'))
-    result = subprocess.run(['yosys', '-q', '-l', log, '-s', script], cwd=REPO,
+    result = subprocess.run([yosys, '-q', '-l', log, '-s', script], cwd=REPO,
                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
                             env=environment)
     if result.returncode != 0:
