@@ -300,7 +300,6 @@ class Netlist:
             raise CannotRun(f'no module {top} in the netlist')
         module = data['modules'][top]
         self.clock_ports = {c['port'] for c in design.get('clocks', [])}
-        self.ports = {}
         self.port_bits = {}
         for name, port in module['ports'].items():
             for index, bit in enumerate(port['bits']):
@@ -360,7 +359,6 @@ class Netlist:
                 if isinstance(bit, int) and port['direction'] == 'input':
                     self.driver[bit] = (None, None)
         self.root_memo = {}
-        self.base_memo = {}
 
     def net_name(self, bit, prefer_deep=False):
         if isinstance(bit, str):
@@ -394,7 +392,6 @@ class Netlist:
 
     def base(self, bit):
         # through buffers and inverters, so that both polarities of a reset are one net
-        start = bit
         seen = set()
         while bit not in seen:
             seen.add(bit)
@@ -407,7 +404,6 @@ class Netlist:
             if len(inputs) != 1 or constants:
                 break
             bit = inputs[0]
-        self.base_memo[start] = bit
         return bit
 
     def root(self, bit):
@@ -447,10 +443,6 @@ class Netlist:
         if len(roots) == 1:
             return roots[0]
         return ('several', '+'.join(r[1] for r in roots))
-
-
-def root_name(root):
-    return root[1]
 
 
 # the check
@@ -496,10 +488,10 @@ def launch(netlist, reset, clear_nets, sources):
             + (f' and {len(asynchronous) - 4} more' if len(asynchronous) > 4 else '')
     if len(clocks) == 1:
         clock = next(iter(clocks))
-        return clock, f'synchronously to {root_name(clock)}'
+        return clock, f'synchronously to {clock[1]}'
     if not clocks:
         return None, 'from no register or port'
-    return None, 'from registers of several clocks ' + ', '.join(sorted(root_name(c) for c in clocks))
+    return None, 'from registers of several clocks ' + ', '.join(sorted(c[1] for c in clocks))
 
 
 def gated_registers(netlist, gate):
@@ -632,7 +624,7 @@ def check(netlist, exceptions, stream):
                     waived[(exception['line'], reset_name, group, name)] += 1
                     totals['waived'] += 1
                     continue
-                key = (reset_name, group, name, root_name(receiver_clock))
+                key = (reset_name, group, name, receiver_clock[1])
                 violations[key] = violations.get(key, 0) + 1
                 totals['violating'] += 1
 
@@ -683,8 +675,8 @@ def main():
         print(f'rdc {name}: cannot run: {error}')
         return 2
     finished = time.time()
-    print(f'rdc {name}: {registers} register bits, {resets} reset nets, {totals["receivers"]} receivers'
-          f' of cleared registers: {totals["cleared"]} cleared by the same reset,'
+    print(f'rdc {name}: {registers} register bits, {resets} reset nets, {totals["receivers"]} pairs of'
+          f' cleared register and receiver: {totals["cleared"]} held by the same reset,'
           f' {totals["same clock"]} on the clock of a synchronous reset, {totals["waived"]} waived,'
           f' {totals["violating"]} in {len(violations)} violations; {errors} errors'
           f' ({elaborated - started:.0f} s elaboration, {finished - elaborated:.0f} s check)')
