@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# reset-domain crossing check of every block and the planted pair; RDC_WORK moves the netlists and logs
+# RDC_WORK moves the netlists and logs out of build/rdc
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 work=${RDC_WORK:-build/rdc}
