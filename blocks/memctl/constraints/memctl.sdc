@@ -66,10 +66,17 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
 
 # controller to phy domain
-# the scheduler's outputs change only on a phy clock fall and hold across the next rise, so the data
-# launched at a rise is never new and hold is checked one controller cycle later (asserted in
-# memctl_scheduler as outputs_stable_at_phy_rise)
-set_multicycle_path -hold 1 -from [get_clocks clk_ctl] -to [get_clocks clk_phy]
+# In functional mode the scheduler's output registers change only on a phy clock fall and hold across
+# the next rise, and the clear of phy_cmd is released only at a phy clock fall, so the data launched
+# at a rise is never new and their hold is checked one controller cycle later (asserted as
+# outputs_stable_at_phy_rise in memctl_scheduler and command_release_at_phy_fall in memctl_phy_port).
+# Test mode clocks the phy registers from clk_ctl itself, and any other register into the phy domain
+# may change at a rise, so those keep the same-edge check.
+if {$memctl_mode eq "func"} {
+  set phy_fall_launch [get_cells {u_scheduler.out_cmd* u_scheduler.u_out_address.q* u_scheduler.u_out_mask.q*
+    u_scheduler.g_out_data*.u_out_data.q* u_phy_port.command_reset_n*}]
+  set_multicycle_path -hold 1 -from $phy_fall_launch -to [get_clocks clk_phy]
+}
 
 # host and controller crossings
 # every crossing passes a two-flop synchronizer or a gray-coded fifo, so only its delay is bounded

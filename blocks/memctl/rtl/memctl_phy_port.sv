@@ -48,6 +48,14 @@ module memctl_phy_port
       reset_missed    <= 1'b0;
     end
 
+  // The functional constraints check hold from this register one controller cycle late, which
+  // holds only because the clear is released at a phy clock fall.
+  property command_release_at_phy_fall;
+    @(posedge clk) $rose(command_reset_n) |-> $past(phase);
+  endproperty
+
+  assert property (command_release_at_phy_fall);
+
   always_ff @(posedge phy_clock or negedge command_reset_n)
     if (!command_reset_n) phy_cmd <= CMD_NOP;
     else phy_cmd <= cmd;
