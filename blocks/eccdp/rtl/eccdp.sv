@@ -48,7 +48,7 @@ module eccdp
   );
 
   // resets
-  logic host_reset_n, mem_reset_n, host_link_n, mem_link_n;
+  logic host_reset_n, mem_reset_n, count_reset_n;
 
   eccdp_reset_sync u_host_reset_sync (
     .clk          (clk_host),
@@ -62,26 +62,61 @@ module eccdp
     .reset_n      (mem_reset_n)
   );
 
-  // both ends of every crossing are held in reset while either domain is
-  eccdp_reset_sync u_host_link_sync (
-    .clk          (clk_host),
-    .async_reset_n(host_reset_n && mem_reset_n),
-    .reset_n      (host_link_n)
-  );
-
-  eccdp_reset_sync u_mem_link_sync (
-    .clk          (mem_clock),
-    .async_reset_n(mem_reset_n && host_reset_n),
-    .reset_n      (mem_link_n)
-  );
-
   // the scrub counts keep counting through a host reset, so their host side
   // leaves reset with the memory domain only
-  logic count_reset_n;
   eccdp_reset_sync u_count_reset_sync (
     .clk          (clk_host),
     .async_reset_n(mem_reset_n),
     .reset_n      (count_reset_n)
+  );
+
+  // link reset handshake
+  // A host reset holds the memory end in reset until the memory end answers a query, which it
+  // does only while in reset. Only then does the host clear its scrub settings and open its
+  // ports again, so the memory end can neither load a changing setting nor take a request that
+  // the reset should have discarded.
+  logic host_link_n, mem_link_n;
+  logic link_hold, link_query, link_done, link_ack, query_synced, ack_synced, settings_reset_n;
+
+  eccdp_sync u_link_ack_sync (
+    .clk    (clk_host),
+    .reset_n(1'b1),
+    .d      (link_ack),
+    .q      (ack_synced)
+  );
+
+  assign link_done = link_query && ack_synced && !host_link_n && host_reset_n;
+
+  always_ff @(posedge clk_host) begin
+    link_hold        <= !host_reset_n || (link_hold && !link_done);
+    link_query       <= link_hold && !link_done && (link_query || !ack_synced);
+    settings_reset_n <= !link_done;
+  end
+
+  eccdp_sync u_link_query_sync (
+    .clk    (mem_clock),
+    .reset_n(1'b1),
+    .d      (link_query),
+    .q      (query_synced)
+  );
+
+  always_ff @(posedge mem_clock) link_ack <= query_synced && !mem_link_n;
+
+  // link resets, both ends of every crossing restart together
+  // The memory end is released only after it has seen the host end in reset, and the host end
+  // asserts only after the memory end and is released after it.
+  eccdp_link_reset u_mem_link_sync (
+    .clk           (mem_clock),
+    .request_n     (mem_reset_n && host_reset_n && !link_hold),
+    .domain_reset_n(mem_reset_n),
+    .other_reset_n (host_link_n),
+    .reset_n       (mem_link_n)
+  );
+
+  eccdp_reset_sync u_host_link_sync (
+    .clk          (clk_host),
+    .async_reset_n(mem_reset_n && mem_link_n),
+    .reset_n      (host_link_n)
   );
 
   // crossings
@@ -154,6 +189,8 @@ module eccdp
     .reset_n                 (host_reset_n),
     .link_reset_n            (host_link_n),
     .count_reset_n           (count_reset_n),
+    .settings_reset_n        (settings_reset_n),
+    .link_hold               (link_hold),
     .host_req_valid          (host_req_valid),
     .host_req_ready          (host_req_ready),
     .host_req_write          (host_req_write),

@@ -9,6 +9,8 @@ module eccdp_host
   input  logic                  reset_n,
   input  logic                  link_reset_n,
   input  logic                  count_reset_n,
+  input  logic                  settings_reset_n,
+  input  logic                  link_hold,
 
   input  logic                  host_req_valid,
   output logic                  host_req_ready,
@@ -51,13 +53,18 @@ module eccdp_host
   input  logic [COUNT_W-1:0]    scrub_passes_gray
 );
 
+  // ports closed from a host reset until the memory end has answered
+  logic port_open;
+
+  assign port_open = reset_n && !link_hold;
+
   // request stage
   logic              stage_valid, stage_write;
   logic [ADDR_W-1:0] stage_address;
   logic [DATA_W-1:0] stage_data;
   logic              accept, push_done;
 
-  assign host_req_ready = link_reset_n && (!stage_valid || !request_full);
+  assign host_req_ready = port_open && link_reset_n && (!stage_valid || !request_full);
   assign accept         = host_req_valid && host_req_ready;
   assign push_done      = stage_valid && !request_full;
 
@@ -104,7 +111,7 @@ module eccdp_host
   logic [3:0]  write_inject;
   logic        control_scrub;
 
-  assign cfg_ready  = reset_n && !(settings_busy && cfg_write
+  assign cfg_ready  = port_open && !(settings_busy && cfg_write
                                    && (cfg_addr == REG_CONTROL || cfg_addr == REG_SCRUB_INTERVAL));
   assign cfg_accept = cfg_valid && cfg_ready;
 
@@ -117,10 +124,12 @@ module eccdp_host
     assign write_inject[k] = cfg_accept && cfg_write && cfg_addr == REG_INJECT_DATA0 + CFG_ADDR_W'(k);
   end
 
+  // The scrub settings are read by the memory domain, so a host reset clears them only while
+  // the memory end is held in reset.
   eccdp_gated_reg_reset #(.WIDTH(3)) u_control (
     .clk        (clk),
     .test_enable(test_mode),
-    .reset_n    (reset_n),
+    .reset_n    (settings_reset_n),
     .enable     (write_control || inject_done),
     .d          (write_control ? cfg_wdata[2:0] : {INJECT_OFF, control_scrub}),
     .q          ({inject_mode, control_scrub})
@@ -129,7 +138,7 @@ module eccdp_host
   eccdp_gated_reg_reset #(.WIDTH(16), .RESET_VALUE(INTERVAL_RESET)) u_interval (
     .clk        (clk),
     .test_enable(test_mode),
-    .reset_n    (reset_n),
+    .reset_n    (settings_reset_n),
     .enable     (write_interval),
     .d          (cfg_wdata[15:0]),
     .q          (settings_interval)
@@ -354,7 +363,7 @@ module eccdp_host
     .q          (host_rsp_status)
   );
 
-  assign host_rsp_valid = output_valid;
+  assign host_rsp_valid = output_valid && port_open;
 
   // check bits leave the block uncorrected
   logic unused_check;
@@ -363,8 +372,9 @@ module eccdp_host
   // read error counters, held at their maximum
   logic count_corrected, count_uncorrectable;
 
-  assign count_corrected     = output_load && status == STATUS_CORRECTED && ~&read_corrected;
-  assign count_uncorrectable = output_load && status == STATUS_UNCORRECTABLE && ~&read_uncorrectable;
+  assign count_corrected     = output_load && port_open && status == STATUS_CORRECTED && ~&read_corrected;
+  assign count_uncorrectable = output_load && port_open && status == STATUS_UNCORRECTABLE
+                               && ~&read_uncorrectable;
 
   eccdp_gated_reg_reset #(.WIDTH(COUNT_W)) u_read_corrected (
     .clk        (clk),

@@ -2,6 +2,7 @@ blocks/eccdp/rtl/eccdp_pkg.sv
 blocks/eccdp/rtl/eccdp_cells_sg13g2.sv
 blocks/eccdp/rtl/eccdp_reset_sync.sv
 blocks/eccdp/rtl/eccdp_sync.sv
+blocks/eccdp/rtl/eccdp_link_reset.sv
 blocks/eccdp/rtl/eccdp_gated_reg.sv
 blocks/eccdp/rtl/eccdp_gated_reg_reset.sv
 blocks/eccdp/rtl/eccdp_async_fifo.sv
