@@ -136,6 +136,11 @@ module eccdp_tb;
   realtime mem_release_at = -1.0e9;
   int      host_resets = 0;
   int      mem_resets = 0;
+  realtime counts_zero_at = 1.0e12;
+  realtime settle_at = 1.0e12;
+  bit      settle_pending = 1'b0;
+  bit      clear_findings = 1'b0;
+  int      read_drops = 0;
 
   function automatic realtime mem_slow();
     return mem_period * (1.0 + drift);
@@ -145,9 +150,65 @@ module eccdp_tb;
     return !rst_host_n || !rst_mem_n;
   endfunction
 
-  // the link resets stay asserted for two clocks of each domain after a release
+  // Resets assert at the second edge of their own clock after the port falls, or the third
+  // when it falls just before an edge. The bounds below are those of the Resets section.
+  function automatic realtime host_closing();
+    return 3 * host_period + 0.002;
+  endfunction
+
+  function automatic realtime mem_closing();
+    return 3 * mem_slow() + 3 * host_period + 0.002;
+  endfunction
+
+  // a reset has taken effect at the ports
+  function automatic bit ports_shut();
+    return (!rst_host_n && $realtime - host_reset_at > host_closing())
+           || (!rst_mem_n && $realtime - mem_reset_at > mem_closing());
+  endfunction
+
+  // a reset has fallen but may not yet have reached the ports
+  function automatic bit closing();
+    return $realtime - host_reset_at <= host_closing() || $realtime - mem_reset_at <= mem_closing();
+  endfunction
+
+  // requests already selected may reach the SRAM until the memory end of the link reset asserts
+  function automatic realtime settle_span();
+    return 3 * host_period + 5 * mem_slow();
+  endfunction
+
+  // the link resets are released at most this long after the later release
   function automatic realtime link_tail();
-    return 3 * host_period + 3 * mem_slow();
+    return 13 * host_period + 8 * mem_slow();
+  endfunction
+
+  // register port, request port and CONTROL.busy after a release
+  realtime cfg_open_at = -1.0e9;
+  realtime ready_due = -1.0;
+  realtime busy_free_at = -1.0e9;
+
+  function automatic realtime later(input realtime a, input realtime b);
+    return a > b ? a : b;
+  endfunction
+
+  function automatic void set_release_bounds();
+    realtime host_ready, mem_ready, host_busy, mem_busy;
+    host_ready = -1.0e9;
+    mem_ready  = -1.0e9;
+    host_busy  = -1.0e9;
+    mem_busy   = -1.0e9;
+    if (host_release_at >= host_reset_at && host_reset_at > 0) begin
+      cfg_open_at = later(host_release_at + 5 * host_period, host_reset_at + 9 * host_period + 4 * mem_slow());
+      host_ready  = later(host_release_at + 9 * host_period + 4 * mem_slow(),
+                          host_reset_at + 13 * host_period + 8 * mem_slow());
+      host_busy   = later(host_release_at + 11 * host_period + 7 * mem_slow(),
+                          host_reset_at + 15 * host_period + 11 * mem_slow());
+    end
+    if (mem_release_at >= mem_reset_at && mem_reset_at > 0) begin
+      mem_ready = mem_release_at + 4 * host_period + 8 * mem_slow();
+      mem_busy  = mem_release_at + 6 * host_period + 11 * mem_slow();
+    end
+    ready_due    = later(host_ready, mem_ready) + 0.002;
+    busy_free_at = later(host_busy, mem_busy) + 0.002;
   endfunction
 
   function automatic bit near_reset(input realtime span);
@@ -458,7 +519,7 @@ module eccdp_tb;
   // Writes not yet known to be done when a reset hits may or may not have reached the SRAM.
   // Their results are done in request order, so a word ends with its old content or that of
   // one of them.
-  function automatic void discard_requests(input bit memory_reset);
+  function automatic void discard_requests();
     bit seen [256];
 
     foreach (seen[a]) seen[a] = 1'b0;
@@ -473,16 +534,6 @@ module eccdp_tb;
     end
     foreach (pending_writes[k]) store_add(pending_writes[k].address, pending_writes[k].code);
     foreach (seen[a]) if (seen[a]) class_status[a] = -1;
-
-    // A word being written when rst_mem_n asserts may be left with any content.
-    if (memory_reset && !INTERNAL)
-      for (int a = 0; a < 256; a++) begin
-        bit single;
-        single = 1'b0;
-        for (int k = 0; k < stored_count[a]; k++)
-          if (code_status(stored[a][k]) == STATUS_CORRECTED) single = 1'b1;
-        if (seen[a] || (single && scrub_possible())) store_unknown(a);
-      end
     foreach (seen[a]) if (seen[a]) stored_at[a] = $realtime;
 
     dropped += expected.size();
@@ -701,8 +752,11 @@ module eccdp_tb;
     bit          busy_known;
     bit          busy;
     bit          inject_either;
+    bit          unchecked;
     longint      count_low [2];
     longint      count_high [2];
+    int          drops;
+    bit          drops_settled;
   } register_read_t;
 
   register_op_t   register_ops [$];
@@ -735,8 +789,15 @@ module eccdp_tb;
     int             index;
 
     index = register_current.index;
+    // an access taken while a host reset is still reaching the port is undone by the reset
     if (register_current.write) begin
       register_writes++;
+      if ($realtime - host_reset_at <= host_closing()) begin
+        register_result[register_current.id]       = '0;
+        register_result_valid[register_current.id] = 1'b1;
+        register_done_id                           = register_current.id;
+        return;
+      end
       case (index)
         REG_CONTROL: begin
           if (control_scrub && !register_current.value[0]) scrub_off_at = $realtime;
@@ -769,6 +830,7 @@ module eccdp_tb;
     read.busy_known    = 1'b0;
     read.busy          = 1'b0;
     read.inject_either = 1'b0;
+    read.unchecked     = $realtime - host_reset_at <= host_closing();
     case (index)
       REG_CONTROL: begin
         read.expected = {29'd0, control_inject, control_scrub};
@@ -776,8 +838,8 @@ module eccdp_tb;
         if ($realtime - settings_written_at <= host_period + 0.002) begin
           read.busy_known = 1'b1;
           read.busy       = 1'b1;
-        end else if ($realtime - settings_written_at > 4 * host_period + 4 * mem_slow()
-                     && !near_reset(8 * host_period + 8 * mem_slow())) begin
+        end else if ($realtime - settings_written_at > 3 * host_period + 4 * mem_slow() && !in_reset()
+                     && $realtime > busy_free_at) begin
           read.busy_known = 1'b1;
           read.busy       = 1'b0;
         end
@@ -795,8 +857,10 @@ module eccdp_tb;
       end
       REG_SCRUB_PASSES: count_bounds(pass_times, $realtime, read.count_low[0], read.count_high[0]);
       REG_READ_COUNTS: begin
-        read.low  = {count16(accepted_uncorrectable), count16(accepted_corrected)};
-        read.high = {count16(presented_uncorrectable), count16(presented_corrected)};
+        read.low           = {count16(accepted_uncorrectable), count16(accepted_corrected)};
+        read.high          = {count16(presented_uncorrectable), count16(presented_corrected)};
+        read.drops         = read_drops;
+        read.drops_settled = !closing();
       end
       default: ;
     endcase
@@ -805,6 +869,7 @@ module eccdp_tb;
 
   function automatic void check_register_read(input register_read_t read, input logic [31:0] value);
     logic [31:0] expected_value;
+    if (read.unchecked) return;
     case (read.index)
       REG_CONTROL: begin
         expected_value = read.expected;
@@ -814,9 +879,22 @@ module eccdp_tb;
                                                                  expected_value[0], expected_value[2:1]));
         if (read.busy_known && value[8] != read.busy)
           fail_rule(read.busy ? "CONTROL.busy low right after a settings write"
-                    : "CONTROL.busy high with no settings write for 4 cycles of each clock");
+                    : "CONTROL.busy high after the longest copy of the settings");
       end
       REG_READ_COUNTS: begin
+        // a response dropped unseen by a memory reset was counted, and shows here once
+        int excess [2];
+        excess[0] = int'(value[15:0]) > int'(read.high[15:0]) ? int'(value[15:0]) - int'(read.high[15:0]) : 0;
+        excess[1] = int'(value[31:16]) > int'(read.high[31:16]) ? int'(value[31:16]) - int'(read.high[31:16]) : 0;
+        if (excess[0] + excess[1] <= read.drops) begin
+          read.high[15:0]         += 16'(excess[0]);
+          read.high[31:16]        += 16'(excess[1]);
+          presented_corrected     += excess[0];
+          accepted_corrected      += excess[0];
+          presented_uncorrectable += excess[1];
+          accepted_uncorrectable  += excess[1];
+          if (read.drops_settled) read_drops -= read.drops;
+        end
         if (value[15:0] < read.low[15:0] || value[15:0] > read.high[15:0])
           fail_rule("READ_COUNTS corrected outside the corrected reads returned",
                     $sformatf(": read %0d, returned %0d to %0d", value[15:0], read.low[15:0], read.high[15:0]));
@@ -857,7 +935,6 @@ module eccdp_tb;
   logic [121:0] held_response;
   bit           previous_valid = 1'b0;
   bit           previous_taken = 1'b0;
-  realtime      ready_due = -1.0;
   bit           ready_seen_after_reset = 1'b1;
 
   always @(posedge clk_host) begin
@@ -865,19 +942,25 @@ module eccdp_tb;
 
     if (checking) begin
       // no port accepts a transfer while the logic behind it is in reset
-      if (in_reset() && host_req_ready) fail_rule("host_req_ready high while a reset is asserted");
-      if (in_reset() && host_rsp_valid) fail_rule("host_rsp_valid high while a reset is asserted");
-      if (!rst_host_n && cfg_ready) fail_rule("cfg_ready high while rst_host_n is asserted");
-      if (host_req_ready && $realtime - (host_release_at > mem_release_at ? host_release_at : mem_release_at)
-          < host_period + 0.002)
+      settle_resets();
+      if (ports_shut() && host_req_ready) fail_rule("host_req_ready high after a reset took effect");
+      if (ports_shut() && host_rsp_valid) fail_rule("host_rsp_valid high after a reset took effect");
+      if (!rst_host_n && $realtime - host_reset_at > host_closing() && cfg_ready)
+        fail_rule("cfg_ready high after rst_host_n took effect");
+      if (host_req_ready && (($realtime - host_release_at < host_period + 0.002
+                              && host_release_at - host_reset_at > host_closing())
+                             || ($realtime - mem_release_at < host_period + 0.002
+                                 && mem_release_at - mem_reset_at > mem_closing())))
         fail_rule("host_req_ready high in the first host cycle after a reset release");
       if (!in_reset() && !ready_seen_after_reset && ready_due > 0 && $realtime > ready_due)
         fail_rule("host_req_ready still low long after a reset release");
       ready_earlier = last_ready_at;
       if (host_req_ready) begin
         last_ready_at = $realtime;
-        if (!ready_seen_after_reset && !in_reset()) begin
+        if (!ready_seen_after_reset && !in_reset() && !closing()) begin
           ready_seen_after_reset = 1'b1;
+          settle_at              = $realtime;
+          settle_resets();
 `ifdef ECCDP_TB_INTERNAL
           u_sram_check.adopt_shadow();
 `endif
@@ -886,7 +969,7 @@ module eccdp_tb;
 
       // register port: other accesses are accepted, and cfg_ready falls only for a settings
       // write while the last settings write is not acknowledged
-      if (cfg_valid && rst_host_n && $realtime - host_release_at > 3 * host_period + 0.002) begin
+      if (cfg_valid && rst_host_n && $realtime > cfg_open_at) begin
         bit settings_write;
         settings_write = cfg_write && (cfg_addr == REG_CONTROL || cfg_addr == REG_SCRUB_INTERVAL);
         if (!settings_write && !cfg_ready)
@@ -894,18 +977,19 @@ module eccdp_tb;
         if (settings_write && !cfg_ready) register_stalls++;
         if (settings_write && cfg_ready && $realtime - settings_written_at <= host_period + 0.002)
           fail_rule("settings write accepted in the cycle after another settings write");
-        if (settings_write && !cfg_ready && $realtime - settings_written_at > 4 * host_period + 4 * mem_slow()
-            && !near_reset(8 * host_period + 8 * mem_slow()))
+        if (settings_write && !cfg_ready && $realtime - settings_written_at > 3 * host_period + 4 * mem_slow()
+            && !in_reset() && $realtime > busy_free_at)
           fail_rule("settings write held off long after the last settings write");
       end
 
       // read data one cycle after the read was accepted
       if (register_wait_rvalid) begin
         register_wait_rvalid = 1'b0;
-        if (!rst_host_n) begin
-          if (cfg_rvalid) fail_rule("cfg_rvalid high while a reset is asserted");
-          register_result[register_in_flight.id]       = '0;
-          register_result_valid[register_in_flight.id] = 1'b0;
+        if (!rst_host_n || $realtime - host_reset_at <= host_closing()) begin
+          if (cfg_rvalid && $realtime - host_reset_at > host_closing())
+            fail_rule("cfg_rvalid high after rst_host_n took effect");
+          register_result[register_in_flight.id]       = cfg_rvalid ? cfg_rdata : '0;
+          register_result_valid[register_in_flight.id] = cfg_rvalid;
           register_done_id                             = register_in_flight.id;
         end else if (!cfg_rvalid) begin
           if (!near_reset(link_tail()))
@@ -948,7 +1032,7 @@ module eccdp_tb;
       end
 
       // responses
-      if (response_held && !in_reset()) begin
+      if (response_held && !in_reset() && !closing()) begin
         if (!host_rsp_valid) fail("host_rsp_valid dropped before host_rsp_ready");
         else if ({host_rsp_status, host_rsp_data} !== held_response)
           fail("response changed while waiting for host_rsp_ready");
@@ -1209,27 +1293,50 @@ module eccdp_tb;
       host_reset_at = $realtime;
       host_resets++;
       reset_registers();
-      presented_corrected     = 0;
-      presented_uncorrectable = 0;
-      accepted_corrected      = 0;
-      accepted_uncorrectable  = 0;
-    end
-    // a response loaded at the last edge was counted, though the reset drops it unseen
-    if (domain == "mem" && host_rsp_valid && (!previous_valid || previous_taken)) begin
-      if (host_rsp_status == STATUS_CORRECTED) presented_corrected++;
-      if (host_rsp_status == STATUS_UNCORRECTABLE) presented_uncorrectable++;
+      zero_read_counts();
+      counts_zero_at = $realtime + host_closing();
     end
     if (domain == "mem" || domain == "all") begin
       rst_mem_n    = 1'b0;
       mem_reset_at = $realtime;
       mem_resets++;
-      memory_reset_findings();
+      clear_findings = 1'b1;
     end
-    discard_requests(domain != "host");
-    log_reset_start();
+    // the response loaded as the host end of the link reset asserts is counted but never seen
+    if (domain == "mem") read_drops++;
+    settle_pending         = 1'b1;
+    settle_at              = later(settle_at < 1.0e11 ? settle_at : -1.0e9,
+                                   $realtime + (domain == "host" ? host_closing() : mem_closing()));
     ready_seen_after_reset = 1'b0;
     ready_due              = 1.0e12;
   endtask
+
+  // The ports keep working until a reset reaches them, so the requests are discarded and the
+  // scrub findings cleared once it has.
+
+  function automatic void zero_read_counts();
+    read_drops              = 0;
+    presented_corrected     = 0;
+    presented_uncorrectable = 0;
+    accepted_corrected      = 0;
+    accepted_uncorrectable  = 0;
+  endfunction
+
+  function automatic void settle_resets();
+    if ($realtime > counts_zero_at) begin
+      zero_read_counts();
+      counts_zero_at = 1.0e12;
+    end
+    if (settle_pending && $realtime >= settle_at) begin
+      settle_pending = 1'b0;
+      settle_at      = 1.0e12;
+      if (clear_findings) memory_reset_findings();
+      clear_findings = 1'b0;
+      discard_requests();
+      log_reset_start();
+      if (!in_reset()) log_reset_end();
+    end
+  endfunction
 
   task automatic release_reset(input string domain);
     if (verbose) $display("%t release %s reset", $realtime, domain);
@@ -1242,10 +1349,11 @@ module eccdp_tb;
       rst_mem_n      = 1'b1;
       mem_release_at = $realtime;
     end
+    set_release_bounds();
     if (!in_reset()) begin
-      ready_due = $realtime + 6 * host_period + 6 * mem_slow();
-      log_reset_end();
+      if (!settle_pending) log_reset_end();
     end
+    else ready_due = 1.0e12;
     last_progress = host_cycles;
   endtask
 

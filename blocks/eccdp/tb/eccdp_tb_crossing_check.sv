@@ -36,17 +36,27 @@ module eccdp_tb_fifo_check #(
       value[e]      = '0;
     end
 
+  // The two ends of the link reset assert apart. Until an end has asserted after the other,
+  // what it takes over the crossing is left unchecked, since its own reset discards it.
+  bit write_stale = 1'b0;
+  bit read_stale = 1'b0;
+
   always @(negedge write_reset_n or negedge read_reset_n) begin
     for (int e = 0; e < DEPTH; e++) occupied[e] = 1'b0;
     write_fresh = 1'b1;
     read_fresh  = 1'b1;
+    if (!write_reset_n && read_reset_n) read_stale = 1'b1;
+    if (!read_reset_n && write_reset_n) write_stale = 1'b1;
   end
 
-  // Both link resets assert together but are released apart, so one side may push while
-  // the other is still in reset. Such an entry is read after the release.
+  // The ends are released apart, so one side may push while the other is still in reset.
+  // Such an entry is read after the release.
   always @(posedge write_clk) begin
     if (!write_reset_n) begin
       for (int e = 0; e < DEPTH; e++) occupied[e] = 1'b0;
+      write_fresh = 1'b1;
+      write_stale = 1'b0;
+    end else if (write_stale) begin
       write_fresh = 1'b1;
     end else begin
       if (!write_fresh && $countones(write_gray ^ last_write_gray) > 1 && eccdp_tb.checking)
@@ -72,6 +82,9 @@ module eccdp_tb_fifo_check #(
   // after its write and must not change meanwhile.
   always @(posedge read_clk) begin
     if (!read_reset_n) begin
+      read_fresh = 1'b1;
+      read_stale = 1'b0;
+    end else if (read_stale) begin
       read_fresh = 1'b1;
     end else begin
       if (!read_fresh && $countones(read_gray ^ last_read_gray) > 1 && eccdp_tb.checking)
@@ -139,7 +152,8 @@ module eccdp_tb_crossing_check;
   realtime     mem_edges [$];
 
   always @(posedge eccdp_tb.clk_host) begin
-    if (eccdp_tb.checking && !eccdp_tb.near_reset(4 * eccdp_tb.host_period)) begin
+    // a host reset clears the settings while the host end of the link reset is asserted
+    if (eccdp_tb.checking && !eccdp_tb.near_reset(4 * eccdp_tb.host_period) && eccdp_tb.dut.host_link_n) begin
       if (eccdp_tb.dut.settings_scrub != last_scrub || eccdp_tb.dut.settings_interval != last_interval) begin
         changed_at = last_host_edge;
         if (eccdp_tb.dut.settings_request == last_request)
@@ -182,8 +196,8 @@ module eccdp_tb_crossing_check;
     gray[0] = eccdp_tb.dut.scrub_corrected_gray;
     gray[1] = eccdp_tb.dut.scrub_uncorrectable_gray;
     gray[2] = eccdp_tb.dut.scrub_passes_gray;
-    // a memory reset shorter than a memory cycle clears the counters between two edges
-    if (!eccdp_tb.rst_mem_n || eccdp_tb.mem_reset_at >= last_mem_edge) gray_fresh = 1'b1;
+    // a memory reset clears the counters at the third memory edge after rst_mem_n falls at the latest
+    if (!eccdp_tb.rst_mem_n || $realtime - eccdp_tb.mem_reset_at <= 4 * eccdp_tb.mem_slow()) gray_fresh = 1'b1;
     else begin
       if (!gray_fresh && eccdp_tb.checking)
         for (int k = 0; k < 3; k++)

@@ -87,14 +87,26 @@ module eccdp_tb_sram_check;
     realtime reset_at;
     cycle++;
 
-    // a request already selected when a host reset asserts reaches the SRAM at the next edge
+    // requests selected before the memory end of the link reset asserts still reach the SRAM
     reset_at = eccdp_tb.host_reset_at > eccdp_tb.mem_reset_at ? eccdp_tb.host_reset_at : eccdp_tb.mem_reset_at;
-    if ($realtime - reset_at > 1.5 * eccdp_tb.mem_slow())
+    if ($realtime - reset_at > eccdp_tb.settle_span())
       while (eccdp_tb.sram_requests.size() != 0 && eccdp_tb.sram_requests[0].serial < eccdp_tb.host_epoch_first)
         void'(eccdp_tb.sram_requests.pop_front());
-    if (!eccdp_tb.rst_mem_n) begin
-      if (eccdp_tb.checking && (`ECCDP_TB_SRAM0.A_MEN || `ECCDP_TB_SRAM1.A_MEN))
-        eccdp_tb.fail_rule("SRAM accessed while rst_mem_n is asserted");
+
+    // Registers start random, so accesses before the first reset write unknown words.
+    if (!eccdp_tb.checking) begin
+      if (`ECCDP_TB_SRAM0.A_MEN && `ECCDP_TB_SRAM0.A_WEN) shadow_known[`ECCDP_TB_SRAM0.A_ADDR] = 1'b0;
+      forget_scrub();
+
+    // The memory reset takes effect at the third memory edge after rst_mem_n falls at the
+    // latest, so accesses up to that edge are whole and only update the shadow.
+    end else if (!eccdp_tb.rst_mem_n || $realtime - eccdp_tb.mem_reset_at <= 3 * eccdp_tb.mem_slow() + 0.002) begin
+      if ((`ECCDP_TB_SRAM0.A_MEN || `ECCDP_TB_SRAM1.A_MEN) && $realtime - eccdp_tb.mem_reset_at > 3 * eccdp_tb.mem_slow() + 0.002)
+        eccdp_tb.fail_rule("SRAM accessed after rst_mem_n took effect");
+      if (`ECCDP_TB_SRAM0.A_MEN && `ECCDP_TB_SRAM0.A_WEN) begin
+        shadow[`ECCDP_TB_SRAM0.A_ADDR]       = {`ECCDP_TB_SRAM1.A_DIN, `ECCDP_TB_SRAM0.A_DIN};
+        shadow_known[`ECCDP_TB_SRAM0.A_ADDR] = 1'b1;
+      end
       forget_scrub();
     end else begin
       bit       access, write, scrub;
@@ -206,7 +218,7 @@ module eccdp_tb_sram_check;
   end
 
   always @(negedge eccdp_tb.clk_mem) begin
-    if (read_pending && eccdp_tb.rst_mem_n) begin
+    if (read_pending && eccdp_tb.rst_mem_n && $realtime - eccdp_tb.mem_reset_at > 3 * eccdp_tb.mem_slow()) begin
       code_t  code;
       data_t  data;
       int     status;

@@ -544,9 +544,9 @@
     release_reset(domain);
     release_time = $realtime;
     while (accepted == start_count) @(negedge clk_host);
-    if (last_ready_at - release_time > 8 * host_period + 8 * mem_slow())
-      fail($sformatf("first request after the %s reset accepted %0.1f ns after the release", domain,
-                     last_ready_at - release_time));
+    if (last_ready_at > ready_due)
+      fail($sformatf("first request after the %s reset accepted %0.1f ns after the release, %0.1f ns allowed", domain,
+                     last_ready_at - release_time, ready_due - release_time));
     drain();
     while (!read_done) @(negedge clk_host);
     if (domain == "mem" || domain == "all") begin
