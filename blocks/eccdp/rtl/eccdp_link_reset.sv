@@ -6,26 +6,27 @@ module eccdp_link_reset (
   output logic reset_n
 );
 
-  logic meta, stage, other_seen;
+  logic       meta, stage, other_synced;
+  logic [1:0] held;
 
   // request capture
   always_ff @(posedge clk or negedge request_n)
     if (!request_n) meta <= 1'b0;
     else meta <= 1'b1;
 
-  // The other end is sampled only while this end is in reset, so a sample taken before this end
-  // asserted cannot release it.
   eccdp_sync u_other_sync (
     .clk    (clk),
-    .reset_n(!reset_n),
-    .d      (!other_reset_n),
-    .q      (other_seen)
+    .reset_n(1'b1),
+    .d      (other_reset_n),
+    .q      (other_synced)
   );
 
-  // asserts with the request or the domain reset, released once the other end has been seen in reset
+  // Asserted with the request or the domain reset. The other end counts as seen in reset only
+  // from a sample taken while this end already was, so a stale sample cannot release it.
   always_ff @(posedge clk) begin
     stage   <= meta;
-    reset_n <= stage && domain_reset_n && (reset_n || other_seen);
+    held    <= {held[0], !reset_n};
+    reset_n <= stage && domain_reset_n && (reset_n || (held[1] && !other_synced));
   end
 
 endmodule

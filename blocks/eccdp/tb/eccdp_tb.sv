@@ -139,6 +139,7 @@ module eccdp_tb;
   realtime counts_zero_at = 1.0e12;
   realtime settle_at = 1.0e12;
   bit      settle_pending = 1'b0;
+  realtime first_fall = -1.0e9;
   bit      clear_findings = 1'b0;
   int      read_drops = 0;
 
@@ -602,20 +603,30 @@ module eccdp_tb;
 
   // A memory reset clears the counters and the log. A reset of either domain empties the log
   // and keeps it in reset until both link resets are released.
+  // Findings up to the edge at which the memory reset takes effect are cleared with the
+  // counters. A fast memory domain may count again before the reset reaches the host side.
+  function automatic void drop_until(ref realtime times [$], input realtime limit);
+    while (times.size() != 0 && times[0] <= limit) void'(times.pop_front());
+  endfunction
+
   function automatic void memory_reset_findings();
-    corrected_times.delete();
-    uncorrectable_times.delete();
-    pass_times.delete();
+    realtime limit;
+    limit = mem_reset_at + 3 * mem_slow() + 0.002;
+    drop_until(corrected_times, limit);
+    drop_until(uncorrectable_times, limit);
+    drop_until(pass_times, limit);
   endfunction
 
   int      log_next_before_reset = 0;
   realtime log_reset_at = -1.0e9;
 
-  function automatic void log_reset_start();
+  // The log is emptied after the reset falls, and findings from just before it on may or may
+  // not be kept, as the memory domain may log again before the reset reaches the host side.
+  function automatic void log_reset_start(input realtime fall);
     realtime cutoff;
     log_next_before_reset = log_next;
     log_reset_at          = $realtime;
-    cutoff                = $realtime - SCRUB_LATENCY * mem_slow();
+    cutoff                = fall - SCRUB_LATENCY * mem_slow();
     while (log_next < findings.size() && findings[log_next].found_at < cutoff) log_next++;
     if (cutoff < log_optional_from || log_optional_until < $realtime) log_optional_from = cutoff;
     log_optional_until = 1.0e12;
@@ -664,9 +675,10 @@ module eccdp_tb;
     // visible entries were found two to three host cycles and the scrub latency earlier
     newest = accepted_at - 2 * host_period + 0.002;
 
-    // A read accepted just before a memory reset returns its data after it, when the findings
-    // before the reset are no longer tracked, so only the entry itself is matched.
-    if (accepted_at < log_reset_at) begin
+    // A read accepted just before a memory reset, or before the reset has reached the log,
+    // returns its data after it, when the findings before the reset are no longer tracked, so
+    // only the entry itself is matched.
+    if (accepted_at < log_reset_at || log_reset_at < later(host_reset_at, mem_reset_at)) begin
       bit found;
       found = !value[31];
       for (int k = log_next_before_reset; k < findings.size() && !found; k++)
@@ -682,6 +694,14 @@ module eccdp_tb;
              && !(findings[k].address == value[7:0] && findings[k].syndrome == value[15:8]
                   && findings[k].uncorrectable == value[16])) k++;
       if (k >= findings.size() || findings[k].found_at > newest) begin
+        // a finding made around a reset may show after an empty read has passed it
+        for (int j = log_next - 1; j >= 0 && log_optional(j); j--)
+          if (findings[j].address == value[7:0] && findings[j].syndrome == value[15:8]
+              && findings[j].uncorrectable == value[16]) begin
+            log_taken++;
+            log_pop_times.push_back(accepted_at);
+            return;
+          end
         fail_rule("LOG entry that matches no scrub finding", $sformatf(": 0x%08h (address 0x%02h, syndrome 0x%02h, %s)",
                   value, value[7:0], value[15:8], value[16] ? "uncorrectable" : "correctable"));
         return;
@@ -1304,6 +1324,7 @@ module eccdp_tb;
     end
     // the response loaded as the host end of the link reset asserts is counted but never seen
     if (domain == "mem") read_drops++;
+    if (!settle_pending) first_fall = $realtime;
     settle_pending         = 1'b1;
     settle_at              = later(settle_at < 1.0e11 ? settle_at : -1.0e9,
                                    $realtime + (domain == "host" ? host_closing() : mem_closing()));
@@ -1333,7 +1354,7 @@ module eccdp_tb;
       if (clear_findings) memory_reset_findings();
       clear_findings = 1'b0;
       discard_requests();
-      log_reset_start();
+      log_reset_start(first_fall);
       if (!in_reset()) log_reset_end();
     end
   endfunction

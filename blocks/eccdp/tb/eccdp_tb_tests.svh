@@ -482,13 +482,16 @@
     wait_host(6);
     reg_read(REG_SCRUB_COUNTS, counts_now);
     if (domain == "host") begin
-      int rise;
+      int rise, most;
+      // Scrubs go on from three host cycles before the count was read until the memory end of
+      // the link reset asserts, 3 host and 3 memory cycles after the fall, and one more is in flight.
+      most = int'((7 * host_period + 4 * mem_slow()) / (interval * mem_period * (1.0 - drift))) + 2;
       rise = int'(counts_now[31:16]) - int'(counts_then[31:16]);
       $display("host reset of %0d cycles: uncorrectable scrub count %0d before, %0d after", cycles, counts_then[31:16],
                counts_now[31:16]);
-      if (counts_now[15:0] != counts_then[15:0] || rise < 0 || rise > 2)
-        fail($sformatf("scrub counts 0x%08h before and 0x%08h after a host reset of %0.0f ns, kept with at most two more expected",
-                       counts_then, counts_now, reset_end - reset_start));
+      if (counts_now[15:0] != counts_then[15:0] || rise < 0 || rise > most)
+        fail($sformatf("scrub counts 0x%08h before and 0x%08h after a host reset of %0.0f ns, kept with at most %0d more expected",
+                       counts_then, counts_now, reset_end - reset_start, most));
       restore_settings(interval, 2, mask);
     end else begin
       int most;
