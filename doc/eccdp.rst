@@ -27,7 +27,7 @@ Every single-bit error is therefore corrected and every double-bit error is flag
 Host requests
 ~~~~~~~~~~~~~
 
-A request is accepted when host_req_valid and host_req_ready are both high at a rising edge of clk_host. Requests are carried out in acceptance order, one SRAM access each. A write stores the code word of host_req_data at host_req_addr. A read returns one response, and responses leave in request order, so a read returns the data of the latest write accepted before it. A write has no response. A read of a word that was never written since power-up returns whatever the SRAM holds, with a status that follows from it.
+A request is accepted when host_req_valid and host_req_ready are both high at a rising edge of clk_host. Nothing is taken before that edge, so host_req_valid may fall again before acceptance, which withdraws the request. host_req_ready does not depend on host_req_valid. Requests are carried out in acceptance order, one SRAM access each. A write stores the code word of host_req_data at host_req_addr. A read returns one response, and responses leave in request order, so a read returns the data of the latest write accepted before it. A write has no response. A read of a word that was never written since power-up returns whatever the SRAM holds, with a status that follows from it.
 
 A response is presented on host_rsp_valid with host_rsp_data and host_rsp_status and is held until host_rsp_ready is high at a rising edge of clk_host. The status is 0 for clean, 1 for corrected and 2 for uncorrectable, as in the table above. While host_rsp_ready is low, reads fill the decode pipeline and the response FIFO and then wait at the head of the request FIFO, which blocks the requests behind them, so host_req_ready falls once the request FIFO is full too.
 
@@ -86,7 +86,7 @@ The order of SRAM accesses is the order of their selection. A host write selecte
 Register port
 ~~~~~~~~~~~~~
 
-A register access is accepted when cfg_valid and cfg_ready are both high at a rising edge of clk_host. A write takes cfg_wdata. A read returns its data on cfg_rdata with cfg_rvalid high one clk_host cycle after it was accepted. cfg_rdata is zero when cfg_rvalid is low. cfg_addr is a word index. Bits not listed read as zero and are ignored on writes, as are writes to read-only registers and to unused indices.
+A register access is accepted when cfg_valid and cfg_ready are both high at a rising edge of clk_host. Nothing is taken before that edge, so cfg_valid may fall again before acceptance, which withdraws the access. cfg_ready does not depend on cfg_valid, but it does depend on cfg_write and cfg_addr (see below). A write takes cfg_wdata. A read returns its data on cfg_rdata with cfg_rvalid high one clk_host cycle after it was accepted. cfg_rdata is zero when cfg_rvalid is low. cfg_addr is a word index. Bits not listed read as zero and are ignored on writes, as are writes to read-only registers and to unused indices.
 
 ===== ================= ==== ================================================================================
 Index Register          Type Fields
@@ -111,7 +111,7 @@ Index Register          Type Fields
 
 The counters stop at 65,535, except SCRUB_PASSES, which wraps. None of them can be cleared except by reset. The scrub counters and SCRUB_PASSES are kept in the memory domain and reach the register port through synchronizers and one more register in the host domain, so a read shows them as they were three to four host cycles earlier. The log holds LOG_DEPTH entries, and an error found while it is full is counted but not logged.
 
-CONTROL.scrub and SCRUB_INTERVAL are copied to the memory domain by a handshake after each write to either register and after every reset, and CONTROL.busy is 1 until the copy is acknowledged. Busy is therefore also 1 while either domain is in reset. While busy is 1 the port does not accept a write to CONTROL or SCRUB_INTERVAL (cfg_ready is low for it). Other accesses are accepted.
+CONTROL.scrub and SCRUB_INTERVAL are copied to the memory domain by a handshake after each write to either register and after every reset, and CONTROL.busy is 1 until the copy is acknowledged. After a write, busy stays 1 for at most 3 memory cycles and 2 clk_host cycles, and one more cycle of each clock for their phase. Busy is also 1 while either domain is in reset, and the time after a reset until it falls is given under Resets. While busy is 1 the port does not accept a write to CONTROL or SCRUB_INTERVAL (cfg_ready is low for it). Other accesses are accepted.
 
 Parameters
 ~~~~~~~~~~
@@ -169,7 +169,7 @@ cfg_rvalid       out   1     clk_host  read data valid, one cycle after the read
 cfg_rdata        out   32    clk_host  read data
 ================ ===== ===== ========= =============================================================
 
-Every output is driven from a register, except host_req_ready, which is decoded from host-domain registers, and cfg_ready, which also depends on cfg_write and cfg_addr.
+Every output is driven from a register, except host_req_ready and host_rsp_valid, which are decoded from host-domain registers, and cfg_ready, which also depends on cfg_write and cfg_addr.
 
 Clocks and modes
 ----------------
@@ -209,7 +209,7 @@ mem_clock is the one name of the memory domain in both modes, so the crossings k
 
 In test mode the tester runs clk_host at the memory period, and the memory domain, the SRAM read included, is timed at that period. At the host period the start would miss by 1.6 ns on the scrub decode from u_mem.u_capture_code and by 1.8 ns on the SRAM read.
 
-Every crossing between clk_host and mem_clock passes a synchronizer, a Gray-coded FIFO pointer or the settings handshake, so only its delay is bounded, by the shorter period (set_max_delay -ignore_clock_latency of 4.3 ns, with hold not checked). The FIFO storage read in the other domain and the reset of u_count_reset_sync fall under the same bound. Setup uncertainty is 0.1 ns and hold uncertainty 0.03 ns on every clock. Every delay is derated by 5% (0.95 early, 1.05 late, cell and net delays). The SRAM has slow and fast views, so it gets no extra derate.
+Every crossing between clk_host and mem_clock passes a synchronizer, a Gray-coded FIFO pointer or the settings handshake, so only its delay is bounded, by the shorter period (set_max_delay -ignore_clock_latency of 4.3 ns, with hold not checked). The FIFO storage read in the other domain and the resets that cross, which are all registers of one domain caught by a synchronizer of the other (Resets), fall under the same bound. Setup uncertainty is 0.1 ns and hold uncertainty 0.03 ns on every clock. Every delay is derated by 5% (0.95 early, 1.05 late, cell and net delays). The SRAM has slow and fast views, so it gets no extra derate.
 
 The fanout limit is the Liberty's 8, set on the design. The kit's SRAM Liberty states the max_capacitance of A_DOUT as 6.4e-14 in pF units, which no load meets, so the SDC sets 0.3 pF, the limit of the x1 cells, on the design, and sign-off holds A_DOUT to it. The flow reads run-time copies of the SRAM Liberty that limit A_DOUT to 0.064 pF, the largest load of its delay tables.
 
@@ -286,37 +286,102 @@ For simulation, the kit's model (the platform's Verilog file of the macro with t
 Resets
 ------
 
-Each reset port asserts asynchronously and is released by a two-flop synchronizer in its own domain. The request FIFO, the response FIFO, the log and the scrub-settings handshake are held in reset while either domain is in reset, by the link resets, so both ends of each crossing restart together.
+Each reset port is caught by the first flip-flop of a reset synchronizer in its own domain, which the port clears asynchronously, and two plain flip-flops follow it. The domain reset asserts at the second clock edge after the port falls and is released at the third edge after it rises, one edge later in either case when the port changes just before an edge. It changes only at clock edges of its own domain, so every register that it clears changes just after an edge like any other register of the domain. A pulse of any length that clears the first flip-flop is kept, so the ports need no minimum pulse beyond the reset pulse width of that flip-flop's cell. The clock of a domain must run for its reset to assert, and the testbench runs both clocks through every reset.
 
-============================== ============ ==========================================
-Synchronizer                   Clock        Reset
-============================== ============ ==========================================
+The request FIFO, the response FIFO, the log and the scrub-settings handshake are held in reset by the link resets, which have one end in each domain. The scrub counters' synchronizers and host-side copies are reset by the memory reset synchronized to clk_host, so they keep counting through a host reset.
+
+============================== ============ ===========================================================
+Synchronizer                   Clock        Input
+============================== ============ ===========================================================
 u_host_reset_sync              clk_host     rst_host_n
 u_mem_reset_sync               memory clock rst_mem_n
-u_host_link_sync               clk_host     either domain in reset
-u_mem_link_sync                memory clock either domain in reset
-============================== ============ ==========================================
+u_count_reset_sync             clk_host     the memory reset
+u_mem_link_sync                memory clock the memory reset, the host reset or link_hold (memory end)
+u_host_link_sync               clk_host     the memory reset or the memory end (host end)
+============================== ============ ===========================================================
 
-While the host link reset is asserted, host_req_ready and host_rsp_valid are low, and a read of LOG returns an empty entry. cfg_ready and cfg_rvalid are low while the host domain itself is in reset. The scrub settings of the memory domain are reset by the memory link reset. The SRAM contents are kept through every reset.
+Link reset handshake
+~~~~~~~~~~~~~~~~~~~~
+
+The memory end (u_mem_link_sync, a register of the memory clock) asserts at the edge after the memory reset asserts, or at the second memory edge after the host reset or link_hold falls. It is released only when its request has been gone for three memory edges and it has seen the host end in reset through a two-flop synchronizer, counting only a sample taken while it was itself already in reset. The host end is a reset synchronizer whose input is the memory reset and the memory end, so it asserts only after one of them has, and it is released at the third clk_host edge after the memory end.
+
+A host reset closes the request, response and register ports and sets link_hold at the next clk_host edge. link_hold keeps the ports closed and the memory end's request raised until the handshake ends, and the scrub settings are left as they are until then. The host raises link_query once it sees link_ack low. The memory domain answers with link_ack while it sees the query and its end is in reset. When the host sees link_ack, the host end is in reset and the host reset has been released, it clears link_hold and link_query in one edge, and at that edge it clears CONTROL and SCRUB_INTERVAL and opens the ports again. Each of link_query and link_ack crosses through a two-flop synchronizer.
+
+The handshake cannot deadlock. The memory end asserts on every request, a host reset of any length included, because its synchronizer catches the request asynchronously. The host end then asserts, since its input follows the memory end, and stays in reset until the memory end has been released. So the memory end sees it in reset and is released once its request is gone. In a host reset the request is gone once link_hold falls, and link_ack rises because the memory end is in reset and held there by link_hold. The host end is released after the memory end, as its input has then risen.
+
+The two ends are always in reset together at some instant, for any clock ratio and pulse length. The memory end is released only after a sample in which both ends were in reset, and the host end cannot leave reset before the memory end does. Both ends therefore restart their pointers together. The end that asserts first changes its pointers while the other end still runs, and the other end acts on that change only where it is harmless. After a memory reset the host end asserts at the second clk_host edge after the memory reset asserts, or the third when it asserts just before an edge, while a pointer that the memory domain changes after that reaches the host logic one edge later in either case. After a host reset the host ports are closed by link_hold, and whatever the host side takes from the memory end's pointers is discarded by its own reset.
+
+The scrub settings reach the memory domain as qualified data, so a host reset must not change them while the memory domain may load them. It clears them only when link_ack shows that the memory end is in reset, and the memory end stays in reset for three more memory edges, after which the settings are stable.
+
+Latencies
+~~~~~~~~~
+
+The bounds below count from the edge of the port, in cycles of clk_host (h) and of the memory clock (m), and include the clocks' phase. Where a row gives two bounds, the later one holds. The bounds after the fall of rst_host_n hold when it falls at least 4 memory cycles after cfg_ready rose again after the previous host reset.
+
+======================================== ================================ ================================
+Event                                    rst_host_n                       rst_mem_n
+======================================== ================================ ================================
+domain reset asserted                    3h after the fall                3m after the fall
+last SRAM access                         3h + 4m after the fall           3m after the fall
+host_req_ready and host_rsp_valid low    3h after the fall                3m + 3h after the fall
+cfg_ready and cfg_rvalid low             3h after the fall                not affected
+cfg_ready high again                     5h after the rise,               not affected
+                                         9h + 4m after the fall
+host_req_ready high again                9h + 4m after the rise,          4h + 7m after the rise,
+                                         13h + 8m after the fall          7h + 7m after the fall
+CONTROL.busy low again                   11h + 7m after the rise,         6h + 10m after the rise,
+                                         15h + 11m after the fall         9h + 10m after the fall
+======================================== ================================ ================================
+
+Until a reset takes effect the ports work as usual. A request or register access accepted after the fall of the port but before the reset reaches the port is discarded with the others, and a response presented meanwhile is a true one.
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+While the host end of the link reset is asserted, host_req_ready and host_rsp_valid are low, a read of LOG returns an empty entry, and CONTROL.busy is 1. The scrub settings of the memory domain are reset by its end of the link reset. The SRAM contents are kept through every reset. The SRAM enables change only at memory clock edges, so every access is whole and no word is left with a mixed content.
 
 =========== ==========================================================================================
 Reset alone Behavior
 =========== ==========================================================================================
 rst_host_n  The registers of the register port return to their reset values and the read counters
-            are cleared. The scrub settings in the memory domain return to theirs at once, so the
-            scrub engine stops after the scrub in flight. Requests in the host domain and in the
-            request FIFO are discarded, and responses not yet accepted by the host are dropped. A
-            request that the memory domain had already selected is still carried out, but a read
-            gives no response. The log is emptied. The scrub counters and SCRUB_PASSES keep counting.
+            are cleared. The scrub settings in the memory domain return to theirs when the memory end
+            of the link reset asserts, so the scrub engine stops after the scrub in flight. Requests
+            that the memory domain has not selected by then are discarded, with those in the host
+            domain, and responses not yet accepted by the host are dropped. A request that the memory
+            domain had already selected is still carried out, but a read gives no response. The log
+            is emptied. The scrub counters and SCRUB_PASSES keep counting.
 rst_mem_n   The memory domain stops. Requests in the host domain and in both FIFOs are discarded, and
             responses not yet accepted by the host are dropped. A scrub in flight is abandoned, the
             scrub address returns to 0 and the scrub counters, SCRUB_PASSES and the log are cleared.
-            A word being written to the SRAM when rst_mem_n asserts may be left with any content.
             The register port keeps its settings, which are copied again to the memory domain after
-            the reset, so scrubbing resumes if it was enabled. The read counters keep their values.
+            the reset, so scrubbing resumes if it was enabled. The read counters keep their values,
+            and a response dropped in the edge at which the host end asserts may already have been
+            counted.
 =========== ==========================================================================================
 
 A request is accepted again from the first clk_host cycle in which host_req_ready is high after the reset, and that request is carried out normally.
+
+Registers of another reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every reset is a register of its own domain, so a register that one reset clears and another register of the same clock takes from it changes just after an edge, and the receiver takes the new value at the next edge. The registers that a reset clears and that reach a register of the other clock are these, each safe for the reason given.
+
+======================================================= =======================================================
+Registers                                               Reason
+======================================================= =======================================================
+FIFO pointers (Gray), settings handshake toggles        they reach the other domain only through two-flop
+                                                        synchronizers, and a change made by the end that asserts
+                                                        first is discarded by the other (Link reset handshake)
+scrub counters (Gray), cleared by the memory reset      they reach clk_host through two-flop synchronizers, and
+                                                        u_count_reset_sync asserts no later than the cleared
+                                                        value can leave them
+CONTROL.scrub and SCRUB_INTERVAL                        read by u_mem.u_settings as qualified data, and cleared
+                                                        by a host reset only while the memory end is held in reset
+host reset, memory reset, link_hold, memory end         they reach the other domain only at the first flip-flop
+                                                        of a reset synchronizer
+link_query, link_ack, host end                          they reach the other domain only through two-flop
+                                                        synchronizers
+======================================================= =======================================================
 
 Clock-domain crossings
 ----------------------
@@ -334,7 +399,12 @@ u_host.u_settings_acknowledge_sync    memory to host   its acknowledgement
 u_host.u_corrected_count_sync,        memory to host   scrub counters and SCRUB_PASSES, Gray coded
 u_uncorrectable_count_sync,
 u_passes_count_sync
-u_host_link_sync, u_mem_link_sync     both             either domain in reset
+u_link_query_sync                     host to memory   link_query of the link reset handshake
+u_link_ack_sync                       memory to host   link_ack
+u_mem_link_sync.u_other_sync          host to memory   the host end of the link reset
+u_mem_link_sync.meta                  host to memory   the host reset and link_hold, caught asynchronously
+u_host_link_sync.meta                 memory to host   the memory reset and the memory end, caught asynchronously
+u_count_reset_sync.meta               memory to host   the memory reset, caught asynchronously
 ===================================== ================ ==========================================================
 
-FIFO storage is written in the source domain and read through a multiplexer in the destination domain, after the pointer that covers it has been synchronized. The scrub settings (CONTROL.scrub in u_host.u_control and u_host.u_interval) are loaded into u_mem.u_settings only in the cycle after the synchronized toggle has changed, at least two memory cycles after the host domain last changed them, and the host does not change them again before the acknowledgement returns. The scrub counters change by one step at a time in Gray code and are held at their maximum, so a synchronized value is always one that the counter held. The synchronizers on the host side are reset by the host link reset.
+FIFO storage is written in the source domain and read through a multiplexer in the destination domain, after the pointer that covers it has been synchronized. The scrub settings (CONTROL.scrub in u_host.u_control and u_host.u_interval) are loaded into u_mem.u_settings only in the cycle after the synchronized toggle has changed, at least two memory cycles after the host domain last changed them, and the host does not change them again before the acknowledgement returns. The scrub counters change by one step at a time in Gray code and are held at their maximum, so a synchronized value is always one that the counter held. The synchronizers of the FIFOs and of the settings handshake are reset by the link reset of their own domain. The scrub counters' synchronizers and their host-side copies are reset by u_count_reset_sync. The synchronizers of the link reset handshake have no reset.

@@ -36,25 +36,26 @@ reason = "in test mode the memory domain runs on clk_host through u_clocks.u_mem
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_host.settings_request", "u_mem.settings_acknowledge", "u_request_fifo.write_gray", "u_request_fifo.read_gray", "u_request_fifo.read_binary[3]", "u_response_fifo.write_gray", "u_response_fifo.read_gray", "u_response_fifo.read_binary[3]", "u_log_fifo.write_gray", "u_log_fifo.read_gray", "u_mem.u_corrected_count.q", "u_mem.u_uncorrectable_count.q", "u_mem.u_passes_count.q"]
-reason = "two-flop synchronizers of the settings handshake toggles, the Gray FIFO pointers (synthesis merges a pointer's top Gray bit with the equal binary bit) and the Gray scrub counters"
+from = ["u_host.settings_request", "u_mem.settings_acknowledge", "link_query", "link_ack", "u_host_link_sync.reset_n", "u_request_fifo.write_gray", "u_request_fifo.read_gray", "u_request_fifo.read_binary[3]", "u_response_fifo.write_gray", "u_response_fifo.read_gray", "u_response_fifo.read_binary[3]", "u_log_fifo.write_gray", "u_log_fifo.read_gray", "u_mem.u_corrected_count.q", "u_mem.u_uncorrectable_count.q", "u_mem.u_passes_count.q"]
+reason = "two-flop synchronizers of the settings handshake toggles, of the link reset handshake (query, answer and the host end as the memory end samples it), of the Gray FIFO pointers (synthesis merges a pointer's top Gray bit with the equal binary bit) and of the Gray scrub counters"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_host_n"]
-to = ["u_host_reset_sync.meta", "u_host_reset_sync.reset_n"]
-reason = "asynchronous assertion, release through the host reset synchronizer"
+to = ["u_host_reset_sync.meta"]
+reason = "the port clears only the first flip-flop of the host reset synchronizer, whose two plain stages assert and release the host reset at clk_host edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_mem_n"]
-to = ["u_mem_reset_sync.meta", "u_mem_reset_sync.reset_n"]
-reason = "asynchronous assertion, release through the memory reset synchronizer"
+to = ["u_mem_reset_sync.meta"]
+reason = "the port clears only the first flip-flop of the memory reset synchronizer, whose two plain stages assert and release the memory reset at memory clock edges"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_host_reset_sync.reset_n", "u_mem_reset_sync.reset_n"]
-reason = "the link resets hold both ends of each crossing while either domain is in reset, released through synchronizers in each domain"
+from = ["u_host_reset_sync.reset_n", "link_hold", "u_mem_reset_sync.reset_n", "u_mem_link_sync.reset_n"]
+to = ["u_mem_link_sync.meta", "u_host_link_sync.meta", "u_count_reset_sync.meta"]
+reason = "requests of the link resets and of the scrub counters' host-side reset, each clearing only the first flip-flop of a reset synchronizer of the other clock, whose output changes at that clock's edges"
 
 [[crossing]]
 scheme = "qualified"

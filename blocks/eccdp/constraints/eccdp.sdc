@@ -52,7 +52,8 @@ set_false_path -hold -from [get_clocks clk_host] -to [get_clocks mem_clock]
 set_false_path -hold -from [get_clocks mem_clock] -to [get_clocks clk_host]
 
 # resets
-# asserted asynchronously and released through each domain's reset synchronizer
+# each port clears only the first flip-flop of its domain's reset synchronizer, which asserts and
+# releases the domain reset at that domain's clock edges
 set resets [get_ports {rst_host_n rst_mem_n}]
 set_max_delay -ignore_clock_latency $crossing_bound -from $resets
 set_false_path -hold -from $resets
