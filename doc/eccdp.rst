@@ -111,7 +111,7 @@ Index Register          Type Fields
 
 The counters stop at 65,535, except SCRUB_PASSES, which wraps. None of them can be cleared except by reset. The scrub counters and SCRUB_PASSES are kept in the memory domain and reach the register port through synchronizers and one more register in the host domain, so a read shows them as they were three to four host cycles earlier. The log holds LOG_DEPTH entries, and an error found while it is full is counted but not logged.
 
-CONTROL.scrub and SCRUB_INTERVAL are copied to the memory domain by a handshake after each write to either register and after every reset, and CONTROL.busy is 1 until the copy is acknowledged. After a write, busy stays 1 for at most 3 memory cycles and 2 clk_host cycles, and one more cycle of each clock for their phase. Busy is also 1 while either domain is in reset, and the time after a reset until it falls is given under Resets. While busy is 1 the port does not accept a write to CONTROL or SCRUB_INTERVAL (cfg_ready is low for it). Other accesses are accepted.
+CONTROL.scrub and SCRUB_INTERVAL are copied to the memory domain by a handshake after each write to either register and after every reset, and CONTROL.busy is 1 until the copy is acknowledged. After a write, busy stays 1 for at most 3 memory cycles and 2 clk_host cycles, and one more cycle of each clock for their phase. Busy is also 1 while either domain is in reset. It falls at most 6 clk_host cycles and 10 memory cycles after rst_mem_n rises, or 9 and 10 after it fell if that is later. After a host reset it falls at most 11 clk_host cycles and 7 memory cycles after rst_host_n rises, or 15 and 11 after it fell if that is later. The bounds after a reset include the clocks' phase, and the one after the fall of rst_host_n holds under the condition given under Resets. While busy is 1 the port does not accept a write to CONTROL or SCRUB_INTERVAL (cfg_ready is low for it). Other accesses are accepted.
 
 Parameters
 ~~~~~~~~~~
@@ -329,11 +329,9 @@ cfg_ready high again                     5h after the rise,               not af
                                          9h + 4m after the fall
 host_req_ready high again                9h + 4m after the rise,          4h + 7m after the rise,
                                          13h + 8m after the fall          7h + 7m after the fall
-CONTROL.busy low again                   11h + 7m after the rise,         6h + 10m after the rise,
-                                         15h + 11m after the fall         9h + 10m after the fall
 ======================================== ================================ ================================
 
-Until a reset takes effect the ports work as usual. A request or register access accepted after the fall of the port but before the reset reaches the port is discarded with the others, and a response presented meanwhile is a true one.
+Until a reset takes effect the ports work as usual. A request accepted after the fall of the port but before the reset reaches the port is discarded with the others, and a register write accepted then, before a host reset, is undone by it. Responses and register read data presented meanwhile are true.
 
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~

@@ -205,8 +205,10 @@ module eccdp_tb;
                           host_reset_at + 15 * host_period + 11 * mem_slow());
     end
     if (mem_release_at >= mem_reset_at && mem_reset_at > 0) begin
-      mem_ready = mem_release_at + 4 * host_period + 8 * mem_slow();
-      mem_busy  = mem_release_at + 6 * host_period + 11 * mem_slow();
+      mem_ready = later(mem_release_at + 4 * host_period + 7 * mem_slow(),
+                        mem_reset_at + 7 * host_period + 7 * mem_slow());
+      mem_busy  = later(mem_release_at + 6 * host_period + 10 * mem_slow(),
+                        mem_reset_at + 9 * host_period + 10 * mem_slow());
     end
     ready_due    = later(host_ready, mem_ready) + 0.002;
     busy_free_at = later(host_busy, mem_busy) + 0.002;
@@ -688,11 +690,19 @@ module eccdp_tb;
       return;
     end
     if (value[31]) begin
-      int k;
-      k = log_next;
+      int k, first;
+      // A word that keeps its error is found again on every walk, so a match that the log must
+      // have dropped is passed over for a later one.
+      k     = log_next;
+      first = -1;
       while (k < findings.size() && findings[k].found_at <= newest
              && !(findings[k].address == value[7:0] && findings[k].syndrome == value[15:8]
-                  && findings[k].uncorrectable == value[16])) k++;
+                  && findings[k].uncorrectable == value[16] && !log_must_drop(k))) begin
+        if (first < 0 && findings[k].address == value[7:0] && findings[k].syndrome == value[15:8]
+            && findings[k].uncorrectable == value[16]) first = k;
+        k++;
+      end
+      if ((k >= findings.size() || findings[k].found_at > newest) && first >= 0) k = first;
       if (k >= findings.size() || findings[k].found_at > newest) begin
         // a finding made around a reset may show after an empty read has passed it
         for (int j = log_next - 1; j >= 0 && log_optional(j); j--)
