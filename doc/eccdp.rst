@@ -405,4 +405,4 @@ u_host_link_sync.meta                 memory to host   the memory reset and the 
 u_count_reset_sync.meta               memory to host   the memory reset, caught asynchronously
 ===================================== ================ ==========================================================
 
-FIFO storage is written in the source domain and read through a multiplexer in the destination domain, after the pointer that covers it has been synchronized. The scrub settings (CONTROL.scrub in u_host.u_control and u_host.u_interval) are loaded into u_mem.u_settings only in the cycle after the synchronized toggle has changed, at least two memory cycles after the host domain last changed them, and the host does not change them again before the acknowledgement returns. The scrub counters change by one step at a time in Gray code and are held at their maximum, so a synchronized value is always one that the counter held. The synchronizers of the FIFOs and of the settings handshake are reset by the link reset of their own domain. The scrub counters' synchronizers and their host-side copies are reset by u_count_reset_sync. The synchronizers of the link reset handshake have no reset.
+FIFO storage is written in the source domain and read through a multiplexer in the destination domain, after the pointer that covers it has been synchronized. The scrub settings (CONTROL.scrub in u_host.u_control and u_host.u_interval) are loaded into u_mem.u_settings only in the cycle after the synchronized toggle has changed, at least two memory cycles after the host domain last changed them, and the host does not change them again before the acknowledgement returns. The scrub counters change by one step at a time in Gray code and are held at their maximum, so a synchronized value is always one that the counter held. A memory reset moves them to zero in one step, which a synchronizer can take mixed for one sample, so the host side takes a new value only once two successive samples agree. The synchronizers of the FIFOs and of the settings handshake are reset by the link reset of their own domain. The scrub counters' synchronizers and their host-side copies are reset by u_count_reset_sync. The synchronizers of the link reset handshake have no reset.

@@ -212,6 +212,22 @@ module eccdp_host
     .q      (passes_gray)
   );
 
+  // previous samples
+  // A memory reset moves a counter to zero in one step, which the synchronizer can take mixed for
+  // one sample, so a value is used only once two successive samples agree.
+  logic [COUNT_W-1:0] corrected_last, uncorrectable_last, passes_last;
+
+  always_ff @(posedge clk or negedge count_reset_n)
+    if (!count_reset_n) begin
+      corrected_last     <= '0;
+      uncorrectable_last <= '0;
+      passes_last        <= '0;
+    end else begin
+      corrected_last     <= corrected_gray;
+      uncorrectable_last <= uncorrectable_gray;
+      passes_last        <= passes_gray;
+    end
+
   // group prefixes of the Gray values, refreshed whenever they move
   // The conversion is split at these registers because synthesis mapped the one-step form to a
   // chain of 15 XORs, 3.2 ns at the slow corner, in front of the read data multiplexer.
@@ -221,7 +237,7 @@ module eccdp_host
     .clk        (clk),
     .test_enable(test_mode),
     .reset_n    (count_reset_n),
-    .enable     (gray_group_prefix(corrected_gray) != corrected_prefix),
+    .enable     (gray_group_prefix(corrected_gray) != corrected_prefix && corrected_gray == corrected_last),
     .d          (gray_group_prefix(corrected_gray)),
     .q          (corrected_prefix)
   );
@@ -230,7 +246,7 @@ module eccdp_host
     .clk        (clk),
     .test_enable(test_mode),
     .reset_n    (count_reset_n),
-    .enable     (gray_group_prefix(uncorrectable_gray) != uncorrectable_prefix),
+    .enable     (gray_group_prefix(uncorrectable_gray) != uncorrectable_prefix && uncorrectable_gray == uncorrectable_last),
     .d          (gray_group_prefix(uncorrectable_gray)),
     .q          (uncorrectable_prefix)
   );
@@ -239,7 +255,7 @@ module eccdp_host
     .clk        (clk),
     .test_enable(test_mode),
     .reset_n    (count_reset_n),
-    .enable     (gray_group_prefix(passes_gray) != passes_prefix),
+    .enable     (gray_group_prefix(passes_gray) != passes_prefix && passes_gray == passes_last),
     .d          (gray_group_prefix(passes_gray)),
     .q          (passes_prefix)
   );
