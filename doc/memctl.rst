@@ -403,7 +403,7 @@ Activity for power
 
 Coverage and mutation analysis are not goals of this smoke-level testbench and were not measured. test_mode is 0 in every run, and the block's function in test mode is not simulated.
 
-The bench is built with assertions on, so outputs_stable_at_phy_rise in memctl_scheduler is checked in every run. A copy of the RTL whose output register loads in every controller cycle fails it in the first run, 283 ns into the workload.
+The bench is built with assertions on, so outputs_stable_at_phy_rise in memctl_scheduler and command_release_at_phy_fall in memctl_phy_port are checked in every run. A copy of the RTL whose output register loads in every controller cycle fails the first in the first run, 283 ns into the workload, and a copy of the second assertion that asks for the release at a phy clock rise fails in all 17 runs, 16 ns into the workload run.
 
 Results
 ~~~~~~~

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# unit tests, judge tests, the reduced memctl and eccdp through the tool and the clock tree, a second memctl run
+# unit tests, judge tests, the reset-crossing check of both blocks, the reduced memctl and eccdp through the tool and the clock tree, a second memctl run
 # that must match the first byte for byte, then the planted faults
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -29,6 +29,7 @@ step() {
 lane_checks() {
   step unit tests/unit/run.sh
   step judge env JUDGE_LAYOUT=${JUDGE_LAYOUT:-0} tests/judge/run.sh
+  step reset_crossings tests/rdc/run.sh
 }
 
 # The second run of the tool has a variant and threads of its own and runs
@@ -60,7 +61,7 @@ step faults tests/faults/run.sh
 passed=0
 failed=0
 missed=()
-for name in unit judge memctl_start memctl_revision memctl_tool memctl_second memctl_determinism eccdp_start eccdp_tool \
+for name in unit judge reset_crossings memctl_start memctl_revision memctl_tool memctl_second memctl_determinism eccdp_start eccdp_tool \
   faults; do
   echo "== $name"
   cat "$logs/$name.log" 2> /dev/null
