@@ -129,16 +129,16 @@ BANK_WIDTH       16     16       bits of a wide register stage or FIFO entry und
 
 The depths of 8 cover the pointer round trip of each FIFO. A request FIFO entry is seen free by the host about three memory cycles and three host cycles after it was written, about 32 ns at the block's periods (Constraints), and the memory domain takes about five requests in that time, so eight entries keep it busy while the host sends back to back. The response FIFO has the same round trip and also counts the three reads that can be in the memory pipeline.
 
-The synthesized sizes below come from the ORFS synth step (Yosys read_slang, flat, the platform's default mapping to the typical-corner Liberty with the speed script, clocks of 3.0 and 6.5 ns) run on blocks/eccdp/rtl/files.f with the SRAM's LEF and Liberty added and with the reduced configuration passed as VERILOG_TOP_PARAMS, that is ``make -f $FLOW_HOME/Makefile DESIGN_CONFIG=CONFIG synth`` with a configuration of only those settings. The cell counts include ABC's buffers (522 in the full configuration, 369 in the reduced one) and the two SRAMs. Mapping to the slow-corner Liberty instead gave 8,790 cells for the full configuration, with the same flip-flops and gates.
+The synthesized sizes below come from the flow's synth stage (blocks/eccdp/flow/synth.mk: Yosys read_slang, flat, ABC's area script at a target of 4.0 ns, mapped to the slow-corner Liberty), with the reduced configuration passed as VERILOG_TOP_PARAMS (blocks/eccdp/flow/reduced.mk). The cell counts include ABC's buffers (863 in the full configuration) and the two SRAMs.
 
 ============== ====== ========== ================= ====== ==================================
 Configuration  Cells  Flip-flops Clock gates (ICG) SRAMs  Area (cells and SRAMs)
 ============== ====== ========== ================= ====== ==================================
-Full           8,724  3,933      236               2      453,285 um2, of which SRAMs 186,361
-Reduced        6,203  2,637      156               2      368,123 um2
+Full           12,055 4,000      236               2      467,386 um2, of which SRAMs 186,361
+Reduced        8,227  2,704      156               2      378,865 um2
 ============== ====== ========== ================= ====== ==================================
 
-Flip-flops are about 45% of the cells, because the two FIFOs and the pipeline stages hold whole code words while the code itself needs only XOR trees of 64 inputs and 128 syndrome comparators. The full configuration is about a third of the 24,000 cells that the project's requirements estimate for this block, and the function was not widened to reach that figure.
+Flip-flops are about a third of the cells, because the two FIFOs and the pipeline stages hold whole code words while the code itself needs only XOR trees of 64 inputs and 128 syndrome comparators. The full configuration is about half of the 24,000 cells that the project's requirements estimate for this block, and the function was not widened to reach that figure.
 
 Ports
 -----

@@ -50,12 +50,12 @@ INFLIGHT_DEPTH   16      8        reads issued and not yet returned
 HIT_LIMIT        8       8        column commands per ACT before a waiting miss wins
 ================ ======= ======== ==============================================
 
-The synthesized size of the full configuration, with the flow's flat Yosys synthesis mapped to the ASAP7 RVT and LVT slow corner libraries without the pin-dense AND-OR, AND3, AND4, OR3 and AO21 cells (blocks/memctl/flow/synth.mk), is given below (runs/memctl-start.md). The block is placed at 65% utilization with a placement density of 0.70.
+The synthesized size of the full configuration, with the flow's flat Yosys synthesis mapped to the ASAP7 RVT and LVT slow corner libraries without the pin-dense AND-OR, AND3, AND4, OR3 and AO21 cells (blocks/memctl/flow/synth.mk), is given below (runs/reset-mend-baselines.md). The block is placed at 65% utilization with a placement density of 0.70.
 
 ============== ======= ========== ================= ======
 Configuration  Cells   Flip-flops Clock gates (ICG) SRAMs
 ============== ======= ========== ================= ======
-Full           48,857  7,998      501               12
+Full           49,280  8,006      501               12
 ============== ======= ========== ================= ======
 
 Ports
@@ -446,10 +446,10 @@ Each write response carries a write count in host_rsp_data[15:0], with the other
 =============== ======== ====== ========== =================
 Configuration   Revision Cells  Flip-flops Clock gates (ICG)
 =============== ======== ====== ========== =================
-Full            1        48,857 7,998      501
-Full            2        50,118 8,254      513
-Reduced         1        10,923 2,706      173
-Reduced         2        11,966 2,962      185
+Full            1        49,280 8,006      501
+Full            2        49,717 8,262      513
+Reduced         1        11,069 2,714      173
+Reduced         2        12,037 2,970      185
 =============== ======== ====== ========== =================
 
 The cell counts are those of the flow's synthesis report.

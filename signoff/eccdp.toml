@@ -36,7 +36,7 @@ reason = "in test mode the memory domain runs on clk_host through u_clocks.u_mem
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_host.settings_request", "u_mem.settings_acknowledge", "link_query", "link_ack", "u_host_link_sync.reset_n", "u_request_fifo.write_gray", "u_request_fifo.read_gray", "u_request_fifo.read_binary[3]", "u_response_fifo.write_gray", "u_response_fifo.read_gray", "u_response_fifo.read_binary[3]", "u_log_fifo.write_gray", "u_log_fifo.read_gray", "u_mem.u_corrected_count.q", "u_mem.u_uncorrectable_count.q", "u_mem.u_passes_count.q"]
+from = ["u_host.settings_request", "u_mem.settings_acknowledge", "link_query", "link_ack", "u_host_link_sync.reset_n", "u_request_fifo.write_gray", "u_request_fifo.read_gray", "u_request_fifo.read_binary[3]", "u_response_fifo.write_gray", "u_response_fifo.read_gray", "u_response_fifo.read_binary[3]", "u_log_fifo.write_gray", "u_log_fifo.read_gray", "u_log_fifo.read_binary[4]", "u_mem.u_corrected_count.q", "u_mem.u_uncorrectable_count.q", "u_mem.u_passes_count.q"]
 reason = "two-flop synchronizers of the settings handshake toggles, of the link reset handshake (query, answer and the host end as the memory end samples it), of the Gray FIFO pointers (synthesis merges a pointer's top Gray bit with the equal binary bit) and of the Gray scrub counters"
 
 [[crossing]]
