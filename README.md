@@ -9,10 +9,10 @@ with its own settings.
 
 It is proved on test blocks written here and taken through ORFS. The first is
 memctl, a DDR-style memory controller of about 49,000 cells with 12 SRAMs on
-ASAP7 (doc/memctl.rst, runs/memctl-start.md), and its second RTL revision of about 50,000 cells,
+ASAP7 (doc/memctl.rst), and its second RTL revision of about 50,000 cells,
 a netlist drop on which the tool's last change list is replayed (doc/memctl.rst, Revision 2). The
-second is eccdp, an ECC datapath of about 16,600 placed instances with two SRAMs on IHP SG13G2
-(doc/eccdp.rst, runs/eccdp-start.md).
+second is eccdp, an ECC datapath of about 16,700 placed instances with two SRAMs on IHP SG13G2
+(doc/eccdp.rst). Their current starts and baselines are in runs/reset-mend-baselines.md.
 
 ## Use
 
@@ -33,13 +33,27 @@ make test
 ```
 
 It runs the unit tests (tests/unit), the judge's comparison tests
-(tests/judge), takes the reduced memctl and eccdp configurations through
+(tests/judge), the reset-crossing check of both memctl revisions and eccdp
+(tests/rdc/run.sh, below), takes the reduced memctl and eccdp configurations through
 synthesis and placement, runs the tool on each and builds the stock clock tree
 on its result, then plants the faults of tests/faults/faults.tsv and checks
 that each is caught. It needs openroad, yosys, signoff and ORFS in `$FLOW_HOME`. CI runs it
 through `.ci/run`. The judge's sessions on a routed small case need an
 8-minute ORFS run and are left out of CI (`JUDGE_LAYOUT=1 tests/judge/run.sh`
 runs them).
+
+### Reset-crossing check
+
+`tests/rdc/run.sh` elaborates memctl (both revisions) and eccdp with Yosys and
+follows the output of every register that an asynchronous reset clears to the
+registers, clock-gate enables and SRAM inputs it reaches. Each such receiver must
+be cleared by the same reset, or the reset must assert synchronously to the
+receiver's clock. Exceptions are kept in tests/rdc/BLOCK.waive, one per line
+(reset pattern, receiver pattern, reason), and a line that matches nothing is an
+error. `python3 tests/rdc/rdc.py blocks/BLOCK/design.json` checks one block. It
+exits 0 when clean, 1 on a violation or error and 2 when it cannot run, and only
+FLOW_HOME is needed. On the RTL before the reset mend (cd44708) it reports 301,
+302 and 177 violations, the mended RTL none (runs/reset-crossings.md).
 
 ## Full-size runs
 
@@ -65,7 +79,40 @@ missed, after writing the comparison.
 
 ## Status
 
-This is release 2.0 of cgopt, on memctl after a netlist drop (revision 2) and on eccdp. Each merge
+### Test blocks after the reset mend
+
+Every reset port of both blocks used to clear its domain's reset at once, so a register cleared by it
+could change inside the setup window of a receiver of a running domain, and receivers of one signal
+could take it differently (a request queued but not tracked, a torn SRAM write, a torn device command).
+The reset synchronizers now assert at edges of their own clock, the link resets of both blocks are
+handshakes whose two ends always overlap, memctl's phy reset runs on clk_ctl and its command register
+has no reset (doc/memctl.rst and doc/eccdp.rst, Resets). The reset-crossing check above shows every case
+on the earlier RTL and none on the mended one, and it found a torn scrub count in eccdp that is mended
+too. memctl's hold multicycle into the phy domain applies in functional mode only, from the registers
+whose property the bench asserts, so test mode is timed at the same edge (doc/memctl.rst, Clocks and
+modes). The benches pass on the mended RTL: memctl's 17 runs on each revision and eccdp's 35
+(runs/reset-crossings.md).
+
+The starts and baselines of all three blocks were made again from empty build/ folders on 2be6345 with
+`make pool` (runs/reset-mend-baselines.md). The tool has not been run on them, so the tool tables further
+down are of the RTL before the mend and name their own starts.
+
+| Bar (baselines of 2be6345, after routing and extraction) | memctl revision 1 | memctl revision 2 | eccdp |
+|---|---|---|---|
+| start worst setup slack, slow, with the derate, 5 to 10% of the period | clk_ctl +133.8 ps (4.9%), missed; clk_host +92.8 ps (9.8%) | clk_ctl +88.8 ps (3.3%), missed; clk_host +90.9 ps (9.6%) | mem_clock +0.497 ns (7.6%), clk_host +0.340 ns (7.9%), met |
+| no enable setup violation at either corner, both modes | met, worst +12.0 ps | met, worst +37.7 ps | met, worst +0.278 ns |
+| setup and hold, functional mode, both corners | met | met | met |
+| setup and hold, test mode, both corners | setup met; hold missed on 322 endpoints and removal on 3, worst -0.785 ns slow | setup met; hold missed on 318 and removal on 3, worst -0.919 ns slow | met |
+| clock-network power at the typical corner (baseline for the tool) | 1.216 mW | 1.252 mW | 10.243 mW |
+| skew, slow / fast | clk_ctl 69.0 / 33.9, clk_host 35.6 / 21.5, clk_phy 62.5 / 36.7 ps | clk_ctl 134.2 / 70.0, clk_host 34.0 / 18.5, clk_phy 126.4 / 61.3 ps | mem_clock 272.6 / 110.3, clk_host 265.6 / 103.0 ps |
+| slew, capacitance and fanout violations; router markers | 0, 0, 0; 0 | 0, 0, 0; 0 | 0, 128, 0 (Known issues); 0 |
+| signoff | timing, layout and equiv pass but test-mode slack and the clocks check (Known issues); bench 21 of 21 | timing, layout and equiv pass but test-mode slack; bench 21 of 21 | timing, layout, equiv, bench, crossings, structure, rtl, gatesim, drc and lvs pass |
+| cell area | 8,075.3 um2 | 8,256.2 um2 | 358,629 um2 |
+
+### Release 2.0
+
+This is release 2.0 of cgopt, on memctl after a netlist drop (revision 2) and on eccdp, whose figures
+in this section and the three that follow are of the blocks' RTL before the reset mend. Each merge
 and clone is held to its clock's register-arrival window from the trial tree, skew is settled on
 skew trees of candidate sets in batches, one clock at a time, and the confirmation tree never keeps
 a tree above the start's skew (doc/cgopt.rst, Register arrivals and Confirmation). After a drop the
@@ -116,12 +163,13 @@ release tables below are unchanged.
 | skew, every clock | met (start) | lower on both clocks at both corners, met |
 | tool run time | 1,960 s with 7 threads, missed | 409 s with 4 threads, met |
 
-CI (`.ci/run` from a fresh clone, HOME unset) runs the unit and judge tests, the reduced memctl
-chain and the reduced eccdp chain side by side, a second run of the reduced memctl tool at another
-thread count whose outputs must be byte-identical to the first, then the planted faults.
-It passed at 1112843: 10 passed, 0 failed, in 743 s on a machine shared with other runs (596 unit tests,
-3 listed misses, the reduced memctl and eccdp through the tool and the stock tree, identical outputs at
-5 and 2 threads, the constraints' revision check, each planted fault caught).
+CI (`.ci/run` from a fresh clone, HOME unset) runs the unit and judge tests and the reset-crossing
+check, the reduced memctl chain and the reduced eccdp chain side by side, a second run of the reduced
+memctl tool at another thread count whose outputs must be byte-identical to the first, then the planted
+faults. It passed at 1312e2a: 11 passed, 0 failed, in 741 s on a machine shared with other runs (596 unit
+tests, 3 listed misses, the reset-crossing check and its planted cases, the reduced memctl and eccdp of
+the mended RTL through the tool and the stock tree, identical outputs at 5 and 2 threads, the
+constraints' revision check, each planted fault caught).
 
 ### memctl revision 2 (netlist drop)
 
@@ -232,13 +280,51 @@ of 8b8841b, with byte-identical start and routed blocks (runs/release-2.0.md).
 | Part | State |
 |---|---|
 | cgopt: model, latency fit, library model, arrival windows, timing with the derate, decisions, placement, acceptance in every mode, skew trees and confirmation, verification, change list, replay, report | built; 596 unit tests pass (IHP SG13G2 cases among them), 3 listed misses |
-| memctl: RTL, bench, constraints, flow, ordering models | built; revision 1 start of f3161f8, revision 2 start of 5e26259 (949 ps, replacing the 951 ps start of 8b8841b); 17 of 17 bench runs pass on each revision (signoff's bench 21 of 21 items on revision 2); both baselines routed clean |
-| eccdp: specification, RTL, bench, constraints, flow | built; start of 237f91f frozen; 35 bench runs pass; baseline routed clean and signed off (timing, layout, power, ir, drc, lvs, function and logic groups but coverage and mutants) |
+| memctl: RTL, bench, constraints, flow, ordering models | built, reset mend included; starts of 2be6345 for both revisions, outside the start band on clk_ctl; 17 of 17 bench runs pass on each revision (signoff's bench 21 of 21 items on each); both baselines routed clean, functional-mode timing met, test-mode hold into the phy domain missed (runs/reset-mend-baselines.md). The tool figures are on the earlier starts of f3161f8 and 5e26259 |
+| eccdp: specification, RTL, bench, constraints, flow | built, reset mend included; start of 2be6345 in the band; 35 bench runs pass; baseline routed clean and signed off (timing, layout, power, ir, drc, lvs, bench, crossings, structure, rtl, gatesim; coverage and mutants not run). The tool figures are on the earlier start of 237f91f |
+| reset-crossing check (tests/rdc) | built and in CI; fails on the RTL before the mend (301, 302 and 177 violations), passes on the mended RTL (runs/reset-crossings.md) |
 | user guide (doc/user_guide.rst) | worked example followed from a clean checkout on the reduced start and tool of b868483; Netlist drop followed from a clean checkout of d064352 on the reduced drop at 949 ps (its compare step not run) |
 | netlist drop of memctl | at 949 ps (5e26259): start frozen, baseline and the tool run after the replay routed clean and judged, every bar met but clock power (runs/memctl-drop-cgopt.md); at 951 ps (8b8841b): the same, replaced since its period failed signoff's sdc check |
 
 ## Known issues
 
+- **Test-mode hold into memctl's phy domain.** Missed on both revisions
+  since the hold multicycle applies in functional mode only: on the
+  baselines of 2be6345, 322 and 318 endpoints of the phy port fail hold and 3
+  fail removal in test mode, worst -0.785 and -0.919 ns at the slow corner,
+  -0.415 and -0.481 ns at the fast one. The stock tree builder reaches the
+  phy clock mux's test-mode input through 17 delay buffers, so in test mode
+  the phy registers are clocked about 0.59 ns after the controller registers
+  at the typical corner. The stock hold repair, tried on a reduced block,
+  inserted 2,862 buffers (+8.4% area) and stopped at its buffer limit with
+  -582 ps left, so it is not part of the flow (runs/memctl-test-mode-hold.md,
+  flow/trials/test_mode_hold.tcl). Not tried: a tree that reaches the mux's
+  test-mode input without delay buffers.
+- **memctl starts outside the start band.** The starts of 2be6345 leave
+  clk_ctl +133.8 ps (4.9%) on revision 1 and +88.8 ps (3.3%) on revision 2,
+  on the scheduler's queue-entry age and dependency gates, against the 5 to
+  10% that the clock-power bar is judged from. The controller period of
+  2.72 ns is the block's limit and cannot rise. The tool has not been run on
+  these starts (runs/reset-mend-baselines.md).
+- **Reset assertion takes cycles.** A reset port now takes two to four
+  edges of its clock to reach its domain, and the link handshakes add the
+  other clock's cycles, so host_cmd_ready, host_rsp_valid and the eccdp ports
+  fall a few cycles after the port (doc/memctl.rst and doc/eccdp.rst,
+  Resets). Every reset port must be asserted after power-up with its clock
+  running, since the synchronizer outputs start unknown. Four-state
+  simulation from unknown values was not run; eccdp's link query and
+  acknowledge registers have no reset.
+- **Reset-crossing check.** It reasons on structure only: paths through
+  latches, into clock or clear pins and to output ports are not followed,
+  every register cleared by a reset is taken to change, and clocks are
+  compared by the root traced through buffers, gates and muxes
+  (runs/reset-crossings.md). signoff's crossings check does not judge reset
+  crossings, and it is not configured for memctl (no [[crossing]] entries),
+  nor is the structure check's list of unread inputs (host_cmd_addr[27:26]).
+- **Hold buffers on the phy reset.** The synchronized phy reset is launched
+  from clk_ctl and keeps the same-edge hold check into the phy domain, which
+  the flow met in functional mode with a chain of hold buffers ahead of
+  u_phy_port.rdata_valid's clear.
 - **Clock power on memctl.** Missed after three runs of the
   method of release 1.1 on the start of f3161f8 (runs/memctl-cgopt.md):
   every candidate set of clk_ctl groups was above the start's skew on its
@@ -279,12 +365,12 @@ of 8b8841b, with byte-identical start and routed blocks (runs/release-2.0.md).
   1.0 and was not measured again on this start, because no edited block was
   routed.
 - **Clock slew at the typical corner.** signoff's clocks check fails on
-  the baselines of both memctl revisions, which the stock flow builds with no
-  edit. On revision 1 four register clock pins of the phy read-data slice 2
-  reach 69.1 ps against 60 ps (runs/memctl-baseline.md), whose cause was not
-  read. On revision 2 one pin reaches 68.2 ps. Its ungated register hangs on
-  a second-level net of the stock tree, which drives 11 sinks over 65 by
-  32 um (runs/memctl-drop-baseline.md).
+  the memctl revision 1 baseline of 2be6345, which the stock flow builds with
+  no edit: four register clock pins of the phy read-data slice 1 reach 79.0 ps
+  against 60 ps, whose cause was not read. The revision 2 baseline of 2be6345
+  passes it. On the earlier starts both revisions failed it (69.1 ps on four
+  pins of slice 2, runs/memctl-baseline.md; 68.2 ps on one pin,
+  runs/memctl-drop-baseline.md).
 - **Net order.** The stock tree builder follows the order of the clock
   nets in the database. Undone edits recreate nets, and the tool of
   c188886, which kept no edit, gave a block whose routed clk_host and
@@ -301,8 +387,10 @@ of 8b8841b, with byte-identical start and routed blocks (runs/release-2.0.md).
   PLACED to the middle of its registers, 493 of memctl's 501 gates by 5.8 um
   on average, so the tool's own moves of gates that it does not fix are
   undone too. A gate fixed away from its registers makes the builder delay
-  its whole clock with delay buffers (runs/memctl-gate-location-trial.md),
-  so the location up the branch is off by default. Design review L2 (no
+  its whole clock with delay buffers (runs/memctl-gate-location-trial.md,
+  whose scripts in flow/move_trial run at 6af0d5f on the start of f3161f8
+  and are outside the flow and CI), so the location up the branch is off by
+  default. Design review L2 (no
   tree measures clock power), L9, L15 and L18 to L20 are open.
 - **Activity of the reduced configurations.** The testbenches run the
   design at its default parameters only, so the reduced configurations,

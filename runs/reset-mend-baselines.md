@@ -1,0 +1,85 @@
+# Starts and baselines of the mended RTL
+
+The reset mend (runs/reset-crossings.md) and the functional-mode hold multicycle (runs/memctl-test-mode-hold.md)
+change the RTL and constraints of all three laid-out blocks, so each was made again from an empty build/
+folder on 2be6345 (eccdp's run on the same commit, its judge again on 1312e2a after a sign-off listing):
+
+    CORES=7 make pool BLOCK=memctl CONFIG=full
+    CORES=6 make pool BLOCK=memctl CONFIG=drop
+    CORES=3 make pool BLOCK=eccdp
+
+The three ran side by side on the 15-core machine with the helpers' bench runs beside them. Nothing was
+stamped by hand. The tool was not run on these starts.
+
+| Stage (s) | memctl revision 1 | memctl revision 2 | eccdp |
+|---|---|---|---|
+| synth | 572 | 623 | 18 |
+| start | 312 | 314 | 73 |
+| base (copy and finish) | 5,773 | 6,819 | 1,053 |
+| judge-base | 648 | 766 | 158 (118 again on 1312e2a) |
+| pool | 70 | 73 | 24 |
+
+## Starts
+
+| Start (flow/report_start.tcl, slow corner, placement parasitics, with the derate) | memctl revision 1 | memctl revision 2 | eccdp |
+|---|---|---|---|
+| synthesized cells, flip-flops, clock gates | 49,280, 8,006, 501 | 49,717, 8,262, 513 | 12,055, 4,000, 236 |
+| placed instances | 50,593 | 50,795 | 16,699 |
+| clk_ctl / mem_clock worst setup slack | +133.8 ps (4.9%), missed | +88.8 ps (3.3%), missed | +0.497 ns (7.6%) |
+| clk_host worst setup slack | +92.8 ps (9.8%) | +90.9 ps (9.6%) | +0.340 ns (7.9%) |
+
+The start of memctl revision 1 is 2.2 ps short of the band, as the start of f3161f8 (+137.2 ps) nearly
+was, on the same kind of path: a queue entry's age and dependency gates of g_queue[1]. Revision 2 lost
+143 ps against its start of 5e26259 (+232.2 ps) on such a path, 35 levels from a queue entry's fields
+register to u_age's gate enable:
+
+    Startpoint: g_queue[2].u_queue.g_entry[14].u_fields.q[8]$_DFF_P_
+    Endpoint: g_queue[1].u_queue.g_entry[1].u_age.u_gate.u_icg
+    ...
+                88.8   slack (MET)
+
+The path is the scheduler's selection logic, which the mend does not change, so the loss is taken to
+come from the new synthesis and placement. That was not examined further. The controller period cannot rise, since 2.72 ns is the block's limit in
+signoff/memctl.limits.toml, so both memctl starts stay outside the band on clk_ctl.
+
+## Baselines
+
+Judge figures (flow/judge.sh), after routing and extraction, against the baselines of the earlier RTL:
+
+| Figure | memctl revision 1 (f3161f8 / 2be6345) | memctl revision 2 (5e26259 / 2be6345) | eccdp (237f91f / 2be6345) |
+|---|---|---|---|
+| clock-network power, typical (mW) | 1.176 / 1.216 | 1.239 / 1.252 | 10.635 / 10.243 |
+| enable setup, worst slow | +29.3 ps / +12.0 ps | +17.1 ps / +37.7 ps | +0.195 / +0.278 ns |
+| setup, worst slow, functional mode | +84.5 ps / +65.7 ps | met / +87.3 ps | +0.045 / +0.244 ns |
+| hold, functional mode, slow and fast | met / +30.1 ps slow, +11.2 ps fast | met / +33.6 ps slow, +13.0 ps fast | met / +0.160 ns slow, +0.055 ns fast |
+| hold, test mode | met (multicycle) / 315 endpoints fail, worst -785 ps slow | met (multicycle) / 313 fail, worst -919 ps slow | met / met |
+| skew clk_ctl or mem_clock, slow / fast (ps) | 85.4 / 48.9 to 69.0 / 33.9 | 109.5 / 54.8 to 134.2 / 70.0 | 366.9 / 149.8 to 272.6 / 110.3 |
+| skew clk_host, slow / fast (ps) | 18.3 / 13.0 to 35.6 / 21.5 | 28.9 / 18.2 to 34.0 / 18.5 | 189.3 / 75.1 to 265.6 / 103.0 |
+| skew clk_phy, slow / fast (ps) | 38.1 / 28.1 to 62.5 / 36.7 | 45.1 / 22.2 to 126.4 / 61.3 | |
+| slew, capacitance, fanout violations | 0, 0, 0 | 0, 0, 0 | 0, 128, 0 (SRAM A_DOUT, README) |
+| router markers | 0 | 0 | 0 |
+| cell area (um2) | 8,031.9 / 8,075.3 | 8,270.6 / 8,256.2 | 355,245 / 358,629 |
+
+signoff, on the new baselines:
+
+| Check | memctl revision 1 | memctl revision 2 | eccdp |
+|---|---|---|---|
+| timing, layout and equiv groups (the judge's run) | all pass but slack (test mode) and clocks | all pass but slack (test mode) | all 16 pass |
+| slack | removal 3 and hold 322 endpoints fail in test mode at every corner | removal 3 and hold 318 endpoints fail in test mode | pass |
+| clocks | slew 79.0 ps against 60 ps on 4 clock pins of the phy read-data slice 1 at TT | pass | pass |
+| bench | 21 of 21 | 21 of 21 | 13 of 13 |
+| crossings, structure | not configured for memctl (no [[crossing]] entries, two unread address inputs not allowed) | not run | pass, after the log FIFO's merged top pointer bit was listed (1312e2a) |
+| rtl, gatesim | not run | not run | pass (gatesim 18 of 18) |
+| drc, lvs | not run | not run | pass (drc 696 s, lvs 150 s) |
+
+Functional-mode timing passes on all three blocks. Test-mode hold into memctl's phy domain fails on both
+revisions; its cause and the repair tried are in runs/memctl-test-mode-hold.md. The phy reset, now
+launched from clk_ctl, keeps the same-edge check into the phy domain in both modes, and the flow's hold
+repair met it in functional mode with a chain of hold buffers ahead of u_phy_port.rdata_valid's clear.
+
+![memctl revision 1 baseline](images/memctl-reset-mend-baseline.png)
+![memctl revision 2 baseline](images/memctl-drop-reset-mend-baseline.png)
+![eccdp baseline](images/eccdp-reset-mend-baseline.png)
+
+Not done on these starts: the activity stage and the tool run, the memctl checks marked not run above,
+and coverage and mutants on both blocks.
