@@ -76,7 +76,13 @@ case $step in
     ;;
 
   finish)
-    orfs FLOW_VARIANT="$variant" do-cts do-route do-finish do-gds
+    orfs FLOW_VARIANT="$variant" do-cts
+    # a block whose test mode clocks its domains otherwise repairs hold in that mode on the built tree
+    hold=blocks/$block/flow/finish/test_mode_hold.tcl
+    if [[ -f $hold ]]; then
+      orfs FLOW_VARIANT="$variant" RUN_LOG_NAME_STEM=4_2_test_mode_hold RUN_SCRIPT="$root/$hold" run
+    fi
+    orfs FLOW_VARIANT="$variant" do-route do-finish do-gds
     ;;
 
   *)

@@ -764,7 +764,10 @@ if {[trial_env LAYER_PARASITICS_FILE]} {
   error "cgopt trial: no wire parasitics settings (LAYER_PARASITICS_FILE, SET_RC_TCL or PLATFORM_DIR)"
 }
 
-# stock clock tree
+# stock clock tree, after the flow's own step ahead of it
+if {[trial_env PRE_CTS_TCL]} {
+  source $::env(PRE_CTS_TCL)
+}
 repair_clock_inverters
 set cts_args [list -sink_clustering_enable -repair_clock_nets]
 foreach {name flag} {CTS_BUF_DISTANCE -distance_between_buffers CTS_CLUSTER_SIZE -sink_clustering_size

@@ -23,7 +23,9 @@ puts "test-mode hold before repair"
 report_worst_slack -min
 report_tns -min
 repair_timing_helper -hold
-detailed_placement
+
+# the hold buffers crowd the phy port's corner, beyond the placer's default reach
+detailed_placement -max_displacement {100 40}
 check_placement -verbose
 estimate_parasitics -placement
 puts "test-mode hold after repair"
