@@ -90,24 +90,27 @@ has no reset (doc/memctl.rst and doc/eccdp.rst, Resets). The reset-crossing chec
 on the earlier RTL and none on the mended one, and it found a torn scrub count in eccdp that is mended
 too. memctl's hold multicycle into the phy domain applies in functional mode only, from the registers
 whose property the bench asserts, so test mode is timed at the same edge (doc/memctl.rst, Clocks and
-modes). The benches pass on the mended RTL: memctl's 17 runs on each revision and eccdp's 35
+modes). The flow keeps the phy clock mux's test-mode input off clk_ctl's tree while it is built and
+repairs hold in test mode on it, which meets test-mode hold on both revisions (runs/memctl-test-mode-hold.md).
+The benches pass on the mended RTL: memctl's 17 runs on each revision and eccdp's 35
 (runs/reset-crossings.md).
 
 The starts and baselines of all three blocks were made again from empty build/ folders on 2be6345 with
-`make pool` (runs/reset-mend-baselines.md). The tool has not been run on them, so the tool tables further
+`make pool`, and the baselines again with the flow of ba979d8, which changed memctl's and left eccdp's
+byte-identical (runs/reset-mend-baselines.md). The tool has not been run on them, so the tool tables further
 down are of the RTL before the mend and name their own starts.
 
-| Bar (baselines of 2be6345, after routing and extraction) | memctl revision 1 | memctl revision 2 | eccdp |
+| Bar (starts of 2be6345, baselines of ba979d8, after routing and extraction) | memctl revision 1 | memctl revision 2 | eccdp |
 |---|---|---|---|
 | start worst setup slack, slow, with the derate, 5 to 10% of the period | clk_ctl +133.8 ps (4.9%), missed; clk_host +92.8 ps (9.8%) | clk_ctl +88.8 ps (3.3%), missed; clk_host +90.9 ps (9.6%) | mem_clock +0.497 ns (7.6%), clk_host +0.340 ns (7.9%), met |
-| no enable setup violation at either corner, both modes | met, worst +12.0 ps | met, worst +37.7 ps | met, worst +0.278 ns |
+| no enable setup violation at either corner, both modes | met, worst +80.5 ps | met, worst +14.3 ps | met, worst +0.278 ns |
 | setup and hold, functional mode, both corners | met | met | met |
-| setup and hold, test mode, both corners | setup met; hold missed on 322 endpoints and removal on 3, worst -0.785 ns slow | setup met; hold missed on 318 and removal on 3, worst -0.919 ns slow | met |
-| clock-network power at the typical corner (baseline for the tool) | 1.216 mW | 1.252 mW | 10.243 mW |
-| skew, slow / fast | clk_ctl 69.0 / 33.9, clk_host 35.6 / 21.5, clk_phy 62.5 / 36.7 ps | clk_ctl 134.2 / 70.0, clk_host 34.0 / 18.5, clk_phy 126.4 / 61.3 ps | mem_clock 272.6 / 110.3, clk_host 265.6 / 103.0 ps |
+| setup and hold, test mode, both corners | met, worst hold +23.2 ps slow, +11.4 ps fast | met, worst hold +32.2 ps slow, +11.7 ps fast | met |
+| clock-network power at the typical corner (baseline for the tool) | 1.230 mW | 1.260 mW | 10.243 mW |
+| skew, slow / fast | clk_ctl 101.6 / 51.7, clk_host 36.8 / 21.7, clk_phy 39.5 / 19.8 ps | clk_ctl 112.1 / 55.9, clk_host 34.8 / 18.4, clk_phy 86.1 / 40.1 ps | mem_clock 272.6 / 110.3, clk_host 265.6 / 103.0 ps |
 | slew, capacitance and fanout violations; router markers | 0, 0, 0; 0 | 0, 0, 0; 0 | 0, 128, 0 (Known issues); 0 |
-| signoff | timing, layout and equiv pass but test-mode slack and the clocks check (Known issues); bench 21 of 21 | timing, layout and equiv pass but test-mode slack; bench 21 of 21 | timing, layout, equiv, bench, crossings, structure, rtl, gatesim, drc and lvs pass |
-| cell area | 8,075.3 um2 | 8,256.2 um2 | 358,629 um2 |
+| signoff | timing, layout and equiv pass but the clocks check (Known issues); bench 21 of 21 | timing, layout and equiv pass; bench 21 of 21 | timing, layout, equiv, bench, crossings, structure, rtl, gatesim, drc and lvs pass |
+| cell area | 8,243.4 um2 | 8,422.0 um2 | 358,629 um2 |
 
 ### Release 2.0
 
@@ -169,7 +172,8 @@ memctl tool at another thread count whose outputs must be byte-identical to the 
 faults. It passed at 1312e2a: 11 passed, 0 failed, in 741 s on a machine shared with other runs (596 unit
 tests, 3 listed misses, the reset-crossing check and its planted cases, the reduced memctl and eccdp of
 the mended RTL through the tool and the stock tree, identical outputs at 5 and 2 threads, the
-constraints' revision check, each planted fault caught).
+constraints' revision check, each planted fault caught). On the tree of ba979d8, the code of this
+README, it passed 11 of 11 again in 1,231 s beside two full-size routes.
 
 ### memctl revision 2 (netlist drop)
 
@@ -280,7 +284,7 @@ of 8b8841b, with byte-identical start and routed blocks (runs/release-2.0.md).
 | Part | State |
 |---|---|
 | cgopt: model, latency fit, library model, arrival windows, timing with the derate, decisions, placement, acceptance in every mode, skew trees and confirmation, verification, change list, replay, report | built; 596 unit tests pass (IHP SG13G2 cases among them), 3 listed misses |
-| memctl: RTL, bench, constraints, flow, ordering models | built, reset mend included; starts of 2be6345 for both revisions, outside the start band on clk_ctl; 17 of 17 bench runs pass on each revision (signoff's bench 21 of 21 items on each); both baselines routed clean, functional-mode timing met, test-mode hold into the phy domain missed (runs/reset-mend-baselines.md). The tool figures are on the earlier starts of f3161f8 and 5e26259 |
+| memctl: RTL, bench, constraints, flow, ordering models | built, reset mend included; starts of 2be6345 for both revisions, outside the start band on clk_ctl; 17 of 17 bench runs pass on each revision (signoff's bench 21 of 21 items on each); both baselines routed clean, timing met in both modes (runs/reset-mend-baselines.md). The tool figures are on the earlier starts of f3161f8 and 5e26259 |
 | eccdp: specification, RTL, bench, constraints, flow | built, reset mend included; start of 2be6345 in the band; 35 bench runs pass; baseline routed clean and signed off (timing, layout, power, ir, drc, lvs, bench, crossings, structure, rtl, gatesim; coverage and mutants not run). The tool figures are on the earlier start of 237f91f |
 | reset-crossing check (tests/rdc) | built and in CI; fails on the RTL before the mend (301, 302 and 177 violations), passes on the mended RTL (runs/reset-crossings.md) |
 | user guide (doc/user_guide.rst) | worked example followed from a clean checkout on the reduced start and tool of b868483; Netlist drop followed from a clean checkout of d064352 on the reduced drop at 949 ps (its compare step not run) |
@@ -288,18 +292,13 @@ of 8b8841b, with byte-identical start and routed blocks (runs/release-2.0.md).
 
 ## Known issues
 
-- **Test-mode hold into memctl's phy domain.** Missed on both revisions
-  since the hold multicycle applies in functional mode only: on the
-  baselines of 2be6345, 322 and 318 endpoints of the phy port fail hold and 3
-  fail removal in test mode, worst -0.785 and -0.919 ns at the slow corner,
-  -0.415 and -0.481 ns at the fast one. The stock tree builder reaches the
-  phy clock mux's test-mode input through 17 delay buffers, so in test mode
-  the phy registers are clocked about 0.59 ns after the controller registers
-  at the typical corner. The stock hold repair, tried on a reduced block,
-  inserted 2,862 buffers (+8.4% area) and stopped at its buffer limit with
-  -582 ps left, so it is not part of the flow (runs/memctl-test-mode-hold.md,
-  flow/trials/test_mode_hold.tcl). Not tried: a tree that reaches the mux's
-  test-mode input without delay buffers.
+- **Test-mode hold buffers.** Test-mode hold into memctl's phy domain, which
+  the functional-mode multicycle no longer hides, is met by a hold repair
+  against the test-mode constraints on the built tree, after the flow has
+  kept the phy clock mux's test-mode input off clk_ctl's tree. The repair
+  inserts 2,234 and 2,350 hold buffers (2.1% and 2.0% of cell area),
+  and the first full-size run of it stopped in detailed placement until the
+  step was given a wider reach (runs/memctl-test-mode-hold.md).
 - **memctl starts outside the start band.** The starts of 2be6345 leave
   clk_ctl +133.8 ps (4.9%) on revision 1 and +88.8 ps (3.3%) on revision 2,
   on the scheduler's queue-entry age and dependency gates, against the 5 to
@@ -365,10 +364,10 @@ of 8b8841b, with byte-identical start and routed blocks (runs/release-2.0.md).
   1.0 and was not measured again on this start, because no edited block was
   routed.
 - **Clock slew at the typical corner.** signoff's clocks check fails on
-  the memctl revision 1 baseline of 2be6345, which the stock flow builds with
-  no edit: four register clock pins of the phy read-data slice 1 reach 79.0 ps
-  against 60 ps, whose cause was not read. The revision 2 baseline of 2be6345
-  passes it. On the earlier starts both revisions failed it (69.1 ps on four
+  the memctl revision 1 baseline of ba979d8, which the stock flow builds with
+  no edit: four register clock pins of the phy read-data slice 1 reach 73.8 ps
+  against 60 ps (79.0 ps with the flow of 2be6345), whose cause was not read.
+  The revision 2 baseline passes it. On the earlier starts both revisions failed it (69.1 ps on four
   pins of slice 2, runs/memctl-baseline.md; 68.2 ps on one pin,
   runs/memctl-drop-baseline.md).
 - **Net order.** The stock tree builder follows the order of the clock

@@ -37,20 +37,60 @@ arrives at phy_cmd at 0.871 ns and at the scheduler's output registers at 0.286 
     0.6584 ^ u_clocks.u_phy_mux/Y (AO22x1_ASAP7_75t_R)
     0.8705 ^ u_phy_port.phy_cmd[2]$_DFF_PN0_/CLK (DFFASRHQNx1_ASAP7_75t_R)
 
-## Repair tried
+## First attempt: hold repair on the functional tree
 
-flow/trials/test_mode_hold.tcl reads the tree stage's database with the test-mode constraints and runs the
-stock hold repair (repair_timing -hold, the flow's 10 ps margin). On the reduced start of cd44708 (before the RTL
-mend) with the constraints of 8477ca6, the built tree had 325 endpoints with test-mode hold violations, worst
--762 ps and -231.9 ns in all at placement parasitics. The repair inserted 2,862 buffers (+8.4% of the
-design area) and stopped at the buffer limit with -582 ps left:
+flow/trials/test_mode_hold.tcl at c48ba54 read the tree stage's database with the test-mode constraints and
+ran the stock hold repair (repair_timing -hold, the flow's 10 ps margin). On the reduced start of cd44708
+(before the RTL mend) with the constraints of 8477ca6, the built tree had 325 endpoints with test-mode hold
+violations, worst -762 ps and -231.9 ns in all at placement parasitics. The repair inserted 2,862 buffers
+(+8.4% of the design area) and stopped at the buffer limit with -582 ps left:
 
     [INFO RSZ-0046] Found 325 endpoints with hold violations.
         final |       0 |    2862 |            0 |    +8.4% | -582.142 | -152155.078 | u_phy_port.u_address.q[19]$_DFF_P_/D
     [ERROR RSZ-0060] Max buffer count reached.
 
-Repair with buffers therefore does not serve, and the script is not part of the flow or CI. It runs on
-a reduced build (`make start BLOCK=memctl CONFIG=reduced`, `flow/flow.sh memctl reduced copy base`,
-`flow/flow.sh memctl reduced cts base`, then ORFS's `run` target with RUN_SCRIPT set to it). Test-mode hold
-into the phy domain stays a listed miss. Not tried: building the tree so that the mux's test-mode input
-is reached without the delay buffers, or clocking the phy registers on the other edge in test mode.
+## Second attempt: the mux's test-mode input off the tree
+
+The delay buffers serve no purpose in functional mode, where the mux selects the divided clock. The flow
+now takes u_clocks.u_phy_mux/A1 off clk_ctl before the tree is built (blocks/memctl/flow/finish/pre_cts.tcl)
+and joins it to the clock port's net after it (post_cts.tcl), so in test mode the phy tree starts at the
+root. The tool's trial trees take the same step, since they source the flow's PRE_CTS_TCL. On the reduced
+start, before any repair after the tree:
+
+| Reduced start, placement parasitics | A1 on the tree (stock) | A1 off the tree |
+|---|---|---|
+| delay buffers of the tree | 59 | 46 |
+| test-mode hold, worst / total | -762.2 ps / -236.0 ns | -101.8 ps / -17.1 ns |
+| functional hold, worst / total | -40.3 ps / -4.1 ns | -31.6 ps / -1.6 ns |
+| worst setup | +107.1 ps | +107.7 ps |
+
+The rest is left to a hold repair against the test-mode constraints on the built tree, after the flow's own
+repair, which the flow now runs as a step of its own (blocks/memctl/flow/finish/test_mode_hold.tcl, called
+by flow/flow.sh for a block that has it). At full size it found:
+
+| Tree stage, placement parasitics | memctl revision 1 | memctl revision 2 |
+|---|---|---|
+| test-mode hold before the repair | -156.3 ps, 521 endpoints | -164.3 ps |
+| hold buffers inserted | 2,234 (+1.3% area) | 2,350 |
+| test-mode hold after the repair | +10.0 ps | +10.0 ps |
+
+The first full-size run stopped in detailed placement after the repair (DPL-0036, 20 cells of the phy
+write-data slice beside the port buffers), so the step places with a reach of 100 by 40 um, as revision 2's
+flow already does after placement.
+
+## Routed again on ba979d8
+
+Both memctl baselines were laid out again from their starts of 2be6345 with the flow of ba979d8
+(runs/reset-mend-baselines.md). signoff's slack check then passes in both modes at every corner:
+
+| Routed baseline, signoff | revision 1, flow of 2be6345 | revision 1, flow of ba979d8 | revision 2, flow of 2be6345 | revision 2, flow of ba979d8 |
+|---|---|---|---|---|
+| slack | hold 322 and removal 3 endpoints fail in test mode, worst -0.785 ns | 48 of 48 items pass | hold 318 and removal 3 fail in test mode, worst -0.919 ns | 48 of 48 items pass |
+| test-mode hold, worst slow / fast (judge) | -785 / -422 ps | +23.2 / +11.4 ps | -919 / -481 ps | +32.2 / +11.7 ps |
+| cell area | 8,075.3 um2 | 8,243.4 um2 (+2.1%) | 8,256.2 um2 | 8,422.0 um2 (+2.0%) |
+| clock-network power, typical | 1.216 mW | 1.230 mW | 1.252 mW | 1.260 mW |
+
+The hold buffers cost 2.1% and 2.0% of cell area. Test-mode hold into the phy domain is met on both
+revisions. Clock power rose by 1.2% and 0.6% with the new trees, although each has fewer delay buffers on
+the mux input; the cause was not read.
+

@@ -77,6 +77,32 @@ revisions; its cause and the repair tried are in runs/memctl-test-mode-hold.md. 
 launched from clk_ctl, keeps the same-edge check into the phy domain in both modes, and the flow's hold
 repair met it in functional mode with a chain of hold buffers ahead of u_phy_port.rdata_valid's clear.
 
+## memctl again with the test-mode clock input off the tree (ba979d8)
+
+The flow of ba979d8 keeps the phy clock mux's test-mode input off clk_ctl's tree and repairs test-mode
+hold on the built tree (runs/memctl-test-mode-hold.md). Both memctl baselines were routed again from the
+starts above, which it does not change, in a clone of ba979d8's tree with copies of the synth and start
+stages (`make pool`, 8 and 7 threads, beside a CI run), and eccdp was run again to check that the flow
+change leaves it alone:
+
+| Figure | memctl revision 1 | memctl revision 2 |
+|---|---|---|
+| base (copy and finish), judge-base (s) | 5,268, 625 | 6,100, 636 |
+| clock-network power, typical | 1.230 mW | 1.260 mW |
+| enable setup, worst slow | +80.5 ps | +14.3 ps |
+| setup, worst slow, both modes | +61.4 ps | +82.6 ps |
+| hold, worst slow / fast, both modes | +23.2 / +11.4 ps | +32.2 / +11.7 ps |
+| skew clk_ctl, slow / fast | 101.6 / 51.7 ps | 112.1 / 55.9 ps |
+| skew clk_host, slow / fast | 36.8 / 21.7 ps | 34.8 / 18.4 ps |
+| skew clk_phy, slow / fast | 39.5 / 19.8 ps | 86.1 / 40.1 ps |
+| slew, capacitance, fanout violations; router markers | 0, 0, 0; 0 | 0, 0, 0; 0 |
+| cell area | 8,243.4 um2 | 8,422.0 um2 |
+| signoff (timing, layout, equiv) | all pass but clocks: slew 73.8 ps against 60 ps on 4 clock pins of the phy read-data slice 1 at TT | all pass |
+
+eccdp's baseline on ba979d8 (base 1,662 s, judge 148 s) is byte-identical to that of 2be6345 (6_final.odb
+SHA-1 bc89b2a6fc0a), with the same judge figures. These memctl baselines replace the two above as the
+blocks' baselines; the pictures are of them.
+
 ![memctl revision 1 baseline](images/memctl-reset-mend-baseline.png)
 ![memctl revision 2 baseline](images/memctl-drop-reset-mend-baseline.png)
 ![eccdp baseline](images/eccdp-reset-mend-baseline.png)
