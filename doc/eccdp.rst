@@ -207,7 +207,7 @@ mem_clock   u_clocks.u_mem_mux/X (combinational)   clk_mem in functional mode, c
 
 mem_clock is the one name of the memory domain in both modes, so the crossings keep their bounds in test mode, where both trees grow from clk_host. In functional mode test_mode is held at 0 by case analysis. In test mode only the mux select pin (u_clocks.u_mem_mux_select/A) is held at 1, so the paths from test_mode to the gates' test enables stay timed. test_mode is set before the test clocks start and held, so in test mode it is bounded from the port like the resets.
 
-In test mode the tester runs clk_host at the memory period, and the memory domain, the SRAM read included, is timed at that period. At the host period the start would miss by 1.6 ns on the scrub decode from u_mem.u_capture_code and by 1.8 ns on the SRAM read.
+In test mode the tester runs clk_host at the memory period, and the memory domain, the SRAM read included, is timed at that period. At the host period the start of 2be6345 would miss by 1.70 ns on the scrub decode from u_mem.u_capture_code and by 1.45 ns on the SRAM read.
 
 Every crossing between clk_host and mem_clock passes a synchronizer, a Gray-coded FIFO pointer or the settings handshake, so only its delay is bounded, by the shorter period (set_max_delay -ignore_clock_latency of 4.3 ns, with hold not checked). The FIFO storage read in the other domain and the resets that cross, which are all registers of one domain caught by a synchronizer of the other (Resets), fall under the same bound. Setup uncertainty is 0.1 ns and hold uncertainty 0.03 ns on every clock. Every delay is derated by 5% (0.95 early, 1.05 late, cell and net delays). The SRAM has slow and fast views, so it gets no extra derate.
 
@@ -229,7 +229,9 @@ all inputs                          driven by sg13g2_buf_4 (assumed)
 all outputs                         loaded with 10 fF (assumed)
 =================================== ============================================================ ===============
 
-The periods were set on the placed block (slow corner, placement parasitics, ideal clocks, with the derate), where the worst setup slack must lie between 5% and 10% of each period. The memory clock is bound by the SRAM read. A_DOUT follows A_CLK by 5.45 ns with the derate, and the wire and two repair buffers to u_mem.u_capture_code add 0.29 ns, so with the setup time of 0.23 ns and the uncertainty the path takes 6.07 ns, which leaves 0.43 ns (6.6%) at 6.5 ns. The host clock is bound by register reads. From cfg_addr, after the input budget of 1.075 ns, the address decode and the read multiplexer take 2.51 ns to u_host.u_read_data, which leaves 0.38 ns (8.9%) at 4.3 ns. The worst register-to-register path, from the log FIFO's read pointer to the same register, leaves 0.40 ns. The placement moves with the periods, and six placements at host periods of 4.1 to 4.3 ns and memory periods of 6.4 to 6.6 ns left the worst host slack between 0.07 and 0.40 ns and the worst memory slack between 0.37 and 0.86 ns. Two of them met the band for both clocks, and the periods were taken from the one nearer its middle, whose placement is the start. In test mode the same start leaves 0.43 ns on the memory domain, 2.0 ns on clk_host and 1.2 ns under the crossing and test_mode bounds.
+The periods were set on placements of the RTL of 237f91f (slow corner, placement parasitics, ideal clocks, with the derate), where the worst setup slack must lie between 5% and 10% of each period. Six placements at host periods of 4.1 to 4.3 ns and memory periods of 6.4 to 6.6 ns left the worst host slack between 0.07 and 0.40 ns and the worst memory slack between 0.37 and 0.86 ns. Two of them met the band for both clocks, and the periods were taken from the one nearer its middle (runs/eccdp-start.md).
+
+The start of 2be6345, timed in the same way (runs/reset-mend-baselines.md), leaves 0.497 ns (7.6%) at 6.5 ns on the memory clock, on the scrub decode from u_mem.u_capture_code to u_mem.u_writeback_code, and 0.340 ns (7.9%) at 4.3 ns on the host clock, from the response FIFO's read pointer to u_host.u_capture. The SRAM read leaves 0.750 ns: A_DOUT follows A_CLK by 5.44 ns with the derate, and with the setup time of 0.21 ns and the uncertainty the path to u_mem.u_capture_code takes 5.75 ns. From cfg_addr, after the input budget of 1.075 ns, the address decode and the read multiplexer take 2.34 ns to u_host.u_read_data, which leaves 0.579 ns. In test mode the same start leaves 0.497 ns on the memory domain, 1.93 ns on clk_host and 0.89 ns under the crossing and test_mode bounds.
 
 Clock gating
 ------------

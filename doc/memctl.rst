@@ -149,7 +149,20 @@ test_mode drives the SE pin of every clock gate. The input is held at 0 by case 
 Clock periods
 ~~~~~~~~~~~~~
 
-clk_ctl has a period of 2,720 ps and clk_host of 950 ps. At the start (slow corner, placement parasitics, with the derate) the worst host path runs from the response FIFO's read pointer to host_rsp_data and leaves 74.1 ps (7.8%) against the 25% output budget. The worst controller path runs from a command-queue entry's fields to an age-row gate enable and leaves 146.9 ps (5.4%) after 20 ps of uncertainty and the gate's setup time. Synthesis maps for 500 ps, so the netlist does not depend on the periods. The periods were chosen from placements of the frozen constraints and then checked on the start itself (runs/memctl-start.md).
+clk_ctl has a period of 2,720 ps and clk_host of 950 ps, or 949 ps in revision 2 (Flow and bench). Synthesis maps for 500 ps, so the netlist does not depend on the periods. The periods were chosen from placements of the frozen constraints, the controller period last on the start of d031b5b (runs/memctl-d031b5b-start.md). The starts of 2be6345 (slow corner, placement parasitics, with the derate; runs/reset-mend-baselines.md) leave these worst setup slacks:
+
+=========== ====================================================== ================ ================
+Clock       Worst path                                             Revision 1       Revision 2
+=========== ====================================================== ================ ================
+clk_host    response FIFO read pointer (u_response_fifo, in        92.8 ps (9.8%)   90.9 ps (9.6%)
+            revision 2 u_return_fifo) to host_rsp_data, against
+            the 25% output budget
+clk_ctl     command-queue entry's fields to a queue entry's        133.8 ps (4.9%)  88.8 ps (3.3%)
+            dependency or age gate enable, after 20 ps of
+            uncertainty and the gate's setup time
+=========== ====================================================== ================ ================
+
+The controller slack of both starts is below the 5 to 10% of the period that a start must leave. The controller period cannot rise, since 2.72 ns is the block's limit.
 
 In test mode (test_mode at 1) the phy domain is clocked by clk_ctl and every clock gate is transparent. The mode exists for structural test and timing, and the block's function is not defined in it.
 
@@ -241,7 +254,10 @@ rst_host_n  Requests in the request FIFO are discarded. Requests already in the 
 rst_ctl_n   Queues, bank state, reorder tracking and both FIFOs are emptied. After the
             commands already decided, the phy port sees only CMD_NOP until the
             initialization above. The host receives no response for requests accepted
-            before the reset.
+            before the reset. When rst_ctl_n falls and rises between two clk_ctl edges,
+            the request at the head of the request FIFO can still be queued, since the
+            queues leave reset one edge before the link reset asserts. It is carried out
+            after the initialization and gets no response.
 rst_phy_n   A command on the phy port is completed. phy_cmd is then held at CMD_NOP,
             phy_clk stays low and returning read data is dropped. The controller stops
             issuing, keeps its queues, and completes reads still in flight with zero data.
@@ -500,6 +516,6 @@ No depth parameter is raised. A deeper reorder buffer, queue or FIFO widens poin
 Flow and bench
 ~~~~~~~~~~~~~~
 
-blocks/memctl/constraints/memctl.sdc serves both revisions. It takes the revision from the Tcl variable memctl_revision, which func_r2.sdc and test_r2.sdc set to 2, or else from the environment variable MEMCTL_REVISION, which blocks/memctl/flow/synth.mk exports for the flow (2 with the file list of revision 2), or else 1. It stops with an error when the revision does not match the netlist (the write-count bank is there in revision 2 alone). Revision 2's host period, 949 ps against 950 ps, was chosen from its own placements, as revision 1's was: at 950 ps its start left 10.2% of the host period, and 949 ps is the longest period within the block's limit of 0.95 ns that left 5 to 10% (runs/memctl-drop-start.md). The drop configurations are judged and signed off with blocks/memctl/flow/judge_drop.cfg, signoff/memctl_drop.toml and blocks/memctl/design_r2.json, which name revision 2's files, mode files and host period and build the bench with MEMCTL_TB_REVISION=2.
+blocks/memctl/constraints/memctl.sdc serves both revisions. It takes the revision from the Tcl variable memctl_revision, which func_r2.sdc and test_r2.sdc set to 2, or else from the environment variable MEMCTL_REVISION, which blocks/memctl/flow/synth.mk exports for the flow (2 with the file list of revision 2), or else 1. It stops with an error when the revision does not match the netlist (the write-count bank is there in revision 2 alone). Revision 2's host period, 949 ps against 950 ps, was chosen from its own placements, as revision 1's was: at 950 ps its start of 49ba50e left 10.2% of the host period, and 949 ps was the longest period within the block's limit of 0.95 ns that left 5 to 10% there (runs/memctl-drop-start.md). The drop configurations are judged and signed off with blocks/memctl/flow/judge_drop.cfg, signoff/memctl_drop.toml and blocks/memctl/design_r2.json, which name revision 2's files, mode files and host period and build the bench with MEMCTL_TB_REVISION=2.
 
 ``FILES=blocks/memctl/rtl/files_r2.f blocks/memctl/tb/run.sh`` runs the seventeen plusargs sets on revision 2. The write count is checked against the reference model at every write response, and the reference model restarts its counts at each host or controller reset. All 17 runs pass on each revision at the default periods. A bench built for one revision fails every run on the other, and two faults planted in a copy of memctl_r2.sv were caught: counts reset by the controller reset alone fail 7 of the 17 runs (the host reset and first-cycle runs), and counts that also advance on read responses fail all 17.

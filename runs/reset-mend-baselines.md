@@ -42,6 +42,24 @@ The path is the scheduler's selection logic, which the mend does not change, so 
 come from the new synthesis and placement. That was not examined further. The controller period cannot rise, since 2.72 ns is the block's limit in
 signoff/memctl.limits.toml, so both memctl starts stay outside the band on clk_ctl.
 
+## eccdp start, further paths
+
+doc/eccdp.rst (Clock periods) gives the SRAM read, the configuration read and test mode on this start.
+OpenROAD timed a copy of its 3_place.odb with placement parasitics at the slow corner, through the ORFS
+`run` target with a probe script that loads the design (`load_design 3_place.odb`) with the functional
+constraints, with blocks/eccdp/constraints/test.sdc, and with test.sdc followed by
+`create_clock -name clk_host -period 4.3 [get_ports clk_host]`, then reports
+`report_checks -path_delay max` through the SRAM A_DOUT pins, from cfg_addr, and per path group:
+
+| Path, slow corner, with the derate | Slack |
+|---|---|
+| functional: SRAM A_DOUT[14] (5.437 ns) to u_mem.u_capture_code, setup 0.212 ns | +0.750 ns |
+| functional: cfg_addr[3] (input budget 1.075 ns) to u_host.u_read_data.q[4] | +0.579 ns |
+| test mode, 6.5 ns: mem_clock, u_capture_code to u_writeback_code | +0.497 ns |
+| test mode, 6.5 ns: clk_host, to cfg_ready | +1.931 ns |
+| test mode: set_max_delay paths, worst at a response FIFO gate's SCE | +0.889 ns |
+| test mode with clk_host at 4.3 ns: u_capture_code to u_writeback_code / SRAM read | -1.703 / -1.450 ns |
+
 ## Baselines
 
 Judge figures (flow/judge.sh), after routing and extraction, against the baselines of the earlier RTL:
