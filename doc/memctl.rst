@@ -119,7 +119,7 @@ u_clocks/u_phy_mux         AO22x1      A1 (clk_ctl), B1 (half-rate clock), Y (ph
 
 u_half_reg takes the synchronized phy reset (u_phy_reset_sync, on clk_ctl) synchronously, so the phy clock ends a phase before it parks low, and it stays low while the phy domain is in reset (Resets). u_half_buf and u_phy_mux_select are dont_touch from synthesis on, because the constraints name them and buffer removal would otherwise take them out. The divider register is left free, since the tree builder must reconnect its clock pin. The register u_clocks.phase is a copy of the divider state for controller logic, and is 0 in the clk_ctl cycle that ends on a rising phy clock edge.
 
-The transfers between the controller and the phy domain are synchronous single-cycle paths at the clk_ctl period, with no exception. The scheduler decides in a cycle where phase is 0 and registers the command in an issue stage. The output registers u_scheduler.out_* take it at the next phy clock fall and hold it across the following rise, at which the phy domain samples them, one clk_ctl period after they were written. Because they never change on a rising phy clock edge, zero-delay simulation samples them as the layout does. In functional mode the constraints therefore check hold from these registers, and from u_phy_port.command_reset_n, whose release comes only at a phy clock fall, one controller cycle later (set_multicycle_path -hold 1 to clk_phy). The assertions outputs_stable_at_phy_rise in memctl_scheduler and command_release_at_phy_fall in memctl_phy_port state the two properties, and the bench runs with assertions on. Test mode clocks the phy registers from clk_ctl, so every edge is a phy clock rise and every path into the phy domain keeps its same-edge hold check there. The tree builder would reach the mux's test-mode input (u_clocks.u_phy_mux/A1) from a leaf of clk_ctl through a chain of delay buffers, so the flow takes that pin off clk_ctl for the tree and joins it to the clock port's net afterwards (blocks/memctl/flow/finish/pre_cts.tcl and post_cts.tcl). The flow then repairs hold once more on the built tree against the test-mode constraints (blocks/memctl/flow/finish/test_mode_hold.tcl), since its own repairs see the functional constraints only. Any other register into the phy domain, such as the synchronized phy reset, keeps the same-edge check in both modes. Read data captured on a phy clock edge is consumed by the controller in the next clk_ctl cycle, in which phase is 1.
+The transfers between the controller and the phy domain are synchronous single-cycle paths at the clk_ctl period, with no exception. The scheduler decides in a cycle where phase is 0 and registers the command in an issue stage. The output registers u_scheduler.out_* take it at the next phy clock fall and hold it across the following rise, at which the phy domain samples them, one clk_ctl period after they were written. Because they never change on a rising phy clock edge, zero-delay simulation samples them as the layout does. In functional mode the constraints therefore check hold from these registers, and from u_phy_port.command_reset_n, whose release comes only at a phy clock fall, one controller cycle later (set_multicycle_path -hold 1 to clk_phy). The assertions outputs_stable_at_phy_rise in memctl_scheduler and command_release_at_phy_fall in memctl_phy_port state the two properties, and the bench runs with assertions on. Test mode clocks the phy registers from clk_ctl, so every edge is a phy clock rise and every path into the phy domain keeps its same-edge hold check there. The tree builder would reach the mux's test-mode input (u_clocks.u_phy_mux/A1) from a leaf of clk_ctl through a chain of delay buffers, so the flow takes that pin off clk_ctl for the tree and joins it to the clock port's net as soon as clock_tree_synthesis returns (blocks/memctl/flow/finish/pre_cts.tcl, which the tool's trial trees source too). The flow then repairs hold once more on the built tree against the test-mode constraints (blocks/memctl/flow/finish/test_mode_hold.tcl), since its own repairs see the functional constraints only. Any other register into the phy domain, such as the synchronized phy reset, keeps the same-edge check in both modes. Read data captured on a phy clock edge is consumed by the controller in the next clk_ctl cycle, in which phase is 1.
 
 Constraints
 ~~~~~~~~~~~
