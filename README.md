@@ -97,7 +97,7 @@ The benches pass on the mended RTL: memctl's 17 runs on each revision and eccdp'
 
 The starts and baselines of all three blocks were made again from empty build/ folders on 2be6345 with
 `make pool`, and the baselines again with the flow of ba979d8, which changed memctl's and left eccdp's
-byte-identical (runs/reset-mend-baselines.md). The tool has not been run on them, so the tool tables further
+byte-identical. The memctl baselines routed again with the flow of 38b847d give byte-identical judge figures (runs/reset-mend-baselines.md). The tool has not been run on them, so the tool tables further
 down are of the RTL before the mend and name their own starts.
 
 | Bar (starts of 2be6345, baselines of ba979d8, after routing and extraction) | memctl revision 1 | memctl revision 2 | eccdp |

@@ -121,6 +121,16 @@ eccdp's baseline on ba979d8 (base 1,662 s, judge 148 s) is byte-identical to tha
 SHA-1 bc89b2a6fc0a), with the same judge figures. These memctl baselines replace the two above as the
 blocks' baselines; the pictures are of them.
 
+The flow of 38b847d joins the mux input back inside pre_cts.tcl, when clock_tree_synthesis returns, instead
+of in post_cts.tcl, so that the tool's trial trees, which source the pre-tree step alone, get it back too.
+Both memctl baselines were routed again with it (`CORES=8 make pool BLOCK=memctl CONFIG=full`, `CORES=7 make
+pool BLOCK=memctl CONFIG=drop`, side by side with a CI run). 4_cts.odb after the test-mode hold step is
+byte-identical to that of ba979d8 for both revisions. Revision 2's 5_route.odb and 6_final.odb are
+byte-identical as well. Revision 1's routed databases differ in their bytes, for a reason that was not read. On
+both revisions every judge output (figures, clock power, enable, endpoint, arrival and register clock
+tables) is byte-identical to that of ba979d8, and signoff's timing, layout and equiv groups give the same
+result: revision 1 passes all of them but clocks (73.767 ps on 4 pins), and revision 2 passes all of them.
+
 ![memctl revision 1 baseline](images/memctl-reset-mend-baseline.png)
 ![memctl revision 2 baseline](images/memctl-drop-reset-mend-baseline.png)
 ![eccdp baseline](images/eccdp-reset-mend-baseline.png)
