@@ -320,7 +320,7 @@ Verification
 
 The testbench memctl_tb in blocks/memctl/tb instantiates the block as dut with its default parameters, a device model (memctl_dram_model) on the phy port and a reference model of the host-visible memory. It is pure SystemVerilog for Verilator (--binary --timing) and uses no DPI and writes no files. blocks/memctl/tb/run.sh builds it into build/memctl-tb (or BUILD) and runs every plusargs set below. It exits non-zero if any run fails. PERIOD_NS and CTL_PERIOD_NS set the clock periods of the runs (0.95 and 2.72 ns by default, the flow's), and FILES replaces the file list (blocks/memctl/rtl/files.f), for example with a netlist. REVISION (1 or 2) selects the revision whose write responses the bench expects. It is 2 with blocks/memctl/rtl/files_r2.f and 1 with any other list, so a netlist of revision 2 needs REVISION=2.
 
-With either RTL file list, run.sh also compiles memctl_tb_fifo_check and memctl_tb_edge_check, which reach into the RTL. memctl_tb_fifo_check watches u_request_fifo. At every clk_ctl edge that accepts a request it checks that the entry being read was written at least two controller periods earlier and has not changed since the previous clk_ctl edge, which is the assumption behind the request FIFO's crossing bound (Constraints). It prints the shortest distance seen. memctl_tb_edge_check fails when a signal behind one of the reset hazards changes between clk_ctl edges: the request FIFO's empty flag, the phy port's read data valid, and the scheduler's output command, which must also keep still at every edge where the phy clock rises or would rise, in reset too. Zero-delay simulation cannot show receivers that resolve a late change differently, only a change that does not come at an edge. A copy of the RTL in which every synchronizer asserts with its port, the phy reset is synchronized to the phy clock and out_cmd is reset asynchronously fails it in 11 of the 17 runs. A netlist run leaves both checks out, because the netlist has no such hierarchy.
+With either RTL file list, run.sh also compiles memctl_tb_fifo_check and memctl_tb_edge_check, which reach into the RTL. memctl_tb_fifo_check watches u_request_fifo. At every clk_ctl edge that accepts a request it checks that the entry being read was written at least two controller periods earlier and has not changed since the previous clk_ctl edge, which is the assumption behind the request FIFO's crossing bound (Constraints). It prints the shortest distance seen. memctl_tb_edge_check fails when a signal behind one of the reset hazards changes between clk_ctl edges: the request FIFO's empty flag, the phy port's read data valid, and the scheduler's output command, which must also keep still at every edge where the phy clock rises or would rise, in reset too. Zero-delay simulation cannot show receivers that resolve a late change differently, only a change that does not come at an edge. A copy of the RTL in which every synchronizer asserts with its port, the phy reset is synchronized to the phy clock and out_cmd is reset asynchronously fails it in 11 of the first 17 runs. A netlist run leaves both checks out, because the netlist has no such hierarchy.
 
 clk_host runs at +period_ns. clk_ctl runs at +ctl_period_ns, or at +ctl_ratio times the host period, and defaults to the host period. clk_ctl starts 0.37 of its period after clk_host, so equal periods do not give coincident edges. +seed selects the stimulus and +requests the number of requests (3000 by default). +verbose lists every accepted request, response, reset edge and device command.
 
@@ -353,9 +353,11 @@ Plusargs                       Stimulus
 +test=reset_phy +seed=6        As seed 8
 +test=reset_phy +seed=5        As seed 8, clk_ctl at 2.3 times the host period
 +test=first_cycle +seed=1      As seed 6, clk_ctl at 1.3 times the host period
++test=reset_host +seed=2       As seed 14, clk_ctl at 5 times the host period
++test=reset_ctl +seed=1        As seed 4, clk_ctl at 5 times the host period
 ============================== ==============================================================================
 
-During each reset the driver keeps a request presented, so a transfer accepted in reset is seen. The runs without +ctl_ratio carry +ctl_period_ns, and the flow's clock periods are passed to them. The last five runs failed on the RTL before the reset fixes (Results). The sign-off bench check lists all seventeen.
+During each reset the driver keeps a request presented, so a transfer accepted in reset is seen. The runs without +ctl_ratio carry +ctl_period_ns, and the flow's clock periods are passed to them. The five runs ahead of the last two failed on the RTL before the reset fixes (Results). The last two run clk_ctl at five host periods. A short rst_host_n or rst_ctl_n pulse has then ended several host cycles before the controller end of the host link asserts, so a host end released without having seen ctl_link_n low would restart its FIFO pointers alone (Host link). A copy of the RTL in which memctl_link_sync never loads far_stage, so that each end releases without the other's answer, passes the first 17 runs and fails both of the last two on each revision: the host port delivers old entries of the response FIFO again, as responses of the wrong kind or to no outstanding request, and in the reset_ctl run a request FIFO entry is read less than two controller periods after its write (runs/memctl-link-handshake-bench.md). The sign-off bench check lists all nineteen.
 
 Checks
 ~~~~~~
@@ -410,21 +412,21 @@ Cell and memory models
 
 The kit's standard-cell models in $FLOW_HOME/platforms/asap7/verilog/stdcell compile in Verilator and are read by path. The fakeram7_256x32 model is read from $FLOW_HOME/platforms/asap7/verilog, and run.sh writes a copy into build/memctl-tb in which a write replaces the word instead of ORing into it, as the sign-off simulation does.
 
-Registers start random in gate-level runs, and an asynchronous reset whose net already starts low gives no falling edge in simulation, so a gated register behind it would never be reset. The bench therefore holds every reset high for 12 clk_ctl and 4 clk_host cycles before asserting them. Host outputs are judged once the host link reset has asserted, phy outputs from the fourth phy_clk rise after the release, since phy_clk is stopped in reset. The runs were also repeated with random register initialization (+verilator+rand+reset+2) and from all ones (+verilator+rand+reset+1).
+Registers start random in gate-level runs, and an asynchronous reset whose net already starts low gives no falling edge in simulation, so a gated register behind it would never be reset. The bench therefore holds every reset high for 12 clk_ctl and 4 clk_host cycles before asserting them. Host outputs are judged once the host link reset has asserted, phy outputs from the fourth phy_clk rise after the release, since phy_clk is stopped in reset. A workload run from random register initialization (+verilator+rand+reset+2) stops at 2 ns on the assertion command_release_at_phy_fall for four of seven Verilator seeds, and so does one from all ones (+verilator+rand+reset+1), because the assertion is not held off before the first reset (runs/memctl-link-handshake-bench.md).
 
 Activity for power
 ~~~~~~~~~~~~~~~~~~
 
 ``blocks/memctl/tb/run.sh saif`` builds the bench with --trace-saif --trace-underscore and the define MEMCTL_TB_DUMP, and writes the workload run's activity to build/memctl-tb/workload.saif. The hierarchy is that of the RTL under memctl_tb/dut, so a gate-level power run needs its own activity from the netlist. The trace build takes several minutes.
 
-Coverage and mutation analysis are not goals of this smoke-level testbench and were not measured. test_mode is 0 in every run, and the block's function in test mode is not simulated.
+Coverage and mutation analysis are not goals of this smoke-level testbench and were not measured. The faults planted in copies of the RTL that this section names are single probes, not a mutation score. test_mode is 0 in every run, and the block's function in test mode is not simulated.
 
-The bench is built with assertions on, so outputs_stable_at_phy_rise in memctl_scheduler and command_release_at_phy_fall in memctl_phy_port are checked in every run. A copy of the RTL whose output register loads in every controller cycle fails the first in the first run, 283 ns into the workload, and a copy of the second assertion that asks for the release at a phy clock rise fails in all 17 runs, 16 ns into the workload run.
+The bench is built with assertions on, so outputs_stable_at_phy_rise in memctl_scheduler and command_release_at_phy_fall in memctl_phy_port are checked in every run. A copy of the RTL whose output register loads in every controller cycle fails the first in the first run, 283 ns into the workload, and a copy of the second assertion that asks for the release at a phy clock rise fails in each of the first 17 runs, 16 ns into the workload run.
 
 Results
 ~~~~~~~
 
-The runs of run.sh with a host period of 0.9 ns are listed below, before the reset fixes (RTL and testbench as they were) and after them. The cycles are those of the FIGURE line.
+The first 17 runs of run.sh with a host period of 0.9 ns are listed below, before the reset fixes (RTL and testbench as they were) and after them. The cycles are those of the FIGURE line.
 
 ================================ ===================================== ===============
 Run                              Before                                After (cycles)
@@ -450,7 +452,7 @@ first_cycle seed 1, ratio 1.3    address changed without a command     pass (9,1
 
 The four reset tests (reset_host, reset_ctl, reset_phy and first_cycle) were also run at seeds 1 to 12, each at the flow's periods and with clk_ctl at 0.55, 1.3 and 2.3 times the host period, which makes 192 runs. Before the fixes 85 of them failed, 75 first on the address rule, 5 on wrong read data and 5 on a response with no request outstanding. After the fixes all 192 pass.
 
-Each fix was also taken out of a copy of the fixed RTL. Without the flush discard, reset_phy seed 6 of run.sh and 6 of the 96 reset_phy and first_cycle runs of that set fail on wrong read data. A phy_cmd that is never cleared fails the phy_cmd rule in 7 of the 17 runs of run.sh. Leaving the response stage on the controller reset passes run.sh and all 96 reset_host and first_cycle runs, so that part of the host reset fix is not shown necessary by a run on its own. A copy with neither the flush discard nor the reset of the phy port's read data valid fails 21 of the 48 reset_phy runs and none of the 48 first_cycle runs, so the read data driven in the first phy cycle is not shown to catch a fault.
+Each fix was also taken out of a copy of the fixed RTL. Without the flush discard, reset_phy seed 6 of run.sh and 6 of the 96 reset_phy and first_cycle runs of that set fail on wrong read data. A phy_cmd that is never cleared fails the phy_cmd rule in 7 of the first 17 runs of run.sh. Leaving the response stage on the controller reset passes run.sh and all 96 reset_host and first_cycle runs, so that part of the host reset fix is not shown necessary by a run on its own. A copy with neither the flush discard nor the reset of the phy port's read data valid fails 21 of the 48 reset_phy runs and none of the 48 first_cycle runs, so the read data driven in the first phy cycle is not shown to catch a fault.
 
 Revision 2
 ----------
@@ -518,4 +520,4 @@ Flow and bench
 
 blocks/memctl/constraints/memctl.sdc serves both revisions. It takes the revision from the Tcl variable memctl_revision, which func_r2.sdc and test_r2.sdc set to 2, or else from the environment variable MEMCTL_REVISION, which blocks/memctl/flow/synth.mk exports for the flow (2 with the file list of revision 2), or else 1. It stops with an error when the revision does not match the netlist (the write-count bank is there in revision 2 alone). Revision 2's host period, 949 ps against 950 ps, was chosen from its own placements, as revision 1's was: at 950 ps its start of 49ba50e left 10.2% of the host period, and 949 ps was the longest period within the block's limit of 0.95 ns that left 5 to 10% there (runs/memctl-drop-start.md). The drop configurations are judged and signed off with blocks/memctl/flow/judge_drop.cfg, signoff/memctl_drop.toml and blocks/memctl/design_r2.json, which name revision 2's files, mode files and host period and build the bench with MEMCTL_TB_REVISION=2.
 
-``FILES=blocks/memctl/rtl/files_r2.f blocks/memctl/tb/run.sh`` runs the seventeen plusargs sets on revision 2. The write count is checked against the reference model at every write response, and the reference model restarts its counts at each host or controller reset. All 17 runs pass on each revision at the default periods. A bench built for one revision fails every run on the other, and two faults planted in a copy of memctl_r2.sv were caught: counts reset by the controller reset alone fail 7 of the 17 runs (the host reset and first-cycle runs), and counts that also advance on read responses fail all 17.
+``FILES=blocks/memctl/rtl/files_r2.f blocks/memctl/tb/run.sh`` runs the nineteen plusargs sets on revision 2. The write count is checked against the reference model at every write response, and the reference model restarts its counts at each host or controller reset. All 19 runs pass on each revision at the default periods (runs/memctl-link-handshake-bench.md). A bench built for one revision fails every run on the other, and two faults planted in a copy of memctl_r2.sv were caught: counts reset by the controller reset alone fail 7 of the first 17 runs (the host reset and first-cycle runs), and counts that also advance on read responses fail all of those 17.

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# unit tests, judge tests, the reset-crossing check of both blocks, the reduced memctl and eccdp through the tool and the clock tree, a second memctl run
+# unit tests, judge tests, the reset-crossing check of both blocks, the memctl RTL bench on both revisions, the reduced memctl and eccdp through the tool and the clock tree, a second memctl run
 # that must match the first byte for byte, then the planted faults
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -30,6 +30,8 @@ lane_checks() {
   step unit tests/unit/run.sh
   step judge env JUDGE_LAYOUT=${JUDGE_LAYOUT:-0} tests/judge/run.sh
   step reset_crossings tests/rdc/run.sh
+  step memctl_bench env BUILD=build/tests/memctl-tb blocks/memctl/tb/run.sh
+  step memctl_bench_r2 env BUILD=build/tests/memctl-tb-r2 FILES=blocks/memctl/rtl/files_r2.f blocks/memctl/tb/run.sh
 }
 
 # The second run of the tool has a variant and threads of its own and runs
@@ -61,7 +63,7 @@ step faults tests/faults/run.sh
 passed=0
 failed=0
 missed=()
-for name in unit judge reset_crossings memctl_start memctl_revision memctl_tool memctl_second memctl_determinism eccdp_start eccdp_tool \
+for name in unit judge reset_crossings memctl_bench memctl_bench_r2 memctl_start memctl_revision memctl_tool memctl_second memctl_determinism eccdp_start eccdp_tool \
   faults; do
   echo "== $name"
   cat "$logs/$name.log" 2> /dev/null

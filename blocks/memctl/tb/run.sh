@@ -84,7 +84,9 @@ fi
 build_bench "$build/obj"
 
 # The same plusargs sets are listed for the sign-off bench check, which adds +period_ns
-# last. The last five are reset runs that failed on earlier RTL.
+# last. The five ahead of the last two are reset runs that failed on earlier RTL. The last
+# two run clk_ctl at five host periods, where the controller end of the host link asserts
+# several host cycles after a short reset has ended at the host end.
 runs=(
   "+test=workload +ctl_period_ns=$ctl_period_ns"
   "+test=stalls +seed=2 +ctl_period_ns=$ctl_period_ns"
@@ -103,6 +105,8 @@ runs=(
   "+test=reset_phy +seed=6 +ctl_period_ns=$ctl_period_ns"
   "+test=reset_phy +seed=5 +ctl_ratio=2.3"
   "+test=first_cycle +seed=1 +ctl_ratio=1.3"
+  "+test=reset_host +seed=2 +ctl_ratio=5"
+  "+test=reset_ctl +seed=1 +ctl_ratio=5"
 )
 
 failed=0

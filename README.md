@@ -34,10 +34,11 @@ make test
 
 It runs the unit tests (tests/unit), the judge's comparison tests
 (tests/judge), the reset-crossing check of both memctl revisions and eccdp
-(tests/rdc/run.sh, below), takes the reduced memctl and eccdp configurations through
+(tests/rdc/run.sh, below), memctl's RTL bench (blocks/memctl/tb/run.sh, 19 runs)
+on each revision, takes the reduced memctl and eccdp configurations through
 synthesis and placement, runs the tool on each and builds the stock clock tree
 on its result, then plants the faults of tests/faults/faults.tsv and checks
-that each is caught. It needs openroad, yosys, signoff and ORFS in `$FLOW_HOME`. CI runs it
+that each is caught. It needs openroad, yosys, signoff, verilator and ORFS in `$FLOW_HOME`. CI runs it
 through `.ci/run`. The judge's sessions on a routed small case need an
 8-minute ORFS run and are left out of CI (`JUDGE_LAYOUT=1 tests/judge/run.sh`
 runs them).
@@ -92,8 +93,9 @@ too. memctl's hold multicycle into the phy domain applies in functional mode onl
 whose property the bench asserts, so test mode is timed at the same edge (doc/memctl.rst, Clocks and
 modes). The flow keeps the phy clock mux's test-mode input off clk_ctl's tree while it is built and
 repairs hold in test mode on it, which meets test-mode hold on both revisions (runs/memctl-test-mode-hold.md).
-The benches pass on the mended RTL: memctl's 17 runs on each revision and eccdp's 35
-(runs/reset-crossings.md).
+The benches pass on the mended RTL: memctl's 19 runs on each revision (runs/memctl-link-handshake-bench.md)
+and eccdp's 35 (runs/reset-crossings.md). Two of memctl's runs clock clk_ctl at five host periods,
+where a host link whose ends do not wait for each other restarts its FIFO pointers apart.
 
 The starts and baselines of all three blocks were made again from empty build/ folders on 2be6345 with
 `make pool`, and the baselines again with the flow of ba979d8, which changed memctl's and left eccdp's
@@ -109,7 +111,7 @@ down are of the RTL before the mend and name their own starts.
 | clock-network power at the typical corner (baseline for the tool) | 1.230 mW | 1.260 mW | 10.243 mW |
 | skew, slow / fast | clk_ctl 101.6 / 51.7, clk_host 36.8 / 21.7, clk_phy 39.5 / 19.8 ps | clk_ctl 112.1 / 55.9, clk_host 34.8 / 18.4, clk_phy 86.1 / 40.1 ps | mem_clock 272.6 / 110.3, clk_host 265.6 / 103.0 ps |
 | slew, capacitance and fanout violations; router markers | 0, 0, 0; 0 | 0, 0, 0; 0 | 0, 128, 0 (Known issues); 0 |
-| signoff | timing, layout and equiv pass but the clocks check (Known issues); bench 21 of 21 | timing, layout and equiv pass; bench 21 of 21 | timing, layout, equiv, bench, crossings, structure, rtl, gatesim, drc and lvs pass |
+| signoff | timing, layout and equiv pass but the clocks check (Known issues); bench 23 of 23 | timing, layout and equiv pass; bench 23 of 23 | timing, layout, equiv, bench, crossings, structure, rtl, gatesim, drc and lvs pass |
 | cell area | 8,243.4 um2 | 8,422.0 um2 | 358,629 um2 |
 
 ### Release 2.0
@@ -284,7 +286,7 @@ of 8b8841b, with byte-identical start and routed blocks (runs/release-2.0.md).
 | Part | State |
 |---|---|
 | cgopt: model, latency fit, library model, arrival windows, timing with the derate, decisions, placement, acceptance in every mode, skew trees and confirmation, verification, change list, replay, report | built; 596 unit tests pass (IHP SG13G2 cases among them), 3 listed misses |
-| memctl: RTL, bench, constraints, flow, ordering models | built, reset mend included; starts of 2be6345 for both revisions, outside the start band on clk_ctl; 17 of 17 bench runs pass on each revision (signoff's bench 21 of 21 items on each); both baselines routed clean, timing met in both modes (runs/reset-mend-baselines.md). The tool figures are on the earlier starts of f3161f8 and 5e26259 |
+| memctl: RTL, bench, constraints, flow, ordering models | built, reset mend included; starts of 2be6345 for both revisions, outside the start band on clk_ctl; 19 of 19 bench runs pass on each revision, in CI too (signoff's bench 23 of 23 items on each, runs/memctl-link-handshake-bench.md); both baselines routed clean, timing met in both modes (runs/reset-mend-baselines.md). The tool figures are on the earlier starts of f3161f8 and 5e26259 |
 | eccdp: specification, RTL, bench, constraints, flow | built, reset mend included; start of 2be6345 in the band; 35 bench runs pass; baseline routed clean and signed off (timing, layout, power, ir, drc, lvs, bench, crossings, structure, rtl, gatesim; coverage and mutants not run). The tool figures are on the earlier start of 237f91f |
 | reset-crossing check (tests/rdc) | built and in CI; fails on the RTL before the mend (301, 302 and 177 violations), passes on the mended RTL (runs/reset-crossings.md) |
 | user guide (doc/user_guide.rst) | worked example followed from a clean checkout on the reduced start and tool of b868483; Netlist drop followed from a clean checkout of d064352 on the reduced drop at 949 ps (its compare step not run) |
@@ -465,7 +467,7 @@ of 8b8841b, with byte-identical start and routed blocks (runs/release-2.0.md).
   input of the start of each of its configurations, so an edit of drop.mk
   makes the revision 1 stages run again, with identical results.
 - **signoff's design check** fails on both memctl revisions: the bench has
-  17 runs and signoff allows 12. The runs were not cut, and the design and
+  19 runs and signoff allows 12. The runs were not cut, and the design and
   bench groups are not part of the judge's signoff run.
 - **Routing cure costs area.** The start routes clean (zero violations in
   five passes, runs/memctl-baseline.md) only since synthesis leaves out the pin-dense AND-OR, AND3,
@@ -477,6 +479,12 @@ of 8b8841b, with byte-identical start and routed blocks (runs/release-2.0.md).
   coverage and mutants checks were not run, and test mode is not simulated.
   The eight directed tests that doc/memctl_model.rst draws from the
   models' planted-fault counterexamples are not yet in the bench.
+- **memctl bench from random register starts.** The workload run stops at
+  2 ns on the assertion command_release_at_phy_fall of memctl_phy_port for four
+  of seven random starts (+verilator+rand+reset+2) and from all ones, because
+  the assertion is not held off before the first reset
+  (runs/memctl-link-handshake-bench.md). The bench runs of run.sh and CI start
+  from zeros. eccdp's bench is not in the test command.
 - **Phy and test budgets are assumed.** 90 ps of hold and a quarter
   controller period of clock-to-data after the falling edge of phy_clk are
   an assumed device figure, as are the tester's quarter-period budgets in
