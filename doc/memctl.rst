@@ -452,7 +452,7 @@ first_cycle seed 1, ratio 1.3    address changed without a command     pass (9,1
 
 The four reset tests (reset_host, reset_ctl, reset_phy and first_cycle) were also run at seeds 1 to 12, each at the flow's periods and with clk_ctl at 0.55, 1.3 and 2.3 times the host period, which makes 192 runs. Before the fixes 85 of them failed, 75 first on the address rule, 5 on wrong read data and 5 on a response with no request outstanding. After the fixes all 192 pass.
 
-Each fix was also taken out of a copy of the fixed RTL. Without the flush discard, reset_phy seed 6 of run.sh and 6 of the 96 reset_phy and first_cycle runs of that set fail on wrong read data. A phy_cmd that is never cleared fails the phy_cmd rule in 7 of the first 17 runs of run.sh. Leaving the response stage on the controller reset passes run.sh and all 96 reset_host and first_cycle runs, so that part of the host reset fix is not shown necessary by a run on its own. A copy with neither the flush discard nor the reset of the phy port's read data valid fails 21 of the 48 reset_phy runs and none of the 48 first_cycle runs, so the read data driven in the first phy cycle is not shown to catch a fault.
+Each fix was also taken out of a copy of the fixed RTL. Without the flush discard, reset_phy seed 6 of run.sh and 6 of the 96 reset_phy and first_cycle runs of that set fail on wrong read data. A phy_cmd that is never cleared fails the phy_cmd rule in 7 of the first 17 runs of run.sh. Leaving the response stage on the controller reset passes the first 17 runs of run.sh and all 96 reset_host and first_cycle runs, so that part of the host reset fix is not shown necessary by a run on its own. A copy with neither the flush discard nor the reset of the phy port's read data valid fails 21 of the 48 reset_phy runs and none of the 48 first_cycle runs, so the read data driven in the first phy cycle is not shown to catch a fault.
 
 Revision 2
 ----------
@@ -520,4 +520,4 @@ Flow and bench
 
 blocks/memctl/constraints/memctl.sdc serves both revisions. It takes the revision from the Tcl variable memctl_revision, which func_r2.sdc and test_r2.sdc set to 2, or else from the environment variable MEMCTL_REVISION, which blocks/memctl/flow/synth.mk exports for the flow (2 with the file list of revision 2), or else 1. It stops with an error when the revision does not match the netlist (the write-count bank is there in revision 2 alone). Revision 2's host period, 949 ps against 950 ps, was chosen from its own placements, as revision 1's was: at 950 ps its start of 49ba50e left 10.2% of the host period, and 949 ps was the longest period within the block's limit of 0.95 ns that left 5 to 10% there (runs/memctl-drop-start.md). The drop configurations are judged and signed off with blocks/memctl/flow/judge_drop.cfg, signoff/memctl_drop.toml and blocks/memctl/design_r2.json, which name revision 2's files, mode files and host period and build the bench with MEMCTL_TB_REVISION=2.
 
-``FILES=blocks/memctl/rtl/files_r2.f blocks/memctl/tb/run.sh`` runs the nineteen plusargs sets on revision 2. The write count is checked against the reference model at every write response, and the reference model restarts its counts at each host or controller reset. All 19 runs pass on each revision at the default periods (runs/memctl-link-handshake-bench.md). A bench built for one revision fails every run on the other, and two faults planted in a copy of memctl_r2.sv were caught: counts reset by the controller reset alone fail 7 of the first 17 runs (the host reset and first-cycle runs), and counts that also advance on read responses fail all of those 17.
+``FILES=blocks/memctl/rtl/files_r2.f blocks/memctl/tb/run.sh`` runs the nineteen plusargs sets on revision 2. The write count is checked against the reference model at every write response, and the reference model restarts its counts at each host or controller reset. All 19 runs pass on each revision at the default periods (runs/memctl-link-handshake-bench.md). A bench built for one revision fails each of the first 17 runs on the other, and two faults planted in a copy of memctl_r2.sv were caught: counts reset by the controller reset alone fail 7 of the first 17 runs (the host reset and first-cycle runs), and counts that also advance on read responses fail all of those 17.
